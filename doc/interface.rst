@@ -1,0 +1,417 @@
+Guapore-QEC interface
+=====================
+
+Guapore-QEC measures the quadrature phase error of the LO splitter in each of four receivers from a
+loopback chirp and trims it along every later chirp of the same chirp profile. This page gives what
+you see at the block's ports and registers. The measurement and the arithmetic behind the results are
+in the plan (:doc:`plan`).
+
+Ports
+-----
+
+Every port is a plain wire. Inputs are sampled on the rising edge of the clock in the table, and every
+output comes straight from a register on that clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 10 48
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``adc_i0[11:0]``, ``adc_q0[11:0]`` .. ``adc_i3``, ``adc_q3``
+     - in
+     - clk_adc
+     - south
+     - I and Q samples of receivers 0 to 3, two's complement
+   * - ``adc_valid``
+     - in
+     - clk_adc
+     - south
+     - a sample is present on this edge
+   * - ``clk_adc``
+     - in
+     - 
+     - south
+     - 20 MHz, forwarded with the samples; may stop at any phase
+   * - ``trim0[9:0]`` .. ``trim3[9:0]``
+     - out
+     - clk_ramp
+     - south
+     - quadrature trim code per receiver, 512 is neutral
+   * - ``clk_dsp``
+     - in
+     - 
+     - west
+     - 80 MHz processing clock; may stop at any phase
+   * - ``clk_ramp``
+     - in
+     - 
+     - west
+     - 50 MHz chirp timing reference; may stop at any phase
+   * - ``ramp_profile_strobe``
+     - in
+     - clk_ramp
+     - west
+     - ``ramp_profile`` is valid on this edge
+   * - ``ramp_profile[2:0]``
+     - in
+     - clk_ramp
+     - west
+     - profile of the next chirp
+   * - ``ramp_chirp_start``
+     - in
+     - clk_ramp
+     - west
+     - the chirp starts on this edge
+   * - ``clk_ring``
+     - in
+     - 
+     - north
+     - 25 MHz register ring clock; may stop at any phase
+   * - ``rst_n``
+     - in
+     - async
+     - north
+     - power-on and safety reset, active low
+   * - ``ring_in_valid``, ``ring_in_data[31:0]``
+     - in
+     - clk_ring
+     - north
+     - one ring flit per cycle
+   * - ``ring_out_valid``, ``ring_out_data[31:0]``
+     - out
+     - clk_ring
+     - north
+     - one ring flit per cycle, one cycle after the input
+   * - ``scan_mode``
+     - in
+     - static
+     - east
+     - 1 in test: resets follow ``rst_n`` and the clk_dsp root gate is open
+   * - ``scan_en``
+     - in
+     - static
+     - east
+     - scan shift enable
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     - chain's clock
+     - east
+     - ten scan chains, one clock domain each; ``scan_out`` is 0 in the RTL
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+   * - ADC bus
+     - valid from 20 ns to 52 ns after the rising edge of ``clk_adc`` at its pin (2 ns hold)
+   * - ``trim*``
+     - required 8 ns before the next rising edge of ``clk_ramp``
+   * - ``ramp_*``
+     - valid 10 ns after the rising edge of ``clk_ramp``
+   * - ``ring_*``
+     - 20 ns each way on ``clk_ring``
+   * - ``rst_n``
+     - asynchronous; released in each clock domain by its own synchronizer
+
+Chirps and profiles
+-------------------
+
+The timing engine announces a chirp with ``ramp_profile_strobe`` and the profile number, at least
+1 us (50 ``clk_ramp`` cycles) before ``ramp_chirp_start``. The edge that samples ``ramp_chirp_start``
+high is called the chirp-start edge.
+
+The AFE asserts ``adc_valid`` only during loopback chirps, for exactly 256 samples per chirp, and keeps
+it low for at least 2 us between chirps. ``clk_adc`` may stop in the gap, at any phase. The first
+sample of a loopback chirp comes at least 1 us after its chirp-start edge. Each sample chirp is paired
+with the latest chirp start that came before it and has not been paired yet; a sample chirp for which
+there is no such chirp start is dropped and counted. Radar chirps of the same profiles therefore pass
+through the ramp, which trims them, without entering the measurement.
+
+Trim codes
+~~~~~~~~~~
+
+A trim code of 512 + d asks the receiver's LO splitter for a phase correction of d / ``TRIM_GAIN``
+radian, so a receiver whose error is phi measures phi - d / ``TRIM_GAIN``. Codes saturate at 0 and
+1023. After reset, and for every chirp of a profile that has no valid coefficients, or whose
+coefficients did not arrive before the chirp-start edge, all four codes are 512.
+
+The first code of a trimmed chirp is on ``trim*`` three edges after the chirp-start edge (the bench
+figure ``trim_latency`` is 3; the specification allows 1 to 4). A new code follows on every
+``clk_ramp`` edge for ``ramp_length`` cycles of the chirp's profile, and the last code then holds until
+the next chirp-start edge.
+
+Register ring
+-------------
+
+The ring carries one 32-bit flit per ``clk_ring`` cycle, with no back-pressure. The segment registers
+every flit, so a flit leaves one cycle after it arrives. A packet is two flits: a header and the flit
+that follows it, which is its payload. The payload is the next valid flit after the header, whatever
+the gap.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:24
+     - node
+     - destination node; this segment is node 0x51
+   * - 23
+     - response
+     - 0 request, 1 response
+   * - 22
+     - write
+     - 1 write, 0 read
+   * - 21
+     - error
+     - set in a response when the access was refused
+   * - 20
+     - busy
+     - set with error when a fetch window was occupied
+   * - 19:16
+     - tag
+     - the requester's tag, returned unchanged
+   * - 15:0
+     - address
+     - register word address
+
+A request whose node is 0x51 is answered in place: its header leaves with the response bit set and the
+error and busy bits filled in, and its payload is replaced by the register's value (a read), or by the
+register's value after the write (a write; the old value when the write was refused). A write takes
+effect in the cycle its payload passes. Responses, requests for other nodes and their payloads pass
+unchanged. While the clk_ring domain is in reset, flits are dropped and ``ring_out_valid`` is 0; the
+first flit after the reset ends is taken normally.
+
+Registers
+---------
+
+Unmapped addresses read 0 with the error bit set; writes to them and to read-only registers change
+nothing and set the error bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 6 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x51EC0100
+     - block identifier and version
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0x0001018A
+     - see below
+   * - 0x002
+     - ``TRIM_GAIN``
+     - RW
+     - 1146
+     - [15:0] trim codes per radian of phase error
+   * - 0x003
+     - ``SOFT_RESET``
+     - RW
+     - 0
+     - [0] clk_dsp, [1] clk_adc, [2] clk_ramp: the domain stays in reset while its bit is 1
+   * - 0x004
+     - ``STOP_REQUEST``
+     - RW
+     - 0
+     - [0] clk_dsp, [1] clk_adc, [2] clk_ramp: ask the domain to come to rest
+   * - 0x005
+     - ``STATUS``
+     - RO
+     - 
+     - [2:0] domain out of reset (clk_dsp, clk_adc, clk_ramp), [6:4] stop acknowledged,
+       [8] fetch open, [9] fetch ready, [10] fetch error, [14:12] late answer outstanding
+   * - 0x006
+     - ``FETCH_ADDRESS``
+     - RW
+     - 0
+     - [13:12] domain (0 clk_dsp, 1 clk_adc, 2 clk_ramp), [11:0] address; a write opens a fetch
+   * - 0x007
+     - ``FETCH_DATA``
+     - RO
+     - 0
+     - data of the last completed fetch
+   * - 0x008
+     - ``FETCH_TIMEOUT``
+     - RW
+     - 1000
+     - [15:0] ``clk_ring`` cycles before an open fetch is closed with an error
+   * - 0x010 + p
+     - ``PROFILE[p]``
+     - RW
+     - 0x03200064
+     - [11:0] ``adc_delay`` and [27:16] ``ramp_length`` of profile p, in ``clk_ramp`` cycles
+
+.. list-table:: CONTROL fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 0
+     - ``measure_enable``
+     - 0
+     - loopback chirps are binned and averaged
+   * - 1
+     - ``gate_enable``
+     - 1
+     - the clk_dsp root gate closes when the domain is idle
+   * - 2
+     - ``ramp_enable``
+     - 0
+     - valid coefficients are applied; with 0 every code is 512
+   * - 3
+     - ``dc_enable``
+     - 1
+     - DC removal on the ADC samples
+   * - 7:4
+     - ``dc_shift``
+     - 8
+     - DC tracking time constant, 2^dc_shift samples
+   * - 12:8
+     - ``tone_bin``
+     - 1
+     - FFT bin of the loopback tone, 1 to 7 at 16 points
+   * - 17:13
+     - ``average_chirps``
+     - 8
+     - chirps averaged per round, 8 to 16
+   * - 19:18
+     - ``loop_shift``
+     - 0
+     - loop gain 2^-loop_shift applied to each update
+
+A write to ``CONTROL`` with ``tone_bin`` outside 1 to FFT_POINTS/2 - 1 or ``average_chirps`` outside 8
+to 16 is refused. ``adc_delay`` is the number of ``clk_ramp`` cycles from the chirp-start edge to the
+first ADC sample of the chirp, including the analog path from the trim code to the sample; the fit
+uses it to place the measured error in ramp time. Change the measurement fields (``tone_bin``,
+``average_chirps``, ``adc_delay``) only while ``measure_enable`` is 0: a round under way when one of
+them changes gives an undefined result, though never a fault.
+
+Configuration reaches each clock domain through a held copy that crosses when its handshake is idle,
+so the newest value always arrives, within a few cycles of the slower clock. While a domain's clock is
+stopped its copy waits, and it is sent again after that domain leaves reset.
+
+Fetch windows
+~~~~~~~~~~~~~
+
+Values that live in the other clock domains are read through the fetch window: write
+``FETCH_ADDRESS``, poll ``STATUS`` until fetch ready or fetch error is 1, then read ``FETCH_DATA``.
+Only one fetch is open at a time.
+
+.. list-table:: Outcome of a write to FETCH_ADDRESS
+   :header-rows: 1
+
+   * - Situation
+     - Outcome
+   * - no fetch open, domain out of reset, no late answer outstanding from it
+     - fetch opened; fetch ready and fetch error cleared
+   * - a fetch is open
+     - refused with error and busy; the open fetch goes on
+   * - a late answer from that domain is outstanding
+     - refused with error and busy; fetches to the other domains are taken
+   * - domain 3, or the domain is in reset
+     - refused with error
+
+An open fetch is closed by its answer (fetch ready) or after ``FETCH_TIMEOUT`` cycles (fetch error);
+a domain whose reset starts while its fetch is open closes it with fetch error at once. After a
+time-out the domain's answer is still on its way: the domain is marked outstanding until that answer
+arrives, and the answer is then discarded. Answers carry the fetch's tag, so no answer is ever taken
+for a later fetch.
+
+.. list-table:: Fetch addresses
+   :header-rows: 1
+
+   * - Domain
+     - Address
+     - Value
+   * - clk_dsp
+     - 0x000 - 0x0FF
+     - coefficient table word (address as in the plan, `Fit and table`)
+   * - clk_dsp
+     - 0x100, 0x101
+     - chirps binned, chirps dropped (16 bits, saturating)
+   * - clk_dsp
+     - 0x102, 0x104
+     - fits committed, fits skipped (16 bits, saturating)
+   * - clk_dsp
+     - 0x103
+     - committed banks [15:8] and valid bits [7:0] per profile, as the fit holds them
+   * - clk_dsp
+     - 0x105
+     - ``clk_dsp`` cycles from the first to the last FFT input sample of the last binned chirp, plus one
+   * - clk_dsp
+     - 0x106
+     - the domain's configuration copy: [0] measure_enable, [1] gate_enable, [12:8] tone_bin,
+       [17:13] average_chirps, [19:18] loop_shift (as in ``CONTROL``)
+   * - clk_dsp
+     - 0x107, 0x110 + p
+     - the domain's copy of ``TRIM_GAIN`` and of ``adc_delay`` of profile p
+   * - clk_adc
+     - 0x000, 0x001
+     - chirps lost to FIFO overflow (saturating), samples accepted (wrapping)
+   * - clk_adc
+     - 0x002
+     - the domain's configuration copy: [3] dc_enable, [7:4] dc_shift (as in ``CONTROL``)
+   * - clk_adc
+     - 0x010 + c
+     - DC estimate of channel c (0 I0, 1 Q0, 2 I1 .. 7 Q3), integer part, sign-extended
+   * - clk_ramp
+     - 0x000 - 0x003
+     - trim code of receivers 0 to 3
+   * - clk_ramp
+     - 0x004
+     - the ramp's banks [15:8] and valid bits [7:0] per profile
+   * - clk_ramp
+     - 0x005, 0x006, 0x007
+     - chirps started, chirps without coefficients, prefetches not finished (16 bits, saturating)
+   * - clk_ramp
+     - 0x008, 0x010 + p
+     - the domain's copy of ``ramp_enable`` (bit 2, as in ``CONTROL``) and of ``ramp_length`` of profile p
+   * - any
+     - other
+     - 0xDEAD0000 + address
+
+Soft resets
+~~~~~~~~~~~
+
+A ``SOFT_RESET`` bit puts its domain into reset at that domain's next clock edges and holds it there
+until the bit is cleared; the reset then ends through the domain's synchronizer. With the clock
+stopped, the reset waits for the clock. While a domain is in reset it takes no sample, strobe, flit,
+configuration or crossing word.
+
+After ``rst_n`` rises, each domain's reset ends at the second rising edge of its clock, and the third
+edge is the first that takes a sample, strobe or flit. After a ``SOFT_RESET`` bit is cleared, the
+domain's ready bit in ``STATUS`` rises once its reset has ended, and the domain takes transfers from then
+on. What each reset alone does is in the plan, `Resets`.
+
+Clock-stop requests
+~~~~~~~~~~~~~~~~~~~
+
+A ``STOP_REQUEST`` bit asks its domain to come to rest so that its clock can be stopped without
+losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest:
+
+- clk_dsp: all work done and no crossing open; the root gate is closed and stays closed (new FIFO words
+  wait, and a chirp that overflows the FIFO is dropped and counted) until the request is cleared.
+- clk_adc: no chirp in progress.
+- clk_ramp: no chirp running and no prefetch open.
+
+Any clock may also stop without a request, at any phase. No crossing then delivers a partial or stale
+word, and no sample is lost while ``clk_dsp`` stops for up to 500 ns.

@@ -1,0 +1,400 @@
+Guapore-QEC plan
+================
+
+Guapore-QEC calibrates the quadrature phase error of the LO splitter in each of the four receivers of
+a 77 GHz FMCW radar transceiver. During a loopback chirp every receiver sees a single-sideband tone at
++f_m, and any I/Q imbalance puts an image at -f_m (Radar transceiver BIST and self-measurement,
+`Generating stimulus on-chip` and the I/Q imbalance row of `Test recipes`). The block cuts each
+receiver's chirp into segments of ``FFT_POINTS`` samples, transforms each segment, and takes the image
+against the tone as the phase and gain error at that point of the sweep. It averages the errors over 8
+to 16 chirps of one chirp profile, fits a quadratic in time to the phase error, and then drives a
+10-bit trim code to each receiver on every ``clk_ramp`` cycle of every later chirp of that profile.
+Loopback chirps are trimmed too, so each round measures the residual error under the trim in use and
+the fit updates the coefficients that the round ran with.
+
+The ports and registers are in :doc:`interface`. This page is the specification of the behaviour
+behind them: clocks, data flow, the exact arithmetic, the crossings, resets, scan, the floorplan and the
+budgets. The Python reference model in ``model/`` follows it bit for bit.
+
+The design is one flat level, ``guapore_qec``, on sky130hd with seven SRAM macros, about 36,000 cells.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func / scan_shift)
+     - Setup / hold uncertainty
+     - Runs
+   * - ``clk_dsp``
+     - 12.5 / 40 ns
+     - 0.4 / 0.05 ns
+     - FIFO read side, frame buffers, FFT, estimator, fit, table port 0
+   * - ``clk_adc``
+     - 50 / 40 ns
+     - 1.0 / 0.05 ns
+     - capture, DC removal, FIFO write side
+   * - ``clk_ramp``
+     - 20 / 40 ns
+     - 0.6 / 0.05 ns
+     - table port 1, prefetch, trim accumulators, trim outputs
+   * - ``clk_ring``
+     - 40 / 40 ns
+     - 1.0 / 0.05 ns
+     - ring segment, registers, fetch windows
+
+The four clocks are asynchronous to each other in both modes, and each may stop at any phase and
+restart. None is divided or generated inside the block. ``clk_dsp`` passes one integrated clock gate
+(``sky130_fd_sc_hd__sdlclkp_4``) next to its port. A small always-on group on the ungated clock holds
+the reset synchronizer, the regional reset registers, the wake controller and the synchronizers that
+can wake the domain (FIFO write pointer, configuration, chirp-start events and fetch requests). Every
+other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock pins are on the gated clock. The gate
+opens while any of those synchronizers holds a request or any unit is busy, and closes eight cycles
+after the last of them falls, when ``gate_enable`` is set. In ``scan_mode`` the gate is held open.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ingress
+     - clk_adc
+     - capture I/Q of four receivers, remove DC, write the FIFO at the capture edge
+   * - framer
+     - clk_dsp
+     - pop FIFO words, pair sample chirps with chirp starts, write the frame buffers, feed the FFT
+   * - segment FFT
+     - clk_dsp
+     - radix-2^2 single-delay-feedback pipeline, one sample per cycle, tone and image bins out
+   * - estimator
+     - clk_dsp
+     - phase and gain error per segment, sums per profile, receiver and segment
+   * - fit
+     - clk_dsp
+     - quadratic fit of the residual, coefficient update, table write, bank commit
+   * - ramp
+     - clk_ramp
+     - prefetch, forward-difference accumulators, trim codes
+   * - ring segment
+     - clk_ring
+     - ring node, registers, fetch windows, soft resets, stop requests
+   * - clock and reset
+     - all
+     - reset synchronizers, regional reset registers, root gate, wake control
+
+Four receivers at 20 MSPS give 80 Msample/s, exactly one complex sample per ``clk_dsp`` cycle, so the
+FFT takes a sample on every cycle while a chirp is binned: 4 x 256 samples in 1,024 cycles (bench
+figure ``chirp_cycles``). The FFT never stalls and nothing after it pushes back. The estimator, sums
+and fit are sized for one tone and image pair per ``FFT_POINTS`` cycles.
+
+Ingress
+~~~~~~~
+
+Because ``clk_adc`` can stop at any phase, no ``clk_adc`` register holds a sample on its way: the DC
+removal is combinational between the pins and the FIFO storage, and the FIFO word is written at the
+edge that captures it. The FIFO is 16 words of 97 bits with 5-bit Gray pointers. Each word holds a
+first-sample flag and the four receivers' I and Q samples after DC removal.
+
+A sample counter counts valid samples modulo 256 and is cleared by a sampled low ``adc_valid``. The
+first-sample flag is set when the counter is 0, so a chirp begins at the first valid sample after a
+low ``adc_valid`` and also at the first valid sample after a complete chirp. The second case matters
+when ``clk_adc`` stops through the whole gap between chirps and no edge ever sees ``adc_valid`` low.
+
+A sample that finds the FIFO full is lost, and the rest of its chirp is not written up to the next
+first-sample flag. The chirp is counted as lost to overflow. The FIFO absorbs the wake-up of the gated
+``clk_dsp`` and a ``clk_dsp`` stop of up to 500 ns while samples arrive (16 words at 50 ns), which
+loses nothing.
+
+Framer and frame buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each receiver's 512x32 frame buffer holds two 256-sample halves (address {half, sample}); the word is
+I in bits 31:16 and Q in bits 15:0, sign-extended from 12 bits. A FIFO word with the first-sample flag
+starts a sample chirp. With ``measure_enable`` at 0 the chirp is skipped. Otherwise it is paired with
+the latest chirp-start event not yet paired, and dropped and counted when there is none. The paired
+chirp takes a free half; when neither half is free it is dropped whole and counted, so a half being
+binned is never overwritten. A chirp cut short by a new first-sample flag is dropped and counted.
+After a ``clk_dsp`` reset the framer discards FIFO words up to the next first-sample flag.
+
+Full halves are binned in order of arrival: receiver 0's 256 samples, then receivers 1, 2 and 3, from
+port 1, one sample per cycle for 1,024 consecutive cycles, starting at the FFT's phase 0. The tag that
+goes with every sample is {applied, bank, profile, receiver, segment, last}. While the fit still has
+sums of a finished round to read (``sums_hold``), no new chirp starts binning. The chirp gap of 2 us
+lets binning win back 160 cycles per chirp after such a wait or a clock stop.
+
+Segment FFT
+~~~~~~~~~~~
+
+A radix-2^2 single-delay-feedback pipeline, decimation in frequency, natural-order input, with a
+free-running input phase counter. With ``FFT_POINTS`` = 16 and x[n] the 12-bit complex input:
+
+.. code-block:: text
+
+   n = 8*n1 + 4*n2 + n3,  k = k1 + 2*k2 + 4*k3,  n1,n2,k1,k2 in {0,1},  n3,k3 in 0..3
+   H(n3,k1,k2) = sum_n2 (-j)^(n2*(k1+2*k2)) * sum_n1 (-1)^(n1*k1) * x[8*n1+4*n2+n3]      exact
+   G(n3,k1,k2) = R( H(n3,k1,k2), W16^(n3*(k1+2*k2)) )                                   rounded
+   X[k1+2*k2+4*k3] = sum_n3 (-j)^(n3*k3) * G(n3,k1,k2)                                 exact
+
+``R(h, W^m)`` with ``W = exp(-j*2*pi/N)``, ``C = round(16384*cos(2*pi*m/N))`` and
+``S = round(16384*sin(2*pi*m/N))`` (half away from zero) is
+``re = (hr*C + hi*S + 8192) >>> 14`` and ``im = (hi*C - hr*S + 8192) >>> 14``. The 8- and 32-point
+forms are given in the comment block of ``rtl/qec_fft.sv``. No other scaling: the outputs are 17-bit.
+The tone is X[``tone_bin``] and the image X[``FFT_POINTS`` - ``tone_bin``]. The loopback offset f_m
+sits on a bin centre (f_m = k x 20 MHz / ``FFT_POINTS``; 1.25 MHz is bin 1 at 16 points). After a
+chirp's last sample the pipeline fills with zeros and the last pair comes out without further input.
+
+Estimator
+~~~~~~~~~
+
+For each segment, with tone T and image I (17-bit):
+
+.. code-block:: text
+
+   P_re = Ir*Tr - Ii*Ti        P_im = Ir*Ti + Ii*Tr        M = Tr*Tr + Ti*Ti
+   phase = sat16( trunc(  2^17 * P_im / M ) )        units of 2^-16 rad
+   gain  = sat16( trunc( -2^17 * P_re / M ) )        units of 2^-16
+   (M = 0 gives phase = gain = 0; trunc is toward zero; sat16 clamps to -32767..32767)
+
+P / M equals K2 / K1*, where the receiver's baseband is K1*z + K2*conj(z) for a tone z. It does not
+depend on the tone's phase at the segment start. With I = A cos(a) and Q = A (1 + eps) sin(a + phi),
+K2 / K1* is about (-eps + j*phi) / 2 for small errors, so phase is phi and gain is eps.
+
+The sums live in two 512x32 macros (phase sums, gain sums), port 0 only, at address
+{profile[2:0], receiver[1:0], segment}. Each profile keeps a round: active, chirp count, bank and
+applied. A chirp whose bank or applied bit differs from its profile's round, or that finds no round
+active, starts a new round. The first chirp of a round writes its values and later chirps read, add
+and write, so no word is read before it is written and nothing is cleared. When a chirp's last
+segment is written, the count goes up; at ``average_chirps`` the round is done and goes to the fit.
+A read-modify-write needs two macro accesses per segment; the fit's reads take the free cycles.
+
+Fit and table
+~~~~~~~~~~~~~
+
+The table holds 2 banks x 8 profiles x 4 receivers x 4 words at address
+{bank, profile[2:0], receiver[1:0], word[1:0]}:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+     - Units
+   * - 0
+     - initial value v0 of the trim offset
+     - 2^-20 code
+   * - 1
+     - first difference d1
+     - 2^-24 code per ``clk_ramp`` cycle
+   * - 2
+     - second difference d2
+     - 2^-32 code per cycle squared
+   * - 3
+     - status: [31:24] fit sequence, [20:16] chirps averaged, [15:0] gain error mean (2^-16)
+     -
+
+When a round of profile p on bank b with applied bit a and N chirps is done, the fit does, for each
+receiver r, with S = 256 / ``FFT_POINTS`` segments, u_s = 2s - (S - 1), K = 5 * ``FFT_POINTS``,
+S2 = sum u_s^2, S4 = sum u_s^4, DELTA = S * S4 - S2^2, all intermediates 64-bit signed and every
+shift arithmetic:
+
+.. code-block:: text
+
+   RECIP[N]  = round(65536 / N)                                      N = 8..16
+   m[s]      = (phase_sum[s] * RECIP[N]) >>> 16                      2^-16 rad
+   e[s]      = sat20( (m[s] * TRIM_GAIN) >>> 8 )                     2^-8 code, clamp to +-(2^19 - 1)
+   WA[s]     = round(2^24 * (S4 - S2 * u_s^2) / DELTA)
+   WB[s]     = round(2^32 * u_s / (S2 * K))
+   WC[s]     = round(2^40 * (S * u_s^2 - S2) / (DELTA * K^2))
+   A = sum WA[s]*e[s]     B = sum WB[s]*e[s]     C = sum WC[s]*e[s]    (2^-32, 2^-40, 2^-48 code)
+   c0        = -4 * adc_delay[p] - 1263
+   v0_fit    = A + ((B * c0) >>> 8) + ((((C * c0) >>> 8) * c0) >>> 8)          2^-32 code
+   d1_fit    = (B >>> 6) + ((C * (16 + 8 * c0)) >>> 16)                         2^-32 code
+   d2_fit    = C >>> 11                                                         2^-32 code
+   old words = table words 0..2 of {b, p, r} if a = 1, else 0
+   v0_new    = sat32(v0_old + ((v0_fit >>> loop_shift) >>> 12))
+   d1_new    = sat32(d1_old + ((d1_fit >>> loop_shift) >>> 8))
+   d2_new    = sat32(d2_old + (d2_fit >>> loop_shift))
+   g[s]      = (gain_sum[s] * RECIP[N]) >>> 16
+   gain_mean = sat16( (sum g[s]) >>> log2(S) )
+
+``round`` is half away from zero, and the weights are exact integer divisions of integers. The fit
+writes the four words of every receiver to bank not-b and then commits {valid, bank not-b} for p.
+The weights fit e(u) = a + b*u + c*u^2 by least squares over the segment centres. The sample in
+segment s has u = (2t - 255) / ``FFT_POINTS`` for sample index t, and a trim code output j cycles
+after the first corrected code (three edges after the chirp-start edge) lands on sample
+t = 0.4 * (j + 3 - ``adc_delay``), so w = u * K = 4j + c0 is an integer. The coefficients above are the
+forward differences of e along j.
+
+Bank handover, per profile. The writer writes only a bank that the ramp has released, and then
+commits it. Every chirp-start event carries the bank and applied bit that the ramp used; a round holds
+only chirps that ran on one bank with one applied bit, and the fit writes the other bank. Before it
+writes, it checks the ramp's reported state for p: if that already shows the other bank valid, the
+fit is skipped and counted, because the ramp could be loading from it. A round that ran neutral
+(applied 0) starts from zero coefficients, never from table words, so nothing uninitialised is ever
+used and measurements taken with and without coefficients never mix.
+
+The fit reads a round's sums in address order, starting within eight cycles of the round's last write
+and taking at least one word every two cycles. The framer also holds the next chirp's binning while
+``sums_hold`` is 1, so the next round never overwrites a sum before the fit has read it.
+
+Ramp
+~~~~
+
+At a profile strobe the ramp latches the profile and that profile's committed bank and valid bit, and
+uses them for the whole chirp. If valid, it prefetches the 12 words (four receivers x words 0 to 2)
+from port 1 into shadow registers. At the chirp-start edge E0 the chirp is applied if ``ramp_enable``
+is set, the profile is valid and the prefetch is complete. At E1 the accumulators load from the
+shadows (acc0 = v0 << 12, acc1 = d1 << 8, both 48-bit in units of 2^-32 code); on every later edge
+acc0 += acc1 and acc1 += d2 for ``ramp_length`` cycles, then they hold. The code register takes
+``sat10(512 + ((acc0 + 2^31) >>> 32))`` at the next edge and the output register the edge after, so
+the first corrected code is on ``trim*`` at E3. An unapplied chirp drives 512 from E3.
+
+The ramp takes a commit for a profile only outside that profile's window, from its strobe to its
+chirp-start edge; a commit that arrives inside the window waits for the window to close. Each
+chirp-start edge sends an event {sequence, profile, bank, applied, state} to ``clk_dsp``, where state
+is the ramp's committed bank and valid bit of every profile, which is also the acknowledge of the
+commits. Sequence numbers run 1 to 15 and wrap to 1; 0 means no chirp since the ramp's reset, and an
+event is new to the framer only when its sequence number is not 0 and differs from the last one seen.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - What
+     - Scheme
+   * - clk_adc to clk_dsp
+     - FIFO write pointer; FIFO words
+     - Gray pointer through a two-stage synchronizer; words qualified by it
+   * - clk_dsp to clk_adc
+     - FIFO read pointer
+     - Gray pointer through a two-stage synchronizer
+   * - clk_ring to the others
+     - configuration, fetch requests
+     - held word and four-phase request and acknowledge
+   * - the others to clk_ring
+     - fetch answers
+     - held word and four-phase request and acknowledge
+   * - clk_ring to the others, back
+     - soft resets, stop requests; stop acknowledges, reset status
+     - static levels through two-stage synchronizers
+   * - clk_dsp to clk_ramp
+     - bank commits
+     - held word and four-phase request and acknowledge
+   * - clk_ramp to clk_dsp
+     - chirp-start events with the ramp's state
+     - held word and four-phase request and acknowledge
+
+Every held-word crossing carries a value, not an event. The source copies its current value into the
+held register only while no handshake is open, and starts a new handshake whenever the value differs
+from the copy. The held register is cleared only by ``rst_n``, so a soft reset of the source can never
+change a word that the destination is capturing. After a reset of either side the current value is
+sent again: the destination's ready level returns through a synchronizer, and the source reloads only
+after it has seen the acknowledge low. A repeated transfer of the same value does no harm.
+
+Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``: 10 ns on
+Gray pointer bits (80% of the faster clock's period, so bit-to-bit skew stays under one launch period)
+and the faster clock's period elsewhere. There are no clock groups and no blanket false paths.
+
+Resets
+------
+
+``rst_n`` clears every flip-flop asynchronously. Each domain has a two-stage synchronizer on its own
+ungated clock that releases the reset. A soft reset from the ring is synchronized first and then
+asserts the domain's reset synchronously at a clock edge, so nothing in the domain changes between its
+edges and no SRAM or crossing sees a half-changed word. In ``clk_dsp`` the synchronizer feeds one
+regional reset register per floorplan region (frame-buffer channels, FFT, estimator and fit, table),
+and each region's flops are reset from its own register. In ``scan_mode`` every reset that flops see
+follows ``rst_n`` directly: the bypass multiplexer sits at the output of each synchronizer and of each
+regional register, because those are scan flops too. SRAM chip selects are cleared synchronously.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Effect
+   * - clk_dsp
+     - Frame-buffer halves, FFT, rounds, fit and counters are cleared; chirps in flight are lost
+       uncounted. The commit register clears, so every profile becomes invalid and, once the commit
+       arrives, trims neutral from its next strobe; the next round then starts from zero. The FIFO
+       pointers are kept and the framer discards words up to the next first-sample flag. Table and
+       sum contents stay but are not used before being written again.
+   * - clk_adc
+     - Both FIFO halves and the DC estimates clear; the samples of a chirp in progress are lost and
+       the framer drops that chirp as cut short. The read half reads nothing until the write half has
+       been through its own reset.
+   * - clk_ramp
+     - Codes go to 512 and the chirp in progress ends; shadows and committed state clear, and the
+       commit is sent again by ``clk_dsp`` as soon as the ramp is out of reset. Event sequence numbers
+       restart at 0.
+   * - clk_ring
+     - Only through ``rst_n``, which resets everything.
+
+Scan
+----
+
+Scan flops replace every flip-flop after the floorplan. The chains are stitched by location after a
+first global placement, one set per clock domain so that no chain crosses clocks, at most 1,500 flops
+each, ten chains in all. No chain ends on a synchronizer's first stage. In ``scan_shift`` all four
+clocks run at 40 ns, ``scan_mode`` and ``scan_en`` are 1 by case analysis, SRAM chip selects are
+inactive, and ``scan_en`` has its own buffer tree.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1 with the long edge south. Standard-cell utilization is the
+area of all standard cells except fill and decap over the core area left after the macros and their
+halos, 45% at RTL freeze: core area = macro area with halos + cell area / 0.45, rounded to the site
+grid. Placement follows the data flow from the south edge upward:
+
+1. A strip of about 70 um along the south edge holds each receiver's capture, DC removal and FIFO
+   storage under its pins, and the trim output registers under theirs.
+2. The four frame buffers stand rotated in a row above that strip, one above each receiver's pins,
+   mirrored in pairs so that both write ports share a channel. The channels hold the framer, the read
+   capture registers and the ramp's accumulators and rounding next to their trim pins.
+3. The two estimator macros stand against the north edge with port 0 facing south. The table stands
+   near the west edge, its ``clk_ramp`` port towards the ramp control and its ``clk_dsp`` port towards
+   the fit. The FFT, estimator and fit fill the band between, and the ring segment sits at the north
+   edge between the macros.
+4. Signals use met1 to met4 and cannot cross a macro; power uses met5. Met5 straps lie exactly over the
+   rotated frame buffers' met4 supply stripes.
+
+The SRAMs' address and mask pins have a 40 ps slew limit. Each wrapper drives them from strong
+inverters at the pins, with their registers next to them, so the limit is met without an exception.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - SRAM read data to capture register
+     - half a ``clk_dsp`` cycle: 6.25 - 0.4 ns, about 5 ns left for wire
+   * - ``clk_dsp`` reset recovery
+     - 12.5 - 0.4 ns: synchronizer to four regional registers, then local trees
+   * - ADC input
+     - 50 - 20 - 1.0 ns from the ``clk_adc`` pin
+   * - trim output
+     - 20 - 8 - 0.6 ns from the mean ``clk_ramp`` arrival
+   * - ``ramp_*`` inputs
+     - 20 - 10 - 0.6 ns
+   * - ring
+     - 40 - 20 - 1.0 ns each way
+   * - skew, slow corner
+     - 0.6 ns on ``clk_dsp``, 0.8 ns elsewhere
+   * - insertion delay, slow corner
+     - 3.5 ns on ``clk_dsp`` with the root gate, 4.0 ns elsewhere
+   * - static IR drop
+     - 3% per rail at the typical corner, 6 mW per 512x32 and 4 mW per 256x32 macro (estimates)
+   * - ``clk_dsp`` stop while samples arrive
+     - 500 ns without loss
