@@ -1,0 +1,85 @@
+// FFT feedback butterfly
+
+module qec_fft_butterfly #(
+  parameter int WIDTH = 12,
+  parameter int SPAN = 8,
+  parameter int POSITION_BITS = 4,
+  parameter bit ROTATE = 1'b0,
+  parameter bit OUTPUT_REGISTER = 1'b1
+) (
+  input  logic                      clk,
+  input  logic [POSITION_BITS-1:0]  position,
+  input  logic signed [WIDTH-1:0]   in_re,
+  input  logic signed [WIDTH-1:0]   in_im,
+  output logic signed [WIDTH:0]     out_re,
+  output logic signed [WIDTH:0]     out_im
+);
+
+  localparam int SELECT_BIT = $clog2(SPAN);
+
+  logic                  second_half;
+  logic                  rotate_input;
+  logic signed [WIDTH:0] operand_re;
+  logic signed [WIDTH:0] operand_im;
+  logic signed [WIDTH:0] head_re;
+  logic signed [WIDTH:0] head_im;
+  logic signed [WIDTH:0] sum_re;
+  logic signed [WIDTH:0] sum_im;
+  logic signed [WIDTH:0] difference_re;
+  logic signed [WIDTH:0] difference_im;
+  logic signed [WIDTH:0] result_re;
+  logic signed [WIDTH:0] result_im;
+  logic signed [WIDTH:0] delay_re [SPAN];
+  logic signed [WIDTH:0] delay_im [SPAN];
+
+  // select half and trivial factor
+  assign second_half = position[SELECT_BIT];
+
+  if (ROTATE) begin : g_rotate
+    assign rotate_input = position[SELECT_BIT+1] & position[SELECT_BIT];
+  end else begin : g_plain
+    assign rotate_input = 1'b0;
+  end
+
+  // apply -j as a swap, folding the negation into the adders
+  assign operand_re = rotate_input ? (WIDTH+1)'(in_im) : (WIDTH+1)'(in_re);
+  assign operand_im = rotate_input ? (WIDTH+1)'(in_re) : (WIDTH+1)'(in_im);
+  assign head_re = delay_re[SPAN-1];
+  assign head_im = delay_im[SPAN-1];
+
+  // butterfly
+  assign sum_re = head_re + operand_re;
+  assign sum_im = rotate_input ? head_im - operand_im : head_im + operand_im;
+  assign difference_re = head_re - operand_re;
+  assign difference_im = rotate_input ? head_im + operand_im : head_im - operand_im;
+
+  // feed back through the delay line
+  always_ff @(posedge clk) begin
+    if (second_half) begin
+      delay_re[0] <= difference_re;
+      delay_im[0] <= difference_im;
+    end else begin
+      delay_re[0] <= (WIDTH+1)'(in_re);
+      delay_im[0] <= (WIDTH+1)'(in_im);
+    end
+    for (int index = 1; index < SPAN; index++) begin
+      delay_re[index] <= delay_re[index-1];
+      delay_im[index] <= delay_im[index-1];
+    end
+  end
+
+  // select output
+  assign result_re = second_half ? sum_re : head_re;
+  assign result_im = second_half ? sum_im : head_im;
+
+  if (OUTPUT_REGISTER) begin : g_registered
+    always_ff @(posedge clk) begin
+      out_re <= result_re;
+      out_im <= result_im;
+    end
+  end else begin : g_direct
+    assign out_re = result_re;
+    assign out_im = result_im;
+  end
+
+endmodule
