@@ -101,6 +101,17 @@ removal is combinational between the pins and the FIFO storage, and the FIFO wor
 edge that captures it. The FIFO is 16 words of 97 bits with 5-bit Gray pointers. Each word holds a
 first-sample flag and the four receivers' I and Q samples after DC removal.
 
+DC removal runs per channel (I and Q of each receiver) on a 20-bit signed state with eight fraction
+bits, cleared by reset, and only on valid samples with ``dc_enable`` set:
+
+.. code-block:: text
+
+   y   = sat12( x - (acc >>> 8) )                       sent to the FIFO, clamped to -2048..2047
+   acc = acc + (((x <<< 8) - acc) >>> dc_shift)          after y, with the estimate from before
+
+With ``dc_enable`` at 0, y = x and acc holds. The estimate never leaves 20 bits, because each step moves
+acc towards x * 256 and never past it.
+
 A sample counter counts valid samples modulo 256 and is cleared by a sampled low ``adc_valid``. The
 first-sample flag is set when the counter is 0, so a chirp begins at the first valid sample after a
 low ``adc_valid`` and also at the first valid sample after a complete chirp. The second case matters
@@ -223,7 +234,10 @@ shift arithmetic:
    g[s]      = (gain_sum[s] * RECIP[N]) >>> 16
    gain_mean = sat16( (sum g[s]) >>> log2(S) )
 
-``round`` is half away from zero, and the weights are exact integer divisions of integers. The fit
+``round`` is half away from zero, and the weights are exact integer divisions of integers. ``sat32``,
+``sat20`` and ``sat16`` clamp symmetrically to +-(2^(n-1) - 1). The status word's bits 23:21 are 0, and
+its fit sequence is the low byte of the count of committed fits, this one included, so the first fit
+writes 1. The fit uses the ``TRIM_GAIN``, ``adc_delay`` and ``loop_shift`` in force when it runs. The fit
 writes the four words of every receiver to bank not-b and then commits {valid, bank not-b} for p.
 The weights fit e(u) = a + b*u + c*u^2 by least squares over the segment centres. The sample in
 segment s has u = (2t - 255) / ``FFT_POINTS`` for sample index t, and a trim code output j cycles
@@ -250,8 +264,9 @@ At a profile strobe the ramp latches the profile and that profile's committed ba
 uses them for the whole chirp. If valid, it prefetches the 12 words (four receivers x words 0 to 2)
 from port 1 into shadow registers. At the chirp-start edge E0 the chirp is applied if ``ramp_enable``
 is set, the profile is valid and the prefetch is complete. At E1 the accumulators load from the
-shadows (acc0 = v0 << 12, acc1 = d1 << 8, both 48-bit in units of 2^-32 code); on every later edge
-acc0 += acc1 and acc1 += d2 for ``ramp_length`` cycles, then they hold. The code register takes
+shadows (acc0 = v0 << 12, acc1 = d1 << 8, both 48-bit in units of 2^-32 code); on each of the next ``ramp_length``
+edges acc0 += acc1 and acc1 += d2, and then they hold. So code j, for j = 0 to ``ramp_length``, is the
+polynomial at j, and code ``ramp_length`` holds until the next chirp-start edge. The code register takes
 ``sat10(512 + ((acc0 + 2^31) >>> 32))`` at the next edge and the output register the edge after, so
 the first corrected code is on ``trim*`` at E3. An unapplied chirp drives 512 from E3.
 

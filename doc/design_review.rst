@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it (area and pins against the floorplan,
+budgets across boundaries and corners, clock and power plans, the design's own hazards) and reported
+only faults that they could show. A second review of the plan, by the same rules, gave cases R1 to R5.
+Every case below held for the plan, and the plan in :doc:`plan` is the corrected one.
+
+The last column names the test or run that covers each case. A run named there that has not yet passed
+is listed as open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - Loopback chirps are trimmed, so the second round measures about zero under the first round's trim,
+       and a fit that only measures writes neutral coefficients: the correction switches on and off
+       every round.
+     - The fit is an update: the coefficients the round ran with plus the loop gain times the fit of
+       the residual. A round holds chirps of one bank and one applied bit.
+     - bench run ``converge``
+   * - O2
+     - serious
+     - Image over tone is rotated by twice the tone's phase, so a 2 degree phase error reads as gain error
+       at 45 degrees and averages towards zero over random phases.
+     - The estimate is image x tone / abs(tone)^2, which is K2/K1* and independent of the tone's phase;
+       f_m sits on a bin centre.
+     - bench run ``phases``; model test
+   * - O3
+     - serious
+     - The fit counts time from the first ADC sample and the ramp from chirp start, so the correction runs
+       about 122 ramp steps early.
+     - A per-profile ``adc_delay`` in ramp steps; the fit places segment centres in ramp time with it and
+       with the ramp's fixed latency of three edges.
+     - bench run ``delays``
+   * - O4, L3
+     - serious
+     - A commit arriving in the middle of a 12-word prefetch loads some receivers from one bank and the
+       rest from the other; a commit between prefetch and chirp start leaves the chirp on the old bank
+       while the ramp reports the new one.
+     - Bank and valid bit are latched once at the strobe; commits are taken only outside the strobe to
+       start window; the event reports the bank actually used; a bank is written only when released.
+     - bench run ``commit``; stale-coefficient check of ``stoprestart``
+   * - O5
+     - minor
+     - The last tone and image pair of a chirp stays in the FFT when no sample follows.
+     - The pipeline advances every cycle with zeros entering; idle only after the last sum is written.
+     - FFT unit bench (gaps after the last segment); bench run ``review`` case R4
+   * - L1
+     - serious
+     - Short gaps and repeated ``clk_dsp`` stops pile up lag until a new chirp overwrites a half still being
+       binned; an 8-word FIFO overflows after 350 ns.
+     - A 2 us chirp gap, a 16-word FIFO, stops of up to 500 ns lose nothing; a chirp with no free half is
+       dropped whole and counted.
+     - bench run ``stops`` (stops and a directed overflow)
+   * - L2
+     - serious
+     - A second ring write while the first is crossing rewrites the held register and the destination can
+       capture a mixed word; a retried fetch tears its address the same way.
+     - The held copy is separate from the ring register and loaded only while the handshake is idle; the
+       newest value is sent again while it differs; one fetch open at a time, others refused as busy.
+     - bench run ``ring``; crossing unit bench
+   * - L4
+     - serious
+     - With ``clk_adc`` stopped in the gap, a ``clk_dsp`` reset that also reset the FIFO write half lost the
+       first samples of the next chirp.
+     - The FIFO pointers are cleared only by ``rst_n`` or the ``clk_adc`` soft reset; after a ``clk_dsp``
+       reset the framer discards words up to the next first-sample flag.
+     - bench run ``resets``
+   * - L5
+     - serious
+     - In scan shift a shifted zero in a regional reset register clears its whole region.
+     - The scan bypass multiplexer sits at the output of every synchronizer and regional register.
+     - scan shift simulation through every chain (after stitching)
+   * - B1
+     - serious
+     - Rotated frame buffers turn their met4 supply stripes parallel to the met5 straps, which meet them
+       only by chance.
+     - Met5 straps placed exactly over each rotated stripe.
+     - the flow's supply check; sign-off ``macros`` and ``grid``
+   * - B2
+     - serious
+     - A flop driving an SRAM address pin directly gives about 150 ps of slew against the pin's 40 ps limit.
+     - Strong inverters at every address and mask pin, their registers next to them.
+     - sign-off ``electrical`` at the slow corner
+   * - B3
+     - serious
+     - The north band holds the FFT, estimator, fit and ring at about 66% while the channels sit near 10%.
+     - Estimator macros against the north edge; ramp logic in the channels; regional densities reported
+       at each placement and kept within about 10 points of the average.
+     - placement record with regional densities; global-route overflow
+   * - B4
+     - minor
+     - The plan read the cell ceiling as 72,000; the size check allows 1.5 times the limit.
+     - Limit 72,000, check at 108,000, target about 36,000.
+     - none needed
+   * - B5
+     - minor
+     - A 12.5 ns bound on Gray pointer bits plus launch skew lets ``clk_adc`` see a pointer that never
+       existed.
+     - Gray pointer bits bounded to 10 ns.
+     - sign-off ``sdc`` and ``slack``
+   * - R1
+     - serious
+     - After power-on, or after a ``clk_dsp`` reset, rounds run with neutral codes but report only a bank;
+       the fit adds the measured error to table words that were never written, or to old coefficients, and
+       commits 2e.
+     - Every chirp-start event carries an applied bit; a round holds one applied value; a neutral round
+       starts from zero coefficients.
+     - bench run ``review`` (case R1)
+   * - R2
+     - serious
+     - Nothing separates loopback from radar chirps or ties a sample chirp to its chirp start, so radar
+       chirps are averaged or events are charged to the wrong profile.
+     - ``adc_valid`` is asserted only for loopback chirps; each sample chirp is paired with the latest
+       unpaired chirp start before it; one with none is dropped and counted.
+     - bench run ``review`` (case R2)
+   * - R3
+     - serious
+     - A soft reset clears the source's flops asynchronously next to the edge at which another domain
+       captures the held word, or while an SRAM samples its inputs, giving a partial word.
+     - Soft resets assert synchronously at the domain's own clock edge; held crossing words are cleared
+       only by ``rst_n``; SRAM chip selects are cleared synchronously.
+     - crossing unit bench; bench run ``stoprestart``
+   * - R4
+     - serious
+     - With ``clk_adc`` stopped through the whole gap, no edge sees ``adc_valid`` low and the next chirp gets
+       no first-sample flag.
+     - A sample counter modulo 256 flags the first sample after a complete chirp as well.
+     - bench run ``review`` (case R4)
+   * - R5
+     - serious
+     - A fetch to a domain whose clock stops stays open, or its late answer is taken for a later fetch.
+     - A time-out closes the fetch with an error; the domain stays outstanding until its answer arrives and
+       is discarded; answers carry the fetch's tag.
+     - bench run ``ring``
+
+Later changes
+-------------
+
+The fixes R1 to R5 changed the architecture: the chirp-start event gained the applied bit and a sequence
+number whose value 0 means no chirp since reset; soft resets assert synchronously instead of through the
+synchronizer's clear; the fetch window gained tags and the outstanding mark. The plan with these changes
+has not had a second independent review; the cases above are its only review so far.

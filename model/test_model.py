@@ -1,0 +1,267 @@
+# Guapore-QEC model checks
+
+import filecmp
+import math
+import os
+import random
+import sys
+from fractions import Fraction
+
+import numpy
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import make_cases
+import qec_model as qm
+
+# Worst rounding error per output component against the exact DFT: every rounded twiddle stage adds
+# 0.5 LSB plus its coefficient error, and the exact stages after it add those errors up.
+FFT_ERROR_BOUND = {8: 2.0, 16: 4.0, 32: 17.0}
+
+
+def random_segment(rng, points, limit=2047):
+    return [(rng.randint(-limit - 1, limit), rng.randint(-limit - 1, limit)) for _ in range(points)]
+
+
+def fft_error(points, trials=200, seed=1):
+    rng = random.Random(seed)
+    worst = 0.0
+    for _ in range(trials):
+        x = random_segment(rng, points)
+        exact = numpy.fft.fft(numpy.array([complex(r, i) for r, i in x]))
+        bins = qm.segment_fft(x, points)
+        for k in range(points):
+            worst = max(worst, abs(bins[k][0] - exact[k].real), abs(bins[k][1] - exact[k].imag))
+    return worst
+
+
+# FFT
+
+@pytest.mark.parametrize("points", qm.FFT_SIZES)
+def test_fft_matches_numpy(points):
+    worst = fft_error(points)
+    print(f"{points}-point FFT: worst error {worst:.2f} LSB")
+    assert worst <= FFT_ERROR_BOUND[points]
+
+
+def test_fft_check_catches_bad_twiddle(monkeypatch):
+    original = qm.twiddle_words
+
+    def skewed(m, points):
+        cos_word, sin_word = original(m, points)
+        return cos_word + 64, sin_word
+    monkeypatch.setattr(qm, "twiddle_words", skewed)
+    assert fft_error(16, trials=20) > FFT_ERROR_BOUND[16]
+
+
+def test_fft_rejects_wide_input():
+    x = [(2048, 0)] + [(0, 0)] * 15
+    with pytest.raises(OverflowError):
+        qm.segment_fft(x, 16)
+
+
+def test_fft_full_scale_fits():
+    for points in qm.FFT_SIZES:
+        x = [(-2048, -2048)] * points
+        bins = qm.segment_fft(x, points)
+        expected = max(-points * 2048, -(1 << 16))
+        assert bins[0] == (expected, expected)
+
+
+def test_fft_32_saturates():
+    x = []
+    for n in range(32):
+        angle = 2 * math.pi * n / 32
+        x.append((2047 if math.cos(angle) >= 0 else -2048, 2047 if math.sin(angle) >= 0 else -2048))
+    bins = qm.segment_fft(x, 32)
+    assert bins[1][0] == (1 << 16) - 1
+
+
+# Estimator
+
+def imbalance_ratio(phase, gain_error):
+    k1 = (1 + (1 + gain_error) * numpy.exp(1j * phase)) / 2
+    k2 = (1 - (1 + gain_error) * numpy.exp(-1j * phase)) / 2
+    return k2 / numpy.conj(k1)
+
+
+def mean_estimate(phase, gain_error, theta, points=16, tone_bin=1, amplitude=1000.0):
+    segments = 256 // points
+    phases = []
+    gains = []
+    for segment in range(segments):
+        x = []
+        for n in range(points):
+            t = segment * points + n
+            angle = 2 * math.pi * tone_bin * t / points + theta
+            x.append((qm.round_real_half_away(amplitude * math.cos(angle)),
+                      qm.round_real_half_away(amplitude * (1 + gain_error) * math.sin(angle + phase))))
+        tone, image = qm.tone_and_image(qm.segment_fft(x, points), tone_bin)
+        estimate = qm.estimate(tone, image)
+        phases.append(estimate[0])
+        gains.append(estimate[1])
+    return sum(phases) / segments, sum(gains) / segments
+
+
+@pytest.mark.parametrize("theta_deg", [0, 45, 90, 135, 200])
+def test_estimator_known_imbalance(theta_deg):
+    phase = math.radians(2.0)
+    gain_error = 0.015
+    ratio = imbalance_ratio(phase, gain_error)
+    phase_word, gain_word = mean_estimate(phase, gain_error, math.radians(theta_deg))
+    print(f"theta {theta_deg}: phase {phase_word:.1f} against {2 ** 17 * ratio.imag:.1f}, "
+          f"gain {gain_word:.1f} against {-2 ** 17 * ratio.real:.1f}")
+
+    # 40 units of 2^-16 rad is 0.035 degree, the rounding of 12-bit samples
+    assert abs(phase_word - 2 ** 17 * ratio.imag) < 40
+    assert abs(gain_word + 2 ** 17 * ratio.real) < 40
+    assert abs(phase_word / 65536 - phase) < 0.02 * phase
+    assert abs(gain_word / 65536 - gain_error) < 0.05 * gain_error
+
+
+def test_estimator_zero_tone():
+    assert qm.estimate((0, 0), (100, -3)) == (0, 0)
+
+
+def test_estimator_saturates():
+    assert qm.estimate((1, 0), (0, 1)) == (32767, 0)
+    assert qm.estimate((1, 0), (0, -1)) == (-32767, 0)
+
+
+# Fit
+
+def test_weights_reproduce_polynomial():
+    weight_a, weight_b, weight_c = qm.fit_weights(16)
+    positions = [2 * s - 15 for s in range(16)]
+    assert abs(sum(weight_a) - (1 << 24)) <= 16
+    assert abs(sum(w * u for w, u in zip(weight_b, positions)) - (1 << 32) / 80) <= 16 * 15
+    assert abs(sum(w * u * u for w, u in zip(weight_c, positions)) - (1 << 40) / 6400) <= 16 * 225
+
+
+@pytest.mark.parametrize("adc_delay", [60, 100, 400])
+def test_fit_known_quadratic(adc_delay):
+    points = 16
+    chirps = 16
+    a, b, c = 3000, -40, 3
+
+    # TRIM_GAIN 256 and 16 chirps make e[s] equal the polynomial exactly
+    errors = [a + b * (2 * s - 15) + c * (2 * s - 15) ** 2 for s in range(16)]
+    phase_sums = [chirps * e for e in errors]
+    words, detail = qm.fit_receiver(phase_sums, [0] * 16, chirps, 256, adc_delay, 0, [0, 0, 0],
+                                    points, 1)
+    assert detail["errors"] == errors
+
+    def polynomial(j):
+        u = Fraction(4 * j + qm.time_origin(adc_delay), 5 * points)
+        return (a + b * u + c * u * u) / 256
+
+    v0 = qm.to_signed(words[0]) / 2 ** 20
+    d1 = qm.to_signed(words[1]) / 2 ** 24
+    d2 = qm.to_signed(words[2]) / 2 ** 32
+    expected_d1 = polynomial(1) - polynomial(0)
+    expected_d2 = polynomial(2) - 2 * polynomial(1) + polynomial(0)
+    print(f"delay {adc_delay}: v0 {v0:.6f} against {float(polynomial(0)):.6f}")
+    assert abs(v0 - polynomial(0)) < 1e-3
+    assert abs(d1 - expected_d1) < 1e-6
+    assert abs(d2 - expected_d2) < 1e-3 * abs(expected_d2)
+
+
+def test_fit_update_and_loop_shift():
+    phase_sums = [8 * 1000] * 16
+    first, _ = qm.fit_receiver(phase_sums, [0] * 16, 8, 1146, 100, 0, [0, 0, 0], 16, 1)
+    halved, _ = qm.fit_receiver(phase_sums, [0] * 16, 8, 1146, 100, 1, [0, 0, 0], 16, 1)
+    assert abs(qm.to_signed(halved[0]) * 2 - qm.to_signed(first[0])) <= 2
+    old = [qm.to_signed(word) for word in first[:3]]
+    second, _ = qm.fit_receiver(phase_sums, [0] * 16, 8, 1146, 100, 0, old, 16, 2)
+    assert qm.to_signed(second[0]) == 2 * qm.to_signed(first[0])
+    assert second[3] >> 24 == 2
+    assert (second[3] >> 16) & 0x1F == 8
+
+
+def test_gain_mean():
+    gain_sums = [8 * 983] * 16
+    words, detail = qm.fit_receiver([0] * 16, gain_sums, 8, 1146, 100, 0, [0, 0, 0], 16, 7)
+    assert detail["gain_mean"] == 983
+    assert words[3] == (7 << 24) | (8 << 16) | 983
+
+
+# Ramp
+
+def test_ramp_matches_polynomial():
+    rng = random.Random(3)
+    for _ in range(20):
+        v0 = rng.randint(-200 << 20, 200 << 20)
+        d1 = rng.randint(-1 << 22, 1 << 22)
+        d2 = rng.randint(-5000, 5000)
+        words = [qm.to_unsigned(v0), qm.to_unsigned(d1), qm.to_unsigned(d2)]
+        codes = qm.ramp_codes(words, 800, 800)
+        for j in (0, 1, 2, 17, 399, 799):
+            value = Fraction(v0, 1 << 20) + j * Fraction(d1, 1 << 24) + Fraction(j * (j - 1), 2) * Fraction(d2, 1 << 32)
+            expected = min(max(512 + math.floor(value + Fraction(1, 2)), 0), 1023)
+            assert codes[j] == expected
+
+
+def test_ramp_holds_after_length():
+    words = [0, qm.to_unsigned(1 << 24), 0]
+    codes = qm.ramp_codes(words, 10, 20)
+    assert codes[:11] == list(range(512, 523))
+    assert codes[11:] == [522] * 9
+
+
+def test_ramp_saturates():
+    assert qm.ramp_codes([qm.to_unsigned(600 << 20), 0, 0], 4, 4) == [1023] * 4
+    assert qm.ramp_codes([qm.to_unsigned(-600 << 20), 0, 0], 4, 4) == [0] * 4
+
+
+# DC removal
+
+def test_dc_removal_converges():
+    dc = qm.DcRemoval()
+    outputs = [dc.step(300, 1, 6) for _ in range(2000)]
+    assert outputs[0] == 300
+    assert abs(outputs[-1]) <= 1
+    assert dc.estimate(6) in (299, 300)
+
+
+def test_dc_removal_off():
+    dc = qm.DcRemoval()
+    assert [dc.step(-7, 0, 8) for _ in range(3)] == [-7, -7, -7]
+    assert dc.acc == 0
+
+
+# Closed loop
+
+def test_closed_loop_residual():
+    case = make_cases.workload()
+    block, _, fits, _ = make_cases.run_case(case, sigma=0.0)
+    block.configure(control=case.control | 4)
+    rng = make_cases.Lcg(99)
+    profile = 2
+    for _ in range(8):
+        bank, applied = block.chirp_start(profile)
+        assert applied == 1
+        codes = block.chirp_codes(profile, applied)
+        rows = make_cases.chirp_rows(rng, make_cases.RECEIVER_ERRORS, block.control,
+                                     block.profiles[profile], 2 * math.pi * rng.uniform(),
+                                     codes, block.trim_gain, sigma=0.0)
+        result = block.sample_chirp(rows, profile, bank, applied)
+    assert result is not None and not result["skipped"]
+
+    # without noise only the integer trim code is left in the residual
+    for receiver, detail in enumerate(result["details"]):
+        residual = [e / 256 for e in detail["errors"]]
+        print(f"receiver {receiver}: residual {min(residual):+.2f} to {max(residual):+.2f} code")
+        assert max(abs(e) for e in residual) < 0.75
+        assert abs(sum(residual) / len(residual)) < 0.3
+
+
+# Vector files
+
+def test_cases_are_current(tmp_path):
+    make_cases.main_for(str(tmp_path))
+    committed = make_cases.CASE_FOLDER
+    names = sorted(name for name in os.listdir(tmp_path) if name.endswith(".hex"))
+    assert names
+    for name in names:
+        assert filecmp.cmp(os.path.join(tmp_path, name), os.path.join(committed, name), shallow=False), name
