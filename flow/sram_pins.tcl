@@ -1,0 +1,151 @@
+# SRAM pin drivers
+
+# The wrappers drive the SRAMs' address and mask pins from strong inverters, which meet the pins'
+# 40 ps slew limit only with a few microns of wire and a sharp input edge that no register gives
+# into their load. Each driver is set on the free site nearest its pin, just outside the halo, a
+# strong buffer is put ahead of each one whose input moves, and all of them keep their cells and
+# places through the repairs.
+
+# Return the inverters and buffers that drive the address and mask pins of the SRAMs, each with
+# its macro and pin
+proc sram_pin_drivers {} {
+  set drivers {}
+  set seen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^(addr|wmask)[0-9]} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set cell [$driver getInst]
+        if {[$driver isOutputSignal] && [regexp {__(clk)?(inv|buf)_[0-9]+$} [[$cell getMaster] getName]] && $cell ni $seen} {
+          lappend drivers [list $cell $inst $iterm]
+          lappend seen $cell
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+# Record the fixed cells of every row as taken stretches, by the rows' bottom edge
+proc row_occupancy {} {
+  global row_taken row_segments
+  array unset row_taken
+  array unset row_segments
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    lappend row_segments([$box yMin]) [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    set row_taken([$box yMin]) {}
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[info exists row_taken([$box yMin])]} {
+      lappend row_taken([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# Set a cell on the free site nearest the point x y, in database units, searching rows up to
+# reach away, and fix it there
+proc set_on_free_site {inst x y reach} {
+  global row_taken row_segments
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row_y [array names row_segments] {
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy > $reach} {
+      continue
+    }
+    foreach segment $row_segments($row_y) {
+      lassign $segment left right orient site
+      set taken [lsort -integer -index 0 $row_taken($row_y)]
+      # Try the site nearest x, then the ends of the gaps around it
+      set candidates [list [expr {$left + round(double($x - $left) / $site) * $site}]]
+      foreach stretch $taken {
+        lappend candidates [lindex $stretch 1] [expr {[lindex $stretch 0] - $width}]
+      }
+      foreach candidate $candidates {
+        if {$candidate < $left || $candidate + $width > $right} {
+          continue
+        }
+        set clear 1
+        foreach stretch $taken {
+          if {$candidate < [lindex $stretch 1] && [lindex $stretch 0] < $candidate + $width} {
+            set clear 0
+            break
+          }
+        }
+        set cost [expr {abs($candidate - $x) + $dy}]
+        if {$clear && ($best eq "" || $cost < [lindex $best 0])} {
+          set best [list $cost $candidate $row_y $orient]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "sram_pins: no free site near [$inst getName]"
+  }
+  lassign $best cost left bottom orient
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  lappend row_taken($bottom) [list $left [expr {$left + $width}]]
+}
+
+set pin_drivers [sram_pin_drivers]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {int($macro_halo * $dbu)}]
+set reach [expr {int($sram_driver_reach * $dbu)}]
+row_occupancy
+
+# drivers
+foreach entry [lsort -index 0 $pin_drivers] {
+  lassign $entry driver macro iterm
+  set box [$macro getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$driver getMaster] getWidth]
+  set height [[$driver getMaster] getHeight]
+  set gaps [dict create W [expr {$x - [$box xMin]}] E [expr {[$box xMax] - $x}] S [expr {$y - [$box yMin]}] N [expr {[$box yMax] - $y}]]
+  switch [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] {
+    W { set_on_free_site $driver [expr {[$box xMin] - $halo - $width}] [expr {$y - $height / 2}] $reach }
+    E { set_on_free_site $driver [expr {[$box xMax] + $halo}] [expr {$y - $height / 2}] $reach }
+    S { set_on_free_site $driver [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - $height}] $reach }
+    N { set_on_free_site $driver [expr {$x - $width / 2}] [expr {[$box yMax] + $halo}] $reach }
+  }
+}
+
+# buffers
+set protected {}
+set buffers 0
+foreach entry $pin_drivers {
+  set driver [lindex $entry 0]
+  lappend protected [get_cells [$driver getName]]
+  set source ""
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [[$iterm getInst] getMaster]
+    }
+  }
+  if {$source eq "" || [string match "*conb*" [$source getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -buffer_cell $sram_driver_buffer -load_pins [get_pins "[$driver getName]/A"] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_pin_buffer -net_name sram_pin_net]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set_on_free_site $buffer $x $y $reach
+  lappend protected [get_cells [$buffer getName]]
+  incr buffers
+}
+set_dont_touch $protected
+puts "sram_pins: [llength $pin_drivers] drivers set at their pins, $buffers buffers ahead of them"
