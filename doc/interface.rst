@@ -187,7 +187,13 @@ the gap.
 A request whose node is 0x51 is answered in place: its header leaves with the response bit set and the
 error and busy bits filled in, and its payload is replaced by the register's value (a read), or by the
 register's value after the write (a write; the old value when the write was refused). A write takes
-effect in the cycle its payload passes. Responses, requests for other nodes and their payloads pass
+effect in the cycle its payload passes, and a read returns the value at that cycle. Because the header
+leaves before its payload arrives, the header's error and busy bits report only what the header decides:
+an unmapped address, a read-only register, or a ``FETCH_ADDRESS`` write while a fetch is open (error and
+busy). A write refused for its value (``CONTROL`` fields out of range, a fetch to domain 3, to a domain
+in reset or to a domain with a late answer outstanding) changes nothing, and its response payload
+returns the unchanged register; a refused fetch also sets fetch error and clears fetch ready in
+``STATUS``. Bits written to unused fields read back as 0. Responses, requests for other nodes and their payloads pass
 unchanged. While the clk_ring domain is in reset, flits are dropped and ``ring_out_valid`` is 0; the
 first flit after the reset ends is taken normally.
 
@@ -326,15 +332,16 @@ Only one fetch is open at a time.
    * - a fetch is open
      - refused with error and busy; the open fetch goes on
    * - a late answer from that domain is outstanding
-     - refused with error and busy; fetches to the other domains are taken
+     - refused; fetch error in ``STATUS``; fetches to the other domains are taken
    * - domain 3, or the domain is in reset
-     - refused with error
+     - refused; fetch error in ``STATUS``
 
 An open fetch is closed by its answer (fetch ready) or after ``FETCH_TIMEOUT`` cycles (fetch error);
 a domain whose reset starts while its fetch is open closes it with fetch error at once. After a
 time-out the domain's answer is still on its way: the domain is marked outstanding until that answer
 arrives, and the answer is then discarded. Answers carry the fetch's tag, so no answer is ever taken
-for a later fetch.
+for a later fetch. Tags run from 1 to 15 for each domain; a domain answers with tag 0 after its own
+reset, which matches no fetch. An answer with its error bit set closes the fetch with fetch error.
 
 .. list-table:: Fetch addresses
    :header-rows: 1
@@ -398,7 +405,11 @@ stopped, the reset waits for the clock. While a domain is in reset it takes no s
 configuration or crossing word.
 
 After ``rst_n`` rises, each domain's reset ends at the second rising edge of its clock, and the third
-edge is the first that takes a sample, strobe or flit. After a ``SOFT_RESET`` bit is cleared, the
+edge is the first that takes a strobe or a flit. The ADC port waits longer: the FIFO's write half takes
+samples only after it has seen the read half leave its reset and then waits one edge more, so with
+``clk_dsp`` running the first sample is taken between the fifth and the eighth ``clk_adc`` edge after
+``rst_n`` rises, depending on the two clocks' phases, and every later valid sample is taken. Samples
+before that are ignored. After a ``SOFT_RESET`` bit is cleared, the
 domain's ready bit in ``STATUS`` rises once its reset has ended, and the domain takes transfers from then
 on. What each reset alone does is in the plan, `Resets`.
 

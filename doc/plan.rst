@@ -237,7 +237,8 @@ shift arithmetic:
 ``round`` is half away from zero, and the weights are exact integer divisions of integers. ``sat32``,
 ``sat20`` and ``sat16`` clamp symmetrically to +-(2^(n-1) - 1). The status word's bits 23:21 are 0, and
 its fit sequence is the low byte of the count of committed fits, this one included, so the first fit
-writes 1. The fit uses the ``TRIM_GAIN``, ``adc_delay`` and ``loop_shift`` in force when it runs. The fit
+writes 1. The fit uses the ``TRIM_GAIN``, ``adc_delay`` and ``loop_shift`` in force at the round's end. A round ends
+when its chirp count reaches at least ``average_chirps``. The fit
 writes the four words of every receiver to bank not-b and then commits {valid, bank not-b} for p.
 The weights fit e(u) = a + b*u + c*u^2 by least squares over the segment centres. The sample in
 segment s has u = (2t - 255) / ``FFT_POINTS`` for sample index t, and a trim code output j cycles
@@ -254,7 +255,11 @@ fit is skipped and counted, because the ramp could be loading from it. A round t
 used and measurements taken with and without coefficients never mix.
 
 The fit reads a round's sums in address order, starting within eight cycles of the round's last write
-and taking at least one word every two cycles. The framer also holds the next chirp's binning while
+and taking the next pair of words (phase and gain) within twelve cycles of the previous one; the design
+takes one pair every eight cycles and finishes a fit, round to commit, in about 570 cycles at 16 points.
+The next round of the same profile writes segment s of receiver r no earlier than 16 x (16r + s + 1)
+cycles after the last write, so the fit always reads a word first, and an assertion in the estimator
+checks it. The framer also holds the next chirp's binning while
 ``sums_hold`` is 1, so the next round never overwrites a sum before the fit has read it.
 
 Ramp
@@ -269,6 +274,10 @@ edges acc0 += acc1 and acc1 += d2, and then they hold. So code j, for j = 0 to `
 polynomial at j, and code ``ramp_length`` holds until the next chirp-start edge. The code register takes
 ``sat10(512 + ((acc0 + 2^31) >>> 32))`` at the next edge and the output register the edge after, so
 the first corrected code is on ``trim*`` at E3. An unapplied chirp drives 512 from E3.
+
+A chirp start with no strobe since the previous chirp start runs neutral, so old shadows are never
+used twice; an unapplied chirp loads zero accumulators and gives exactly 512. The accumulators wrap
+modulo 2^48.
 
 The ramp takes a commit for a profile only outside that profile's window, from its strobe to its
 chirp-start edge; a commit that arrives inside the window waits for the window to close. Each

@@ -1,0 +1,98 @@
+// Clock gating and reset distribution
+
+module qec_clock_reset (
+  input  logic       clk_dsp,
+  input  logic       clk_adc,
+  input  logic       clk_ramp,
+  input  logic       clk_ring,
+  input  logic       rst_n,
+  input  logic       scan_mode,
+  input  logic       soft_reset_dsp,
+  input  logic       soft_reset_adc,
+  input  logic       soft_reset_ramp,
+  input  logic       dsp_clock_enable,
+  output logic       clk_dsp_gated,
+  output logic       rst_dsp_aon_n,
+  output logic       rst_dsp_n,
+  output logic [3:0] rst_dsp_region_n,
+  output logic       rst_fifo_read_n,
+  output logic       rst_adc_n,
+  output logic       rst_adc_por_n,
+  output logic       rst_ramp_n,
+  output logic       rst_ramp_por_n,
+  output logic       rst_ring_n
+);
+
+  logic [3:0] region_q;
+  logic       ring_q;
+
+  // root gate, held open in scan mode
+  qec_clock_gate u_dsp_gate (
+    .clk         (clk_dsp),
+    .enable      (dsp_clock_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (clk_dsp_gated)
+  );
+
+  // clk_dsp domain and always-on group
+  qec_reset_sync u_dsp_reset (
+    .clk          (clk_dsp),
+    .rst_n        (rst_n),
+    .soft_reset   (soft_reset_dsp),
+    .scan_mode    (scan_mode),
+    .domain_rst_n (rst_dsp_n),
+    .por_rst_n    (rst_dsp_aon_n)
+  );
+
+  // One register per floorplan region keeps each recovery path inside its region. Each has its own
+  // scan bypass, because a shifted zero would otherwise clear the whole region.
+  always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
+    if (!rst_dsp_n)
+      region_q <= '0;
+    else
+      region_q <= '1;
+  end
+
+  assign rst_dsp_region_n = scan_mode ? {4{rst_n}} : region_q;
+
+  // FIFO read half, cleared with the clk_adc domain
+  qec_reset_sync u_fifo_read_reset (
+    .clk          (clk_dsp),
+    .rst_n        (rst_n),
+    .soft_reset   (soft_reset_adc),
+    .scan_mode    (scan_mode),
+    .domain_rst_n (rst_fifo_read_n),
+    .por_rst_n    ()
+  );
+
+  // clk_adc domain
+  qec_reset_sync u_adc_reset (
+    .clk          (clk_adc),
+    .rst_n        (rst_n),
+    .soft_reset   (soft_reset_adc),
+    .scan_mode    (scan_mode),
+    .domain_rst_n (rst_adc_n),
+    .por_rst_n    (rst_adc_por_n)
+  );
+
+  // clk_ramp domain
+  qec_reset_sync u_ramp_reset (
+    .clk          (clk_ramp),
+    .rst_n        (rst_n),
+    .soft_reset   (soft_reset_ramp),
+    .scan_mode    (scan_mode),
+    .domain_rst_n (rst_ramp_n),
+    .por_rst_n    (rst_ramp_por_n)
+  );
+
+  // clk_ring domain has no soft reset
+  qec_sync u_ring_reset_sync (
+    .clk   (clk_ring),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (ring_q)
+  );
+
+  assign rst_ring_n = scan_mode ? rst_n : ring_q;
+
+endmodule

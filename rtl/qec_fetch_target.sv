@@ -1,0 +1,66 @@
+// Fetch window, domain side
+
+module qec_fetch_target (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  qec_pkg::fetch_request_t  request_value,
+  input  logic                     request_update,
+  output logic                     read_request,
+  output logic [11:0]              read_address,
+  input  logic                     read_done,
+  input  logic [31:0]              read_data,
+  output qec_pkg::fetch_response_t response_value,
+  output logic                     busy
+);
+
+  qec_pkg::fetch_request_t waiting_q;
+  logic                    waiting_valid_q;
+  logic                    open_q;
+  logic [3:0]              tag_q;
+  logic                    issue;
+
+  // hold a request that arrives while a read is open
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_q       <= '0;
+      waiting_valid_q <= 1'b0;
+    end else if (request_update) begin
+      waiting_q       <= request_value;
+      waiting_valid_q <= 1'b1;
+    end else if (issue) begin
+      waiting_valid_q <= 1'b0;
+    end
+  end
+
+  assign issue = waiting_valid_q & ~open_q;
+
+  // one read at a time
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_request <= 1'b0;
+      read_address <= '0;
+      tag_q        <= '0;
+      open_q       <= 1'b0;
+    end else begin
+      read_request <= issue;
+      if (issue) begin
+        read_address <= waiting_q.address;
+        tag_q        <= waiting_q.tag;
+        open_q       <= 1'b1;
+      end else if (read_done) begin
+        open_q <= 1'b0;
+      end
+    end
+  end
+
+  // answer with the tag of the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      response_value <= '0;
+    else if (open_q & read_done)
+      response_value <= {tag_q, 1'b0, read_data};
+  end
+
+  assign busy = waiting_valid_q | open_q;
+
+endmodule

@@ -1,0 +1,437 @@
+// FIFO read side, frame-buffer writer and binning feed
+
+module qec_framer
+  import qec_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       clk_free,
+  input  logic                                       rst_n,
+  input  logic                                       rst_fifo_n,
+  input  logic                                       rst_aon_n,
+  input  logic [4:0]                                 write_pointer_gray,
+  input  logic                                       write_ready,
+  input  logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words,
+  output logic [4:0]                                 read_pointer_gray,
+  output logic                                       read_ready,
+  output logic                                       fifo_pending,
+  input  chirp_event_t                               event_value,
+  input  logic                                       event_update,
+  input  logic                                       measure_enable,
+  input  logic                                       sums_hold,
+  output logic                                       fb_write_enable,
+  output logic [8:0]                                 fb_write_address,
+  output logic [RECEIVERS-1:0][31:0]                 fb_write_data,
+  output logic [RECEIVERS-1:0]                       fb_read_enable,
+  output logic [8:0]                                 fb_read_address,
+  input  logic [RECEIVERS-1:0][31:0]                 fb_read_data,
+  input  logic                                       fft_phase_zero,
+  output logic                                       fft_valid,
+  output logic signed [11:0]                         fft_re,
+  output logic signed [11:0]                         fft_im,
+  output logic [TAG_WIDTH-1:0]                       fft_tag,
+  output logic                                       busy,
+  output logic [15:0]                                chirps_binned,
+  output logic [15:0]                                chirps_dropped,
+  output logic [15:0]                                chirp_cycles
+);
+
+  localparam int POINT_BITS = $clog2(FFT_POINTS);
+  localparam int FEED_LATENCY = 5;
+  localparam int FEED_STAGES = FEED_LATENCY - 1;
+  localparam logic [POINT_BITS-1:0] START_PHASE = POINT_BITS'(FFT_POINTS - FEED_LATENCY);
+  localparam logic [9:0] LAST_ISSUE = 10'(RECEIVERS * CHIRP_SAMPLES - 1);
+
+  typedef enum logic [1:0] {
+    HALF_FREE,
+    HALF_FILLING,
+    HALF_FULL,
+    HALF_BINNING
+  } half_state_t;
+
+  typedef struct packed {
+    logic       applied;
+    logic       bank;
+    logic [2:0] profile;
+  } chirp_meta_t;
+
+  typedef struct packed {
+    logic                  valid;
+    logic [1:0]            receiver;
+    logic [TAG_WIDTH-1:0]  tag;
+  } feed_stage_t;
+
+  // FIFO read side
+  logic [4:0]                 write_pointer_sync;
+  logic [4:0]                 write_pointer_delayed_q;
+  logic                       write_ready_sync;
+  logic                       read_run_q;
+  logic [4:0]                 read_binary_q;
+  logic [4:0]                 read_binary_next;
+  logic [4:0]                 read_gray_q;
+  logic                       words_waiting;
+  logic                       accept_q;
+  logic                       pop;
+  logic [FIFO_WORD_BITS-1:0]  word_q;
+  logic                       word_valid_q;
+
+  // chirp writer
+  logic                       word_first;
+  logic                       start_chirp;
+  logic                       continue_chirp;
+  logic                       cut_short;
+  logic                       event_available;
+  chirp_meta_t                event_now;
+  chirp_meta_t                event_q;
+  logic                       fresh_q;
+  logic [1:0]                 half_free;
+  logic                       take_half;
+  logic                       accept_chirp;
+  logic                       drop_new;
+  logic                       last_sample;
+  logic                       writing_q;
+  logic                       write_half_q;
+  logic [7:0]                 write_index_q;
+  half_state_t [1:0]          half_state_q;
+  chirp_meta_t [1:0]          half_meta_q;
+  logic                       older_q;
+  logic [1:0]                 drop_count;
+  logic [15:0]                dropped_q;
+
+  // binning feed
+  logic [POINT_BITS-1:0]      phase_now;
+  logic [POINT_BITS-1:0]      phase_q;
+  logic                       phase_known_q;
+  logic [1:0]                 full_mask;
+  logic                       bin_select;
+  logic                       bin_start;
+  logic                       bin_active_q;
+  logic                       bin_half_q;
+  logic [9:0]                 bin_count_q;
+  logic                       issue;
+  logic [9:0]                 issue_count;
+  logic                       span_first;
+  logic                       span_last;
+  logic                       span_active_q;
+  logic [15:0]                span_q;
+  logic [15:0]                chirp_cycles_q;
+  logic                       issue_half;
+  logic                       issue_last;
+  logic [1:0]                 issue_receiver;
+  logic [SEGMENT_BITS-1:0]    issue_segment;
+  chirp_meta_t                issue_meta;
+  feed_stage_t                issue_stage;
+  feed_stage_t [FEED_STAGES-1:0] feed_q;
+  logic                       feed_busy;
+  logic [31:0]                feed_word;
+  logic [15:0]                binned_q;
+
+  // Both synchronizers stay on the power-on reset, so a low write_ready here is always a real one.
+  qec_sync #(.WIDTH(5)) u_write_pointer_sync (
+    .clk   (clk_free),
+    .rst_n (rst_aon_n),
+    .d     (write_pointer_gray),
+    .q     (write_pointer_sync)
+  );
+
+  qec_sync u_write_ready_sync (
+    .clk   (clk_free),
+    .rst_n (rst_aon_n),
+    .d     (write_ready),
+    .q     (write_ready_sync)
+  );
+
+  // Use the write pointer one cycle later than write_ready. A write-half reset moves several pointer bits
+  // at once, and the delay lets its write_ready low arrive first, so such a pointer is never trusted.
+  always_ff @(posedge clk_free or negedge rst_aon_n) begin
+    if (!rst_aon_n)
+      write_pointer_delayed_q <= '0;
+    else
+      write_pointer_delayed_q <= write_pointer_sync;
+  end
+
+  assign words_waiting = read_run_q & write_ready_sync & (write_pointer_delayed_q != read_gray_q);
+  assign fifo_pending  = (read_run_q ^ write_ready_sync) | words_waiting;
+
+  // The read pointer follows the write half. When write_ready falls the read half clears its pointer and
+  // answers with read_ready low, and the write half starts again only after that answer. A clk_dsp soft
+  // reset leaves this state alone.
+  assign read_binary_next = read_binary_q + 5'd1;
+
+  always_ff @(posedge clk or negedge rst_aon_n) begin
+    if (!rst_aon_n) begin
+      read_run_q    <= 1'b0;
+      read_binary_q <= '0;
+      read_gray_q   <= '0;
+    end else if (read_run_q & ~write_ready_sync) begin
+      read_run_q    <= 1'b0;
+      read_binary_q <= '0;
+      read_gray_q   <= '0;
+    end else if (~read_run_q & write_ready_sync) begin
+      read_run_q <= 1'b1;
+    end else if (pop) begin
+      read_binary_q <= read_binary_next;
+      read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  assign read_pointer_gray = read_gray_q;
+  assign read_ready        = read_run_q;
+
+  // pop at most one word per cycle, none while in reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_q     <= 1'b0;
+      word_valid_q <= 1'b0;
+    end else begin
+      accept_q     <= 1'b1;
+      word_valid_q <= pop;
+    end
+  end
+
+  assign pop = words_waiting & accept_q;
+
+  always_ff @(posedge clk) begin
+    if (pop)
+      word_q <= fifo_words[read_binary_q[3:0]];
+  end
+
+  // classify the word; after a reset nothing is written before the next first sample
+  assign word_first     = word_q[FIFO_WORD_BITS-1];
+  assign start_chirp    = word_valid_q & word_first;
+  assign continue_chirp = word_valid_q & ~word_first & writing_q;
+  assign cut_short      = start_chirp & writing_q;
+  assign last_sample    = continue_chirp & (write_index_q == 8'hFF);
+
+  // latest chirp-start event
+  assign event_available = event_update | fresh_q;
+  assign event_now       = event_update ? {event_value.applied, event_value.bank, event_value.profile} : event_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_q <= '0;
+      fresh_q <= 1'b0;
+    end else begin
+      if (event_update)
+        event_q <= {event_value.applied, event_value.bank, event_value.profile};
+      if (start_chirp)
+        fresh_q <= 1'b0;
+      else if (event_update)
+        fresh_q <= 1'b1;
+    end
+  end
+
+  // choose a half for a new chirp
+  for (genvar half = 0; half < 2; half++) begin : g_half_free
+    assign half_free[half] = (half_state_q[half] == HALF_FREE) | (cut_short & (write_half_q == 1'(half)));
+  end
+
+  assign take_half    = ~half_free[0];
+  assign accept_chirp = start_chirp & measure_enable & event_available & (|half_free);
+  assign drop_new     = start_chirp & measure_enable & ~(event_available & (|half_free));
+  assign drop_count   = {1'b0, cut_short} + {1'b0, drop_new};
+
+  // chirp writer state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writing_q     <= 1'b0;
+      write_half_q  <= 1'b0;
+      write_index_q <= '0;
+    end else if (accept_chirp) begin
+      writing_q     <= 1'b1;
+      write_half_q  <= take_half;
+      write_index_q <= 8'd1;
+    end else if (start_chirp | last_sample) begin
+      writing_q <= 1'b0;
+    end else if (continue_chirp) begin
+      write_index_q <= write_index_q + 8'd1;
+    end
+  end
+
+  // frame-buffer write port, all four receivers at one address
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fb_write_enable <= 1'b0;
+    else
+      fb_write_enable <= accept_chirp | continue_chirp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_chirp)
+      fb_write_address <= {take_half, 8'd0};
+    else
+      fb_write_address <= {write_half_q, write_index_q};
+    for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+      fb_write_data[receiver] <= {{4{word_q[24*receiver+23]}}, word_q[24*receiver+23 -: 12],
+                                  {4{word_q[24*receiver+11]}}, word_q[24*receiver+11 -: 12]};
+    end
+  end
+
+  // half states; the writer and the feed never touch the same half in one cycle
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_state_q[half] <= HALF_FREE;
+        half_meta_q[half]  <= '0;
+      end else if (accept_chirp & (take_half == 1'(half))) begin
+        half_state_q[half] <= HALF_FILLING;
+        half_meta_q[half]  <= event_now;
+      end else if (cut_short & (write_half_q == 1'(half))) begin
+        half_state_q[half] <= HALF_FREE;
+      end else if (last_sample & (write_half_q == 1'(half))) begin
+        half_state_q[half] <= HALF_FULL;
+      end else if (bin_start & (bin_select == 1'(half))) begin
+        half_state_q[half] <= HALF_BINNING;
+      end else if (issue_last & (issue_half == 1'(half))) begin
+        half_state_q[half] <= HALF_FREE;
+      end
+    end
+  end
+
+  // remember which full half arrived first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      older_q <= 1'b0;
+    else if (last_sample & (half_state_q[~write_half_q] != HALF_FULL))
+      older_q <= write_half_q;
+  end
+
+  // dropped chirps, saturating
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      dropped_q <= '0;
+    else if (drop_count != 2'd0)
+      dropped_q <= (dropped_q > 16'hFFFF - 16'(drop_count)) ? 16'hFFFF : dropped_q + 16'(drop_count);
+  end
+
+  assign chirps_dropped = dropped_q;
+
+  // Track the FFT's free-running phase so the first sample of a chirp lands where phase_zero is 1.
+  assign phase_now = fft_phase_zero ? '0 : phase_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q       <= '0;
+      phase_known_q <= 1'b0;
+    end else begin
+      phase_q <= phase_now + 1'b1;
+      if (fft_phase_zero)
+        phase_known_q <= 1'b1;
+    end
+  end
+
+  // start binning the older full half
+  assign full_mask  = {half_state_q[1] == HALF_FULL, half_state_q[0] == HALF_FULL};
+  assign bin_select = (&full_mask) ? older_q : full_mask[1];
+  assign bin_start  = ~bin_active_q & (|full_mask) & ~sums_hold & phase_known_q & (phase_now == START_PHASE);
+
+  // one read per cycle for 1,024 cycles, receivers 0 to 3
+  assign issue          = bin_start | bin_active_q;
+  assign issue_count    = bin_start ? 10'd0 : bin_count_q;
+  assign issue_half     = bin_start ? bin_select : bin_half_q;
+  assign issue_last     = issue & (issue_count == LAST_ISSUE);
+  assign issue_receiver = issue_count[9:8];
+  assign issue_segment  = issue_count[7:POINT_BITS];
+  assign issue_meta     = half_meta_q[issue_half];
+
+  assign issue_stage.valid    = issue;
+  assign issue_stage.receiver = issue_receiver;
+  assign issue_stage.tag      = {issue_meta.applied, issue_meta.bank, issue_meta.profile, issue_receiver,
+                                 issue_segment, (issue_receiver == 2'd3) & (&issue_segment)};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_active_q   <= 1'b0;
+      bin_half_q     <= 1'b0;
+      bin_count_q    <= '0;
+      fb_read_enable <= '0;
+    end else begin
+      if (issue) begin
+        bin_active_q <= ~issue_last;
+        bin_half_q   <= issue_half;
+        bin_count_q  <= issue_count + 10'd1;
+      end
+      fb_read_enable <= issue ? RECEIVERS'(1) << issue_receiver : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue)
+      fb_read_address <= {issue_half, issue_count[7:0]};
+  end
+
+  // binned chirps, saturating
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      binned_q <= '0;
+    else if (issue_last & (binned_q != 16'hFFFF))
+      binned_q <= binned_q + 16'd1;
+  end
+
+  assign chirps_binned = binned_q;
+
+  // follow each read to the capture register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_q <= '0;
+    end else begin
+      feed_q[0] <= issue_stage;
+      for (int stage = 1; stage < FEED_STAGES; stage++)
+        feed_q[stage] <= feed_q[stage-1];
+    end
+  end
+
+  // present the sample to the FFT
+  assign feed_word = fb_read_data[feed_q[FEED_STAGES-1].receiver];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_valid <= 1'b0;
+      fft_re    <= '0;
+      fft_im    <= '0;
+      fft_tag   <= '0;
+    end else begin
+      fft_valid <= feed_q[FEED_STAGES-1].valid;
+      if (feed_q[FEED_STAGES-1].valid) begin
+        fft_re  <= feed_word[27:16];
+        fft_im  <= feed_word[11:0];
+        fft_tag <= feed_q[FEED_STAGES-1].tag;
+      end
+    end
+  end
+
+  // length of the last binned chirp at the FFT input, first to last sample
+  assign span_first = fft_valid & fft_phase_zero & (fft_tag[SEGMENT_BITS+2:1] == '0);
+  assign span_last  = fft_valid & fft_tag[0] & (phase_now == POINT_BITS'(FFT_POINTS - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_active_q  <= 1'b0;
+      span_q         <= '0;
+      chirp_cycles_q <= '0;
+    end else begin
+      if (span_first) begin
+        span_active_q <= 1'b1;
+        span_q        <= 16'd2;
+      end else if (span_active_q & (span_q != 16'hFFFF)) begin
+        span_q <= span_q + 16'd1;
+      end
+      if (span_last & span_active_q) begin
+        span_active_q  <= 1'b0;
+        chirp_cycles_q <= span_q;
+      end
+    end
+  end
+
+  assign chirp_cycles = chirp_cycles_q;
+
+  // activity for the wake logic
+  always_comb begin
+    feed_busy = fft_valid;
+    for (int stage = 0; stage < FEED_STAGES; stage++)
+      feed_busy = feed_busy | feed_q[stage].valid;
+  end
+
+  assign busy = (half_state_q[0] != HALF_FREE) | (half_state_q[1] != HALF_FREE) | bin_active_q | feed_busy
+              | word_valid_q | words_waiting;
+
+endmodule

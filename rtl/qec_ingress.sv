@@ -1,0 +1,246 @@
+// ADC capture, DC removal and FIFO write side
+
+module qec_ingress
+  import qec_pkg::*;
+(
+  input  logic                                       clk,
+  input  logic                                       rst_n,
+  input  logic [RECEIVERS-1:0][11:0]                 adc_i,
+  input  logic [RECEIVERS-1:0][11:0]                 adc_q,
+  input  logic                                       adc_valid,
+  input  adc_config_t                                config_value,
+  input  logic [4:0]                                 read_pointer_gray,
+  input  logic                                       read_ready,
+  output logic [4:0]                                 write_pointer_gray,
+  output logic                                       write_ready,
+  output logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words,
+  input  logic                                       stop_request,
+  output logic                                       stop_ack,
+  input  logic                                       fetch_request,
+  input  logic [11:0]                                fetch_address,
+  output logic                                       fetch_done,
+  output logic [31:0]                                fetch_data
+);
+
+  localparam int CHANNELS = 2 * RECEIVERS;
+
+  logic [CHANNELS-1:0][11:0]  channel_sample;
+  logic [CHANNELS-1:0][11:0]  channel_output;
+  logic [CHANNELS-1:0][11:0]  dc_levels;
+  logic                       take;
+  logic                       first;
+  logic                       full;
+  logic                       lose;
+  logic                       write;
+  logic [FIFO_WORD_BITS-1:0]  fifo_word;
+  logic [7:0]                 sample_count_q;
+  logic                       valid_last_q;
+  logic                       dropping_q;
+  logic [15:0]                overflow_chirps_q;
+  logic [15:0]                samples_accepted_q;
+  logic [4:0]                 write_binary_q;
+  logic [4:0]                 write_binary_next;
+  logic [4:0]                 write_gray_q;
+  logic [4:0]                 read_pointer_sync;
+  logic                       read_ready_sync;
+  logic                       flushed_q;
+  logic                       write_ready_q;
+  logic                       stop_sync;
+  logic                       stop_ack_q;
+  logic                       fetch_done_q;
+  logic [31:0]                fetch_data_q;
+  logic [31:0]                fetch_value;
+
+  // channel order: I then Q of each receiver
+  for (genvar receiver = 0; receiver < RECEIVERS; receiver++) begin : g_channel_map
+    assign channel_sample[2*receiver]   = adc_i[receiver];
+    assign channel_sample[2*receiver+1] = adc_q[receiver];
+  end
+
+  // DC removal, combinational from the pins to the FIFO storage
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_dc
+    logic signed [11:0] sample;
+    logic signed [19:0] dc_acc_q;
+    logic signed [11:0] dc_level;
+    logic signed [12:0] corrected;
+    logic signed [19:0] scaled;
+    logic signed [20:0] difference;
+    logic signed [20:0] step;
+    logic signed [21:0] dc_next;
+    logic        [11:0] output_value;
+
+    assign sample   = channel_sample[channel];
+    assign dc_level = dc_acc_q[19:8];
+
+    // subtract the integer part of the estimate and saturate
+    assign corrected = 13'(sample) - 13'(dc_level);
+
+    always_comb begin
+      if (!config_value.dc_enable)
+        output_value = sample;
+      else if (corrected > 13'sd2047)
+        output_value = 12'h7FF;
+      else if (corrected < -13'sd2048)
+        output_value = 12'h800;
+      else
+        output_value = corrected[11:0];
+    end
+
+    assign channel_output[channel] = output_value;
+
+    // move the estimate toward the sample by 2^-dc_shift
+    assign scaled     = {sample, 8'h00};
+    assign difference = 21'(scaled) - 21'(dc_acc_q);
+    assign step       = difference >>> config_value.dc_shift;
+    assign dc_next    = 22'(dc_acc_q) + 22'(step);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        dc_acc_q <= '0;
+      else if (take & config_value.dc_enable)
+        dc_acc_q <= dc_next[19:0];
+    end
+
+    assign dc_levels[channel] = dc_level;
+  end
+
+  // word order: first, then I and Q of receivers 3 down to 0
+  assign fifo_word[FIFO_WORD_BITS-1] = first;
+
+  for (genvar receiver = 0; receiver < RECEIVERS; receiver++) begin : g_word
+    assign fifo_word[24*receiver+23 -: 12] = channel_output[2*receiver];
+    assign fifo_word[24*receiver+11 -: 12] = channel_output[2*receiver+1];
+  end
+
+  // handshake with the read half: start only after it has cleared its pointer
+  qec_sync #(.WIDTH(5)) u_read_pointer_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (read_pointer_gray),
+    .q     (read_pointer_sync)
+  );
+
+  // Reset this synchronizer to 1 so that only a low seen after the reset counts as the read half's answer.
+  qec_sync #(.RESET_VALUE(1'b1)) u_read_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (read_ready),
+    .q     (read_ready_sync)
+  );
+
+  // Wait one more cycle after the answer so that the pointer synchronizer holds the cleared read pointer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushed_q     <= 1'b0;
+      write_ready_q <= 1'b0;
+    end else begin
+      if (!read_ready_sync)
+        flushed_q <= 1'b1;
+      write_ready_q <= flushed_q;
+    end
+  end
+
+  assign write_ready = write_ready_q;
+
+  // sample acceptance
+  assign take  = adc_valid & write_ready_q;
+  assign first = (sample_count_q == 8'd0);
+  assign full  = (write_gray_q == {~read_pointer_sync[4:3], read_pointer_sync[2:0]});
+  assign lose  = take & full & (first | ~dropping_q);
+  assign write = take & ~full & (first | ~dropping_q);
+
+  // chirp position and overflow state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count_q <= '0;
+      valid_last_q   <= 1'b0;
+      dropping_q     <= 1'b0;
+    end else begin
+      valid_last_q <= adc_valid;
+      if (!take)
+        sample_count_q <= '0;
+      else
+        sample_count_q <= sample_count_q + 8'd1;
+      if (take & (first | full))
+        dropping_q <= full;
+    end
+  end
+
+  // status counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_chirps_q  <= '0;
+      samples_accepted_q <= '0;
+    end else begin
+      if (lose & (overflow_chirps_q != 16'hFFFF))
+        overflow_chirps_q <= overflow_chirps_q + 16'd1;
+      if (write)
+        samples_accepted_q <= samples_accepted_q + 16'd1;
+    end
+  end
+
+  // FIFO storage, written at the capturing edge
+  always_ff @(posedge clk) begin
+    if (write)
+      fifo_words[write_binary_q[3:0]] <= fifo_word;
+  end
+
+  assign write_binary_next = write_binary_q + 5'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_binary_q <= '0;
+      write_gray_q   <= '0;
+    end else if (write) begin
+      write_binary_q <= write_binary_next;
+      write_gray_q   <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  assign write_pointer_gray = write_gray_q;
+
+  // stop handshake
+  qec_sync u_stop_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (stop_request),
+    .q     (stop_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stop_ack_q <= 1'b0;
+    else
+      stop_ack_q <= stop_sync & ((sample_count_q == 8'd0) | ~valid_last_q);
+  end
+
+  assign stop_ack = stop_ack_q;
+
+  // fetch window
+  always_comb begin
+    fetch_value = 32'hDEAD_0000 | {20'h00000, fetch_address};
+    if (fetch_address == 12'h000)
+      fetch_value = {16'h0000, overflow_chirps_q};
+    else if (fetch_address == 12'h001)
+      fetch_value = {16'h0000, samples_accepted_q};
+    else if (fetch_address == 12'h002)
+      fetch_value = {24'h000000, config_value.dc_shift, config_value.dc_enable, 3'b000};
+    else if (fetch_address[11:3] == 9'h002)
+      fetch_value = 32'(signed'(dc_levels[fetch_address[2:0]]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_done_q <= 1'b0;
+      fetch_data_q <= '0;
+    end else begin
+      fetch_done_q <= fetch_request;
+      if (fetch_request)
+        fetch_data_q <= fetch_value;
+    end
+  end
+
+  assign fetch_done = fetch_done_q;
+  assign fetch_data = fetch_data_q;
+
+endmodule

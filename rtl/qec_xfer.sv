@@ -1,0 +1,113 @@
+// Held-value crossing with request and acknowledge
+
+module qec_xfer #(
+  parameter int WIDTH = 8
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             src_por_n,
+  input  logic [WIDTH-1:0] src_value,
+  output logic             src_busy,
+  input  logic             dst_clk_free,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  output logic [WIDTH-1:0] dst_value,
+  output logic             dst_update,
+  output logic             dst_pending
+);
+
+  logic [WIDTH-1:0] held_q;
+  logic             request_q;
+  logic             resend_q;
+  logic             acknowledge_sync;
+  logic             ready_sync;
+  logic             closed;
+  logic             dirty;
+  logic             start;
+  logic             request_sync;
+  logic             acknowledge_q;
+  logic             ready_q;
+  logic             capture;
+
+  // The request toggles once per transfer and the acknowledge copies the request level it captured. Both
+  // ends, including the destination's, are cleared only by the power-on reset, which clears every domain at
+  // once. A soft reset of either side therefore never moves them, and an acknowledge always belongs to the
+  // last request. At the release of that reset both ends already hold the reset value, so its timing
+  // against the destination clock does not matter.
+  assign closed = (acknowledge_sync == request_q);
+  assign dirty  = (src_value != held_q);
+  assign start  = closed & (dirty | resend_q);
+
+  // source: load and send
+  always_ff @(posedge src_clk or negedge src_por_n) begin
+    if (!src_por_n) begin
+      request_q <= 1'b0;
+      held_q    <= '0;
+    end else if (start) begin
+      request_q <= ~request_q;
+      held_q    <= src_value;
+    end
+  end
+
+  // Send again after a reset of this side, and until the destination reports a capture since its own reset.
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n)
+      resend_q <= 1'b1;
+    else if (start)
+      resend_q <= ~ready_sync;
+    else if (!ready_sync)
+      resend_q <= 1'b1;
+  end
+
+  qec_sync u_acknowledge_sync (
+    .clk   (src_clk),
+    .rst_n (src_por_n),
+    .d     (acknowledge_q),
+    .q     (acknowledge_sync)
+  );
+
+  qec_sync u_ready_sync (
+    .clk   (src_clk),
+    .rst_n (src_por_n),
+    .d     (ready_q),
+    .q     (ready_sync)
+  );
+
+  assign src_busy = ~closed | dirty | resend_q;
+
+  // destination: request level
+  qec_sync u_request_sync (
+    .clk   (dst_clk_free),
+    .rst_n (src_por_n),
+    .d     (request_q),
+    .q     (request_sync)
+  );
+
+  // capture nothing while in reset
+  assign capture = (request_sync != acknowledge_q) & dst_rst_n;
+
+  always_ff @(posedge dst_clk or negedge src_por_n) begin
+    if (!src_por_n)
+      acknowledge_q <= 1'b0;
+    else if (capture)
+      acknowledge_q <= request_sync;
+  end
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      ready_q    <= 1'b0;
+      dst_update <= 1'b0;
+      dst_value  <= '0;
+    end else begin
+      dst_update <= capture;
+      if (capture) begin
+        ready_q   <= 1'b1;
+        dst_value <= held_q;
+      end
+    end
+  end
+
+  // wake a gated destination clock
+  assign dst_pending = capture;
+
+endmodule

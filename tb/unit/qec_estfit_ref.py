@@ -1,0 +1,473 @@
+#!/usr/bin/env python3
+"""Estimator and fit reference and stimulus for the qec_estfit unit testbench."""
+
+import argparse
+import math
+import random
+from pathlib import Path
+
+RECEIVERS = 4
+PROFILES = 8
+VALUE_MIN = -65536
+VALUE_MAX = 65535
+
+# stimulus commands
+CONFIG = 0
+STATE = 1
+CHIRP = 2
+FETCH = 3
+IDLE = 4
+PRELOAD = 5
+COUNTERS = 6
+RESET = 7
+
+# reset points
+AFTER_SUM_WRITES = 1
+AFTER_TABLE_WRITES = 2
+
+# expected events
+SUM_WRITE = 1
+ROUND_DONE = 2
+TABLE_WRITE = 3
+COMMIT = 4
+FETCH_DATA = 5
+
+# register widths in the fit, checked against every value computed here
+WIDTHS = {"A": 45, "B": 43, "C": 41, "G": 21, "P": 56, "work": 56, "d1_scaled": 60, "d1_fit": 56, "update": 44}
+
+
+def round_half_away(numerator, denominator):
+    if denominator < 0:
+        numerator = -numerator
+        denominator = -denominator
+    quotient = (2 * abs(numerator) + denominator) // (2 * denominator)
+    return quotient if numerator >= 0 else -quotient
+
+
+def divide_toward_zero(numerator, denominator):
+    quotient = abs(numerator) // abs(denominator)
+    return quotient if (numerator >= 0) == (denominator > 0) else -quotient
+
+
+def saturate(value, bits):
+    limit = (1 << (bits - 1)) - 1
+    return min(max(value, -limit), limit)
+
+
+def unsigned32(value):
+    return value & 0xFFFFFFFF
+
+
+def signed32(word):
+    return word - (1 << 32) if word & 0x80000000 else word
+
+
+def fits(value, bits, name):
+    if not -(1 << (bits - 1)) <= value < (1 << (bits - 1)):
+        raise OverflowError(f"{name} = {value} does not fit {bits} bits")
+    return value
+
+
+# cases reached, reported at the end of a build
+REACHED = {"zero tone": 0, "estimate clamped": 0, "error clamped": 0, "word clamped": 0, "gain mean clamped": 0}
+
+
+def estimate(tone, image):
+    tone_re, tone_im = tone
+    image_re, image_im = image
+    product_re = image_re * tone_re - image_im * tone_im
+    product_im = image_re * tone_im + image_im * tone_re
+    power = tone_re * tone_re + tone_im * tone_im
+    if power == 0:
+        REACHED["zero tone"] += 1
+        return 0, 0
+    phase = saturate(divide_toward_zero((1 << 17) * product_im, power), 16)
+    gain = saturate(divide_toward_zero(-(1 << 17) * product_re, power), 16)
+    REACHED["estimate clamped"] += abs(phase) == 32767 or abs(gain) == 32767
+    return phase, gain
+
+
+class Weights:
+    def __init__(self, points):
+        self.segments = 256 // points
+        centres = [2 * s - (self.segments - 1) for s in range(self.segments)]
+        span = 5 * points
+        sum2 = sum(u * u for u in centres)
+        sum4 = sum(u ** 4 for u in centres)
+        delta = self.segments * sum4 - sum2 * sum2
+        self.a = [round_half_away((1 << 24) * (sum4 - sum2 * u * u), delta) for u in centres]
+        self.b = [round_half_away((1 << 32) * u, sum2 * span) for u in centres]
+        self.c = [round_half_away((1 << 40) * (self.segments * u * u - sum2), delta * span * span)
+                  for u in centres]
+
+
+def fit_receiver(weights, phase_sums, gain_sums, chirps, trim_gain, adc_delay, loop_shift, old, sequence):
+    reciprocal = round_half_away(65536, chirps)
+    segments = weights.segments
+    errors = []
+    gain_total = 0
+    for s in range(segments):
+        mean = (phase_sums[s] * reciprocal) >> 16
+        errors.append(saturate((mean * trim_gain) >> 8, 20))
+        REACHED["error clamped"] += abs(errors[-1]) == (1 << 19) - 1
+        gain_total += (gain_sums[s] * reciprocal) >> 16
+    fits(gain_total, WIDTHS["G"], "G")
+    coefficient_a = fits(sum(w * e for w, e in zip(weights.a, errors)), WIDTHS["A"], "A")
+    coefficient_b = fits(sum(w * e for w, e in zip(weights.b, errors)), WIDTHS["B"], "B")
+    coefficient_c = fits(sum(w * e for w, e in zip(weights.c, errors)), WIDTHS["C"], "C")
+
+    origin = -4 * adc_delay - 1263
+    c_product = fits(coefficient_c * origin, WIDTHS["P"], "P")
+    v0_fit = coefficient_a + ((coefficient_b * origin) >> 8) + (((c_product >> 8) * origin) >> 8)
+    d1_fit = (coefficient_b >> 6) + ((coefficient_c * (16 + 8 * origin)) >> 16)
+    d2_fit = coefficient_c >> 11
+    fits(8 * c_product + 16 * coefficient_c, WIDTHS["d1_scaled"], "8 C c0 + 16 C")
+    fits(v0_fit, WIDTHS["work"], "v0_fit")
+    fits(d1_fit, WIDTHS["d1_fit"], "d1_fit")
+
+    # the register holds A plus the partial terms in this order
+    b_low = (coefficient_b & 0xFFFFFF) * origin
+    b_high = (coefficient_b >> 24) * origin
+    c_low = ((c_product >> 8) & 0xFFFFFF) * origin
+    c_high = (c_product >> 32) * origin
+    partial = coefficient_a
+    for term in ((c_low >> 8), c_high << 16, (b_low >> 8), b_high << 16):
+        partial = fits(partial + term, WIDTHS["work"], "v0 partial")
+    assert partial == v0_fit
+
+    updates = [(v0_fit >> loop_shift) >> 12, (d1_fit >> loop_shift) >> 8, d2_fit >> loop_shift]
+    words = []
+    for old_word, update in zip(old, updates):
+        fits(old_word + update, WIDTHS["update"], "update")
+        words.append(unsigned32(saturate(old_word + update, 32)))
+        REACHED["word clamped"] += saturate(old_word + update, 32) != old_word + update
+    gain_mean = saturate(gain_total >> (segments.bit_length() - 1), 16)
+    REACHED["gain mean clamped"] += gain_mean != gain_total >> (segments.bit_length() - 1)
+    words.append((sequence & 0xFF) << 24 | (chirps & 0x1F) << 16 | (gain_mean & 0xFFFF))
+    return words
+
+
+class Bench:
+    def __init__(self, points, generator):
+        self.points = points
+        self.segments = 256 // points
+        self.weights = Weights(points)
+        self.random = generator
+        self.commands = []
+        self.expected = []
+        self.rounds = [None] * PROFILES
+        self.phase_sums = {}
+        self.gain_sums = {}
+        self.table = [generator.randrange(1 << 32) for _ in range(256)]
+        self.valid = [0] * PROFILES
+        self.bank = [0] * PROFILES
+        self.state_valid = [0] * PROFILES
+        self.state_bank = [0] * PROFILES
+        self.committed = 0
+        self.skipped = 0
+        self.sequence = 0
+        self.average = 8
+        self.loop_shift = 0
+        self.trim_gain = 1146
+        self.adc_delay = [100] * PROFILES
+        self.counters = (0, 0, 0)
+        self.chirps = 0
+        self.fits = 0
+        self.fit_reset_after = None
+        for address, word in enumerate(self.table):
+            self.commands.append([PRELOAD, address, word])
+
+    def address(self, profile, receiver, segment):
+        return (profile * RECEIVERS + receiver) * self.segments + segment
+
+    def configure(self, average=None, loop_shift=None, trim_gain=None, adc_delay=None):
+        self.idle()
+        if average is not None:
+            self.average = average
+        if loop_shift is not None:
+            self.loop_shift = loop_shift
+        if trim_gain is not None:
+            self.trim_gain = trim_gain
+        if adc_delay is not None:
+            self.adc_delay = list(adc_delay)
+        self.commands.append([CONFIG, self.average, self.loop_shift, self.trim_gain] + self.adc_delay)
+
+    def ramp_state(self, valid=None, bank=None):
+        self.idle()
+        self.state_valid = list(self.valid if valid is None else valid)
+        self.state_bank = list(self.bank if bank is None else bank)
+        valid_mask = sum(v << p for p, v in enumerate(self.state_valid))
+        bank_mask = sum(b << p for p, b in enumerate(self.state_bank))
+        self.commands.append([STATE, valid_mask, bank_mask])
+
+    def idle(self):
+        if self.commands and self.commands[-1] == [IDLE]:
+            return
+        self.commands.append([IDLE])
+
+    def fetch(self, address):
+        self.idle()
+        if address < 0x100:
+            value = self.table[address]
+        elif address == 0x100:
+            value = self.counters[0]
+        elif address == 0x101:
+            value = self.counters[1]
+        elif address == 0x102:
+            value = min(self.committed, 0xFFFF)
+        elif address == 0x103:
+            value = sum(b << (8 + p) for p, b in enumerate(self.bank)) | sum(v << p for p, v in enumerate(self.valid))
+        elif address == 0x104:
+            value = min(self.skipped, 0xFFFF)
+        elif address == 0x105:
+            value = self.counters[2]
+        else:
+            value = 0xDEAD0000 | address
+        self.commands.append([FETCH, address])
+        self.expected.append([FETCH_DATA, address, value])
+
+    def set_counters(self, binned, dropped, cycles):
+        self.counters = (binned, dropped, cycles)
+        self.commands.append([COUNTERS, binned, dropped, cycles])
+
+    def reset(self):
+        if any(self.valid) or any(self.bank):
+            self.expected.append([COMMIT, 0, 0])
+        self.rounds = [None] * PROFILES
+        self.valid = [0] * PROFILES
+        self.bank = [0] * PROFILES
+        self.committed = 0
+        self.skipped = 0
+        self.sequence = 0
+
+    def chirp(self, profile, pairs, bank=None, applied=None, gap=0, reset_after=None):
+        if reset_after is not None:
+            self.idle()
+            self.commands.append([RESET, AFTER_SUM_WRITES, reset_after])
+        if bank is None:
+            bank = self.bank[profile]
+        if applied is None:
+            applied = self.valid[profile]
+        self.chirps += 1
+        self.commands.append([CHIRP, profile, bank, applied, gap])
+        current = self.rounds[profile]
+        first = current is None or current["bank"] != bank or current["applied"] != applied
+        if first:
+            current = {"bank": bank, "applied": applied, "count": 0}
+            self.rounds[profile] = current
+        index = 0
+        for receiver in range(RECEIVERS):
+            for segment in range(self.segments):
+                tone, image = pairs[index]
+                index += 1
+                self.commands.append([tone[0], tone[1], image[0], image[1]])
+                phase, gain = estimate(tone, image)
+                address = self.address(profile, receiver, segment)
+                if not first:
+                    phase += self.phase_sums[address]
+                    gain += self.gain_sums[address]
+                if reset_after is not None and index > reset_after:
+                    continue
+                self.phase_sums[address] = phase
+                self.gain_sums[address] = gain
+                self.expected.append([SUM_WRITE, address, unsigned32(phase), unsigned32(gain)])
+        if reset_after is not None:
+            self.reset()
+            return
+        current["count"] += 1
+        if current["count"] >= min(max(self.average, 8), 16):
+            self.rounds[profile] = None
+            self.expected.append([ROUND_DONE, profile, bank, applied << 5 | current["count"]])
+            self.fit(profile, bank, applied, current["count"])
+
+    def interrupted_round(self, profile, pairs, reset_after):
+        self.idle()
+        self.commands.append([RESET, AFTER_TABLE_WRITES, reset_after])
+        self.fit_reset_after = reset_after
+        for chirp_pairs in pairs:
+            self.chirp(profile, chirp_pairs)
+        self.idle()
+        self.fit_reset_after = None
+
+    def fit(self, profile, bank, applied, chirps):
+        self.fits += 1
+        target = 1 - bank
+        if self.state_valid[profile] and self.state_bank[profile] == target:
+            self.skipped += 1
+            return
+        self.committed += 1
+        self.sequence += 1
+        writes = 0
+        for receiver in range(RECEIVERS):
+            base = (profile * RECEIVERS + receiver) * self.segments
+            phase_sums = [self.phase_sums[base + s] for s in range(self.segments)]
+            gain_sums = [self.gain_sums[base + s] for s in range(self.segments)]
+            old_base = ((bank * PROFILES + profile) * RECEIVERS + receiver) * 4
+            old = [signed32(self.table[old_base + w]) for w in range(3)] if applied else [0, 0, 0]
+            words = fit_receiver(self.weights, phase_sums, gain_sums, chirps, self.trim_gain,
+                                 self.adc_delay[profile], self.loop_shift, old, self.sequence)
+            new_base = ((target * PROFILES + profile) * RECEIVERS + receiver) * 4
+            for word_index, word in enumerate(words):
+                if self.fit_reset_after is not None and writes == self.fit_reset_after:
+                    self.reset()
+                    return
+                self.table[new_base + word_index] = word
+                self.expected.append([TABLE_WRITE, new_base + word_index, word])
+                writes += 1
+        self.valid[profile] = 1
+        self.bank[profile] = target
+        valid_mask = sum(v << p for p, v in enumerate(self.valid))
+        bank_mask = sum(b << p for p, b in enumerate(self.bank))
+        self.expected.append([COMMIT, valid_mask, bank_mask])
+
+    # pairs of one chirp
+    def pairs(self, kind):
+        generator = self.random
+        result = []
+        phase = generator.uniform(-0.05, 0.05)
+        drift = generator.uniform(-0.05, 0.05)
+        gain = generator.uniform(-0.05, 0.05)
+        for index in range(RECEIVERS * self.segments):
+            if kind == "loopback":
+                amplitude = generator.uniform(2000, 65000)
+                angle = generator.uniform(-math.pi, math.pi)
+                tone = (int(amplitude * math.cos(angle)), int(amplitude * math.sin(angle)))
+                position = (index % self.segments) / self.segments - 0.5
+                error = complex(-gain, phase + drift * position * position) / 2
+                image_value = error * complex(tone[0], -tone[1])
+                image = (int(image_value.real), int(image_value.imag))
+            elif kind == "saturating":
+                tone = (generator.choice((1, -1, 0)), generator.choice((1, 2, -3)))
+                image = (generator.choice((VALUE_MIN, VALUE_MAX)), generator.choice((VALUE_MIN, VALUE_MAX)))
+            elif kind in ("gain high", "gain low"):
+                tone = (1, 0)
+                image = (VALUE_MIN if kind == "gain high" else VALUE_MAX, generator.randint(-3, 3))
+            elif kind == "extreme":
+                tone = (generator.choice((VALUE_MIN, VALUE_MAX, 0)), generator.choice((VALUE_MIN, VALUE_MAX, 0)))
+                image = (generator.choice((VALUE_MIN, VALUE_MAX, 0)), generator.choice((VALUE_MIN, VALUE_MAX, 0)))
+            else:
+                tone = (generator.randint(VALUE_MIN, VALUE_MAX), generator.randint(VALUE_MIN, VALUE_MAX))
+                image = (generator.randint(VALUE_MIN, VALUE_MAX), generator.randint(VALUE_MIN, VALUE_MAX))
+                if generator.random() < 0.1:
+                    tone = (0, 0)
+            result.append((tone, image))
+        return result
+
+
+def build(points, seed, rounds):
+    generator = random.Random(seed)
+    bench = Bench(points, generator)
+    bench.set_counters(1234, 56, 1024)
+    for address in (0x100, 0x101, 0x102, 0x103, 0x104, 0x105, 0x106, 0xFFF, 0x12, 0xF3):
+        bench.fetch(address)
+
+    # steady loop on two profiles, back-to-back chirps, natural banks
+    bench.configure(average=8, loop_shift=0, trim_gain=1146, adc_delay=[100, 0, 4095, 37, 250, 1, 2, 3])
+    bench.ramp_state()
+    for _ in range(3):
+        for profile in (0, 1):
+            for _ in range(8):
+                bench.chirp(profile, bench.pairs("loopback"))
+        bench.ramp_state()
+    print(f"steady rounds: {bench.fits} fits")
+
+    # interleaved profiles, gaps, changing lengths and loop gains
+    for round_index in range(rounds):
+        bench.configure(average=generator.randint(8, 16), loop_shift=generator.randint(0, 3),
+                        trim_gain=generator.choice((1146, 65535, 1, generator.randrange(65536))),
+                        adc_delay=[generator.choice((0, 4095, generator.randrange(4096))) for _ in range(PROFILES)])
+        profiles = generator.sample(range(PROFILES - 1), 2)
+        kinds = ("loopback", "random", "saturating", "extreme")
+        for _ in range(2 * bench.average):
+            profile = generator.choice(profiles)
+            bench.chirp(profile, bench.pairs(generator.choice(kinds)), gap=generator.choice((0, 0, 5, 200)))
+            if generator.random() < 0.05:
+                bench.chirp(profile, bench.pairs("random"), bank=generator.randint(0, 1),
+                            applied=generator.randint(0, 1))
+        bench.ramp_state()
+        bench.fetch(0x103)
+        bench.fetch(generator.randrange(0x100))
+    print(f"mixed rounds: {bench.fits} fits")
+
+    # resets in the middle of a chirp and of a fit
+    bench.configure(average=8)
+    bench.ramp_state()
+    # A reset must come before the next chirp's pairs are queued, so it stays in the first 5/8 of a chirp.
+    pairs = RECEIVERS * bench.segments
+    for reset_after in (1, pairs // 4 + 1, pairs * 5 // 8):
+        bench.chirp(0, bench.pairs("loopback"), reset_after=reset_after)
+        bench.fetch(0x102)
+        bench.fetch(0x103)
+        for _ in range(9):
+            bench.chirp(1, bench.pairs("loopback"))
+        bench.ramp_state()
+    for reset_after in (1, 6, 15):
+        bench.interrupted_round(2, [bench.pairs("loopback") for _ in range(8)], reset_after)
+        bench.fetch(0x103)
+        bench.ramp_state()
+        for _ in range(8):
+            bench.chirp(2, bench.pairs("loopback"))
+        bench.fetch(0x102)
+    print(f"resets: {bench.fits} fits")
+
+    # skip: the ramp already shows the target bank
+    profile = 3
+    bench.configure(average=8)
+    target = 1 - bench.bank[profile]
+    valid = list(bench.valid)
+    banks = list(bench.bank)
+    valid[profile] = 1
+    banks[profile] = target
+    bench.ramp_state(valid=valid, bank=banks)
+    for _ in range(8):
+        bench.chirp(profile, bench.pairs("loopback"))
+    bench.fetch(0x104)
+    bench.ramp_state()
+
+    # saturating sums with extreme old words and the largest delay
+    bench.configure(average=16, loop_shift=0, trim_gain=65535, adc_delay=[4095] * PROFILES)
+    for address in range(256):
+        word = generator.choice((0x7FFFFFFF, 0x80000000, 0x80000001, 0, 0xFFFFFFFF))
+        bench.table[address] = word
+        bench.commands.append([PRELOAD, address, word])
+    for profile in (5, 6):
+        for _ in range(16):
+            bench.chirp(profile, bench.pairs("saturating"), bank=0, applied=1)
+    bench.ramp_state()
+
+    # gain means beyond the 16-bit limit need a round length of 10 or more
+    bench.configure(average=10)
+    for kind in ("gain high", "gain low"):
+        for _ in range(10):
+            bench.chirp(4, bench.pairs(kind))
+        bench.ramp_state()
+    for address in (0x102, 0x103, 0x104):
+        bench.fetch(address)
+    bench.idle()
+    print(f"all: {bench.chirps} chirps, {bench.fits} fits, {bench.committed} committed, {bench.skipped} skipped")
+    return bench
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--points", type=int, default=16, choices=(16, 32))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rounds", type=int, default=6, help="rounds of mixed traffic")
+    parser.add_argument("--out", type=Path, required=True)
+    arguments = parser.parse_args()
+
+    bench = build(arguments.points, arguments.seed, arguments.rounds)
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    with open(arguments.out / "stimulus.txt", "w") as stimulus:
+        for command in bench.commands:
+            stimulus.write(" ".join(str(value) for value in command) + "\n")
+    with open(arguments.out / "expected.txt", "w") as expected:
+        for event in bench.expected:
+            fields = event + [0] * (4 - len(event))
+            expected.write(" ".join(str(value) for value in fields) + "\n")
+    print("reached: " + ", ".join(f"{name} {count}" for name, count in REACHED.items()))
+    print(f"wrote {len(bench.commands)} commands and {len(bench.expected)} expected events to {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,587 @@
+// Ramp unit testbench
+
+`timescale 1ns / 1ps
+
+// Narrow fields are compared through one wide helper, so their zero extension is intended.
+/* verilator lint_off WIDTHEXPAND */
+
+module qec_ramp_tb;
+
+  import qec_pkg::*;
+
+  localparam int MAX_ERRORS = 20;
+  localparam int TRIM_LATENCY = 3;
+
+  logic                         clk;
+  logic                         rst_n;
+  logic                         ramp_profile_strobe;
+  logic [2:0]                   ramp_profile;
+  logic                         ramp_chirp_start;
+  ramp_config_t                 config_value;
+  commit_t                      commit_value;
+  logic                         commit_update;
+  chirp_event_t                 event_value;
+  logic                         table_en;
+  logic [7:0]                   table_addr;
+  logic [31:0]                  table_rdata;
+  logic [RECEIVERS-1:0][9:0]    trim;
+  logic                         stop_request;
+  logic                         stop_ack;
+  logic                         fetch_request;
+  logic [11:0]                  fetch_address;
+  logic                         fetch_done;
+  logic [31:0]                  fetch_data;
+
+  logic [31:0] table_words [256];
+  logic        read_stage1_en;
+  logic [7:0]  read_stage1_addr;
+  logic        read_stage2_en;
+  logic [7:0]  read_stage2_addr;
+
+  int cycle;
+  int errors;
+  int checks;
+  int reads;
+  int chirps_started;
+  int chirps_unapplied;
+  int prefetches_late;
+  logic [3:0] sequence_number;
+  logic       expected_bank_valid;
+  logic       expected_read_bank;
+
+  qec_ramp u_ramp (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .ramp_profile_strobe (ramp_profile_strobe),
+    .ramp_profile        (ramp_profile),
+    .ramp_chirp_start    (ramp_chirp_start),
+    .config_value        (config_value),
+    .commit_value        (commit_value),
+    .commit_update       (commit_update),
+    .event_value         (event_value),
+    .table_en            (table_en),
+    .table_addr          (table_addr),
+    .table_rdata         (table_rdata),
+    .trim                (trim),
+    .stop_request        (stop_request),
+    .stop_ack            (stop_ack),
+    .fetch_request       (fetch_request),
+    .fetch_address       (fetch_address),
+    .fetch_done          (fetch_done),
+    .fetch_data          (fetch_data)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #10 clk = ~clk;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    $display("FAIL cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $fatal(1, "too many errors");
+    end
+  endfunction
+
+  function automatic void expect_equal(string what, longint actual, longint expected);
+    checks++;
+    if (actual != expected) begin
+      fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, actual, actual, expected, expected));
+    end
+  endfunction
+
+  // table port: request in cycle c, data in cycle c+3, held until the next read
+  always @(posedge clk) begin
+    read_stage1_en <= table_en;
+    read_stage1_addr <= table_addr;
+    read_stage2_en <= read_stage1_en;
+    read_stage2_addr <= read_stage1_addr;
+    if (read_stage2_en) begin
+      table_rdata <= table_words[read_stage2_addr];
+    end
+  end
+
+  // check the table reads and the outputs at every edge
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if ($isunknown({table_en, stop_ack, fetch_done, trim, event_value})) begin
+        fail("unknown value on an output");
+      end
+      if (table_en) begin
+        reads++;
+        if (!expected_bank_valid) begin
+          fail($sformatf("table read of 0x%02h for an invalid profile", table_addr));
+        end else if (table_addr[7] !== expected_read_bank) begin
+          fail($sformatf("table read of 0x%02h from bank %0d, expected bank %0d", table_addr, table_addr[7],
+                         expected_read_bank));
+        end
+      end
+    end
+    cycle++;
+  end
+
+  task automatic tick(input int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+    #1;
+  endtask
+
+  function automatic longint wrap48(longint value);
+    return (value <<< 16) >>> 16;
+  endfunction
+
+  function automatic longint sign32(logic [31:0] word);
+    return longint'($signed(word));
+  endfunction
+
+  // trim code j of a chirp, code ramp_length held after it
+  function automatic int model_code(logic bank, logic [2:0] profile, int receiver, int step, int length,
+                                    logic applied);
+    longint acc0;
+    longint acc1;
+    longint d2;
+    longint offset;
+    int base;
+    if (!applied) begin
+      return 512;
+    end
+    base = {bank, profile, 2'(receiver), 2'd0};
+    acc0 = wrap48(sign32(table_words[base]) <<< 12);
+    acc1 = wrap48(sign32(table_words[base + 1]) <<< 8);
+    d2 = sign32(table_words[base + 2]);
+    for (int index = 0; index < step && index < length; index++) begin
+      acc0 = wrap48(acc0 + acc1);
+      acc1 = wrap48(acc1 + d2);
+    end
+    offset = (acc0 + (64'sd1 <<< 31)) >>> 32;
+    offset = offset + 512;
+    if (offset < 0) begin
+      return 0;
+    end
+    if (offset > 1023) begin
+      return 1023;
+    end
+    return int'(offset);
+  endfunction
+
+  // fill a profile's words in both banks
+  task automatic fill_words(input logic [2:0] profile, input int style);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+        int base;
+        base = {1'(bank), profile, 2'(receiver), 2'd0};
+        case (style)
+          0: begin
+            table_words[base] = 32'($signed($urandom_range(0, 1 << 30)) - (1 << 29));
+            table_words[base + 1] = 32'($signed($urandom_range(0, 1 << 23)) - (1 << 22));
+            table_words[base + 2] = 32'($signed($urandom_range(0, 1 << 27)) - (1 << 26));
+          end
+          default: begin
+            table_words[base] = $urandom;
+            table_words[base + 1] = $urandom;
+            table_words[base + 2] = $urandom;
+          end
+        endcase
+        table_words[base + 3] = $urandom;
+      end
+    end
+  endtask
+
+  task automatic set_commit(input logic [7:0] valid, input logic [7:0] bank);
+    commit_value.valid = valid;
+    commit_value.bank = bank;
+    commit_update = 1'b1;
+    tick(1);
+    commit_update = 1'b0;
+  endtask
+
+  task automatic strobe(input logic [2:0] profile);
+    ramp_profile_strobe = 1'b1;
+    ramp_profile = profile;
+    tick(1);
+    expected_bank_valid = u_ramp.committed_q.valid[profile];
+    expected_read_bank = u_ramp.committed_q.bank[profile];
+    ramp_profile_strobe = 1'b0;
+    ramp_profile = 3'($urandom);
+  endtask
+
+  // run one chirp and check its event and every code
+  task automatic chirp(input logic [2:0] profile, input logic bank, input logic applied, input logic late,
+                       input commit_t state, input int extra);
+    logic [RECEIVERS-1:0][9:0] previous;
+    int length;
+    previous = trim;
+    length = int'(config_value.ramp_length[profile]);
+    ramp_chirp_start = 1'b1;
+    tick(1);
+    ramp_chirp_start = 1'b0;
+    chirps_started++;
+    chirps_unapplied += applied ? 0 : 1;
+    prefetches_late += late ? 1 : 0;
+    sequence_number = (sequence_number == 4'd15) ? 4'd1 : sequence_number + 4'd1;
+
+    // previous codes hold until the third edge
+    for (int edge_index = 1; edge_index < TRIM_LATENCY; edge_index++) begin
+      tick(1);
+      expect_equal($sformatf("trim held at E%0d", edge_index), longint'(trim), longint'(previous));
+      if (edge_index == 1) begin
+        expect_equal("event sequence", event_value.sequence_number, sequence_number);
+        expect_equal("event profile", event_value.profile, profile);
+        expect_equal("event bank", event_value.bank, bank);
+        expect_equal("event applied", event_value.applied, applied);
+        expect_equal("event state", longint'(event_value.state), longint'(state));
+      end
+    end
+
+    for (int step = 0; step <= length + extra; step++) begin
+      tick(1);
+      for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+        expect_equal($sformatf("trim%0d at step %0d of %0d", receiver, step, length), trim[receiver],
+                     model_code(bank, profile, receiver, step, length, applied));
+      end
+    end
+  endtask
+
+  task automatic fetch(input logic [11:0] address, output logic [31:0] data);
+    fetch_request = 1'b1;
+    fetch_address = address;
+    tick(1);
+    fetch_request = 1'b0;
+    fetch_address = 12'($urandom);
+    for (int wait_count = 0; !fetch_done; wait_count++) begin
+      if (wait_count > 10) begin
+        fail("fetch not answered");
+        break;
+      end
+      tick(1);
+    end
+    data = fetch_data;
+    tick(1);
+  endtask
+
+  task automatic fetch_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    fetch(address, data);
+    expect_equal(what, data, expected);
+  endtask
+
+  task automatic check_counters(input string when);
+    fetch_check(12'h005, 32'(chirps_started), {"chirps started ", when});
+    fetch_check(12'h006, 32'(chirps_unapplied), {"chirps not applied ", when});
+    fetch_check(12'h007, 32'(prefetches_late), {"prefetches late ", when});
+  endtask
+
+  initial begin
+    commit_t state;
+    logic [31:0] data;
+
+    cycle = 0;
+    errors = 0;
+    checks = 0;
+    reads = 0;
+    chirps_started = 0;
+    chirps_unapplied = 0;
+    prefetches_late = 0;
+    sequence_number = 0;
+    expected_bank_valid = 1'b0;
+    expected_read_bank = 1'b0;
+    rst_n = 1'b0;
+    ramp_profile_strobe = 1'b0;
+    ramp_profile = '0;
+    ramp_chirp_start = 1'b0;
+    config_value.ramp_enable = 1'b1;
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      config_value.ramp_length[profile] = 12'(20 + 7 * profile);
+      fill_words(3'(profile), 0);
+    end
+    commit_value = '0;
+    commit_update = 1'b0;
+    stop_request = 1'b0;
+    fetch_request = 1'b0;
+    fetch_address = '0;
+    table_rdata = $urandom;
+    tick(3);
+    rst_n = 1'b1;
+
+    // reset state
+    $display("reset state");
+    for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+      expect_equal($sformatf("trim%0d after reset", receiver), trim[receiver], 512);
+    end
+    expect_equal("event after reset", longint'(event_value), 0);
+    fetch_check(12'h004, 32'd0, "committed state after reset");
+    check_counters("after reset");
+
+    // committed state follows outside every window
+    $display("commits outside the windows");
+    set_commit(8'b0010_0110, 8'b0000_0100);
+    tick(1);
+    state = '{valid: 8'b0010_0110, bank: 8'b0000_0100};
+    expect_equal("event state after a commit", longint'(event_value.state), longint'(state));
+    fetch_check(12'h004, 32'h0000_0426, "committed state read");
+
+    // applied chirp with the trim latency measured
+    $display("applied chirp, profile 2, bank 1");
+    strobe(3'd2);
+    tick(60);
+    expect_equal("reads of one prefetch", reads, 12);
+    chirp(3'd2, 1'b1, 1'b1, 1'b0, state, 3);
+    $display("trim latency %0d edges", TRIM_LATENCY);
+    for (int address = 0; address < RECEIVERS; address++) begin
+      fetch_check(12'(address), {22'd0, trim[address]}, $sformatf("fetched trim%0d", address));
+    end
+
+    // ramp_enable low gives neutral codes
+    $display("ramp disabled");
+    config_value.ramp_enable = 1'b0;
+    strobe(3'd1);
+    tick(55);
+    chirp(3'd1, 1'b0, 1'b0, 1'b0, state, 2);
+    config_value.ramp_enable = 1'b1;
+
+    // a profile without valid coefficients gives neutral codes and reads nothing
+    $display("invalid profile");
+    strobe(3'd2);
+    tick(55);
+    chirp(3'd2, 1'b1, 1'b1, 1'b0, state, 0);
+    reads = 0;
+    strobe(3'd3);
+    tick(55);
+    expect_equal("reads for an invalid profile", reads, 0);
+    chirp(3'd3, 1'b0, 1'b0, 1'b0, state, 2);
+
+    // a prefetch still running at the chirp start
+    $display("late prefetch");
+    strobe(3'd5);
+    tick(55);
+    chirp(3'd5, 1'b0, 1'b1, 1'b0, state, 0);
+    for (int gap = 0; gap < 16; gap++) begin
+      strobe(3'd1);
+      tick(gap);
+      chirp(3'd1, 1'b0, gap >= 15, gap < 15, state, 0);
+    end
+    check_counters("after late prefetches");
+
+    // a new strobe restarts the prefetch
+    $display("prefetch restarted by a new strobe");
+    for (int gap = 0; gap < 14; gap++) begin
+      strobe(3'd2);
+      tick(gap);
+      strobe(3'd5);
+      tick(40);
+      chirp(3'd5, 1'b0, 1'b1, 1'b0, state, 0);
+    end
+
+    // a chirp start with no strobe since the last one runs neutral
+    $display("chirp start without a strobe");
+    chirp(3'd5, 1'b0, 1'b0, 1'b0, state, 2);
+    check_counters("after a chirp without a strobe");
+
+    // commits inside the window wait until the chirp start
+    $display("commits at every cycle of the window");
+    fill_words(3'd6, 0);
+    config_value.ramp_length[6] = 12'd12;
+    for (int offset = -2; offset < 60; offset++) begin
+      commit_t old_state;
+      commit_t new_state;
+      logic expected_bank;
+      old_state = state;
+      old_state.valid[6] = 1'b1;
+      set_commit(old_state.valid, old_state.bank);
+      tick(3);
+      new_state = old_state;
+      new_state.bank[6] = !old_state.bank[6];
+      expected_bank = (offset <= 0) ? new_state.bank[6] : old_state.bank[6];
+      for (int step = -2; step < 60; step++) begin
+        if (step == offset) begin
+          commit_value = new_state;
+        end
+        if (step == 0) begin
+          ramp_profile_strobe = 1'b1;
+          ramp_profile = 3'd6;
+        end
+        tick(1);
+        ramp_profile_strobe = 1'b0;
+        if (step == 0) begin
+          expected_bank_valid = 1'b1;
+          expected_read_bank = expected_bank;
+        end
+        if (step >= 1 && event_value.state.bank[6] != expected_bank) begin
+          fail($sformatf("state of profile 6 changed inside its window, commit at offset %0d", offset));
+        end
+      end
+      chirp(3'd6, expected_bank, 1'b1, 1'b0, (offset <= 0) ? new_state : old_state, 0);
+      expect_equal($sformatf("state after the window, commit at offset %0d", offset),
+                   longint'(event_value.state), longint'(new_state));
+      state = new_state;
+    end
+    state.valid[6] = 1'b0;
+    set_commit(state.valid, state.bank);
+
+    // commits to other profiles flow while a window is open
+    $display("commits to other profiles during a window");
+    strobe(3'd2);
+    tick(5);
+    state.bank[5] = 1'b1;
+    set_commit(state.valid, state.bank);
+    tick(2);
+    expect_equal("commit to profile 5 during the window of profile 2", longint'(event_value.state),
+                 longint'(state));
+    tick(40);
+    chirp(3'd2, 1'b1, 1'b1, 1'b0, state, 0);
+
+    // rounding and saturation
+    $display("rounding and saturation");
+    config_value.ramp_length[4] = 12'd3;
+    table_words[8'h40] = 32'h0008_0000;
+    table_words[8'h41] = 32'd0;
+    table_words[8'h42] = 32'd0;
+    table_words[8'h44] = 32'hFFF8_0000;
+    table_words[8'h45] = 32'd0;
+    table_words[8'h46] = 32'd0;
+    table_words[8'h48] = 32'h7FFF_FFFF;
+    table_words[8'h49] = 32'd0;
+    table_words[8'h4A] = 32'd0;
+    table_words[8'h4C] = 32'h8000_0000;
+    table_words[8'h4D] = 32'h7FFF_FFFF;
+    table_words[8'h4E] = 32'h8000_0000;
+    state.valid[4] = 1'b1;
+    state.bank[4] = 1'b0;
+    set_commit(state.valid, state.bank);
+    tick(2);
+    strobe(3'd4);
+    tick(55);
+    chirp(3'd4, 1'b0, 1'b1, 1'b0, state, 0);
+    expect_equal("half a code rounds up", trim[0], 513);
+    expect_equal("minus half a code rounds up", trim[1], 512);
+    expect_equal("saturated high", trim[2], 1023);
+    expect_equal("saturated low", trim[3], 0);
+
+    // full-range words over the longest run wrap the accumulators
+    $display("full-range words over 4095 cycles");
+    fill_words(3'd4, 1);
+    config_value.ramp_length[4] = 12'd4095;
+    strobe(3'd4);
+    tick(55);
+    chirp(3'd4, 1'b0, 1'b1, 1'b0, state, 2);
+
+    // zero ramp length holds the first code
+    $display("zero ramp length");
+    fill_words(3'd4, 0);
+    config_value.ramp_length[4] = 12'd0;
+    strobe(3'd4);
+    tick(55);
+    chirp(3'd4, 1'b0, 1'b1, 1'b0, state, 4);
+
+    // sequence numbers wrap from 15 to 1
+    $display("sequence wrap");
+    config_value.ramp_length[1] = 12'd2;
+    for (int index = 0; index < 17; index++) begin
+      strobe(3'd1);
+      tick(50);
+      chirp(3'd1, 1'b0, 1'b1, 1'b0, state, 0);
+    end
+    check_counters("after the sequence wrap");
+    fetch_check(12'h008, {29'd0, config_value.ramp_enable, 2'd0}, "ramp_enable copy");
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      fetch_check(12'h010 + 12'(profile), {20'd0, config_value.ramp_length[profile]},
+                  $sformatf("ramp_length copy of profile %0d", profile));
+    end
+    fetch_check(12'h009, 32'hDEAD_0009, "unmapped fetch 0x009");
+    fetch_check(12'h00F, 32'hDEAD_000F, "unmapped fetch 0x00F");
+    fetch_check(12'h018, 32'hDEAD_0018, "unmapped fetch 0x018");
+    fetch_check(12'hFFF, 32'hDEAD_0FFF, "unmapped fetch 0xFFF");
+    fetch_check(12'h104, 32'hDEAD_0104, "unmapped fetch 0x104");
+
+    // stop request waits for the chirp and the prefetch
+    $display("stop request");
+    stop_request = 1'b1;
+    tick(4);
+    expect_equal("stop_ack while idle", stop_ack, 1);
+    config_value.ramp_length[2] = 12'd30;
+    strobe(3'd2);
+    expect_equal("stop_ack at the strobe edge", stop_ack, 1);
+    tick(1);
+    expect_equal("stop_ack while the prefetch is open", stop_ack, 0);
+    begin
+      int cycles;
+      cycles = 0;
+      while (!stop_ack && cycles < 100) begin
+        cycles++;
+        tick(1);
+      end
+      expect_equal("edges from the strobe edge to stop_ack", cycles + 1, 17);
+    end
+    ramp_chirp_start = 1'b1;
+    tick(1);
+    ramp_chirp_start = 1'b0;
+    chirps_started++;
+    sequence_number = (sequence_number == 4'd15) ? 4'd1 : sequence_number + 4'd1;
+    begin
+      int cycles;
+      logic [RECEIVERS-1:0][9:0] codes;
+      cycles = 0;
+      tick(1);
+      while (!stop_ack && cycles < 100) begin
+        cycles++;
+        tick(1);
+      end
+      // 30 steps to E31, code at E32, trim at E33, acknowledge registered at E34
+      expect_equal("edges from E1 to stop_ack", cycles, 30 + 3);
+      codes = trim;
+      for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+        expect_equal($sformatf("trim%0d at stop_ack", receiver), trim[receiver],
+                     model_code(1'b1, 3'd2, receiver, 30, 30, 1'b1));
+      end
+      tick(5);
+      expect_equal("trim stable while stopped", longint'(trim), longint'(codes));
+    end
+    stop_request = 1'b0;
+    tick(3);
+    expect_equal("stop_ack after the request falls", stop_ack, 0);
+
+    // reset in the middle of a chirp
+    $display("reset during a chirp");
+    strobe(3'd2);
+    tick(55);
+    ramp_chirp_start = 1'b1;
+    tick(1);
+    ramp_chirp_start = 1'b0;
+    tick(10);
+    #3;
+    rst_n = 1'b0;
+    #1;
+    for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+      expect_equal($sformatf("trim%0d in reset", receiver), trim[receiver], 512);
+    end
+    expect_equal("event in reset", longint'(event_value), 0);
+    tick(2);
+    commit_value = '0;
+    rst_n = 1'b1;
+    tick(1);
+    chirps_started = 0;
+    chirps_unapplied = 0;
+    prefetches_late = 0;
+    sequence_number = 0;
+    check_counters("after the second reset");
+    state = '0;
+    chirp(3'd0, 1'b0, 1'b0, 1'b0, state, 1);
+    state.valid = 8'hFF;
+    state.bank = 8'h0F;
+    set_commit(state.valid, state.bank);
+    tick(1);
+    strobe(3'd2);
+    tick(55);
+    chirp(3'd2, 1'b1, 1'b1, 1'b0, state, 1);
+
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors != 0) begin
+      $fatal(1, "qec_ramp_tb FAILED");
+    end
+    $display("qec_ramp_tb PASSED");
+    $finish;
+  end
+
+endmodule

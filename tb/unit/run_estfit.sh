@@ -1,0 +1,58 @@
+#!/bin/sh
+# Estimator and fit unit testbench
+# usage: tb/unit/run_estfit.sh [output folder]
+
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/estfit/unit}
+rtl="$root/rtl/qec_multiplier.sv $root/rtl/qec_divider.sv $root/rtl/qec_estimator.sv $root/rtl/qec_fit.sv"
+
+# build and run one FFT size
+for points in 16 32; do
+  work=$out/p$points
+  mkdir -p "$work"
+  echo "== $points points: stimulus"
+  sed "s/localparam int FFT_POINTS = 16;/localparam int FFT_POINTS = $points;/" "$root/rtl/qec_pkg.sv" > "$work/qec_pkg.sv"
+  if ! grep -q "FFT_POINTS = $points;" "$work/qec_pkg.sv"; then
+    echo "FAIL: cannot set FFT_POINTS in a copy of qec_pkg.sv"
+    exit 1
+  fi
+  python3 "$root/tb/unit/qec_estfit_ref.py" --points "$points" --out "$work/case"
+  echo "== $points points: build"
+  verilator --binary --timing --assert --timescale 1ns/1ps -j 2 --Mdir "$work/obj" --top-module qec_estfit_tb \
+    -o qec_estfit_tb "$work/qec_pkg.sv" $rtl "$root/tb/unit/qec_estfit_tb.sv" > "$work/build.log" 2>&1 || {
+    tail -20 "$work/build.log"
+    echo "FAIL: build at $points points"
+    exit 1
+  }
+  echo "== $points points: run"
+  "$work/obj/qec_estfit_tb" +stimulus="$work/case/stimulus.txt" +expected="$work/case/expected.txt" > "$work/run.log" 2>&1 || true
+  grep "FAIL\|cycles\|chirps,\|PASS" "$work/run.log" | grep -v "done after" | head -30
+  if ! grep -q "^PASS" "$work/run.log"; then
+    echo "FAIL: bench at $points points, see $work/run.log"
+    exit 1
+  fi
+done
+
+# bad input: each run must stop on its own assertion
+work=$out/p16
+check_stop() {
+  name=$1
+  message=$2
+  shift 2
+  echo "== bad input: $name"
+  if "$work/obj/qec_estfit_tb" +stimulus="$work/case/stimulus.txt" +expected="$work/case/expected.txt" "$@" \
+      > "$work/$name.log" 2>&1; then
+    echo "FAIL: $name ran to the end"
+    exit 1
+  fi
+  if ! grep -q "$message" "$work/$name.log"; then
+    echo "FAIL: $name stopped without the assertion, see $work/$name.log"
+    exit 1
+  fi
+  grep -m 1 "$message" "$work/$name.log"
+}
+check_stop held_reads "written before the fit read it" +stall_reads=300
+check_stop second_round "while the fit is busy" +collide=100
+
+echo "PASS: estimator and fit unit bench"

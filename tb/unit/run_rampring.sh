@@ -1,0 +1,69 @@
+#!/bin/sh
+# Ramp and ring segment unit testbenches
+# usage: tb/unit/run_rampring.sh [output folder]
+
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/rampring/unit}
+ramp_rtl="qec_pkg.sv qec_sync.sv qec_trim_channel.sv qec_ramp.sv"
+ring_rtl="qec_pkg.sv qec_sync.sv qec_fetch_window.sv qec_registers.sv qec_ring_node.sv qec_ring.sv"
+
+# build one bench from an RTL folder and run it; $4 is pass or fail
+run_bench() {
+  name=$1
+  rtl_dir=$2
+  files=$3
+  outcome=$4
+  work=$out/$name
+  mkdir -p "$work"
+  sources=""
+  for file in $files; do
+    sources="$sources $rtl_dir/$file"
+  done
+  bench=${name%%_*}
+  echo "== $name: build"
+  verilator --binary --timing --timescale 1ns/1ps -j 2 --Mdir "$work/obj" --top-module "qec_${bench}_tb" \
+    -o "qec_${bench}_tb" $sources "$root/tb/unit/qec_${bench}_tb.sv" > "$work/build.log" 2>&1 || {
+    tail -20 "$work/build.log"
+    echo "FAIL: build of $name"
+    exit 1
+  }
+  echo "== $name: run"
+  "$work/obj/qec_${bench}_tb" > "$work/run.log" 2>&1 || true
+  grep "^FAIL\|checks,\|PASSED\|FAILED" "$work/run.log" | head -8
+  if [ "$outcome" = pass ] && ! grep -q "PASSED" "$work/run.log"; then
+    echo "FAIL: $name, see $work/run.log"
+    exit 1
+  fi
+  if [ "$outcome" = fail ] && grep -q "PASSED" "$work/run.log"; then
+    echo "FAIL: $name passed on broken RTL"
+    exit 1
+  fi
+}
+
+# copy the RTL with one line changed
+break_rtl() {
+  name=$1
+  file=$2
+  pattern=$3
+  replacement=$4
+  broken=$out/$name/rtl
+  mkdir -p "$broken"
+  cp "$root"/rtl/*.sv "$broken/"
+  sed "s/$pattern/$replacement/" "$root/rtl/$file" > "$broken/$file"
+  if cmp -s "$root/rtl/$file" "$broken/$file"; then
+    echo "FAIL: $name found nothing to change in $file"
+    exit 1
+  fi
+}
+
+run_bench ramp "$root/rtl" "$ramp_rtl" pass
+run_bench ring "$root/rtl" "$ring_rtl" pass
+
+# bad input: commits taken inside the window, and no busy bit on a second fetch
+break_rtl ramp_window qec_ramp.sv "(window_open_q \&\& chirp_profile_q == 3'(profile));" "1'b0;"
+run_bench ramp_window "$out/ramp_window/rtl" "$ramp_rtl" fail
+break_rtl ring_busy qec_registers.sv "|| header_busy;" ";"
+run_bench ring_busy "$out/ring_busy/rtl" "$ring_rtl" fail
+
+echo "PASS: ramp and ring segment unit benches"
