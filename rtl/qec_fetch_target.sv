@@ -19,12 +19,12 @@ module qec_fetch_target (
   logic [3:0]              tag_q;
   logic                    issue;
 
-  // hold a request that arrives while a read is open
+  // Tag 0 is the ring's value from before its first fetch, sent again after every reset; it asks for nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_q       <= '0;
       waiting_valid_q <= 1'b0;
-    end else if (request_update) begin
+    end else if (request_update & (request_value.tag != 4'd0)) begin
       waiting_q       <= request_value;
       waiting_valid_q <= 1'b1;
     end else if (issue) begin
