@@ -117,6 +117,14 @@ first-sample flag is set when the counter is 0, so a chirp begins at the first v
 low ``adc_valid`` and also at the first valid sample after a complete chirp. The second case matters
 when ``clk_adc`` stops through the whole gap between chirps and no edge ever sees ``adc_valid`` low.
 
+The FIFO's write half starts after a reset only when it has seen the read half answer: the read half
+follows the write half's ready level, clears its pointer when it sees it low and answers with its own
+ready level low, and the write half starts one edge after that answer. The read half trusts the write
+pointer only from the cycle after the write half's ready level is seen high, so a pointer moved by a
+write-half reset is never used. After ``rst_n`` the first sample is taken at the seventh ``clk_adc`` edge.
+Samples that find the write half not ready are not taken; counted samples and DC tracking follow the
+samples taken.
+
 A sample that finds the FIFO full is lost, and the rest of its chirp is not written up to the next
 first-sample flag. The chirp is counted as lost to overflow. The FIFO absorbs the wake-up of the gated
 ``clk_dsp`` and a ``clk_dsp`` stop of up to 500 ns while samples arrive (16 words at 50 ns), which
@@ -303,26 +311,32 @@ Crossings
      - Gray pointer through a two-stage synchronizer
    * - clk_ring to the others
      - configuration, fetch requests
-     - held word and four-phase request and acknowledge
+     - held word, toggling request and acknowledge
    * - the others to clk_ring
      - fetch answers
-     - held word and four-phase request and acknowledge
+     - held word, toggling request and acknowledge
    * - clk_ring to the others, back
      - soft resets, stop requests; stop acknowledges, reset status
      - static levels through two-stage synchronizers
    * - clk_dsp to clk_ramp
      - bank commits
-     - held word and four-phase request and acknowledge
+     - held word, toggling request and acknowledge
    * - clk_ramp to clk_dsp
      - chirp-start events with the ramp's state
-     - held word and four-phase request and acknowledge
+     - held word, toggling request and acknowledge
 
 Every held-word crossing carries a value, not an event. The source copies its current value into the
-held register only while no handshake is open, and starts a new handshake whenever the value differs
-from the copy. The held register is cleared only by ``rst_n``, so a soft reset of the source can never
-change a word that the destination is capturing. After a reset of either side the current value is
-sent again: the destination's ready level returns through a synchronizer, and the source reloads only
-after it has seen the acknowledge low. A repeated transfer of the same value does no harm.
+held register when it starts a handshake, which it does only when the last one is closed and the value
+differs from the copy, or the other side has been reset since. The request toggles once per transfer;
+the destination captures the held word when the synchronized request differs from its acknowledge, and
+the acknowledge then copies the request, so a handshake is closed when the synchronized acknowledge
+equals the request. The held register, the request and the acknowledge are cleared only by their own
+domain's power-on reset, so a soft reset of either side never moves them and never changes a word that
+the destination is capturing. A soft reset of the destination blocks its capture while it lasts and
+clears its copy; the destination's ready level (set by its first capture after a reset) returns through
+a synchronizer, and the source sends again while it is low. A four-phase handshake whose ends a soft
+reset clears was tried first: a unit bench showed it reading an old acknowledge and reloading the held
+word while a capture was pending. A repeated transfer of the same value does no harm.
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``: 10 ns on
 Gray pointer bits (80% of the faster clock's period, so bit-to-bit skew stays under one launch period)
@@ -338,7 +352,9 @@ edges and no SRAM or crossing sees a half-changed word. In ``clk_dsp`` the synch
 regional reset register per floorplan region (frame-buffer channels, FFT, estimator and fit, table),
 and each region's flops are reset from its own register. In ``scan_mode`` every reset that flops see
 follows ``rst_n`` directly: the bypass multiplexer sits at the output of each synchronizer and of each
-regional register, because those are scan flops too. SRAM chip selects are cleared synchronously.
+regional register, because those are scan flops too. SRAM chip selects are cleared synchronously. A soft reset asserts four edges after its bit rises (two to
+synchronize the request, two through the reset chain) and releases four edges after it falls; each
+regional register follows one edge after the synchronizer.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -391,8 +407,12 @@ grid. Placement follows the data flow from the south edge upward:
 4. Signals use met1 to met4 and cannot cross a macro; power uses met5. Met5 straps lie exactly over the
    rotated frame buffers' met4 supply stripes.
 
-The SRAMs' address and mask pins have a 40 ps slew limit. Each wrapper drives them from strong
-inverters at the pins, with their registers next to them, so the limit is met without an exception.
+The SRAMs' address and mask pins have a 40 ps slew limit. Each wrapper drives them from
+``sky130_fd_sc_hd__clkinv_16`` inverters at the pins (about 31 ps at 80 ps input slew), with their
+registers next to them, so the limit is met without an exception. Read data goes into a capture
+register on every cycle with no logic ahead of it, and a hold register keeps the last read, so a
+wrapper's read data stays valid until its next read. The wrappers hold their macros deselected while
+``scan_mode`` is 1, because the select registers are scan flops and shift then.
 
 Budgets
 -------

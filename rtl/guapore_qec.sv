@@ -46,7 +46,6 @@ module guapore_qec (
   logic       rst_dsp_aon_n;
   logic       rst_dsp_n;
   logic [3:0] rst_dsp_region_n;
-  logic       rst_fifo_read_n;
   logic       rst_adc_n;
   logic       rst_adc_por_n;
   logic       rst_ramp_n;
@@ -72,7 +71,6 @@ module guapore_qec (
     .rst_dsp_aon_n    (rst_dsp_aon_n),
     .rst_dsp_n        (rst_dsp_n),
     .rst_dsp_region_n (rst_dsp_region_n),
-    .rst_fifo_read_n  (rst_fifo_read_n),
     .rst_adc_n        (rst_adc_n),
     .rst_adc_por_n    (rst_adc_por_n),
     .rst_ramp_n       (rst_ramp_n),
@@ -122,6 +120,7 @@ module guapore_qec (
     .dst_clk_free (clk_dsp),
     .dst_clk      (clk_dsp_gated),
     .dst_rst_n    (rst_dsp_region_n[2]),
+    .dst_por_n    (rst_dsp_aon_n),
     .dst_value    (dsp_config),
     .dst_update   (),
     .dst_pending  (dsp_config_pending)
@@ -136,6 +135,7 @@ module guapore_qec (
     .dst_clk_free (clk_adc),
     .dst_clk      (clk_adc),
     .dst_rst_n    (rst_adc_n),
+    .dst_por_n    (rst_adc_por_n),
     .dst_value    (adc_config),
     .dst_update   (),
     .dst_pending  ()
@@ -150,6 +150,7 @@ module guapore_qec (
     .dst_clk_free (clk_ramp),
     .dst_clk      (clk_ramp),
     .dst_rst_n    (rst_ramp_n),
+    .dst_por_n    (rst_ramp_por_n),
     .dst_value    (ramp_config),
     .dst_update   (),
     .dst_pending  ()
@@ -174,6 +175,7 @@ module guapore_qec (
     .dst_clk_free (clk_ramp),
     .dst_clk      (clk_ramp),
     .dst_rst_n    (rst_ramp_n),
+    .dst_por_n    (rst_ramp_por_n),
     .dst_value    (commit_ramp),
     .dst_update   (commit_update),
     .dst_pending  ()
@@ -188,6 +190,7 @@ module guapore_qec (
     .dst_clk_free (clk_dsp),
     .dst_clk      (clk_dsp_gated),
     .dst_rst_n    (rst_dsp_region_n[2]),
+    .dst_por_n    (rst_dsp_aon_n),
     .dst_value    (event_dsp),
     .dst_update   (event_update),
     .dst_pending  (event_pending)
@@ -224,6 +227,7 @@ module guapore_qec (
       .dst_clk_free (domain_clk_free[domain]),
       .dst_clk      (domain_clk[domain]),
       .dst_rst_n    (domain_rst_n[domain]),
+      .dst_por_n    (domain_por_n[domain]),
       .dst_value    (fetch_request_domain[domain]),
       .dst_update   (fetch_request_update[domain]),
       .dst_pending  (fetch_request_pending[domain])
@@ -251,6 +255,7 @@ module guapore_qec (
       .dst_clk_free (clk_ring),
       .dst_clk      (clk_ring),
       .dst_rst_n    (rst_ring_n),
+      .dst_por_n    (rst_ring_n),
       .dst_value    (fetch_response_ring[domain]),
       .dst_update   (fetch_response_update[domain]),
       .dst_pending  ()
@@ -307,7 +312,6 @@ module guapore_qec (
     .clk                (clk_dsp_gated),
     .clk_free           (clk_dsp),
     .rst_n              (rst_dsp_region_n[0]),
-    .rst_fifo_n         (rst_fifo_read_n),
     .rst_aon_n          (rst_dsp_aon_n),
     .write_pointer_gray (write_pointer_gray),
     .write_ready        (write_ready),
@@ -337,6 +341,7 @@ module guapore_qec (
   );
 
   qec_sram_512x32 u_fb0 (
+    .scan_mode (scan_mode),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -352,6 +357,7 @@ module guapore_qec (
   );
 
   qec_sram_512x32 u_fb1 (
+    .scan_mode (scan_mode),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -367,6 +373,7 @@ module guapore_qec (
   );
 
   qec_sram_512x32 u_fb2 (
+    .scan_mode (scan_mode),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -382,6 +389,7 @@ module guapore_qec (
   );
 
   qec_sram_512x32 u_fb3 (
+    .scan_mode (scan_mode),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -483,6 +491,7 @@ module guapore_qec (
   );
 
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_sum_phase (
+    .scan_mode (scan_mode),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[2]),
     .en0    (phase_en),
@@ -498,6 +507,7 @@ module guapore_qec (
   );
 
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_sum_gain (
+    .scan_mode (scan_mode),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[2]),
     .en0    (gain_en),
@@ -556,6 +566,7 @@ module guapore_qec (
   );
 
   qec_sram_256x32 u_table (
+    .scan_mode (scan_mode),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[3]),
     .en0    (table_en_dsp),

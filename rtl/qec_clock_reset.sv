@@ -15,7 +15,6 @@ module qec_clock_reset (
   output logic       rst_dsp_aon_n,
   output logic       rst_dsp_n,
   output logic [3:0] rst_dsp_region_n,
-  output logic       rst_fifo_read_n,
   output logic       rst_adc_n,
   output logic       rst_adc_por_n,
   output logic       rst_ramp_n,
@@ -26,7 +25,7 @@ module qec_clock_reset (
   logic [3:0] region_q;
   logic       ring_q;
 
-  // root gate, held open in scan mode
+  // gate the clk_dsp root, open in scan mode
   qec_clock_gate u_dsp_gate (
     .clk         (clk_dsp),
     .enable      (dsp_clock_enable),
@@ -34,7 +33,7 @@ module qec_clock_reset (
     .gated_clk   (clk_dsp_gated)
   );
 
-  // clk_dsp domain and always-on group
+  // synchronize the clk_dsp resets
   qec_reset_sync u_dsp_reset (
     .clk          (clk_dsp),
     .rst_n        (rst_n),
@@ -55,17 +54,7 @@ module qec_clock_reset (
 
   assign rst_dsp_region_n = scan_mode ? {4{rst_n}} : region_q;
 
-  // FIFO read half, cleared with the clk_adc domain
-  qec_reset_sync u_fifo_read_reset (
-    .clk          (clk_dsp),
-    .rst_n        (rst_n),
-    .soft_reset   (soft_reset_adc),
-    .scan_mode    (scan_mode),
-    .domain_rst_n (rst_fifo_read_n),
-    .por_rst_n    ()
-  );
-
-  // clk_adc domain
+  // synchronize the clk_adc resets
   qec_reset_sync u_adc_reset (
     .clk          (clk_adc),
     .rst_n        (rst_n),
@@ -75,7 +64,7 @@ module qec_clock_reset (
     .por_rst_n    (rst_adc_por_n)
   );
 
-  // clk_ramp domain
+  // synchronize the clk_ramp resets
   qec_reset_sync u_ramp_reset (
     .clk          (clk_ramp),
     .rst_n        (rst_n),
@@ -85,7 +74,7 @@ module qec_clock_reset (
     .por_rst_n    (rst_ramp_por_n)
   );
 
-  // clk_ring domain has no soft reset
+  // release clk_ring after rst_n only
   qec_sync u_ring_reset_sync (
     .clk   (clk_ring),
     .rst_n (rst_n),

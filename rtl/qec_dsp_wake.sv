@@ -27,7 +27,7 @@ module qec_dsp_wake (
   assign activity = fifo_pending | config_pending | event_pending | fetch_pending | work_busy;
   assign idle     = ~activity & (idle_count_q == HOLD_CYCLES);
 
-  // cycles since the last activity, saturating
+  // count idle cycles, saturating
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       idle_count_q <= '0;
@@ -37,7 +37,7 @@ module qec_dsp_wake (
       idle_count_q <= idle_count_q + 4'd1;
   end
 
-  // stop request from clk_ring
+  // synchronize the stop request
   qec_sync u_stop_sync (
     .clk   (clk),
     .rst_n (rst_n),

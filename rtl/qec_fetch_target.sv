@@ -34,7 +34,7 @@ module qec_fetch_target (
 
   assign issue = waiting_valid_q & ~open_q;
 
-  // one read at a time
+  // issue one read at a time
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_request <= 1'b0;

@@ -6,7 +6,6 @@ module qec_framer
   input  logic                                       clk,
   input  logic                                       clk_free,
   input  logic                                       rst_n,
-  input  logic                                       rst_fifo_n,
   input  logic                                       rst_aon_n,
   input  logic [4:0]                                 write_pointer_gray,
   input  logic                                       write_ready,
@@ -79,10 +78,12 @@ module qec_framer
   logic                       start_chirp;
   logic                       continue_chirp;
   logic                       cut_short;
+  logic                       event_new;
   logic                       event_available;
   chirp_meta_t                event_now;
   chirp_meta_t                event_q;
   logic                       fresh_q;
+  logic [3:0]                 last_sequence_q;
   logic [1:0]                 half_free;
   logic                       take_half;
   logic                       accept_chirp;
@@ -195,27 +196,34 @@ module qec_framer
       word_q <= fifo_words[read_binary_q[3:0]];
   end
 
-  // classify the word; after a reset nothing is written before the next first sample
+  // classify the word, writing nothing after a reset before the next first sample
   assign word_first     = word_q[FIFO_WORD_BITS-1];
   assign start_chirp    = word_valid_q & word_first;
   assign continue_chirp = word_valid_q & ~word_first & writing_q;
   assign cut_short      = start_chirp & writing_q;
   assign last_sample    = continue_chirp & (write_index_q == 8'hFF);
 
-  // latest chirp-start event
-  assign event_available = event_update | fresh_q;
-  assign event_now       = event_update ? {event_value.applied, event_value.bank, event_value.profile} : event_q;
+  // The crossing sends a value again after a reset of either side, so only a sequence number that is not
+  // 0 and differs from the last one seen marks a new chirp start.
+  assign event_new       = event_update & (event_value.sequence_number != 4'd0)
+                         & (event_value.sequence_number != last_sequence_q);
+  assign event_available = event_new | fresh_q;
+  assign event_now       = event_new ? {event_value.applied, event_value.bank, event_value.profile} : event_q;
 
+  // keep the latest chirp-start event for the next first sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_q <= '0;
-      fresh_q <= 1'b0;
+      event_q         <= '0;
+      fresh_q         <= 1'b0;
+      last_sequence_q <= '0;
     end else begin
       if (event_update)
+        last_sequence_q <= event_value.sequence_number;
+      if (event_new)
         event_q <= {event_value.applied, event_value.bank, event_value.profile};
       if (start_chirp)
         fresh_q <= 1'b0;
-      else if (event_update)
+      else if (event_new)
         fresh_q <= 1'b1;
     end
   end
@@ -230,7 +238,7 @@ module qec_framer
   assign drop_new     = start_chirp & measure_enable & ~(event_available & (|half_free));
   assign drop_count   = {1'b0, cut_short} + {1'b0, drop_new};
 
-  // chirp writer state
+  // track the chirp being written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writing_q     <= 1'b0;
@@ -247,7 +255,7 @@ module qec_framer
     end
   end
 
-  // frame-buffer write port, all four receivers at one address
+  // write all four frame buffers at one address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       fb_write_enable <= 1'b0;
@@ -266,7 +274,7 @@ module qec_framer
     end
   end
 
-  // half states; the writer and the feed never touch the same half in one cycle
+  // Update the half states. The writer and the feed never change the same half in one cycle.
   for (genvar half = 0; half < 2; half++) begin : g_half
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -295,7 +303,7 @@ module qec_framer
       older_q <= write_half_q;
   end
 
-  // dropped chirps, saturating
+  // count dropped chirps, saturating
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       dropped_q <= '0;
@@ -324,7 +332,7 @@ module qec_framer
   assign bin_select = (&full_mask) ? older_q : full_mask[1];
   assign bin_start  = ~bin_active_q & (|full_mask) & ~sums_hold & phase_known_q & (phase_now == START_PHASE);
 
-  // one read per cycle for 1,024 cycles, receivers 0 to 3
+  // read one sample per cycle for 1,024 cycles, receivers 0 to 3
   assign issue          = bin_start | bin_active_q;
   assign issue_count    = bin_start ? 10'd0 : bin_count_q;
   assign issue_half     = bin_start ? bin_select : bin_half_q;
@@ -359,7 +367,7 @@ module qec_framer
       fb_read_address <= {issue_half, issue_count[7:0]};
   end
 
-  // binned chirps, saturating
+  // count binned chirps, saturating
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       binned_q <= '0;
@@ -424,7 +432,7 @@ module qec_framer
 
   assign chirp_cycles = chirp_cycles_q;
 
-  // activity for the wake logic
+  // report activity to the wake logic
   always_comb begin
     feed_busy = fft_valid;
     for (int stage = 0; stage < FEED_STAGES; stage++)

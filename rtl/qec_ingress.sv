@@ -51,13 +51,13 @@ module qec_ingress
   logic [31:0]                fetch_data_q;
   logic [31:0]                fetch_value;
 
-  // channel order: I then Q of each receiver
+  // order channels as I then Q of each receiver
   for (genvar receiver = 0; receiver < RECEIVERS; receiver++) begin : g_channel_map
     assign channel_sample[2*receiver]   = adc_i[receiver];
     assign channel_sample[2*receiver+1] = adc_q[receiver];
   end
 
-  // DC removal, combinational from the pins to the FIFO storage
+  // remove DC between the pins and the FIFO storage
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_dc
     logic signed [11:0] sample;
     logic signed [19:0] dc_acc_q;
@@ -104,7 +104,7 @@ module qec_ingress
     assign dc_levels[channel] = dc_level;
   end
 
-  // word order: first, then I and Q of receivers 3 down to 0
+  // pack the first flag, then I and Q of receivers 3 to 0
   assign fifo_word[FIFO_WORD_BITS-1] = first;
 
   for (genvar receiver = 0; receiver < RECEIVERS; receiver++) begin : g_word
@@ -112,7 +112,7 @@ module qec_ingress
     assign fifo_word[24*receiver+11 -: 12] = channel_output[2*receiver+1];
   end
 
-  // handshake with the read half: start only after it has cleared its pointer
+  // synchronize the read pointer
   qec_sync #(.WIDTH(5)) u_read_pointer_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -142,14 +142,14 @@ module qec_ingress
 
   assign write_ready = write_ready_q;
 
-  // sample acceptance
+  // take samples once running
   assign take  = adc_valid & write_ready_q;
   assign first = (sample_count_q == 8'd0);
   assign full  = (write_gray_q == {~read_pointer_sync[4:3], read_pointer_sync[2:0]});
   assign lose  = take & full & (first | ~dropping_q);
   assign write = take & ~full & (first | ~dropping_q);
 
-  // chirp position and overflow state
+  // track the chirp position and overflow
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count_q <= '0;
@@ -166,7 +166,7 @@ module qec_ingress
     end
   end
 
-  // status counters
+  // count lost chirps and accepted samples
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_chirps_q  <= '0;
@@ -179,7 +179,7 @@ module qec_ingress
     end
   end
 
-  // FIFO storage, written at the capturing edge
+  // write the FIFO at the capturing edge
   always_ff @(posedge clk) begin
     if (write)
       fifo_words[write_binary_q[3:0]] <= fifo_word;
@@ -199,7 +199,7 @@ module qec_ingress
 
   assign write_pointer_gray = write_gray_q;
 
-  // stop handshake
+  // acknowledge a stop between chirps
   qec_sync u_stop_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -216,7 +216,7 @@ module qec_ingress
 
   assign stop_ack = stop_ack_q;
 
-  // fetch window
+  // answer fetch reads
   always_comb begin
     fetch_value = 32'hDEAD_0000 | {20'h00000, fetch_address};
     if (fetch_address == 12'h000)

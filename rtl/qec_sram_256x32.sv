@@ -1,6 +1,7 @@
 // 256x32 SRAM wrapper
 
 module qec_sram_256x32 (
+  input  logic        scan_mode,
   input  logic        clk0,
   input  logic        rst0_n,
   input  logic        en0,
@@ -62,7 +63,7 @@ module qec_sram_256x32 (
     );
   end
 
-  // port 0 read capture, no logic ahead of the capture register
+  // capture port 0 read data with no logic ahead
   always_ff @(posedge clk0 or negedge rst0_n) begin
     if (!rst0_n) begin
       read0_q          <= 1'b0;
@@ -81,7 +82,7 @@ module qec_sram_256x32 (
 
   assign rdata0 = capture0_valid_q ? capture0_q : hold0_q;
 
-  // port 1
+  // drive and capture port 1
   always_ff @(posedge clk1) begin
     select1_n_q  <= ~(en1 & rst1_n);
     address1_n_q <= ~addr1;
@@ -112,16 +113,17 @@ module qec_sram_256x32 (
 
   assign rdata1 = capture1_valid_q ? capture1_q : hold1_q;
 
+  // The select registers shift in scan mode, so scan_mode holds the macro deselected there.
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0   (clk0),
-    .csb0   (select0_n_q),
+    .csb0   (select0_n_q | scan_mode),
     .web0   (write0_n_q),
     .wmask0 (mask0_pin),
     .addr0  (address0_pin),
     .din0   (data0_q),
     .dout0  (dout0),
     .clk1   (clk1),
-    .csb1   (select1_n_q),
+    .csb1   (select1_n_q | scan_mode),
     .addr1  (address1_pin),
     .dout1  (dout1)
   );

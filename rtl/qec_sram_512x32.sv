@@ -3,6 +3,7 @@
 module qec_sram_512x32 #(
   parameter bit USE_PORT1 = 1'b1
 ) (
+  input  logic        scan_mode,
   input  logic        clk0,
   input  logic        rst0_n,
   input  logic        en0,
@@ -60,7 +61,7 @@ module qec_sram_512x32 #(
     );
   end
 
-  // port 0 read capture, no logic ahead of the capture register
+  // capture port 0 read data with no logic ahead
   always_ff @(posedge clk0 or negedge rst0_n) begin
     if (!rst0_n) begin
       read0_q          <= 1'b0;
@@ -79,7 +80,7 @@ module qec_sram_512x32 #(
 
   assign rdata0 = capture0_valid_q ? capture0_q : hold0_q;
 
-  // port 1
+  // drive and capture port 1, or tie it off
   if (USE_PORT1) begin : g_port1
     logic                    select1_n_q;
     logic [ADDRESS_BITS-1:0] address1_n_q;
@@ -126,16 +127,17 @@ module qec_sram_512x32 #(
     assign rdata1       = '0;
   end
 
+  // The select registers shift in scan mode, so scan_mode holds the macro deselected there.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
     .clk0   (clk0),
-    .csb0   (select0_n_q),
+    .csb0   (select0_n_q | scan_mode),
     .web0   (write0_n_q),
     .wmask0 (mask0_pin),
     .addr0  (address0_pin),
     .din0   (data0_q),
     .dout0  (dout0),
     .clk1   (clock1),
-    .csb1   (select1_n),
+    .csb1   (select1_n | scan_mode),
     .addr1  (address1_pin),
     .dout1  (dout1)
   );

@@ -11,6 +11,7 @@ module qec_xfer #(
   input  logic             dst_clk_free,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             dst_por_n,
   output logic [WIDTH-1:0] dst_value,
   output logic             dst_update,
   output logic             dst_pending
@@ -29,16 +30,16 @@ module qec_xfer #(
   logic             ready_q;
   logic             capture;
 
-  // The request toggles once per transfer and the acknowledge copies the request level it captured. Both
-  // ends, including the destination's, are cleared only by the power-on reset, which clears every domain at
-  // once. A soft reset of either side therefore never moves them, and an acknowledge always belongs to the
-  // last request. At the release of that reset both ends already hold the reset value, so its timing
-  // against the destination clock does not matter.
+  // The request toggles once per transfer and the acknowledge copies the request level it captured. Each
+  // end is cleared only by its own domain's power-on reset, and rst_n asserts those in every domain at
+  // once, so a soft reset of either side never moves them and an acknowledge always belongs to the last
+  // request. Both ends hold their reset values until the source starts, so the two releases may come in
+  // any order.
   assign closed = (acknowledge_sync == request_q);
   assign dirty  = (src_value != held_q);
   assign start  = closed & (dirty | resend_q);
 
-  // source: load and send
+  // load and send the held word
   always_ff @(posedge src_clk or negedge src_por_n) begin
     if (!src_por_n) begin
       request_q <= 1'b0;
@@ -75,10 +76,10 @@ module qec_xfer #(
 
   assign src_busy = ~closed | dirty | resend_q;
 
-  // destination: request level
+  // synchronize the request level
   qec_sync u_request_sync (
     .clk   (dst_clk_free),
-    .rst_n (src_por_n),
+    .rst_n (dst_por_n),
     .d     (request_q),
     .q     (request_sync)
   );
@@ -86,8 +87,8 @@ module qec_xfer #(
   // capture nothing while in reset
   assign capture = (request_sync != acknowledge_q) & dst_rst_n;
 
-  always_ff @(posedge dst_clk or negedge src_por_n) begin
-    if (!src_por_n)
+  always_ff @(posedge dst_clk or negedge dst_por_n) begin
+    if (!dst_por_n)
       acknowledge_q <= 1'b0;
     else if (capture)
       acknowledge_q <= request_sync;

@@ -35,13 +35,20 @@ module xfer_tb;
 
   // resets built as on the chip
   logic rst_n = 1'b0;
-  logic soft_src = 1'b0;
-  logic soft_dst = 1'b0;
+  logic soft_src_random = 1'b0;
+  logic soft_dst_random = 1'b0;
+  logic soft_src_near = 1'b0;
+  logic soft_dst_near = 1'b0;
+  logic soft_src;
+  logic soft_dst;
   logic src_rst_n;
   logic src_por_n;
   logic dst_domain_rst_n;
   logic dst_por_n;
   logic dst_rst_n;
+
+  assign soft_src = soft_src_random | soft_src_near;
+  assign soft_dst = soft_dst_random | soft_dst_near;
 
   qec_reset_sync u_src_reset (
     .clk          (src_clk),
@@ -116,6 +123,7 @@ module xfer_tb;
     .dst_clk_free (free_clk),
     .dst_clk      (dst_clk),
     .dst_rst_n    (dst_rst_n),
+    .dst_por_n    (dst_por_n),
     .dst_value    (dst_value),
     .dst_update   (dst_update),
     .dst_pending  (dst_pending)
@@ -223,11 +231,11 @@ module xfer_tb;
       #($urandom_range(4000, 20));
       if ($realtime >= episode_end)
         break;
-      soft_src = 1'b1;
+      soft_src_random = 1'b1;
       soft_resets++;
       wait (!src_rst_n);
       #($urandom_range(300));
-      soft_src = 1'b0;
+      soft_src_random = 1'b0;
     end
   endtask
 
@@ -236,11 +244,11 @@ module xfer_tb;
       #($urandom_range(4000, 20));
       if ($realtime >= episode_end)
         break;
-      soft_dst = 1'b1;
+      soft_dst_random = 1'b1;
       soft_resets++;
       wait (!dst_rst_n);
       #($urandom_range(300));
-      soft_dst = 1'b0;
+      soft_dst_random = 1'b0;
     end
   endtask
 
@@ -253,15 +261,15 @@ module xfer_tb;
       if (((dst_pending && !pending_last) || (dut.request_sync != request_last)) && ($urandom_range(3) == 0)) begin
         #($urandom_range(40));
         if ($urandom_range(1) == 0) begin
-          soft_src = 1'b1;
+          soft_src_near = 1'b1;
           soft_resets++;
           wait (!src_rst_n);
-          soft_src = 1'b0;
+          soft_src_near = 1'b0;
         end else begin
-          soft_dst = 1'b1;
+          soft_dst_near = 1'b1;
           soft_resets++;
           wait (!dst_rst_n);
-          soft_dst = 1'b0;
+          soft_dst_near = 1'b0;
         end
       end
       pending_last = dst_pending;
@@ -284,8 +292,6 @@ module xfer_tb;
     real  limit;
     src_stop  = 1'b0;
     free_stop = 1'b0;
-    soft_src  = 1'b0;
-    soft_dst  = 1'b0;
     rst_n     = 1'b1;
     frozen    = 1'b1;
     quiet     = 0;

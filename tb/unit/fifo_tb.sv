@@ -1,0 +1,796 @@
+// Ingress, FIFO and framer testbench
+
+module fifo_tb;
+
+  import qec_pkg::*;
+
+  localparam int SAMPLES = RECEIVERS * CHIRP_SAMPLES;
+
+  int unsigned seed = 1;
+  int unsigned errors = 0;
+  int unsigned checks_passed = 0;
+  int unsigned checks_failed = 0;
+
+  // clocks; clk_dsp and clk_adc stop at any phase when asked
+  logic clk_dsp = 1'b0;
+  logic clk_adc = 1'b0;
+  logic clk_ramp = 1'b0;
+  logic clk_ring = 1'b0;
+  real  adc_half = 25.0;
+  bit   dsp_stop = 1'b0;
+  bit   adc_stop = 1'b0;
+
+  initial forever begin
+    if (dsp_stop)
+      wait (!dsp_stop);
+    #6.25 clk_dsp = ~clk_dsp;
+  end
+
+  initial forever begin
+    if (adc_stop)
+      wait (!adc_stop);
+    #(adc_half) clk_adc = ~clk_adc;
+  end
+
+  always #10 clk_ramp = ~clk_ramp;
+  always #20 clk_ring = ~clk_ring;
+
+  // clocks and resets as on the chip
+  logic       rst_n = 1'b0;
+  logic       soft_reset_dsp = 1'b0;
+  logic       soft_reset_adc = 1'b0;
+  logic       dsp_clock_enable;
+  logic       clk_dsp_gated;
+  logic       rst_dsp_aon_n;
+  logic       rst_dsp_n;
+  logic [3:0] rst_dsp_region_n;
+  logic       rst_adc_n;
+  logic       rst_adc_por_n;
+  logic       rst_ramp_n;
+  logic       rst_ramp_por_n;
+  logic       rst_ring_n;
+
+  qec_clock_reset u_clock_reset (
+    .clk_dsp          (clk_dsp),
+    .clk_adc          (clk_adc),
+    .clk_ramp         (clk_ramp),
+    .clk_ring         (clk_ring),
+    .rst_n            (rst_n),
+    .scan_mode        (1'b0),
+    .soft_reset_dsp   (soft_reset_dsp),
+    .soft_reset_adc   (soft_reset_adc),
+    .soft_reset_ramp  (1'b0),
+    .dsp_clock_enable (dsp_clock_enable),
+    .clk_dsp_gated    (clk_dsp_gated),
+    .rst_dsp_aon_n    (rst_dsp_aon_n),
+    .rst_dsp_n        (rst_dsp_n),
+    .rst_dsp_region_n (rst_dsp_region_n),
+    .rst_adc_n        (rst_adc_n),
+    .rst_adc_por_n    (rst_adc_por_n),
+    .rst_ramp_n       (rst_ramp_n),
+    .rst_ramp_por_n   (rst_ramp_por_n),
+    .rst_ring_n       (rst_ring_n)
+  );
+
+  // ingress
+  logic [RECEIVERS-1:0][11:0]                 adc_i = '0;
+  logic [RECEIVERS-1:0][11:0]                 adc_q = '0;
+  logic                                       adc_valid = 1'b0;
+  adc_config_t                                adc_config = '0;
+  logic [4:0]                                 write_pointer_gray;
+  logic                                       write_ready;
+  logic [4:0]                                 read_pointer_gray;
+  logic                                       read_ready;
+  logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words;
+  logic                                       fetch_request = 1'b0;
+  logic [11:0]                                fetch_address = '0;
+  logic                                       fetch_done;
+  logic [31:0]                                fetch_data;
+  logic                                       adc_stop_ack;
+
+  qec_ingress u_ingress (
+    .clk                (clk_adc),
+    .rst_n              (rst_adc_n),
+    .adc_i              (adc_i),
+    .adc_q              (adc_q),
+    .adc_valid          (adc_valid),
+    .config_value       (adc_config),
+    .read_pointer_gray  (read_pointer_gray),
+    .read_ready         (read_ready),
+    .write_pointer_gray (write_pointer_gray),
+    .write_ready        (write_ready),
+    .fifo_words         (fifo_words),
+    .stop_request       (1'b0),
+    .stop_ack           (adc_stop_ack),
+    .fetch_request      (fetch_request),
+    .fetch_address      (fetch_address),
+    .fetch_done         (fetch_done),
+    .fetch_data         (fetch_data)
+  );
+
+  // framer and frame buffers
+  logic                        fifo_pending;
+  chirp_event_t                event_value = '0;
+  logic                        event_update = 1'b0;
+  bit                          event_request = 1'b0;
+  chirp_event_t                event_next = '0;
+  logic                        measure_enable = 1'b1;
+  logic                        sums_hold = 1'b0;
+  logic                        fb_write_enable;
+  logic [8:0]                  fb_write_address;
+  logic [RECEIVERS-1:0][31:0]  fb_write_data;
+  logic [RECEIVERS-1:0]        fb_read_enable;
+  logic [8:0]                  fb_read_address;
+  logic [RECEIVERS-1:0][31:0]  fb_read_data;
+  logic                        fft_phase_zero;
+  logic                        fft_valid;
+  logic signed [11:0]          fft_re;
+  logic signed [11:0]          fft_im;
+  logic [TAG_WIDTH-1:0]        fft_tag;
+  logic                        framer_busy;
+  logic [15:0]                 chirps_binned;
+  logic [15:0]                 chirps_dropped;
+
+  qec_framer u_framer (
+    .clk                (clk_dsp_gated),
+    .clk_free           (clk_dsp),
+    .rst_n              (rst_dsp_region_n[0]),
+    .rst_aon_n          (rst_dsp_aon_n),
+    .write_pointer_gray (write_pointer_gray),
+    .write_ready        (write_ready),
+    .fifo_words         (fifo_words),
+    .read_pointer_gray  (read_pointer_gray),
+    .read_ready         (read_ready),
+    .fifo_pending       (fifo_pending),
+    .event_value        (event_value),
+    .event_update       (event_update),
+    .measure_enable     (measure_enable),
+    .sums_hold          (sums_hold),
+    .fb_write_enable    (fb_write_enable),
+    .fb_write_address   (fb_write_address),
+    .fb_write_data      (fb_write_data),
+    .fb_read_enable     (fb_read_enable),
+    .fb_read_address    (fb_read_address),
+    .fb_read_data       (fb_read_data),
+    .fft_phase_zero     (fft_phase_zero),
+    .fft_valid          (fft_valid),
+    .fft_re             (fft_re),
+    .fft_im             (fft_im),
+    .fft_tag            (fft_tag),
+    .busy               (framer_busy),
+    .chirps_binned      (chirps_binned),
+    .chirps_dropped     (chirps_dropped),
+    .chirp_cycles       ()
+  );
+
+  for (genvar receiver = 0; receiver < RECEIVERS; receiver++) begin : g_buffer
+    qec_sram_512x32 u_buffer (
+      .scan_mode (1'b0),
+      .clk0   (clk_dsp_gated),
+      .rst0_n (rst_dsp_region_n[0]),
+      .en0    (fb_write_enable),
+      .we0    (1'b1),
+      .addr0  (fb_write_address),
+      .wdata0 (fb_write_data[receiver]),
+      .rdata0 (),
+      .clk1   (clk_dsp_gated),
+      .rst1_n (rst_dsp_region_n[0]),
+      .en1    (fb_read_enable[receiver]),
+      .addr1  (fb_read_address),
+      .rdata1 (fb_read_data[receiver])
+    );
+  end
+
+  // wake logic opens the root gate
+  bit gate_enable = 1'b1;
+
+  qec_dsp_wake u_wake (
+    .clk            (clk_dsp),
+    .rst_n          (rst_dsp_aon_n),
+    .gate_enable    (gate_enable),
+    .fifo_pending   (fifo_pending),
+    .config_pending (1'b0),
+    .event_pending  (event_request),
+    .fetch_pending  (1'b0),
+    .work_busy      (framer_busy),
+    .stop_request   (1'b0),
+    .stop_ack       (),
+    .clock_enable   (dsp_clock_enable)
+  );
+
+  // FFT input phase, free running from its reset
+  logic [$clog2(FFT_POINTS)-1:0] fft_phase_q;
+
+  always_ff @(posedge clk_dsp_gated or negedge rst_dsp_region_n[1]) begin
+    if (!rst_dsp_region_n[1])
+      fft_phase_q <= '0;
+    else
+      fft_phase_q <= fft_phase_q + 1'b1;
+  end
+
+  assign fft_phase_zero = (fft_phase_q == '0);
+
+  // deliver a chirp-start event on the gated clock
+  always @(posedge clk_dsp_gated) begin
+    if (event_request && !event_update) begin
+      event_value   <= event_next;
+      event_update  <= 1'b1;
+      event_request <= 1'b0;
+    end else begin
+      event_update <= 1'b0;
+    end
+  end
+
+  // reference model of the DC removal
+  typedef enum int {MUST_BIN, MAY_DROP, MUST_DROP, SKIPPED} expectation_t;
+
+  class chirp_record;
+    int           number;
+    expectation_t expectation;
+    logic [11:0]  re [SAMPLES];
+    logic [11:0]  im [SAMPLES];
+    chirp_event_t event_word;
+    bit           with_event;
+  endclass
+
+  longint       dc_acc [2*RECEIVERS];
+  chirp_record  sent [$];
+  chirp_record  filling;
+  int           filling_count = 0;
+
+  function automatic logic [11:0] corrected(int channel, logic [11:0] sample);
+    longint value;
+    if (!adc_config.dc_enable)
+      return sample;
+    value = longint'(signed'(sample)) - (dc_acc[channel] >>> 8);
+    if (value > 2047)
+      value = 2047;
+    if (value < -2048)
+      value = -2048;
+    return 12'(value);
+  endfunction
+
+  always @(posedge clk_adc or negedge rst_adc_n) begin
+    if (!rst_adc_n) begin
+      foreach (dc_acc[channel])
+        dc_acc[channel] = 0;
+    end else if (adc_valid && write_ready) begin
+      if (filling != null && filling_count < CHIRP_SAMPLES) begin
+        for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+          filling.re[receiver*CHIRP_SAMPLES + filling_count] = corrected(2*receiver, adc_i[receiver]);
+          filling.im[receiver*CHIRP_SAMPLES + filling_count] = corrected(2*receiver+1, adc_q[receiver]);
+        end
+        filling_count++;
+      end
+      if (adc_config.dc_enable) begin
+        for (int channel = 0; channel < 2*RECEIVERS; channel++) begin
+          longint sample;
+          sample = longint'(signed'(channel % 2 == 0 ? adc_i[channel/2] : adc_q[channel/2]));
+          dc_acc[channel] = dc_acc[channel] + (((sample <<< 8) - dc_acc[channel]) >>> adc_config.dc_shift);
+        end
+      end
+    end
+  end
+
+  // words written into the FIFO since the last ingress reset
+  int words_written = 0;
+
+  always @(posedge clk_adc or negedge rst_adc_n) begin
+    if (!rst_adc_n)
+      words_written = 0;
+    else if (u_ingress.write)
+      words_written++;
+  end
+
+  // FIFO order: every word the read half pops is the oldest one written and not yet read. Words written
+  // before a write-half reset may still be read until the read half clears its pointer.
+  logic [FIFO_WORD_BITS-1:0] fifo_model [$];
+
+  always @(posedge clk_adc) begin
+    if (rst_adc_n && u_ingress.write)
+      fifo_model.push_back(u_ingress.fifo_word);
+  end
+
+  always @(posedge clk_dsp_gated) begin
+    if (u_framer.pop) begin
+      if (fifo_model.size() == 0)
+        fail("the read half popped a word that was never written");
+      else if (fifo_words[u_framer.read_binary_q[3:0]] !== fifo_model.pop_front())
+        fail("the read half popped a word out of order");
+    end
+  end
+
+  always @(negedge u_framer.read_run_q or negedge rst_n) begin
+    fifo_model.delete();
+  end
+
+  // overflow rule: after a lost sample nothing more of that chirp is written
+  int  model_count = 0;
+  bit  model_dropping = 1'b0;
+  bit  expected_write;
+
+  always @(posedge clk_adc or negedge rst_adc_n) begin
+    if (!rst_adc_n) begin
+      model_count    = 0;
+      model_dropping = 1'b0;
+    end else begin
+      expected_write = 1'b0;
+      if (adc_valid && write_ready) begin
+        if (model_count == 0)
+          model_dropping = u_ingress.full;
+        else if (u_ingress.full)
+          model_dropping = 1'b1;
+        expected_write = !model_dropping;
+        model_count    = (model_count + 1) % CHIRP_SAMPLES;
+      end else begin
+        model_count = 0;
+      end
+      if (u_ingress.write !== expected_write)
+        fail($sformatf("FIFO write is %b, the overflow rule gives %b", u_ingress.write, expected_write));
+    end
+  end
+
+  // send one chirp of 256 samples on clk_adc
+  int           chirp_number = 0;
+  chirp_event_t sent_event_last = '0;
+
+  task automatic send_chirp(expectation_t expectation, bit with_event, int gap_cycles);
+    chirp_record record = new;
+    record.number      = chirp_number++;
+    record.expectation = expectation;
+    record.with_event  = with_event;
+    record.event_word  = '0;
+    record.event_word.sequence_number = 4'(record.number % 15 + 1);
+    record.event_word.profile         = 3'($urandom_range(7));
+    record.event_word.bank            = 1'($urandom_range(1));
+    record.event_word.applied         = 1'($urandom_range(1));
+    if (!with_event) begin
+      record.event_word.profile = '0;
+      record.event_word.bank    = 1'b0;
+      record.event_word.applied = 1'b0;
+    end
+    if (with_event) begin
+      wait (!event_request);
+      sent_event_last = record.event_word;
+      event_next    = record.event_word;
+      event_request = 1'b1;
+      wait (!event_request);
+    end
+    repeat (gap_cycles) @(posedge clk_adc);
+    filling       = record;
+    filling_count = 0;
+    sent.push_back(record);
+    for (int sample = 0; sample < CHIRP_SAMPLES; sample++) begin
+      @(posedge clk_adc);
+      #2;
+      adc_valid = 1'b1;
+      for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+        adc_i[receiver] = 12'($urandom);
+        adc_q[receiver] = 12'($urandom);
+      end
+    end
+    @(posedge clk_adc);
+    #2;
+    adc_valid = 1'b0;
+  endtask
+
+  task automatic adc_gap(int cycles);
+    repeat (cycles) @(posedge clk_adc);
+  endtask
+
+  // compare each binned chirp with the chirps sent, in order
+  int           feed_index = 0;
+  chirp_record  binning;
+  int           binned_seen = 0;
+  int           skipped_seen = 0;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endtask
+
+  function automatic bit first_matches(chirp_record record);
+    return (record.re[0] == fft_re) && (record.im[0] == fft_im);
+  endfunction
+
+  chirp_record          candidate;
+  logic [TAG_WIDTH-1:0] tag;
+  int                   receiver;
+  int                   index;
+
+  always @(posedge clk_dsp_gated) begin
+    if (!rst_dsp_region_n[0]) begin
+      feed_index = 0;
+    end else if (fft_valid) begin
+      if (feed_index == 0) begin
+        binning = null;
+        while (sent.size() > 0) begin
+          candidate = sent.pop_front();
+          if (candidate.expectation != SKIPPED && candidate.expectation != MUST_DROP && first_matches(candidate)) begin
+            binning = candidate;
+            break;
+          end
+          if (candidate.expectation == MUST_BIN)
+            fail($sformatf("chirp %0d was not binned", candidate.number));
+          skipped_seen++;
+        end
+        if (binning == null)
+          fail("binned a chirp that was never sent");
+        if (!fft_phase_zero)
+          fail("first sample of a chirp off the FFT phase");
+      end
+      if (binning != null) begin
+        receiver = feed_index / CHIRP_SAMPLES;
+        index    = feed_index % CHIRP_SAMPLES;
+        tag      = {binning.event_word.applied, binning.event_word.bank, binning.event_word.profile, 2'(receiver),
+               SEGMENT_BITS'(index / FFT_POINTS), (receiver == RECEIVERS - 1) && (index / FFT_POINTS == SEGMENTS - 1)};
+        if (fft_re !== binning.re[feed_index] || fft_im !== binning.im[feed_index])
+          fail($sformatf("chirp %0d sample %0d: got %h %h, expected %h %h", binning.number, feed_index,
+                         fft_re, fft_im, binning.re[feed_index], binning.im[feed_index]));
+        if (fft_tag !== tag)
+          fail($sformatf("chirp %0d sample %0d: tag %h, expected %h", binning.number, feed_index, fft_tag, tag));
+        if ((index % FFT_POINTS == 0) && !fft_phase_zero)
+          fail($sformatf("chirp %0d sample %0d: segment start off the FFT phase", binning.number, feed_index));
+      end
+      feed_index++;
+      if (feed_index == SAMPLES) begin
+        feed_index = 0;
+        binned_seen++;
+      end
+    end else if (feed_index != 0) begin
+      fail($sformatf("FFT input stopped after %0d samples", feed_index));
+      feed_index = 0;
+    end
+  end
+
+  // wait until everything sent has been binned or dropped
+  task automatic settle(int limit_us);
+    real limit = $realtime + 1000.0 * limit_us;
+    int quiet = 0;
+    while (quiet < 64 && $realtime < limit) begin
+      @(posedge clk_dsp);
+      if (framer_busy || fifo_pending || event_request || adc_valid)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    if (quiet < 64)
+      fail("the framer did not go idle");
+  endtask
+
+  // close a scenario: everything expected must have come out
+  int errors_reported = 0;
+
+  task automatic finish_scenario(string name, int binned_delta, int dropped_delta, int binned_before,
+                                 int dropped_before);
+    settle(200);
+    while (sent.size() > 0) begin
+      chirp_record candidate = sent.pop_front();
+      if (candidate.expectation == MUST_BIN)
+        fail($sformatf("%s: chirp %0d was not binned", name, candidate.number));
+    end
+    if (binned_delta >= 0 && int'(chirps_binned) - binned_before != binned_delta)
+      fail($sformatf("%s: %0d chirps binned, expected %0d", name, int'(chirps_binned) - binned_before, binned_delta));
+    if (dropped_delta >= 0 && int'(chirps_dropped) - dropped_before != dropped_delta)
+      fail($sformatf("%s: %0d chirps dropped, expected %0d", name, int'(chirps_dropped) - dropped_before,
+                     dropped_delta));
+    if (errors == errors_reported) begin
+      checks_passed++;
+      $display("fifo_tb: %-48s passed (binned %0d, dropped %0d)", name, chirps_binned, chirps_dropped);
+    end else begin
+      checks_failed++;
+      $display("fifo_tb: %-48s FAILED", name);
+    end
+    errors_reported = errors;
+  endtask
+
+  // fetch window of the ingress
+  task automatic fetch(logic [11:0] address, output logic [31:0] value);
+    @(posedge clk_adc);
+    #2;
+    fetch_request = 1'b1;
+    fetch_address = address;
+    @(posedge clk_adc);
+    #2;
+    fetch_request = 1'b0;
+    wait (fetch_done);
+    value = fetch_data;
+    @(posedge clk_adc);
+  endtask
+
+  // Stop clk_dsp for at most 480 ns at least 4 us apart. Binning wins back 160 cycles in each 2 us chirp gap,
+  // so denser stops would fall behind the chirps and drop them as specified.
+  bit dsp_stops_on = 1'b0;
+  int dsp_stop_max = 480;
+
+  initial forever begin
+    #($urandom_range(10000, 4000));
+    if (dsp_stops_on) begin
+      dsp_stop = 1'b1;
+      #($urandom_range(dsp_stop_max, 5));
+      dsp_stop = 1'b0;
+    end
+  end
+
+  int binned_mark;
+  int dropped_mark;
+
+  task automatic mark();
+    binned_mark  = chirps_binned;
+    dropped_mark = chirps_dropped;
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    int          overflow_before;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("fifo_tb: seed %0d", seed);
+    adc_config.dc_enable = 1'b0;
+    adc_config.dc_shift  = 4'd4;
+    #100;
+    rst_n = 1'b1;
+    #2000;
+
+    // ordinary chirps, DC removal off
+    mark();
+    for (int chirp = 0; chirp < 4; chirp++) begin
+      send_chirp(MUST_BIN, 1'b1, 40);
+    end
+    finish_scenario("chirps in order", 4, 0, binned_mark, dropped_mark);
+
+    // DC removal on, several shifts
+    mark();
+    for (int chirp = 0; chirp < 4; chirp++) begin
+      adc_gap(10);
+      adc_config.dc_enable = 1'b1;
+      adc_config.dc_shift  = 4'($urandom_range(15));
+      send_chirp(MUST_BIN, 1'b1, 40);
+    end
+    finish_scenario("DC removal", 4, 0, binned_mark, dropped_mark);
+
+    // chirps back to back, no low adc_valid between them
+    mark();
+    fork
+      begin
+        send_chirp(MUST_BIN, 1'b1, 40);
+        for (int chirp = 0; chirp < 3; chirp++)
+          send_chirp(MUST_BIN, 1'b0, 0);
+      end
+      begin
+        for (int chirp = 0; chirp < 3; chirp++) begin
+          wait (filling_count == 100);
+          wait (!event_request);
+          event_next    = '0;
+          event_next.sequence_number = 4'(chirp_number % 15 + 1);
+          event_request = 1'b1;
+          wait (filling_count == CHIRP_SAMPLES);
+        end
+      end
+    join
+    finish_scenario("chirps back to back", 4, 0, binned_mark, dropped_mark);
+
+    // clk_dsp stops of up to 480 ns while samples arrive
+    mark();
+    dsp_stops_on = 1'b1;
+    for (int chirp = 0; chirp < 8; chirp++)
+      send_chirp(MUST_BIN, 1'b1, 40);
+    dsp_stops_on = 1'b0;
+    finish_scenario("clk_dsp stops up to 480 ns", 8, 0, binned_mark, dropped_mark);
+
+    // clk_adc stops inside chirps and in the gaps
+    mark();
+    fork
+      for (int chirp = 0; chirp < 4; chirp++)
+        send_chirp(MUST_BIN, 1'b1, 40);
+      repeat (12) begin
+        #($urandom_range(4000, 300));
+        adc_stop = 1'b1;
+        #($urandom_range(3000, 10));
+        adc_stop = 1'b0;
+      end
+    join
+    finish_scenario("clk_adc stops", 4, 0, binned_mark, dropped_mark);
+
+    // root gate disabled
+    mark();
+    gate_enable = 1'b0;
+    for (int chirp = 0; chirp < 2; chirp++)
+      send_chirp(MUST_BIN, 1'b1, 40);
+    gate_enable = 1'b1;
+    finish_scenario("gate held open", 2, 0, binned_mark, dropped_mark);
+
+    // a long clk_dsp stop overflows the FIFO: that chirp is dropped and counted
+    mark();
+    fetch(12'h000, value);
+    overflow_before = value;
+    fork
+      send_chirp(MAY_DROP, 1'b1, 40);
+      begin
+        wait (filling_count == 60);
+        dsp_stop = 1'b1;
+        #3000;
+        dsp_stop = 1'b0;
+      end
+    join
+    send_chirp(MUST_BIN, 1'b1, 40);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("FIFO overflow", 2, 1, binned_mark, dropped_mark);
+    fetch(12'h000, value);
+    if (value != overflow_before + 1)
+      fail($sformatf("overflow_chirps is %0d, expected %0d", value, overflow_before + 1));
+
+    // no event for a chirp, then measurement off
+    mark();
+    send_chirp(MUST_DROP, 1'b0, 40);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    adc_gap(10);
+    measure_enable = 1'b0;
+    send_chirp(SKIPPED, 1'b1, 40);
+    adc_gap(10);
+    measure_enable = 1'b1;
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("missing event and measurement off", 2, 1, binned_mark, dropped_mark);
+
+    // an event sent again with the same sequence number, or with sequence number 0, is not new
+    mark();
+    send_chirp(MUST_BIN, 1'b1, 40);
+    adc_gap(10);
+    wait (!event_request);
+    event_next    = sent_event_last;
+    event_request = 1'b1;
+    wait (!event_request);
+    send_chirp(MUST_DROP, 1'b0, 40);
+    adc_gap(10);
+    event_next    = '0;
+    event_request = 1'b1;
+    wait (!event_request);
+    send_chirp(MUST_DROP, 1'b0, 40);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("repeated event and sequence number 0", 2, 2, binned_mark, dropped_mark);
+
+    // binning held back: the third chirp finds no free half
+    mark();
+    sums_hold = 1'b1;
+    send_chirp(MUST_BIN, 1'b1, 40);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    send_chirp(MUST_DROP, 1'b1, 40);
+    adc_gap(100);
+    sums_hold = 1'b0;
+    settle(100);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("binning held, no free half", 3, 1, binned_mark, dropped_mark);
+
+    // clk_dsp soft reset while clk_adc is stopped in the gap, then a full chirp
+    mark();
+    send_chirp(MUST_BIN, 1'b1, 40);
+    settle(50);
+    adc_stop = 1'b1;
+    soft_reset_dsp = 1'b1;
+    wait (!rst_dsp_n);
+    #200;
+    soft_reset_dsp = 1'b0;
+    wait (rst_dsp_region_n[0]);
+    #500;
+    adc_stop = 1'b0;
+    send_chirp(MUST_BIN, 1'b1, 2);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("clk_dsp reset with clk_adc stopped", 2, 0, 0, 0);
+
+    // clk_dsp soft reset in the middle of a chirp
+    fork
+      send_chirp(MAY_DROP, 1'b1, 40);
+      begin
+        wait (filling_count == 128);
+        soft_reset_dsp = 1'b1;
+        wait (!rst_dsp_n);
+        soft_reset_dsp = 1'b0;
+      end
+    join
+    mark();
+    send_chirp(MUST_BIN, 1'b1, 40);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("clk_dsp reset in a chirp", 2, 0, binned_mark, dropped_mark);
+
+    // clk_dsp soft reset just after a chirp starts
+    fork
+      send_chirp(MAY_DROP, 1'b1, 40);
+      begin
+        wait (filling_count == 3);
+        soft_reset_dsp = 1'b1;
+        wait (!rst_dsp_n);
+        soft_reset_dsp = 1'b0;
+      end
+    join
+    mark();
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("clk_dsp reset at a chirp start", 1, 0, binned_mark, dropped_mark);
+
+    // clk_adc soft reset just after a chirp starts, clk_dsp stopped
+    mark();
+    fork
+      send_chirp(MAY_DROP, 1'b1, 40);
+      begin
+        wait (filling_count == 2);
+        dsp_stop = 1'b1;
+        wait (filling_count == 6);
+        soft_reset_adc = 1'b1;
+        wait (!rst_adc_n);
+        soft_reset_adc = 1'b0;
+        #1500;
+        dsp_stop = 1'b0;
+      end
+    join
+    send_chirp(MUST_BIN, 1'b1, 60);
+    finish_scenario("clk_adc reset at a chirp start, clk_dsp stopped", 1, -1, binned_mark, dropped_mark);
+
+    // clk_adc soft reset in the middle of a chirp; the rest of it arrives as a chirp without an event
+    mark();
+    fork
+      send_chirp(MAY_DROP, 1'b1, 40);
+      begin
+        wait (filling_count == 100);
+        soft_reset_adc = 1'b1;
+        wait (!rst_adc_n);
+        soft_reset_adc = 1'b0;
+      end
+    join
+    send_chirp(MUST_BIN, 1'b1, 60);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("clk_adc reset in a chirp", 2, 2, binned_mark, dropped_mark);
+
+    // clk_adc soft reset while clk_dsp is stopped
+    mark();
+    send_chirp(MUST_BIN, 1'b1, 40);
+    settle(50);
+    dsp_stop = 1'b1;
+    soft_reset_adc = 1'b1;
+    wait (!rst_adc_n);
+    #300;
+    soft_reset_adc = 1'b0;
+    #2000;
+    dsp_stop = 1'b0;
+    send_chirp(MUST_BIN, 1'b1, 60);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("clk_adc reset with clk_dsp stopped", 3, 0, binned_mark, dropped_mark);
+
+    // rst_n in the middle of a chirp; the rest of it arrives as a chirp without an event
+    fork
+      send_chirp(MAY_DROP, 1'b1, 40);
+      begin
+        wait (filling_count == 50);
+        #3;
+        rst_n = 1'b0;
+        #40;
+        rst_n = 1'b1;
+      end
+    join
+    send_chirp(MUST_BIN, 1'b1, 60);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("rst_n in a chirp", 2, 1, 0, 0);
+
+    // fetch window
+    fetch(12'h001, value);
+    if (value !== 32'(16'(words_written)))
+      fail($sformatf("samples accepted %0d, expected %0d", value, words_written));
+    for (int channel = 0; channel < 2*RECEIVERS; channel++) begin
+      fetch(12'h010 + 12'(channel), value);
+      if (value !== 32'(signed'(12'(dc_acc[channel] >>> 8))))
+        fail($sformatf("DC level of channel %0d: %h, expected %h", channel, value,
+                       32'(signed'(12'(dc_acc[channel] >>> 8)))));
+    end
+    fetch(12'h0A5, value);
+    if (value !== 32'hDEAD_00A5)
+      fail($sformatf("unmapped address read %h", value));
+    if (errors == errors_reported)
+      checks_passed++;
+    else
+      checks_failed++;
+    $display("fifo_tb: %-48s %s", "fetch window", errors == errors_reported ? "passed" : "FAILED");
+
+    $display("fifo_tb: %0d passed, %0d failed", checks_passed, checks_failed);
+    $finish;
+  end
+
+endmodule
