@@ -82,7 +82,8 @@
       "+test=ring",
       "+test=resets",
       "+test=stoprestart",
-      "+test=review"
+      "+test=review",
+      "+test=handover"
     ]
   },
   "spec": "doc/plan.rst",
