@@ -17,3 +17,14 @@ export TAP_CELL
 .PHONY: equivalence
 equivalence: $(BUILD_DIR)/placed.def
 	$(EQUIVALENCE) $(BUILD_DIR)/placed.v
+
+# simulator
+# $(call simulate,TOP,FILES,INCLUDE_DIRS,WORK_DIR) compiles and runs at once, in four states from X.
+SIM_THREADS ?= 4
+simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps --seed 1 \
+  --cache $(4)/cache --top $(1) $(addprefix -I ,$(3)) $(2)
+
+# The kit's cell models are read as libraries, without their specify blocks. Their flops get a
+# clock-to-output delay of one time unit, so that a gated or buffered clock can't race the data
+# between flops in a zero-delay netlist.
+SIM_CELLS = -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 $(addprefix -v ,$(SC_DIR)/verilog/primitives.v $(SC_DIR)/verilog/sky130_fd_sc_hd.v)
