@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 .DEFAULT_GOAL := all
 
 include Makefile.flow
+include Makefile.sim
 
 .PHONY: all model-test cases bench function-ci signoff-function
 
