@@ -1,6 +1,7 @@
 # Guapore-QEC placement
 
 source flow/settings.tcl
+source tools/layout.tcl
 source flow/libraries.tcl
 source flow/regions.tcl
 
@@ -10,8 +11,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Keep tie cells one site clear of their neighbours
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Keep the padded cells one site clear of their neighbours
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # first placement
 global_placement -density $placement_density -random_seed $placement_seed
@@ -19,6 +20,11 @@ set summary [report_regions global]
 
 # SRAM pin drivers
 source flow/sram_pins.tcl
+
+# tie cells
+# Every load of a constant gets its own tie cell beside it, the SRAM pin drivers included, so that
+# no constant crosses the die on a buffered net with slow edges.
+repair_ties $tie_separation
 
 # root clock gate
 # The gate of the DSP clock stands next to its port, where the tree starts.

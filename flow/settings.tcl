@@ -53,11 +53,39 @@ set routing_layer_adjustment 0.2
 
 # placement
 set placement_density 0.60
+# The tie cell and and2_0 break npc.2 against several neighbours when they abut
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set placement_seed 1
-set sram_driver_buffer sky130_fd_sc_hd__bufbuf_16
+set sram_driver_inverter sky130_fd_sc_hd__clkinv_16
 set sram_driver_reach 30.0
+set tie_separation 1.0
 
 # scan
 set scan_chain_limit 1500
 set scan_enable_port scan_en
 set scan_row_height 20.0
+
+# clock trees
+# The tree builder holds all skew, its reserve for routing included, to this bound, well inside the
+# budgets below, so that timing repair keeps the tree.
+set clock_max_skew 0.3
+set port_buffer sky130_fd_sc_hd__buf_4
+set scan_tree_slew_margin 30
+
+# clock budgets at the slow corner, in ns
+set clock_skew_limits {clk_dsp 0.6 clk_adc 0.8 clk_ramp 0.8 clk_ring 0.8}
+set clock_insertion_limits {clk_dsp 3.5 clk_adc 4.0 clk_ramp 4.0 clk_ring 4.0}
+
+# timing repair
+# Global routes read about 0.1 ns more setup slack than the extracted wires, so the repair on
+# them aims further.
+set setup_margin 0.1
+set route_setup_margin 0.25
+set hold_margin 0.15
+
+# antennas
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# fill
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -54,6 +54,13 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.0]
 
+# Port 1 of the estimator SRAMs is unused and its address pins are tied low. They face the north
+# edge of the core, where no row can hold a tie cell, so their tie nets run round the macro and
+# the timer gives them slow edges; a constant pin has no edge, and the SDC's limit holds there.
+[[timing.macro_pin]]
+name = ["u_sum_gain.u_sram/addr1", "u_sum_phase.u_sram/addr1"]
+reason = "tied low on an unused port whose pins face the core's north edge, out of reach of any row"
+
 # drivers and loads at every port
 [[timing.port]]
 name = "*"
