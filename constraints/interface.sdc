@@ -21,9 +21,11 @@ source /opt/signoff/sdc.tcl
 
 # ADC bus
 # In functional mode the bus is source-synchronous with clk_adc, so its window counts from the
-# clock pin. In shift it is only held, and counts from the registers like every other port.
+# clock pin. In shift the tester holds it and it counts from the registers like every other port;
+# the scan flops check their data pins in shift too, so the shift budget is the tester's 10 ns.
 set adc_clock [expr {$mode eq "func" ? [list -clock clk_adc] : [at_mean_arrival clk_adc]}]
-set_input_delay {*}$adc_clock -max 20.0 [get_ports {adc_i* adc_q* adc_valid}]
+set adc_late [expr {$mode eq "func" ? 20.0 : 10.0}]
+set_input_delay {*}$adc_clock -max $adc_late [get_ports {adc_i* adc_q* adc_valid}]
 set_input_delay {*}$adc_clock -min 2.0 [get_ports {adc_i* adc_q* adc_valid}]
 
 # trim codes and ramp strobes

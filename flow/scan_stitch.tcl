@@ -124,8 +124,13 @@ dict for {clock flops} $domains {
 }
 
 # connections
+# Each scan output is gated with scan_mode, so that outside test it reads 0 as the RTL's does and
+# never shows a flop that holds no reset value.
 set loose {}
 set report {}
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+set chain_index 0
 foreach chain $chains scan_in $scan_inputs scan_out $scan_outputs {
   lassign $chain clock order
   set from [$scan_in getNet]
@@ -141,9 +146,18 @@ foreach chain $chains scan_in $scan_inputs scan_out $scan_outputs {
     $scd connect $from
     set from [pin_net $inst Q]
   }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_index"]
+  [$gate findITerm A] connect $from
+  [$gate findITerm B] connect $scan_mode_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain_index"]
+  [$gate findITerm X] connect $gated
+  lassign [[lindex $order end] getLocation] gate_x gate_y
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  incr chain_index
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $from
+  $scan_out connect $gated
   if {$old ne "NULL"} {
     lappend loose $old
   }

@@ -434,7 +434,7 @@ class Checker:
                     master = components[inst]["master"]
                     if pin == "SCD":
                         found.append(inst)
-                    elif re.search(r"__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\ds)_\d+$", master):
+                    elif re.search(r"__(and2|buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\ds)_\d+$", master):
                         output = "X" if "X" in self.macros[master]["pins"] else "Y"
                         stack.append(pin_net.get((inst, output)))
             return found, seen

@@ -66,3 +66,41 @@ reason = "tied low on an unused port whose pins face the core's north edge, out 
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_fetch[*].u_xfer_request.acknowledge_q", "g_fetch[*].u_xfer_request.ready_q", "g_fetch[*].u_xfer_request.request_q", "g_fetch[*].u_xfer_response.acknowledge_q", "g_fetch[*].u_xfer_response.ready_q", "g_fetch[*].u_xfer_response.request_q", "u_xfer_adc_config.acknowledge_q", "u_xfer_adc_config.ready_q", "u_xfer_adc_config.request_q", "u_xfer_commit.acknowledge_q", "u_xfer_commit.ready_q", "u_xfer_commit.request_q", "u_xfer_dsp_config.acknowledge_q", "u_xfer_dsp_config.ready_q", "u_xfer_dsp_config.request_q", "u_xfer_event.acknowledge_q", "u_xfer_event.ready_q", "u_xfer_event.request_q", "u_xfer_ramp_config.acknowledge_q", "u_xfer_ramp_config.ready_q", "u_xfer_ramp_config.request_q"]
+reason = "request, acknowledge and ready levels of the held-value crossings; each enters a two-stage synchronizer in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_framer.read_gray_q", "u_framer.read_run_q", "u_ingress.write_gray_q", "u_ingress.write_ready_q"]
+reason = "Gray FIFO pointers, one bit changing per step, and the FIFO halves' ready levels, through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_registers.soft_reset_q", "u_ring.u_registers.stop_request_q", "u_dsp_wake.stopped_q", "u_ingress.stop_ack_q", "u_ramp.stop_ack_q", "u_clock_reset.u_adc_reset.u_domain_sync.stage1_q", "u_clock_reset.u_dsp_reset.u_domain_sync.stage1_q", "u_clock_reset.u_ramp_reset.u_domain_sync.stage1_q"]
+reason = "soft-reset and stop-request levels from the ring registers, stop acknowledges and domain reset status back to them; static levels through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_xfer_adc_config.held_q", "u_xfer_commit.held_q", "u_xfer_dsp_config.held_q", "u_xfer_event.held_q", "u_xfer_ramp_config.held_q", "g_fetch[*].u_xfer_request.held_q", "g_fetch[*].u_xfer_response.held_q"]
+reason = "held words, loaded only when a handshake starts and captured only when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.fifo_words"]
+reason = "FIFO words, read only below the synchronized Gray write pointer, which moves after the word is written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the power-on and safety reset, asserted asynchronously and released through each domain's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift"]
+reason = "in scan mode every reset that flops see follows rst_n through the bypass multiplexers, so the scan flops of the synchronizers can shift"
