@@ -6,7 +6,7 @@ source flow/libraries.tcl
 source flow/regions.tcl
 
 set build $::env(BUILD_DIR)
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source flow/reports.tcl

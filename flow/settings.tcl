@@ -71,6 +71,7 @@ set scan_row_height 20.0
 set clock_max_skew 0.3
 set port_buffer sky130_fd_sc_hd__buf_4
 set scan_tree_slew_margin 30
+set eco_slew_margin 10
 
 # clock budgets at the slow corner, in ns
 set clock_skew_limits {clk_dsp 0.6 clk_adc 0.8 clk_ramp 0.8 clk_ring 0.8}

@@ -1,0 +1,72 @@
+# Guapore-QEC repair on the routed design
+
+source flow/settings.tcl
+source tools/layout.tcl
+source flow/libraries.tcl
+
+set build $::env(BUILD_DIR)
+read_db $build/route.odb
+set ::clock_tree_built 1
+source flow/scenes.tcl
+source flow/reports.tcl
+source flow/parasitics.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_placement_padding -masters $padded_cells -left 1 -right 1
+
+# time the routed wires
+read_parasitics route_eco
+
+# note each cell's master before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The antenna repair adds buffers after the last design repair, and a long net into one of them
+# can leave a slew over the limit. Repair slew and load again on the extracted wires, with a margin,
+# and route only what changed.
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+detailed_placement
+global_route -end_incremental
+
+# reroute the nets of every new or resized cell
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_connect
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+set handle [open $build/eco_drc.rpt]
+set violations [regexp -all {violation type} [read $handle]]
+close $handle
+check_antennas -report_file $build/eco_antennas.rpt
+
+# Write the repaired design before extraction, which drops the router's patches.
+write_db $build/eco.odb
+if {$violations} {
+  write_def $build/eco_unclean.def
+  error "eco: $violations violations are left after detailed routing, see $build/eco_drc.rpt"
+}
+write_def $build/eco.def
+
+# timing on extracted wires
+read_parasitics eco
+report_stage eco
