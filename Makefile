@@ -9,9 +9,16 @@ SIGNOFF_OUT := build/signoff
 include Makefile.flow
 include Makefile.sim
 
-.PHONY: all model-test cases bench function-ci signoff-function
+.PHONY: all model-test cases bench function-ci own-checks
 
-all: final
+all: final views
+
+# the project's own checks beside sign-off, each also seen to fail on its bad input
+own-checks: clock-report utilization check-clocks-bad check-floorplan check-floorplan-bad \
+  scan-sim scan-sim-bad xsim xsim-netlist check-views check-views-bad
+
+# a whole sign-off run also runs the own checks
+signoff: own-checks
 
 # reference model and its vectors
 model-test:

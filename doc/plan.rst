@@ -407,6 +407,18 @@ grid. Placement follows the data flow from the south edge upward:
 4. Signals use met1 to met4 and cannot cross a macro; power uses met5. Met5 straps lie exactly over the
    rotated frame buffers' met4 supply stripes.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3e7547a; a later change needs a reason from a report, a review or a
+failing test. At freeze the synthesized netlist has 34,046 cells (8,194 of them registers, counted with
+the root clock gate) and 418,601 um2 of standard cells once every flop is a scan flop. The seven macros
+with their 10 um halos take 2,050,246 um2, so the core is 2,050,246 + 418,601 / 0.45 = 2,980,470 um2,
+which on the site grid at 1.6:1 is 2,183.62 um x 1,365.44 um (1.599:1, long edge south). With a 5 um
+margin the die is 2,193.74 um x 1,376.32 um. The four frame buffers (416.54 um wide once rotated) and
+five channels share the south width: (2,183.62 - 4 x 416.54) / 5 is about 103 um per channel, about
+83 um inside the halos.
+
 The SRAMs' address and mask pins have a 40 ps slew limit. Each wrapper drives them from
 ``sky130_fd_sc_hd__clkinv_16`` inverters at the pins (about 31 ps at 80 ps input slew), with their
 registers next to them, so the limit is met without an exception. Read data goes into a capture

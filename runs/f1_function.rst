@@ -25,3 +25,12 @@ Before this run the ring test had failed in the four-state simulator: each domai
 address 0 after its reset because the ring's held request (tag 0) is sent again then, and an
 uninitialized table word made the answer, the crossing's busy flag and the clk_dsp gate enable
 unknown. Tag 0 now asks for nothing, and all ten runs pass in both simulators.
+
+F2, on commit 7056a4b, ran the same groups after the bench gained the checks above and a handover run:
+
+.. code-block:: text
+
+   PASS  mutants      (26 of 30 caught, 86.7%; control 17 of 20, 85%)
+   figures: lines_percent 97.5, branches_percent 95.6, bench_chirp_cycles 1024, bench_trim_latency 3
+
+The four survivors left in the general draw are the four that no specified behaviour shows.

@@ -59,3 +59,43 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 
      - 38,765 cells and 12,455 taps, 49.5% of rows
      - :doc:`p1_placement`
+   * - F2
+     - 7056a4b
+     - bench, coverage, mutants (sign-off command)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 11 of 11, lines 97.5%, branches 95.6%, mutants 26 of 30 and 17 of 20
+     - :doc:`f1_function`
+   * - R4
+     - first snapshot
+     - GDS, whole sign-off run
+     - -4.92 (scan_shift)
+     - 
+     - +0.139
+     - 
+     - 0
+     - 38,736 cells and taps, 50.8%
+     - :doc:`r1_backend`
+   * - R7
+     - 118da18 and later edits
+     - GDS, whole sign-off run
+     - -4.09 (scan_shift), -1.19 (recovery)
+     - 
+     - +0.133
+     - 192 tracks over the adjusted capacity, none over the real
+     - 0
+     - 40,459 cells and 12,455 taps, 51.3%
+     - :doc:`r1_backend`
+   * - R8
+     - 3ee20e2 (RTL 3e7547a)
+     - GDS, whole sign-off run
+     - +1.399
+     - 0
+     - +0.135
+     - 
+     - 0
+     - 466,689 um2 of cells, 50.9%
+     - :doc:`r8_signoff`
