@@ -99,3 +99,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 466,689 um2 of cells, 50.9%
      - :doc:`r8_signoff`
+   * - R9
+     - 1a1b11e (RTL 3e7547a)
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +1.399
+     - 0
+     - +0.135
+     - none over the real capacity
+     - 0
+     - 466,689 um2 of cells, 50.9%; 34,039 cells synthesized
+     - :doc:`r9_signoff`

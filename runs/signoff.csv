@@ -1,7 +1,7 @@
 name,figure,value
 guapore_qec,bench_chirp_cycles,1024
 guapore_qec,bench_trim_latency,3
-guapore_qec,cell_area_um2,466689
+guapore_qec,cell_area_um2,466691
 guapore_qec,core_area_um2,2.9816e+06
 guapore_qec,die_area_um2,3.01929e+06
 guapore_qec,excepted_endpoints,10484
@@ -13,4 +13,4 @@ guapore_qec,power_mw,95.3898
 guapore_qec,setup_slack_ns,1.39942
 guapore_qec,synth_cells,34039
 guapore_qec,timed_endpoints,40739
-guapore_qec,wire_length_um,2.3605e+06
+guapore_qec,wire_length_um,2.35949e+06

@@ -8,34 +8,68 @@ averages the errors over 8 to 16 chirps per chirp profile, fits a quadratic in t
 one flat block, `guapore_qec`, on sky130hd with seven SRAM macros and four asynchronous clocks that may
 stop at any phase.
 
-![Placed layout](doc/guapore_qec_placed.png)
+![Routed layout](doc/guapore_qec_routed.png)
 
-The picture is the placed design of run P1 (commit fee7ba8): the four frame buffers stand rotated over
-their receivers' pins on the south edge, the two estimator macros and the coefficient table lie along
-the north edge, and the logic (red) fills the channels and the band between.
+The picture is the routed block of run R9: the four frame buffers stand rotated over their receivers'
+pins on the south edge, the two estimator macros and the coefficient table lie along the north edge,
+and the standard cells (red) fill the channels and the band between. The block is 2,193.74 um x
+1,376.32 um.
 
 ## Status
 
-Not signed off. The RTL, the bench, the reference model and the flow through placement pass in CI;
-the flow reaches a routed GDS, and a whole sign-off run has been made on an earlier RTL snapshot. What
-is open is listed below and, with its figure, in `signoff/pending`.
+Signed off. One whole run of the machine's `signoff` command on the routed GDS of commit 1a1b11e
+gave SIGNOFF PASS (run R9, 29 checks passed, none failed), and the project's own checks pass on the
+same layout. Figures that rest on the SRAMs' typical-only views are estimates.
+
+The RTL is frozen at commit 3e7547a (see the plan, `RTL freeze`). The figures below come from the runs
+in [runs/index.rst](runs/index.rst) and were read at commit 1a1b11e of this file.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, `chirp_cycles` | 1,024 clk_dsp cycles | 1,024 | F1 (bench, workload) |
-| Chirp start to corrected code, `trim_latency` | 1 to 4 clk_ramp cycles | 3 | F1 (bench, workload) |
-| Bench runs on the RTL | pass | 10 of 10 | F1 |
-| Coverage, lines and branches | 90% | passed | F1 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 22 of 30 / passed | F1 (open) |
-| Cells, synthesized | about 36,000 (limit 72,000) | 34,386 | S1 |
-| Setup at placement, slow corner | slack >= 0 | +0.308 ns (clk_ramp), +0.715 ns (clk_dsp) | P1 |
-| Regional density at placement | within 10 points, north band < 55% | 43.9% to 52.0%, core 49.5% | P1 |
-| Equivalence, placed netlist to RTL | equivalent | equivalent | P1 |
-| Skew, insertion delay | 0.6 / 3.5 ns clk_dsp, 0.8 / 4.0 ns others | see runs/ | open |
-| Static IR drop | 3% per rail | not yet measured | open |
+| Throughput, `chirp_cycles` | 1,024 clk_dsp cycles | 1,024 | R9 (bench, workload) |
+| Chirp start to corrected code, `trim_latency` | 1 to 4 clk_ramp cycles | 3 | R9 (bench, workload) |
+| Bench on RTL, synthesized and final netlists | pass | 11 of 11 runs, gate-level from three random starts and all ones | R9 |
+| Coverage, lines / branches | 90% / 90% | 97.5% / 95.6% | F2 |
+| Mutants, all / control | 85% / 70% | 86.7% / 85% | F2, R9 |
+| Cells, synthesized | about 36,000 (limit 72,000) | 34,039 | R9 |
+| Setup and hold, both modes, ss / tt / ff | slack >= 0 | setup +1.399 ns, hold +0.135 ns (worst of all) | R9 |
+| Recovery and removal | slack >= 0 | passed in the slack check | R9 |
+| Clock skew, slow corner | 0.6 ns clk_dsp, 0.8 ns others | 0.226 / 0.081 / 0.065 / 0.039 ns (dsp, ramp, adc, ring) | R8, own clock report |
+| Insertion delay, slow corner | 3.5 ns clk_dsp, 4.0 ns others | 3.340 / 1.721 / 1.407 / 1.343 ns | R8, own clock report |
+| Static IR drop, typical corner | 3% per rail | 0.06% (estimate: SRAM power typical-only, 6 and 4 mW added) | R9 |
+| Power, workload | none | 95.4 mW, of which 61.4 mW macros (estimate) | R8 |
+| Standard-cell utilization | 45% at the floorplan | 45% sized, 48.6% placed, 50.9% final | R8, own script |
+| North band density | below about 55% | 52.0% placed, 54.2% final | P1, R7 |
+| DRC, LVS, antennas, routing | clean | clean | R9 |
+| Scan shift through every chain | every chain shifts | 10 of 10 chains and the reset check | own scan simulation, R8 netlist |
+| No unknown output after reset (four states) | none | 3 bench runs pass on RTL and placed netlist | own four-state runs |
 
-The figures come from the runs in [runs/index.rst](runs/index.rst); each row names its run, and each
-run names its commit.
+The block is a single level, so there is no flat timing across a hierarchy to run: sign-off times the
+whole layout flat.
+
+## What is open
+
+Nothing fails; these are known weaknesses and checks that were not made.
+
+- Four of the 30 drawn mutants survive (an SRAM select left on while idle, a one-cycle commit block at
+  every strobe, an inverted ready synchronizer in a crossing that only resends, a wake hold of 6
+  cycles instead of 8). No specified behaviour shows them at the ports; the bar (26 of 30) is met.
+- The clk_dsp insertion delay, 3.34 ns against 3.5 ns, has little margin, and it moved by 0.5 ns
+  between earlier layouts with small placement changes.
+- After a clk_ramp reset the fit's skip check sees the ramp's state before the dsp's commit has been
+  sent again, so a neutral round that ends in that window could write the bank that the ramp is
+  about to load. A round needs eight chirps and the commit returns within a few cycles, so normal
+  traffic cannot reach it; no test covers it.
+- Two clk_adc soft resets a few hundred nanoseconds apart can let the FIFO's write half act on the
+  read half's older answer; the only effect seen in the unit bench is a false full that loses
+  samples of the next chirp.
+- While clk_ramp is stopped, the commit handshake stays open and keeps the clk_dsp gate open.
+- Scan is checked by shifting only: there is no capture-cycle test or ATPG.
+- The plan's changes after its first review (the applied bit, synchronous soft resets, tagged fetch
+  windows, the toggling handshake) have one independent review, recorded in doc/design_review.rst.
+- The Liberty views carry no derate or uncertainty (doc/integration.rst).
+- Two address pins of an unused SRAM port are tied low against the core's north edge and are held to
+  the constraints' slew limit in place of the macro's (`[[timing.macro_pin]]`, with the reason).
 
 ## Layout of the repository
 
@@ -44,30 +78,32 @@ run names its commit.
 | `rtl/` | SystemVerilog, one module per file; `guapore_qec.sv` is the top, `qec_pkg.sv` the constants |
 | `tb/` | the self-checking top-level bench (`guapore_qec_tb.sv`), simulation models of the SRAMs and the clock-gate cell (`tb/models/`), unit benches (`tb/unit/`) |
 | `model/` | the bit-exact Python reference model and the vector generator |
-| `tests/cases/` | vectors written by the model, and the checkers' bad inputs |
+| `tests/` | vectors written by the model (`tests/cases/`), the checkers' bad inputs, the scan shift bench (`tests/scan/`) |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
-| `flow/` | floorplan, power grid, pins, scan, placement, clock trees, routing and GDS scripts |
-| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, utilization |
-| `signoff/` | sign-off configuration, the specification's limits, open items |
-| `doc/` | plan (the specification), interface, design review |
-| `runs/` | the run table and a record of each run that decided something |
+| `flow/` | floorplan, power grid, pins, scan, placement, clock trees, routing, repair, GDS and hand-off scripts |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, utilization, views |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `doc/` | the plan (the specification), interface, integration notes, design review |
+| `runs/` | the run table and a record of each run that decided something; `signoff.csv` holds the recorded figures |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
 
 ## Building
 
-The project needs the installed tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout,
-Verilator, Python 3 with numpy and pytest, the sky130A kit with its SRAM macros in `$PDK_ROOT`, and the
-machine's `signoff` command, which is the project's sign-off.
+The project needs the installed tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
+KLayout, Verilator, Python 3 with numpy and pytest, the sky130A kit with its SRAM macros in
+`$PDK_ROOT`, the flow scripts' platform in `$FLOW_HOME`, and the machine's `signoff` command, which is
+the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make model-test` | checks the reference model |
-| `make bench` | lock, design and bench checks of the sign-off command on the RTL |
-| `make function-ci` | the same with coverage and mutants |
-| `make place` | synthesis, floorplan, scan swap and placement |
-| `make flow-ci` | placement, equivalence, early sign-off and the floorplan checker |
-| `make final` | clock trees, routing, fill, DEF, netlist and GDS |
-| `make signoff` | one whole sign-off run on the final views |
-| `bash .ci/run` | what CI runs |
+| `make` | synthesis to the final layout, GDS and the hand-off views (LEF, Liberty per corner, pin order) |
+| `make model-test`, `make cases` | check the reference model; write the vectors again |
+| `make bench`, `make function-ci` | the sign-off command's bench checks, and with coverage and mutants |
+| `make place`, `make flow-ci` | placement; placement with equivalence, early sign-off and the floorplan checker |
+| `make final` | clock trees, routing, repair on the routed design, fill, DEF, netlist and GDS |
+| `make own-checks` | clock report, utilization, scan shift, four-state runs, views, each with its bad input |
+| `make signoff` | everything above from a clean checkout, then one whole sign-off run |
+| `bash .ci/run` | what CI runs (about 5 minutes) |
 
-Build results go to `build/`, which is best made a link to a folder outside the work tree.
+A stage is redone when the content of its inputs changes. Build results go to `build/`, which is best
+made a link to a folder outside the work tree.
