@@ -143,10 +143,107 @@ is listed as open in the README.
        is discarded; answers carry the fetch's tag.
      - bench run ``ring``
 
-Later changes
--------------
+Review of the changed plan
+--------------------------
 
 The fixes R1 to R5 changed the architecture: the chirp-start event gained the applied bit and a sequence
 number whose value 0 means no chirp since reset; soft resets assert synchronously instead of through the
-synchronizer's clear; the fetch window gained tags and the outstanding mark. The plan with these changes
-has not had a second independent review; the cases above are its only review so far.
+synchronizer's clear; the fetch window gained tags and the outstanding mark; the crossings became
+toggling handshakes. The changed plan and interface were reviewed again by the same rules, by a reader
+given only the requirements, the plan and the interface, after the first signed-off layout. The cases
+N1 to N14 are that review's; those marked as the plan's text describe the specification only, because
+the design already did what the fix asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - serious
+     - The plan held binning for as long as the fit read a round's sums (about 512 cycles), more than the
+       320 cycles that binning may lag at 2 us gaps, so a chirp after every round would be dropped.
+     - The plan's text: the design holds binning only until the fit's first read (three cycles).
+     - bench runs ``workload`` and ``handover`` (back-to-back rounds, counters exact)
+   * - N2
+     - serious
+     - After a reset that ends inside a chirp, the sample count started mid-chirp, and with ``clk_adc``
+       stopped through every later gap the chirps stayed spliced from two.
+     - After a reset the ADC port takes samples only after it has sampled ``adc_valid`` low once.
+     - bench run ``resets`` (a chirp running through the reset's end is not taken); FIFO unit bench
+   * - N3
+     - serious
+     - The next strobe refills the shadows while a chirp runs; a ramp reading d2 or its length from them
+       would change course mid-chirp.
+     - The plan's text: d2 and the run length are copied at E1, as the design does.
+     - the ramp's RTL, read against the case; no directed test yet (open)
+   * - N4
+     - serious
+     - A reset ending between a ring header and its payload leaves the segment one flit out of step.
+     - No fix in this design (the ring has no framing bit); the interface asks for ``rst_n`` only while
+       the ring is idle.
+     - not covered; listed in the README
+   * - N5
+     - serious
+     - With ``clk_ramp`` stopped and a commit waiting for it, a clk_dsp stop request was never
+       acknowledged.
+     - A word waiting for another clock no longer holds off the clk_dsp acknowledge.
+     - bench run ``handover`` (seen failing before the fix)
+   * - N6
+     - minor
+     - A resend opened while the destination is in reset delivers the older word first, and a strobe in
+       that window uses the previous (complete) coefficient set once.
+     - None; the set is whole and was committed, and the newer word follows within a few cycles.
+     - listed in the README
+   * - N7
+     - minor
+     - A clk_adc soft reset moves the Gray write pointer in one step; the read half can see a mixed
+       value before the ready level falls and pop one old word.
+     - None; the word lands in a chirp that the framer drops as cut short.
+     - listed in the README
+   * - N8
+     - minor
+     - After a clk_ramp soft reset the sequence number could repeat the last one seen, losing a chirp.
+     - The sequence counter is cleared by ``rst_n`` alone.
+     - bench run ``stoprestart`` (clk_ramp resets with every chirp counted); the collision itself is
+       not forced
+   * - N9
+     - minor
+     - At 8 points the sums of eight profiles need 1,024 words per macro.
+     - The plan limits the build to 16 and 32 points.
+     - none needed
+   * - N10
+     - minor
+     - A fetch of a table word never written reads an unknown value in simulation.
+     - The interface calls such a word undefined.
+     - none needed
+   * - N11
+     - minor
+     - The plan's release edges did not give the clk_dsp regional edge, and did not say that a crossing's
+       capture and acknowledge move together.
+     - The plan's text; the design moves them together.
+     - crossing unit bench
+   * - N12
+     - minor
+     - The first ADC sample after ``rst_n`` was stated two ways.
+     - One rule, with N2.
+     - bench run ``resets``
+   * - N13
+     - minor
+     - A configuration write shortly before ``clk_ring`` stops may not reach a domain.
+     - The interface asks for 16 ``clk_ring`` cycles after the last write.
+     - none
+   * - N14
+     - minor
+     - The requirements set their targets at the slow corner; the plan measures IR drop at the typical one.
+     - None yet; the drop is 0.06% at the typical corner, and the slow corner is not measured.
+     - sign-off ``ir`` at the typical corner
+
+The same review listed six points where two careful implementers could differ. The interface now
+settles four of them (fetch collisions and refusals, counter widths, the copy's value after a reset,
+clk_dsp at rest under a stop request). Two stay open: a strobe and a chirp start on the same edge, and
+what a round under way does when ``measure_enable`` falls and rises again.

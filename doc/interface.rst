@@ -195,7 +195,9 @@ in reset or to a domain with a late answer outstanding) changes nothing, and its
 returns the unchanged register; a refused fetch also sets fetch error and clears fetch ready in
 ``STATUS``. Bits written to unused fields read back as 0. Responses, requests for other nodes and their payloads pass
 unchanged. While the clk_ring domain is in reset, flits are dropped and ``ring_out_valid`` is 0; the
-first flit after the reset ends is taken normally.
+first flit after the reset ends is taken normally, as a header. The segment keeps no other framing, so
+assert ``rst_n`` only while the ring carries no packet: a reset that ends between a header and its
+payload leaves this segment one flit out of step with the packets until its next reset.
 
 Registers
 ---------
@@ -312,7 +314,8 @@ uses it to place the measured error in ramp time. Change the measurement fields 
 them changes gives an undefined result, though never a fault.
 
 Configuration reaches each clock domain through a held copy that crosses when its handshake is idle,
-so the newest value always arrives, within a few cycles of the slower clock. While a domain's clock is
+so the newest value always arrives, within a few cycles of the slower clock, provided ``clk_ring`` keeps
+running for 16 cycles after the last write; stop it earlier and a domain can keep the value before. While a domain's clock is
 stopped its copy waits, and it is sent again after that domain leaves reset.
 
 Fetch windows
@@ -340,7 +343,10 @@ An open fetch is closed by its answer (fetch ready) or after ``FETCH_TIMEOUT`` c
 a domain whose reset starts while its fetch is open closes it with fetch error at once. After a
 time-out the domain's answer is still on its way: the domain is marked outstanding until that answer
 arrives, and the answer is then discarded. Answers carry the fetch's tag, so no answer is ever taken
-for a later fetch. Tags run from 1 to 15 for each domain; a domain answers with tag 0 after its own
+for a later fetch. An answer that arrives in the same cycle as the time-out or the domain's reset
+is taken. A fetch closed by its domain's reset does not mark the domain outstanding. "In reset" means
+the domain's ready bit in ``STATUS`` is 0. A fetch of an unmapped address completes normally and returns
+0xDEAD0000 + address. Tags run from 1 to 15 for each domain; a domain answers with tag 0 after its own
 reset, which matches no fetch. An answer with its error bit set closes the fetch with fetch error.
 
 .. list-table:: Fetch addresses
@@ -351,7 +357,8 @@ reset, which matches no fetch. An answer with its error bit set closes the fetch
      - Value
    * - clk_dsp
      - 0x000 - 0x0FF
-     - coefficient table word (address as in the plan, `Fit and table`)
+     - coefficient table word (address as in the plan, `Fit and table`); a word not written since
+       power-on reads an undefined value
    * - clk_dsp
      - 0x100, 0x101
      - chirps binned, chirps dropped (16 bits, saturating)
@@ -373,7 +380,7 @@ reset, which matches no fetch. An answer with its error bit set closes the fetch
      - the domain's copy of ``TRIM_GAIN`` and of ``adc_delay`` of profile p
    * - clk_adc
      - 0x000, 0x001
-     - chirps lost to FIFO overflow (saturating), samples accepted (wrapping)
+     - chirps lost to FIFO overflow (16 bits, saturating), samples accepted (16 bits, wrapping)
    * - clk_adc
      - 0x002
      - the domain's configuration copy: [3] dc_enable, [7:4] dc_shift (as in ``CONTROL``)
@@ -405,11 +412,12 @@ stopped, the reset waits for the clock. While a domain is in reset it takes no s
 configuration or crossing word.
 
 After ``rst_n`` rises, each domain's reset ends at the second rising edge of its clock, and the third
-edge is the first that takes a strobe or a flit. The ADC port waits longer: the FIFO's write half takes
-samples only after it has seen the read half leave its reset and then waits one edge more, so with
-``clk_dsp`` running the first sample is taken between the fifth and the eighth ``clk_adc`` edge after
-``rst_n`` rises, depending on the two clocks' phases, and every later valid sample is taken. Samples
-before that are ignored. After a ``SOFT_RESET`` bit is cleared, the
+edge is the first that takes a strobe or a flit. The ADC port waits longer: the FIFO's write half starts
+only after it has seen the read half leave its reset (with ``clk_dsp`` running, by the eighth
+``clk_adc`` edge after ``rst_n`` rises), and it then takes samples only after it has sampled
+``adc_valid`` low once. A chirp that runs through the end of a reset of ``clk_adc`` is therefore not
+taken at all, and the next chirp after a gap with at least one ``clk_adc`` edge is taken whole. After a
+reset, keep at least one ``clk_adc`` edge in the gap before the first chirp that must be measured. After a ``SOFT_RESET`` bit is cleared, the
 domain's ready bit in ``STATUS`` rises once its reset has ended, and the domain takes transfers from then
 on. What each reset alone does is in the plan, `Resets`.
 
@@ -419,10 +427,15 @@ Clock-stop requests
 A ``STOP_REQUEST`` bit asks its domain to come to rest so that its clock can be stopped without
 losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest:
 
-- clk_dsp: all work done and no crossing open; the root gate is closed and stays closed (new FIFO words
-  wait, and a chirp that overflows the FIFO is dropped and counted) until the request is cleared.
+- clk_dsp: all work done and nothing waiting for ``clk_dsp``; a word already sent to another clock waits
+  in its crossing's held register however long that clock is stopped, and does not hold off the
+  acknowledge. The root gate is closed and stays closed, also with ``gate_enable`` at 0 (new FIFO words
+  and fetches wait, a fetch times out, and a chirp that overflows the FIFO is dropped and counted),
+  until the request is cleared.
 - clk_adc: no chirp in progress.
 - clk_ramp: no chirp running and no prefetch open.
+
+For clk_adc and clk_ramp the acknowledge only reports rest: samples and strobes are still taken.
 
 Any clock may also stop without a request, at any phase. No crossing then delivers a partial or stale
 word, and no sample is lost while ``clk_dsp`` stops for up to 500 ns.

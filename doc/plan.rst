@@ -121,9 +121,12 @@ The FIFO's write half starts after a reset only when it has seen the read half a
 follows the write half's ready level, clears its pointer when it sees it low and answers with its own
 ready level low, and the write half starts one edge after that answer. The read half trusts the write
 pointer only from the cycle after the write half's ready level is seen high, so a pointer moved by a
-write-half reset is never used. After ``rst_n`` the first sample is taken at the seventh ``clk_adc`` edge.
-Samples that find the write half not ready are not taken; counted samples and DC tracking follow the
-samples taken.
+write-half reset is never used. After ``rst_n`` the write half starts at the seventh ``clk_adc`` edge
+when ``clk_dsp`` runs. It then takes samples only after it has sampled ``adc_valid`` low once: after a
+reset inside a chirp the sample count would otherwise start in the middle of that chirp, and with
+``clk_adc`` stopped through every later gap it would never realign. Samples that find the write half
+not ready or not yet aligned are not taken; counted samples and DC tracking follow the samples taken,
+and samples lost to a full FIFO count too.
 
 A sample that finds the FIFO full is lost, and the rest of its chirp is not written up to the next
 first-sample flag. The chirp is counted as lost to overflow. The FIFO absorbs the wake-up of the gated
@@ -143,9 +146,11 @@ After a ``clk_dsp`` reset the framer discards FIFO words up to the next first-sa
 
 Full halves are binned in order of arrival: receiver 0's 256 samples, then receivers 1, 2 and 3, from
 port 1, one sample per cycle for 1,024 consecutive cycles, starting at the FFT's phase 0. The tag that
-goes with every sample is {applied, bank, profile, receiver, segment, last}. While the fit still has
-sums of a finished round to read (``sums_hold``), no new chirp starts binning. The chirp gap of 2 us
-lets binning win back 160 cycles per chirp after such a wait or a clock stop.
+goes with every sample is {applied, bank, profile, receiver, segment, last}. From the end of a round
+until the fit's first read of its sums is accepted (``sums_hold``, three cycles), no new chirp starts
+binning; the fit then stays ahead of the next round on its own (Fit and table). Binning may start up to
+about 320 cycles after its half is full before the chirp after next finds no free half, and the chirp
+gap of 2 us lets binning win back 160 cycles per chirp after a clock stop.
 
 Segment FFT
 ~~~~~~~~~~~
@@ -163,7 +168,8 @@ free-running input phase counter. With ``FFT_POINTS`` = 16 and x[n] the 12-bit c
 ``R(h, W^m)`` with ``W = exp(-j*2*pi/N)``, ``C = round(16384*cos(2*pi*m/N))`` and
 ``S = round(16384*sin(2*pi*m/N))`` (half away from zero) is
 ``re = (hr*C + hi*S + 8192) >>> 14`` and ``im = (hi*C - hr*S + 8192) >>> 14``. The 8- and 32-point
-forms are given in the comment block of ``rtl/qec_fft.sv``. No other scaling: the outputs are 17-bit.
+forms are given in the comment block of ``rtl/qec_fft.sv``; the block is built for 16 and 32 points,
+because at 8 points the sums of eight profiles would need 1,024 words per macro. No other scaling: the outputs are 17-bit.
 The tone is X[``tone_bin``] and the image X[``FFT_POINTS`` - ``tone_bin``]. The loopback offset f_m
 sits on a bin centre (f_m = k x 20 MHz / ``FFT_POINTS``; 1.25 MHz is bin 1 at 16 points). After a
 chirp's last sample the pipeline fills with zeros and the last pair comes out without further input.
@@ -244,8 +250,8 @@ shift arithmetic:
 
 ``round`` is half away from zero, and the weights are exact integer divisions of integers. ``sat32``,
 ``sat20`` and ``sat16`` clamp symmetrically to +-(2^(n-1) - 1). The status word's bits 23:21 are 0, and
-its fit sequence is the low byte of the count of committed fits, this one included, so the first fit
-writes 1. The fit uses the ``TRIM_GAIN``, ``adc_delay`` and ``loop_shift`` in force at the round's end. A round ends
+its fit sequence is an 8-bit count of committed fits that wraps, this one included, so the first fit
+writes 1 (the fetch counter of committed fits saturates at 16 bits instead). The fit uses the ``TRIM_GAIN``, ``adc_delay`` and ``loop_shift`` in force at the round's end. A round ends
 when its chirp count reaches at least ``average_chirps``. The fit
 writes the four words of every receiver to bank not-b and then commits {valid, bank not-b} for p.
 The weights fit e(u) = a + b*u + c*u^2 by least squares over the segment centres. The sample in
@@ -267,7 +273,7 @@ and taking the next pair of words (phase and gain) within twelve cycles of the p
 takes one pair every eight cycles and finishes a fit, round to commit, in about 570 cycles at 16 points.
 The next round of the same profile writes segment s of receiver r no earlier than 16 x (16r + s + 1)
 cycles after the last write, so the fit always reads a word first, and an assertion in the estimator
-checks it. The framer also holds the next chirp's binning while
+checks it. Binning is held only until the fit's first read is accepted. The framer also holds the next chirp's binning while
 ``sums_hold`` is 1, so the next round never overwrites a sum before the fit has read it.
 
 Ramp
@@ -277,7 +283,9 @@ At a profile strobe the ramp latches the profile and that profile's committed ba
 uses them for the whole chirp. If valid, it prefetches the 12 words (four receivers x words 0 to 2)
 from port 1 into shadow registers. At the chirp-start edge E0 the chirp is applied if ``ramp_enable``
 is set, the profile is valid and the prefetch is complete. At E1 the accumulators load from the
-shadows (acc0 = v0 << 12, acc1 = d1 << 8, both 48-bit in units of 2^-32 code); on each of the next ``ramp_length``
+shadows (acc0 = v0 << 12, acc1 = d1 << 8, both 48-bit in units of 2^-32 code), d2 is copied into a
+register of the chirp's own and the run counter is loaded with the profile's ``ramp_length``, so the
+next strobe may refill the shadows while the chirp runs; on each of the next ``ramp_length``
 edges acc0 += acc1 and acc1 += d2, and then they hold. So code j, for j = 0 to ``ramp_length``, is the
 polynomial at j, and code ``ramp_length`` holds until the next chirp-start edge. The code register takes
 ``sat10(512 + ((acc0 + 2^31) >>> 32))`` at the next edge and the output register the edge after, so
@@ -291,8 +299,10 @@ The ramp takes a commit for a profile only outside that profile's window, from i
 chirp-start edge; a commit that arrives inside the window waits for the window to close. Each
 chirp-start edge sends an event {sequence, profile, bank, applied, state} to ``clk_dsp``, where state
 is the ramp's committed bank and valid bit of every profile, which is also the acknowledge of the
-commits. Sequence numbers run 1 to 15 and wrap to 1; 0 means no chirp since the ramp's reset, and an
-event is new to the framer only when its sequence number is not 0 and differs from the last one seen.
+commits. Sequence numbers run 1 to 15 and wrap to 1; 0 means no chirp since ``rst_n``, and an event is new to
+the framer only when its sequence number is not 0 and differs from the last one seen. The sequence
+counter is cleared by ``rst_n`` alone, so the first chirp after a ``clk_ramp`` soft reset never repeats
+the number that ``clk_dsp`` saw last.
 
 Crossings
 ---------
@@ -354,7 +364,11 @@ and each region's flops are reset from its own register. In ``scan_mode`` every 
 follows ``rst_n`` directly: the bypass multiplexer sits at the output of each synchronizer and of each
 regional register, because those are scan flops too. SRAM chip selects are cleared synchronously. A soft reset asserts four edges after its bit rises (two to
 synchronize the request, two through the reset chain) and releases four edges after it falls; each
-regional register follows one edge after the synchronizer.
+``clk_dsp`` regional register follows one edge after the synchronizer, so the ``clk_dsp`` logic leaves
+reset one edge later than the other domains (the third edge after ``rst_n``, the fifth after a soft
+reset's bit falls). A crossing's capture, its acknowledge and its ready level move only together, on a
+capture, so a crossing's destination never acknowledges a word that it did not take. A destination's
+copy reads 0 from its reset until its first capture.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -374,7 +388,7 @@ regional register follows one edge after the synchronizer.
    * - clk_ramp
      - Codes go to 512 and the chirp in progress ends; shadows and committed state clear, and the
        commit is sent again by ``clk_dsp`` as soon as the ramp is out of reset. Event sequence numbers
-       restart at 0.
+       go on from where they were.
    * - clk_ring
      - Only through ``rst_n``, which resets everything.
 
@@ -451,6 +465,8 @@ Budgets
    * - insertion delay, slow corner
      - 3.5 ns on ``clk_dsp`` with the root gate, 4.0 ns elsewhere
    * - static IR drop
-     - 3% per rail at the typical corner, 6 mW per 512x32 and 4 mW per 256x32 macro (estimates)
+     - 3% per rail, measured at the typical corner where the power analysis runs, with 6 mW per 512x32
+       and 4 mW per 256x32 macro (estimates); the requirements set their targets at the slow corner,
+       where the drop has not been measured
    * - ``clk_dsp`` stop while samples arrive
      - 500 ns without loss

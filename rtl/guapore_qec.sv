@@ -587,6 +587,7 @@ module guapore_qec (
   qec_ramp u_ramp (
     .clk                 (clk_ramp),
     .rst_n               (rst_ramp_n),
+    .por_n               (rst_ramp_por_n),
     .ramp_profile_strobe (ramp_profile_strobe),
     .ramp_profile        (ramp_profile),
     .ramp_chirp_start    (ramp_chirp_start),
@@ -614,7 +615,10 @@ module guapore_qec (
   // clk_dsp wake and idle
   logic dsp_work_busy;
 
-  assign dsp_work_busy = framer_busy | fft_busy | estimator_busy | fit_busy | commit_busy | fetch_response_busy[0] | fetch_target_busy[0];
+  logic dsp_transfer_busy;
+
+  assign dsp_work_busy     = framer_busy | fft_busy | estimator_busy | fit_busy | fetch_target_busy[0];
+  assign dsp_transfer_busy = commit_busy | fetch_response_busy[0];
 
   qec_dsp_wake u_dsp_wake (
     .clk            (clk_dsp),
@@ -625,6 +629,7 @@ module guapore_qec (
     .event_pending  (event_pending),
     .fetch_pending  (fetch_request_pending[0]),
     .work_busy      (dsp_work_busy),
+    .transfer_busy  (dsp_transfer_busy),
     .stop_request   (stop_request[0]),
     .stop_ack       (stop_ack[0]),
     .clock_enable   (dsp_clock_enable)

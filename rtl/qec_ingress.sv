@@ -35,6 +35,7 @@ module qec_ingress
   logic [FIFO_WORD_BITS-1:0]  fifo_word;
   logic [7:0]                 sample_count_q;
   logic                       valid_last_q;
+  logic                       aligned_q;
   logic                       dropping_q;
   logic [15:0]                overflow_chirps_q;
   logic [15:0]                samples_accepted_q;
@@ -142,8 +143,17 @@ module qec_ingress
 
   assign write_ready = write_ready_q;
 
-  // take samples once running
-  assign take  = adc_valid & write_ready_q;
+  // Take samples only once a low adc_valid has been seen since the write half started. After a reset
+  // in the middle of a chirp the sample count could otherwise start inside it, and with clk_adc stopped
+  // through every gap it would never be realigned.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      aligned_q <= 1'b0;
+    else if (write_ready_q & ~adc_valid)
+      aligned_q <= 1'b1;
+  end
+
+  assign take  = adc_valid & write_ready_q & aligned_q;
   assign first = (sample_count_q == 8'd0);
   assign full  = (write_gray_q == {~read_pointer_sync[4:3], read_pointer_sync[2:0]});
   assign lose  = take & full & (first | ~dropping_q);

@@ -5,6 +5,7 @@ module qec_ramp
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         por_n,
   input  logic                         ramp_profile_strobe,
   input  logic [2:0]                   ramp_profile,
   input  logic                         ramp_chirp_start,
@@ -219,15 +220,22 @@ module qec_ramp
     );
   end
 
+  // Chirp sequence numbers survive a clk_ramp soft reset, so the first chirp after it never repeats the
+  // number that clk_dsp saw last and is never taken for an old event.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n)
+      sequence_q <= '0;
+    else if (chirp_start_q)
+      sequence_q <= (sequence_q == 4'd15) ? 4'd1 : sequence_q + 4'd1;
+  end
+
   // report the chirp start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sequence_q <= '0;
       event_profile_q <= '0;
       event_bank_q <= 1'b0;
       event_applied_q <= 1'b0;
     end else if (chirp_start_q) begin
-      sequence_q <= (sequence_q == 4'd15) ? 4'd1 : sequence_q + 4'd1;
       event_profile_q <= chirp_profile_q;
       event_bank_q <= chirp_bank_q;
       event_applied_q <= applied;

@@ -93,6 +93,7 @@ module control_tb;
     .event_pending  (1'b0),
     .fetch_pending  (1'b0),
     .work_busy      (1'b0),
+    .transfer_busy  (1'b0),
     .stop_request   (stop_request),
     .stop_ack       (stop_ack),
     .clock_enable   (dsp_clock_enable)

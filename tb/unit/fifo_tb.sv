@@ -193,6 +193,7 @@ module fifo_tb;
     .event_pending  (event_request),
     .fetch_pending  (1'b0),
     .work_busy      (framer_busy),
+    .transfer_busy  (1'b0),
     .stop_request   (1'b0),
     .stop_ack       (),
     .clock_enable   (dsp_clock_enable)
@@ -250,11 +251,16 @@ module fifo_tb;
     return 12'(value);
   endfunction
 
+  bit dc_aligned = 1'b0;
+
   always @(posedge clk_adc or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
       foreach (dc_acc[channel])
         dc_acc[channel] = 0;
-    end else if (adc_valid && write_ready) begin
+      dc_aligned = 1'b0;
+    end else if (write_ready && !adc_valid) begin
+      dc_aligned = 1'b1;
+    end else if (adc_valid && write_ready && dc_aligned) begin
       if (filling != null && filling_count < CHIRP_SAMPLES) begin
         for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
           filling.re[receiver*CHIRP_SAMPLES + filling_count] = corrected(2*receiver, adc_i[receiver]);
@@ -304,18 +310,21 @@ module fifo_tb;
     fifo_model.delete();
   end
 
-  // overflow rule: after a lost sample nothing more of that chirp is written
+  // overflow rule: after a lost sample nothing more of that chirp is written; after a reset nothing is
+  // taken before a low adc_valid has been sampled with the write half ready
   int  model_count = 0;
   bit  model_dropping = 1'b0;
+  bit  model_aligned = 1'b0;
   bit  expected_write;
 
   always @(posedge clk_adc or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
       model_count    = 0;
       model_dropping = 1'b0;
+      model_aligned  = 1'b0;
     end else begin
       expected_write = 1'b0;
-      if (adc_valid && write_ready) begin
+      if (adc_valid && write_ready && model_aligned) begin
         if (model_count == 0)
           model_dropping = u_ingress.full;
         else if (u_ingress.full)
@@ -327,6 +336,8 @@ module fifo_tb;
       end
       if (u_ingress.write !== expected_write)
         fail($sformatf("FIFO write is %b, the overflow rule gives %b", u_ingress.write, expected_write));
+      if (write_ready && !adc_valid)
+        model_aligned = 1'b1;
     end
   end
 
@@ -725,7 +736,7 @@ module fifo_tb;
     send_chirp(MUST_BIN, 1'b1, 60);
     finish_scenario("clk_adc reset at a chirp start, clk_dsp stopped", 1, -1, binned_mark, dropped_mark);
 
-    // clk_adc soft reset in the middle of a chirp; the rest of it arrives as a chirp without an event
+    // clk_adc soft reset in the middle of a chirp; the rest of it is not taken
     mark();
     fork
       send_chirp(MAY_DROP, 1'b1, 40);
@@ -738,7 +749,7 @@ module fifo_tb;
     join
     send_chirp(MUST_BIN, 1'b1, 60);
     send_chirp(MUST_BIN, 1'b1, 40);
-    finish_scenario("clk_adc reset in a chirp", 2, 2, binned_mark, dropped_mark);
+    finish_scenario("clk_adc reset in a chirp", 2, 1, binned_mark, dropped_mark);
 
     // clk_adc soft reset while clk_dsp is stopped
     mark();
@@ -755,7 +766,7 @@ module fifo_tb;
     send_chirp(MUST_BIN, 1'b1, 40);
     finish_scenario("clk_adc reset with clk_dsp stopped", 3, 0, binned_mark, dropped_mark);
 
-    // rst_n in the middle of a chirp; the rest of it arrives as a chirp without an event
+    // rst_n in the middle of a chirp; the rest of it is not taken
     fork
       send_chirp(MAY_DROP, 1'b1, 40);
       begin
@@ -768,7 +779,7 @@ module fifo_tb;
     join
     send_chirp(MUST_BIN, 1'b1, 60);
     send_chirp(MUST_BIN, 1'b1, 40);
-    finish_scenario("rst_n in a chirp", 2, 1, 0, 0);
+    finish_scenario("rst_n in a chirp", 2, 0, 0, 0);
 
     // fetch window
     fetch(12'h001, value);

@@ -52,6 +52,7 @@ module qec_ramp_tb;
   qec_ramp u_ramp (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .por_n               (rst_n),
     .ramp_profile_strobe (ramp_profile_strobe),
     .ramp_profile        (ramp_profile),
     .ramp_chirp_start    (ramp_chirp_start),

@@ -65,8 +65,15 @@ Nothing fails; these are known weaknesses and checks that were not made.
   samples of the next chirp.
 - While clk_ramp is stopped, the commit handshake stays open and keeps the clk_dsp gate open.
 - Scan is checked by shifting only: there is no capture-cycle test or ATPG.
-- The plan's changes after its first review (the applied bit, synchronous soft resets, tagged fetch
-  windows, the toggling handshake) have one independent review, recorded in doc/design_review.rst.
+- The second review of the plan (doc/design_review.rst, N1 to N14) led to three RTL changes after
+  the first freeze: the ADC port waits for a low `adc_valid` after a reset (N2), a word waiting for
+  another clock no longer holds off a clk_dsp stop (N5), and chirp sequence numbers survive a clk_ramp
+  soft reset (N8). Still open from it: ring framing after a reset inside a packet (N4, the interface
+  asks for `rst_n` only while the ring is idle), a superseded but complete coefficient set used for one
+  chirp after a clk_ramp reset (N6), one old FIFO word that can enter a chirp which is then dropped
+  (N7), the IR drop at the slow corner (N14, not measured), no directed test of a strobe during a
+  running chirp (N3), and two ambiguities (a strobe and a chirp start on one edge, a round across a
+  toggle of `measure_enable`).
 - The Liberty views carry no derate or uncertainty (doc/integration.rst).
 - Two address pins of an unused SRAM port are tied low against the core's north edge and are held to
   the constraints' slew limit in place of the macro's (`[[timing.macro_pin]]`, with the reason).
