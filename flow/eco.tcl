@@ -25,11 +25,17 @@ foreach inst [$block getInsts] {
 
 # The antenna repair adds buffers after the last design repair, and a long net into one of them
 # can leave a slew over the limit. Repair slew and load again on the extracted wires, with a margin,
-# and route only what changed.
+# and route only what changed. Sign-off also holds the nets that case analysis makes constant to the
+# limits, so the scan ports' case analysis is lifted for the repair, as for the scan trees.
+foreach mode {func scan_shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+}
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 detailed_placement
 global_route -end_incremental
+read_constraints
 
 # reroute the nets of every new or resized cell
 set touched {}
