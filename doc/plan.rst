@@ -424,12 +424,15 @@ grid. Placement follows the data flow from the south edge upward:
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 3e7547a; a later change needs a reason from a report, a review or a
-failing test. At freeze the synthesized netlist has 34,046 cells (8,194 of them registers, counted with
-the root clock gate) and 418,601 um2 of standard cells once every flop is a scan flop. The seven macros
-with their 10 um halos take 2,050,246 um2, so the core is 2,050,246 + 418,601 / 0.45 = 2,980,470 um2,
-which on the site grid at 1.6:1 is 2,183.62 um x 1,365.44 um (1.599:1, long edge south). With a 5 um
-margin the die is 2,193.74 um x 1,376.32 um. The four frame buffers (416.54 um wide once rotated) and
+The RTL was first frozen at commit 3e7547a and changed once after that, at commit 837cdd7, for the
+second review's findings N2, N5 and N8 (see the design review); a later change needs a reason from a
+report, a review or a failing test. At freeze the synthesized netlist has 34,172 cells (8,195 of them
+registers, counted with the root clock gate) and 418,874 um2 of standard cells once every flop is a
+scan flop. The seven macros with their 10 um halos take 2,050,246 um2, so the core is
+2,050,246 + 418,874 / 0.45 = 2,981,077 um2, which on the site grid at 1.6:1 is 2,184.08 um x
+1,365.44 um (1.600:1, long edge south). With a margin of one site and two rows' height rounded up from
+5 um, the die is 2,194.20 um x 1,376.32 um. The flow lays every later netlist out in this outline
+(``frozen_core_size`` in the flow's settings). The four frame buffers (416.54 um wide once rotated) and
 five channels share the south width: (2,183.62 - 4 x 416.54) / 5 is about 103 um per channel, about
 83 um inside the halos.
 

@@ -45,14 +45,20 @@ foreach inst [$block getInsts] {
 set core_area [expr {$macro_area + $cell_area / $core_utilization}]
 set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
+puts [format "floorplan: cells %.0f um2 with scan flops, macros with halos %.0f um2, 45%% gives a core of %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# The outline was fixed at RTL freeze; later netlists are laid out in it.
+if {[llength $frozen_core_size]} {
+  lassign $frozen_core_size core_width core_height
+}
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "floorplan: cells %.0f um2 with scan flops, macros with halos %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: core %.2f x %.2f um" $core_width $core_height]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \

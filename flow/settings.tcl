@@ -3,6 +3,8 @@
 # floorplan
 set core_utilization 0.45
 set aspect_ratio 1.6
+# core width and height fixed at RTL freeze, from the synthesized area then (plan, RTL freeze)
+set frozen_core_size {2184.08 1365.44}
 set core_margin 5.0
 set macro_halo 10.0
 set south_strip 70.0
