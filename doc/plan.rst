@@ -430,8 +430,8 @@ report, a review or a failing test. At freeze the synthesized netlist has 34,172
 registers, counted with the root clock gate) and 418,874 um2 of standard cells once every flop is a
 scan flop. The seven macros with their 10 um halos take 2,050,246 um2, so the core is
 2,050,246 + 418,874 / 0.45 = 2,981,077 um2, which on the site grid at 1.6:1 is 2,184.08 um x
-1,365.44 um (1.600:1, long edge south). With a margin of one site and two rows' height rounded up from
-5 um, the die is 2,194.20 um x 1,376.32 um. The flow lays every later netlist out in this outline
+1,365.44 um (1.600:1, long edge south). With margins of 5 um rounded up to the grid (5.06 um, eleven
+sites, at the sides and 5.44 um, two rows, at top and bottom), the die is 2,194.20 um x 1,376.32 um. The flow lays every later netlist out in this outline
 (``frozen_core_size`` in the flow's settings). The four frame buffers (416.54 um wide once rotated) and
 five channels share the south width: (2,183.62 - 4 x 416.54) / 5 is about 103 um per channel, about
 83 um inside the halos.
