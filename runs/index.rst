@@ -109,3 +109,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 466,689 um2 of cells, 50.9%; 34,039 cells synthesized
      - :doc:`r9_signoff`
+   * - R10
+     - 0ffa30b (RTL 837cdd7)
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +1.130
+     - 0
+     - +0.146
+     - none over the real capacity
+     - 0
+     - 466,440 um2 of cells, 50.9%; 34,165 cells synthesized
+     - :doc:`r10_signoff`

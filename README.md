@@ -10,39 +10,42 @@ stop at any phase.
 
 ![Routed layout](doc/guapore_qec_routed.png)
 
-The picture is the routed block of run R9: the four frame buffers stand rotated over their receivers'
+The picture is the routed block of run R9 (R10 differs from it only inside the channels): the four frame buffers stand rotated over their receivers'
 pins on the south edge, the two estimator macros and the coefficient table lie along the north edge,
 and the standard cells (red) fill the channels and the band between. The block is 2,193.74 um x
 1,376.32 um.
 
 ## Status
 
-Signed off. One whole run of the machine's `signoff` command on the routed GDS of commit 1a1b11e
-gave SIGNOFF PASS (run R9, 29 checks passed, none failed), and the project's own checks pass on the
+Signed off. One whole run of the machine's `signoff` command on the routed GDS of commit 0ffa30b
+gave SIGNOFF PASS (run R10, 29 checks passed, none failed), and the project's own checks pass on the
 same layout. Figures that rest on the SRAMs' typical-only views are estimates.
 
-The RTL is frozen at commit 3e7547a (see the plan, `RTL freeze`). The figures below come from the runs
-in [runs/index.rst](runs/index.rst) and were read at commit 1a1b11e of this file.
+The RTL is frozen at commit 837cdd7 and the outline at 2,184.08 um x 1,365.44 um of core (2,194.20 um x
+1,376.32 um of die), from 418,874 um2 of scan-ready cells at 45% (see the plan, `RTL freeze`). The
+figures below come from the runs in [runs/index.rst](runs/index.rst); each names its run, and the runs
+name their commits. Figures of run R10 come from commit 0ffa30b.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, `chirp_cycles` | 1,024 clk_dsp cycles | 1,024 | R9 (bench, workload) |
-| Chirp start to corrected code, `trim_latency` | 1 to 4 clk_ramp cycles | 3 | R9 (bench, workload) |
-| Bench on RTL, synthesized and final netlists | pass | 11 of 11 runs, gate-level from three random starts and all ones | R9 |
-| Coverage, lines / branches | 90% / 90% | 97.5% / 95.6% | F2 |
-| Mutants, all / control | 85% / 70% | 86.7% / 85% | F2, R9 |
-| Cells, synthesized | about 36,000 (limit 72,000) | 34,039 | R9 |
-| Setup and hold, both modes, ss / tt / ff | slack >= 0 | setup +1.399 ns, hold +0.135 ns (worst of all) | R9 |
-| Recovery and removal | slack >= 0 | passed in the slack check | R9 |
-| Clock skew, slow corner | 0.6 ns clk_dsp, 0.8 ns others | 0.226 / 0.081 / 0.065 / 0.039 ns (dsp, ramp, adc, ring) | R8, own clock report |
-| Insertion delay, slow corner | 3.5 ns clk_dsp, 4.0 ns others | 3.340 / 1.721 / 1.407 / 1.343 ns | R8, own clock report |
-| Static IR drop, typical corner | 3% per rail | 0.06% (estimate: SRAM power typical-only, 6 and 4 mW added) | R9 |
-| Power, workload | none | 95.4 mW, of which 61.4 mW macros (estimate) | R8 |
-| Standard-cell utilization | 45% at the floorplan | 45% sized, 48.6% placed, 50.9% final | R8, own script |
-| North band density | below about 55% | 52.0% placed, 54.2% final | P1, R7 |
-| DRC, LVS, antennas, routing | clean | clean | R9 |
-| Scan shift through every chain | every chain shifts | 10 of 10 chains and the reset check | own scan simulation, R8 netlist |
-| No unknown output after reset (four states) | none | 3 bench runs pass on RTL and placed netlist | own four-state runs |
+| Throughput, `chirp_cycles` | 1,024 clk_dsp cycles | 1,024 | R10 (bench, workload) |
+| Chirp start to corrected code, `trim_latency` | 1 to 4 clk_ramp cycles | 3 | R10 (bench, workload) |
+| Bench on RTL, synthesized and final netlists | pass | 11 of 11 runs, gate-level from three random starts and all ones | R10 |
+| Coverage, lines / branches | 90% / 90% | 97.4% / 95.5% | R10 |
+| Mutants, all / control | 85% / 70% | 86.7% / 85% | R10 |
+| Cells, synthesized | about 36,000 (limit 72,000) | 34,165 | R10 |
+| Setup and hold, both modes, ss / tt / ff | slack >= 0 | setup +1.130 ns, hold +0.146 ns (worst of all) | R10 |
+| Recovery and removal | slack >= 0 | passed in the slack check | R10 |
+| Clock skew, slow corner | 0.6 ns clk_dsp, 0.8 ns others | 0.181 / 0.075 / 0.058 / 0.066 ns (dsp, ramp, adc, ring) | R10, own clock report |
+| Insertion delay, slow corner | 3.5 ns clk_dsp, 4.0 ns others | 2.793 / 1.732 / 1.655 / 1.314 ns | R10, own clock report |
+| Static IR drop, typical corner | 3% per rail | 0.06% (estimate: SRAM power typical-only, 6 and 4 mW added) | R10 |
+| Power, workload | none | 94.7 mW, of which 61.1 mW macros (estimate) | R10 |
+| Standard-cell utilization | 45% at the floorplan | 45% sized, 50.9% final | R10, own script |
+| North band density | below about 55% | 52.0% placed (P1), 53.2% final | R10 |
+| DRC, LVS, antennas, routing | clean | clean | R10 |
+| Scan shift through every chain | every chain shifts | 10 of 10 chains and the reset check | own scan simulation, R10 netlist |
+| No unknown output after reset (four states) | none | 3 bench runs pass on RTL and placed netlist | own four-state runs, R10 |
+| Hand-off views | LEF, Liberty at three corners, pin order | 17 checks pass | own view check, R10 |
 
 The block is a single level, so there is no flat timing across a hierarchy to run: sign-off times the
 whole layout flat.
@@ -54,8 +57,8 @@ Nothing fails; these are known weaknesses and checks that were not made.
 - Four of the 30 drawn mutants survive (an SRAM select left on while idle, a one-cycle commit block at
   every strobe, an inverted ready synchronizer in a crossing that only resends, a wake hold of 6
   cycles instead of 8). No specified behaviour shows them at the ports; the bar (26 of 30) is met.
-- The clk_dsp insertion delay, 3.34 ns against 3.5 ns, has little margin, and it moved by 0.5 ns
-  between earlier layouts with small placement changes.
+- The clk_dsp insertion delay (2.79 ns against 3.5 ns in R10) moved by 0.5 ns between earlier layouts
+  with small placement changes; it reached 3.37 ns in R7.
 - After a clk_ramp reset the fit's skip check sees the ramp's state before the dsp's commit has been
   sent again, so a neutral round that ends in that window could write the bank that the ramp is
   about to load. A round needs eight chirps and the commit returns within a few cycles, so normal
