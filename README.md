@@ -10,7 +10,7 @@ stop at any phase.
 
 ![Routed layout](doc/guapore_qec_routed.png)
 
-The picture is the routed block of run R9 (R10 differs from it only inside the channels): the four frame buffers stand rotated over their receivers'
+The picture is the routed block of run R10: the four frame buffers stand rotated over their receivers'
 pins on the south edge, the two estimator macros and the coefficient table lie along the north edge,
 and the standard cells (red) fill the channels and the band between. The block is 2,193.74 um x
 1,376.32 um.
