@@ -13,7 +13,7 @@ RESET_TRIM_GAIN = 1146
 RESET_PROFILE = 0x03200064
 
 
-# Integer helpers
+# Integer arithmetic
 
 def saturate(value, bits):
     low = -(1 << (bits - 1))
