@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 include Makefile.flow
 include Makefile.sim
 
-.PHONY: all model-test cases bench function-ci own-checks
+.PHONY: all model-test cases unit bench function-ci own-checks
 
 all: final views
 
@@ -26,6 +26,12 @@ model-test:
 
 cases:
 	python3 model/make_cases.py
+
+# unit benches of the fabric, framer, ingress, estimator, fit, ramp and ring
+unit:
+	UNIT_BUILD=build/unit bash tb/unit/run.sh
+	bash tb/unit/run_estfit.sh build/unit/estfit
+	bash tb/unit/run_rampring.sh build/unit/rampring
 
 # bench on the RTL through the sign-off command
 bench:

@@ -169,7 +169,7 @@ class Bench:
         self.average = 8
         self.loop_shift = 0
         self.trim_gain = 1146
-        self.adc_delay = [100] * PROFILES
+        self.adc_delay = [0] * PROFILES
         self.counters = (0, 0, 0)
         self.chirps = 0
         self.fits = 0
@@ -221,6 +221,12 @@ class Bench:
             value = min(self.skipped, 0xFFFF)
         elif address == 0x105:
             value = self.counters[2]
+        elif address == 0x106:
+            value = (self.loop_shift << 18) | (self.average << 13)
+        elif address == 0x107:
+            value = self.trim_gain
+        elif 0x110 <= address < 0x110 + PROFILES:
+            value = self.adc_delay[address - 0x110]
         else:
             value = 0xDEAD0000 | address
         self.commands.append([FETCH, address])
@@ -358,7 +364,7 @@ def build(points, seed, rounds):
     generator = random.Random(seed)
     bench = Bench(points, generator)
     bench.set_counters(1234, 56, 1024)
-    for address in (0x100, 0x101, 0x102, 0x103, 0x104, 0x105, 0x106, 0xFFF, 0x12, 0xF3):
+    for address in (0x100, 0x101, 0x102, 0x103, 0x104, 0x105, 0x106, 0x107, 0x113, 0x118, 0xFFF, 0x12, 0xF3):
         bench.fetch(address)
 
     # steady loop on two profiles, back-to-back chirps, natural banks
