@@ -108,12 +108,13 @@ the project's sign-off.
 |---|---|
 | `make` | synthesis to the final layout, GDS and the hand-off views (LEF, Liberty per corner, pin order) |
 | `make model-test`, `make cases` | check the reference model; write the vectors again |
+| `make unit` | the unit benches of the fabric, ingress, framer, estimator, fit, ramp and ring |
 | `make bench`, `make function-ci` | the sign-off command's bench checks, and with coverage and mutants |
 | `make place`, `make flow-ci` | placement; placement with equivalence, early sign-off and the floorplan checker |
 | `make final` | clock trees, routing, repair on the routed design, fill, DEF, netlist and GDS |
 | `make own-checks` | clock report, utilization, scan shift, four-state runs, views, each with its bad input |
 | `make signoff` | everything above from a clean checkout, then one whole sign-off run |
-| `bash .ci/run` | what CI runs (about 5 minutes) |
+| `bash .ci/run` | what CI runs (about 8 minutes) |
 
 A stage is redone when the content of its inputs changes. Build results go to `build/`, which is best
 made a link to a folder outside the work tree.
