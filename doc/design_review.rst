@@ -180,7 +180,8 @@ the design already did what the fix asks.
      - The next strobe refills the shadows while a chirp runs; a ramp reading d2 or its length from them
        would change course mid-chirp.
      - The plan's text: d2 and the run length are copied at E1, as the design does.
-     - the ramp's RTL, read against the case; no directed test yet (open)
+     - bench run ``handover`` (strobes 2 edges, halfway and 2 edges before the end of a running
+       chirp, both ways between two profiles; seen failing on a ramp that reads d2 from its shadows)
    * - N4
      - serious
      - A reset ending between a ring header and its payload leaves the segment one flit out of step.

@@ -74,8 +74,7 @@ Nothing fails; these are known weaknesses and checks that were not made.
   soft reset (N8). Still open from it: ring framing after a reset inside a packet (N4, the interface
   asks for `rst_n` only while the ring is idle), a superseded but complete coefficient set used for one
   chirp after a clk_ramp reset (N6), one old FIFO word that can enter a chirp which is then dropped
-  (N7), the IR drop at the slow corner (N14, not measured), no directed test of a strobe during a
-  running chirp (N3), and two ambiguities (a strobe and a chirp start on one edge, a round across a
+  (N7), the IR drop at the slow corner (N14, not measured), and two ambiguities (a strobe and a chirp start on one edge, a round across a
   toggle of `measure_enable`).
 - The Liberty views carry no derate or uncertainty (doc/integration.rst).
 - Two address pins of an unused SRAM port are tied low against the core's north edge and are held to
