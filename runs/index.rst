@@ -119,3 +119,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 466,440 um2 of cells, 50.9%; 34,165 cells synthesized
      - :doc:`r10_signoff`
+   * - F3
+     - 060b1c4
+     - bench, coverage, mutants (sign-off command) after the N3 check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 11 of 11 in 7.9 s, lines 97.4%, branches 95.5%, mutants 86.7% and 85%
+     - :doc:`f1_function`

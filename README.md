@@ -47,6 +47,10 @@ name their commits. Figures of run R10 come from commit 0ffa30b.
 | No unknown output after reset (four states) | none | 3 bench runs pass on RTL and placed netlist | own four-state runs, R10 |
 | Hand-off views | LEF, Liberty at three corners, pin order | 17 checks pass | own view check, R10 |
 
+After R10 the bench gained one check (strobes during a running chirp); the sign-off command's bench,
+coverage and mutants groups were run again with it at commit 060b1c4 (run F3) and pass with the
+figures above. The layout and the RTL did not change.
+
 The block is a single level, so there is no flat timing across a hierarchy to run: sign-off times the
 whole layout flat.
 
