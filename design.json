@@ -59,6 +59,7 @@
   "bench": {
     "top": "guapore_qec_tb",
     "files": [
+      "tb/models/qec_macro_monitor.sv",
       "tb/models/sky130_fd_sc_hd__sdlclkp_4.v",
       "tb/models/sky130_fd_sc_hd__clkinv_16.v",
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",

@@ -20,11 +20,12 @@ sdc = ["constraints/func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
-# SRAM macros: kit views, with the project's simulation models. The layout was made with a
+# SRAM macros: kit views, with the project's simulation models, which count their accesses in a
+# package listed once, ahead of the first model. The layout was made with a
 # run-time copy of each LEF that gives every input pin a gate area for antenna repair.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+model = ["tb/models/qec_macro_monitor.sv", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]

@@ -73,11 +73,12 @@ bench control_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "
   "$rtl/qec_clock_reset.sv" "$rtl/qec_dsp_wake.sv" "$rtl/qec_fetch_target.sv" \
   "$models/sky130_fd_sc_hd__sdlclkp_4.v" "$root/tb/unit/control_tb.sv"
 
-bench sram_tb "$rtl/qec_sram_512x32.sv" "$rtl/qec_sram_256x32.sv" "$models"/*.v "$root/tb/unit/sram_tb.sv"
+bench sram_tb "$rtl/qec_sram_512x32.sv" "$rtl/qec_sram_256x32.sv" "$models/qec_macro_monitor.sv" "$models"/*.v \
+  "$root/tb/unit/sram_tb.sv"
 
 bench fifo_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" \
   "$rtl/qec_clock_reset.sv" "$rtl/qec_ingress.sv" "$rtl/qec_framer.sv" "$rtl/qec_sram_512x32.sv" \
-  "$rtl/qec_dsp_wake.sv" "$models"/*.v "$root/tb/unit/fifo_tb.sv"
+  "$rtl/qec_dsp_wake.sv" "$models/qec_macro_monitor.sv" "$models"/*.v "$root/tb/unit/fifo_tb.sv"
 
 echo "unit: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
