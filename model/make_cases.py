@@ -19,6 +19,7 @@ AMPLITUDE = 1000.0
 NOISE_SIGMA = 3.0
 FLAG_AGREE = 1
 FLAG_SECOND_PROFILE = 2
+FLAG_MEASURE_TOGGLE = 4
 
 
 # Deterministic noise and phases
@@ -86,7 +87,7 @@ def chirp_rows(rng, errors, control, profile, theta, codes, trim_gain, sigma=NOI
 # Case runner
 
 class Case:
-    def __init__(self, name, seed, control, profiles, chirps, flags=0, extra=()):
+    def __init__(self, name, seed, control, profiles, chirps, flags=0, extra=(), measure_off=None):
         self.name = name
         self.seed = seed
         self.control = control
@@ -94,6 +95,7 @@ class Case:
         self.chirps = chirps
         self.flags = flags
         self.extra = list(extra)
+        self.measure_off = measure_off
 
 
 def run_case(case, trim_gain=1146, sigma=NOISE_SIGMA):
@@ -105,7 +107,16 @@ def run_case(case, trim_gain=1146, sigma=NOISE_SIGMA):
 
     rows = []
     fits = []
-    for number, theta in case.chirps:
+    for index, (number, theta) in enumerate(case.chirps):
+        # The model keeps its rounds when measure_enable falls, so drop them here: every round under
+        # way is abandoned, and the next binned chirp of each profile starts a new one.
+        if case.measure_off is not None:
+            first, count = case.measure_off
+            if index == first:
+                block.configure(control=case.control & ~1)
+                block.averager = qm.Averager(block.points)
+            elif index == first + count:
+                block.configure(control=case.control)
         if theta is None:
             theta = 2.0 * math.pi * rng.uniform()
         bank, applied = block.chirp_start(number)
@@ -207,6 +218,14 @@ def delays():
                 flags=FLAG_SECOND_PROFILE, extra=[5, second, 8])
 
 
+# Three chirps of a round, one chirp with measure_enable at 0, then a whole round of eight.
+def toggle():
+    control = qm.Control.pack()
+    chirps = [(4, None)] * 12
+    return Case("toggle", 0x5EED0004, control, [(4, qm.Profile.pack(100, 800))], chirps,
+                flags=FLAG_MEASURE_TOGGLE, extra=[3, 1], measure_off=(3, 1))
+
+
 # Word 0 is extrapolated 39 samples ahead of the window, where the noise above gives about
 # 0.8 code rms, so the four loopback phases are held to 4 codes (2^-20 code units).
 PHASE_TOLERANCE = 4 << 20
@@ -236,7 +255,7 @@ def report(case, fits, trims):
 
 def main_for(folder):
     os.makedirs(folder, exist_ok=True)
-    for case in (workload(), phases(PHASE_TOLERANCE), delays()):
+    for case in (workload(), phases(PHASE_TOLERANCE), delays(), toggle()):
         print(f"writing {case.name}")
         block, fits, trims = case_files(case, folder)
         report(case, fits, trims)
