@@ -5,6 +5,9 @@ SYNTHESIS = gatesyn $(SYNTH_SCRIPT)
 SYNTH_SUMMARY = grep -h "FLOW-040"
 LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# OpenROAD's own timer and extractor, the ones that sign-off runs, for reading views back
+TIMER = openroad -exit -no_init -no_splash -threads $(THREADS)
+
 # The timer only warns when a constraint names an object that does not exist, or loses one that
 # the netlist no longer has, so the layout logs are searched for those warnings.
 LAYOUT_LOG_CHECK = ! grep -E "\[WARNING STA-[0-9]+\].*(not found|is dropped)"
