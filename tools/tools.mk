@@ -8,6 +8,9 @@ LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS)
 # OpenROAD's own timer and extractor, the ones that sign-off runs, for reading views back
 TIMER = openroad -exit -no_init -no_splash -threads $(THREADS)
 
+# OpenSTA alone, which reads a netlist without any layout, as the chip reads the hand-off views
+NETLIST_TIMER = sta -exit -no_init -no_splash -threads $(THREADS)
+
 # The timer only warns when a constraint names an object that does not exist, or loses one that
 # the netlist no longer has, so the layout logs are searched for those warnings.
 LAYOUT_LOG_CHECK = ! grep -E "\[WARNING STA-[0-9]+\].*(not found|is dropped)"
