@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off views of the block: abstract LEF, Liberty corners and the pin order."""
+"""Hand-off views of the block: abstract LEF, Liberty corners, the timing model's constraints and
+the pin order."""
 
 import argparse
 import re
@@ -84,6 +85,27 @@ def liberty(source, target, cells):
     print(f"views: {target}: operating conditions {name}")
 
 
+# constraints of the timing model
+
+def model_constraints(source, target, dropped):
+    """Copy stand-alone constraints without the named commands, and without a comment whose
+    commands are all dropped."""
+    groups = open(source).read().split("\n\n")
+    kept = []
+    count = 0
+    for group in groups:
+        lines = group.splitlines()
+        commands = [line for line in lines if line.strip() and not line.lstrip().startswith("#")]
+        left = [line for line in commands if line.split()[0] not in dropped]
+        count += len(commands) - len(left)
+        if commands and not left:
+            continue
+        kept.append("\n".join(line for line in lines if line in left or line.lstrip().startswith("#") or not line.strip()))
+    with open(target, "w") as handle:
+        handle.write("\n\n".join(kept).rstrip("\n") + "\n")
+    print(f"views: {target}: {count} commands of {' '.join(dropped)} left out")
+
+
 # pin order
 
 def read_def_pins(path):
@@ -151,6 +173,10 @@ def main():
     command.add_argument("source")
     command.add_argument("target")
     command.add_argument("--cells", required=True)
+    command = commands.add_parser("model-constraints")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--drop", nargs="+", required=True)
     command = commands.add_parser("pins")
     command.add_argument("source")
     command.add_argument("target")
@@ -159,6 +185,8 @@ def main():
         lef(args.source, args.target, args.layers)
     elif args.command == "liberty":
         liberty(args.source, args.target, args.cells)
+    elif args.command == "model-constraints":
+        model_constraints(args.source, args.target, args.drop)
     else:
         pin_order(args.source, args.target)
 
