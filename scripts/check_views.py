@@ -301,7 +301,8 @@ POINT = {"input_net_transition": TRANSITION, "related_pin_transition": TRANSITIO
 
 def read_model(path):
     """Return the cell name, library attributes and pins {name: (direction, clock, [arcs])} of a
-    timing model, each arc {related, type, tables: {name: Table}}."""
+    timing model, each arc {related, type, tables: {name: Table}, early}; the early group of an arc
+    carries an sdf_cond, as the model's header says."""
     library = parse_liberty(path)
     templates = {group.arguments[0]: group for group in library.find("lu_table_template")}
     cells = library.find("cell")
@@ -314,7 +315,8 @@ def read_model(path):
         arcs = []
         for timing in group.find("timing"):
             tables = {table.kind: Table(table, templates) for table in timing.groups}
-            arcs.append({"related": timing.attributes.get("related_pin"), "type": timing.attributes.get("timing_type", "combinational"), "tables": tables})
+            arcs.append({"related": timing.attributes.get("related_pin"), "type": timing.attributes.get("timing_type", "combinational"),
+                         "tables": tables, "early": "sdf_cond" in timing.attributes})
         pins[group.arguments[0]] = (group.attributes.get("direction", direction), group.attributes.get("clock") == "true", arcs)
 
     for pin in cell.find("pin"):
@@ -425,6 +427,32 @@ def check_pin_order(report, die, def_pins, rows):
             problems.append(f"{edge} edge is not numbered from 0 along the edge")
     counts = ", ".join(f"{len([row for row in rows if row[0] == edge])} {edge}" for edge in ("south", "west", "north", "east"))
     report.check("pin-order", problems, f"{len(rows)} pins ({counts}) on their edges, layers and centres as in the DEF")
+
+
+def expand(names):
+    """Return port bits in the order that names with ranges give, as in adc_i0[11:0]."""
+    bits = []
+    for name in names.split():
+        match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+        if not match:
+            bits.append(name)
+            continue
+        first, last = int(match.group(2)), int(match.group(3))
+        step = 1 if last >= first else -1
+        bits += [f"{match.group(1)}[{index}]" for index in range(first, last + step, step)]
+    return bits
+
+
+def check_south_order(report, rows, order):
+    expected = expand(order)
+    listed = [row[2] for row in sorted((row for row in rows if row[0] == "south"), key=lambda row: row[1])]
+    problems = []
+    if len(listed) != len(expected):
+        problems.append(f"{len(listed)} pins on the south edge, {len(expected)} in the order")
+    for position, (name, wanted) in enumerate(zip(listed, expected)):
+        if name != wanted:
+            problems.append(f"position {position} holds {name}, the order gives {wanted}")
+    report.check("pin-order-south", problems, f"{len(listed)} pins from west to east in the order {order.split()[0]} .. {order.split()[-1]}")
 
 
 def corner_values(corner):
@@ -571,6 +599,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--pins", required=True)
+    parser.add_argument("--south", help="ports of the south edge from west to east, buses as name[high:low]")
     parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILE, slow to fast")
     parser.add_argument("--report", action="append", help="ports whose arcs go into the corner table")
     args = parser.parse_args()
@@ -584,7 +613,10 @@ def main():
         print(f"check_views: {len(def_pins)} pins and {len(stripes)} {SUPPLY_LAYER} supply stripes in {args.def_file}", flush=True)
         lef = read_lef(args.lef)
         check_lef(report, ports, die, def_pins, stripes, signal_met5, lef)
-        check_pin_order(report, die, def_pins, read_pin_order(args.pins))
+        rows = read_pin_order(args.pins)
+        check_pin_order(report, die, def_pins, rows)
+        if args.south:
+            check_south_order(report, rows, args.south)
         models = {}
         corners = []
         for entry in args.liberty:

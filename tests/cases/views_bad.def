@@ -4,6 +4,12 @@ BUSBITCHARS "[]" ;
 DESIGN views_bad ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 80000 ) ;
+COMPONENTS 4 ;
+    - u_sram views_bad_sram + FIXED ( 40000 30000 ) N ;
+    - u_buf\[0\] views_bad_buf + PLACED ( 10000 10000 ) N ;
+    - u_buf\[1\] views_bad_buf + PLACED ( 12000 10000 ) N ;
+    - FILLER_0 views_bad_fill + PLACED ( 14000 10000 ) N ;
+END COMPONENTS
 PINS 10 ;
     - clk_ramp + NET clk_ramp + DIRECTION INPUT + USE SIGNAL
       + PORT
