@@ -37,9 +37,9 @@ proc handoff::record {command arguments} {
   }
 }
 
-# Return the file and line of the constraint file that called a command. The call is looked for in
-# the outermost statement of that file that holds it, because the bodies of some loops carry no file;
-# a statement that names the command twice gives no site.
+# Return the file and line of the constraint file that called a command. The bodies of some loops
+# carry no file, so the call is looked for in the innermost statement of that file that does, and a
+# statement that names the command twice gives no site.
 proc handoff::site {command} {
   variable folder
   for {set level [expr {[info frame] - 1}]} {$level > 0} {incr level -1} {
@@ -67,6 +67,7 @@ proc handoff::site {command} {
   return {}
 }
 
+# Return the lines of a constraint file, read once
 proc handoff::lines {file} {
   variable sources
   if {![dict exists $sources $file]} {
