@@ -88,6 +88,61 @@ module fifo_tb;
   logic [31:0]                                fetch_data;
   logic                                       adc_stop_ack;
 
+  // Crossing wires: each change of a bit arrives after a delay of its own, up to the bounds that the
+  // constraints set (10 ns on Gray pointer bits, 12.5 ns on the ready levels), so the far side can
+  // sample a pointer with some bits moved and others not.
+  logic [4:0] write_pointer_far = '0;
+  logic [4:0] read_pointer_far = '0;
+  logic       write_ready_far = 1'b0;
+  logic       read_ready_far = 1'b0;
+  bit         skew_on = 1'b0;
+
+  for (genvar position = 0; position < 5; position++) begin : g_pointer_wire
+    always @(write_pointer_gray[position]) begin
+      automatic logic value = write_pointer_gray[position];
+      automatic real  delay = skew_on ? $urandom_range(10000, 0) / 1000.0 : 0.0;
+      fork
+        begin
+          #(delay);
+          write_pointer_far[position] = value;
+        end
+      join_none
+    end
+
+    always @(read_pointer_gray[position]) begin
+      automatic logic value = read_pointer_gray[position];
+      automatic real  delay = skew_on ? $urandom_range(10000, 0) / 1000.0 : 0.0;
+      fork
+        begin
+          #(delay);
+          read_pointer_far[position] = value;
+        end
+      join_none
+    end
+  end
+
+  always @(write_ready) begin
+    automatic logic value = write_ready;
+    automatic real  delay = skew_on ? $urandom_range(12500, 0) / 1000.0 : 0.0;
+    fork
+      begin
+        #(delay);
+        write_ready_far = value;
+      end
+    join_none
+  end
+
+  always @(read_ready) begin
+    automatic logic value = read_ready;
+    automatic real  delay = skew_on ? $urandom_range(12500, 0) / 1000.0 : 0.0;
+    fork
+      begin
+        #(delay);
+        read_ready_far = value;
+      end
+    join_none
+  end
+
   qec_ingress u_ingress (
     .clk                (clk_adc),
     .rst_n              (rst_adc_n),
@@ -95,8 +150,8 @@ module fifo_tb;
     .adc_q              (adc_q),
     .adc_valid          (adc_valid),
     .config_value       (adc_config),
-    .read_pointer_gray  (read_pointer_gray),
-    .read_ready         (read_ready),
+    .read_pointer_gray  (read_pointer_far),
+    .read_ready         (read_ready_far),
     .write_pointer_gray (write_pointer_gray),
     .write_ready        (write_ready),
     .fifo_words         (fifo_words),
@@ -136,8 +191,8 @@ module fifo_tb;
     .clk_free           (clk_dsp),
     .rst_n              (rst_dsp_region_n[0]),
     .rst_aon_n          (rst_dsp_aon_n),
-    .write_pointer_gray (write_pointer_gray),
-    .write_ready        (write_ready),
+    .write_pointer_gray (write_pointer_far),
+    .write_ready        (write_ready_far),
     .fifo_words         (fifo_words),
     .read_pointer_gray  (read_pointer_gray),
     .read_ready         (read_ready),
@@ -258,9 +313,9 @@ module fifo_tb;
       foreach (dc_acc[channel])
         dc_acc[channel] = 0;
       dc_aligned = 1'b0;
-    end else if (write_ready && !adc_valid) begin
+    end else if (adc_ready && !adc_valid) begin
       dc_aligned = 1'b1;
-    end else if (adc_valid && write_ready && dc_aligned) begin
+    end else if (adc_valid && adc_ready && dc_aligned) begin
       if (filling != null && filling_count < CHIRP_SAMPLES) begin
         for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
           filling.re[receiver*CHIRP_SAMPLES + filling_count] = corrected(2*receiver, adc_i[receiver]);
@@ -288,26 +343,135 @@ module fifo_tb;
       words_written++;
   end
 
-  // FIFO order: every word the read half pops is the oldest one written and not yet read. Words written
-  // before a write-half reset may still be read until the read half clears its pointer.
-  logic [FIFO_WORD_BITS-1:0] fifo_model [$];
+  // FIFO order: every word the read half pops is the oldest one written and not yet read or discarded.
+  // Each word carries the number of clk_adc resets before it. Words written before a reset may still be
+  // popped until the write half is ready again, and from then on they must all have been discarded.
+  typedef struct {
+    logic [FIFO_WORD_BITS-1:0] word;
+    int                        generation;
+  } fifo_entry_t;
+
+  fifo_entry_t fifo_model [$];
+  int          adc_generation = 0;
+  int          words_discarded = 0;
+  logic        adc_ready;
+  logic        adc_ready_last = 1'b0;
+
+  assign adc_ready = u_ingress.write_ready;
+
+  always @(negedge rst_adc_n)
+    adc_generation++;
 
   always @(posedge clk_adc) begin
     if (rst_adc_n && u_ingress.write)
-      fifo_model.push_back(u_ingress.fifo_word);
+      fifo_model.push_back('{u_ingress.fifo_word, adc_generation});
+  end
+
+  // drop what the discard must have removed once the write half is ready again
+  always @(posedge clk_adc) begin
+    if (adc_ready && !adc_ready_last) begin
+      while (fifo_model.size() > 0 && fifo_model[0].generation < adc_generation) begin
+        void'(fifo_model.pop_front());
+        words_discarded++;
+      end
+    end
+    adc_ready_last = adc_ready;
   end
 
   always @(posedge clk_dsp_gated) begin
+    logic [FIFO_WORD_BITS-1:0] popped;
     if (u_framer.pop) begin
+      popped = fifo_words[u_framer.read_binary_q[3:0]];
+      while (fifo_model.size() > 0 && fifo_model[0].word !== popped && fifo_model[0].generation < adc_generation) begin
+        void'(fifo_model.pop_front());
+        words_discarded++;
+      end
       if (fifo_model.size() == 0)
-        fail("the read half popped a word that was never written");
-      else if (fifo_words[u_framer.read_binary_q[3:0]] !== fifo_model.pop_front())
-        fail("the read half popped a word out of order");
+        fail("the read half popped a word that was never written or was already discarded");
+      else if (fifo_model[0].word !== popped)
+        fail("the read half popped a word out of order or from a stale slot");
+      else
+        void'(fifo_model.pop_front());
     end
   end
 
-  always @(negedge u_framer.read_run_q or negedge rst_n) begin
+  always @(negedge rst_n)
     fifo_model.delete();
+
+  // Gray pointers: each change is one step to the next code, and only rst_n clears them
+  function automatic logic [4:0] gray_next(logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int position = 3; position >= 0; position--)
+      binary[position] = binary[position+1] ^ gray[position];
+    binary = binary + 5'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  logic [4:0] write_gray_seen = '0;
+  logic [4:0] read_gray_seen = '0;
+
+  always @(write_pointer_gray) begin
+    if (rst_n && write_pointer_gray !== gray_next(write_gray_seen))
+      fail($sformatf("the write pointer moved from %b to %b", write_gray_seen, write_pointer_gray));
+    write_gray_seen = write_pointer_gray;
+  end
+
+  always @(read_pointer_gray) begin
+    if (rst_n && read_pointer_gray !== gray_next(read_gray_seen))
+      fail($sformatf("the read pointer moved from %b to %b", read_gray_seen, read_pointer_gray));
+    read_gray_seen = read_pointer_gray;
+  end
+
+  always @(negedge rst_n) begin
+    write_gray_seen = '0;
+    read_gray_seen  = '0;
+  end
+
+  // no false full: a ready write half sees the FIFO full only if 16 words were unread at one of the last
+  // four clk_adc edges, which covers the read pointer's synchronizer
+  logic [4:0] read_binary_history [4];
+
+  always @(posedge clk_adc) begin
+    bit unread_16;
+    if (rst_adc_n && adc_ready && u_ingress.full) begin
+      unread_16 = (5'(u_ingress.write_binary_q - u_framer.read_binary_q) == 5'd16);
+      foreach (read_binary_history[edge_index])
+        if (5'(u_ingress.write_binary_q - read_binary_history[edge_index]) == 5'd16)
+          unread_16 = 1'b1;
+      if (!unread_16)
+        fail("the write half saw the FIFO full with fewer than 16 words unread");
+    end
+    for (int edge_index = 3; edge_index > 0; edge_index--)
+      read_binary_history[edge_index] = read_binary_history[edge_index-1];
+    read_binary_history[0] = u_framer.read_binary_q;
+  end
+
+  // Time the write half's return after each clk_adc reset. With clk_dsp running from the reset's end
+  // it must be ready by READY_EDGES clk_adc edges after that end.
+  localparam int READY_EDGES = 8;
+
+  int ready_edges = -1;
+  int ready_edges_max = 0;
+  bit ready_timed = 1'b0;
+
+  always @(posedge dsp_stop)
+    ready_timed = 1'b0;
+
+  always @(posedge clk_adc) begin
+    if (!rst_adc_n) begin
+      ready_edges = 0;
+      ready_timed = !dsp_stop;
+    end else if (ready_edges >= 0) begin
+      ready_edges++;
+      if (adc_ready) begin
+        if (ready_timed && ready_edges - 1 > READY_EDGES)
+          fail($sformatf("the write half was ready %0d clk_adc edges after its reset ended", ready_edges - 1));
+        if (ready_timed && ready_edges - 1 > ready_edges_max)
+          ready_edges_max = ready_edges - 1;
+        ready_edges = -1;
+      end
+    end
   end
 
   // overflow rule: after a lost sample nothing more of that chirp is written; after a reset nothing is
@@ -324,7 +488,7 @@ module fifo_tb;
       model_aligned  = 1'b0;
     end else begin
       expected_write = 1'b0;
-      if (adc_valid && write_ready && model_aligned) begin
+      if (adc_valid && adc_ready && model_aligned) begin
         if (model_count == 0)
           model_dropping = u_ingress.full;
         else if (u_ingress.full)
@@ -336,7 +500,7 @@ module fifo_tb;
       end
       if (u_ingress.write !== expected_write)
         fail($sformatf("FIFO write is %b, the overflow rule gives %b", u_ingress.write, expected_write));
-      if (write_ready && !adc_valid)
+      if (adc_ready && !adc_valid)
         model_aligned = 1'b1;
     end
   end
@@ -524,6 +688,44 @@ module fifo_tb;
     end
   end
 
+  // Reset clk_adc once, with its bit high for 60 to 400 ns. Half the time clk_dsp stops for 50 to 900 ns
+  // and the reset starts inside that stop, so the FIFO holds words that the read half has not popped,
+  // up to all 16 of them.
+  int unsigned trials = 40;
+  int          adc_resets_seen = 0;
+
+  always @(negedge rst_adc_n)
+    adc_resets_seen++;
+
+  task automatic adc_reset_busy();
+    int resets_before = adc_resets_seen;
+    int stop_ns = 0;
+    if ($urandom_range(1)) begin
+      stop_ns = $urandom_range(900, 50);
+      dsp_stop = 1'b1;
+      fork
+        begin
+          #(stop_ns);
+          dsp_stop = 1'b0;
+        end
+      join_none
+      #($urandom_range(stop_ns, 0));
+    end
+    soft_reset_adc = 1'b1;
+    #($urandom_range(400, 60));
+    soft_reset_adc = 1'b0;
+    wait (adc_resets_seen > resets_before && rst_adc_n);
+  endtask
+
+  // end a run that hangs as failed
+  initial begin
+    #1ms;
+    #(trials * 100us);
+    $display("ERROR at %0.1f ns: simulation time limit reached", $realtime);
+    $display("fifo_tb: %0d passed, %0d failed", checks_passed, checks_failed + 1);
+    $finish;
+  end
+
   int binned_mark;
   int dropped_mark;
 
@@ -536,6 +738,7 @@ module fifo_tb;
     logic [31:0] value;
     int          overflow_before;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trials=%d", trials));
     void'($urandom(seed));
     $display("fifo_tb: seed %0d", seed);
     adc_config.dc_enable = 1'b0;
@@ -765,6 +968,35 @@ module fifo_tb;
     send_chirp(MUST_BIN, 1'b1, 60);
     send_chirp(MUST_BIN, 1'b1, 40);
     finish_scenario("clk_adc reset with clk_dsp stopped", 3, 0, binned_mark, dropped_mark);
+
+    // two clk_adc resets at random spacings while the read half is busy, then a whole chirp
+    mark();
+    skew_on = 1'b1;
+    for (int trial = 1; trial <= trials; trial++) begin
+      fork
+        send_chirp(MAY_DROP, 1'b1, 40);
+        begin
+          #($urandom_range(14000, 0));
+          adc_reset_busy();
+          #($urandom_range(2000, 0));
+          adc_reset_busy();
+        end
+      join
+      fork
+        wait (!dsp_stop && adc_ready);
+        #100000;
+      join_any
+      disable fork;
+      if (!adc_ready)
+        fail("the write half was not ready 100 us after the second reset");
+      send_chirp(MUST_BIN, 1'b1, $urandom_range(40, 1));
+      if (trial % 10 == 0)
+        $display("fifo_tb: %0d of %0d reset trials, %0d errors, %0d words discarded", trial, trials, errors,
+                 words_discarded);
+    end
+    skew_on = 1'b0;
+    finish_scenario($sformatf("clk_adc resets in %0d trials, ready by edge %0d", trials, ready_edges_max), -1,
+                    -1, binned_mark, dropped_mark);
 
     // rst_n in the middle of a chirp; the rest of it is not taken
     fork
