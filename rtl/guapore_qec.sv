@@ -264,22 +264,23 @@ module guapore_qec (
 
   // ingress and FIFO write side
   logic [4:0]                                 write_pointer_gray;
-  logic                                       write_ready;
+  logic                                       discard_request;
   logic [4:0]                                 read_pointer_gray;
-  logic                                       read_ready;
+  logic                                       discard_done;
   logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words;
 
   qec_ingress u_ingress (
     .clk                (clk_adc),
     .rst_n              (rst_adc_n),
+    .por_n              (rst_adc_por_n),
     .adc_i              ({adc_i3, adc_i2, adc_i1, adc_i0}),
     .adc_q              ({adc_q3, adc_q2, adc_q1, adc_q0}),
     .adc_valid          (adc_valid),
     .config_value       (adc_config),
     .read_pointer_gray  (read_pointer_gray),
-    .read_ready         (read_ready),
+    .discard_done       (discard_done),
     .write_pointer_gray (write_pointer_gray),
-    .write_ready        (write_ready),
+    .discard_request    (discard_request),
     .fifo_words         (fifo_words),
     .stop_request       (stop_request[1]),
     .stop_ack           (stop_ack[1]),
@@ -291,6 +292,7 @@ module guapore_qec (
 
   // FIFO read side, frame buffers and binning feed
   logic                               fifo_pending;
+  logic                               discard_pending;
   logic                               sums_hold;
   logic                               fb_write_enable;
   logic [8:0]                         fb_write_address;
@@ -314,11 +316,12 @@ module guapore_qec (
     .rst_n              (rst_dsp_region_n[0]),
     .rst_aon_n          (rst_dsp_aon_n),
     .write_pointer_gray (write_pointer_gray),
-    .write_ready        (write_ready),
+    .discard_request    (discard_request),
     .fifo_words         (fifo_words),
     .read_pointer_gray  (read_pointer_gray),
-    .read_ready         (read_ready),
+    .discard_done       (discard_done),
     .fifo_pending       (fifo_pending),
+    .discard_pending    (discard_pending),
     .event_value        (event_dsp),
     .event_update       (event_update),
     .measure_enable     (dsp_config.measure_enable),
@@ -621,18 +624,19 @@ module guapore_qec (
   assign dsp_transfer_busy = commit_busy | fetch_response_busy[0];
 
   qec_dsp_wake u_dsp_wake (
-    .clk            (clk_dsp),
-    .rst_n          (rst_dsp_aon_n),
-    .gate_enable    (dsp_config.gate_enable),
-    .fifo_pending   (fifo_pending),
-    .config_pending (dsp_config_pending),
-    .event_pending  (event_pending),
-    .fetch_pending  (fetch_request_pending[0]),
-    .work_busy      (dsp_work_busy),
-    .transfer_busy  (dsp_transfer_busy),
-    .stop_request   (stop_request[0]),
-    .stop_ack       (stop_ack[0]),
-    .clock_enable   (dsp_clock_enable)
+    .clk             (clk_dsp),
+    .rst_n           (rst_dsp_aon_n),
+    .gate_enable     (dsp_config.gate_enable),
+    .fifo_pending    (fifo_pending),
+    .discard_pending (discard_pending),
+    .config_pending  (dsp_config_pending),
+    .event_pending   (event_pending),
+    .fetch_pending   (fetch_request_pending[0]),
+    .work_busy       (dsp_work_busy),
+    .transfer_busy   (dsp_transfer_busy),
+    .stop_request    (stop_request[0]),
+    .stop_ack        (stop_ack[0]),
+    .clock_enable    (dsp_clock_enable)
   );
 
   // scan chains are stitched after placement

@@ -5,6 +5,7 @@ module qec_dsp_wake (
   input  logic rst_n,
   input  logic gate_enable,
   input  logic fifo_pending,
+  input  logic discard_pending,
   input  logic config_pending,
   input  logic event_pending,
   input  logic fetch_pending,
@@ -28,7 +29,7 @@ module qec_dsp_wake (
 
   // A word sent to another clock waits in its held register, however long that clock is stopped, so an
   // open transfer keeps the gate open but does not hold off a stop.
-  assign activity = fifo_pending | config_pending | event_pending | fetch_pending | work_busy;
+  assign activity = fifo_pending | discard_pending | config_pending | event_pending | fetch_pending | work_busy;
   assign waiting  = activity | transfer_busy;
   assign idle     = ~activity & (idle_count_q == HOLD_CYCLES);
 

@@ -8,11 +8,12 @@ module qec_framer
   input  logic                                       rst_n,
   input  logic                                       rst_aon_n,
   input  logic [4:0]                                 write_pointer_gray,
-  input  logic                                       write_ready,
+  input  logic                                       discard_request,
   input  logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words,
   output logic [4:0]                                 read_pointer_gray,
-  output logic                                       read_ready,
+  output logic                                       discard_done,
   output logic                                       fifo_pending,
+  output logic                                       discard_pending,
   input  chirp_event_t                               event_value,
   input  logic                                       event_update,
   input  logic                                       measure_enable,
@@ -61,15 +62,16 @@ module qec_framer
 
   // FIFO read side
   logic [4:0]                 write_pointer_sync;
-  logic [4:0]                 write_pointer_delayed_q;
-  logic                       write_ready_sync;
-  logic                       read_run_q;
+  logic                       discard_request_sync;
+  logic                       discard_done_q;
+  logic                       discarding;
   logic [4:0]                 read_binary_q;
   logic [4:0]                 read_binary_next;
   logic [4:0]                 read_gray_q;
   logic                       words_waiting;
   logic                       accept_q;
   logic                       pop;
+  logic                       advance;
   logic [FIFO_WORD_BITS-1:0]  word_q;
   logic                       word_valid_q;
 
@@ -126,7 +128,8 @@ module qec_framer
   logic [31:0]                feed_word;
   logic [15:0]                binned_q;
 
-  // Both synchronizers stay on the power-on reset, so a low write_ready here is always a real one.
+  // Both synchronizers run on the free clock and the power-on reset, so that either can wake the gated
+  // clock and a clk_dsp soft reset leaves them alone.
   qec_sync #(.WIDTH(5)) u_write_pointer_sync (
     .clk   (clk_free),
     .rst_n (rst_aon_n),
@@ -134,49 +137,40 @@ module qec_framer
     .q     (write_pointer_sync)
   );
 
-  qec_sync u_write_ready_sync (
+  qec_sync u_discard_request_sync (
     .clk   (clk_free),
     .rst_n (rst_aon_n),
-    .d     (write_ready),
-    .q     (write_ready_sync)
+    .d     (discard_request),
+    .q     (discard_request_sync)
   );
 
-  // Use the write pointer one cycle later than write_ready. A write-half reset moves several pointer bits
-  // at once, and the delay lets its write_ready low arrive first, so such a pointer is never trusted.
-  always_ff @(posedge clk_free or negedge rst_aon_n) begin
-    if (!rst_aon_n)
-      write_pointer_delayed_q <= '0;
-    else
-      write_pointer_delayed_q <= write_pointer_sync;
-  end
+  assign words_waiting   = (write_pointer_sync != read_gray_q);
+  assign discarding      = discard_request_sync & ~discard_done_q;
+  assign advance         = pop | (discarding & words_waiting);
+  assign fifo_pending    = words_waiting;
+  assign discard_pending = discard_request_sync ^ discard_done_q;
 
-  assign words_waiting = read_run_q & write_ready_sync & (write_pointer_delayed_q != read_gray_q);
-  assign fifo_pending  = (read_run_q ^ write_ready_sync) | words_waiting;
-
-  // The read pointer follows the write half. When write_ready falls the read half clears its pointer and
-  // answers with read_ready low, and the write half starts again only after that answer. A clk_dsp soft
-  // reset leaves this state alone.
+  // On a discard request the read pointer steps over every word up to the write pointer, one Gray step
+  // per cycle, and the answer rises in the cycle after the last step. Only rst_n clears the pointer and
+  // the answer, so a clk_dsp soft reset neither moves the pointer nor stops a discard.
   assign read_binary_next = read_binary_q + 5'd1;
 
   always_ff @(posedge clk or negedge rst_aon_n) begin
     if (!rst_aon_n) begin
-      read_run_q    <= 1'b0;
-      read_binary_q <= '0;
-      read_gray_q   <= '0;
-    end else if (read_run_q & ~write_ready_sync) begin
-      read_run_q    <= 1'b0;
-      read_binary_q <= '0;
-      read_gray_q   <= '0;
-    end else if (~read_run_q & write_ready_sync) begin
-      read_run_q <= 1'b1;
-    end else if (pop) begin
-      read_binary_q <= read_binary_next;
-      read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
+      read_binary_q  <= '0;
+      read_gray_q    <= '0;
+      discard_done_q <= 1'b0;
+    end else begin
+      if (advance) begin
+        read_binary_q <= read_binary_next;
+        read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
+      end
+      discard_done_q <= discard_request_sync & (discard_done_q | ~words_waiting);
     end
   end
 
   assign read_pointer_gray = read_gray_q;
-  assign read_ready        = read_run_q;
+  assign discard_done      = discard_done_q;
 
   // pop at most one word per cycle, none while in reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,7 +183,7 @@ module qec_framer
     end
   end
 
-  assign pop = words_waiting & accept_q;
+  assign pop = words_waiting & ~discarding & accept_q;
 
   always_ff @(posedge clk) begin
     if (pop)

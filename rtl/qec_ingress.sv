@@ -5,14 +5,15 @@ module qec_ingress
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
+  input  logic                                       por_n,
   input  logic [RECEIVERS-1:0][11:0]                 adc_i,
   input  logic [RECEIVERS-1:0][11:0]                 adc_q,
   input  logic                                       adc_valid,
   input  adc_config_t                                config_value,
   input  logic [4:0]                                 read_pointer_gray,
-  input  logic                                       read_ready,
+  input  logic                                       discard_done,
   output logic [4:0]                                 write_pointer_gray,
-  output logic                                       write_ready,
+  output logic                                       discard_request,
   output logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words,
   input  logic                                       stop_request,
   output logic                                       stop_ack,
@@ -43,9 +44,10 @@ module qec_ingress
   logic [4:0]                 write_binary_next;
   logic [4:0]                 write_gray_q;
   logic [4:0]                 read_pointer_sync;
-  logic                       read_ready_sync;
-  logic                       flushed_q;
-  logic                       write_ready_q;
+  logic                       discard_done_sync;
+  logic                       discard_request_q;
+  logic                       discarded_q;
+  logic                       write_ready;
   logic                       stop_sync;
   logic                       stop_ack_q;
   logic                       fetch_done_q;
@@ -113,35 +115,45 @@ module qec_ingress
     assign fifo_word[24*receiver+11 -: 12] = channel_output[2*receiver+1];
   end
 
-  // synchronize the read pointer
+  // synchronize the read pointer and the read half's answer
   qec_sync #(.WIDTH(5)) u_read_pointer_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (por_n),
     .d     (read_pointer_gray),
     .q     (read_pointer_sync)
   );
 
-  // Reset this synchronizer to 1 so that only a low seen after the reset counts as the read half's answer.
-  qec_sync #(.RESET_VALUE(1'b1)) u_read_ready_sync (
+  qec_sync u_discard_done_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (read_ready),
-    .q     (read_ready_sync)
+    .rst_n (por_n),
+    .d     (discard_done),
+    .q     (discard_done_sync)
   );
 
-  // Wait one more cycle after the answer so that the pointer synchronizer holds the cleared read pointer.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flushed_q     <= 1'b0;
-      write_ready_q <= 1'b0;
-    end else begin
-      if (!read_ready_sync)
-        flushed_q <= 1'b1;
-      write_ready_q <= flushed_q;
-    end
+  // Ask the read half once per reset to discard every word written so far. The request rises at the
+  // first edge in reset, one edge after the last possible write, so the read half always has the final
+  // write pointer when it sees the request. It falls once the answer has come and the reset has ended,
+  // and the next request waits until the answer has fallen again.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n)
+      discard_request_q <= 1'b0;
+    else if (discard_request_q)
+      discard_request_q <= ~(discard_done_sync & rst_n);
+    else
+      discard_request_q <= ~discarded_q & ~discard_done_sync;
   end
 
-  assign write_ready = write_ready_q;
+  // The write half is ready from the edge that closes the request. The read half discards nothing while
+  // its answer stands, so words written before the answer falls are kept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      discarded_q <= 1'b0;
+    else if (discard_request_q & discard_done_sync)
+      discarded_q <= 1'b1;
+  end
+
+  assign write_ready     = discarded_q;
+  assign discard_request = discard_request_q;
 
   // Take samples only once a low adc_valid has been seen since the write half started. After a reset
   // in the middle of a chirp the sample count could otherwise start inside it, and with clk_adc stopped
@@ -149,11 +161,11 @@ module qec_ingress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       aligned_q <= 1'b0;
-    else if (write_ready_q & ~adc_valid)
+    else if (write_ready & ~adc_valid)
       aligned_q <= 1'b1;
   end
 
-  assign take  = adc_valid & write_ready_q & aligned_q;
+  assign take  = adc_valid & write_ready & aligned_q;
   assign first = (sample_count_q == 8'd0);
   assign full  = (write_gray_q == {~read_pointer_sync[4:3], read_pointer_sync[2:0]});
   assign lose  = take & full & (first | ~dropping_q);
@@ -195,10 +207,11 @@ module qec_ingress
       fifo_words[write_binary_q[3:0]] <= fifo_word;
   end
 
+  // Only rst_n clears the pointer, so a soft reset never moves it and the read half never sees a jump.
   assign write_binary_next = write_binary_q + 5'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
       write_binary_q <= '0;
       write_gray_q   <= '0;
     end else if (write) begin

@@ -75,8 +75,8 @@ reason = "request, acknowledge and ready levels of the held-value crossings; eac
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_framer.read_gray_q", "u_framer.read_run_q", "u_ingress.write_gray_q", "u_ingress.write_ready_q"]
-reason = "Gray FIFO pointers, one bit changing per step, and the FIFO halves' ready levels, through two-stage synchronizers"
+from = ["u_framer.read_gray_q", "u_framer.discard_done_q", "u_ingress.write_gray_q", "u_ingress.discard_request_q"]
+reason = "Gray FIFO pointers, one bit changing per step and cleared only by rst_n, and the FIFO's discard request and its answer, levels held until answered; each enters a two-stage synchronizer in the other clock"
 
 [[crossing]]
 scheme = "synchroniser"

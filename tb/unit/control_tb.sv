@@ -85,18 +85,19 @@ module control_tb;
   logic stop_ack;
 
   qec_dsp_wake u_wake (
-    .clk            (clk_dsp),
-    .rst_n          (rst_dsp_aon_n),
-    .gate_enable    (gate_enable),
-    .fifo_pending   (activity),
-    .config_pending (1'b0),
-    .event_pending  (1'b0),
-    .fetch_pending  (1'b0),
-    .work_busy      (1'b0),
-    .transfer_busy  (1'b0),
-    .stop_request   (stop_request),
-    .stop_ack       (stop_ack),
-    .clock_enable   (dsp_clock_enable)
+    .clk             (clk_dsp),
+    .rst_n           (rst_dsp_aon_n),
+    .gate_enable     (gate_enable),
+    .fifo_pending    (activity),
+    .discard_pending (1'b0),
+    .config_pending  (1'b0),
+    .event_pending   (1'b0),
+    .fetch_pending   (1'b0),
+    .work_busy       (1'b0),
+    .transfer_busy   (1'b0),
+    .stop_request    (stop_request),
+    .stop_ack        (stop_ack),
+    .clock_enable    (dsp_clock_enable)
   );
 
   // fetch target on the gated clock

@@ -78,9 +78,9 @@ module fifo_tb;
   logic                                       adc_valid = 1'b0;
   adc_config_t                                adc_config = '0;
   logic [4:0]                                 write_pointer_gray;
-  logic                                       write_ready;
+  logic                                       discard_request;
   logic [4:0]                                 read_pointer_gray;
-  logic                                       read_ready;
+  logic                                       discard_done;
   logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words;
   logic                                       fetch_request = 1'b0;
   logic [11:0]                                fetch_address = '0;
@@ -89,12 +89,12 @@ module fifo_tb;
   logic                                       adc_stop_ack;
 
   // Crossing wires: each change of a bit arrives after a delay of its own, up to the bounds that the
-  // constraints set (10 ns on Gray pointer bits, 12.5 ns on the ready levels), so the far side can
+  // constraints set (10 ns on Gray pointer bits, 12.5 ns on the discard levels), so the far side can
   // sample a pointer with some bits moved and others not.
   logic [4:0] write_pointer_far = '0;
   logic [4:0] read_pointer_far = '0;
-  logic       write_ready_far = 1'b0;
-  logic       read_ready_far = 1'b0;
+  logic       discard_request_far = 1'b0;
+  logic       discard_done_far = 1'b0;
   bit         skew_on = 1'b0;
 
   for (genvar position = 0; position < 5; position++) begin : g_pointer_wire
@@ -121,24 +121,24 @@ module fifo_tb;
     end
   end
 
-  always @(write_ready) begin
-    automatic logic value = write_ready;
+  always @(discard_request) begin
+    automatic logic value = discard_request;
     automatic real  delay = skew_on ? $urandom_range(12500, 0) / 1000.0 : 0.0;
     fork
       begin
         #(delay);
-        write_ready_far = value;
+        discard_request_far = value;
       end
     join_none
   end
 
-  always @(read_ready) begin
-    automatic logic value = read_ready;
+  always @(discard_done) begin
+    automatic logic value = discard_done;
     automatic real  delay = skew_on ? $urandom_range(12500, 0) / 1000.0 : 0.0;
     fork
       begin
         #(delay);
-        read_ready_far = value;
+        discard_done_far = value;
       end
     join_none
   end
@@ -146,14 +146,15 @@ module fifo_tb;
   qec_ingress u_ingress (
     .clk                (clk_adc),
     .rst_n              (rst_adc_n),
+    .por_n              (rst_adc_por_n),
     .adc_i              (adc_i),
     .adc_q              (adc_q),
     .adc_valid          (adc_valid),
     .config_value       (adc_config),
     .read_pointer_gray  (read_pointer_far),
-    .read_ready         (read_ready_far),
+    .discard_done       (discard_done_far),
     .write_pointer_gray (write_pointer_gray),
-    .write_ready        (write_ready),
+    .discard_request    (discard_request),
     .fifo_words         (fifo_words),
     .stop_request       (1'b0),
     .stop_ack           (adc_stop_ack),
@@ -165,6 +166,7 @@ module fifo_tb;
 
   // framer and frame buffers
   logic                        fifo_pending;
+  logic                        discard_pending;
   chirp_event_t                event_value = '0;
   logic                        event_update = 1'b0;
   bit                          event_request = 1'b0;
@@ -192,11 +194,12 @@ module fifo_tb;
     .rst_n              (rst_dsp_region_n[0]),
     .rst_aon_n          (rst_dsp_aon_n),
     .write_pointer_gray (write_pointer_far),
-    .write_ready        (write_ready_far),
+    .discard_request    (discard_request_far),
     .fifo_words         (fifo_words),
     .read_pointer_gray  (read_pointer_gray),
-    .read_ready         (read_ready),
+    .discard_done       (discard_done),
     .fifo_pending       (fifo_pending),
+    .discard_pending    (discard_pending),
     .event_value        (event_value),
     .event_update       (event_update),
     .measure_enable     (measure_enable),
@@ -240,18 +243,19 @@ module fifo_tb;
   bit gate_enable = 1'b1;
 
   qec_dsp_wake u_wake (
-    .clk            (clk_dsp),
-    .rst_n          (rst_dsp_aon_n),
-    .gate_enable    (gate_enable),
-    .fifo_pending   (fifo_pending),
-    .config_pending (1'b0),
-    .event_pending  (event_request),
-    .fetch_pending  (1'b0),
-    .work_busy      (framer_busy),
-    .transfer_busy  (1'b0),
-    .stop_request   (1'b0),
-    .stop_ack       (),
-    .clock_enable   (dsp_clock_enable)
+    .clk             (clk_dsp),
+    .rst_n           (rst_dsp_aon_n),
+    .gate_enable     (gate_enable),
+    .fifo_pending    (fifo_pending),
+    .discard_pending (discard_pending),
+    .config_pending  (1'b0),
+    .event_pending   (event_request),
+    .fetch_pending   (1'b0),
+    .work_busy       (framer_busy),
+    .transfer_busy   (1'b0),
+    .stop_request    (1'b0),
+    .stop_ack        (),
+    .clock_enable    (dsp_clock_enable)
   );
 
   // FFT input phase, free running from its reset
