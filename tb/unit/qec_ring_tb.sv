@@ -11,6 +11,7 @@ module qec_ring_tb;
 
   localparam int MAX_ERRORS = 20;
   localparam int RANDOM_PACKETS = 4000;
+  localparam int RANDOM_CYCLES = 20000;
 
   logic                    clk;
   logic                    rst_n;
@@ -119,13 +120,10 @@ module qec_ring_tb;
     ring_in_data = $urandom;
   endtask
 
-  // send a packet with a gap, return the two output flits
-  task automatic packet(input logic [31:0] header, input logic [31:0] payload, input int gap,
-                        output logic [31:0] header_out, output logic [31:0] payload_out);
+  // send a packet, payload right after the header, and return the two output flits
+  task automatic packet(input logic [31:0] header, input logic [31:0] payload, output logic [31:0] header_out,
+                        output logic [31:0] payload_out);
     drive(1'b1, header);
-    for (int index = 0; index < gap; index++) begin
-      drive(1'b0, $urandom);
-    end
     drive(1'b1, payload);
     @(posedge clk);
     #1;
@@ -158,7 +156,7 @@ module qec_ring_tb;
     tag = 4'($urandom);
     header = request_header(write, tag, address);
     header[21:20] = 2'($urandom);
-    packet(header, data, $urandom_range(0, 2), header_out, payload_out);
+    packet(header, data, header_out, payload_out);
     expect_equal({what, " header"}, header_out,
                  {RING_NODE_ID, 1'b1, write, expected_error, expected_busy, tag, address});
     expect_equal({what, " payload"}, payload_out, expected_value);
@@ -277,6 +275,126 @@ module qec_ring_tb;
     expect_equal({when, " stop_request"}, stop_request, model_stop_request);
   endtask
 
+  function automatic logic [31:0] response(logic [31:0] header, logic error);
+    return {header[31:24], 1'b1, header[22], error, 1'b0, header[19:0]};
+  endfunction
+
+  // drive a few cycles of flits, each with rst_n low where reset is 1, then one more edge
+  task automatic stream(input logic valid[$], input logic [31:0] data[$], input logic reset[$] = {});
+    output_flits.delete();
+    foreach (valid[index]) begin
+      rst_n = !(reset.size() > index && reset[index]);
+      drive(valid[index], data[index]);
+    end
+    rst_n = 1'b1;
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic expect_flits(input string what, input logic [31:0] expected[$]);
+    checks++;
+    if (output_flits.size() != expected.size()) begin
+      fail($sformatf("%s: %0d flits out, expected %0d", what, output_flits.size(), expected.size()));
+    end else begin
+      foreach (expected[index]) begin
+        expect_equal($sformatf("%s flit %0d", what, index), output_flits[index], expected[index]);
+      end
+    end
+    output_flits.delete();
+  endtask
+
+  // a flit that may be a header: a request to this node for ID, TRIM_GAIN or an unmapped address, or
+  // anything that is no request to this node
+  function automatic logic [31:0] random_flit();
+    logic [15:0] addresses[4] = '{16'h000, 16'h002, 16'h009, 16'h0F0};
+    logic [31:0] flit;
+    flit = $urandom;
+    if ($urandom_range(0, 1) == 0) begin
+      flit[31:24] = RING_NODE_ID;
+      flit[23] = 1'b0;
+      flit[15:0] = addresses[$urandom_range(0, 3)];
+    end else if (flit[31:24] == RING_NODE_ID) begin
+      flit[23] = 1'b1;
+    end
+    return flit;
+  endfunction
+
+  // Drive random flits, about six cycles in ten valid, with rst_n low for one to three cycles now and
+  // then, and check every output flit against the framing rule.
+  task automatic random_stream(input int cycles);
+    logic        low_seen;
+    logic        header_last;
+    logic [31:0] header_q;
+    logic        expected_valid;
+    logic [31:0] expected_data;
+    logic        reset;
+    logic        valid;
+    logic [31:0] data;
+    logic        error;
+    int          reset_left;
+    int          headers_taken;
+    int          resets;
+
+    low_seen = 1'b0;
+    header_last = 1'b0;
+    header_q = '0;
+    reset_left = 0;
+    headers_taken = 0;
+    resets = 0;
+    for (int index = 0; index < cycles; index++) begin
+      if (reset_left == 0 && $urandom_range(0, 49) == 0) begin
+        reset_left = $urandom_range(1, 3);
+        resets++;
+      end
+      reset = reset_left > 0;
+      if (reset) begin
+        reset_left--;
+      end
+      valid = $urandom_range(0, 9) < 6;
+      data = random_flit();
+
+      // predict the flit that leaves after this edge
+      expected_valid = 1'b0;
+      expected_data = data;
+      if (reset) begin
+        low_seen = 1'b0;
+        header_last = 1'b0;
+        model_reset();
+      end else begin
+        expected_valid = valid;
+        if (valid && low_seen) begin
+          headers_taken++;
+          header_q = data;
+          if (data[31:23] == {RING_NODE_ID, 1'b0}) begin
+            error = !model_mapped(data[15:0]) || (data[22] && model_read_only(data[15:0]));
+            expected_data = response(data, error);
+          end
+        end else if (valid && header_last && header_q[31:23] == {RING_NODE_ID, 1'b0}) begin
+          error = !model_mapped(header_q[15:0]) || (header_q[22] && model_read_only(header_q[15:0]));
+          if (header_q[22] && !error) begin
+            void'(model_write(header_q[15:0], data));
+          end
+          expected_data = model_value(header_q[15:0]);
+        end
+        header_last = valid && low_seen;
+        low_seen = !valid;
+      end
+
+      rst_n = !reset;
+      drive(valid, data);
+      checks++;
+      if (ring_out_valid !== expected_valid) begin
+        fail($sformatf("random stream cycle %0d: ring_out_valid %b, expected %b", index, ring_out_valid,
+                       expected_valid));
+      end else if (expected_valid && ring_out_data !== expected_data) begin
+        fail($sformatf("random stream cycle %0d: flit %h, expected %h", index, ring_out_data, expected_data));
+      end
+    end
+    rst_n = 1'b1;
+    output_flits.delete();
+    $display("random stream: %0d headers taken, %0d resets", headers_taken, resets);
+  endtask
+
   initial begin
     logic [31:0] header_out;
     logic [31:0] payload_out;
@@ -309,8 +427,9 @@ module qec_ring_tb;
     ring_in_valid = 1'b0;
     rst_n = 1'b1;
     domain_ready = 3'b111;
+    wait_cycles(1);
 
-    // first flit after reset is a header
+    // a header after the low cycle
     $display("reset values");
     read_check(16'h000, RING_ID_VALUE, "ID");
     check_outputs("after reset");
@@ -416,7 +535,7 @@ module qec_ring_tb;
       end
       payload = request_header(1'b1, 4'd3, 16'h003);
       payload[2:0] = 3'b111;
-      packet(header, payload, $urandom_range(0, 3), header_out, payload_out);
+      packet(header, payload, header_out, payload_out);
       expect_equal("passing header", header_out, header);
       expect_equal("passing payload", payload_out, payload);
     end
@@ -449,7 +568,7 @@ module qec_ring_tb;
       if (address == 16'h003 || address == 16'h004) begin
         payload[2:0] = 3'($urandom);
       end
-      packet(header, payload, $urandom_range(0, 2), header_out, payload_out);
+      packet(header, payload, header_out, payload_out);
       if (!ours) begin
         expect_equal("random passing header", header_out, header);
         expect_equal("random passing payload", payload_out, payload);
@@ -579,17 +698,71 @@ module qec_ring_tb;
       read_check(16'h007, 32'(index), "FETCH_DATA in the tag run");
     end
 
-    // reset in the middle of a packet
-    $display("reset between header and payload");
-    drive(1'b1, request_header(1'b1, 4'd1, 16'h002));
-    rst_n = 1'b0;
-    model_reset();
-    @(posedge clk);
-    #1;
-    rst_n = 1'b1;
-    output_flits.delete();
-    read_check(16'h002, 32'd1146, "first packet after reset");
-    check_outputs("after the second reset");
+    // framing: a header needs a sampled low cycle before it, and its payload is the next cycle's flit
+    $display("framing");
+    void'(model_write(16'h002, 32'd1300));
+    write_check(16'h002, 32'd1300, 32'd1300, "TRIM_GAIN before the framing cases");
+    begin
+      logic [31:0] read_id;
+      logic [31:0] write_gain;
+      logic [31:0] read_gain;
+      read_id = request_header(1'b0, 4'd1, 16'h000);
+      write_gain = request_header(1'b1, 4'd2, 16'h002);
+      read_gain = request_header(1'b0, 4'd3, 16'h002);
+
+      // a packet right after another one, with no low cycle between, passes unchanged
+      stream('{1, 1, 1, 1, 0}, '{read_id, $urandom, write_gain, 32'd7, 0});
+      expect_flits("back-to-back packets", '{response(read_id, 1'b0), RING_ID_VALUE, write_gain, 32'd7});
+      read_check(16'h002, 32'd1300, "TRIM_GAIN after a write that followed a packet directly");
+
+      // a header with no flit after it changes nothing, and the next packet is taken
+      stream('{1, 0, 1, 1, 0}, '{write_gain, 0, read_gain, $urandom, 0});
+      expect_flits("header without payload", '{response(write_gain, 1'b0), response(read_gain, 1'b0), 32'd1300});
+      check_outputs("after a header without payload");
+
+      // flits after a payload pass unchanged, whatever they hold
+      stream('{1, 1, 1, 1, 1, 0}, '{read_gain, $urandom, write_gain, 32'd9, read_id, 0});
+      expect_flits("a run of five flits", '{response(read_gain, 1'b0), 32'd1300, write_gain, 32'd9, read_id});
+      read_check(16'h002, 32'd1300, "TRIM_GAIN after a run of flits");
+
+      // rst_n over a header: its payload is the first flit seen and passes unchanged
+      $display("resets inside packets");
+      stream('{1, 1, 0}, '{write_gain, write_gain, 0}, '{1, 0, 0});
+      model_reset();
+      expect_flits("payload first after rst_n", '{write_gain});
+      read_check(16'h002, 32'd1146, "first packet after a reset that ended before a payload");
+      check_outputs("after a reset that ended before a payload");
+
+      // rst_n ends inside a run of flits: nothing in the run is taken
+      void'(model_write(16'h002, 32'd1301));
+      write_check(16'h002, 32'd1301, 32'd1301, "TRIM_GAIN before a reset inside a run");
+      stream('{1, 1, 1, 1, 0}, '{read_id, $urandom, write_gain, 32'd11, 0}, '{1, 1, 0, 0, 0});
+      model_reset();
+      expect_flits("run continuing after rst_n", '{write_gain, 32'd11});
+      read_check(16'h002, 32'd1146, "first packet after a reset that ended inside a run");
+
+      // The segment must sample a low cycle itself: a header on the first cycle after rst_n passes
+      // unchanged even though the cycle before it was low.
+      stream('{0, 1, 1, 0}, '{0, write_gain, 32'd13, 0}, '{1, 0, 0, 0});
+      expect_flits("header on the first cycle after rst_n", '{write_gain, 32'd13});
+      read_check(16'h002, 32'd1146, "first packet after a header that came too early");
+
+      // rst_n over a payload: the header has left and is lost with the reset, and nothing changes
+      void'(model_write(16'h002, 32'd1302));
+      write_check(16'h002, 32'd1302, 32'd1302, "TRIM_GAIN before a reset over a payload");
+      stream('{1, 1, 0, 0}, '{write_gain, 32'd15, 0, 0}, '{0, 1, 0, 0});
+      model_reset();
+      expect_flits("payload dropped in rst_n", '{});
+      read_check(16'h002, 32'd1146, "first packet after a reset over a payload");
+      check_outputs("after a reset over a payload");
+    end
+
+    // random flits and resets against a model of the framing
+    $display("random flit stream, %0d cycles", RANDOM_CYCLES);
+    random_stream(RANDOM_CYCLES);
+    wait_cycles(1);
+    read_check(16'h002, {16'd0, model_trim_gain}, "TRIM_GAIN after the random stream");
+    check_outputs("after the random stream");
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
