@@ -21,6 +21,7 @@ module qec_ring_node
   input  logic [31:0]  access_value
 );
 
+  logic         low_seen_q;
   logic         payload_expected_q;
   logic         payload_ours_q;
   logic         payload_write_q;
@@ -33,30 +34,38 @@ module qec_ring_node
   logic [31:0]  response_header;
 
   // classify the flit
-  assign header_valid = ring_in_valid && !payload_expected_q;
+  assign header_valid = ring_in_valid && low_seen_q;
   assign header_ours = ring_in_data[31:24] == RING_NODE_ID && !ring_in_data[23];
   assign header_write = ring_in_data[22];
   assign header_address = ring_in_data[15:0];
   assign response_header = {ring_in_data[31:24], 1'b1, ring_in_data[22], header_error, header_busy,
                             ring_in_data[19:0]};
 
-  // track every packet
-  // Packets for other nodes are followed too, so that their payloads are never taken for headers.
+  // A header is a valid flit after a sampled low cycle, and its payload is the flit of the next cycle.
+  // The low flag clears with the reset, so a reset that ends inside a packet or a run of flits never
+  // leaves the segment taking a payload for a header.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      low_seen_q <= 1'b0;
       payload_expected_q <= 1'b0;
+    end else begin
+      low_seen_q <= !ring_in_valid;
+      payload_expected_q <= header_valid;
+    end
+  end
+
+  // keep the header's decision for its payload
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       payload_ours_q <= 1'b0;
       payload_write_q <= 1'b0;
       payload_refused_q <= 1'b0;
       payload_address_q <= '0;
     end else if (header_valid) begin
-      payload_expected_q <= 1'b1;
       payload_ours_q <= header_ours;
       payload_write_q <= header_write;
       payload_refused_q <= header_error;
       payload_address_q <= header_address;
-    end else if (ring_in_valid) begin
-      payload_expected_q <= 1'b0;
     end
   end
 

@@ -60,10 +60,13 @@ break_rtl() {
 run_bench ramp "$root/rtl" "$ramp_rtl" pass
 run_bench ring "$root/rtl" "$ring_rtl" pass
 
-# bad input: commits taken inside the window, and no busy bit on a second fetch
+# bad input: commits taken inside the window, no busy bit on a second fetch, and a header taken
+# wherever no payload is due
 break_rtl ramp_window qec_ramp.sv "(window_open_q \&\& chirp_profile_q == 3'(profile));" "1'b0;"
 run_bench ramp_window "$out/ramp_window/rtl" "$ramp_rtl" fail
 break_rtl ring_busy qec_registers.sv "|| header_busy;" ";"
 run_bench ring_busy "$out/ring_busy/rtl" "$ring_rtl" fail
+break_rtl ring_framing qec_ring_node.sv "ring_in_valid \&\& low_seen_q;" "ring_in_valid \&\& !payload_expected_q;"
+run_bench ring_framing "$out/ring_framing/rtl" "$ring_rtl" fail
 
 echo "PASS: ramp and ring segment unit benches"
