@@ -185,9 +185,10 @@ the design already did what the fix asks.
    * - N4
      - serious
      - A reset ending between a ring header and its payload leaves the segment one flit out of step.
-     - No fix in this design (the ring has no framing bit); the interface asks for ``rst_n`` only while
-       the ring is idle.
-     - not covered; listed in the README
+     - A packet's payload is the flit of the cycle after its header, and a header is taken only after a
+       sampled low cycle, which a reset clears. After any reset the next whole packet is answered.
+     - ring unit bench (back-to-back packets, headers without payload, resets ending in every place of
+       a packet, a random flit stream with resets; seen failing before the fix)
    * - N5
      - serious
      - With ``clk_ramp`` stopped and a commit waiting for it, a clk_dsp stop request was never
@@ -204,8 +205,11 @@ the design already did what the fix asks.
      - minor
      - A clk_adc soft reset moves the Gray write pointer in one step; the read half can see a mixed
        value before the ready level falls and pop one old word.
-     - None; the word lands in a chirp that the framer drops as cut short.
-     - listed in the README
+     - Only ``rst_n`` clears the pointers. After a clk_adc reset the read half steps over every word
+       written before it and answers a discard request, and the write half takes samples only after the
+       answer.
+     - FIFO unit bench (two clk_adc resets 0 to 2 us apart in 40 trials per seed, with skewed crossing
+       wires; seen failing before the fix)
    * - N8
      - minor
      - After a clk_ramp soft reset the sequence number could repeat the last one seen, losing a chirp.

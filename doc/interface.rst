@@ -152,9 +152,10 @@ Register ring
 -------------
 
 The ring carries one 32-bit flit per ``clk_ring`` cycle, with no back-pressure. The segment registers
-every flit, so a flit leaves one cycle after it arrives. A packet is two flits: a header and the flit
-that follows it, which is its payload. The payload is the next valid flit after the header, whatever
-the gap.
+every flit, so a flit leaves one cycle after it arrives. A packet is two flits on consecutive cycles: a
+header, and its payload on the very next cycle. Keep ``ring_in_valid`` low for at least one cycle
+between packets, because the segment takes a valid flit as a header only when it sampled
+``ring_in_valid`` low in the cycle before it.
 
 .. list-table:: Header flit
    :header-rows: 1
@@ -193,11 +194,16 @@ an unmapped address, a read-only register, or a ``FETCH_ADDRESS`` write while a 
 busy). A write refused for its value (``CONTROL`` fields out of range, a fetch to domain 3, to a domain
 in reset or to a domain with a late answer outstanding) changes nothing, and its response payload
 returns the unchanged register; a refused fetch also sets fetch error and clears fetch ready in
-``STATUS``. Bits written to unused fields read back as 0. Responses, requests for other nodes and their payloads pass
-unchanged. While the clk_ring domain is in reset, flits are dropped and ``ring_out_valid`` is 0; the
-first flit after the reset ends is taken normally, as a header. The segment keeps no other framing, so
-assert ``rst_n`` only while the ring carries no packet: a reset that ends between a header and its
-payload leaves this segment one flit out of step with the packets until its next reset.
+``STATUS``. Bits written to unused fields read back as 0. Responses, requests for other nodes and their
+payloads pass unchanged.
+
+A valid flit that is neither a header nor the flit right after one also passes unchanged and is not
+answered, such as a packet that follows another with no low cycle between them. A header whose next
+cycle has ``ring_in_valid`` low is a packet without payload. It changes nothing, and its header has
+already left with the response, error and busy bits that the header decided. While the clk_ring domain
+is in reset, flits are dropped and ``ring_out_valid`` is 0. After the reset the segment takes its first
+header only once it has sampled ``ring_in_valid`` low, so a reset may end anywhere, also between a
+header and its payload, and the next whole packet is taken and answered.
 
 Registers
 ---------
@@ -412,14 +418,35 @@ stopped, the reset waits for the clock. While a domain is in reset it takes no s
 configuration or crossing word.
 
 After ``rst_n`` rises, each domain's reset ends at the second rising edge of its clock, and the third
-edge is the first that takes a strobe or a flit. The ADC port waits longer: the FIFO's write half starts
-only after it has seen the read half leave its reset (with ``clk_dsp`` running, by the eighth
-``clk_adc`` edge after ``rst_n`` rises), and it then takes samples only after it has sampled
-``adc_valid`` low once. A chirp that runs through the end of a reset of ``clk_adc`` is therefore not
-taken at all, and the next chirp after a gap with at least one ``clk_adc`` edge is taken whole. After a
-reset, keep at least one ``clk_adc`` edge in the gap before the first chirp that must be measured. After a ``SOFT_RESET`` bit is cleared, the
-domain's ready bit in ``STATUS`` rises once its reset has ended, and the domain takes transfers from then
-on. What each reset alone does is in the plan, `Resets`.
+edge is the first that takes a strobe or a flit. A ring header can come at the fourth edge at the
+earliest, after the third has sampled ``ring_in_valid`` low. The ADC port waits longer. After every
+reset of ``clk_adc`` the FIFO's write half takes samples again only once the FIFO's read half has
+discarded every word written before the reset, and then only after it has sampled ``adc_valid`` low
+once.
+
+.. list-table:: FIFO write half after a reset, with clk_dsp running
+   :header-rows: 1
+
+   * - Reset
+     - Write half ready by
+     - First sample taken at the earliest
+   * - ``rst_n``
+     - the seventh ``clk_adc`` edge after ``rst_n`` rises
+     - the ninth edge
+   * - ``clk_adc`` soft reset
+     - the eighth ``clk_adc`` edge after the domain's reset ends
+     - the tenth edge
+
+A chirp that is under way when the write half becomes ready is therefore not taken at all, and the next
+chirp, after a gap in which ``adc_valid`` is sampled low, is taken whole. After a reset, start the first
+chirp that must be measured no earlier than the edge in the last column. Ten edges are 500 ns, a quarter
+of the 2 us gap between chirps. Resets of ``clk_adc`` may follow each other at any spacing, and none
+leaves a stale word or a false full FIFO behind. With ``clk_dsp`` stopped, the discard and so the write
+half wait for it.
+
+After a ``SOFT_RESET`` bit is cleared, the domain's ready bit in ``STATUS`` rises once its reset has
+ended, and the domain takes transfers from then on. What each reset alone does is in the plan,
+`Resets`.
 
 Clock-stop requests
 ~~~~~~~~~~~~~~~~~~~
@@ -429,9 +456,9 @@ losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest:
 
 - clk_dsp: all work done and nothing waiting for ``clk_dsp``; a word already sent to another clock waits
   in its crossing's held register however long that clock is stopped, and does not hold off the
-  acknowledge. The root gate is closed and stays closed, also with ``gate_enable`` at 0 (new FIFO words
-  and fetches wait, a fetch times out, and a chirp that overflows the FIFO is dropped and counted),
-  until the request is cleared.
+  acknowledge. The root gate is closed and stays closed, also with ``gate_enable`` at 0 (new FIFO words,
+  the discard after a clk_adc reset and fetches wait, a fetch times out, and a chirp that overflows the
+  FIFO is dropped and counted), until the request is cleared.
 - clk_adc: no chirp in progress.
 - clk_ramp: no chirp running and no prefetch open.
 

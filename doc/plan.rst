@@ -49,10 +49,11 @@ The four clocks are asynchronous to each other in both modes, and each may stop 
 restart. None is divided or generated inside the block. ``clk_dsp`` passes one integrated clock gate
 (``sky130_fd_sc_hd__sdlclkp_4``) next to its port. A small always-on group on the ungated clock holds
 the reset synchronizer, the regional reset registers, the wake controller and the synchronizers that
-can wake the domain (FIFO write pointer, configuration, chirp-start events and fetch requests). Every
-other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock pins are on the gated clock. The gate
-opens while any of those synchronizers holds a request or any unit is busy, and closes eight cycles
-after the last of them falls, when ``gate_enable`` is set. In ``scan_mode`` the gate is held open.
+can wake the domain (FIFO write pointer and discard request, configuration, chirp-start events and
+fetch requests). Every other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock pins are on the
+gated clock. The gate opens while any of those synchronizers holds a request or any unit is busy, and
+closes eight cycles after the last of them falls, when ``gate_enable`` is set. In ``scan_mode`` the
+gate is held open.
 
 Data flow
 ---------
@@ -117,12 +118,34 @@ first-sample flag is set when the counter is 0, so a chirp begins at the first v
 low ``adc_valid`` and also at the first valid sample after a complete chirp. The second case matters
 when ``clk_adc`` stops through the whole gap between chirps and no edge ever sees ``adc_valid`` low.
 
-The FIFO's write half starts after a reset only when it has seen the read half answer: the read half
-follows the write half's ready level, clears its pointer when it sees it low and answers with its own
-ready level low, and the write half starts one edge after that answer. The read half trusts the write
-pointer only from the cycle after the write half's ready level is seen high, so a pointer moved by a
-write-half reset is never used. After ``rst_n`` the write half starts at the seventh ``clk_adc`` edge
-when ``clk_dsp`` runs. It then takes samples only after it has sampled ``adc_valid`` low once: after a
+Only ``rst_n`` clears the FIFO pointers and their synchronizers, so a soft reset of either clock never
+moves a pointer and each synchronized pointer changes by one Gray step at a time. After every reset of
+``clk_adc`` the read half discards what the write half wrote before it, through a four-phase handshake
+on two levels that only ``rst_n`` clears:
+
+1. The write half raises its discard request at the first edge in reset. Writing stopped at the edge
+   before, so the write pointer is final when the request rises.
+2. The read half steps its pointer over every word up to the synchronized write pointer, one Gray step
+   per cycle, without passing the words on, and raises its answer in the cycle after the last step.
+3. When the write half has seen the answer and its reset has ended, it drops the request and is ready
+   from that edge. The read half drops its answer when it sees the request fall, and the write half
+   raises no new request before it has seen the answer fall.
+
+The read half discards nothing while its answer is up, so words written after the request falls are
+kept. A word popped before the read half saw the request belongs to a chirp that began before the
+reset, and the framer drops that chirp as cut short at the first sample after the reset. The request's
+synchronizer is on the ungated ``clk_dsp`` and wakes the domain, and a ``clk_dsp`` soft reset neither
+moves the read pointer nor stops a discard.
+
+With ``clk_dsp`` running, the write half is ready by the eighth ``clk_adc`` edge after its reset ends.
+In the worst case the request rises at the edge where the reset ends and the FIFO holds 16 words. The
+read half sees the request within three ``clk_dsp`` cycles and the gated clock gives its first edge at
+the fifth. The 16 steps end at the twentieth and the answer rises at the twenty-first, 262.5 ns after
+the request. With 12.5 ns of wire it is sampled by the sixth ``clk_adc`` edge and leaves the
+synchronizer at the seventh, so the request falls at the eighth. After ``rst_n`` there is nothing to
+discard and the write half is ready by the seventh ``clk_adc`` edge after ``rst_n`` rises.
+
+Once ready, the write half takes samples only after it has sampled ``adc_valid`` low once: after a
 reset inside a chirp the sample count would otherwise start in the middle of that chirp, and with
 ``clk_adc`` stopped through every later gap it would never realign. Samples that find the write half
 not ready or not yet aligned are not taken; counted samples and DC tracking follow the samples taken,
@@ -319,6 +342,9 @@ Crossings
    * - clk_dsp to clk_adc
      - FIFO read pointer
      - Gray pointer through a two-stage synchronizer
+   * - clk_adc to clk_dsp, back
+     - FIFO discard request; its answer
+     - four-phase handshake of levels through two-stage synchronizers, each held until answered
    * - clk_ring to the others
      - configuration, fetch requests
      - held word, toggling request and acknowledge
@@ -350,7 +376,11 @@ word while a capture was pending. A repeated transfer of the same value does no 
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``: 10 ns on
 Gray pointer bits (80% of the faster clock's period, so bit-to-bit skew stays under one launch period)
-and the faster clock's period elsewhere. There are no clock groups and no blanket false paths.
+and the faster clock's period elsewhere. There are no clock groups and no blanket false paths. The
+FIFO's discard handshake relies on the 10 ns bound too: the request rises one ``clk_adc`` period after
+the last write and the answer one ``clk_dsp`` cycle after the last step, so the pointer bits always
+arrive before the level that follows them, and the pointer seen with the request or the answer is
+final.
 
 Resets
 ------
@@ -379,12 +409,13 @@ copy reads 0 from its reset until its first capture.
      - Frame-buffer halves, FFT, rounds, fit and counters are cleared; chirps in flight are lost
        uncounted. The commit register clears, so every profile becomes invalid and, once the commit
        arrives, trims neutral from its next strobe; the next round then starts from zero. The FIFO
-       pointers are kept and the framer discards words up to the next first-sample flag. Table and
-       sum contents stay but are not used before being written again.
+       pointers and a discard under way are kept, and the framer discards words up to the next
+       first-sample flag. Table and sum contents stay but are not used before being written again.
    * - clk_adc
-     - Both FIFO halves and the DC estimates clear; the samples of a chirp in progress are lost and
-       the framer drops that chirp as cut short. The read half reads nothing until the write half has
-       been through its own reset.
+     - The DC estimates and the write half's counters clear, but not the FIFO pointers. The read half
+       discards every word written before the reset, the samples of a chirp in progress are lost, and
+       the framer drops that chirp as cut short. The write half takes samples again after the
+       discard and a low ``adc_valid`` (Ingress).
    * - clk_ramp
      - Codes go to 512 and the chirp in progress ends; shadows and committed state clear, and the
        commit is sent again by ``clk_dsp`` as soon as the ramp is out of reset. Event sequence numbers
