@@ -198,8 +198,12 @@ the design already did what the fix asks.
      - minor
      - A resend opened while the destination is in reset delivers the older word first, and a strobe in
        that window uses the previous (complete) coefficient set once.
-     - None; the set is whole and was committed, and the newer word follows within a few cycles.
-     - listed in the README
+     - The bank-commit crossing's copy and the ramp's committed state are cleared by ``rst_n`` alone and
+       take commits during a clk_ramp soft reset, so no resend is needed and the first strobe after the
+       reset loads the newest set. The fit's skip check then never sees the ramp's state fall back to
+       nothing valid.
+     - ramp unit bench (commit during a soft reset, seen failing on a ramp that clears its committed
+       state); crossing unit bench (kept copy, seen failing on a copy cleared by the soft reset)
    * - N7
      - minor
      - A clk_adc soft reset moves the Gray write pointer in one step; the read half can see a mixed

@@ -264,7 +264,9 @@ Bank handover, per profile. The writer writes only a bank that the ramp has rele
 commits it. Every chirp-start event carries the bank and applied bit that the ramp used; a round holds
 only chirps that ran on one bank with one applied bit, and the fit writes the other bank. Before it
 writes, it checks the ramp's reported state for p: if that already shows the other bank valid, the
-fit is skipped and counted, because the ramp could be loading from it. A round that ran neutral
+fit is skipped and counted, because the ramp could be loading from it. The ramp keeps its committed
+state through a ``clk_ramp`` soft reset (Crossings), so the reported state never falls back to
+nothing valid, and a neutral round can never write the bank that the ramp is about to load. A round that ran neutral
 (applied 0) starts from zero coefficients, never from table words, so nothing uninitialised is ever
 used and measurements taken with and without coefficients never mix.
 
@@ -348,6 +350,12 @@ a synchronizer, and the source sends again while it is low. A four-phase handsha
 reset clears was tried first: a unit bench showed it reading an old acknowledge and reloading the held
 word while a capture was pending. A repeated transfer of the same value does no harm.
 
+The bank-commit crossing keeps its copy instead. Its copy, ready level and acknowledge are cleared by
+``rst_n`` alone, and it goes on capturing while ``clk_ramp`` is in soft reset, as long as
+``clk_ramp`` runs. The ramp's committed banks and valid bits are cleared by ``rst_n`` alone as well, so
+the ramp never falls back to a set older than the newest commit that has reached it, and no resend is
+needed after a ``clk_ramp`` reset.
+
 Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``: 10 ns on
 Gray pointer bits (80% of the faster clock's period, so bit-to-bit skew stays under one launch period)
 and the faster clock's period elsewhere. There are no clock groups and no blanket false paths.
@@ -386,8 +394,10 @@ copy reads 0 from its reset until its first capture.
        the framer drops that chirp as cut short. The read half reads nothing until the write half has
        been through its own reset.
    * - clk_ramp
-     - Codes go to 512 and the chirp in progress ends; shadows and committed state clear, and the
-       commit is sent again by ``clk_dsp`` as soon as the ramp is out of reset. Event sequence numbers
+     - Codes go to 512 and the chirp in progress ends; shadows, prefetch, accumulators and counters
+       clear. The committed banks and valid bits are kept, and commits that arrive during the reset
+       are taken, so the first strobe after it (at the first edge after the reset ends) loads the
+       newest committed set, and every chirp-start event reports it. Event sequence numbers
        go on from where they were.
    * - clk_ring
      - Only through ``rst_n``, which resets everything.

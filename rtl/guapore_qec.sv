@@ -166,7 +166,9 @@ module guapore_qec (
   logic          event_update;
   logic          event_pending;
 
-  qec_xfer #(.WIDTH($bits(commit_t))) u_xfer_commit (
+  // The ramp's copy of the commits is kept through a clk_ramp soft reset, so the first strobe after it
+  // never loads an older set than the fit committed.
+  qec_xfer #(.WIDTH($bits(commit_t)), .KEEP_COPY(1'b1)) u_xfer_commit (
     .src_clk      (clk_dsp_gated),
     .src_rst_n    (rst_dsp_region_n[2]),
     .src_por_n    (rst_dsp_aon_n),

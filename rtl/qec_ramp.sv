@@ -84,8 +84,10 @@ module qec_ramp
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The committed banks and valid bits outlive a soft reset, as the crossing that feeds them does, so the
+  // first strobe after the reset loads the newest set and every event reports what the ramp may load.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
       committed_q <= '0;
     end else begin
       for (int profile = 0; profile < PROFILES; profile++) begin

@@ -1,7 +1,8 @@
 // Held-value crossing with request and acknowledge
 
 module qec_xfer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit KEEP_COPY = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst_n,
@@ -29,6 +30,7 @@ module qec_xfer #(
   logic             acknowledge_q;
   logic             ready_q;
   logic             capture;
+  logic             copy_rst_n;
 
   // The request toggles once per transfer and the acknowledge copies the request level it captured. Each
   // end is cleared only by its own domain's power-on reset, and rst_n asserts those in every domain at
@@ -84,8 +86,11 @@ module qec_xfer #(
     .q     (request_sync)
   );
 
-  // capture nothing while in reset
-  assign capture = (request_sync != acknowledge_q) & dst_rst_n;
+  // Capture nothing while in reset, unless the copy is kept. A kept copy is cleared by the power-on reset
+  // alone and goes on capturing through a soft reset of its domain, so it never falls back to an older
+  // word and the source never needs to send it again.
+  assign copy_rst_n = KEEP_COPY ? dst_por_n : dst_rst_n;
+  assign capture    = (request_sync != acknowledge_q) & (KEEP_COPY | dst_rst_n);
 
   always_ff @(posedge dst_clk or negedge dst_por_n) begin
     if (!dst_por_n)
@@ -94,8 +99,8 @@ module qec_xfer #(
       acknowledge_q <= request_sync;
   end
 
-  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
-    if (!dst_rst_n) begin
+  always_ff @(posedge dst_clk or negedge copy_rst_n) begin
+    if (!copy_rst_n) begin
       ready_q    <= 1'b0;
       dst_update <= 1'b0;
       dst_value  <= '0;

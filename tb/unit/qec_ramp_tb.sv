@@ -14,6 +14,7 @@ module qec_ramp_tb;
 
   logic                         clk;
   logic                         rst_n;
+  logic                         soft_reset_n;
   logic                         ramp_profile_strobe;
   logic [2:0]                   ramp_profile;
   logic                         ramp_chirp_start;
@@ -51,7 +52,7 @@ module qec_ramp_tb;
 
   qec_ramp u_ramp (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (rst_n & soft_reset_n),
     .por_n               (rst_n),
     .ramp_profile_strobe (ramp_profile_strobe),
     .ramp_profile        (ramp_profile),
@@ -289,6 +290,7 @@ module qec_ramp_tb;
     expected_bank_valid = 1'b0;
     expected_read_bank = 1'b0;
     rst_n = 1'b0;
+    soft_reset_n = 1'b1;
     ramp_profile_strobe = 1'b0;
     ramp_profile = '0;
     ramp_chirp_start = 1'b0;
@@ -542,6 +544,39 @@ module qec_ramp_tb;
     stop_request = 1'b0;
     tick(3);
     expect_equal("stop_ack after the request falls", stop_ack, 0);
+
+    // a commit taken in a soft reset reaches the first strobe after it
+    $display("commit during a soft reset");
+    strobe(3'd2);
+    tick(55);
+    ramp_chirp_start = 1'b1;
+    tick(1);
+    ramp_chirp_start = 1'b0;
+    sequence_number = (sequence_number == 4'd15) ? 4'd1 : sequence_number + 4'd1;
+    tick(5);
+    soft_reset_n = 1'b0;
+    tick(3);
+    for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+      expect_equal($sformatf("trim%0d in a soft reset", receiver), trim[receiver], 512);
+    end
+    expect_equal("event state in a soft reset", longint'(event_value.state), longint'(state));
+    state.bank[2] = 1'b0;
+    set_commit(state.valid, state.bank);
+    tick(1);
+    expect_equal("commit taken in a soft reset", longint'(event_value.state), longint'(state));
+    tick(2);
+    soft_reset_n = 1'b1;
+    chirps_started = 0;
+    chirps_unapplied = 0;
+    prefetches_late = 0;
+    reads = 0;
+    strobe(3'd2);
+    expected_bank_valid = 1'b1;
+    expected_read_bank = 1'b0;
+    tick(55);
+    expect_equal("reads of the first prefetch after a soft reset", reads, 12);
+    chirp(3'd2, 1'b0, 1'b1, 1'b0, state, 0);
+    check_counters("after a soft reset");
 
     // reset in the middle of a chirp
     $display("reset during a chirp");

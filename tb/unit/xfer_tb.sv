@@ -12,6 +12,8 @@ module xfer_tb;
   int unsigned captures = 0;
   int unsigned soft_resets = 0;
   int unsigned stops = 0;
+  int unsigned kept_captures = 0;
+  int unsigned kept_captures_in_reset = 0;
 
   // clocks that stop and restart at any phase
   logic src_clk = 1'b0;
@@ -129,6 +131,25 @@ module xfer_tb;
     .dst_pending  (dst_pending)
   );
 
+  // the same crossing with its copy kept through soft resets, on an ungated destination clock
+  logic [WIDTH-1:0] kept_value;
+  logic             kept_busy;
+
+  qec_xfer #(.WIDTH(WIDTH), .KEEP_COPY(1'b1)) kept (
+    .src_clk      (src_clk),
+    .src_rst_n    (src_rst_n),
+    .src_por_n    (src_por_n),
+    .src_value    (src_value),
+    .src_busy     (kept_busy),
+    .dst_clk_free (free_clk),
+    .dst_clk      (free_clk),
+    .dst_rst_n    (dst_rst_n),
+    .dst_por_n    (dst_por_n),
+    .dst_value    (kept_value),
+    .dst_update   (),
+    .dst_pending  ()
+  );
+
   // values the source has presented since the last power-on reset
   bit  presented [0:(1<<WIDTH)-1];
   real last_held_change = -1.0e9;
@@ -169,6 +190,37 @@ module xfer_tb;
     if (rst_n && ($realtime - last_capture < 2.0 * src_half))
       fail($sformatf("held word changed %0.3f ns after a capture", $realtime - last_capture));
     last_held_change = $realtime;
+  end
+
+  // The kept copy changes only by a capture, also in a soft reset, and only rst_n clears it.
+  logic [WIDTH-1:0] kept_expected = '0;
+  real              kept_held_change = -1.0e9;
+  real              kept_last_capture = -1.0e9;
+
+  always @(posedge free_clk or negedge dst_por_n) begin
+    if (!dst_por_n) begin
+      kept_expected <= '0;
+    end else begin
+      if (kept_value !== kept_expected)
+        fail($sformatf("kept copy %h, expected %h", kept_value, kept_expected));
+      if (kept.capture) begin
+        kept_captures++;
+        if (!dst_rst_n)
+          kept_captures_in_reset++;
+        if ($realtime - kept_held_change < 2.0 * free_half)
+          fail($sformatf("kept capture %0.3f ns after the held word changed", $realtime - kept_held_change));
+        if (!presented[kept.held_q])
+          fail($sformatf("kept copy captured %h, which the source never presented", kept.held_q));
+        kept_last_capture = $realtime;
+        kept_expected <= kept.held_q;
+      end
+    end
+  end
+
+  always @(kept.held_q) begin
+    if (rst_n && ($realtime - kept_last_capture < 2.0 * src_half))
+      fail($sformatf("kept held word changed %0.3f ns after a capture", $realtime - kept_last_capture));
+    kept_held_change = $realtime;
   end
 
   // dst_update follows every capture by one destination cycle
@@ -298,7 +350,7 @@ module xfer_tb;
     limit     = $realtime + 100000.0;
     while ((quiet < 40) && ($realtime < limit)) begin
       @(posedge free_clk);
-      if (src_busy || dst_pending || !dst_rst_n || !src_rst_n)
+      if (src_busy || kept_busy || dst_pending || !dst_rst_n || !src_rst_n)
         quiet = 0;
       else
         quiet++;
@@ -307,6 +359,8 @@ module xfer_tb;
       fail($sformatf("episode %0d: the crossing did not settle", index));
     else if (dst_value !== src_value)
       fail($sformatf("episode %0d: destination holds %h, source %h", index, dst_value, src_value));
+    else if (kept_value !== src_value)
+      fail($sformatf("episode %0d: kept copy holds %h, source %h", index, kept_value, src_value));
     frozen = 1'b0;
   endtask
 
@@ -347,6 +401,10 @@ module xfer_tb;
                  index + 1, captures, soft_resets, stops, errors);
     end
 
+    $display("xfer_tb: kept copy captured %0d words, %0d of them in a destination soft reset", kept_captures,
+             kept_captures_in_reset);
+    if (episodes >= 50 && kept_captures_in_reset == 0)
+      fail("the kept copy never captured in a soft reset");
     $display("xfer_tb: %0d passed, %0d failed", episodes_passed, episodes_failed);
     $finish;
   end
