@@ -428,8 +428,9 @@ A ``STOP_REQUEST`` bit asks its domain to come to rest so that its clock can be 
 losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest:
 
 - clk_dsp: all work done and nothing waiting for ``clk_dsp``; a word already sent to another clock waits
-  in its crossing's held register however long that clock is stopped, and does not hold off the
-  acknowledge. The root gate is closed and stays closed, also with ``gate_enable`` at 0 (new FIFO words
+  in its crossing's held register however long that clock is stopped, and neither holds off the
+  acknowledge nor keeps the root gate open. Its handshake completes on the ungated ``clk_dsp`` once
+  that clock runs again. The root gate is closed and stays closed, also with ``gate_enable`` at 0 (new FIFO words
   and fetches wait, a fetch times out, and a chirp that overflows the FIFO is dropped and counted),
   until the request is cleared.
 - clk_adc: no chirp in progress.

@@ -48,11 +48,18 @@ Clocks
 The four clocks are asynchronous to each other in both modes, and each may stop at any phase and
 restart. None is divided or generated inside the block. ``clk_dsp`` passes one integrated clock gate
 (``sky130_fd_sc_hd__sdlclkp_4``) next to its port. A small always-on group on the ungated clock holds
-the reset synchronizer, the regional reset registers, the wake controller and the synchronizers that
-can wake the domain (FIFO write pointer, configuration, chirp-start events and fetch requests). Every
-other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock pins are on the gated clock. The gate
-opens while any of those synchronizers holds a request or any unit is busy, and closes eight cycles
-after the last of them falls, when ``gate_enable`` is set. In ``scan_mode`` the gate is held open.
+the reset synchronizer, the regional reset registers, the wake controller, the synchronizers that
+can wake the domain (FIFO write pointer, configuration, chirp-start events and fetch requests) and the
+source ends of the two crossings that ``clk_dsp`` sends on (bank commits and fetch answers). Every
+other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock pins are on the gated clock. In
+``scan_mode`` the gate is held open.
+
+The gate opens while any of those synchronizers holds a request or any unit is busy. With
+``gate_enable`` set, an idle counter then counts eight cycles without activity, and the registered
+enable behind it adds one edge: after the cycle with activity that ends at edge k, the gated clock
+gives edges k + 1 to k + 9 and then stops until the next activity. A word that ``clk_dsp`` has sent
+to another clock is not activity, so the gate closes on time even while ``clk_ramp`` or ``clk_ring``
+is stopped with a handshake open.
 
 Data flow
 ---------
@@ -336,6 +343,12 @@ Crossings
    * - clk_ramp to clk_dsp
      - chirp-start events with the ramp's state
      - held word, toggling request and acknowledge
+
+The source ends of the bank-commit and fetch-answer crossings run on the ungated ``clk_dsp``. Their
+words are loaded from registers on the gated clock, which hold still while the gate is closed, and the
+acknowledge of a stopped ``clk_ramp`` or ``clk_ring`` closes the handshake when that clock restarts,
+without opening the gate. An acknowledge synchronizer that woke the gate instead would restart the
+gated clock for every handshake and need its own hold; the free clock costs 65 flops.
 
 Every held-word crossing carries a value, not an event. The source copies its current value into the
 held register when it starts a handshake, which it does only when the last one is closed and the value

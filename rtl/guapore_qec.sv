@@ -160,20 +160,20 @@ module guapore_qec (
   commit_t       commit_dsp;
   commit_t       commit_ramp;
   logic          commit_update;
-  logic          commit_busy;
   chirp_event_t  event_ramp;
   chirp_event_t  event_dsp;
   logic          event_update;
   logic          event_pending;
 
   // The ramp's copy of the commits is kept through a clk_ramp soft reset, so the first strobe after it
-  // never loads an older set than the fit committed.
+  // never loads an older set than the fit committed. The source end runs on the free clk_dsp, so a
+  // commit waiting for a stopped clk_ramp neither holds the root gate open nor needs it to finish.
   qec_xfer #(.WIDTH($bits(commit_t)), .KEEP_COPY(1'b1)) u_xfer_commit (
-    .src_clk      (clk_dsp_gated),
+    .src_clk      (clk_dsp),
     .src_rst_n    (rst_dsp_region_n[2]),
     .src_por_n    (rst_dsp_aon_n),
     .src_value    (commit_dsp),
-    .src_busy     (commit_busy),
+    .src_busy     (),
     .dst_clk_free (clk_ramp),
     .dst_clk      (clk_ramp),
     .dst_rst_n    (rst_ramp_n),
@@ -203,7 +203,6 @@ module guapore_qec (
   logic [2:0]             fetch_request_update;
   logic [2:0]             fetch_request_pending;
   fetch_response_t [2:0]  fetch_response_domain;
-  logic [2:0]             fetch_response_busy;
   logic [2:0]             fetch_target_busy;
   logic [2:0]             fetch_read_request;
   logic [2:0][11:0]       fetch_read_address;
@@ -248,12 +247,13 @@ module guapore_qec (
       .busy           (fetch_target_busy[domain])
     );
 
+    // The answer's source end runs on the free clock, like the commit's.
     qec_xfer #(.WIDTH($bits(fetch_response_t))) u_xfer_response (
-      .src_clk      (domain_clk[domain]),
+      .src_clk      (domain_clk_free[domain]),
       .src_rst_n    (domain_rst_n[domain]),
       .src_por_n    (domain_por_n[domain]),
       .src_value    (fetch_response_domain[domain]),
-      .src_busy     (fetch_response_busy[domain]),
+      .src_busy     (),
       .dst_clk_free (clk_ring),
       .dst_clk      (clk_ring),
       .dst_rst_n    (rst_ring_n),
@@ -617,10 +617,7 @@ module guapore_qec (
   // clk_dsp wake and idle
   logic dsp_work_busy;
 
-  logic dsp_transfer_busy;
-
-  assign dsp_work_busy     = framer_busy | fft_busy | estimator_busy | fit_busy | fetch_target_busy[0];
-  assign dsp_transfer_busy = commit_busy | fetch_response_busy[0];
+  assign dsp_work_busy = framer_busy | fft_busy | estimator_busy | fit_busy | fetch_target_busy[0];
 
   qec_dsp_wake u_dsp_wake (
     .clk            (clk_dsp),
@@ -631,7 +628,6 @@ module guapore_qec (
     .event_pending  (event_pending),
     .fetch_pending  (fetch_request_pending[0]),
     .work_busy      (dsp_work_busy),
-    .transfer_busy  (dsp_transfer_busy),
     .stop_request   (stop_request[0]),
     .stop_ack       (stop_ack[0]),
     .clock_enable   (dsp_clock_enable)

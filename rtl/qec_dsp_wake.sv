@@ -9,7 +9,6 @@ module qec_dsp_wake (
   input  logic event_pending,
   input  logic fetch_pending,
   input  logic work_busy,
-  input  logic transfer_busy,
   input  logic stop_request,
   output logic stop_ack,
   output logic clock_enable
@@ -18,7 +17,6 @@ module qec_dsp_wake (
   localparam logic [3:0] HOLD_CYCLES = 4'd8;
 
   logic       activity;
-  logic       waiting;
   logic       idle;
   logic [3:0] idle_count_q;
   logic       stop_sync;
@@ -26,10 +24,9 @@ module qec_dsp_wake (
   logic       stopped_next;
   logic       enable_q;
 
-  // A word sent to another clock waits in its held register, however long that clock is stopped, so an
-  // open transfer keeps the gate open but does not hold off a stop.
+  // Words sent to another clock wait in crossings whose source ends run on the free clock, so they
+  // neither keep the gate open nor hold off a stop.
   assign activity = fifo_pending | config_pending | event_pending | fetch_pending | work_busy;
-  assign waiting  = activity | transfer_busy;
   assign idle     = ~activity & (idle_count_q == HOLD_CYCLES);
 
   // count idle cycles, saturating
@@ -52,14 +49,16 @@ module qec_dsp_wake (
 
   assign stopped_next = stop_sync & (stopped_q | idle);
 
-  // The enable is registered on the free clock so the gate latch sees a clean level for the whole low phase.
+  // The enable is registered on the free clock so the gate latch sees a clean level for the whole low
+  // phase. The register adds one edge to the hold: the gated clock gives nine edges after the last
+  // cycle with activity.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stopped_q <= 1'b0;
       enable_q  <= 1'b1;
     end else begin
       stopped_q <= stopped_next;
-      enable_q  <= ~stopped_next & (~gate_enable | waiting | (idle_count_q != HOLD_CYCLES));
+      enable_q  <= ~stopped_next & (~gate_enable | activity | (idle_count_q != HOLD_CYCLES));
     end
   end
 

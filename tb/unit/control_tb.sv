@@ -2,6 +2,9 @@
 
 module control_tb;
 
+  // the wake hold counts eight idle cycles, and its registered enable adds one edge
+  localparam int HOLD_EDGES = 9;
+
   int unsigned errors = 0;
   int unsigned checks_passed = 0;
   int unsigned checks_failed = 0;
@@ -28,10 +31,16 @@ module control_tb;
   logic clk_ramp = 1'b0;
   logic clk_ring = 1'b0;
   bit   adc_stop = 1'b0;
+  bit   ramp_stop = 1'b0;
 
   always #6.25 clk_dsp = ~clk_dsp;
-  always #10.0 clk_ramp = ~clk_ramp;
   always #20.0 clk_ring = ~clk_ring;
+
+  initial forever begin
+    if (ramp_stop)
+      wait (!ramp_stop);
+    #10.0 clk_ramp = ~clk_ramp;
+  end
 
   initial forever begin
     if (adc_stop)
@@ -93,7 +102,6 @@ module control_tb;
     .event_pending  (1'b0),
     .fetch_pending  (1'b0),
     .work_busy      (1'b0),
-    .transfer_busy  (1'b0),
     .stop_request   (stop_request),
     .stop_ack       (stop_ack),
     .clock_enable   (dsp_clock_enable)
@@ -121,6 +129,37 @@ module control_tb;
     .response_value (response_value),
     .busy           (target_busy)
   );
+
+  // a bank commit from a gated clk_dsp register to clk_ramp, its source end on the free clock
+  logic [15:0] commit_word = '0;
+  logic [15:0] commit_next = '0;
+  logic        commit_load = 1'b0;
+  logic [15:0] commit_ramp;
+  logic        commit_busy;
+
+  always @(posedge clk_dsp_gated)
+    if (commit_load)
+      commit_word <= commit_next;
+
+  qec_xfer #(.WIDTH(16), .KEEP_COPY(1'b1)) u_commit (
+    .src_clk      (clk_dsp),
+    .src_rst_n    (rst_dsp_region_n[2]),
+    .src_por_n    (rst_dsp_aon_n),
+    .src_value    (commit_word),
+    .src_busy     (commit_busy),
+    .dst_clk_free (clk_ramp),
+    .dst_clk      (clk_ramp),
+    .dst_rst_n    (rst_ramp_n),
+    .dst_por_n    (rst_ramp_por_n),
+    .dst_value    (commit_ramp),
+    .dst_update   (),
+    .dst_pending  ()
+  );
+
+  // gated edges since a mark
+  int gated_edges = 0;
+
+  always @(posedge clk_dsp_gated) gated_edges++;
 
   // Reset outputs may change only at an edge of their own clock, or with rst_n or scan_mode: each is
   // sampled just after an edge and must be unchanged when the next edge comes.
@@ -362,9 +401,50 @@ module control_tb;
       if (clk_dsp_gated === 1'b1)
         enabled++;
     end
-    if (enabled < 8 || enabled > 10)
-      fail($sformatf("gate stayed open %0d cycles after activity", enabled));
+    $display("control_tb: %0d gated edges after the last cycle with activity", enabled);
+    if (enabled != HOLD_EDGES)
+      fail($sformatf("gate gave %0d edges after the last cycle with activity, expected %0d", enabled,
+                     HOLD_EDGES));
     report("root gate and wake", errors_before);
+
+    // a commit waiting for a stopped clk_ramp lets the gate close, and completes with the gate closed
+    errors_before = errors;
+    @(posedge clk_ramp);
+    #3;
+    ramp_stop = 1'b1;
+    #30;
+    activity = 1'b1;
+    repeat (3) @(posedge clk_dsp);
+    #1;
+    commit_next = 16'hA5C3;
+    commit_load = 1'b1;
+    @(posedge clk_dsp);
+    #1;
+    commit_load = 1'b0;
+    activity = 1'b0;
+    gated_edges = 0;
+    repeat (40) @(posedge clk_dsp);
+    #1;
+    if (gated_edges != HOLD_EDGES)
+      fail($sformatf("gate gave %0d edges with a commit waiting, expected %0d", gated_edges, HOLD_EDGES));
+    if (commit_word !== 16'hA5C3 || commit_busy !== 1'b1 || commit_ramp === 16'hA5C3)
+      fail("commit not waiting for the stopped clk_ramp");
+    stop_request = 1'b1;
+    repeat (8) @(posedge clk_dsp);
+    #1;
+    if (stop_ack !== 1'b1)
+      fail("stop not acknowledged with a commit waiting");
+    gated_edges = 0;
+    ramp_stop = 1'b0;
+    repeat (40) @(posedge clk_dsp);
+    #1;
+    if (commit_ramp !== 16'hA5C3 || commit_busy !== 1'b0)
+      fail($sformatf("commit not delivered after clk_ramp restarted: %h, busy %b", commit_ramp, commit_busy));
+    if (gated_edges != 0)
+      fail($sformatf("gate gave %0d edges while the commit completed", gated_edges));
+    stop_request = 1'b0;
+    repeat (5) @(posedge clk_dsp);
+    report("commit across a stopped clk_ramp", errors_before);
 
     // stop request: closes once idle, holds against new work, then releases
     errors_before = errors;

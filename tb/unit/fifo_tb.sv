@@ -193,7 +193,6 @@ module fifo_tb;
     .event_pending  (event_request),
     .fetch_pending  (1'b0),
     .work_busy      (framer_busy),
-    .transfer_busy  (1'b0),
     .stop_request   (1'b0),
     .stop_ack       (),
     .clock_enable   (dsp_clock_enable)
