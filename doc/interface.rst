@@ -126,7 +126,10 @@ Chirps and profiles
 
 The timing engine announces a chirp with ``ramp_profile_strobe`` and the profile number, at least
 1 us (50 ``clk_ramp`` cycles) before ``ramp_chirp_start``. The edge that samples ``ramp_chirp_start``
-high is called the chirp-start edge.
+high is called the chirp-start edge. A strobe sampled on a chirp-start edge announces the next chirp:
+the chirp that starts on that edge runs as the strobe before it announced it, or with neutral codes if
+no strobe came since the previous chirp-start edge. A second strobe before a chirp start replaces the
+first.
 
 The AFE asserts ``adc_valid`` only during loopback chirps, for exactly 256 samples per chirp, and keeps
 it low for at least 2 us between chirps. ``clk_adc`` may stop in the gap, at any phase. The first

@@ -304,6 +304,12 @@ A chirp start with no strobe since the previous chirp start runs neutral, so old
 used twice; an unapplied chirp loads zero accumulators and gives exactly 512. The accumulators wrap
 modulo 2^48.
 
+A strobe sampled on a chirp-start edge announces the next chirp. The chirp that starts on that edge
+runs as announced by the strobe before it, or neutral if there was no strobe since the previous
+chirp-start edge, and its event carries that announcement's profile, bank and applied bit (a neutral
+chirp without one reports the profile and bank of the last strobe, applied 0). The new strobe's
+prefetch starts at E1 while that chirp runs.
+
 The ramp takes a commit for a profile only outside that profile's window, from its strobe to its
 chirp-start edge; a commit that arrives inside the window waits for the window to close. Each
 chirp-start edge sends an event {sequence, profile, bank, applied, state} to ``clk_dsp``, where state

@@ -404,6 +404,21 @@ def ramp_codes(words, ramp_length, cycles):
     return codes
 
 
+# profile that announced each chirp, one (strobe, profile, chirp_start) per clk_ramp edge
+# A strobe on a chirp-start edge announces the next chirp. None is a chirp with no strobe since the
+# previous chirp start, which runs neutral.
+def chirp_announcements(edges):
+    announced = None
+    profiles = []
+    for strobe, profile, chirp_start in edges:
+        if chirp_start:
+            profiles.append(announced)
+            announced = None
+        if strobe:
+            announced = profile
+    return profiles
+
+
 # Whole block
 
 class Block:

@@ -214,6 +214,13 @@ def test_ramp_saturates():
     assert qm.ramp_codes([qm.to_unsigned(-600 << 20), 0, 0], 4, 4) == [0] * 4
 
 
+def test_strobe_on_chirp_start_edge():
+    idle = (0, 0, 0)
+    edges = ([idle] * 3 + [(1, 2, 0)] + [idle] * 5 + [(1, 5, 1)] + [idle] * 4 + [(0, 0, 1)]
+             + [(0, 0, 1), (1, 3, 1), idle, (1, 6, 0), (1, 4, 0), (0, 0, 1), (1, 7, 1)])
+    assert qm.chirp_announcements(edges) == [2, 5, None, None, 4, None]
+
+
 # DC removal
 
 def test_dc_removal_converges():

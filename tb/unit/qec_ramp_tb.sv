@@ -209,16 +209,26 @@ module qec_ramp_tb;
     ramp_profile = 3'($urandom);
   endtask
 
-  // run one chirp and check its event and every code
+  // run one chirp and check its event and every code, with a strobe for next_profile on its chirp-start edge
   task automatic chirp(input logic [2:0] profile, input logic bank, input logic applied, input logic late,
-                       input commit_t state, input int extra);
+                       input commit_t state, input int extra, input int next_profile = -1);
     logic [RECEIVERS-1:0][9:0] previous;
     int length;
     previous = trim;
     length = int'(config_value.ramp_length[profile]);
     ramp_chirp_start = 1'b1;
+    if (next_profile >= 0) begin
+      ramp_profile_strobe = 1'b1;
+      ramp_profile = 3'(next_profile);
+    end
     tick(1);
     ramp_chirp_start = 1'b0;
+    if (next_profile >= 0) begin
+      expected_bank_valid = state.valid[next_profile];
+      expected_read_bank = state.bank[next_profile];
+      ramp_profile_strobe = 1'b0;
+      ramp_profile = 3'($urandom);
+    end
     chirps_started++;
     chirps_unapplied += applied ? 0 : 1;
     prefetches_late += late ? 1 : 0;
@@ -544,6 +554,19 @@ module qec_ramp_tb;
     stop_request = 1'b0;
     tick(3);
     expect_equal("stop_ack after the request falls", stop_ack, 0);
+
+    // a strobe on the chirp-start edge announces the next chirp
+    $display("strobe on the chirp-start edge");
+    config_value.ramp_length[1] = 12'd10;
+    config_value.ramp_length[2] = 12'd14;
+    strobe(3'd1);
+    tick(55);
+    chirp(3'd1, 1'b0, 1'b1, 1'b0, state, 0, 2);
+    tick(55);
+    chirp(3'd2, 1'b1, 1'b1, 1'b0, state, 0);
+    chirp(3'd2, 1'b1, 1'b0, 1'b0, state, 0, 1);
+    tick(55);
+    chirp(3'd1, 1'b0, 1'b1, 1'b0, state, 2);
 
     // a commit taken in a soft reset reaches the first strobe after it
     $display("commit during a soft reset");

@@ -60,12 +60,15 @@ break_rtl() {
 run_bench ramp "$root/rtl" "$ramp_rtl" pass
 run_bench ring "$root/rtl" "$ring_rtl" pass
 
-# bad input: commits taken inside the window, committed state cleared by a soft reset, and no busy bit
-# on a second fetch
+# bad input: commits taken inside the window, committed state cleared by a soft reset, a strobe that
+# also announces the chirp starting on its edge, and no busy bit on a second fetch
 break_rtl ramp_window qec_ramp.sv "(window_open_q \&\& chirp_profile_q == 3'(profile));" "1'b0;"
 run_bench ramp_window "$out/ramp_window/rtl" "$ramp_rtl" fail
 break_rtl ramp_kept qec_ramp.sv "if (!por_n) begin" "if (!por_n || !rst_n) begin"
 run_bench ramp_kept "$out/ramp_kept/rtl" "$ramp_rtl" fail
+break_rtl ramp_same_edge qec_ramp.sv "config_value.ramp_enable \&\& window_open_q" \
+  "config_value.ramp_enable \&\& (window_open_q || strobe_q)"
+run_bench ramp_same_edge "$out/ramp_same_edge/rtl" "$ramp_rtl" fail
 break_rtl ring_busy qec_registers.sv "|| header_busy;" ";"
 run_bench ring_busy "$out/ring_busy/rtl" "$ring_rtl" fail
 
