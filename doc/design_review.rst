@@ -249,7 +249,8 @@ the design already did what the fix asks.
      - sign-off ``ir`` at the typical corner
 
 The same review listed six points where two careful implementers could differ. The interface now
-settles five of them (fetch collisions and refusals, counter widths, the copy's value after a reset,
-clk_dsp at rest under a stop request, and a strobe and a chirp start on the same edge, where the strobe
-announces the next chirp, as the design already did; ramp unit bench and model test). One stays open:
-what a round under way does when ``measure_enable`` falls and rises again.
+settles all of them: fetch collisions and refusals, counter widths, the copy's value after a reset,
+clk_dsp at rest under a stop request, a strobe and a chirp start on the same edge (the strobe announces
+the next chirp, as the design already did; ramp unit bench and model test), and a round across a fall
+of ``measure_enable`` (every round under way is abandoned and the chirp being binned counts in none, a
+change to the estimator; estimator and fit unit bench and model test).

@@ -312,9 +312,17 @@ nothing and set the error bit.
 A write to ``CONTROL`` with ``tone_bin`` outside 1 to FFT_POINTS/2 - 1 or ``average_chirps`` outside 8
 to 16 is refused. ``adc_delay`` is the number of ``clk_ramp`` cycles from the chirp-start edge to the
 first ADC sample of the chirp, including the analog path from the trim code to the sample; the fit
-uses it to place the measured error in ramp time. Change the measurement fields (``tone_bin``,
-``average_chirps``, ``adc_delay``) only while ``measure_enable`` is 0: a round under way when one of
-them changes gives an undefined result, though never a fault.
+uses it to place the measured error in ramp time.
+
+``measure_enable`` is taken at each loopback chirp's first sample. A chirp that begins while it is 0
+is not binned and not counted as dropped, and it uses up its chirp start. When ``measure_enable``
+falls, every round under way is abandoned: the chirp being binned at that moment counts in no round,
+and the next chirp of each profile that is binned starts a new round. A round that had already ended
+is fitted and committed normally. The chirps that began before the fall, at most two, are still binned
+and open the new rounds. So change the measurement fields (``tone_bin``, ``average_chirps``,
+``adc_delay``) only while ``measure_enable`` is 0 and after those chirps have been binned (the count of
+chirps binned stops rising); a round under way when one of them changes gives an undefined result,
+though never a fault.
 
 Configuration reaches each clock domain through a held copy that crosses when its handshake is idle,
 so the newest value always arrives, within a few cycles of the slower clock, provided ``clk_ring`` keeps

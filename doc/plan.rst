@@ -145,8 +145,9 @@ Framer and frame buffers
 
 Each receiver's 512x32 frame buffer holds two 256-sample halves (address {half, sample}); the word is
 I in bits 31:16 and Q in bits 15:0, sign-extended from 12 bits. A FIFO word with the first-sample flag
-starts a sample chirp. With ``measure_enable`` at 0 the chirp is skipped. Otherwise it is paired with
-the latest chirp-start event not yet paired, and dropped and counted when there is none. The paired
+starts a sample chirp. The ``clk_dsp`` copy of ``measure_enable`` is taken at that first sample: with it
+at 0 the chirp is skipped, is not counted as dropped and uses up its chirp-start event. Otherwise it is
+paired with the latest chirp-start event not yet paired, and dropped and counted when there is none. The paired
 chirp takes a free half; when neither half is free it is dropped whole and counted, so a half being
 binned is never overwritten. A chirp cut short by a new first-sample flag is dropped and counted.
 After a ``clk_dsp`` reset the framer discards FIFO words up to the next first-sample flag.
@@ -204,6 +205,15 @@ active, starts a new round. The first chirp of a round writes its values and lat
 and write, so no word is read before it is written and nothing is cleared. When a chirp's last
 segment is written, the count goes up; at ``average_chirps`` the round is done and goes to the fit.
 A read-modify-write needs two macro accesses per segment; the fit's reads take the free cycles.
+
+When the ``clk_dsp`` copy of ``measure_enable`` falls, every round under way is abandoned at the next
+edge: no profile keeps an active round, so the next chirp of each profile that is binned starts a new
+one (sums overwritten, count 1). The chirp being binned at the fall counts in no round. That is a
+chirp whose first sample was read at or before the edge at which the copy fell and whose last sum
+would be written after it: its later segments are dropped, and the sums it wrote before are never
+read. A round whose last sum was written by that edge has ended, and its fit goes on and commits
+normally. Chirps that began before the fall but are binned after it (at most two, one per frame-buffer
+half) are measured and open the new rounds.
 
 Fit and table
 ~~~~~~~~~~~~~

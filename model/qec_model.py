@@ -318,6 +318,10 @@ class Averager:
         self.rounds[profile] = None
         return current
 
+    # measure_enable fell: the next chirp of every profile starts a new round
+    def abandon(self):
+        self.rounds = [None] * PROFILES
+
 
 # Fit
 
@@ -441,6 +445,8 @@ class Block:
             candidate = Control(control)
             if not candidate.valid(self.points):
                 raise ValueError(f"CONTROL 0x{control:08x} would be refused")
+            if self.control.measure_enable and not candidate.measure_enable:
+                self.averager.abandon()
             self.control = candidate
         if trim_gain is not None:
             self.trim_gain = trim_gain & 0xFFFF
@@ -461,9 +467,13 @@ class Block:
                         for r in range(RECEIVERS)]
         return list(zip(*per_receiver))
 
-    def sample_chirp(self, rows, profile, bank, applied):
+    # taken: measure_enable at the chirp's first sample, the current one unless given
+    # binned_at_fall: measure_enable fell while the chirp was binned, so it counts in no round
+    def sample_chirp(self, rows, profile, bank, applied, taken=None, binned_at_fall=False):
         cleaned = remove_dc(rows, self.filters, self.control)
-        if not self.control.measure_enable:
+        if taken is None:
+            taken = self.control.measure_enable
+        if not taken or binned_at_fall:
             return None
         phases, gains = chirp_estimates(cleaned, self.control, self.points)
         done = self.averager.add_chirp(profile, bank, applied, phases, gains,

@@ -263,6 +263,46 @@ def test_closed_loop_residual():
         assert abs(sum(residual) / len(residual)) < 0.3
 
 
+# measure_enable falling abandons rounds
+
+def test_measure_enable_fall_abandons_rounds():
+    control = qm.Control.pack(dc_enable=0, average_chirps=8)
+    profile_word = qm.Profile.pack(100, 800)
+    rng = make_cases.Lcg(7)
+    chirps = [make_cases.chirp_rows(rng, make_cases.RECEIVER_ERRORS, qm.Control(control),
+                                    qm.Profile(profile_word), 2 * math.pi * rng.uniform(),
+                                    [(qm.NEUTRAL_CODE,) * 4], qm.RESET_TRIM_GAIN)
+              for _ in range(13)]
+
+    def new_block():
+        block = qm.Block()
+        block.configure(control=control, profile=2, profile_word=profile_word)
+        return block
+
+    # three chirps, one binned at the fall, one that begins with measure_enable low
+    block = new_block()
+    for rows in chirps[:3]:
+        assert block.sample_chirp(rows, 2, 0, 0) is None
+    assert block.sample_chirp(chirps[3], 2, 0, 0, binned_at_fall=True) is None
+    block.configure(control=control & ~1)
+    assert block.sample_chirp(chirps[4], 2, 0, 0) is None
+
+    # a chirp that began before the fall is binned after it and opens the new round
+    results = [block.sample_chirp(chirps[5], 2, 0, 0, taken=1)]
+    block.configure(control=control)
+    results += [block.sample_chirp(rows, 2, 0, 0) for rows in chirps[6:13]]
+    assert results[:7] == [None] * 7
+    assert results[7]["chirps"] == 8 and not results[7]["skipped"]
+
+    reference = new_block()
+    expected = [reference.sample_chirp(rows, 2, 0, 0) for rows in chirps[5:13]][7]
+    assert results[7]["words"] == expected["words"]
+
+    # a round already complete at the fall stays committed
+    block.configure(control=control & ~1)
+    assert block.valid[2] == 1 and block.bank[2] == 1 and block.fits_committed == 1
+
+
 # Vector files
 
 def test_cases_are_current(tmp_path):

@@ -301,6 +301,7 @@ module guapore_qec (
   logic [8:0]                         fb_read_address;
   logic [RECEIVERS-1:0][31:0]         fb_read_data;
   logic                               fft_phase_zero;
+  logic                               bin_start;
   logic                               fft_in_valid;
   logic signed [11:0]                 fft_in_re;
   logic signed [11:0]                 fft_in_im;
@@ -332,6 +333,7 @@ module guapore_qec (
     .fb_read_address    (fb_read_address),
     .fb_read_data       (fb_read_data),
     .fft_phase_zero     (fft_phase_zero),
+    .bin_start          (bin_start),
     .fft_valid          (fft_in_valid),
     .fft_re             (fft_in_re),
     .fft_im             (fft_in_im),
@@ -460,6 +462,8 @@ module guapore_qec (
   qec_estimator u_estimator (
     .clk              (clk_dsp_gated),
     .rst_n            (rst_dsp_region_n[2]),
+    .measure_enable   (dsp_config.measure_enable),
+    .bin_start        (bin_start),
     .fft_valid        (fft_out_valid),
     .fft_tag          (fft_out_tag),
     .tone_re          (tone_re),

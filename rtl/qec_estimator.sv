@@ -5,6 +5,8 @@ module qec_estimator
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  measure_enable,
+  input  logic                  bin_start,
   input  logic                  fft_valid,
   input  logic [TAG_WIDTH-1:0]  fft_tag,
   input  logic signed [16:0]    tone_re,
@@ -298,9 +300,15 @@ module qec_estimator
   logic [4:0]              chirp_target;
   logic [4:0]              count_next;
   logic                    round_end;
+  logic                    measure_q;
+  logic                    abandon;
+  logic                    entering_q;
+  logic                    skip_q;
+  logic                    first_pair;
 
   assign divide_profile = divide_tag.profile;
   assign chirp_start = (divide_tag.receiver == '0) & (divide_tag.segment == '0);
+  assign first_pair = divide_done & chirp_start;
   assign new_round = !round_active[divide_profile] |
                      (round_bank_state[divide_profile] != divide_tag.bank) |
                      (round_applied_state[divide_profile] != divide_tag.applied);
@@ -317,7 +325,32 @@ module qec_estimator
 
   assign access_profile = access_tag.profile;
   assign count_next = round_count[access_profile] + 1'b1;
-  assign round_end = access_valid & access_enabled & (access_step == 3'd4) & access_tag.last;
+  assign round_end = access_valid & access_enabled & (access_step == 3'd4) & access_tag.last & !abandon;
+
+  // When measure_enable falls, every round under way is abandoned, and so is the chirp being binned: the
+  // one in stage C, or the one whose binning has started but whose first pair has not reached it yet.
+  // Sums it has written are never read, because the next chirp of its profile starts a new round.
+  assign abandon = measure_q & !measure_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measure_q <= 1'b0;
+      entering_q <= 1'b0;
+      skip_q <= 1'b0;
+    end else begin
+      measure_q <= measure_enable;
+      if (bin_start) begin
+        entering_q <= 1'b1;
+      end else if (first_pair) begin
+        entering_q <= 1'b0;
+      end
+      if (abandon) begin
+        skip_q <= entering_q & !first_pair;
+      end else if (first_pair) begin
+        skip_q <= 1'b0;
+      end
+    end
+  end
 
   // segments outside an open chirp are dropped
   always_ff @(posedge clk or negedge rst_n) begin
@@ -332,15 +365,15 @@ module qec_estimator
       round_applied_state <= '0;
     end else begin
       if (divide_done) begin
-        access_enabled <= chirp_start | chirp_open;
+        access_enabled <= chirp_start ? !skip_q : chirp_open;
         access_first <= chirp_start ? new_round : chirp_first;
         if (chirp_start) begin
-          chirp_open <= !divide_tag.last;
+          chirp_open <= !skip_q & !divide_tag.last;
           chirp_first <= new_round;
         end else if (divide_tag.last) begin
           chirp_open <= 1'b0;
         end
-        if (chirp_start & new_round) begin
+        if (chirp_start & !skip_q & new_round) begin
           round_active[divide_profile] <= 1'b1;
           round_count[divide_profile] <= '0;
           round_bank_state[divide_profile] <= divide_tag.bank;
@@ -352,6 +385,11 @@ module qec_estimator
         if (count_next >= chirp_target) begin
           round_active[access_profile] <= 1'b0;
         end
+      end
+      if (abandon) begin
+        chirp_open <= 1'b0;
+        access_enabled <= 1'b0;
+        round_active <= '0;
       end
     end
   end
@@ -436,6 +474,10 @@ module qec_estimator
   assert property (@(posedge clk) disable iff (!rst_n)
     !(access_write & check_pending & (access_profile == check_profile) & ({1'b0, write_index} >= check_next)))
     else $error("sum %0h written before the fit read it", access_address);
+
+  // one chirp at a time between the start of its binning and its first pair
+  assert property (@(posedge clk) disable iff (!rst_n) !(bin_start & entering_q))
+    else $error("binning started before the last chirp's first pair arrived");
 
   // pairs come at most once per segment time
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -24,6 +24,7 @@ module qec_framer
   output logic [8:0]                                 fb_read_address,
   input  logic [RECEIVERS-1:0][31:0]                 fb_read_data,
   input  logic                                       fft_phase_zero,
+  output logic                                       bin_start,
   output logic                                       fft_valid,
   output logic signed [11:0]                         fft_re,
   output logic signed [11:0]                         fft_im,
@@ -104,7 +105,6 @@ module qec_framer
   logic                       phase_known_q;
   logic [1:0]                 full_mask;
   logic                       bin_select;
-  logic                       bin_start;
   logic                       bin_active_q;
   logic                       bin_half_q;
   logic [9:0]                 bin_count_q;

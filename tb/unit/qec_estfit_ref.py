@@ -20,6 +20,7 @@ IDLE = 4
 PRELOAD = 5
 COUNTERS = 6
 RESET = 7
+FALL = 8
 
 # reset points
 AFTER_SUM_WRITES = 1
@@ -31,6 +32,13 @@ ROUND_DONE = 2
 TABLE_WRITE = 3
 COMMIT = 4
 FETCH_DATA = 5
+SUM_WRITE_IF_BEFORE_FALL = 6
+
+# A fall of measure_enable up to this many cycles after a chirp's binning starts comes while the chirp
+# is binned; one from FALL_AFTER on comes after its last sum write, which must also hold for the chirp
+# before it.
+FALL_DURING = 1000
+FALL_AFTER = 1100
 
 # register widths in the fit, checked against every value computed here
 WIDTHS = {"A": 45, "B": 43, "C": 41, "G": 21, "P": 56, "work": 56, "d1_scaled": 60, "d1_fit": 56, "update": 44}
@@ -174,6 +182,7 @@ class Bench:
         self.chirps = 0
         self.fits = 0
         self.fit_reset_after = None
+        self.last_gap = 0
         for address, word in enumerate(self.table):
             self.commands.append([PRELOAD, address, word])
 
@@ -222,7 +231,7 @@ class Bench:
         elif address == 0x105:
             value = self.counters[2]
         elif address == 0x106:
-            value = (self.loop_shift << 18) | (self.average << 13)
+            value = (self.loop_shift << 18) | (self.average << 13) | 1
         elif address == 0x107:
             value = self.trim_gain
         elif 0x110 <= address < 0x110 + PROFILES:
@@ -246,15 +255,23 @@ class Bench:
         self.skipped = 0
         self.sequence = 0
 
-    def chirp(self, profile, pairs, bank=None, applied=None, gap=0, reset_after=None):
+    def chirp(self, profile, pairs, bank=None, applied=None, gap=0, reset_after=None, fall=None):
         if reset_after is not None:
             self.idle()
             self.commands.append([RESET, AFTER_SUM_WRITES, reset_after])
+        abandoned = False
+        if fall is not None:
+            offset, length = fall
+            if FALL_DURING < offset < FALL_AFTER or offset >= 1024 + gap or 1024 + self.last_gap + offset < FALL_AFTER:
+                raise ValueError(f"fall {offset} cycles after the start is not placed clearly")
+            abandoned = offset <= FALL_DURING
+            self.commands.append([FALL, offset, length])
         if bank is None:
             bank = self.bank[profile]
         if applied is None:
             applied = self.valid[profile]
         self.chirps += 1
+        self.last_gap = gap
         self.commands.append([CHIRP, profile, bank, applied, gap])
         current = self.rounds[profile]
         first = current is None or current["bank"] != bank or current["applied"] != applied
@@ -272,6 +289,9 @@ class Bench:
                 if not first:
                     phase += self.phase_sums[address]
                     gain += self.gain_sums[address]
+                if abandoned:
+                    self.expected.append([SUM_WRITE_IF_BEFORE_FALL, address, unsigned32(phase), unsigned32(gain)])
+                    continue
                 if reset_after is not None and index > reset_after:
                     continue
                 self.phase_sums[address] = phase
@@ -280,11 +300,16 @@ class Bench:
         if reset_after is not None:
             self.reset()
             return
+        if abandoned:
+            self.rounds = [None] * PROFILES
+            return
         current["count"] += 1
         if current["count"] >= min(max(self.average, 8), 16):
             self.rounds[profile] = None
             self.expected.append([ROUND_DONE, profile, bank, applied << 5 | current["count"]])
             self.fit(profile, bank, applied, current["count"])
+        if fall is not None:
+            self.rounds = [None] * PROFILES
 
     def interrupted_round(self, profile, pairs, reset_after):
         self.idle()
@@ -447,6 +472,40 @@ def build(points, seed, rounds):
         for _ in range(10):
             bench.chirp(4, bench.pairs(kind))
         bench.ramp_state()
+
+    # measure_enable falls: every round under way is abandoned, and a chirp being binned counts in none
+    bench.configure(average=8)
+    bench.ramp_state()
+    for offset in (5, 30, 70, generator.randint(100, FALL_DURING)):
+        for index in range(3):
+            bench.chirp(0, bench.pairs("loopback"), gap=100 if index == 2 else 0)
+        bench.chirp(0, bench.pairs("loopback"), fall=(offset, 20))
+        for _ in range(8):
+            bench.chirp(0, bench.pairs("loopback"))
+        bench.ramp_state()
+
+    # a fall between chirps abandons two rounds, and the next chirp is binned while measure_enable is low
+    for _ in range(5):
+        bench.chirp(1, bench.pairs("loopback"))
+    bench.chirp(2, bench.pairs("loopback"), gap=200, fall=(FALL_AFTER, 400))
+    for _ in range(8):
+        bench.chirp(1, bench.pairs("loopback"))
+        bench.chirp(2, bench.pairs("loopback"))
+    bench.ramp_state()
+
+    # a round complete at the fall is fitted, and a round whose last chirp is binned at the fall is not
+    for _ in range(7):
+        bench.chirp(3, bench.pairs("loopback"))
+    bench.chirp(3, bench.pairs("loopback"), gap=200, fall=(FALL_AFTER, 20))
+    bench.ramp_state()
+    for _ in range(7):
+        bench.chirp(3, bench.pairs("loopback"))
+    bench.chirp(3, bench.pairs("loopback"), fall=(600, 20))
+    for _ in range(8):
+        bench.chirp(3, bench.pairs("loopback"))
+    bench.ramp_state()
+    print(f"falls of measure_enable: {bench.fits} fits")
+
     for address in (0x102, 0x103, 0x104):
         bench.fetch(address)
     bench.idle()

@@ -21,6 +21,7 @@ module qec_estfit_tb;
   localparam int TABLE_WRITE = 3;
   localparam int COMMIT = 4;
   localparam int FETCH_DATA = 5;
+  localparam int SUM_WRITE_IF_BEFORE_FALL = 6;
 
   typedef struct {
     longint first;
@@ -39,6 +40,7 @@ module qec_estfit_tb;
 
   logic                  clk;
   logic                  rst_n;
+  logic                  bin_start;
   logic                  fft_valid;
   logic [TAG_WIDTH-1:0]  fft_tag;
   logic signed [16:0]    tone_re;
@@ -90,6 +92,8 @@ module qec_estfit_tb;
   qec_estimator u_estimator (
     .clk              (clk),
     .rst_n            (rst_n),
+    .measure_enable   (config_value.measure_enable),
+    .bin_start        (bin_start),
     .fft_valid        (fft_valid),
     .fft_tag          (fft_tag),
     .tone_re          (tone_re),
@@ -219,8 +223,10 @@ module qec_estfit_tb;
     end
   end
 
-  // expected events by kind
+  // expected events by kind; a sum write of a chirp binned when measure_enable falls happens only if its
+  // pair reached the sums before the fall
   event_t sum_events [$];
+  bit sum_optional [$];
   event_t round_events [$];
   event_t table_events [$];
   event_t commit_events [$];
@@ -247,6 +253,13 @@ module qec_estfit_tb;
   int reset_kind;
   int reset_count;
   logic reset_now;
+  int writes_abandoned;
+  int writes_before_fall;
+  int falls;
+  longint fall_offset;
+  longint fall_length;
+  longint fall_cycle;
+  longint rise_cycle;
   logic [31:0] background_value;
 
   function automatic void check_event(ref event_t events [$], input longint first, input longint second,
@@ -275,7 +288,20 @@ module qec_estfit_tb;
         fail("phase and gain macro ports differ");
       end
       if (phase_en & phase_we) begin
+        // skip the writes that an abandoned chirp did not make, with their pairs
+        while (sum_optional.size() != 0 && sum_optional[0] &&
+               (sum_events[0].first != longint'(phase_addr) || sum_events[0].second != longint'(phase_wdata) ||
+                sum_events[0].third != longint'(gain_wdata))) begin
+          void'(sum_events.pop_front());
+          void'(sum_optional.pop_front());
+          void'(pair_cycles.pop_front());
+          writes_abandoned++;
+        end
+        if (sum_optional.size() != 0 && sum_optional[0]) begin
+          writes_before_fall++;
+        end
         check_event(sum_events, longint'(phase_addr), longint'(phase_wdata), longint'(gain_wdata), "sum write");
+        void'(sum_optional.pop_front());
         sum_writes++;
         if (reset_kind == 1) begin
           reset_count--;
@@ -292,6 +318,23 @@ module qec_estfit_tb;
       end
       if (fft_valid) begin
         pair_cycles.push_back(cycle);
+      end
+
+      // Once the estimator is idle, pairs still waiting are those of an abandoned chirp that never wrote.
+      if (!estimator_busy && pair_cycles.size() != 0) begin
+        int leading;
+        leading = 0;
+        while (leading < sum_optional.size() && sum_optional[leading]) begin
+          leading++;
+        end
+        if (leading >= pair_cycles.size()) begin
+          writes_abandoned += pair_cycles.size();
+          repeat (pair_cycles.size()) begin
+            void'(sum_events.pop_front());
+            void'(sum_optional.pop_front());
+          end
+          pair_cycles.delete();
+        end
       end
       if (pair_cycles.size() != 0 && !estimator_busy) begin
         fail("estimator idle with a pair in flight");
@@ -422,6 +465,24 @@ module qec_estfit_tb;
     end
   end
 
+  // measure_enable low for fall_length cycles from fall_cycle
+  always @(posedge clk) begin
+    #1;
+    if (cycle == fall_cycle) begin
+      config_value.measure_enable = 1'b0;
+      falls++;
+    end
+    if (cycle == rise_cycle) begin
+      config_value.measure_enable = 1'b1;
+    end
+  end
+
+  // binning starts one cycle, pulse cleared at the next edge
+  always @(posedge clk) begin
+    #2;
+    bin_start = 1'b0;
+  end
+
   // table reads of the unused profile 7 while traffic runs
   logic background_pulse;
 
@@ -503,7 +564,14 @@ module qec_estfit_tb;
     end
     while ($fscanf(expected_file, "%d %d %d %d", kind, entry.first, entry.second, entry.third) == 4) begin
       case (kind)
-        SUM_WRITE: sum_events.push_back(entry);
+        SUM_WRITE: begin
+          sum_events.push_back(entry);
+          sum_optional.push_back(1'b0);
+        end
+        SUM_WRITE_IF_BEFORE_FALL: begin
+          sum_events.push_back(entry);
+          sum_optional.push_back(1'b1);
+        end
         ROUND_DONE: round_events.push_back(entry);
         TABLE_WRITE: table_events.push_back(entry);
         COMMIT: commit_events.push_back(entry);
@@ -529,6 +597,14 @@ module qec_estfit_tb;
     reset_kind = 0;
     reset_count = 0;
     reset_now = 1'b0;
+    writes_abandoned = 0;
+    writes_before_fall = 0;
+    falls = 0;
+    fall_offset = -1;
+    fall_length = 0;
+    fall_cycle = -1;
+    rise_cycle = -1;
+    bin_start = 1'b0;
     last_commit = '0;
     chirps = 0;
     rst_n = 1'b0;
@@ -536,6 +612,7 @@ module qec_estfit_tb;
     fetch_request = 1'b0;
     fetch_address = '0;
     config_value = '0;
+    config_value.measure_enable = 1'b1;
     config_value.average_chirps = 5'd8;
     config_value.trim_gain = 16'd1146;
     ramp_event = '0;
@@ -577,6 +654,12 @@ module qec_estfit_tb;
             end
           end
           start = cycle;
+          bin_start = 1'b1;
+          if (fall_offset >= 0) begin
+            fall_cycle = start + fall_offset;
+            rise_cycle = fall_cycle + fall_length;
+            fall_offset = -1;
+          end
           for (int receiver = 0; receiver < 4; receiver++) begin
             for (int segment = 0; segment < SEGMENTS; segment++) begin
               pair_t pair;
@@ -633,6 +716,11 @@ module qec_estfit_tb;
           reset_kind = values[0];
           reset_count = values[1];
         end
+        8: begin
+          fields = $fscanf(stimulus_file, "%d %d", values[0], values[1]);
+          fall_offset = longint'(values[0]);
+          fall_length = longint'(values[1]);
+        end
         default: $fatal(1, "unknown command %0d", command);
       endcase
     end
@@ -650,6 +738,8 @@ module qec_estfit_tb;
     $display("sum reads %0d cycles apart at most", spacing_max);
     $display("%0d chirps, %0d sum writes, %0d fits, %0d table writes, %0d fetches, %0d background fetches",
              chirps, sum_writes, fits_seen, table_writes, fetches_checked, background_fetches);
+    $display("%0d falls of measure_enable, abandoned chirps wrote %0d sums and dropped %0d", falls,
+             writes_before_fall, writes_abandoned);
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);
     end
