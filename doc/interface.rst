@@ -327,7 +327,9 @@ though never a fault.
 Configuration reaches each clock domain through a held copy that crosses when its handshake is idle,
 so the newest value always arrives, within a few cycles of the slower clock, provided ``clk_ring`` keeps
 running for 16 cycles after the last write; stop it earlier and a domain can keep the value before. While a domain's clock is
-stopped its copy waits, and it is sent again after that domain leaves reset.
+stopped its copy waits. A soft reset of a domain clears its copy, which is sent again: from the edge at
+which the domain's reset ends, the copy holds the newest value within 8 cycles of the slower of
+``clk_ring`` and the domain's clock, as long as both run.
 
 Fetch windows
 ~~~~~~~~~~~~~

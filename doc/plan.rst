@@ -143,13 +143,13 @@ loses nothing.
 Framer and frame buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each receiver's 512x32 frame buffer holds two 256-sample halves (address {half, sample}); the word is
-I in bits 31:16 and Q in bits 15:0, sign-extended from 12 bits. A FIFO word with the first-sample flag
+Each receiver's 512x32 frame buffer holds two 256-sample halves (address {half, sample}); the word is I
+in bits 31:16 and Q in bits 15:0, sign-extended from 12 bits. A FIFO word with the first-sample flag
 starts a sample chirp. The ``clk_dsp`` copy of ``measure_enable`` is taken at that first sample: with it
 at 0 the chirp is skipped, is not counted as dropped and uses up its chirp-start event. Otherwise it is
-paired with the latest chirp-start event not yet paired, and dropped and counted when there is none. The paired
-chirp takes a free half; when neither half is free it is dropped whole and counted, so a half being
-binned is never overwritten. A chirp cut short by a new first-sample flag is dropped and counted.
+paired with the latest chirp-start event not yet paired, and dropped and counted when there is none. The
+paired chirp takes a free half; when neither half is free it is dropped whole and counted, so a half
+being binned is never overwritten. A chirp cut short by a new first-sample flag is dropped and counted.
 After a ``clk_dsp`` reset the framer discards FIFO words up to the next first-sample flag.
 
 Full halves are binned in order of arrival: receiver 0's 256 samples, then receivers 1, 2 and 3, from
@@ -159,6 +159,11 @@ until the fit's first read of its sums is accepted (``sums_hold``, three cycles)
 binning; the fit then stays ahead of the next round on its own (Fit and table). Binning may start up to
 about 320 cycles after its half is full before the chirp after next finds no free half, and the chirp
 gap of 2 us lets binning win back 160 cycles per chirp after a clock stop.
+
+Every SRAM wrapper selects its macro in exactly one cycle per access, a read or a write of that port,
+and in no other cycle. Each sample is written once and read once, so a binned chirp takes exactly 256
+writes on port 0 and 256 reads on port 1 of each of the four frame-buffer macros; all four are written
+together, and each is read during its own receiver's 256 cycles.
 
 Segment FFT
 ~~~~~~~~~~~
@@ -205,6 +210,8 @@ active, starts a new round. The first chirp of a round writes its values and lat
 and write, so no word is read before it is written and nothing is cleared. When a chirp's last
 segment is written, the count goes up; at ``average_chirps`` the round is done and goes to the fit.
 A read-modify-write needs two macro accesses per segment; the fit's reads take the free cycles.
+Both sum macros are accessed together: per binned chirp 4 x S writes (64 at 16 points) when it opens a
+round and 4 x S reads and 4 x S writes when it adds to one, and per round 4 x S reads by the fit.
 
 When the ``clk_dsp`` copy of ``measure_enable`` falls, every round under way is abandoned at the next
 edge: no profile keeps an active round, so the next chirp of each profile that is binned starts a new
@@ -287,6 +294,10 @@ nothing valid, and a neutral round can never write the bank that the ramp is abo
 (applied 0) starts from zero coefficients, never from table words, so nothing uninitialised is ever
 used and measurements taken with and without coefficients never mix.
 
+On port 0 of the table a fit reads the 12 old words (three per receiver) when the round ran applied and
+writes 16 words unless it is skipped; each table fetch reads one word. On port 1 the ramp reads 12
+words per prefetch (Ramp).
+
 The fit reads a round's sums in address order, starting within eight cycles of the round's last write
 and taking the next pair of words (phase and gain) within twelve cycles of the previous one; the design
 takes one pair every eight cycles and finishes a fit, round to commit, in about 570 cycles at 16 points.
@@ -320,9 +331,15 @@ chirp-start edge, and its event carries that announcement's profile, bank and ap
 chirp without one reports the profile and bank of the last strobe, applied 0). The new strobe's
 prefetch starts at E1 while that chirp runs.
 
-The ramp takes a commit for a profile only outside that profile's window, from its strobe to its
-chirp-start edge; a commit that arrives inside the window waits for the window to close. Each
-chirp-start edge sends an event {sequence, profile, bank, applied, state} to ``clk_dsp``, where state
+The bank-commit crossing's copy changes at a ``clk_ramp`` edge, and the ramp's committed state takes
+it at the next edge, except for a profile whose window is open. The window of profile p runs from the
+edge that samples p's strobe (S) to the edge that ends it (W): the chirp-start edge, or an earlier edge
+that samples a strobe of another profile. A commit for p that reaches the copy at an edge from S to W
+is held and taken at edge W + 2, so the chirp runs and reports the set latched at its strobe; one that
+reaches it before S is used by that chirp. A commit for another profile is taken at once, also during
+p's window and at p's strobe edge.
+
+Each chirp-start edge sends an event {sequence, profile, bank, applied, state} to ``clk_dsp``, where state
 is the ramp's committed bank and valid bit of every profile, which is also the acknowledge of the
 commits. Sequence numbers run 1 to 15 and wrap to 1; 0 means no chirp since ``rst_n``, and an event is new to
 the framer only when its sequence number is not 0 and differs from the last one seen. The sequence
@@ -405,7 +422,7 @@ synchronize the request, two through the reset chain) and releases four edges af
 reset one edge later than the other domains (the third edge after ``rst_n``, the fifth after a soft
 reset's bit falls). A crossing's capture, its acknowledge and its ready level move only together, on a
 capture, so a crossing's destination never acknowledges a word that it did not take. A destination's
-copy reads 0 from its reset until its first capture.
+copy reads 0 from its reset until its first capture; the bank-commit copy reads 0 only after ``rst_n``.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1

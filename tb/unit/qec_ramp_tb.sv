@@ -47,6 +47,8 @@ module qec_ramp_tb;
   int chirps_unapplied;
   int prefetches_late;
   logic [3:0] sequence_number;
+  logic       check_taken;
+  commit_t    taken_state;
   logic       expected_bank_valid;
   logic       expected_read_bank;
 
@@ -245,6 +247,9 @@ module qec_ramp_tb;
         expect_equal("event applied", event_value.applied, applied);
         expect_equal("event state", longint'(event_value.state), longint'(state));
       end
+      if (edge_index == 2 && check_taken) begin
+        expect_equal("state with the held commit at E2", longint'(event_value.state), longint'(taken_state));
+      end
     end
 
     for (int step = 0; step <= length + extra; step++) begin
@@ -297,6 +302,8 @@ module qec_ramp_tb;
     chirps_unapplied = 0;
     prefetches_late = 0;
     sequence_number = 0;
+    check_taken = 1'b0;
+    taken_state = '0;
     expected_bank_valid = 1'b0;
     expected_read_bank = 1'b0;
     rst_n = 1'b0;
@@ -425,7 +432,10 @@ module qec_ramp_tb;
           fail($sformatf("state of profile 6 changed inside its window, commit at offset %0d", offset));
         end
       end
+      check_taken = 1'b1;
+      taken_state = new_state;
       chirp(3'd6, expected_bank, 1'b1, 1'b0, (offset <= 0) ? new_state : old_state, 0);
+      check_taken = 1'b0;
       expect_equal($sformatf("state after the window, commit at offset %0d", offset),
                    longint'(event_value.state), longint'(new_state));
       state = new_state;

@@ -364,6 +364,48 @@ module xfer_tb;
     frozen = 1'b0;
   endtask
 
+  // Reset the destination with the source on the ring's clock, let the source change or not during the
+  // reset, and measure from the end of the domain reset until the copy holds the source's value, in
+  // cycles of the slower clock.
+  localparam real RESEND_BOUND = 8.0;
+  real resend_worst [3] = '{0.0, 0.0, 0.0};
+
+  task automatic resend_trial(int kind, real destination_half, bit gated);
+    real released;
+    real cycles;
+    int  source_offset;
+    int  destination_offset;
+    source_offset      = $urandom_range(100);
+    destination_offset = $urandom_range(100);
+    src_half    = 20.0 * (1.0 + (source_offset - 50) / 1000.0);
+    free_half   = destination_half * (1.0 + (destination_offset - 50) / 1000.0);
+    gate_always = !gated;
+    settle_and_check(-1);
+    frozen = 1'b1;
+    #($urandom_range(100));
+    soft_dst_random = 1'b1;
+    if ($urandom_range(1) == 0) begin
+      change_percent = 100;
+      frozen = 1'b0;
+      #($urandom_range(200, 1));
+      frozen = 1'b1;
+    end
+    wait (!dst_rst_n);
+    #($urandom_range(600));
+    soft_dst_random = 1'b0;
+    @(posedge dst_domain_rst_n);
+    released = $realtime;
+    fork
+      wait (dst_value === src_value && dst_rst_n);
+      #(4.0 * RESEND_BOUND * 50.0);
+    join_any
+    disable fork;
+    cycles = ($realtime - released) / (2.0 * ((src_half > free_half) ? src_half : free_half));
+    resend_worst[kind] = (cycles > resend_worst[kind]) ? cycles : resend_worst[kind];
+    if (cycles > RESEND_BOUND)
+      fail($sformatf("copy arrived %0.2f slower-clock cycles after the destination reset", cycles));
+  endtask
+
   initial begin
     int unsigned errors_before;
     void'($value$plusargs("episodes=%d", episodes));
@@ -400,6 +442,17 @@ module xfer_tb;
         $display("xfer_tb: %0d episodes run, %0d captures, %0d soft resets, %0d stops, %0d errors",
                  index + 1, captures, soft_resets, stops, errors);
     end
+
+    // resends to the configuration copies of clk_dsp (gated), clk_ramp and clk_adc
+    errors_before = errors;
+    for (int trial = 0; trial < 600; trial++)
+      resend_trial(trial % 3, (trial % 3 == 0) ? 6.25 : (trial % 3 == 1) ? 10.0 : 25.0, trial % 3 == 0);
+    $display("xfer_tb: resent copy within %0.2f, %0.2f and %0.2f slower-clock cycles of the end of a %s",
+             resend_worst[0], resend_worst[1], resend_worst[2], "clk_dsp, clk_ramp and clk_adc reset");
+    if (errors == errors_before)
+      episodes_passed++;
+    else
+      episodes_failed++;
 
     $display("xfer_tb: kept copy captured %0d words, %0d of them in a destination soft reset", kept_captures,
              kept_captures_in_reset);
