@@ -199,8 +199,12 @@ the design already did what the fix asks.
      - minor
      - A resend opened while the destination is in reset delivers the older word first, and a strobe in
        that window uses the previous (complete) coefficient set once.
-     - None; the set is whole and was committed, and the newer word follows within a few cycles.
-     - listed in the README
+     - The bank-commit crossing's copy and the ramp's committed state are cleared by ``rst_n`` alone and
+       take commits during a clk_ramp soft reset, so no resend is needed and the first strobe after the
+       reset loads the newest set. The fit's skip check then never sees the ramp's state fall back to
+       nothing valid.
+     - ramp unit bench (commit during a soft reset, seen failing on a ramp that clears its committed
+       state); crossing unit bench (kept copy, seen failing on a copy cleared by the soft reset)
    * - N7
      - minor
      - A clk_adc soft reset moves the Gray write pointer in one step; the read half can see a mixed
@@ -249,6 +253,8 @@ the design already did what the fix asks.
      - sign-off ``ir`` at the typical corner
 
 The same review listed six points where two careful implementers could differ. The interface now
-settles four of them (fetch collisions and refusals, counter widths, the copy's value after a reset,
-clk_dsp at rest under a stop request). Two stay open: a strobe and a chirp start on the same edge, and
-what a round under way does when ``measure_enable`` falls and rises again.
+settles all of them: fetch collisions and refusals, counter widths, the copy's value after a reset,
+clk_dsp at rest under a stop request, a strobe and a chirp start on the same edge (the strobe announces
+the next chirp, as the design already did; ramp unit bench and model test), and a round across a fall
+of ``measure_enable`` (every round under way is abandoned and the chirp being binned counts in none, a
+change to the estimator; estimator and fit unit bench and model test).

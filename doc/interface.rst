@@ -126,7 +126,10 @@ Chirps and profiles
 
 The timing engine announces a chirp with ``ramp_profile_strobe`` and the profile number, at least
 1 us (50 ``clk_ramp`` cycles) before ``ramp_chirp_start``. The edge that samples ``ramp_chirp_start``
-high is called the chirp-start edge.
+high is called the chirp-start edge. A strobe sampled on a chirp-start edge announces the next chirp:
+the chirp that starts on that edge runs as the strobe before it announced it, or with neutral codes if
+no strobe came since the previous chirp-start edge. A second strobe before a chirp start replaces the
+first.
 
 The AFE asserts ``adc_valid`` only during loopback chirps, for exactly 256 samples per chirp, and keeps
 it low for at least 2 us between chirps. ``clk_adc`` may stop in the gap, at any phase. The first
@@ -315,14 +318,24 @@ nothing and set the error bit.
 A write to ``CONTROL`` with ``tone_bin`` outside 1 to FFT_POINTS/2 - 1 or ``average_chirps`` outside 8
 to 16 is refused. ``adc_delay`` is the number of ``clk_ramp`` cycles from the chirp-start edge to the
 first ADC sample of the chirp, including the analog path from the trim code to the sample; the fit
-uses it to place the measured error in ramp time. Change the measurement fields (``tone_bin``,
-``average_chirps``, ``adc_delay``) only while ``measure_enable`` is 0: a round under way when one of
-them changes gives an undefined result, though never a fault.
+uses it to place the measured error in ramp time.
+
+``measure_enable`` is taken at each loopback chirp's first sample. A chirp that begins while it is 0
+is not binned and not counted as dropped, and it uses up its chirp start. When ``measure_enable``
+falls, every round under way is abandoned: the chirp being binned at that moment counts in no round,
+and the next chirp of each profile that is binned starts a new round. A round that had already ended
+is fitted and committed normally. The chirps that began before the fall, at most two, are still binned
+and open the new rounds. So change the measurement fields (``tone_bin``, ``average_chirps``,
+``adc_delay``) only while ``measure_enable`` is 0 and after those chirps have been binned (the count of
+chirps binned stops rising); a round under way when one of them changes gives an undefined result,
+though never a fault.
 
 Configuration reaches each clock domain through a held copy that crosses when its handshake is idle,
 so the newest value always arrives, within a few cycles of the slower clock, provided ``clk_ring`` keeps
 running for 16 cycles after the last write; stop it earlier and a domain can keep the value before. While a domain's clock is
-stopped its copy waits, and it is sent again after that domain leaves reset.
+stopped its copy waits. A soft reset of a domain clears its copy, which is sent again: from the edge at
+which the domain's reset ends, the copy holds the newest value within 8 cycles of the slower of
+``clk_ring`` and the domain's clock, as long as both run.
 
 Fetch windows
 ~~~~~~~~~~~~~
@@ -455,10 +468,11 @@ A ``STOP_REQUEST`` bit asks its domain to come to rest so that its clock can be 
 losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest:
 
 - clk_dsp: all work done and nothing waiting for ``clk_dsp``; a word already sent to another clock waits
-  in its crossing's held register however long that clock is stopped, and does not hold off the
-  acknowledge. The root gate is closed and stays closed, also with ``gate_enable`` at 0 (new FIFO words,
-  the discard after a clk_adc reset and fetches wait, a fetch times out, and a chirp that overflows the
-  FIFO is dropped and counted), until the request is cleared.
+  in its crossing's held register however long that clock is stopped, and neither holds off the
+  acknowledge nor keeps the root gate open. Its handshake completes on the ungated ``clk_dsp`` once
+  that clock runs again. The root gate is closed and stays closed, also with ``gate_enable`` at 0 (new
+  FIFO words, the discard after a clk_adc reset and fetches wait, a fetch times out, and a chirp that
+  overflows the FIFO is dropped and counted), until the request is cleared.
 - clk_adc: no chirp in progress.
 - clk_ramp: no chirp running and no prefetch open.
 

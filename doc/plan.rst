@@ -48,12 +48,18 @@ Clocks
 The four clocks are asynchronous to each other in both modes, and each may stop at any phase and
 restart. None is divided or generated inside the block. ``clk_dsp`` passes one integrated clock gate
 (``sky130_fd_sc_hd__sdlclkp_4``) next to its port. A small always-on group on the ungated clock holds
-the reset synchronizer, the regional reset registers, the wake controller and the synchronizers that
+the reset synchronizer, the regional reset registers, the wake controller, the synchronizers that
 can wake the domain (FIFO write pointer and discard request, configuration, chirp-start events and
-fetch requests). Every other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock pins are on the
-gated clock. The gate opens while any of those synchronizers holds a request or any unit is busy, and
-closes eight cycles after the last of them falls, when ``gate_enable`` is set. In ``scan_mode`` the
-gate is held open.
+fetch requests) and the source ends of the two crossings that ``clk_dsp`` sends on (bank commits and
+fetch answers). Every other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock pins are on the
+gated clock. In ``scan_mode`` the gate is held open.
+
+The gate opens while any of those synchronizers holds a request or any unit is busy. With
+``gate_enable`` set, an idle counter then counts eight cycles without activity, and the registered
+enable behind it adds one edge: after the cycle with activity that ends at edge k, the gated clock
+gives edges k + 1 to k + 9 and then stops until the next activity. A word that ``clk_dsp`` has sent
+to another clock is not activity, so the gate closes on time even while ``clk_ramp`` or ``clk_ring``
+is stopped with a handshake open.
 
 Data flow
 ---------
@@ -159,12 +165,13 @@ loses nothing.
 Framer and frame buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each receiver's 512x32 frame buffer holds two 256-sample halves (address {half, sample}); the word is
-I in bits 31:16 and Q in bits 15:0, sign-extended from 12 bits. A FIFO word with the first-sample flag
-starts a sample chirp. With ``measure_enable`` at 0 the chirp is skipped. Otherwise it is paired with
-the latest chirp-start event not yet paired, and dropped and counted when there is none. The paired
-chirp takes a free half; when neither half is free it is dropped whole and counted, so a half being
-binned is never overwritten. A chirp cut short by a new first-sample flag is dropped and counted.
+Each receiver's 512x32 frame buffer holds two 256-sample halves (address {half, sample}); the word is I
+in bits 31:16 and Q in bits 15:0, sign-extended from 12 bits. A FIFO word with the first-sample flag
+starts a sample chirp. The ``clk_dsp`` copy of ``measure_enable`` is taken at that first sample: with it
+at 0 the chirp is skipped, is not counted as dropped and uses up its chirp-start event. Otherwise it is
+paired with the latest chirp-start event not yet paired, and dropped and counted when there is none. The
+paired chirp takes a free half; when neither half is free it is dropped whole and counted, so a half
+being binned is never overwritten. A chirp cut short by a new first-sample flag is dropped and counted.
 After a ``clk_dsp`` reset the framer discards FIFO words up to the next first-sample flag.
 
 Full halves are binned in order of arrival: receiver 0's 256 samples, then receivers 1, 2 and 3, from
@@ -174,6 +181,11 @@ until the fit's first read of its sums is accepted (``sums_hold``, three cycles)
 binning; the fit then stays ahead of the next round on its own (Fit and table). Binning may start up to
 about 320 cycles after its half is full before the chirp after next finds no free half, and the chirp
 gap of 2 us lets binning win back 160 cycles per chirp after a clock stop.
+
+Every SRAM wrapper selects its macro in exactly one cycle per access, a read or a write of that port,
+and in no other cycle. Each sample is written once and read once, so a binned chirp takes exactly 256
+writes on port 0 and 256 reads on port 1 of each of the four frame-buffer macros; all four are written
+together, and each is read during its own receiver's 256 cycles.
 
 Segment FFT
 ~~~~~~~~~~~
@@ -220,6 +232,17 @@ active, starts a new round. The first chirp of a round writes its values and lat
 and write, so no word is read before it is written and nothing is cleared. When a chirp's last
 segment is written, the count goes up; at ``average_chirps`` the round is done and goes to the fit.
 A read-modify-write needs two macro accesses per segment; the fit's reads take the free cycles.
+Both sum macros are accessed together: per binned chirp 4 x S writes (64 at 16 points) when it opens a
+round and 4 x S reads and 4 x S writes when it adds to one, and per round 4 x S reads by the fit.
+
+When the ``clk_dsp`` copy of ``measure_enable`` falls, every round under way is abandoned at the next
+edge: no profile keeps an active round, so the next chirp of each profile that is binned starts a new
+one (sums overwritten, count 1). The chirp being binned at the fall counts in no round. That is a
+chirp whose first sample was read at or before the edge at which the copy fell and whose last sum
+would be written after it: its later segments are dropped, and the sums it wrote before are never
+read. A round whose last sum was written by that edge has ended, and its fit goes on and commits
+normally. Chirps that began before the fall but are binned after it (at most two, one per frame-buffer
+half) are measured and open the new rounds.
 
 Fit and table
 ~~~~~~~~~~~~~
@@ -287,9 +310,15 @@ Bank handover, per profile. The writer writes only a bank that the ramp has rele
 commits it. Every chirp-start event carries the bank and applied bit that the ramp used; a round holds
 only chirps that ran on one bank with one applied bit, and the fit writes the other bank. Before it
 writes, it checks the ramp's reported state for p: if that already shows the other bank valid, the
-fit is skipped and counted, because the ramp could be loading from it. A round that ran neutral
+fit is skipped and counted, because the ramp could be loading from it. The ramp keeps its committed
+state through a ``clk_ramp`` soft reset (Crossings), so the reported state never falls back to
+nothing valid, and a neutral round can never write the bank that the ramp is about to load. A round that ran neutral
 (applied 0) starts from zero coefficients, never from table words, so nothing uninitialised is ever
 used and measurements taken with and without coefficients never mix.
+
+On port 0 of the table a fit reads the 12 old words (three per receiver) when the round ran applied and
+writes 16 words unless it is skipped; each table fetch reads one word. On port 1 the ramp reads 12
+words per prefetch (Ramp).
 
 The fit reads a round's sums in address order, starting within eight cycles of the round's last write
 and taking the next pair of words (phase and gain) within twelve cycles of the previous one; the design
@@ -318,9 +347,21 @@ A chirp start with no strobe since the previous chirp start runs neutral, so old
 used twice; an unapplied chirp loads zero accumulators and gives exactly 512. The accumulators wrap
 modulo 2^48.
 
-The ramp takes a commit for a profile only outside that profile's window, from its strobe to its
-chirp-start edge; a commit that arrives inside the window waits for the window to close. Each
-chirp-start edge sends an event {sequence, profile, bank, applied, state} to ``clk_dsp``, where state
+A strobe sampled on a chirp-start edge announces the next chirp. The chirp that starts on that edge
+runs as announced by the strobe before it, or neutral if there was no strobe since the previous
+chirp-start edge, and its event carries that announcement's profile, bank and applied bit (a neutral
+chirp without one reports the profile and bank of the last strobe, applied 0). The new strobe's
+prefetch starts at E1 while that chirp runs.
+
+The bank-commit crossing's copy changes at a ``clk_ramp`` edge, and the ramp's committed state takes
+it at the next edge, except for a profile whose window is open. The window of profile p runs from the
+edge that samples p's strobe (S) to the edge that ends it (W): the chirp-start edge, or an earlier edge
+that samples a strobe of another profile. A commit for p that reaches the copy at an edge from S to W
+is held and taken at edge W + 2, so the chirp runs and reports the set latched at its strobe; one that
+reaches it before S is used by that chirp. A commit for another profile is taken at once, also during
+p's window and at p's strobe edge.
+
+Each chirp-start edge sends an event {sequence, profile, bank, applied, state} to ``clk_dsp``, where state
 is the ramp's committed bank and valid bit of every profile, which is also the acknowledge of the
 commits. Sequence numbers run 1 to 15 and wrap to 1; 0 means no chirp since ``rst_n``, and an event is new to
 the framer only when its sequence number is not 0 and differs from the last one seen. The sequence
@@ -361,6 +402,12 @@ Crossings
      - chirp-start events with the ramp's state
      - held word, toggling request and acknowledge
 
+The source ends of the bank-commit and fetch-answer crossings run on the ungated ``clk_dsp``. Their
+words are loaded from registers on the gated clock, which hold still while the gate is closed, and the
+acknowledge of a stopped ``clk_ramp`` or ``clk_ring`` closes the handshake when that clock restarts,
+without opening the gate. An acknowledge synchronizer that woke the gate instead would restart the
+gated clock for every handshake and need its own hold; the free clock costs 65 flops.
+
 Every held-word crossing carries a value, not an event. The source copies its current value into the
 held register when it starts a handshake, which it does only when the last one is closed and the value
 differs from the copy, or the other side has been reset since. The request toggles once per transfer;
@@ -373,6 +420,12 @@ clears its copy; the destination's ready level (set by its first capture after a
 a synchronizer, and the source sends again while it is low. A four-phase handshake whose ends a soft
 reset clears was tried first: a unit bench showed it reading an old acknowledge and reloading the held
 word while a capture was pending. A repeated transfer of the same value does no harm.
+
+The bank-commit crossing keeps its copy instead. Its copy, ready level and acknowledge are cleared by
+``rst_n`` alone, and it goes on capturing while ``clk_ramp`` is in soft reset, as long as
+``clk_ramp`` runs. The ramp's committed banks and valid bits are cleared by ``rst_n`` alone as well, so
+the ramp never falls back to a set older than the newest commit that has reached it, and no resend is
+needed after a ``clk_ramp`` reset.
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``: 10 ns on
 Gray pointer bits (80% of the faster clock's period, so bit-to-bit skew stays under one launch period)
@@ -398,7 +451,7 @@ synchronize the request, two through the reset chain) and releases four edges af
 reset one edge later than the other domains (the third edge after ``rst_n``, the fifth after a soft
 reset's bit falls). A crossing's capture, its acknowledge and its ready level move only together, on a
 capture, so a crossing's destination never acknowledges a word that it did not take. A destination's
-copy reads 0 from its reset until its first capture.
+copy reads 0 from its reset until its first capture; the bank-commit copy reads 0 only after ``rst_n``.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -417,8 +470,10 @@ copy reads 0 from its reset until its first capture.
        the framer drops that chirp as cut short. The write half takes samples again after the
        discard and a low ``adc_valid`` (Ingress).
    * - clk_ramp
-     - Codes go to 512 and the chirp in progress ends; shadows and committed state clear, and the
-       commit is sent again by ``clk_dsp`` as soon as the ramp is out of reset. Event sequence numbers
+     - Codes go to 512 and the chirp in progress ends; shadows, prefetch, accumulators and counters
+       clear. The committed banks and valid bits are kept, and commits that arrive during the reset
+       are taken, so the first strobe after it (at the first edge after the reset ends) loads the
+       newest committed set, and every chirp-start event reports it. Event sequence numbers
        go on from where they were.
    * - clk_ring
      - Only through ``rst_n``, which resets everything.

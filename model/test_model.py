@@ -214,6 +214,13 @@ def test_ramp_saturates():
     assert qm.ramp_codes([qm.to_unsigned(-600 << 20), 0, 0], 4, 4) == [0] * 4
 
 
+def test_strobe_on_chirp_start_edge():
+    idle = (0, 0, 0)
+    edges = ([idle] * 3 + [(1, 2, 0)] + [idle] * 5 + [(1, 5, 1)] + [idle] * 4 + [(0, 0, 1)]
+             + [(0, 0, 1), (1, 3, 1), idle, (1, 6, 0), (1, 4, 0), (0, 0, 1), (1, 7, 1)])
+    assert qm.chirp_announcements(edges) == [2, 5, None, None, 4, None]
+
+
 # DC removal
 
 def test_dc_removal_converges():
@@ -254,6 +261,46 @@ def test_closed_loop_residual():
         print(f"receiver {receiver}: residual {min(residual):+.2f} to {max(residual):+.2f} code")
         assert max(abs(e) for e in residual) < 0.75
         assert abs(sum(residual) / len(residual)) < 0.3
+
+
+# measure_enable falling abandons rounds
+
+def test_measure_enable_fall_abandons_rounds():
+    control = qm.Control.pack(dc_enable=0, average_chirps=8)
+    profile_word = qm.Profile.pack(100, 800)
+    rng = make_cases.Lcg(7)
+    chirps = [make_cases.chirp_rows(rng, make_cases.RECEIVER_ERRORS, qm.Control(control),
+                                    qm.Profile(profile_word), 2 * math.pi * rng.uniform(),
+                                    [(qm.NEUTRAL_CODE,) * 4], qm.RESET_TRIM_GAIN)
+              for _ in range(13)]
+
+    def new_block():
+        block = qm.Block()
+        block.configure(control=control, profile=2, profile_word=profile_word)
+        return block
+
+    # three chirps, one binned at the fall, one that begins with measure_enable low
+    block = new_block()
+    for rows in chirps[:3]:
+        assert block.sample_chirp(rows, 2, 0, 0) is None
+    assert block.sample_chirp(chirps[3], 2, 0, 0, binned_at_fall=True) is None
+    block.configure(control=control & ~1)
+    assert block.sample_chirp(chirps[4], 2, 0, 0) is None
+
+    # a chirp that began before the fall is binned after it and opens the new round
+    results = [block.sample_chirp(chirps[5], 2, 0, 0, taken=1)]
+    block.configure(control=control)
+    results += [block.sample_chirp(rows, 2, 0, 0) for rows in chirps[6:13]]
+    assert results[:7] == [None] * 7
+    assert results[7]["chirps"] == 8 and not results[7]["skipped"]
+
+    reference = new_block()
+    expected = [reference.sample_chirp(rows, 2, 0, 0) for rows in chirps[5:13]][7]
+    assert results[7]["words"] == expected["words"]
+
+    # a round already complete at the fall stays committed
+    block.configure(control=control & ~1)
+    assert block.valid[2] == 1 and block.bank[2] == 1 and block.fits_committed == 1
 
 
 # Vector files

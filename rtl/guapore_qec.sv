@@ -160,18 +160,20 @@ module guapore_qec (
   commit_t       commit_dsp;
   commit_t       commit_ramp;
   logic          commit_update;
-  logic          commit_busy;
   chirp_event_t  event_ramp;
   chirp_event_t  event_dsp;
   logic          event_update;
   logic          event_pending;
 
-  qec_xfer #(.WIDTH($bits(commit_t))) u_xfer_commit (
-    .src_clk      (clk_dsp_gated),
+  // The ramp's copy of the commits is kept through a clk_ramp soft reset, so the first strobe after it
+  // never loads an older set than the fit committed. The source end runs on the free clk_dsp, so a
+  // commit waiting for a stopped clk_ramp neither holds the root gate open nor needs it to finish.
+  qec_xfer #(.WIDTH($bits(commit_t)), .KEEP_COPY(1'b1)) u_xfer_commit (
+    .src_clk      (clk_dsp),
     .src_rst_n    (rst_dsp_region_n[2]),
     .src_por_n    (rst_dsp_aon_n),
     .src_value    (commit_dsp),
-    .src_busy     (commit_busy),
+    .src_busy     (),
     .dst_clk_free (clk_ramp),
     .dst_clk      (clk_ramp),
     .dst_rst_n    (rst_ramp_n),
@@ -201,7 +203,6 @@ module guapore_qec (
   logic [2:0]             fetch_request_update;
   logic [2:0]             fetch_request_pending;
   fetch_response_t [2:0]  fetch_response_domain;
-  logic [2:0]             fetch_response_busy;
   logic [2:0]             fetch_target_busy;
   logic [2:0]             fetch_read_request;
   logic [2:0][11:0]       fetch_read_address;
@@ -246,12 +247,13 @@ module guapore_qec (
       .busy           (fetch_target_busy[domain])
     );
 
+    // The answer's source end runs on the free clock, like the commit's.
     qec_xfer #(.WIDTH($bits(fetch_response_t))) u_xfer_response (
-      .src_clk      (domain_clk[domain]),
+      .src_clk      (domain_clk_free[domain]),
       .src_rst_n    (domain_rst_n[domain]),
       .src_por_n    (domain_por_n[domain]),
       .src_value    (fetch_response_domain[domain]),
-      .src_busy     (fetch_response_busy[domain]),
+      .src_busy     (),
       .dst_clk_free (clk_ring),
       .dst_clk      (clk_ring),
       .dst_rst_n    (rst_ring_n),
@@ -301,6 +303,7 @@ module guapore_qec (
   logic [8:0]                         fb_read_address;
   logic [RECEIVERS-1:0][31:0]         fb_read_data;
   logic                               fft_phase_zero;
+  logic                               bin_start;
   logic                               fft_in_valid;
   logic signed [11:0]                 fft_in_re;
   logic signed [11:0]                 fft_in_im;
@@ -333,6 +336,7 @@ module guapore_qec (
     .fb_read_address    (fb_read_address),
     .fb_read_data       (fb_read_data),
     .fft_phase_zero     (fft_phase_zero),
+    .bin_start          (bin_start),
     .fft_valid          (fft_in_valid),
     .fft_re             (fft_in_re),
     .fft_im             (fft_in_im),
@@ -461,6 +465,8 @@ module guapore_qec (
   qec_estimator u_estimator (
     .clk              (clk_dsp_gated),
     .rst_n            (rst_dsp_region_n[2]),
+    .measure_enable   (dsp_config.measure_enable),
+    .bin_start        (bin_start),
     .fft_valid        (fft_out_valid),
     .fft_tag          (fft_out_tag),
     .tone_re          (tone_re),
@@ -618,10 +624,7 @@ module guapore_qec (
   // clk_dsp wake and idle
   logic dsp_work_busy;
 
-  logic dsp_transfer_busy;
-
-  assign dsp_work_busy     = framer_busy | fft_busy | estimator_busy | fit_busy | fetch_target_busy[0];
-  assign dsp_transfer_busy = commit_busy | fetch_response_busy[0];
+  assign dsp_work_busy = framer_busy | fft_busy | estimator_busy | fit_busy | fetch_target_busy[0];
 
   qec_dsp_wake u_dsp_wake (
     .clk             (clk_dsp),
@@ -633,7 +636,6 @@ module guapore_qec (
     .event_pending   (event_pending),
     .fetch_pending   (fetch_request_pending[0]),
     .work_busy       (dsp_work_busy),
-    .transfer_busy   (dsp_transfer_busy),
     .stop_request    (stop_request[0]),
     .stop_ack        (stop_ack[0]),
     .clock_enable    (dsp_clock_enable)

@@ -14,6 +14,7 @@ module qec_ramp_tb;
 
   logic                         clk;
   logic                         rst_n;
+  logic                         soft_reset_n;
   logic                         ramp_profile_strobe;
   logic [2:0]                   ramp_profile;
   logic                         ramp_chirp_start;
@@ -46,12 +47,14 @@ module qec_ramp_tb;
   int chirps_unapplied;
   int prefetches_late;
   logic [3:0] sequence_number;
+  logic       check_taken;
+  commit_t    taken_state;
   logic       expected_bank_valid;
   logic       expected_read_bank;
 
   qec_ramp u_ramp (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (rst_n & soft_reset_n),
     .por_n               (rst_n),
     .ramp_profile_strobe (ramp_profile_strobe),
     .ramp_profile        (ramp_profile),
@@ -208,16 +211,26 @@ module qec_ramp_tb;
     ramp_profile = 3'($urandom);
   endtask
 
-  // run one chirp and check its event and every code
+  // run one chirp and check its event and every code, with a strobe for next_profile on its chirp-start edge
   task automatic chirp(input logic [2:0] profile, input logic bank, input logic applied, input logic late,
-                       input commit_t state, input int extra);
+                       input commit_t state, input int extra, input int next_profile = -1);
     logic [RECEIVERS-1:0][9:0] previous;
     int length;
     previous = trim;
     length = int'(config_value.ramp_length[profile]);
     ramp_chirp_start = 1'b1;
+    if (next_profile >= 0) begin
+      ramp_profile_strobe = 1'b1;
+      ramp_profile = 3'(next_profile);
+    end
     tick(1);
     ramp_chirp_start = 1'b0;
+    if (next_profile >= 0) begin
+      expected_bank_valid = state.valid[next_profile];
+      expected_read_bank = state.bank[next_profile];
+      ramp_profile_strobe = 1'b0;
+      ramp_profile = 3'($urandom);
+    end
     chirps_started++;
     chirps_unapplied += applied ? 0 : 1;
     prefetches_late += late ? 1 : 0;
@@ -233,6 +246,9 @@ module qec_ramp_tb;
         expect_equal("event bank", event_value.bank, bank);
         expect_equal("event applied", event_value.applied, applied);
         expect_equal("event state", longint'(event_value.state), longint'(state));
+      end
+      if (edge_index == 2 && check_taken) begin
+        expect_equal("state with the held commit at E2", longint'(event_value.state), longint'(taken_state));
       end
     end
 
@@ -286,9 +302,12 @@ module qec_ramp_tb;
     chirps_unapplied = 0;
     prefetches_late = 0;
     sequence_number = 0;
+    check_taken = 1'b0;
+    taken_state = '0;
     expected_bank_valid = 1'b0;
     expected_read_bank = 1'b0;
     rst_n = 1'b0;
+    soft_reset_n = 1'b1;
     ramp_profile_strobe = 1'b0;
     ramp_profile = '0;
     ramp_chirp_start = 1'b0;
@@ -413,7 +432,10 @@ module qec_ramp_tb;
           fail($sformatf("state of profile 6 changed inside its window, commit at offset %0d", offset));
         end
       end
+      check_taken = 1'b1;
+      taken_state = new_state;
       chirp(3'd6, expected_bank, 1'b1, 1'b0, (offset <= 0) ? new_state : old_state, 0);
+      check_taken = 1'b0;
       expect_equal($sformatf("state after the window, commit at offset %0d", offset),
                    longint'(event_value.state), longint'(new_state));
       state = new_state;
@@ -542,6 +564,52 @@ module qec_ramp_tb;
     stop_request = 1'b0;
     tick(3);
     expect_equal("stop_ack after the request falls", stop_ack, 0);
+
+    // a strobe on the chirp-start edge announces the next chirp
+    $display("strobe on the chirp-start edge");
+    config_value.ramp_length[1] = 12'd10;
+    config_value.ramp_length[2] = 12'd14;
+    strobe(3'd1);
+    tick(55);
+    chirp(3'd1, 1'b0, 1'b1, 1'b0, state, 0, 2);
+    tick(55);
+    chirp(3'd2, 1'b1, 1'b1, 1'b0, state, 0);
+    chirp(3'd2, 1'b1, 1'b0, 1'b0, state, 0, 1);
+    tick(55);
+    chirp(3'd1, 1'b0, 1'b1, 1'b0, state, 2);
+
+    // a commit taken in a soft reset reaches the first strobe after it
+    $display("commit during a soft reset");
+    strobe(3'd2);
+    tick(55);
+    ramp_chirp_start = 1'b1;
+    tick(1);
+    ramp_chirp_start = 1'b0;
+    sequence_number = (sequence_number == 4'd15) ? 4'd1 : sequence_number + 4'd1;
+    tick(5);
+    soft_reset_n = 1'b0;
+    tick(3);
+    for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+      expect_equal($sformatf("trim%0d in a soft reset", receiver), trim[receiver], 512);
+    end
+    expect_equal("event state in a soft reset", longint'(event_value.state), longint'(state));
+    state.bank[2] = 1'b0;
+    set_commit(state.valid, state.bank);
+    tick(1);
+    expect_equal("commit taken in a soft reset", longint'(event_value.state), longint'(state));
+    tick(2);
+    soft_reset_n = 1'b1;
+    chirps_started = 0;
+    chirps_unapplied = 0;
+    prefetches_late = 0;
+    reads = 0;
+    strobe(3'd2);
+    expected_bank_valid = 1'b1;
+    expected_read_bank = 1'b0;
+    tick(55);
+    expect_equal("reads of the first prefetch after a soft reset", reads, 12);
+    chirp(3'd2, 1'b0, 1'b1, 1'b0, state, 0);
+    check_counters("after a soft reset");
 
     // reset in the middle of a chirp
     $display("reset during a chirp");

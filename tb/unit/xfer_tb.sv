@@ -12,6 +12,8 @@ module xfer_tb;
   int unsigned captures = 0;
   int unsigned soft_resets = 0;
   int unsigned stops = 0;
+  int unsigned kept_captures = 0;
+  int unsigned kept_captures_in_reset = 0;
 
   // clocks that stop and restart at any phase
   logic src_clk = 1'b0;
@@ -129,6 +131,25 @@ module xfer_tb;
     .dst_pending  (dst_pending)
   );
 
+  // the same crossing with its copy kept through soft resets, on an ungated destination clock
+  logic [WIDTH-1:0] kept_value;
+  logic             kept_busy;
+
+  qec_xfer #(.WIDTH(WIDTH), .KEEP_COPY(1'b1)) kept (
+    .src_clk      (src_clk),
+    .src_rst_n    (src_rst_n),
+    .src_por_n    (src_por_n),
+    .src_value    (src_value),
+    .src_busy     (kept_busy),
+    .dst_clk_free (free_clk),
+    .dst_clk      (free_clk),
+    .dst_rst_n    (dst_rst_n),
+    .dst_por_n    (dst_por_n),
+    .dst_value    (kept_value),
+    .dst_update   (),
+    .dst_pending  ()
+  );
+
   // values the source has presented since the last power-on reset
   bit  presented [0:(1<<WIDTH)-1];
   real last_held_change = -1.0e9;
@@ -169,6 +190,37 @@ module xfer_tb;
     if (rst_n && ($realtime - last_capture < 2.0 * src_half))
       fail($sformatf("held word changed %0.3f ns after a capture", $realtime - last_capture));
     last_held_change = $realtime;
+  end
+
+  // The kept copy changes only by a capture, also in a soft reset, and only rst_n clears it.
+  logic [WIDTH-1:0] kept_expected = '0;
+  real              kept_held_change = -1.0e9;
+  real              kept_last_capture = -1.0e9;
+
+  always @(posedge free_clk or negedge dst_por_n) begin
+    if (!dst_por_n) begin
+      kept_expected <= '0;
+    end else begin
+      if (kept_value !== kept_expected)
+        fail($sformatf("kept copy %h, expected %h", kept_value, kept_expected));
+      if (kept.capture) begin
+        kept_captures++;
+        if (!dst_rst_n)
+          kept_captures_in_reset++;
+        if ($realtime - kept_held_change < 2.0 * free_half)
+          fail($sformatf("kept capture %0.3f ns after the held word changed", $realtime - kept_held_change));
+        if (!presented[kept.held_q])
+          fail($sformatf("kept copy captured %h, which the source never presented", kept.held_q));
+        kept_last_capture = $realtime;
+        kept_expected <= kept.held_q;
+      end
+    end
+  end
+
+  always @(kept.held_q) begin
+    if (rst_n && ($realtime - kept_last_capture < 2.0 * src_half))
+      fail($sformatf("kept held word changed %0.3f ns after a capture", $realtime - kept_last_capture));
+    kept_held_change = $realtime;
   end
 
   // dst_update follows every capture by one destination cycle
@@ -298,7 +350,7 @@ module xfer_tb;
     limit     = $realtime + 100000.0;
     while ((quiet < 40) && ($realtime < limit)) begin
       @(posedge free_clk);
-      if (src_busy || dst_pending || !dst_rst_n || !src_rst_n)
+      if (src_busy || kept_busy || dst_pending || !dst_rst_n || !src_rst_n)
         quiet = 0;
       else
         quiet++;
@@ -307,7 +359,51 @@ module xfer_tb;
       fail($sformatf("episode %0d: the crossing did not settle", index));
     else if (dst_value !== src_value)
       fail($sformatf("episode %0d: destination holds %h, source %h", index, dst_value, src_value));
+    else if (kept_value !== src_value)
+      fail($sformatf("episode %0d: kept copy holds %h, source %h", index, kept_value, src_value));
     frozen = 1'b0;
+  endtask
+
+  // Reset the destination with the source on the ring's clock, let the source change or not during the
+  // reset, and measure from the end of the domain reset until the copy holds the source's value, in
+  // cycles of the slower clock.
+  localparam real RESEND_BOUND = 8.0;
+  real resend_worst [3] = '{0.0, 0.0, 0.0};
+
+  task automatic resend_trial(int kind, real destination_half, bit gated);
+    real released;
+    real cycles;
+    int  source_offset;
+    int  destination_offset;
+    source_offset      = $urandom_range(100);
+    destination_offset = $urandom_range(100);
+    src_half    = 20.0 * (1.0 + (source_offset - 50) / 1000.0);
+    free_half   = destination_half * (1.0 + (destination_offset - 50) / 1000.0);
+    gate_always = !gated;
+    settle_and_check(-1);
+    frozen = 1'b1;
+    #($urandom_range(100));
+    soft_dst_random = 1'b1;
+    if ($urandom_range(1) == 0) begin
+      change_percent = 100;
+      frozen = 1'b0;
+      #($urandom_range(200, 1));
+      frozen = 1'b1;
+    end
+    wait (!dst_rst_n);
+    #($urandom_range(600));
+    soft_dst_random = 1'b0;
+    @(posedge dst_domain_rst_n);
+    released = $realtime;
+    fork
+      wait (dst_value === src_value && dst_rst_n);
+      #(4.0 * RESEND_BOUND * 50.0);
+    join_any
+    disable fork;
+    cycles = ($realtime - released) / (2.0 * ((src_half > free_half) ? src_half : free_half));
+    resend_worst[kind] = (cycles > resend_worst[kind]) ? cycles : resend_worst[kind];
+    if (cycles > RESEND_BOUND)
+      fail($sformatf("copy arrived %0.2f slower-clock cycles after the destination reset", cycles));
   endtask
 
   initial begin
@@ -347,6 +443,21 @@ module xfer_tb;
                  index + 1, captures, soft_resets, stops, errors);
     end
 
+    // resends to the configuration copies of clk_dsp (gated), clk_ramp and clk_adc
+    errors_before = errors;
+    for (int trial = 0; trial < 600; trial++)
+      resend_trial(trial % 3, (trial % 3 == 0) ? 6.25 : (trial % 3 == 1) ? 10.0 : 25.0, trial % 3 == 0);
+    $display("xfer_tb: resent copy within %0.2f, %0.2f and %0.2f slower-clock cycles of the end of a %s",
+             resend_worst[0], resend_worst[1], resend_worst[2], "clk_dsp, clk_ramp and clk_adc reset");
+    if (errors == errors_before)
+      episodes_passed++;
+    else
+      episodes_failed++;
+
+    $display("xfer_tb: kept copy captured %0d words, %0d of them in a destination soft reset", kept_captures,
+             kept_captures_in_reset);
+    if (episodes >= 50 && kept_captures_in_reset == 0)
+      fail("the kept copy never captured in a soft reset");
     $display("xfer_tb: %0d passed, %0d failed", episodes_passed, episodes_failed);
     $finish;
   end
