@@ -510,14 +510,23 @@ grid. Placement follows the data flow from the south edge upward:
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was first frozen at commit 3e7547a and changed once after that, at commit 837cdd7, for the
-second review's findings N2, N5 and N8 (see the design review); a later change needs a reason from a
-report, a review or a failing test. At freeze the synthesized netlist has 34,172 cells (8,195 of them
-registers, counted with the root clock gate) and 418,874 um2 of standard cells once every flop is a
+The RTL was first frozen at commit 3e7547a and changed twice after that. Commit 837cdd7 took the
+second review's findings N2, N5 and N8 (see the design review). Commit 78a6e5e took N4 (framing of the
+ring after a reset), N6 (the ramp keeps its committed banks through a ``clk_ramp`` reset, which also
+closes the fit's skip window after that reset), N7 (the FIFO discard after a ``clk_adc`` reset), the
+root gate that stayed open while a commit waited for a stopped ``clk_ramp`` (a failing check of the
+bench run ``stops``), and the two ambiguities that review left open. Each came with a check that was
+seen to fail first. A later change needs a reason from a report, a review or a failing test. The
+netlist of 78a6e5e has 34,067 cells (8,194 registers), so the outline below still holds.
+
+At the first freeze the synthesized netlist had 34,172 cells (8,195 of them registers, counted with
+the root clock gate) and 418,874 um2 of standard cells once every flop is a
 scan flop. The seven macros with their 10 um halos take 2,050,246 um2, so the core is
 2,050,246 + 418,874 / 0.45 = 2,981,077 um2, which on the site grid at 1.6:1 is 2,184.08 um x
 1,365.44 um (1.600:1, long edge south). With margins of 5 um rounded up to the grid (5.06 um, eleven
-sites, at the sides and 5.44 um, two rows, at top and bottom), the die is 2,194.20 um x 1,376.32 um. The flow lays every later netlist out in this outline
+sites, at the sides and 5.44 um, two rows, at top and bottom), the die is 2,194.20 um x 1,376.32 um,
+3,019,889 um2 against the specification's goal of at most 3,020,000 um2. The flow lays every later
+netlist out in this outline
 (``frozen_core_size`` in the flow's settings). The four frame buffers (416.54 um wide once rotated) and
 five channels share the south width: (2,183.62 - 4 x 416.54) / 5 is about 103 um per channel, about
 83 um inside the halos.
