@@ -20,3 +20,12 @@ proc repair_ties {separation} {
 proc check_routes {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# trials
+# Run a script, take back all that it changed in the design, and return its result
+proc try_and_undo {script} {
+  begin_trial
+  set result [uplevel 1 $script]
+  end_trial -undo
+  return $result
+}
