@@ -69,10 +69,162 @@ foreach inst $scan_tree {
 puts "cts: [llength $scan_tree] buffers and inverters in the scan enable and mode trees"
 detailed_placement
 
-# clock trees
-# The DSP clock keeps its one root gate at the port, and the always-on group stays on the
+# DSP clock root
+# The DSP clock keeps its one root gate at the west port, and the always-on group stays on the
 # ungated branch.
-clock_tree_synthesis {*}$clock_tree_options
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set port_net [[$block findBTerm clk_dsp] getNet]
+set root_gate ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match "*dlclkp*" [[[$iterm getInst] getMaster] getName]]} {
+    set root_gate [$iterm getInst]
+  }
+}
+if {$root_gate eq ""} {
+  error "cts: no clock gate on clk_dsp"
+}
+set gated_net [[$root_gate findITerm GCLK] getNet]
+set gate_box [$root_gate getBBox]
+set gate_x [expr {[$gate_box xMax] / $dbu}]
+set gate_y [expr {[$gate_box yMin] / $dbu}]
+
+# trunk end
+# The trunk ends in the middle of the core's width, halfway across the band between the frame
+# buffers and the macros to the north, where no macro stands in the way of its wire.
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yCenter] < $core_middle} {
+      set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    } else {
+      set band_top [expr {min($band_top, [$box yMin])}]
+    }
+  }
+}
+set trunk_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set trunk_y [expr {($band_bottom + $band_top) / 2.0 / $dbu}]
+puts [format "cts: clk_dsp trunk from %s at (%.1f, %.1f) to (%.1f, %.1f)" [$root_gate getName] $gate_x $gate_y $trunk_x $trunk_y]
+
+# Put an inverter between the driver of net and its loads, at x y in microns
+proc insert_inverter {net master name x y} {
+  global block dbu
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set input [odb::dbNet_create $block ${name}_input]
+  $driver disconnect
+  $driver connect $input
+  [$inverter findITerm A] connect $input
+  [$inverter findITerm Y] connect $net
+  $inverter setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inverter setPlacementStatus PLACED
+  return $inverter
+}
+
+# gated trunk
+# One inverter beside the gate drives the long wire, and a second one at the trunk end drives the
+# tree below it.
+set planned [list \
+  [insert_inverter $gated_net $clock_trunk_cell clk_dsp_trunk_start $gate_x $gate_y] \
+  [insert_inverter $gated_net $clock_trunk_cell clk_dsp_trunk_end $trunk_x $trunk_y]]
+
+# always-on trunk
+# The always-on group gets a root buffer beside the gate and a trunk of its own beside the gated
+# one, so that only the difference to the gated branch is left to pad at the port.
+set always_on_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $root_gate} {
+    lappend always_on_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set root_buffer [insert_buffer -buffer_cell $always_on_root_cell -load_pins $always_on_pins \
+  -location [list $gate_x $gate_y] -buffer_name clk_dsp_always_on_root -net_name clk_dsp_always_on]
+set always_on_net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]]
+lappend planned [sta::sta_to_db_inst $root_buffer] \
+  [insert_inverter $always_on_net $clock_trunk_cell clk_dsp_always_on_start $gate_x $gate_y] \
+  [insert_inverter $always_on_net $clock_trunk_cell clk_dsp_always_on_end $trunk_x $trunk_y]
+puts "cts: [llength $always_on_pins] always-on clock pins"
+
+# Keep the planned cells through the tree builder and the repairs
+foreach inst $planned {
+  $inst setDoNotTouch 1
+}
+global_connect
+detailed_placement
+
+# trees below the trunks
+# The builder makes the levels under both trunk ends and the whole trees of the other clocks.
+set tree_nets [list [$gated_net getName] [$always_on_net getName]]
+foreach clock [all_clocks] {
+  if {[get_name $clock] ne "clk_dsp"} {
+    lappend tree_nets [[[$block findBTerm [get_name [get_property $clock sources]]] getNet] getName]
+  }
+}
+
+# Return the latest arrival of a clock at its sinks in a scene, derates included
+proc latest_clock_arrival {clock scene} {
+  with_output_to_variable text {
+    report_clock_latency -scenes $scene -digits 3
+  }
+  set start [string first "Clock $clock\nrise -> rise" $text]
+  if {$start < 0 || ![regexp {\n\s*[-\d.]+\s+([-\d.]+) latency} [string range $text $start end] -> late]} {
+    error "cts: no latency of $clock in $scene"
+  }
+  return $late
+}
+
+# choose the tree cells
+# The levels that the builder makes under the trunk end came out up to 0.4 ns apart between
+# placements and between cell lists, with no list best on every placement. Each list is tried,
+# and the one whose last DSP clock pin is earliest at the slow corner is kept.
+set best_arrival ""
+foreach cells $clock_tree_choices {
+  set arrival [try_and_undo {
+    clock_tree_synthesis {*}$clock_tree_options -clk_nets $tree_nets -buf_list $cells
+    latest_clock_arrival clk_dsp func_slow
+  }]
+  puts [format "cts: clk_dsp tree of %s ends at %.3f ns" [join [lmap cell $cells { regsub {^.*__} $cell {} }] {, }] $arrival]
+  if {$best_arrival eq "" || $arrival < $best_arrival} {
+    set best_arrival $arrival
+    set clock_tree_cells $cells
+  }
+}
+clock_tree_synthesis {*}$clock_tree_options -clk_nets $tree_nets -buf_list $clock_tree_cells
+
+# balance at the port
+# With the trees below the gate held, the builder times the port net against what lies behind the
+# gate and the root buffer, and pads the always-on branch, which is the shorter one.
+set held {}
+set nets [list $gated_net $always_on_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_tree_cells} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend nets [$output getNet]
+      }
+    }
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+clock_tree_synthesis {*}$clock_tree_options -clk_nets [list [$port_net getName]] -buf_list $clock_tree_cells
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+puts "cts: [llength $held] tree cells held while the port net was balanced"
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

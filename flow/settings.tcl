@@ -54,10 +54,11 @@ set clock_layers met3-met4
 set routing_layer_adjustment 0.2
 
 # placement
-set placement_density 0.60
+# A run may draw another placement or pack it tighter, to check that a result holds on more than one
+set placement_density [expr {[info exists ::env(PLACEMENT_DENSITY)] ? $::env(PLACEMENT_DENSITY) : 0.60}]
 # The tie cell and and2_0 break npc.2 against several neighbours when they abut
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
-set placement_seed 1
+set placement_seed [expr {[info exists ::env(PLACEMENT_SEED)] ? $::env(PLACEMENT_SEED) : 1}]
 set sram_driver_inverter sky130_fd_sc_hd__clkinv_16
 set sram_driver_reach 30.0
 set tie_separation 1.0
@@ -71,6 +72,15 @@ set scan_row_height 20.0
 # The tree builder holds all skew, its reserve for routing included, to this bound, well inside the
 # budgets below, so that timing repair keeps the tree.
 set clock_max_skew 0.3
+# The DSP clock runs on a planned trunk of strong inverters from its root gate to the middle of the
+# die. Below it the tree builder takes the one of these cell lists that ends earliest.
+set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set always_on_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_tree_choices {
+  {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+  {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+  {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+}
 set port_buffer sky130_fd_sc_hd__buf_4
 set scan_tree_slew_margin 30
 set eco_slew_margin 10
