@@ -68,8 +68,11 @@ dict for {pair cells} $launches {
 }
 
 # reset input
-# rst_n asserts every domain at once and is released through each domain's synchronizer, so
-# only how far it spreads is bounded, by the fastest clock's period.
-set_max_delay [fastest_period [lmap clock [all_clocks] { get_name $clock }]] -ignore_clock_latency -from [get_ports rst_n]
-# The release is synchronized in each domain, so there is no hold relation with any clock.
-set_false_path -hold -from [get_ports rst_n]
+# Shift holds rst_n by case analysis, so these bounds are for the functional mode alone.
+if {$mode eq "func"} {
+  # rst_n asserts every domain at once and is released through each domain's synchronizer, so
+  # only how far it spreads is bounded, by the fastest clock's period.
+  set_max_delay [fastest_period [lmap clock [all_clocks] { get_name $clock }]] -ignore_clock_latency -from [get_ports rst_n]
+  # The release is synchronized in each domain, so there is no hold relation with any clock.
+  set_false_path -hold -from [get_ports rst_n]
+}

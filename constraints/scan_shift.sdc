@@ -19,6 +19,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # of every flop.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
+# In scan mode rst_n reaches every flop's reset through the bypass multiplexers, with no
+# synchronizer, so a change during shift would race the shift clocks. The tester holds rst_n high
+# from before the first shift edge to after the last one, because a reset would also clear the
+# chains, and shift is timed with it held there.
+set_case_analysis 1 [get_ports rst_n]
 
 source [file join [file dirname [info script]] interface.sdc]
 source [file join [file dirname [info script]] register_clocks.sdc]
