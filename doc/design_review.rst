@@ -241,8 +241,9 @@ the design already did what the fix asks.
    * - N14
      - minor
      - The requirements set their targets at the slow corner; the plan measures IR drop at the typical one.
-     - None yet; the drop is 0.06% at the typical corner, and the slow corner is not measured.
-     - sign-off ``ir`` at the typical corner
+     - The limits judge power and IR drop at ss_100C_1v60, and the plan's budget says so: 0.077% on R10's
+       layout, about 0.22% with the SRAMs' slow-corner leakage bounded from the kit's cells.
+     - sign-off ``ir`` at the slow corner
 
 The same review listed six points where two careful implementers could differ. The interface now
 settles four of them (fetch collisions and refusals, counter widths, the copy's value after a reset,

@@ -468,8 +468,8 @@ Budgets
    * - insertion delay, slow corner
      - 3.5 ns on ``clk_dsp`` with the root gate, 4.0 ns elsewhere
    * - static IR drop
-     - 3% per rail, measured at the typical corner where the power analysis runs, with 6 mW per 512x32
-       and 4 mW per 256x32 macro (estimates); the requirements set their targets at the slow corner,
-       where the drop has not been measured
+     - 3% per rail at the slow corner (ss_100C_1v60), where the power analysis runs, with 6 mW per
+       512x32 and 4 mW per 256x32 macro added to their typical-only views (estimates); R10 drops 0.077%,
+       and about 0.22% if the SRAMs leaked at that corner as the kit's cells do
    * - ``clk_dsp`` stop while samples arrive
      - 500 ns without loss
