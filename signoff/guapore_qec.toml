@@ -98,9 +98,3 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the power-on and safety reset, asserted asynchronously and released through each domain's synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["scan_shift"]
-reason = "in scan mode every reset that flops see follows rst_n through the bypass multiplexers, so the scan flops of the synchronizers can shift"
