@@ -54,6 +54,54 @@ other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock pins are on the ga
 opens while any of those synchronizers holds a request or any unit is busy, and closes eight cycles
 after the last of them falls, when ``gate_enable`` is set. In ``scan_mode`` the gate is held open.
 
+clk_dsp tree
+~~~~~~~~~~~~
+
+The ``clk_dsp`` port and its gate stand at the west edge, beside the table, while the sinks fill the
+whole die. When the tree builder took the whole clock, its insertion delay came out between 2.75 and
+3.39 ns on layouts that differed only in placement, so the first 1,400 um of the tree are placed by
+the flow and the builder makes only the levels below them. Each stage has this budget at the slow
+corner, on the routed layout, with arrivals midway between the early and late derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 12
+
+   * - Stage
+     - Cells and place
+     - Budget (ns)
+   * - port to gate
+     - the port's wire into the gate's clock pin, beside the port
+     - 0.15
+   * - gate
+     - ``sdlclkp_4``, loaded by the first trunk inverter alone
+     - 0.50
+   * - trunk
+     - two ``clkinv_16``: one beside the gate drives a single wire of about 1,400 um down the west
+       channel and along the band between the frame buffers and the north macros, the other stands on
+       that band at the middle of the core's width
+     - 0.75
+   * - leaf levels
+     - four to six inverter levels from the builder, ending in about 170 to 260 leaf inverters of 15 to
+       22 sinks each
+     - 1.70
+   * - insertion delay
+     - the latest ``clk_dsp`` clock pin
+     - 3.10
+
+The 3.10 ns leave 0.4 ns of the 3.5 ns budget (Budgets) to placement changes, and the clock report of
+the flow holds every layout to it. The builder's levels are the stage that moves: their delay changed
+by up to 0.35 ns between placements and between the cells that the builder may use, with no one list
+of cells the best on every placement. The builder therefore builds them with three lists (``clkinv``
+16, 8, 4 and 2; ``clkinv`` 16 and 8; both of those with ``clkbuf`` 16 and 8), and the flow keeps the
+one whose latest clock pin is earliest.
+
+The always-on group has a root buffer (``clkbuf_16``) beside the gate and a trunk of its own beside
+the gated one. Once the trees below both trunks are built and held, the builder balances the port net
+against what lies behind the gate and behind the root buffer, which puts about 1.3 ns of inverters
+between the port and the root buffer. The always-on group then arrives within 0.15 ns of the gated
+registers.
+
 Data flow
 ---------
 
@@ -466,7 +514,7 @@ Budgets
    * - skew, slow corner
      - 0.6 ns on ``clk_dsp``, 0.8 ns elsewhere
    * - insertion delay, slow corner
-     - 3.5 ns on ``clk_dsp`` with the root gate, 4.0 ns elsewhere
+     - 3.5 ns on ``clk_dsp`` with the root gate, planned to 3.1 ns (clk_dsp tree); 4.0 ns elsewhere
    * - static IR drop
      - 3% per rail at the slow corner (ss_100C_1v60), where the power analysis runs, with 6 mW per
        512x32 and 4 mW per 256x32 macro added to their typical-only views (estimates); R10 drops 0.077%,

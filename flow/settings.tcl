@@ -87,7 +87,8 @@ set eco_slew_margin 10
 
 # clock budgets at the slow corner, in ns
 set clock_skew_limits {clk_dsp 0.6 clk_adc 0.8 clk_ramp 0.8 clk_ring 0.8}
-set clock_insertion_limits {clk_dsp 3.5 clk_adc 4.0 clk_ramp 4.0 clk_ring 4.0}
+# clk_dsp is held 0.4 ns inside its 3.5 ns budget, for what a placement change can add to its tree
+set clock_insertion_limits {clk_dsp 3.1 clk_adc 4.0 clk_ramp 4.0 clk_ring 4.0}
 
 # timing repair
 # Global routes read about 0.1 ns more setup slack than the extracted wires, so the repair on
