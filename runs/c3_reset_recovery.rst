@@ -77,6 +77,9 @@ within 20 um of each other and beside the synchronizer, not in their regions as 
 recovery paths still meet with 5.9 ns to spare, so no placement bound was added; a netlist that
 resets much more logic would need the registers moved into their regions.
 
+The same report on the layout of the planned clock tree (C1, placed as R10) gives +6.074 ns of recovery
+at ``region_q[2]`` and +0.208 ns of removal at the synchronizer, with the registers where they were.
+
 Not checked here: recovery and removal in scan_shift, where the reset bypass takes ``rst_n`` straight
 to every flop and the tester holds it (constraints of the scan shift mode); the paths from ``rst_n``
 into the synchronizers, which sign-off bounds with a maximum delay; and the other three domains, whose

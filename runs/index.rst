@@ -129,3 +129,43 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 
      - bench 11 of 11 in 7.9 s, lines 97.4%, branches 95.5%, mutants 86.7% and 85%
      - :doc:`f1_function`
+   * - C1
+     - 429fa83
+     - GDS on three placements; sign-off timing group on R10's placement
+     - +1.237
+     - 0
+     - +0.145
+     - 
+     - 
+     - clk_dsp insertion 2.77, 2.92 and 2.68 ns (2.79, 2.75 and 3.39 before)
+     - :doc:`c1_clock_tree`
+   * - C2
+     - 8c120b6
+     - exception counts on C1's layout; sign-off timing and crossings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 exception lines, none empty; excepted endpoints 2,384 (10,486 before)
+     - :doc:`c2_exceptions`
+   * - C3
+     - 0ffa30b (R10)
+     - sign-off timing group on a copy of R10
+     - +1.130
+     - 0
+     - +0.146
+     - 
+     - 
+     - worst clk_dsp reset recovery +5.914 ns, removal +0.254 ns
+     - :doc:`c3_reset_recovery`
+   * - C4
+     - 0ffa30b (R10)
+     - sign-off power and ir groups at ss_100C_1v60 on a copy of R10
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 88.1 mW, IR drop 0.077%
+     - :doc:`c4_slow_corner_power`
