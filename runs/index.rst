@@ -130,7 +130,7 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - bench 11 of 11 in 7.9 s, lines 97.4%, branches 95.5%, mutants 86.7% and 85%
      - :doc:`f1_function`
    * - C1
-     - 429fa83
+     - bb32bf2 (seed 2 and density 0.70: 429fa83)
      - GDS on three placements; sign-off timing group on R10's placement
      - +1.237
      - 0

@@ -37,9 +37,9 @@ name their commits. Figures of run R10 come from commit 0ffa30b.
 | Setup and hold, both modes, ss / tt / ff | slack >= 0 | setup +1.130 ns, hold +0.146 ns (worst of all) | R10 |
 | Recovery and removal | slack >= 0 | passed in the slack check | R10 |
 | Clock skew, slow corner | 0.6 ns clk_dsp, 0.8 ns others | 0.181 / 0.075 / 0.058 / 0.066 ns (dsp, ramp, adc, ring) | R10, own clock report |
-| Insertion delay, slow corner | 3.5 ns clk_dsp, 4.0 ns others | 2.793 / 1.732 / 1.655 / 1.314 ns | R10, own clock report |
-| Static IR drop, typical corner | 3% per rail | 0.06% (estimate: SRAM power typical-only, 6 and 4 mW added) | R10 |
-| Power, workload | none | 94.7 mW, of which 61.1 mW macros (estimate) | R10 |
+| Insertion delay, slow corner | 3.5 ns clk_dsp (planned 3.1 ns), 4.0 ns others | 2.793 / 1.732 / 1.655 / 1.314 ns | R10, own clock report |
+| Static IR drop, slow corner | 3% per rail | 0.077% (estimate: SRAM power typical-only, 6 and 4 mW added) | C4, on R10's layout |
+| Power, workload, slow corner | none | 88.1 mW, of which 61.1 mW macros (estimate) | C4, on R10's layout |
 | Standard-cell utilization | 45% at the floorplan | 45% sized, 50.9% final | R10, own script |
 | North band density | below about 55% | 52.0% placed (P1), 53.2% final | R10 |
 | DRC, LVS, antennas, routing | clean | clean | R10 |
