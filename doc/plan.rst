@@ -93,7 +93,7 @@ The 3.10 ns leave 0.4 ns of the 3.5 ns budget (Budgets) to placement changes, an
 the flow holds every layout to it. The builder's levels are the stage that moves: their delay changed
 by up to 0.35 ns between placements and between the cells that the builder may use, with no one list
 of cells the best on every placement. The builder therefore builds them with three lists (``clkinv``
-16, 8, 4 and 2; ``clkinv`` 16 and 8; both of those with ``clkbuf`` 16 and 8), and the flow keeps the
+16, 8, 4 and 2; ``clkinv`` 16 and 8; the first list with ``clkbuf`` 16 and 8 added), and the flow keeps the
 one whose latest clock pin is earliest.
 
 The always-on group has a root buffer (``clkbuf_16``) beside the gate and a trunk of its own beside

@@ -181,7 +181,7 @@ proc latest_clock_arrival {clock scene} {
 }
 
 # choose the tree cells
-# The levels that the builder makes under the trunk end came out up to 0.4 ns apart between
+# The levels that the builder makes under the trunk end came out up to 0.35 ns apart between
 # placements and between cell lists, with no list best on every placement. Each list is tried,
 # and the one whose last DSP clock pin is earliest at the slow corner is kept.
 set best_arrival ""
