@@ -1,63 +1,63 @@
 Guapore-QEC integration
 =======================
 
-Guapore-QEC is delivered to the chip as one hard block, ``guapore_qec``, on sky130hd. The block is
-2193.74 um wide and 1376.32 um high, holds seven SRAM macros, and runs four asynchronous clocks from
-a single supply pair, ``vccd1`` and ``vssd1``. Its cells and signals use li1 to met4, and its supply
-pins lie on met5. This page tells you how to place it, connect it and time it. What the ports do is in
-:doc:`interface`, and the behaviour behind them in :doc:`plan`.
+Guapore-QEC is delivered to the chip as one hard block, ``guapore_qec``, on sky130hd. The die is
+2,194.20 um wide and 1,376.32 um high, holds seven SRAM macros, and runs four asynchronous clocks from
+one supply pair, ``vccd1`` and ``vssd1``. Its cells and signals use li1 to met4, and its supply pins
+lie on met5. This page tells you how to place the block, clock it, reset it, time it, power it and
+test it. What the ports and registers do is in :doc:`interface`, and the design behind them in
+:doc:`plan`.
 
-Views
------
+Hand-off views
+--------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - File
-     - Content
-   * - ``guapore_qec.lef``
-     - abstract, ``CLASS BLOCK``: signal pins with their antenna figures, met5 supply pins, and
-       obstructions over the whole die on li1 to met4
-   * - ``guapore_qec_ss_100C_1v60.lib``
-     - timing model at the slow corner, timed on the maximum-RC extraction
-   * - ``guapore_qec_tt_025C_1v80.lib``
-     - timing model at the typical corner, timed on the nominal-RC extraction
-   * - ``guapore_qec_ff_n40C_1v95.lib``
-     - timing model at the fast corner, timed on the minimum-RC extraction
-   * - ``guapore_qec_pins.txt``
-     - pin order, one line per signal pin
-
-The views are built from the final layout and are not kept in the repository. To build them, run::
+The views are built from the final layout into one folder and are not kept in the repository::
 
    make final
    make views
 
-They are written to ``build/guapore_qec/views/handoff/`` in about half a minute. ``BUILD_DIR`` and
-``THREADS`` select another build folder and thread count, as for the rest of the flow. Run it without
-``-j``, because each corner's session takes ``THREADS`` threads of its own. ``make views`` also reads
-every view back with OpenROAD and runs the checks in `Checks`_.
+Both read ``BUILD_DIR`` (default ``build/guapore_qec``) and ``THREADS``. The views land in
+``BUILD_DIR/handoff/``, and the work files, logs and check reports in ``BUILD_DIR/views/``. On a
+finished layout ``make views`` takes about 11 minutes at four threads, about 2.5 of them for a
+sign-off run limited to slack that the checks compare with. Run it without ``-j``, because each timer
+session takes ``THREADS`` threads of its own.
 
-Each timing model is written in a session of its own, with only its corner's cell library and
-parasitics loaded, because a session with several corners gives the fast model the slow corner's
-clock-to-output delays. The models are written from the functional constraints with the port
-drivers left out, so that no driving cell is counted into the arcs. Each Liberty file names its
-corner in ``operating_conditions`` and ``default_operating_conditions``.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-The models hold, for every functional port, the setup and hold arcs of the inputs and the
-clock-to-output arcs of the outputs, against the clock pins. ``rst_n`` has setup arcs against all four
-clocks and no hold arc. Each clock pin carries its insertion delay (``min_clock_tree_path`` and
-``max_clock_tree_path``), its minimum period and its minimum pulse width. The arcs carry neither clock
-uncertainty nor on-chip variation derates, so your own apply to the block as to any other cell. The scan
-ports have no arcs, because the functional constraints hold ``scan_mode``, ``scan_en`` and ``scan_in``
-at 0 and ``scan_out`` is then constant. The SRAMs have a typical view only, which the models of all
-three corners use.
+   * - File
+     - Content
+   * - ``guapore_qec.gds``
+     - the layout, with the layout of every standard cell and of all seven SRAMs merged in
+   * - ``guapore_qec.lef``
+     - abstract, ``CLASS BLOCK``: signal pins with their antenna figures, obstructions over the
+       whole die on li1 and met1 to met4, ``vccd1`` and ``vssd1`` pins on met5 only
+   * - ``guapore_qec.v``
+     - the final netlist without supply pins, for timing and simulation
+   * - ``guapore_qec.pg.v``
+     - the same netlist with ``vccd1`` and ``vssd1`` ports and every cell's supply pins connected,
+       for LVS and power analysis
+   * - ``guapore_qec_ss_100C_1v60.spef``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
+     - parasitics of the slow, typical and fast corners
+   * - ``guapore_qec_func_CORNER.sdc``, ``guapore_qec_scan_shift_CORNER.sdc``
+     - stand-alone constraints of each mode at each corner
+   * - ``guapore_qec_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
+     - timing model of each corner
+   * - ``guapore_qec_pins.txt``
+     - pin order, one line per signal pin
 
-Pin order
----------
+Both netlists hold the same instances, the antenna diodes included. Fill and tap cells are left out,
+because they have no signal pin. The SPEF files are extracted with the kit's maximum, nominal and
+minimum rule files for ss, tt and ff, with the nominal cut resistances at every corner. These are
+the rules of the sign-off run, and the files equal its parasitics.
 
-Every signal pin is a 1 um deep rectangle touching the die edge, on met2 along the south and north
-edges and on met3 along the west and east edges.
+Placing the block
+-----------------
+
+The outline is a rectangle with the long edge south. The core is inset 5.06 um at the west and east
+edges and 5.44 um at the south and north edges. Every signal pin is a 1 um deep rectangle touching
+the die edge, on met2 along the south and north edges and on met3 along the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +71,8 @@ edges and on met3 along the west and east edges.
      - 138
      - 6.44 um
      - from west to east, for each receiver 0 to 3: ``adc_iN[11:0]``, ``adc_qN[11:0]``,
-       ``trimN[9:0]``, each group below its own frame buffer, with ``clk_adc`` and ``adc_valid``
-       between receivers 1 and 2
+       ``trimN[9:0]``, each group below its own frame buffer and most significant bit first, with
+       ``clk_adc`` and ``adc_valid`` between receivers 1 and 2
    * - west
      - 7
      - 5.44 um
@@ -88,25 +88,21 @@ edges and on met3 along the west and east edges.
      - 5.44 um
      - from south to north: ``scan_out[0:9]``, ``scan_in[0:9]``, ``scan_en``, ``scan_mode``
 
-The pin-order file is read from the final DEF. After two comment lines, each line gives one pin:
+Place the AFE's ADC and trim interface against the south edge, the timing engine against the west
+edge and the register ring against the north edge. The pin-order file is read from the final DEF.
+After two comment lines each line gives one pin: its edge, its position on the edge from 0 (west to
+east on the south and north edges, south to north on the west and east edges), the port bit, the
+metal, and the centre of the pin shape in um from the block's lower left corner.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+Keep-outs. Route no wire over the block on li1 to met4, since the abstract blocks those layers over the
+whole die. Met5 is free for your wires between the block's supply straps.
 
-   * - Column
-     - Content
-   * - edge
-     - ``south``, ``west``, ``north`` or ``east``
-   * - order
-     - position on the edge from 0, west to east on the south and north edges, south to north on the
-       west and east edges
-   * - name
-     - port bit, as in the RTL
-   * - layer
-     - metal of the pin
-   * - x_um, y_um
-     - centre of the pin shape in um, from the block's lower left corner
+Supply pins. ``vccd1`` and ``vssd1`` are pins on met5 only, and the block has no other met5. Each rail
+has 27 horizontal straps across the core, from x = 5.06 um to 2,188.68 um, and one short strap near
+the north edge. Most straps are 1.6 um wide and lie in pairs of the two rails, one pair every 54.4 um.
+Four of each rail are 1.74 um wide and lie exactly over the supply stripes of the rotated SRAMs. Your
+grid must connect every strap, either with met5 of your own laid exactly over the pins or by joining
+each strap end-on at the west and east edges, where it stops 5.06 um inside the outline.
 
 Clocks
 ------
@@ -116,54 +112,97 @@ Clocks
 
    * - Port
      - Frequency
-     - Edge
+     - Source
      - Inside the block
    * - ``clk_dsp``
      - 80 MHz
-     - west
-     - one integrated clock gate next to the port, then the processing tree and six SRAM clock pins
+     - the chip's processing clock, free-running
+     - one integrated clock gate next to the port, then the processing tree and six SRAM clock pins;
+       a small always-on group on the ungated clock
    * - ``clk_adc``
      - 20 MHz
-     - south
-     - capture, DC removal and the FIFO write side; forwarded with the ADC samples
+     - the AFE, forwarded with the samples
+     - capture, DC removal and the FIFO write half
    * - ``clk_ramp``
      - 50 MHz
-     - west
+     - the chirp timing engine
      - coefficient prefetch, trim accumulators and the trim output registers
    * - ``clk_ring``
      - 25 MHz
-     - north
+     - the register ring
      - ring segment, registers and fetch windows
 
-The four clocks are asynchronous to each other, and each may stop at any phase and restart. Every
-crossing between them is resynchronized inside the block, so you need no relation between them. Each
-clock has its own balanced tree in the block. Balance your tree to each clock pin with the insertion
-delay that the Liberty file of the corner gives.
+The four clocks are asynchronous to each other. Every crossing between them is resynchronized inside
+the block, so you need no phase or frequency relation between them. Each clock has its own balanced
+tree in the block. Balance your tree to each clock pin with the insertion delay that the Liberty file of
+the corner gives (``min_clock_tree_path`` and ``max_clock_tree_path``).
 
-Note that the root gate of ``clk_dsp`` is inside the block. It closes when the processing domain is
-idle and ``gate_enable`` is set, and opens again by itself when work arrives. You must therefore drive
-``clk_dsp`` free-running and must not gate it outside for power. In ``scan_mode`` the gate is held
-open.
+The root gate of ``clk_dsp`` is inside the block. It opens when work arrives and, with ``gate_enable``
+set in ``CONTROL``, closes nine gated edges after the last cycle with activity. Drive ``clk_dsp``
+free-running and do not gate it outside for power. In ``scan_mode`` the gate is held open.
+
+Stopping and restarting a clock. Any clock may stop at any phase and restart, and no crossing then
+delivers a partial or stale word. To stop a clock without losing work, ask its domain to come to rest
+first:
+
+1. Set the domain's bit in ``STOP_REQUEST`` (bit 0 ``clk_dsp``, 1 ``clk_adc``, 2 ``clk_ramp``).
+2. Poll ``STATUS`` bits 6:4 until the domain's acknowledge is 1. ``clk_dsp`` acknowledges when all its
+   work is done; its root gate then stays closed until the request is cleared. ``clk_adc``
+   acknowledges with no chirp in progress and ``clk_ramp`` with no chirp running and no prefetch open.
+3. Stop the clock.
+4. To restart, start the clock and then clear the request bit.
+
+A stop of ``clk_dsp`` of up to 500 ns while samples arrive loses nothing. Longer stops overflow the
+FIFO, and the chirp is dropped and counted. While ``clk_ramp`` or ``clk_ring`` is stopped, a word that
+``clk_dsp`` has sent to it waits and is delivered when the clock restarts. The ring clock must run for
+16 cycles after the last configuration write, or a domain can keep the value before. ``clk_ring``
+itself has no stop request, because every access to the block goes through it.
 
 Resets
 ------
 
-``rst_n`` is the power-on and safety reset, active low. It clears every flip-flop of all four domains at
-once, asynchronously, and each domain releases it through its own two-stage synchronizer. Each domain
-leaves reset at the second rising edge of its own clock after ``rst_n`` rises, so a stopped clock keeps
-its domain in reset. Inside the block the release is timed to spread over at most 12.5 ns, with no hold
-relation to any clock. Time ``rst_n`` at the chip level as an asynchronous input, with a maximum delay
-to the block and no hold check, rather than as a path of any one clock. The soft resets of single
-domains are register writes, described in :doc:`interface` (`Soft resets`).
+``rst_n`` is the power-on and safety reset, active low, and may come at any time. It clears every
+flip-flop of all four domains at once, asynchronously, and each domain releases it through its own
+two-stage synchronizer at the second rising edge of its own clock after ``rst_n`` rises. A stopped
+clock therefore keeps its domain in reset. Inside the block the release is timed to spread over at
+most one ``clk_dsp`` cycle with no hold relation to any clock. Time ``rst_n`` at the chip level as an
+asynchronous input, with a maximum delay to the block and no hold check.
 
-Port budgets
-------------
+The soft resets reset one domain each through ``SOFT_RESET`` (:doc:`interface`, `Soft resets`). What
+each does at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Domain
+     - Seen at the ports
+   * - ``clk_dsp``
+     - Chirps in flight are lost uncounted. Every profile becomes invalid, so trim codes are 512 from
+       each profile's next strobe until a new round has been fitted.
+   * - ``clk_adc``
+     - Samples are ignored until the FIFO has discarded every word written before the reset and a low
+       ``adc_valid`` has been sampled: the write half is ready by the eighth ``clk_adc`` edge after the
+       reset ends, and the first chirp that starts after the tenth edge is taken whole. A chirp cut
+       by the reset is dropped and counted.
+   * - ``clk_ramp``
+     - ``trim*`` go to 512 and the chirp in progress ends. The committed coefficients are kept, so the
+       first strobe after the reset uses the newest set.
+   * - ``clk_ring``
+     - only through ``rst_n``; flits are dropped and ``ring_out_valid`` is 0 while the reset lasts
+
+Ring framing. A packet is a header and its payload on consecutive ``clk_ring`` cycles, and at least one
+cycle with ``ring_in_valid`` low must separate two packets. The segment takes a valid flit as a header
+only when it sampled ``ring_in_valid`` low in the cycle before. So ``rst_n`` may end anywhere, also
+between a header and its payload: the segment resumes with the next whole packet. Flits that arrive
+before it has seen a low cycle pass through unanswered.
+
+Timing at the boundary
+----------------------
 
 The block was closed to the budgets below, which are the specification's. The ADC bus counts from the
 ``clk_adc`` pin, because the AFE forwards the clock with the samples. The other interfaces count from
 the mean arrival of their clock at the block's registers, so they follow the block's insertion delay.
-The Liberty arcs count every port from its clock pin, so time the chip with the Liberty files, and take
-the budgets as your share of each period.
 
 .. list-table::
    :header-rows: 1
@@ -190,113 +229,108 @@ the budgets as your share of each period.
      - mean arrival
      - inputs arrive at most 20 ns after the rising edge, and outputs are required 20 ns before the
        next one (0 ns hold)
+   * - ``rst_n``
+     - none
+     - the pin
+     - asynchronous, released inside the block by each domain's synchronizer
    * - ``scan_in*``, ``scan_out*`` (scan shift)
      - the chain's clock
      - mean arrival
      - inputs arrive at most 10 ns after the rising edge with 2 ns hold, outputs are required 8 ns
        before the next one, every clock at 40 ns
 
-The block was timed with a ``sky130_fd_sc_hd__buf_4`` driving every input, 10 fF on every output and
-a transition limit of 1.5 ns.
+In ``scan_shift`` the tester holds ``rst_n`` high, so the shift constraints hold it at 1. The block was
+timed with a ``sky130_fd_sc_hd__buf_4`` driving every input, 10 fF on every output and a transition
+limit of 1.5 ns.
 
-Supply
-------
+Constraints. Each hand-off SDC stands alone: it sources no file and calls no procedure. The budgets
+that count from the mean clock arrival are written out as plain delays from the clock's edge at the
+port, and since that arrival differs by corner there is one file per mode and corner. Every exception
+carries its reason as a comment. ``make views`` reads each file back in a fresh timer session with
+the hand-off netlist, the kit's Liberty and the SPEF, and fails if the worst setup or hold slack of a
+mode and corner differs from the sign-off run's by more than 5 ps.
 
-``vccd1`` and ``vssd1`` are pins on met5 only, and the block has no other met5. Each rail has 27
-horizontal straps across the core, from x = 5.06 um to 2188.68 um, and one short strap near the north
-edge. Most straps are 1.6 um wide and lie in pairs of the two rails, one pair every 54.4 um. Four of
-each rail are 1.74 um wide and lie exactly over the supply stripes of the rotated SRAMs. Connect every
-strap, either with met5 of your own laid exactly over the pins or by joining each strap end-on at the
-west and east edges, where it stops 5.06 um inside the outline. Between the straps, met5 is free for
-your wires.
+Timing models. Each Liberty file is written in a session of its own, with only its corner's libraries
+and parasitics loaded, because with several corners loaded the fast model would take the slow
+corner's clock-to-output delays. The models hold the setup and hold arcs of every functional input,
+the early and late clock-to-output arcs of every output, and each clock pin's insertion delay, minimum
+period and minimum pulse width. ``rst_n`` has recovery arcs against all four clocks and no hold arc.
 
-The block's static IR drop is held to 3% of the supply on each rail at the typical corner. That share
-counts from the met5 pins, fed along their whole length, to the cells and macros. The drop of your
-grid up to the pins, and along the straps from where you feed them, comes on top of it.
+- The setup and hold arcs include the sign-off derates (5% early and late on cells and wires, 10% on the
+  SRAMs), because a chip-level derate on the block reaches its delay arcs but not the margins inside
+  its checks. No port path passes through an SRAM, so the SRAMs' 10% changes no arc.
+- The clock-to-output and insertion-delay arcs carry no derate. Apply your own derate to them, as to
+  any cell.
+- No arc carries clock uncertainty. Set your own on these clocks.
+- The scan ports have no arcs, because the functional constraints hold ``scan_mode``, ``scan_en`` and
+  ``scan_in`` at 0 and ``scan_out`` is then constant. No model of the scan shift mode is written; time
+  shift with the netlist, the SPEF and the ``scan_shift`` SDC.
 
-What you must do
-----------------
+``make views`` compares every port's setup, hold and clock-to-output figure of each model with the
+block's own timing of the same path at the same corner, and fails beyond 40 ps. The largest
+difference is in the hold arc of ``ring_in_valid`` at the slow corner, where the model asks for more
+hold than the layout needs.
 
-- Drive all four clocks from their own sources, ``clk_dsp`` free-running, and balance your trees to the
-  clock pins with the insertion delays of the Liberty files.
-- Hold ``scan_mode`` and ``scan_en`` at 0 in mission mode. Tie ``scan_in`` low or drive it from your test
-  controller. ``scan_out`` reads 0 while ``scan_mode`` is 0.
-- Connect the ten scan chains to your test controller. In test, ``scan_mode`` is 1, every reset that the
-  flip-flops see follows ``rst_n`` directly, the SRAMs are deselected, and ``scan_en`` selects shift.
-  All four clocks shift at 40 ns.
-- Join every met5 supply strap, and count your grid's drop on top of the block's 3%.
-- Route no wire over the block on li1 to met4.
-- Time ``rst_n`` as an asynchronous input.
+Power and IR drop
+-----------------
 
-Each chain stays in one clock domain and holds at most 1,500 flip-flops. The layout flow lists every
-chain with its clock, length and flip-flops in ``scan_chains.txt`` in the build folder. In the layout
-that the views are built from, the chains are:
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power on the bench's workload, slow corner
+     - 88.1 mW
+   * - of which the seven SRAMs (estimate)
+     - 61.1 mW
+   * - current per rail, slow corner
+     - 55 mA at 1.60 V
+   * - static drop in the block, slow corner, worst rail
+     - 0.077% (1.24 mV), at the north-east estimator macro
+   * - share of the 3% budget left to the chip grid
+     - 2.92%
+
+The figures are those of the run in the README's table. The specification sets power and IR drop at
+the slow corner. The drop counts from the met5 pins, fed along their whole length, to the cells and
+macros, so the drop of your grid up to the pins, and along the straps from where you feed them, must
+stay within the share left.
+
+Scan
+----
+
+The block has ten scan chains, each in one clock domain, with at most 1,500 flip-flops. In test,
+``scan_mode`` is 1: every reset that the flip-flops see follows ``rst_n`` directly, the SRAMs are
+deselected and the ``clk_dsp`` root gate is held open. ``scan_en`` selects shift, and all four clocks
+shift at 40 ns (25 MHz) with ``rst_n`` held high. In mission mode hold ``scan_mode`` and ``scan_en`` at 0,
+and tie ``scan_in`` low or drive it from your test controller. ``scan_out`` reads 0 while
+``scan_mode`` is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flip-flops per chain
    * - ``scan_in[0:2]`` to ``scan_out[0:2]``
      - ``clk_adc``
-     - 655
    * - ``scan_in[3:6]`` to ``scan_out[3:6]``
      - ``clk_dsp``
-     - 964
    * - ``scan_in[7:8]`` to ``scan_out[7:8]``
      - ``clk_ramp``
-     - 750
    * - ``scan_in[9]`` to ``scan_out[9]``
      - ``clk_ring``
-     - 873
 
-Checks
-------
+The layout flow lists every chain with its clock, length and flip-flops in ``scan_chains.txt`` in the
+build folder. The chains are checked by shifting only. No capture-cycle test or ATPG patterns are
+delivered.
 
-``make views`` ends with these checks, and ``make check-views`` runs them alone. Every finding is a
-PASS or FAIL line in ``views/check.txt`` of the build folder, and a failure stops the make.
+Figures that rest on the SRAMs' typical views
+---------------------------------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
+The SRAM macros come with a typical view only. The figures below are estimates for that reason:
 
-   * - Check
-     - Holds the views to
-   * - read-back
-     - OpenROAD reads the LEF with the kit's technology LEF, and each Liberty file
-   * - ``lef-ports``
-     - every port bit of the RTL, with its direction, and no other signal pin
-   * - ``lef-size``
-     - the die of the final DEF
-   * - ``lef-pin-shapes``
-     - signal pins on met1 to met4 only, each with the layer and shape that the DEF places
-   * - ``lef-supply-pins``
-     - ``vccd1`` (power) and ``vssd1`` (ground) on met5 only, with the DEF's pin shapes, every met5
-       supply stripe of the DEF inside them, and no signal wire on met5
-   * - ``lef-obstructions``
-     - obstructions on met1 to met4 and none on met5
-   * - ``pin-order``
-     - every signal pin of the DEF once, on its edge, with its layer and centre, numbered from 0 along
-       the edge
-   * - ``liberty-ports``
-     - every port bit of the RTL, with its direction, and both supplies, in each corner
-   * - ``liberty-conditions``
-     - the temperature and voltage that the corner's name gives, in ``nom_*``, the operating conditions
-       and the voltage map
-   * - ``liberty-arcs``
-     - no arc with an empty table, every clock that times an arc marked as a clock, and a list of the
-       ports without arcs
-   * - ``arc-sets``
-     - the same arcs, by pin, clock and type, in every corner
-   * - ``corner-order``
-     - each clock-to-output figure of ``trim*`` and ``ring_*`` at most 0.95 of the slower corner's, at
-       0.1 ns transitions and 10 fF
-
-The check also prints the clock-to-trim and ring figures of each corner, so that a model written at the
-wrong corner shows. ``make check-views-bad`` runs it on a small block whose views break each check
-once, and passes only if every check fails there.
-
-The checks do not compare the models with timing of the layout itself, and no model of the scan shift
-mode is written. A chip-level run that reads the block's netlist and parasitics flat is the way to
-confirm both.
+- SRAM timing at the slow and fast corners, which sign-off takes from the typical view with 10%
+  derate added in both directions, early and late.
+- SRAM power at every corner: the typical view's internal power plus 6 mW per 512x32 and 4 mW per
+  256x32 macro, set by the specification. Leakage at the slow corner is not characterised. Scaled as
+  the kit's own cells leak between corners, it would raise the drop in the block to about 0.22%.
+- The IR drop, which follows from that power.
