@@ -105,3 +105,20 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["scan_shift"]
 reason = "in scan mode every reset that flops see follows rst_n through the bypass multiplexers, so the scan flops of the synchronizers can shift"
+
+# clock-stop and reset defects, each planted in the RTL and caught by one run of the bench
+[[fault]]
+patch = "tests/faults/xfer_capture_unqualified.patch"
+fails = "bench:run/test=stoprestart"
+
+[[fault]]
+patch = "tests/faults/fifo_read_pointer_binary.patch"
+fails = "bench:run/test=stoprestart"
+
+[[fault]]
+patch = "tests/faults/ring_reset_sync_bypassed.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/ramp_commit_window_removed.patch"
+fails = "bench:run/test=stoprestart"
