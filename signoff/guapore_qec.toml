@@ -99,3 +99,20 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the power-on and safety reset, asserted asynchronously and released through each domain's synchronizer"
+
+# clock-stop and reset defects, each planted in the RTL and caught by one run of the bench
+[[fault]]
+patch = "tests/faults/xfer_capture_unqualified.patch"
+fails = "bench:run/test=stoprestart"
+
+[[fault]]
+patch = "tests/faults/fifo_read_pointer_binary.patch"
+fails = "bench:run/test=stoprestart"
+
+[[fault]]
+patch = "tests/faults/ring_reset_sync_bypassed.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/ramp_commit_window_removed.patch"
+fails = "bench:run/test=stoprestart"
