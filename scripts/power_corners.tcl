@@ -15,6 +15,8 @@ read_spef $::env(POWER_SPEF)
 sta::set_path_divider /
 
 # loads and activity
+# The activity file keeps its table in the sign-off command's namespace.
+namespace eval ::so {}
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $signoff/power/ports.sdc
 source $signoff/activity/activity.tcl
