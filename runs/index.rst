@@ -169,3 +169,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 
      - 88.1 mW, IR drop 0.077%
      - :doc:`c4_slow_corner_power`
+   * - R11
+     - 1834403 (RTL 78a6e5e)
+     - GDS, whole sign-off run: every check passed but ``record`` (figures of R10 moved)
+     - +1.116
+     - 0
+     - +0.148
+     - none over the real capacity
+     - 0
+     - 482,374 um2 of cells, 50.9%; 34,060 cells synthesized
+     - :doc:`r11_signoff`
