@@ -188,7 +188,9 @@ the design already did what the fix asks.
      - A packet's payload is the flit of the cycle after its header, and a header is taken only after a
        sampled low cycle, which a reset clears. After any reset the next whole packet is answered.
      - ring unit bench (back-to-back packets, headers without payload, resets ending in every place of
-       a packet, a random flit stream with resets; seen failing before the fix)
+       a packet, a random flit stream with resets; seen failing before the fix); bench runs ``ring``
+       and ``resets`` (resets ending on a payload, on a header and with no low cycle seen; seen failing
+       before the fix)
    * - N5
      - serious
      - With ``clk_ramp`` stopped and a commit waiting for it, a clk_dsp stop request was never
@@ -204,7 +206,10 @@ the design already did what the fix asks.
        reset loads the newest set. The fit's skip check then never sees the ramp's state fall back to
        nothing valid.
      - ramp unit bench (commit during a soft reset, seen failing on a ramp that clears its committed
-       state); crossing unit bench (kept copy, seen failing on a copy cleared by the soft reset)
+       state); crossing unit bench (kept copy, seen failing on a copy cleared by the soft reset); bench
+       run ``resets`` (a set committed during a clk_ramp reset, strobed on the first edge after it) and
+       ``handover`` (the fit's skip window forced by a clk_ramp reset at the end of a round), both seen
+       failing before the fix
    * - N7
      - minor
      - A clk_adc soft reset moves the Gray write pointer in one step; the read half can see a mixed
@@ -213,7 +218,9 @@ the design already did what the fix asks.
        written before it and answers a discard request, and the write half takes samples only after the
        answer.
      - FIFO unit bench (two clk_adc resets 0 to 2 us apart in 40 trials per seed, with skewed crossing
-       wires; seen failing before the fix)
+       wires; seen failing before the fix); bench run ``resets`` (three trials of two resets with
+       clk_dsp running and stopped, the next chirp binned whole; without skewed wires it passed before
+       the fix too)
    * - N8
      - minor
      - After a clk_ramp soft reset the sequence number could repeat the last one seen, losing a chirp.
@@ -256,6 +263,7 @@ the design already did what the fix asks.
 The same review listed six points where two careful implementers could differ. The interface now
 settles all of them: fetch collisions and refusals, counter widths, the copy's value after a reset,
 clk_dsp at rest under a stop request, a strobe and a chirp start on the same edge (the strobe announces
-the next chirp, as the design already did; ramp unit bench and model test), and a round across a fall
-of ``measure_enable`` (every round under way is abandoned and the chirp being binned counts in none, a
-change to the estimator; estimator and fit unit bench and model test).
+the next chirp, as the design already did; ramp unit bench, model test and bench run ``handover``),
+and a round across a fall of ``measure_enable`` (every round under way is abandoned and the chirp being
+binned counts in none, a change to the estimator; estimator and fit unit bench, model test and bench
+run ``review``, seen failing before the change).
