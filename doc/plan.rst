@@ -533,7 +533,9 @@ Scan flops replace every flip-flop after the floorplan. The chains are stitched 
 first global placement, one set per clock domain so that no chain crosses clocks, at most 1,500 flops
 each, ten chains in all. No chain ends on a synchronizer's first stage. In ``scan_shift`` all four
 clocks run at 40 ns, ``scan_mode`` and ``scan_en`` are 1 by case analysis, SRAM chip selects are
-inactive, and ``scan_en`` has its own buffer tree.
+inactive, and ``scan_en`` has its own buffer tree. In that mode ``rst_n`` reaches every flop's reset
+through the bypass multiplexers with no synchronizer, so the tester holds it high through the shift
+and the constraints hold it at 1.
 
 Floorplan
 ---------
