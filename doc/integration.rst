@@ -267,9 +267,9 @@ period and minimum pulse width. ``rst_n`` has recovery arcs against all four clo
   shift with the netlist, the SPEF and the ``scan_shift`` SDC.
 
 ``make views`` compares every port's setup, hold and clock-to-output figure of each model with the
-block's own timing of the same path at the same corner, and fails beyond 40 ps. The largest
-difference is in the hold arc of ``ring_in_valid`` at the slow corner, where the model asks for more
-hold than the layout needs.
+block's own timing of the same path at the same corner, and fails beyond 40 ps. In R12 the largest
+difference is 13.6 ps, in a hold arc of ``ring_in_data`` at the slow corner, where the model asks for
+more hold than the layout needs.
 
 Power and IR drop
 -----------------
@@ -277,23 +277,31 @@ Power and IR drop
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - power on the bench's workload, slow corner
-     - 88.1 mW
-   * - of which the seven SRAMs (estimate)
-     - 61.1 mW
-   * - current per rail, slow corner
-     - 55 mA at 1.60 V
-   * - static drop in the block, slow corner, worst rail
-     - 0.077% (1.24 mV), at the north-east estimator macro
-   * - share of the 3% budget left to the chip grid
-     - 2.92%
+   * - Corner
+     - Power on the workload
+     - Current per rail
+   * - ss_100C_1v60
+     - 87.5 mW
+     - 54.7 mA at 1.60 V
+   * - tt_025C_1v80
+     - 94.0 mW
+     - 52.2 mA at 1.80 V
+   * - ff_n40C_1v95
+     - 98.7 mW
+     - 50.6 mA at 1.95 V
 
-The figures are those of the run in the README's table. The specification sets power and IR drop at
-the slow corner. The drop counts from the met5 pins, fed along their whole length, to the cells and
-macros, so the drop of your grid up to the pins, and along the straps from where you feed them, must
-stay within the share left.
+Of each figure, about 61 mW are the seven SRAMs: their typical view's power plus 6 mW per 512x32 and 4 mW
+per 256x32 macro, an estimate. The static drop inside the block at the slow corner is 0.077% (1.23 mV)
+on the worst rail, at the north-east estimator macro, so 2.92% of the 3% budget is left to the chip
+grid.
+
+The figures come from the release run R12. Sign-off gives the slow corner, where the specification
+sets power and IR drop, and ``make signoff`` gives the other two from the same activity, the corner's
+cell library and parasitics (``power_corners.txt`` in the build folder).
+
+The drop counts from the met5 pins, fed along their whole length, to the cells and macros, so the drop
+of your grid up to the pins, and along the straps from where you feed them, must stay within the share
+left.
 
 Scan
 ----

@@ -179,3 +179,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 482,374 um2 of cells, 50.9%; 34,060 cells synthesized
      - :doc:`r11_signoff`
+   * - R12
+     - cafd330 (RTL 78a6e5e), release 1.0
+     - clean checkout, ``make signoff``: GDS, views, own checks, whole sign-off run: SIGNOFF PASS
+     - +1.116
+     - 0
+     - +0.148
+     - none over the real capacity
+     - 0
+     - 482,374 um2 of cells, 50.9%; 34,060 cells synthesized; mutants 29 of 30, faults 4 of 4
+     - :doc:`r12_release`
