@@ -267,3 +267,63 @@ the next chirp, as the design already did; ramp unit bench, model test and bench
 and a round across a fall of ``measure_enable`` (every round under way is abandoned and the chirp being
 binned counts in none, a change to the estimator; estimator and fit unit bench, model test and bench
 run ``review``, seen failing before the change).
+
+Speed-grade review
+------------------
+
+The released design 1.0 (plan, interface, constraints and run records) was read against a second
+speed grade: the ADC at 25 MSPS, ``clk_dsp`` at 100 MHz, ``clk_adc`` at 25 MHz, ``clk_ramp`` and
+``clk_ring`` unchanged, the same outline. Nothing was simulated or laid out for the read, and its
+figures were worked by hand. Each case showed that the grade is more than a change of constraints.
+Release 1.1 makes the function ready for the grade and is signed off at 80 MHz; the 100 MHz layout
+follows in a later release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The fit places trim code j at sample 0.4(j + 3 - ``adc_delay``), the 20 MSPS to 50 MHz ratio. At
+       25 MSPS each update gets 0.8 of the slope and 0.64 of the curvature and its centre lands about 64
+       ``clk_ramp`` cycles late. A loopback tone placed for 20 MSPS sits at bin 0.8 and leaks about
+       -19 dB into the image.
+     - ``sample_rate`` in ``CONTROL`` (reset to 20 MSPS) selects the step k and the origin c0 of the
+       fit's mapping; the interface places the tone on a bin of each rate.
+     - model tests at 25 MSPS; estimator and fit unit bench; bench runs ``workload`` at 25 MSPS
+   * - G2
+     - serious
+     - 16 FIFO words with the synchronizers, the root gate's wake and the read pointer's return leave
+       no margin over a 500 ns stop at 25 MSPS.
+     - The plan derives the longest stop at each rate (FIFO depth); the FIFO has 32 words and 6-bit
+       Gray pointers.
+     - FIFO unit bench; bench run ``stops`` at both rates (the longest stop passes, one ADC period
+       longer loses a sample); ``stoprestart`` at 25 MSPS
+   * - G3
+     - serious
+     - The ADC pins feed the DC removal's estimate update and the storage enables, about 24 ns placed;
+       at 40 ns only 19 ns remain after the input delay.
+     - The estimate update runs from registers after the edge, bit-exact; the pins see the subtraction,
+       the saturation and the storage, and the storage enables come from registers.
+     - FIFO unit bench against 1.0's arithmetic; ADC path slack in the 100 MHz placement trial T1 and
+       at sign-off
+   * - G4
+     - serious
+     - The bench fixes ``clk_adc`` at 50 ns and times its stop gaps in ns, so at 10 ns the stop/restart
+       run would exceed 50,000 cycles and no run applies the grade.
+     - Bench options for the ADC period and the rate; gaps in ``clk_dsp`` cycles; runs at 10 and 40 ns.
+     - bench runs at 25 MSPS; cycle count printed and checked in every run
+   * - G5
+     - serious
+     - FFT stage 3's limiting adder closes the feedback loop through its delay line, and stage 4 has a
+       one-register loop with a 17-bit adder: a pipeline register in the butterfly fixes only the path
+       to the output.
+     - A faster adder inside both loops and registers only outside them, planned from a placement at
+       10 ns.
+     - placement trial T1 (run records), which names the loop paths; the RTL change follows in a later
+       release

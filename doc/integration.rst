@@ -115,12 +115,12 @@ Clocks
      - Source
      - Inside the block
    * - ``clk_dsp``
-     - 80 MHz
-     - the chip's processing clock, free-running
+     - 80 MHz (100 MHz at 25 MSPS)
+     - the AFE's sample divider, four times the ADC rate, free-running
      - one integrated clock gate next to the port, then the processing tree and six SRAM clock pins;
        a small always-on group on the ungated clock
    * - ``clk_adc``
-     - 20 MHz
+     - 20 MHz (25 MHz at 25 MSPS)
      - the AFE, forwarded with the samples
      - capture, DC removal and the FIFO write half
    * - ``clk_ramp``
@@ -131,6 +131,14 @@ Clocks
      - 25 MHz
      - the register ring
      - ring segment, registers and fetch windows
+
+Speed grades. Release 1.1 is signed off at the 20 MSPS grade (``clk_dsp`` 80 MHz, ``clk_adc``
+20 MHz), and every timing figure on this page is for it. Its function is ready for 25 MSPS: set
+``sample_rate`` in ``CONTROL`` to 1, run ``clk_dsp`` at 100 MHz and ``clk_adc`` at 25 MHz, and place
+the loopback tone on a bin of that rate (``tone_bin`` x 1.5625 MHz in place of x 1.25 MHz). The
+layout is not yet closed at 100 MHz: the placement trial T1 in the run records lists the paths that
+miss, so do not run the 25 MSPS grade on this release's silicon. ``clk_dsp`` must always run at
+exactly four times the ADC rate.
 
 The four clocks are asynchronous to each other. Every crossing between them is resynchronized inside
 the block, so you need no phase or frequency relation between them. Each clock has its own balanced
@@ -152,7 +160,8 @@ first:
 3. Stop the clock.
 4. To restart, start the clock and then clear the request bit.
 
-A stop of ``clk_dsp`` of up to 500 ns while samples arrive loses nothing. Longer stops overflow the
+A stop of ``clk_dsp`` of up to 500 ns while samples arrive loses nothing, at either rate, and the
+32-word FIFO leaves room up to 1,430 ns at 20 MSPS and 1,140 ns at 25 MSPS. Longer stops overflow the
 FIFO, and the chirp is dropped and counted. While ``clk_ramp`` or ``clk_ring`` is stopped, a word that
 ``clk_dsp`` has sent to it waits and is delivered when the clock restarts. The ring clock must run for
 16 cycles after the last configuration write, or a domain can keep the value before. ``clk_ring``
@@ -182,8 +191,8 @@ each does at the ports:
        each profile's next strobe until a new round has been fitted.
    * - ``clk_adc``
      - Samples are ignored until the FIFO has discarded every word written before the reset and a low
-       ``adc_valid`` has been sampled: the write half is ready by the eighth ``clk_adc`` edge after the
-       reset ends, and the first chirp that starts after the tenth edge is taken whole. A chirp cut
+       ``adc_valid`` has been sampled: the write half is ready by the twelfth ``clk_adc`` edge after the
+       reset ends, and the first chirp that starts after the fourteenth edge is taken whole. A chirp cut
        by the reset is dropped and counted.
    * - ``clk_ramp``
      - ``trim*`` go to 512 and the chirp in progress ends. The committed coefficients are kept, so the

@@ -35,7 +35,7 @@ output comes straight from a register on that clock.
      - in
      - 
      - south
-     - 20 MHz, forwarded with the samples; may stop at any phase
+     - the ADC rate (20 or 25 MHz), forwarded with the samples; may stop at any phase
    * - ``trim0[9:0]`` .. ``trim3[9:0]``
      - out
      - clk_ramp
@@ -45,7 +45,7 @@ output comes straight from a register on that clock.
      - in
      - 
      - west
-     - 80 MHz processing clock; may stop at any phase
+     - processing clock at four times the ADC rate (80 or 100 MHz); may stop at any phase
    * - ``clk_ramp``
      - in
      - 
@@ -111,7 +111,8 @@ Port timing
    * - Interface
      - Budget
    * - ADC bus
-     - valid from 20 ns to 52 ns after the rising edge of ``clk_adc`` at its pin (2 ns hold)
+     - valid from 20 ns after the rising edge of ``clk_adc`` at its pin until 2 ns after the next one
+       (to 52 ns at 20 MSPS, 42 ns at 25 MSPS)
    * - ``trim*``
      - required 8 ns before the next rising edge of ``clk_ramp``
    * - ``ramp_*``
@@ -314,11 +315,21 @@ nothing and set the error bit.
      - ``loop_shift``
      - 0
      - loop gain 2^-loop_shift applied to each update
+   * - 20
+     - ``sample_rate``
+     - 0
+     - ADC rate: 0 for 20 MSPS, 1 for 25 MSPS; set it to the rate that the AFE runs at
 
 A write to ``CONTROL`` with ``tone_bin`` outside 1 to FFT_POINTS/2 - 1 or ``average_chirps`` outside 8
 to 16 is refused. ``adc_delay`` is the number of ``clk_ramp`` cycles from the chirp-start edge to the
 first ADC sample of the chirp, including the analog path from the trim code to the sample; the fit
 uses it to place the measured error in ramp time.
+
+``sample_rate`` tells the fit how many ADC samples pass in one ``clk_ramp`` cycle (0.4 at 20 MSPS, 0.5
+at 25 MSPS), so that it maps each segment to the right trim codes; nothing else depends on it. At
+either rate ``clk_dsp`` must run at exactly four times the ADC rate, because the block bins one complex
+sample per ``clk_dsp`` cycle. Place the loopback tone on a bin centre of the rate in use: ``tone_bin``
+x 1.25 MHz at 20 MSPS, ``tone_bin`` x 1.5625 MHz at 25 MSPS.
 
 ``measure_enable`` is taken at each loopback chirp's first sample. A chirp that begins while it is 0
 is not binned and not counted as dropped, and it uses up its chirp start. When ``measure_enable``
@@ -326,7 +337,7 @@ falls, every round under way is abandoned: the chirp being binned at that moment
 and the next chirp of each profile that is binned starts a new round. A round that had already ended
 is fitted and committed normally. The chirps that began before the fall, at most two, are still binned
 and open the new rounds. So change the measurement fields (``tone_bin``, ``average_chirps``,
-``adc_delay``) only while ``measure_enable`` is 0 and after those chirps have been binned (the count of
+``adc_delay``, ``sample_rate``) only while ``measure_enable`` is 0 and after those chirps have been binned (the count of
 chirps binned stops rising); a round under way when one of them changes gives an undefined result,
 though never a fault.
 
@@ -393,7 +404,7 @@ reset, which matches no fetch. An answer with its error bit set closes the fetch
    * - clk_dsp
      - 0x106
      - the domain's configuration copy: [0] measure_enable, [1] gate_enable, [12:8] tone_bin,
-       [17:13] average_chirps, [19:18] loop_shift (as in ``CONTROL``)
+       [17:13] average_chirps, [19:18] loop_shift, [20] sample_rate (as in ``CONTROL``)
    * - clk_dsp
      - 0x107, 0x110 + p
      - the domain's copy of ``TRIM_GAIN`` and of ``adc_delay`` of profile p
@@ -447,13 +458,13 @@ once.
      - the seventh ``clk_adc`` edge after ``rst_n`` rises
      - the ninth edge
    * - ``clk_adc`` soft reset
-     - the eighth ``clk_adc`` edge after the domain's reset ends
-     - the tenth edge
+     - the twelfth ``clk_adc`` edge after the domain's reset ends
+     - the fourteenth edge
 
 A chirp that is under way when the write half becomes ready is therefore not taken at all, and the next
 chirp, after a gap in which ``adc_valid`` is sampled low, is taken whole. After a reset, start the first
-chirp that must be measured no earlier than the edge in the last column. Ten edges are 500 ns, a quarter
-of the 2 us gap between chirps. Resets of ``clk_adc`` may follow each other at any spacing, and none
+chirp that must be measured no earlier than the edge in the last column. Fourteen edges are 700 ns at 20 MSPS
+and 560 ns at 25 MSPS, well inside the 2 us gap between chirps. Resets of ``clk_adc`` may follow each other at any spacing, and none
 leaves a stale word or a false full FIFO behind. With ``clk_dsp`` stopped, the discard and so the write
 half wait for it.
 
@@ -479,4 +490,6 @@ losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest:
 For clk_adc and clk_ramp the acknowledge only reports rest: samples and strobes are still taken.
 
 Any clock may also stop without a request, at any phase. No crossing then delivers a partial or stale
-word, and no sample is lost while ``clk_dsp`` stops for up to 500 ns.
+word, and no sample is lost while ``clk_dsp`` stops for up to 500 ns, at either rate. The FIFO holds
+32 words, and the longest stop that loses nothing is 1,430 ns at 20 MSPS and 1,140 ns at 25 MSPS (the
+plan, `FIFO depth`).

@@ -45,6 +45,35 @@ Clocks
      - 1.0 / 0.05 ns
      - ring segment, registers, fetch windows
 
+The periods above are those of the 20 MSPS grade, at which the block is signed off. The AFE's sample
+divider always gives ``clk_dsp`` at four times the ADC rate, so the 25 MSPS grade runs ``clk_dsp`` at
+10 ns (100 MHz) and ``clk_adc`` at 40 ns, while ``clk_ramp`` and ``clk_ring`` stay as they are. The
+functional constraints take ``clk_dsp``'s period as one setting and derive ``clk_adc``'s from it.
+``sample_rate`` in ``CONTROL`` tells the fit which grade runs (Fit and table), and nothing else in the
+block depends on the rate. Every port budget in ns and the 500 ns ``clk_dsp`` stop hold at both rates.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - ADC rate
+     - ``sample_rate``
+     - ``clk_dsp``
+     - ``clk_adc``
+     - Samples per ``clk_ramp`` cycle
+     - FFT bin spacing
+   * - 20 MSPS
+     - 0 (reset)
+     - 12.5 ns
+     - 50 ns
+     - 0.4
+     - 1.25 MHz
+   * - 25 MSPS
+     - 1
+     - 10 ns
+     - 40 ns
+     - 0.5
+     - 1.5625 MHz
+
 The four clocks are asynchronous to each other in both modes, and each may stop at any phase and
 restart. None is divided or generated inside the block. ``clk_dsp`` passes one integrated clock gate
 (``sky130_fd_sc_hd__sdlclkp_4``) next to its port. A small always-on group on the ungated clock holds
@@ -143,8 +172,8 @@ Data flow
      - all
      - reset synchronizers, regional reset registers, root gate, wake control
 
-Four receivers at 20 MSPS give 80 Msample/s, exactly one complex sample per ``clk_dsp`` cycle, so the
-FFT takes a sample on every cycle while a chirp is binned: 4 x 256 samples in 1,024 cycles (bench
+Four receivers at the ADC rate give exactly one complex sample per ``clk_dsp`` cycle at either grade,
+so the FFT takes a sample on every cycle while a chirp is binned: 4 x 256 samples in 1,024 cycles (bench
 figure ``chirp_cycles``). The FFT never stalls and nothing after it pushes back. The estimator, sums
 and fit are sized for one tone and image pair per ``FFT_POINTS`` cycles.
 
@@ -153,8 +182,8 @@ Ingress
 
 Because ``clk_adc`` can stop at any phase, no ``clk_adc`` register holds a sample on its way: the DC
 removal is combinational between the pins and the FIFO storage, and the FIFO word is written at the
-edge that captures it. The FIFO is 16 words of 97 bits with 5-bit Gray pointers. Each word holds a
-first-sample flag and the four receivers' I and Q samples after DC removal.
+edge that captures it. The FIFO is 32 words of 97 bits with 6-bit Gray pointers (the depth is derived
+below). Each word holds a first-sample flag and the four receivers' I and Q samples after DC removal.
 
 DC removal runs per channel (I and Q of each receiver) on a 20-bit signed state with eight fraction
 bits, cleared by reset, and only on valid samples with ``dc_enable`` set:
@@ -166,6 +195,20 @@ bits, cleared by reset, and only on valid samples with ``dc_enable`` set:
 
 With ``dc_enable`` at 0, y = x and acc holds. The estimate never leaves 20 bits, because each step moves
 acc towards x * 256 and never past it.
+
+The pins see only the subtraction, the saturation and the storage. Each channel keeps the sample of
+the last edge, and the domain keeps a pending bit (the sample was taken with ``dc_enable`` set) and
+that edge's ``dc_shift``. The estimate in force is acc plus the pending step, computed from those
+registers alone, and every edge stores it into acc. So the update of sample k is applied after its edge
+but before sample k + 1 is corrected, which is exactly the order of the two lines above, and the DC
+level read by fetch is the estimate in force. The kept sample feeds only the estimate, never the
+FIFO. The storage word at the write pointer is written at every edge at which the FIFO is not full,
+which registers alone decide; the pointer moves only for a sample that is taken and not dropped, so a
+word written on another edge is overwritten before the read half may read it.
+
+At 25 MSPS the path from the pins gets 40 - 20 - 1.0 = 19 ns, against 29 ns at 20 MSPS. In 1.0 the
+estimate update hung off the pins as well (subtraction, shifter and a 22-bit addition) and the
+storage enables followed ``adc_valid``, which placed at about 24 ns.
 
 A sample counter counts valid samples modulo 256 and is cleared by a sampled low ``adc_valid``. The
 first-sample flag is set when the counter is 0, so a chirp begins at the first valid sample after a
@@ -191,13 +234,15 @@ reset, and the framer drops that chirp as cut short at the first sample after th
 synchronizer is on the ungated ``clk_dsp`` and wakes the domain, and a ``clk_dsp`` soft reset neither
 moves the read pointer nor stops a discard.
 
-With ``clk_dsp`` running, the write half is ready by the eighth ``clk_adc`` edge after its reset ends.
-In the worst case the request rises at the edge where the reset ends and the FIFO holds 16 words. The
-read half sees the request within three ``clk_dsp`` cycles and the gated clock gives its first edge at
-the fifth. The 16 steps end at the twentieth and the answer rises at the twenty-first, 262.5 ns after
-the request. With 12.5 ns of wire it is sampled by the sixth ``clk_adc`` edge and leaves the
-synchronizer at the seventh, so the request falls at the eighth. After ``rst_n`` there is nothing to
-discard and the write half is ready by the seventh ``clk_adc`` edge after ``rst_n`` rises.
+With ``clk_dsp`` running, the write half is ready by the twelfth ``clk_adc`` edge after its reset ends,
+at either grade. In the worst case the request rises at the edge where the reset ends and the FIFO
+holds 32 words. The read half sees the request within three ``clk_dsp`` cycles and the gated clock
+gives its first edge at the fifth. The 32 steps end at the 36th and the answer rises at the 37th, which
+is 462.5 ns after the request at 12.5 ns and 370 ns at 10 ns. With one ``clk_dsp`` period of wire
+(12.5 or 10 ns) it arrives at 475 or 380 ns, is sampled by the tenth ``clk_adc`` edge (500 or 400 ns)
+and leaves the synchronizer at the eleventh, so the request falls at the twelfth. After ``rst_n`` there
+is nothing to discard and the write half is ready by the seventh ``clk_adc`` edge after ``rst_n``
+rises.
 
 Once ready, the write half takes samples only after it has sampled ``adc_valid`` low once: after a
 reset inside a chirp the sample count would otherwise start in the middle of that chirp, and with
@@ -206,9 +251,45 @@ not ready or not yet aligned are not taken; counted samples and DC tracking foll
 and samples lost to a full FIFO count too.
 
 A sample that finds the FIFO full is lost, and the rest of its chirp is not written up to the next
-first-sample flag. The chirp is counted as lost to overflow. The FIFO absorbs the wake-up of the gated
-``clk_dsp`` and a ``clk_dsp`` stop of up to 500 ns while samples arrive (16 words at 50 ns), which
-loses nothing.
+first-sample flag. The chirp is counted as lost to overflow.
+
+FIFO depth
+^^^^^^^^^^
+
+A ``clk_dsp`` stop of S ns holds the clock at its level for S ns, so its rising edges around the stop
+are S + c/2 to S + c apart, with c the ``clk_dsp`` period and P = 4c the ADC period. Take a FIFO of D
+words and count the words that must fit before the write half sees the first word popped after the
+stop:
+
+- The oldest word not popped when the clock stops was written at most c before the first edge that can
+  sample its pointer. Two edges of the write pointer's synchronizer on the free clock follow, then, with
+  the gate closed, the edge that registers its enable, and the first gated edge pops. So the first pop
+  comes less than S + 4c = S + P after that word's write (S + 3c with the gate open).
+- The popped pointer crosses the write half's two-stage synchronizer. The write at the first
+  ``clk_adc`` edge after the pop and the write one period later still see the old pointer.
+
+That is at most ceil(S / P) + 3 words, so a zero-delay simulation loses nothing for S <= (D - 3) P. A stop one ADC period longer, S = (D - 2) P, loses a sample at every phase in the
+middle of a chirp with the gate open or closed. In the chip each pointer bit may take up to its 10 ns
+bound (Crossings) to arrive, which moves both synchronizers by up to one edge, and the longest safe
+stop is (D - 3) P - 20 ns.
+
+.. list-table:: Longest ``clk_dsp`` stop while samples arrive
+   :header-rows: 1
+
+   * - FIFO
+     - 20 MSPS, zero delay / chip
+     - 25 MSPS, zero delay / chip
+   * - 16 words (1.0)
+     - 650 / 630 ns
+     - 520 / 500 ns
+   * - 32 words
+     - 1,450 / 1,430 ns
+     - 1,160 / 1,140 ns
+
+With 16 words the 25 MSPS grade meets the 500 ns stop with nothing to spare, and any jitter of the
+restarted clock would lose samples, so the FIFO has 32 words. Its pointers gain one bit, and the Gray
+property and the full test (the two top bits inverted, the rest equal) are unchanged. The 16 extra
+words cost about 1,550 flip-flops in the south strip.
 
 Framer and frame buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,7 +335,9 @@ free-running input phase counter. With ``FFT_POINTS`` = 16 and x[n] the 12-bit c
 forms are given in the comment block of ``rtl/qec_fft.sv``; the block is built for 16 and 32 points,
 because at 8 points the sums of eight profiles would need 1,024 words per macro. No other scaling: the outputs are 17-bit.
 The tone is X[``tone_bin``] and the image X[``FFT_POINTS`` - ``tone_bin``]. The loopback offset f_m
-sits on a bin centre (f_m = k x 20 MHz / ``FFT_POINTS``; 1.25 MHz is bin 1 at 16 points). After a
+sits on a bin centre, f_m = ``tone_bin`` x f_adc / ``FFT_POINTS``: at 16 points bin 1 is 1.25 MHz at
+20 MSPS and 1.5625 MHz at 25 MSPS. A tone placed for one rate and sampled at the other sits between bins
+(1.25 MHz at 25 MSPS is bin 0.8) and leaks about -19 dB into the image bin. After a
 chirp's last sample the pipeline fills with zeros and the last pair comes out without further input.
 
 Estimator
@@ -331,10 +414,11 @@ shift arithmetic:
    WB[s]     = round(2^32 * u_s / (S2 * K))
    WC[s]     = round(2^40 * (S * u_s^2 - S2) / (DELTA * K^2))
    A = sum WA[s]*e[s]     B = sum WB[s]*e[s]     C = sum WC[s]*e[s]    (2^-32, 2^-40, 2^-48 code)
-   c0        = -4 * adc_delay[p] - 1263
+   k         = 4 if sample_rate = 0 (20 MSPS), 5 if sample_rate = 1 (25 MSPS)
+   c0        = k * (3 - adc_delay[p]) - 1275                                    -4 d - 1263 or -5 d - 1260
    v0_fit    = A + ((B * c0) >>> 8) + ((((C * c0) >>> 8) * c0) >>> 8)          2^-32 code
-   d1_fit    = (B >>> 6) + ((C * (16 + 8 * c0)) >>> 16)                         2^-32 code
-   d2_fit    = C >>> 11                                                         2^-32 code
+   d1_fit    = ((k * B) >>> 8) + ((C * (k^2 + 2 * k * c0)) >>> 16)              2^-32 code
+   d2_fit    = (2 * k^2 * C) >>> 16                                             2^-32 code
    old words = table words 0..2 of {b, p, r} if a = 1, else 0
    v0_new    = sat32(v0_old + ((v0_fit >>> loop_shift) >>> 12))
    d1_new    = sat32(d1_old + ((d1_fit >>> loop_shift) >>> 8))
@@ -345,14 +429,23 @@ shift arithmetic:
 ``round`` is half away from zero, and the weights are exact integer divisions of integers. ``sat32``,
 ``sat20`` and ``sat16`` clamp symmetrically to +-(2^(n-1) - 1). The status word's bits 23:21 are 0, and
 its fit sequence is an 8-bit count of committed fits that wraps, this one included, so the first fit
-writes 1 (the fetch counter of committed fits saturates at 16 bits instead). The fit uses the ``TRIM_GAIN``, ``adc_delay`` and ``loop_shift`` in force at the round's end. A round ends
+writes 1 (the fetch counter of committed fits saturates at 16 bits instead). The fit uses the ``TRIM_GAIN``, ``adc_delay``, ``loop_shift`` and ``sample_rate`` in force at the round's end. A round ends
 when its chirp count reaches at least ``average_chirps``. The fit
 writes the four words of every receiver to bank not-b and then commits {valid, bank not-b} for p.
 The weights fit e(u) = a + b*u + c*u^2 by least squares over the segment centres. The sample in
 segment s has u = (2t - 255) / ``FFT_POINTS`` for sample index t, and a trim code output j cycles
 after the first corrected code (three edges after the chirp-start edge) lands on sample
-t = 0.4 * (j + 3 - ``adc_delay``), so w = u * K = 4j + c0 is an integer. The coefficients above are the
-forward differences of e along j.
+t = rho * (j + 3 - ``adc_delay``), where rho is the number of samples per ``clk_ramp`` cycle (0.4 at
+20 MSPS, 0.5 at 25 MSPS). So w = u * K = 10t - 1275 = kj + c0 with k = 10 rho, an integer at both rates.
+The coefficients above are the forward differences of e(w) = A + Bw + Cw^2 along j: v0 = e(c0),
+d1 = e(c0 + k) - e(c0) = kB + (k^2 + 2k c0) C and d2 = 2k^2 C, scaled to 2^-32 code. At k = 4 they are
+1.0's terms exactly (B >>> 6, (C * (16 + 8 c0)) >>> 16 and C >>> 11), because an arithmetic shift of
+an exact integer product is the same either way, so the 20 MSPS setting repeats 1.0 bit for bit.
+
+With 1.0's constants at 25 MSPS each update would get 0.8 of the slope and 0.64 of the curvature, and
+its centre would land about 64 ``clk_ramp`` cycles late. ``c0`` lies in -17,643..-1,263 at 20 MSPS and
+-21,735..-1,260 at 25 MSPS (``adc_delay`` up to 4,095), so it takes 16 signed bits, and every product
+above stays inside 64 bits.
 
 Bank handover, per profile. The writer writes only a bank that the ramp has released, and then
 commits it. Every chirp-start event carries the bank and applied bit that the ramp used; a round holds
@@ -601,7 +694,7 @@ Budgets
    * - ``clk_dsp`` reset recovery
      - 12.5 - 0.4 ns: synchronizer to four regional registers, then local trees
    * - ADC input
-     - 50 - 20 - 1.0 ns from the ``clk_adc`` pin
+     - 50 - 20 - 1.0 = 29 ns from the ``clk_adc`` pin at 20 MSPS, 40 - 20 - 1.0 = 19 ns at 25 MSPS
    * - trim output
      - 20 - 8 - 0.6 ns from the mean ``clk_ramp`` arrival
    * - ``ramp_*`` inputs
@@ -617,4 +710,5 @@ Budgets
        512x32 and 4 mW per 256x32 macro added to their typical-only views (estimates); R10 drops 0.077%,
        and about 0.22% if the SRAMs leaked at that corner as the kit's cells do
    * - ``clk_dsp`` stop while samples arrive
-     - 500 ns without loss
+     - 500 ns without loss at both grades; 1,430 ns at 20 MSPS and 1,140 ns at 25 MSPS in the chip
+       (FIFO depth)
