@@ -100,9 +100,19 @@ These are known weaknesses and checks that were not made. None of them fails a c
 ## Building
 
 The project needs the installed tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
-OpenSTA, KLayout with its Python module, Verilator, Python 3 with numpy and pytest, the sky130A kit
-with its SRAM macros in `$PDK_ROOT`, the flow scripts' platform in `$FLOW_HOME`, and the machine's
-`signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the block off.
+OpenSTA, KLayout, Verilator, the sky130A kit with its SRAM macros in `$PDK_ROOT`, the flow scripts'
+platform in `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off: only
+its SIGNOFF PASS signs the block off. Python 3.11 or later (`python3` on the path) runs the model, the
+vector generator and the project's scripts. It needs pytest for the model test, numpy for the view
+checks and the klayout module for the GDS merge. Install what is missing before the first `make`:
+
+```sh
+python3 -m pip install pytest numpy klayout
+python3 -c 'import pytest, numpy, klayout.db'
+```
+
+The second line must print nothing. Without pytest, `make signoff` stops at its first step, the model
+test.
 
 | Command | What it does |
 |---|---|
