@@ -265,9 +265,9 @@ module guapore_qec (
   end
 
   // ingress and FIFO write side
-  logic [4:0]                                 write_pointer_gray;
+  logic [5:0]                                 write_pointer_gray;
   logic                                       discard_request;
-  logic [4:0]                                 read_pointer_gray;
+  logic [5:0]                                 read_pointer_gray;
   logic                                       discard_done;
   logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words;
 

@@ -7,10 +7,10 @@ module qec_framer
   input  logic                                       clk_free,
   input  logic                                       rst_n,
   input  logic                                       rst_aon_n,
-  input  logic [4:0]                                 write_pointer_gray,
+  input  logic [5:0]                                 write_pointer_gray,
   input  logic                                       discard_request,
   input  logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words,
-  output logic [4:0]                                 read_pointer_gray,
+  output logic [5:0]                                 read_pointer_gray,
   output logic                                       discard_done,
   output logic                                       fifo_pending,
   output logic                                       discard_pending,
@@ -62,13 +62,13 @@ module qec_framer
   } feed_stage_t;
 
   // FIFO read side
-  logic [4:0]                 write_pointer_sync;
+  logic [5:0]                 write_pointer_sync;
   logic                       discard_request_sync;
   logic                       discard_done_q;
   logic                       discarding;
-  logic [4:0]                 read_binary_q;
-  logic [4:0]                 read_binary_next;
-  logic [4:0]                 read_gray_q;
+  logic [5:0]                 read_binary_q;
+  logic [5:0]                 read_binary_next;
+  logic [5:0]                 read_gray_q;
   logic                       words_waiting;
   logic                       accept_q;
   logic                       pop;
@@ -130,7 +130,7 @@ module qec_framer
 
   // Both synchronizers run on the free clock and the power-on reset, so that either can wake the gated
   // clock and a clk_dsp soft reset leaves them alone.
-  qec_sync #(.WIDTH(5)) u_write_pointer_sync (
+  qec_sync #(.WIDTH(6)) u_write_pointer_sync (
     .clk   (clk_free),
     .rst_n (rst_aon_n),
     .d     (write_pointer_gray),
@@ -153,7 +153,7 @@ module qec_framer
   // On a discard request the read pointer steps over every word up to the write pointer, one Gray step
   // per cycle, and the answer rises in the cycle after the last step. Only rst_n clears the pointer and
   // the answer, so a clk_dsp soft reset neither moves the pointer nor stops a discard.
-  assign read_binary_next = read_binary_q + 5'd1;
+  assign read_binary_next = read_binary_q + 6'd1;
 
   always_ff @(posedge clk or negedge rst_aon_n) begin
     if (!rst_aon_n) begin
@@ -187,7 +187,7 @@ module qec_framer
 
   always_ff @(posedge clk) begin
     if (pop)
-      word_q <= fifo_words[read_binary_q[3:0]];
+      word_q <= fifo_words[read_binary_q[4:0]];
   end
 
   // classify the word, writing nothing after a reset before the next first sample

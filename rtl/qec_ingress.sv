@@ -10,9 +10,9 @@ module qec_ingress
   input  logic [RECEIVERS-1:0][11:0]                 adc_q,
   input  logic                                       adc_valid,
   input  adc_config_t                                config_value,
-  input  logic [4:0]                                 read_pointer_gray,
+  input  logic [5:0]                                 read_pointer_gray,
   input  logic                                       discard_done,
-  output logic [4:0]                                 write_pointer_gray,
+  output logic [5:0]                                 write_pointer_gray,
   output logic                                       discard_request,
   output logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words,
   input  logic                                       stop_request,
@@ -40,10 +40,10 @@ module qec_ingress
   logic                       dropping_q;
   logic [15:0]                overflow_chirps_q;
   logic [15:0]                samples_accepted_q;
-  logic [4:0]                 write_binary_q;
-  logic [4:0]                 write_binary_next;
-  logic [4:0]                 write_gray_q;
-  logic [4:0]                 read_pointer_sync;
+  logic [5:0]                 write_binary_q;
+  logic [5:0]                 write_binary_next;
+  logic [5:0]                 write_gray_q;
+  logic [5:0]                 read_pointer_sync;
   logic                       discard_done_sync;
   logic                       discard_request_q;
   logic                       discarded_q;
@@ -116,7 +116,7 @@ module qec_ingress
   end
 
   // synchronize the read pointer and the read half's answer
-  qec_sync #(.WIDTH(5)) u_read_pointer_sync (
+  qec_sync #(.WIDTH(6)) u_read_pointer_sync (
     .clk   (clk),
     .rst_n (por_n),
     .d     (read_pointer_gray),
@@ -167,7 +167,7 @@ module qec_ingress
 
   assign take  = adc_valid & write_ready & aligned_q;
   assign first = (sample_count_q == 8'd0);
-  assign full  = (write_gray_q == {~read_pointer_sync[4:3], read_pointer_sync[2:0]});
+  assign full  = (write_gray_q == {~read_pointer_sync[5:4], read_pointer_sync[3:0]});
   assign lose  = take & full & (first | ~dropping_q);
   assign write = take & ~full & (first | ~dropping_q);
 
@@ -204,11 +204,11 @@ module qec_ingress
   // write the FIFO at the capturing edge
   always_ff @(posedge clk) begin
     if (write)
-      fifo_words[write_binary_q[3:0]] <= fifo_word;
+      fifo_words[write_binary_q[4:0]] <= fifo_word;
   end
 
   // Only rst_n clears the pointer, so a soft reset never moves it and the read half never sees a jump.
-  assign write_binary_next = write_binary_q + 5'd1;
+  assign write_binary_next = write_binary_q + 6'd1;
 
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin

@@ -9,7 +9,7 @@ package qec_pkg;
   localparam int RECEIVERS = 4;
   localparam int PROFILES = 8;
   localparam int CHIRP_SAMPLES = 256;
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 32;
   localparam int FIFO_WORD_BITS = 1 + RECEIVERS * 24;
   localparam int SCAN_CHAINS = 10;
 

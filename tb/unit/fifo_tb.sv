@@ -77,9 +77,9 @@ module fifo_tb;
   logic [RECEIVERS-1:0][11:0]                 adc_q = '0;
   logic                                       adc_valid = 1'b0;
   adc_config_t                                adc_config = '0;
-  logic [4:0]                                 write_pointer_gray;
+  logic [5:0]                                 write_pointer_gray;
   logic                                       discard_request;
-  logic [4:0]                                 read_pointer_gray;
+  logic [5:0]                                 read_pointer_gray;
   logic                                       discard_done;
   logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words;
   logic                                       fetch_request = 1'b0;
@@ -91,13 +91,13 @@ module fifo_tb;
   // Crossing wires: each change of a bit arrives after a delay of its own, up to the bounds that the
   // constraints set (10 ns on Gray pointer bits, 12.5 ns on the discard levels), so the far side can
   // sample a pointer with some bits moved and others not.
-  logic [4:0] write_pointer_far = '0;
-  logic [4:0] read_pointer_far = '0;
+  logic [5:0] write_pointer_far = '0;
+  logic [5:0] read_pointer_far = '0;
   logic       discard_request_far = 1'b0;
   logic       discard_done_far = 1'b0;
   bit         skew_on = 1'b0;
 
-  for (genvar position = 0; position < 5; position++) begin : g_pointer_wire
+  for (genvar position = 0; position < 6; position++) begin : g_pointer_wire
     always @(write_pointer_gray[position]) begin
       automatic logic value = write_pointer_gray[position];
       automatic real  delay = skew_on ? $urandom_range(10000, 0) / 1000.0 : 0.0;
@@ -384,7 +384,7 @@ module fifo_tb;
   always @(posedge clk_dsp_gated) begin
     logic [FIFO_WORD_BITS-1:0] popped;
     if (u_framer.pop) begin
-      popped = fifo_words[u_framer.read_binary_q[3:0]];
+      popped = fifo_words[u_framer.read_binary_q[4:0]];
       while (fifo_model.size() > 0 && fifo_model[0].word !== popped && fifo_model[0].generation < adc_generation) begin
         void'(fifo_model.pop_front());
         words_discarded++;
@@ -402,17 +402,17 @@ module fifo_tb;
     fifo_model.delete();
 
   // Gray pointers: each change is one step to the next code, and only rst_n clears them
-  function automatic logic [4:0] gray_next(logic [4:0] gray);
-    logic [4:0] binary;
-    binary[4] = gray[4];
-    for (int position = 3; position >= 0; position--)
+  function automatic logic [5:0] gray_next(logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int position = 4; position >= 0; position--)
       binary[position] = binary[position+1] ^ gray[position];
-    binary = binary + 5'd1;
+    binary = binary + 6'd1;
     return binary ^ (binary >> 1);
   endfunction
 
-  logic [4:0] write_gray_seen = '0;
-  logic [4:0] read_gray_seen = '0;
+  logic [5:0] write_gray_seen = '0;
+  logic [5:0] read_gray_seen = '0;
 
   always @(write_pointer_gray) begin
     if (rst_n && write_pointer_gray !== gray_next(write_gray_seen))
@@ -431,19 +431,19 @@ module fifo_tb;
     read_gray_seen  = '0;
   end
 
-  // no false full: a ready write half sees the FIFO full only if 16 words were unread at one of the last
+  // no false full: a ready write half sees the FIFO full only if 32 words were unread at one of the last
   // four clk_adc edges, which covers the read pointer's synchronizer
-  logic [4:0] read_binary_history [4];
+  logic [5:0] read_binary_history [4];
 
   always @(posedge clk_adc) begin
-    bit unread_16;
+    bit unread_all;
     if (rst_adc_n && adc_ready && u_ingress.full) begin
-      unread_16 = (5'(u_ingress.write_binary_q - u_framer.read_binary_q) == 5'd16);
+      unread_all = (6'(u_ingress.write_binary_q - u_framer.read_binary_q) == 6'd32);
       foreach (read_binary_history[edge_index])
-        if (5'(u_ingress.write_binary_q - read_binary_history[edge_index]) == 5'd16)
-          unread_16 = 1'b1;
-      if (!unread_16)
-        fail("the write half saw the FIFO full with fewer than 16 words unread");
+        if (6'(u_ingress.write_binary_q - read_binary_history[edge_index]) == 6'd32)
+          unread_all = 1'b1;
+      if (!unread_all)
+        fail("the write half saw the FIFO full with fewer than 32 words unread");
     end
     for (int edge_index = 3; edge_index > 0; edge_index--)
       read_binary_history[edge_index] = read_binary_history[edge_index-1];
@@ -452,7 +452,7 @@ module fifo_tb;
 
   // Time the write half's return after each clk_adc reset. With clk_dsp running from the reset's end
   // it must be ready by READY_EDGES clk_adc edges after that end.
-  localparam int READY_EDGES = 8;
+  localparam int READY_EDGES = 12;
 
   int ready_edges = -1;
   int ready_edges_max = 0;
@@ -693,7 +693,7 @@ module fifo_tb;
 
   // Reset clk_adc once, with its bit high for 60 to 400 ns. Half the time clk_dsp stops for 50 to 900 ns
   // and the reset starts inside that stop, so the FIFO holds words that the read half has not popped,
-  // up to all 16 of them.
+  // up to all 32 of them.
   int unsigned trials = 40;
   int          adc_resets_seen = 0;
 
