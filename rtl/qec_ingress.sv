@@ -28,6 +28,8 @@ module qec_ingress
   logic [CHANNELS-1:0][11:0]  channel_sample;
   logic [CHANNELS-1:0][11:0]  channel_output;
   logic [CHANNELS-1:0][11:0]  dc_levels;
+  logic                       dc_pending_q;
+  logic [3:0]                 dc_shift_q;
   logic                       take;
   logic                       first;
   logic                       full;
@@ -60,10 +62,25 @@ module qec_ingress
     assign channel_sample[2*receiver+1] = adc_q[receiver];
   end
 
+  // Apply each estimate step one edge after its sample, from registered copies of the sample and the
+  // shift. The pins then reach only the subtraction, the saturation and the FIFO storage, while the
+  // estimate in force still includes every sample taken before the current one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_pending_q <= 1'b0;
+      dc_shift_q   <= '0;
+    end else begin
+      dc_pending_q <= take & config_value.dc_enable;
+      dc_shift_q   <= config_value.dc_shift;
+    end
+  end
+
   // remove DC between the pins and the FIFO storage
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_dc
     logic signed [11:0] sample;
+    logic signed [11:0] sample_q;
     logic signed [19:0] dc_acc_q;
+    logic signed [19:0] dc_acc_now;
     logic signed [11:0] dc_level;
     logic signed [12:0] corrected;
     logic signed [19:0] scaled;
@@ -72,8 +89,30 @@ module qec_ingress
     logic signed [21:0] dc_next;
     logic        [11:0] output_value;
 
-    assign sample   = channel_sample[channel];
-    assign dc_level = dc_acc_q[19:8];
+    assign sample = channel_sample[channel];
+
+    // keep the last sample for the deferred step
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        sample_q <= '0;
+      else
+        sample_q <= sample;
+    end
+
+    // move the estimate toward the last sample by 2^-dc_shift
+    assign scaled     = {sample_q, 8'h00};
+    assign difference = 21'(scaled) - 21'(dc_acc_q);
+    assign step       = difference >>> dc_shift_q;
+    assign dc_next    = 22'(dc_acc_q) + 22'(step);
+    assign dc_acc_now = dc_pending_q ? dc_next[19:0] : dc_acc_q;
+    assign dc_level   = dc_acc_now[19:8];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        dc_acc_q <= '0;
+      else
+        dc_acc_q <= dc_acc_now;
+    end
 
     // subtract the integer part of the estimate and saturate
     assign corrected = 13'(sample) - 13'(dc_level);
@@ -90,21 +129,7 @@ module qec_ingress
     end
 
     assign channel_output[channel] = output_value;
-
-    // move the estimate toward the sample by 2^-dc_shift
-    assign scaled     = {sample, 8'h00};
-    assign difference = 21'(scaled) - 21'(dc_acc_q);
-    assign step       = difference >>> config_value.dc_shift;
-    assign dc_next    = 22'(dc_acc_q) + 22'(step);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        dc_acc_q <= '0;
-      else if (take & config_value.dc_enable)
-        dc_acc_q <= dc_next[19:0];
-    end
-
-    assign dc_levels[channel] = dc_level;
+    assign dc_levels[channel]      = dc_level;
   end
 
   // pack the first flag, then I and Q of receivers 3 to 0
@@ -201,9 +226,11 @@ module qec_ingress
     end
   end
 
-  // write the FIFO at the capturing edge
+  // Write the slot at the write pointer at every edge while the FIFO is not full, taken sample or not,
+  // so that adc_valid and the take logic never reach the storage enables. The read half cannot see that
+  // slot until the pointer moves, and the pointer moves only for a taken sample that is not dropped.
   always_ff @(posedge clk) begin
-    if (write)
+    if (!full)
       fifo_words[write_binary_q[4:0]] <= fifo_word;
   end
 
