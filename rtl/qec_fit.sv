@@ -122,7 +122,8 @@ module qec_fit
   logic [13:0]            job_reciprocal;
   logic [15:0]            job_trim_gain;
   logic [1:0]             job_loop_shift;
-  logic [12:0]            job_origin_field;
+  logic                   job_sample_rate;
+  logic [11:0]            origin_delay;
   logic signed [15:0]     origin_value;
   logic signed [15:0]     job_origin;
   logic                   job_skip;
@@ -132,9 +133,16 @@ module qec_fit
   assign round_start = round_done & (!fit_active | finish);
   assign round_collision = round_done & fit_active & !finish;
 
-  // c0 = -4 * adc_delay - 1263 lies in -17643..-1263, so only bits 14:2 are stored
-  assign origin_value = -16'sd1263 - $signed({2'b00, config_value.adc_delay[round_profile], 2'b00});
-  assign job_origin = $signed({1'b1, job_origin_field, 2'b01});
+  // c0 = -4 * adc_delay - 1263 at 20 MSPS, -5 * adc_delay - 1260 at 25 MSPS, -21735..-1260
+  assign origin_delay = config_value.adc_delay[round_profile];
+
+  always_comb begin
+    if (config_value.sample_rate) begin
+      origin_value = -16'sd1260 - $signed({2'b00, origin_delay, 2'b00}) - $signed({4'b0000, origin_delay});
+    end else begin
+      origin_value = -16'sd1263 - $signed({2'b00, origin_delay, 2'b00});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,7 +180,8 @@ module qec_fit
       job_reciprocal <= reciprocal[round_chirps];
       job_trim_gain <= config_value.trim_gain;
       job_loop_shift <= config_value.loop_shift;
-      job_origin_field <= origin_value[14:2];
+      job_sample_rate <= config_value.sample_rate;
+      job_origin <= origin_value;
     end
   end
 
@@ -409,15 +418,20 @@ module qec_fit
 
   // finalization steps, counted from the copy of the sums
   //   7, 8    issue C * c0                       10, 11  d1_work = C * c0
-  //   15, 16  issue (d1_work >>> 8) * c0         17      d1_work = (8 d1_work + 16 C) >>> 16
-  //   18, 19  v0_work += that product >>> 8      20      d1_work += B >>> 6, giving d1_fit
+  //   15, 16  issue (d1_work >>> 8) * c0         17      d1_work = (2k d1_work + k^2 C) >>> 16
+  //   18, 19  v0_work += that product >>> 8      20      d1_work += (k B) >>> 8, giving d1_fit
   //   23, 24  issue B * c0                       26, 27  v0_work += (B * c0) >>> 8, giving v0_fit
-  //   28..30  read the old words                 31..33  add the scaled fits to them
+  //   28..30  read the old words                 31..33  add the scaled fits to them, d2_fit = (2k^2 C) >>> 16
   //   32..35  write words 0 to 3                 36      commit after the last receiver
+  // The step k is 4 at 20 MSPS and 5 at 25 MSPS. The k = 4 multiples are always formed, and the job's
+  // rate adds the difference to the k = 5 multiples (2 C c0 + 9 C, B and 18 C).
   // A wide factor x + y * 2^24 goes through the multiplier as its unsigned low 24 bits x and its signed
   // high part y. The shifted partial products add up exactly, because (x + y * 2^24) >>> 8 is
   // (x >>> 8) + y * 2^16.
   logic signed [59:0]   d1_scaled;
+  logic signed [59:0]   d1_rate_terms;
+  logic signed [45:0]   b_scaled;
+  logic signed [46:0]   c_scaled;
   logic signed [43:0]   final_sum;
   logic signed [43:0]   update;
   logic signed [31:0]   old_word;
@@ -429,7 +443,12 @@ module qec_fit
 
   assign final_issue_low = final_active & ((final_step == 6'd7) | (final_step == 6'd15) | (final_step == 6'd23));
   assign final_issue_high = final_active & ((final_step == 6'd8) | (final_step == 6'd16) | (final_step == 6'd24));
-  assign d1_scaled = (60'(d1_work) <<< 3) + (60'(final_c) <<< 4);
+
+  // scale C c0, C and B by the step
+  assign d1_rate_terms = job_sample_rate ? (60'(d1_work) <<< 1) + (60'(final_c) <<< 3) + 60'(final_c) : 60'sd0;
+  assign d1_scaled = (60'(d1_work) <<< 3) + (60'(final_c) <<< 4) + d1_rate_terms;
+  assign b_scaled = (46'(final_b) <<< 2) + (job_sample_rate ? 46'(final_b) : 46'sd0);
+  assign c_scaled = (47'(final_c) <<< 5) + (job_sample_rate ? (47'(final_c) <<< 4) + (47'(final_c) <<< 1) : 47'sd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -465,7 +484,7 @@ module qec_fit
         6'd17: d1_work <= 56'(d1_scaled >>> 16);
         6'd18: v0_work <= v0_work + 56'(product >>> 8);
         6'd19: v0_work <= v0_work + (56'(product) <<< 16);
-        6'd20: d1_work <= d1_work + 56'(final_b >>> 6);
+        6'd20: d1_work <= d1_work + 56'(b_scaled >>> 8);
         6'd26: v0_work <= v0_work + 56'(product >>> 8);
         6'd27: v0_work <= v0_work + (56'(product) <<< 16);
         default: ;
@@ -480,7 +499,7 @@ module qec_fit
     case (final_step)
       6'd31: update = 44'(v0_work >>> (5'd12 + 5'(job_loop_shift)));
       6'd32: update = 44'(d1_work >>> (5'd8 + 5'(job_loop_shift)));
-      default: update = 44'(final_c >>> (5'd11 + 5'(job_loop_shift)));
+      default: update = 44'(c_scaled >>> (5'd16 + 5'(job_loop_shift)));
     endcase
   end
 
@@ -585,7 +604,7 @@ module qec_fit
       12'h103: fetch_value = {16'd0, commit_value.bank, commit_value.valid};
       12'h104: fetch_value = {16'd0, fits_skipped};
       12'h105: fetch_value = {16'd0, chirp_cycles};
-      12'h106: fetch_value = {12'd0, config_value.loop_shift, config_value.average_chirps, config_value.tone_bin, 6'd0, config_value.gate_enable, config_value.measure_enable};
+      12'h106: fetch_value = {11'd0, config_value.sample_rate, config_value.loop_shift, config_value.average_chirps, config_value.tone_bin, 6'd0, config_value.gate_enable, config_value.measure_enable};
       12'h107: fetch_value = {16'd0, config_value.trim_gain};
       12'h110: fetch_value = {20'd0, config_value.adc_delay[0]};
       12'h111: fetch_value = {20'd0, config_value.adc_delay[1]};

@@ -30,6 +30,7 @@ package qec_pkg;
     logic [4:0]        tone_bin;
     logic [4:0]        average_chirps;
     logic [1:0]        loop_shift;
+    logic              sample_rate;
     logic [15:0]       trim_gain;
     logic [7:0][11:0]  adc_delay;
   } dsp_config_t;

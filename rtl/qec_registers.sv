@@ -45,14 +45,14 @@ module qec_registers
   localparam logic [15:0] ADDRESS_FETCH_TIMEOUT = 16'h008;
   localparam logic [12:0] PROFILE_BLOCK = 13'h002;
 
-  localparam logic [19:0] CONTROL_RESET = 20'h1018A;
+  localparam logic [20:0] CONTROL_RESET = 21'h1018A;
   localparam logic [15:0] TRIM_GAIN_RESET = 16'd1146;
   localparam logic [15:0] FETCH_TIMEOUT_RESET = 16'd1000;
   localparam logic [11:0] ADC_DELAY_RESET = 12'h064;
   localparam logic [11:0] RAMP_LENGTH_RESET = 12'h320;
   localparam int TONE_BIN_MAX = FFT_POINTS / 2 - 1;
 
-  logic [19:0]                control_q;
+  logic [20:0]                control_q;
   logic [15:0]                trim_gain_q;
   logic [2:0]                 soft_reset_q;
   logic [2:0]                 stop_request_q;
@@ -108,7 +108,7 @@ module qec_registers
     end else begin
       case (access_address)
         ADDRESS_ID:            current_value = RING_ID_VALUE;
-        ADDRESS_CONTROL:       current_value = {12'd0, control_q};
+        ADDRESS_CONTROL:       current_value = {11'd0, control_q};
         ADDRESS_TRIM_GAIN:     current_value = {16'd0, trim_gain_q};
         ADDRESS_SOFT_RESET:    current_value = {29'd0, soft_reset_q};
         ADDRESS_STOP_REQUEST:  current_value = {29'd0, stop_request_q};
@@ -128,7 +128,7 @@ module qec_registers
       written_value = {4'd0, access_data[27:16], 4'd0, access_data[11:0]};
     end else begin
       case (access_address)
-        ADDRESS_CONTROL:       written_value = {12'd0, access_data[19:0]};
+        ADDRESS_CONTROL:       written_value = {11'd0, access_data[20:0]};
         ADDRESS_TRIM_GAIN:     written_value = {16'd0, access_data[15:0]};
         ADDRESS_SOFT_RESET:    written_value = {29'd0, access_data[2:0]};
         ADDRESS_STOP_REQUEST:  written_value = {29'd0, access_data[2:0]};
@@ -182,7 +182,7 @@ module qec_registers
       fetch_timeout_q <= FETCH_TIMEOUT_RESET;
     end else if (write_accepted) begin
       case (access_address)
-        ADDRESS_CONTROL:       control_q <= access_data[19:0];
+        ADDRESS_CONTROL:       control_q <= access_data[20:0];
         ADDRESS_TRIM_GAIN:     trim_gain_q <= access_data[15:0];
         ADDRESS_SOFT_RESET:    soft_reset_q <= access_data[2:0];
         ADDRESS_STOP_REQUEST:  stop_request_q <= access_data[2:0];
@@ -211,6 +211,7 @@ module qec_registers
   assign dsp_config.tone_bin = control_q[12:8];
   assign dsp_config.average_chirps = control_q[17:13];
   assign dsp_config.loop_shift = control_q[19:18];
+  assign dsp_config.sample_rate = control_q[20];
   assign dsp_config.trim_gain = trim_gain_q;
   assign dsp_config.adc_delay = adc_delay_q;
   assign adc_config.dc_enable = control_q[3];

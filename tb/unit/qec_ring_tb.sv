@@ -39,7 +39,7 @@ module qec_ring_tb;
   logic        last_in_taken;
 
   // model of the plain registers
-  logic [19:0]                model_control;
+  logic [20:0]                model_control;
   logic [15:0]                model_trim_gain;
   logic [2:0]                 model_soft_reset;
   logic [2:0]                 model_stop_request;
@@ -199,7 +199,7 @@ module qec_ring_tb;
     end
     case (address)
       16'h000: return RING_ID_VALUE;
-      16'h001: return {12'd0, model_control};
+      16'h001: return {11'd0, model_control};
       16'h002: return {16'd0, model_trim_gain};
       16'h003: return {29'd0, model_soft_reset};
       16'h004: return {29'd0, model_stop_request};
@@ -234,7 +234,7 @@ module qec_ring_tb;
         if (data[12:8] < 1 || data[12:8] > FFT_POINTS / 2 - 1 || data[17:13] < 8 || data[17:13] > 16) begin
           return 1'b0;
         end
-        model_control = data[19:0];
+        model_control = data[20:0];
       end
       16'h002: model_trim_gain = data[15:0];
       16'h003: model_soft_reset = data[2:0];
@@ -246,7 +246,7 @@ module qec_ring_tb;
   endfunction
 
   function automatic void model_reset();
-    model_control = 20'h1018A;
+    model_control = 21'h1018A;
     model_trim_gain = 16'd1146;
     model_soft_reset = '0;
     model_stop_request = '0;
@@ -475,7 +475,7 @@ module qec_ring_tb;
     $display("register writes");
     expected_value = {12'hFFF, 2'd2, 5'd12, 5'd3, 8'hF5};
     void'(model_write(16'h001, expected_value));
-    write_check(16'h001, expected_value, {12'd0, expected_value[19:0]}, "CONTROL write");
+    write_check(16'h001, expected_value, {11'd0, expected_value[20:0]}, "CONTROL write");
     check_outputs("after CONTROL write");
     void'(model_write(16'h002, 32'hABCD_0123));
     write_check(16'h002, 32'hABCD_0123, 32'h0000_0123, "TRIM_GAIN write");
@@ -507,7 +507,7 @@ module qec_ring_tb;
       good_values[2] = {12'd0, 2'd2, 5'd12, 5'd4, 8'h00};
       good_values[3] = 32'h0001018A;
       foreach (bad_values[index]) begin
-        expected_value = {12'd0, model_control};
+        expected_value = {11'd0, model_control};
         if (model_write(16'h001, bad_values[index])) begin
           fail("model took a bad CONTROL value");
         end
