@@ -310,7 +310,7 @@ module qec_fit
   logic signed [55:0]     v0_work;
   logic signed [55:0]     d1_work;
   logic signed [42:0]     final_b;
-  logic signed [40:0]     final_c;
+  logic signed [45:0]     final_c;
   logic signed [20:0]     final_g;
 
   always_comb begin
@@ -417,21 +417,23 @@ module qec_fit
   end
 
   // finalization steps, counted from the copy of the sums
-  //   7, 8    issue C * c0                       10, 11  d1_work = C * c0
-  //   15, 16  issue (d1_work >>> 8) * c0         17      d1_work = (2k d1_work + k^2 C) >>> 16
-  //   18, 19  v0_work += that product >>> 8      20      d1_work += (k B) >>> 8, giving d1_fit
-  //   23, 24  issue B * c0                       26, 27  v0_work += (B * c0) >>> 8, giving v0_fit
-  //   28..30  read the old words                 31..33  add the scaled fits to them, d2_fit = (2k^2 C) >>> 16
-  //   32..35  write words 0 to 3                 36      commit after the last receiver
+  //   7, 8    issue C * c0                       9       final_c = k^2 C
+  //   10, 11  d1_work = C * c0                   17      d1_work = (2k d1_work + final_c) >>> 16
+  //   15, 16  issue (d1_work >>> 8) * c0         20      d1_work += (k B) >>> 8, giving d1_fit
+  //   18, 19  v0_work += that product >>> 8      26, 27  v0_work += (B * c0) >>> 8, giving v0_fit
+  //   23, 24  issue B * c0                       31..33  add the scaled fits to the old words
+  //   28..30  read the old words                 36      commit after the last receiver
+  //   32..35  write words 0 to 3
   // The step k is 4 at 20 MSPS and 5 at 25 MSPS. The k = 4 multiples are always formed, and the job's
-  // rate adds the difference to the k = 5 multiples (2 C c0 + 9 C, B and 18 C).
+  // rate adds what the k = 5 ones need on top (2 C c0, 9 C and B). C is scaled in place once its
+  // product with c0 has been issued, which keeps the adder off the path into the update, and then
+  // d2_fit = (2 k^2 C) >>> 16 is final_c >>> 15.
   // A wide factor x + y * 2^24 goes through the multiplier as its unsigned low 24 bits x and its signed
   // high part y. The shifted partial products add up exactly, because (x + y * 2^24) >>> 8 is
   // (x >>> 8) + y * 2^16.
   logic signed [59:0]   d1_scaled;
-  logic signed [59:0]   d1_rate_terms;
+  logic signed [45:0]   c_squared;
   logic signed [45:0]   b_scaled;
-  logic signed [46:0]   c_scaled;
   logic signed [43:0]   final_sum;
   logic signed [43:0]   update;
   logic signed [31:0]   old_word;
@@ -444,11 +446,10 @@ module qec_fit
   assign final_issue_low = final_active & ((final_step == 6'd7) | (final_step == 6'd15) | (final_step == 6'd23));
   assign final_issue_high = final_active & ((final_step == 6'd8) | (final_step == 6'd16) | (final_step == 6'd24));
 
-  // scale C c0, C and B by the step
-  assign d1_rate_terms = job_sample_rate ? (60'(d1_work) <<< 1) + (60'(final_c) <<< 3) + 60'(final_c) : 60'sd0;
-  assign d1_scaled = (60'(d1_work) <<< 3) + (60'(final_c) <<< 4) + d1_rate_terms;
+  // scale C, C c0 and B by the step
+  assign c_squared = (final_c <<< 4) + (job_sample_rate ? (final_c <<< 3) + final_c : 46'sd0);
+  assign d1_scaled = (60'(d1_work) <<< 3) + (job_sample_rate ? 60'(d1_work) <<< 1 : 60'sd0) + 60'(final_c);
   assign b_scaled = (46'(final_b) <<< 2) + (job_sample_rate ? 46'(final_b) : 46'sd0);
-  assign c_scaled = (47'(final_c) <<< 5) + (job_sample_rate ? (47'(final_c) <<< 4) + (47'(final_c) <<< 1) : 47'sd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -475,10 +476,11 @@ module qec_fit
     if (receiver_complete) begin
       v0_work <= 56'(sum_a);
       final_b <= sum_b;
-      final_c <= sum_c;
+      final_c <= 46'(sum_c);
       final_g <= sum_g;
     end else if (final_active) begin
       case (final_step)
+        6'd9: final_c <= c_squared;
         6'd10: d1_work <= 56'(product);
         6'd11: d1_work <= d1_work + (56'(product) <<< 24);
         6'd17: d1_work <= 56'(d1_scaled >>> 16);
@@ -499,7 +501,7 @@ module qec_fit
     case (final_step)
       6'd31: update = 44'(v0_work >>> (5'd12 + 5'(job_loop_shift)));
       6'd32: update = 44'(d1_work >>> (5'd8 + 5'(job_loop_shift)));
-      default: update = 44'(c_scaled >>> (5'd16 + 5'(job_loop_shift)));
+      default: update = 44'(final_c >>> (5'd15 + 5'(job_loop_shift)));
     endcase
   end
 
