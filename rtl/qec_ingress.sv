@@ -91,7 +91,7 @@ module qec_ingress
 
     assign sample = channel_sample[channel];
 
-    // keep the last sample for the deferred step
+    // Keep the last sample for the deferred step. It feeds only the estimate, never the FIFO.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         sample_q <= '0;
