@@ -4,6 +4,12 @@
 # pointer says they are stable
 set crossing_data {*held* *mem* *fifo_words*}
 
+# Gray pointer bound
+# Each pointer bit is held to 80% of the clk_dsp period, so that it arrives within one clk_dsp
+# cycle of its launch. Shift keeps 10 ns, the bound at the sign-off rate, so that its constraints
+# stay the same at every setting.
+set gray_bound [expr {$mode eq "func" ? 0.8 * [get_property [get_clocks clk_dsp] period] : 10.0}]
+
 # synchronizer first stages
 set first_stages {}
 foreach cell [get_cells -hierarchical *stage0_q*] {
@@ -31,10 +37,10 @@ dict for {instance cells} $first_stages {
   dict for {clock launch} $sources {
     set bound [fastest_period [concat $destination $clock]]
     if {[lsearch -glob [lmap source $launch { get_full_name $source }] *gray*] >= 0} {
-      set bound 10.0
+      set bound $gray_bound
     }
-    # Paths into a first stage cross clocks. Gray pointer bits are held to 10 ns so that they
-    # arrive within one launch period, other bits to the faster clock's period.
+    # Paths into a first stage cross clocks. Gray pointer bits get their own bound, other bits the
+    # faster clock's period.
     set_max_delay $bound -ignore_clock_latency -from $launch -to $pins
     # A synchronizer has no hold relation with the clock that launches into it.
     set_false_path -hold -from $launch -to $pins

@@ -3,8 +3,14 @@
 set mode func
 
 # clocks
-create_clock -name clk_dsp -period 12.5 [get_ports clk_dsp]
-create_clock -name clk_adc -period 50.0 [get_ports clk_adc]
+# CLK_DSP_PERIOD in the environment sets the clk_dsp period in ns: 12.5 (20 MSPS) unless given,
+# 10.0 for 25 MSPS. clk_adc always runs at a quarter of the clk_dsp rate. Sign-off reads the default.
+set dsp_period 12.5
+if {[info exists ::env(CLK_DSP_PERIOD)] && $::env(CLK_DSP_PERIOD) ne ""} {
+  set dsp_period $::env(CLK_DSP_PERIOD)
+}
+create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
+create_clock -name clk_adc -period [expr {4 * $dsp_period}] [get_ports clk_adc]
 create_clock -name clk_ramp -period 20.0 [get_ports clk_ramp]
 create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
 
