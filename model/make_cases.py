@@ -70,7 +70,7 @@ def chirp_rows(rng, errors, control, profile, theta, codes, trim_gain, sigma=NOI
     rows = []
     for t in range(qm.SAMPLES_PER_CHIRP):
         angle = 2.0 * math.pi * control.tone_bin * t / POINTS + theta
-        code = qm.code_in_force(codes, t, profile.adc_delay)
+        code = qm.code_in_force(codes, t, profile.adc_delay, control.sample_rate)
         row = []
         for receiver, error in enumerate(errors):
             correction = (code[receiver] - qm.NEUTRAL_CODE) / trim_gain

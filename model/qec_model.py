@@ -1,6 +1,7 @@
 # Guapore-QEC reference model
 
 import math
+from fractions import Fraction
 
 SAMPLES_PER_CHIRP = 256
 RECEIVERS = 4
@@ -11,6 +12,8 @@ FFT_SIZES = (8, 16, 32)
 RESET_CONTROL = 0x0001018A
 RESET_TRIM_GAIN = 1146
 RESET_PROFILE = 0x03200064
+RAMP_CLOCK_HZ = 50_000_000
+SAMPLE_RATES_HZ = (20_000_000, 25_000_000)
 
 
 # Integer arithmetic
@@ -60,6 +63,10 @@ def round_real_half_away(value):
     return quotient if value >= 0 else -quotient
 
 
+def round_half_away_fraction(value):
+    return round_half_away(value.numerator, value.denominator)
+
+
 def divide_toward_zero(numerator, denominator):
     quotient = abs(numerator) // abs(denominator)
     return quotient if (numerator >= 0) == (denominator > 0) else -quotient
@@ -82,10 +89,11 @@ class Control:
         self.tone_bin = (word >> 8) & 0x1F
         self.average_chirps = (word >> 13) & 0x1F
         self.loop_shift = (word >> 18) & 0x3
+        self.sample_rate = (word >> 20) & 1
 
     @staticmethod
     def pack(measure_enable=1, gate_enable=1, ramp_enable=0, dc_enable=1, dc_shift=8,
-             tone_bin=1, average_chirps=8, loop_shift=0):
+             tone_bin=1, average_chirps=8, loop_shift=0, sample_rate=0):
         return (measure_enable
                 | gate_enable << 1
                 | ramp_enable << 2
@@ -93,7 +101,8 @@ class Control:
                 | dc_shift << 4
                 | tone_bin << 8
                 | average_chirps << 13
-                | loop_shift << 18)
+                | loop_shift << 18
+                | sample_rate << 20)
 
     def valid(self, points):
         return 1 <= self.tone_bin <= points // 2 - 1 and 8 <= self.average_chirps <= 16
@@ -108,6 +117,26 @@ class Profile:
     @staticmethod
     def pack(adc_delay, ramp_length):
         return (ramp_length & 0xFFF) << 16 | (adc_delay & 0xFFF)
+
+
+# Sample rate
+
+def adc_rate(sample_rate):
+    return SAMPLE_RATES_HZ[sample_rate]
+
+
+# samples per clk_ramp cycle, 2/5 or 1/2
+def samples_per_ramp_cycle(sample_rate):
+    return Fraction(adc_rate(sample_rate), RAMP_CLOCK_HZ)
+
+
+def loopback_tone(tone_bin, points, sample_rate):
+    return Fraction(tone_bin * adc_rate(sample_rate), points)
+
+
+# w = u * K moves by this integer step per trim code
+def ramp_step(sample_rate):
+    return 4 if sample_rate == 0 else 5
 
 
 # DC removal, one channel
@@ -343,12 +372,13 @@ def fit_weights(points):
     return weight_a, weight_b, weight_c
 
 
-def time_origin(adc_delay):
-    return -4 * adc_delay - 1263
+def time_origin(adc_delay, sample_rate=0):
+    step = ramp_step(sample_rate)
+    return check_width(step * (3 - adc_delay) - 1275, 16, "c0")
 
 
 def fit_receiver(phase_sums, gain_sums, chirps, trim_gain, adc_delay, loop_shift, old_words,
-                 points, sequence):
+                 points, sequence, sample_rate=0):
     segments = SAMPLES_PER_CHIRP // points
     weight_a, weight_b, weight_c = fit_weights(points)
     recip = reciprocal(chirps)
@@ -365,13 +395,15 @@ def fit_receiver(phase_sums, gain_sums, chirps, trim_gain, adc_delay, loop_shift
     coef_c = check64(sum(weight_c[s] * errors[s] for s in range(segments)), "C")
 
     # move to ramp time
-    c0 = time_origin(adc_delay)
+    step = ramp_step(sample_rate)
+    c0 = time_origin(adc_delay, sample_rate)
     b_term = check64(coef_b * c0, "B*c0") >> 8
     c_term = check64(check64(coef_c * c0, "C*c0") >> 8, "C*c0 shifted")
     c_term = check64(c_term * c0, "C*c0*c0") >> 8
     v0_fit = check64(coef_a + b_term + c_term, "v0_fit")
-    d1_fit = check64((coef_b >> 6) + (check64(coef_c * (16 + 8 * c0), "C*(16+8c0)") >> 16), "d1_fit")
-    d2_fit = coef_c >> 11
+    d1_fit = check64((check64(step * coef_b, "k*B") >> 8)
+                     + (check64(coef_c * (step * step + 2 * step * c0), "C*(k^2+2k c0)") >> 16), "d1_fit")
+    d2_fit = check64(2 * step * step * coef_c, "2k^2 C") >> 16
 
     # update the words the round ran with
     v0_old, d1_old, d2_old = old_words
@@ -506,7 +538,7 @@ class Block:
             receiver_words, detail = fit_receiver(
                 phase_sums[receiver], gain_sums[receiver], done.count, self.trim_gain,
                 self.profiles[profile].adc_delay, self.control.loop_shift, old, self.points,
-                self.fits_committed)
+                self.fits_committed, self.control.sample_rate)
             self.table[target][profile][receiver] = receiver_words
             words.append(receiver_words)
             details.append(detail)
@@ -517,8 +549,9 @@ class Block:
         return result
 
 
-def code_in_force(codes, t, adc_delay):
-    j = round_real_half_away(2.5 * t + adc_delay - 3)
+# code j is in force at sample t = rho * (j + 3 - adc_delay)
+def code_in_force(codes, t, adc_delay, sample_rate=0):
+    j = round_half_away_fraction(t / samples_per_ramp_cycle(sample_rate) + adc_delay - 3)
     if j < 0:
         return (NEUTRAL_CODE,) * RECEIVERS
     return codes[min(j, len(codes) - 1)]

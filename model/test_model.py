@@ -139,8 +139,9 @@ def test_weights_reproduce_polynomial():
     assert abs(sum(w * u * u for w, u in zip(weight_c, positions)) - (1 << 40) / 6400) <= 16 * 225
 
 
-@pytest.mark.parametrize("adc_delay", [60, 100, 400])
-def test_fit_known_quadratic(adc_delay):
+@pytest.mark.parametrize("sample_rate,adc_delay",
+                         [(0, 60), (0, 100), (0, 400), (1, 0), (1, 100), (1, 400), (1, 4095)])
+def test_fit_known_quadratic(sample_rate, adc_delay):
     points = 16
     chirps = 16
     a, b, c = 3000, -40, 3
@@ -149,11 +150,13 @@ def test_fit_known_quadratic(adc_delay):
     errors = [a + b * (2 * s - 15) + c * (2 * s - 15) ** 2 for s in range(16)]
     phase_sums = [chirps * e for e in errors]
     words, detail = qm.fit_receiver(phase_sums, [0] * 16, chirps, 256, adc_delay, 0, [0, 0, 0],
-                                    points, 1)
+                                    points, 1, sample_rate)
     assert detail["errors"] == errors
 
+    # sample t = rho * (j + 3 - adc_delay) sits at u = (2t - 255) / FFT_POINTS
     def polynomial(j):
-        u = Fraction(4 * j + qm.time_origin(adc_delay), 5 * points)
+        t = qm.samples_per_ramp_cycle(sample_rate) * (j + 3 - adc_delay)
+        u = (2 * t - 255) / points
         return (a + b * u + c * u * u) / 256
 
     v0 = qm.to_signed(words[0]) / 2 ** 20
@@ -165,6 +168,66 @@ def test_fit_known_quadratic(adc_delay):
     assert abs(v0 - polynomial(0)) < 1e-3
     assert abs(d1 - expected_d1) < 1e-6
     assert abs(d2 - expected_d2) < 1e-3 * abs(expected_d2)
+
+
+# 1.0's fit at 20 MSPS, as the release specified it
+def release_1_0_fit(coef_a, coef_b, coef_c, adc_delay):
+    c0 = -4 * adc_delay - 1263
+    v0_fit = coef_a + ((coef_b * c0) >> 8) + ((((coef_c * c0) >> 8) * c0) >> 8)
+    d1_fit = (coef_b >> 6) + ((coef_c * (16 + 8 * c0)) >> 16)
+    d2_fit = coef_c >> 11
+    return v0_fit, d1_fit, d2_fit
+
+
+def test_fit_at_20_msps_is_release_1_0():
+    rng = random.Random(11)
+    for trial in range(300):
+        adc_delay = rng.choice((0, 4095, rng.randrange(4096)))
+        chirps = rng.randint(8, 16)
+        limit = rng.choice((100, 32767)) * chirps
+        phase_sums = [rng.randint(-limit, limit) for _ in range(16)]
+        trim_gain = rng.choice((1, 1146, 65535, rng.randrange(65536)))
+        loop_shift = rng.randrange(4)
+        old = [rng.randint(-(1 << 31) + 1, (1 << 31) - 1) for _ in range(3)]
+        words, detail = qm.fit_receiver(phase_sums, [0] * 16, chirps, trim_gain, adc_delay, loop_shift,
+                                        old, 16, 1)
+        assert detail["c0"] == -4 * adc_delay - 1263
+        expected = release_1_0_fit(detail["A"], detail["B"], detail["C"], adc_delay)
+        assert (detail["v0_fit"], detail["d1_fit"], detail["d2_fit"]) == expected, trial
+
+
+@pytest.mark.parametrize("sample_rate", [0, 1])
+def test_time_origin_is_sample_position(sample_rate):
+    step = qm.ramp_step(sample_rate)
+    rho = qm.samples_per_ramp_cycle(sample_rate)
+    assert step == 10 * rho
+    for adc_delay in (0, 1, 100, 2047, 4095):
+        c0 = qm.time_origin(adc_delay, sample_rate)
+        for j in (0, 1, 7, 800, 4095):
+            t = rho * (j + 3 - adc_delay)
+            assert (2 * t - 255) * 5 == step * j + c0
+    low = qm.time_origin(4095, sample_rate)
+    high = qm.time_origin(0, sample_rate)
+    print(f"sample_rate {sample_rate}: k = {step}, c0 from {low} to {high}")
+    assert (low, high) == ((-17643, -1263), (-21735, -1260))[sample_rate]
+
+
+def test_loopback_tone_on_bin_centre():
+    for tone_bin in range(1, 8):
+        assert qm.loopback_tone(tone_bin, 16, 0) == 1_250_000 * tone_bin
+        assert qm.loopback_tone(tone_bin, 16, 1) == Fraction(3_125_000, 2) * tone_bin
+        for sample_rate in (0, 1):
+            for points in (16, 32):
+                tone = qm.loopback_tone(tone_bin, points, sample_rate)
+                assert tone / qm.adc_rate(sample_rate) == Fraction(tone_bin, points)
+
+
+def test_control_sample_rate():
+    assert qm.Control(qm.RESET_CONTROL).sample_rate == 0
+    assert qm.Control.pack(sample_rate=0) == 0x0001018B
+    assert qm.Control.pack(sample_rate=1) == 0x0011018B
+    assert qm.Control(0x0011018B).sample_rate == 1
+    assert qm.Control(0x0011018B).loop_shift == 0
 
 
 def test_fit_update_and_loop_shift():
@@ -312,3 +375,168 @@ def test_cases_are_current(tmp_path):
     assert names
     for name in names:
         assert filecmp.cmp(os.path.join(tmp_path, name), os.path.join(committed, name), shallow=False), name
+
+
+# 25 MSPS against a phase error in ramp time
+
+# The receiver's phase error as a function of clk_ramp cycles tau after the chirp-start edge, centred
+# on the sample window, so a code j in force at tau = j + 3 cancels it with TRIM_GAIN * phi(j + 3).
+class RampTimeError:
+    def __init__(self, phase_deg, slope_deg, curve_deg, adc_delay, sample_rate, gain_error=0.01):
+        self.coefficients = [math.radians(phase_deg), math.radians(slope_deg), math.radians(curve_deg)]
+        self.adc_delay = adc_delay
+        self.rho = qm.samples_per_ramp_cycle(sample_rate)
+        self.centre = adc_delay + 127.5 / self.rho
+        self.span = 128 / self.rho
+        self.gain_error = gain_error
+        self.dc_i = 0
+        self.dc_q = 0
+
+    def at_ramp_time(self, tau):
+        x = (tau - self.centre) / self.span
+        p0, p1, p2 = self.coefficients
+        return p0 + p1 * x + p2 * x * x
+
+    # phase at sample t, which arrives adc_delay + t / rho cycles after the chirp-start edge
+    def phase(self, t):
+        return self.at_ramp_time(self.adc_delay + float(t / self.rho))
+
+
+LOOP_PROFILE = 2
+LOOP_LENGTH = 1200
+# The integer code leaves 0.5 code, and a first fit also meets the estimate's bend at 7 degrees.
+FIRST_FIT_TOLERANCE = 1.25
+TRIM_TOLERANCE = 1.0
+
+
+def loop_block(adc_delay, sample_rate, loop_shift=0):
+    block = qm.Block()
+    control = qm.Control.pack(ramp_enable=1, sample_rate=sample_rate, loop_shift=loop_shift)
+    block.configure(control=control, trim_gain=qm.RESET_TRIM_GAIN, profile=LOOP_PROFILE,
+                    profile_word=qm.Profile.pack(adc_delay, LOOP_LENGTH))
+    return block
+
+
+# one round of loopback chirps without noise, trimmed with the codes the block holds
+def run_round(block, errors, rng):
+    profile = block.profiles[LOOP_PROFILE]
+    result = None
+    for _ in range(block.control.average_chirps):
+        bank, applied = block.chirp_start(LOOP_PROFILE)
+        codes = block.chirp_codes(LOOP_PROFILE, applied)
+        rows = make_cases.chirp_rows(rng, errors, block.control, profile, 2 * math.pi * rng.uniform(),
+                                     codes, block.trim_gain, sigma=0.0)
+        result = block.sample_chirp(rows, LOOP_PROFILE, bank, applied)
+    assert result is not None and not result["skipped"]
+    return result
+
+
+# worst distance of the trim codes from the codes that cancel the error, over the sample window
+def trim_error(block, errors):
+    codes = block.chirp_codes(LOOP_PROFILE, 1)
+    adc_delay = block.profiles[LOOP_PROFILE].adc_delay
+    last = adc_delay - 3 + math.ceil(255 / qm.samples_per_ramp_cycle(block.control.sample_rate))
+    worst = 0.0
+    for j in range(max(adc_delay - 3, 0), last + 1):
+        for receiver, error in enumerate(errors):
+            target = qm.NEUTRAL_CODE + block.trim_gain * error.at_ramp_time(j + 3)
+            worst = max(worst, abs(codes[j][receiver] - target))
+    return worst
+
+
+# a drift moves the phase and the slope of every receiver by drift_deg per round
+def receiver_errors(adc_delay, sample_rate, drift_deg=0.0):
+    return [RampTimeError(2.0 + drift_deg, 3.0 + drift_deg, 2.0, adc_delay, sample_rate),
+            RampTimeError(-1.5 + drift_deg, -2.5 + drift_deg, 1.0, adc_delay, sample_rate),
+            RampTimeError(0.5 + drift_deg, 1.0 + drift_deg, -2.5, adc_delay, sample_rate),
+            RampTimeError(3.0 + drift_deg, drift_deg, 0.0, adc_delay, sample_rate)]
+
+
+def first_fit_error(adc_delay, sample_rate):
+    block = loop_block(adc_delay, sample_rate)
+    errors = receiver_errors(adc_delay, sample_rate)
+    run_round(block, errors, make_cases.Lcg(21))
+    return block, trim_error(block, errors)
+
+
+@pytest.mark.parametrize("sample_rate,adc_delay", [(1, 0), (1, 100), (1, 600), (0, 100)])
+def test_trim_cancels_phase_error(sample_rate, adc_delay):
+    _, worst = first_fit_error(adc_delay, sample_rate)
+    print(f"sample_rate {sample_rate}, adc_delay {adc_delay}: trim within {worst:.2f} code after one round")
+    assert worst < FIRST_FIT_TOLERANCE
+
+
+# trim error after each round's fit against the error that the round measured
+def loop_errors(rounds, drift_deg=0.0, adc_delay=100, sample_rate=1):
+    block = loop_block(adc_delay, sample_rate)
+    rng = make_cases.Lcg(33)
+    history = []
+    for index in range(rounds):
+        errors = receiver_errors(adc_delay, sample_rate, drift_deg * index)
+        run_round(block, errors, rng)
+        history.append(trim_error(block, errors))
+    return history
+
+
+CONVERGED_BY = 2
+
+
+def converged(history, tolerance):
+    return all(error < tolerance for error in history[CONVERGED_BY - 1:])
+
+
+def test_loop_converges_at_25_msps():
+    history = loop_errors(4)
+    print("trim error per round: " + " ".join(f"{error:.2f}" for error in history))
+    assert converged(history, TRIM_TOLERANCE)
+
+
+# 0.1 degree per round is 2.0 codes
+def test_loop_tracks_drift_at_25_msps():
+    history = loop_errors(4, drift_deg=0.1)
+    print("trim error per round under drift: " + " ".join(f"{error:.2f}" for error in history))
+    assert converged(history, TRIM_TOLERANCE)
+
+
+# The 20 MSPS step and origin used at 25 MSPS scale the slope by 0.8 and the curvature by 0.64 and put the
+# centre about 64 clk_ramp cycles late.
+def old_mapping(monkeypatch):
+    monkeypatch.setattr(qm, "ramp_step", lambda sample_rate: 4)
+    assert qm.time_origin(100, 1) == -4 * 100 - 1263
+
+
+def test_old_mapping_misplaces_trim(monkeypatch):
+    adc_delay = 100
+    rho = qm.samples_per_ramp_cycle(1)
+    good, _ = first_fit_error(adc_delay, 1)
+    old_mapping(monkeypatch)
+    bad, worst = first_fit_error(adc_delay, 1)
+    print(f"old mapping at 25 MSPS: trim off by {worst:.2f} code after one round")
+    assert worst > 5 * FIRST_FIT_TOLERANCE
+
+    # receiver 3 sees a constant error, so only the centre moves; receiver 1's curvature shrinks
+    good_words = [qm.to_signed(word) for word in good.table[1][LOOP_PROFILE][0][:3]]
+    bad_words = [qm.to_signed(word) for word in bad.table[1][LOOP_PROFILE][0][:3]]
+    curvature = bad_words[2] / good_words[2]
+    print(f"curvature ratio {curvature:.3f}")
+    assert abs(curvature - 0.64) < 0.01
+
+    # the slope at the true window centre, and where the old fit puts that slope
+    centre = adc_delay - 3 + 127.5 / rho
+
+    def slope(words, j):
+        return words[1] / 2 ** 24 + (j - 0.5) * words[2] / 2 ** 32
+
+    ratio = slope(bad_words, centre + 63.75) / slope(good_words, centre)
+    print(f"slope ratio {ratio:.3f} at the centre moved by 63.75 cycles")
+    assert abs(ratio - 0.8) < 0.01
+
+
+def test_old_mapping_converges_slowly(monkeypatch):
+    old_mapping(monkeypatch)
+    history = loop_errors(4)
+    print("trim error per round, old mapping: " + " ".join(f"{error:.2f}" for error in history))
+    assert not converged(history, TRIM_TOLERANCE)
+    drifting = loop_errors(4, drift_deg=0.1)
+    print("under drift, old mapping: " + " ".join(f"{error:.2f}" for error in drifting))
+    assert not converged(drifting, TRIM_TOLERANCE)
