@@ -218,6 +218,23 @@ def delays():
                 flags=FLAG_SECOND_PROFILE, extra=[5, second, 8])
 
 
+# The same loop at 25 MSPS, where the fit maps segments to trim codes with the step of 5
+def workload_25():
+    control = qm.Control.pack(sample_rate=1)
+    return Case("workload_25", 0x5EED0005, control, [(2, qm.Profile.pack(100, 800))],
+                [(2, None)] * 16)
+
+
+# extreme delays at 25 MSPS: the time origin c0 reaches -21735, beyond 1.0's 13 stored bits
+def delays_25():
+    control = qm.Control.pack(sample_rate=1)
+    first = qm.Profile.pack(0, 800)
+    second = qm.Profile.pack(4095, 1100)
+    chirps = [(3, None)] * 8 + [(6, None)] * 8
+    return Case("delays_25", 0x5EED0006, control, [(3, first), (6, second)], chirps,
+                flags=FLAG_SECOND_PROFILE, extra=[6, second, 8])
+
+
 # Three chirps of a round, one chirp with measure_enable at 0, then a whole round of eight.
 def toggle():
     control = qm.Control.pack()
@@ -255,7 +272,7 @@ def report(case, fits, trims):
 
 def main_for(folder):
     os.makedirs(folder, exist_ok=True)
-    for case in (workload(), phases(PHASE_TOLERANCE), delays(), toggle()):
+    for case in (workload(), phases(PHASE_TOLERANCE), delays(), toggle(), workload_25(), delays_25()):
         print(f"writing {case.name}")
         block, fits, trims = case_files(case, folder)
         report(case, fits, trims)
