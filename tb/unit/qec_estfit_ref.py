@@ -21,6 +21,7 @@ PRELOAD = 5
 COUNTERS = 6
 RESET = 7
 FALL = 8
+CONFIG_AFTER_ROUND = 9
 
 # reset points
 AFTER_SUM_WRITES = 1
@@ -77,7 +78,8 @@ def fits(value, bits, name):
 
 
 # cases reached, reported at the end of a build
-REACHED = {"zero tone": 0, "estimate clamped": 0, "error clamped": 0, "word clamped": 0, "gain mean clamped": 0}
+REACHED = {"zero tone": 0, "estimate clamped": 0, "error clamped": 0, "word clamped": 0, "gain mean clamped": 0,
+           "fits at 25 MSPS": 0, "at delay 0": 0, "at delay 4095": 0}
 
 
 def estimate(tone, image):
@@ -109,7 +111,8 @@ class Weights:
                   for u in centres]
 
 
-def fit_receiver(weights, phase_sums, gain_sums, chirps, trim_gain, adc_delay, loop_shift, old, sequence):
+def fit_receiver(weights, phase_sums, gain_sums, chirps, trim_gain, adc_delay, loop_shift, old, sequence,
+                 sample_rate):
     reciprocal = round_half_away(65536, chirps)
     segments = weights.segments
     errors = []
@@ -124,12 +127,14 @@ def fit_receiver(weights, phase_sums, gain_sums, chirps, trim_gain, adc_delay, l
     coefficient_b = fits(sum(w * e for w, e in zip(weights.b, errors)), WIDTHS["B"], "B")
     coefficient_c = fits(sum(w * e for w, e in zip(weights.c, errors)), WIDTHS["C"], "C")
 
-    origin = -4 * adc_delay - 1263
+    # a trim code moves w = u * K by the step 4 at 20 MSPS and 5 at 25 MSPS
+    step = 5 if sample_rate else 4
+    origin = step * (3 - adc_delay) - 1275
     c_product = fits(coefficient_c * origin, WIDTHS["P"], "P")
     v0_fit = coefficient_a + ((coefficient_b * origin) >> 8) + (((c_product >> 8) * origin) >> 8)
-    d1_fit = (coefficient_b >> 6) + ((coefficient_c * (16 + 8 * origin)) >> 16)
-    d2_fit = coefficient_c >> 11
-    fits(8 * c_product + 16 * coefficient_c, WIDTHS["d1_scaled"], "8 C c0 + 16 C")
+    d1_fit = ((step * coefficient_b) >> 8) + ((coefficient_c * (step * step + 2 * step * origin)) >> 16)
+    d2_fit = (2 * step * step * coefficient_c) >> 16
+    fits(2 * step * c_product + step * step * coefficient_c, WIDTHS["d1_scaled"], "2k C c0 + k^2 C")
     fits(v0_fit, WIDTHS["work"], "v0_fit")
     fits(d1_fit, WIDTHS["d1_fit"], "d1_fit")
 
@@ -178,6 +183,8 @@ class Bench:
         self.loop_shift = 0
         self.trim_gain = 1146
         self.adc_delay = [0] * PROFILES
+        self.sample_rate = 0
+        self.pending = None
         self.counters = (0, 0, 0)
         self.chirps = 0
         self.fits = 0
@@ -189,8 +196,12 @@ class Bench:
     def address(self, profile, receiver, segment):
         return (profile * RECEIVERS + receiver) * self.segments + segment
 
-    def configure(self, average=None, loop_shift=None, trim_gain=None, adc_delay=None):
+    def configure(self, average=None, loop_shift=None, trim_gain=None, adc_delay=None, sample_rate=None):
         self.idle()
+        self.set_config(average, loop_shift, trim_gain, adc_delay, sample_rate)
+        self.commands.append([CONFIG] + self.config_fields())
+
+    def set_config(self, average=None, loop_shift=None, trim_gain=None, adc_delay=None, sample_rate=None):
         if average is not None:
             self.average = average
         if loop_shift is not None:
@@ -199,7 +210,18 @@ class Bench:
             self.trim_gain = trim_gain
         if adc_delay is not None:
             self.adc_delay = list(adc_delay)
-        self.commands.append([CONFIG, self.average, self.loop_shift, self.trim_gain] + self.adc_delay)
+        if sample_rate is not None:
+            self.sample_rate = sample_rate
+
+    def config_fields(self):
+        return [self.average, self.loop_shift, self.trim_gain, self.sample_rate] + self.adc_delay
+
+    # A new configuration that arrives a few cycles after the next round_done, while that round's fit
+    # runs: the fit keeps the configuration of its round's end.
+    def configure_after_round(self, delay, loop_shift, trim_gain, adc_delay, sample_rate):
+        self.pending = (loop_shift, trim_gain, list(adc_delay), sample_rate)
+        fields = [self.average, loop_shift, trim_gain, sample_rate] + list(adc_delay)
+        self.commands.append([CONFIG_AFTER_ROUND, delay] + fields)
 
     def ramp_state(self, valid=None, bank=None):
         self.idle()
@@ -231,7 +253,7 @@ class Bench:
         elif address == 0x105:
             value = self.counters[2]
         elif address == 0x106:
-            value = (self.loop_shift << 18) | (self.average << 13) | 1
+            value = (self.sample_rate << 20) | (self.loop_shift << 18) | (self.average << 13) | 1
         elif address == 0x107:
             value = self.trim_gain
         elif 0x110 <= address < 0x110 + PROFILES:
@@ -308,6 +330,11 @@ class Bench:
             self.rounds[profile] = None
             self.expected.append([ROUND_DONE, profile, bank, applied << 5 | current["count"]])
             self.fit(profile, bank, applied, current["count"])
+            if self.pending is not None:
+                loop_shift, trim_gain, adc_delay, sample_rate = self.pending
+                self.set_config(loop_shift=loop_shift, trim_gain=trim_gain, adc_delay=adc_delay,
+                                sample_rate=sample_rate)
+                self.pending = None
         if fall is not None:
             self.rounds = [None] * PROFILES
 
@@ -325,10 +352,15 @@ class Bench:
         target = 1 - bank
         if self.state_valid[profile] and self.state_bank[profile] == target:
             self.skipped += 1
+            print(f"  fit {self.fits} of profile {profile} skipped")
             return
         self.committed += 1
         self.sequence += 1
         writes = 0
+        if self.sample_rate:
+            REACHED["fits at 25 MSPS"] += 1
+            REACHED["at delay 0"] += self.adc_delay[profile] == 0
+            REACHED["at delay 4095"] += self.adc_delay[profile] == 4095
         for receiver in range(RECEIVERS):
             base = (profile * RECEIVERS + receiver) * self.segments
             phase_sums = [self.phase_sums[base + s] for s in range(self.segments)]
@@ -336,7 +368,7 @@ class Bench:
             old_base = ((bank * PROFILES + profile) * RECEIVERS + receiver) * 4
             old = [signed32(self.table[old_base + w]) for w in range(3)] if applied else [0, 0, 0]
             words = fit_receiver(self.weights, phase_sums, gain_sums, chirps, self.trim_gain,
-                                 self.adc_delay[profile], self.loop_shift, old, self.sequence)
+                                 self.adc_delay[profile], self.loop_shift, old, self.sequence, self.sample_rate)
             new_base = ((target * PROFILES + profile) * RECEIVERS + receiver) * 4
             for word_index, word in enumerate(words):
                 if self.fit_reset_after is not None and writes == self.fit_reset_after:
@@ -505,6 +537,66 @@ def build(points, seed, rounds):
         bench.chirp(3, bench.pairs("loopback"))
     bench.ramp_state()
     print(f"falls of measure_enable: {bench.fits} fits")
+
+    # 25 MSPS on profiles with both extreme delays
+    bench.configure(average=8, loop_shift=0, trim_gain=1146, adc_delay=[0, 4095, 100, 1, 2047, 3025, 4094, 3],
+                    sample_rate=1)
+    bench.ramp_state()
+    bench.fetch(0x106)
+    for _ in range(2):
+        for profile in (0, 1, 4):
+            for _ in range(8):
+                bench.chirp(profile, bench.pairs("loopback"))
+        bench.ramp_state()
+
+    # 25 MSPS with mixed traffic, gains and delays
+    for round_index in range(rounds // 2):
+        bench.configure(average=generator.randint(8, 16), loop_shift=generator.randint(0, 3),
+                        trim_gain=generator.choice((1146, 65535, 1, generator.randrange(65536))),
+                        adc_delay=[generator.choice((0, 4095, generator.randrange(4096))) for _ in range(PROFILES)])
+        profiles = generator.sample(range(PROFILES - 1), 2)
+        kinds = ("loopback", "random", "saturating", "extreme")
+        for _ in range(2 * bench.average):
+            profile = generator.choice(profiles)
+            bench.chirp(profile, bench.pairs(generator.choice(kinds)), gap=generator.choice((0, 0, 5, 200)))
+        bench.ramp_state()
+        bench.fetch(generator.randrange(0x100))
+    print(f"25 MSPS rounds: {bench.fits} fits")
+
+    # the largest coefficients at 25 MSPS: saturating sums, extreme old words, both extreme delays
+    bench.configure(average=16, loop_shift=0, trim_gain=65535, adc_delay=[4095, 0] * 4)
+    for address in range(256):
+        word = generator.choice((0x7FFFFFFF, 0x80000000, 0x80000001, 0, 0xFFFFFFFF))
+        bench.table[address] = word
+        bench.commands.append([PRELOAD, address, word])
+    for profile in (5, 6):
+        for _ in range(16):
+            bench.chirp(profile, bench.pairs("saturating"), applied=1)
+    bench.ramp_state()
+    bench.configure(average=8, trim_gain=65535)
+    for profile in (3, 2):
+        for _ in range(8):
+            bench.chirp(profile, bench.pairs("extreme"), applied=1)
+    bench.ramp_state()
+
+    # the rate and the other job settings change while a fit runs, and the fit keeps those of its round
+    bench.configure(average=8, loop_shift=1, trim_gain=1146, adc_delay=[4095, 0, 9, 100, 50, 7, 3000, 5],
+                    sample_rate=1)
+    bench.ramp_state()
+    for sample_rate, delay in ((0, 3), (1, 40), (0, 200)):
+        for index in range(8):
+            if index == 2:
+                bench.configure_after_round(delay, loop_shift=generator.randint(0, 3),
+                                            trim_gain=generator.randrange(65536),
+                                            adc_delay=[generator.randrange(4096) for _ in range(PROFILES)],
+                                            sample_rate=sample_rate)
+            bench.chirp(0, bench.pairs("loopback"))
+        bench.ramp_state()
+        bench.fetch(0x106)
+        for _ in range(8):
+            bench.chirp(1, bench.pairs("loopback"))
+        bench.ramp_state()
+    print(f"settings changed during fits: {bench.fits} fits")
 
     for address in (0x102, 0x103, 0x104):
         bench.fetch(address)

@@ -161,9 +161,11 @@ module qec_estfit_tb;
   longint cycle;
   int errors;
 
-  // bad-input runs: hold the fit's reads back for stall_reads cycles, or end a second round collide cycles after one
+  // bad-input runs: hold the fit's reads back for stall_reads cycles, end a second round collide cycles after one,
+  // or hold sample_rate at 0
   int stall_reads;
   int collide;
+  int rate_stuck;
   longint last_round_done;
 
   assign sum_read_request = fit_read_request & !(stall_reads != 0 && cycle - last_round_done < longint'(stall_reads));
@@ -506,6 +508,45 @@ module qec_estfit_tb;
     end
   end
 
+  // configuration fields: average_chirps, loop_shift, trim_gain, sample_rate, adc_delay of profiles 0 to 7
+  localparam int CONFIG_FIELDS = 12;
+
+  task automatic apply_config(input int fields [16]);
+    config_value.average_chirps = 5'(fields[0]);
+    config_value.loop_shift = 2'(fields[1]);
+    config_value.trim_gain = 16'(fields[2]);
+    config_value.sample_rate = (rate_stuck != 0) ? 1'b0 : 1'(fields[3]);
+    for (int profile = 0; profile < 8; profile++) begin
+      config_value.adc_delay[profile] = 12'(fields[4+profile]);
+    end
+  endtask
+
+  // a configuration armed by the stimulus arrives late_delay cycles after the next round_done
+  logic late_armed;
+  longint late_delay;
+  longint late_cycle;
+  int late_values [16];
+  int late_changes;
+
+  initial begin
+    late_armed = 1'b0;
+    late_cycle = -1;
+    late_changes = 0;
+  end
+
+  always @(posedge clk) begin
+    #1;
+    if (late_armed && rst_n && round_done) begin
+      late_cycle = cycle + late_delay - 1;
+      late_armed = 1'b0;
+    end
+    if (late_cycle >= 0 && cycle >= late_cycle) begin
+      apply_config(late_values);
+      late_changes++;
+      late_cycle = -1;
+    end
+  end
+
   // wait until everything is quiet
   task automatic wait_idle();
     int quiet;
@@ -537,7 +578,7 @@ module qec_estfit_tb;
     int expected_file;
     int command;
     int fields;
-    int values [12];
+    int values [16];
     longint next_start;
     int offset;
     longint start;
@@ -556,6 +597,9 @@ module qec_estfit_tb;
     end
     if (!$value$plusargs("collide=%d", collide)) begin
       collide = 0;
+    end
+    if (!$value$plusargs("rate_stuck=%d", rate_stuck)) begin
+      rate_stuck = 0;
     end
     stimulus_file = $fopen(stimulus_path, "r");
     expected_file = $fopen(expected_path, "r");
@@ -627,15 +671,10 @@ module qec_estfit_tb;
     while ($fscanf(stimulus_file, "%d", command) == 1) begin
       case (command)
         0: begin
-          for (int index = 0; index < 11; index++) begin
+          for (int index = 0; index < CONFIG_FIELDS; index++) begin
             fields = $fscanf(stimulus_file, "%d", values[index]);
           end
-          config_value.average_chirps = 5'(values[0]);
-          config_value.loop_shift = 2'(values[1]);
-          config_value.trim_gain = 16'(values[2]);
-          for (int profile = 0; profile < 8; profile++) begin
-            config_value.adc_delay[profile] = 12'(values[3+profile]);
-          end
+          apply_config(values);
         end
         1: begin
           fields = $fscanf(stimulus_file, "%d %d", values[0], values[1]);
@@ -721,6 +760,14 @@ module qec_estfit_tb;
           fall_offset = longint'(values[0]);
           fall_length = longint'(values[1]);
         end
+        9: begin
+          fields = $fscanf(stimulus_file, "%d", values[0]);
+          late_delay = longint'(values[0]);
+          for (int index = 0; index < CONFIG_FIELDS; index++) begin
+            fields = $fscanf(stimulus_file, "%d", late_values[index]);
+          end
+          late_armed = 1'b1;
+        end
         default: $fatal(1, "unknown command %0d", command);
       endcase
     end
@@ -740,6 +787,10 @@ module qec_estfit_tb;
              chirps, sum_writes, fits_seen, table_writes, fetches_checked, background_fetches);
     $display("%0d falls of measure_enable, abandoned chirps wrote %0d sums and dropped %0d", falls,
              writes_before_fall, writes_abandoned);
+    $display("%0d configurations changed during a fit", late_changes);
+    if (late_armed || late_cycle >= 0) begin
+      fail("a configuration armed for a fit never arrived");
+    end
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);
     end

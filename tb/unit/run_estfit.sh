@@ -54,5 +54,6 @@ check_stop() {
 }
 check_stop held_reads "written before the fit read it" +stall_reads=300
 check_stop second_round "while the fit is busy" +collide=100
+check_stop rate_stuck "table write .*, expected" +rate_stuck=1
 
 echo "PASS: estimator and fit unit bench"
