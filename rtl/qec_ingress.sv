@@ -10,9 +10,9 @@ module qec_ingress
   input  logic [RECEIVERS-1:0][11:0]                 adc_q,
   input  logic                                       adc_valid,
   input  adc_config_t                                config_value,
-  input  logic [4:0]                                 read_pointer_gray,
+  input  logic [5:0]                                 read_pointer_gray,
   input  logic                                       discard_done,
-  output logic [4:0]                                 write_pointer_gray,
+  output logic [5:0]                                 write_pointer_gray,
   output logic                                       discard_request,
   output logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0]  fifo_words,
   input  logic                                       stop_request,
@@ -28,6 +28,8 @@ module qec_ingress
   logic [CHANNELS-1:0][11:0]  channel_sample;
   logic [CHANNELS-1:0][11:0]  channel_output;
   logic [CHANNELS-1:0][11:0]  dc_levels;
+  logic                       dc_pending_q;
+  logic [3:0]                 dc_shift_q;
   logic                       take;
   logic                       first;
   logic                       full;
@@ -40,10 +42,10 @@ module qec_ingress
   logic                       dropping_q;
   logic [15:0]                overflow_chirps_q;
   logic [15:0]                samples_accepted_q;
-  logic [4:0]                 write_binary_q;
-  logic [4:0]                 write_binary_next;
-  logic [4:0]                 write_gray_q;
-  logic [4:0]                 read_pointer_sync;
+  logic [5:0]                 write_binary_q;
+  logic [5:0]                 write_binary_next;
+  logic [5:0]                 write_gray_q;
+  logic [5:0]                 read_pointer_sync;
   logic                       discard_done_sync;
   logic                       discard_request_q;
   logic                       discarded_q;
@@ -60,10 +62,25 @@ module qec_ingress
     assign channel_sample[2*receiver+1] = adc_q[receiver];
   end
 
+  // Apply each estimate step one edge after its sample, from registered copies of the sample and the
+  // shift. The pins then reach only the subtraction, the saturation and the FIFO storage, while the
+  // estimate in force still includes every sample taken before the current one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_pending_q <= 1'b0;
+      dc_shift_q   <= '0;
+    end else begin
+      dc_pending_q <= take & config_value.dc_enable;
+      dc_shift_q   <= config_value.dc_shift;
+    end
+  end
+
   // remove DC between the pins and the FIFO storage
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_dc
     logic signed [11:0] sample;
+    logic signed [11:0] sample_q;
     logic signed [19:0] dc_acc_q;
+    logic signed [19:0] dc_acc_now;
     logic signed [11:0] dc_level;
     logic signed [12:0] corrected;
     logic signed [19:0] scaled;
@@ -72,8 +89,30 @@ module qec_ingress
     logic signed [21:0] dc_next;
     logic        [11:0] output_value;
 
-    assign sample   = channel_sample[channel];
-    assign dc_level = dc_acc_q[19:8];
+    assign sample = channel_sample[channel];
+
+    // keep the last sample for the deferred step
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        sample_q <= '0;
+      else
+        sample_q <= sample;
+    end
+
+    // move the estimate toward the last sample by 2^-dc_shift
+    assign scaled     = {sample_q, 8'h00};
+    assign difference = 21'(scaled) - 21'(dc_acc_q);
+    assign step       = difference >>> dc_shift_q;
+    assign dc_next    = 22'(dc_acc_q) + 22'(step);
+    assign dc_acc_now = dc_pending_q ? dc_next[19:0] : dc_acc_q;
+    assign dc_level   = dc_acc_now[19:8];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        dc_acc_q <= '0;
+      else
+        dc_acc_q <= dc_acc_now;
+    end
 
     // subtract the integer part of the estimate and saturate
     assign corrected = 13'(sample) - 13'(dc_level);
@@ -90,21 +129,7 @@ module qec_ingress
     end
 
     assign channel_output[channel] = output_value;
-
-    // move the estimate toward the sample by 2^-dc_shift
-    assign scaled     = {sample, 8'h00};
-    assign difference = 21'(scaled) - 21'(dc_acc_q);
-    assign step       = difference >>> config_value.dc_shift;
-    assign dc_next    = 22'(dc_acc_q) + 22'(step);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        dc_acc_q <= '0;
-      else if (take & config_value.dc_enable)
-        dc_acc_q <= dc_next[19:0];
-    end
-
-    assign dc_levels[channel] = dc_level;
+    assign dc_levels[channel]      = dc_level;
   end
 
   // pack the first flag, then I and Q of receivers 3 to 0
@@ -116,7 +141,7 @@ module qec_ingress
   end
 
   // synchronize the read pointer and the read half's answer
-  qec_sync #(.WIDTH(5)) u_read_pointer_sync (
+  qec_sync #(.WIDTH(6)) u_read_pointer_sync (
     .clk   (clk),
     .rst_n (por_n),
     .d     (read_pointer_gray),
@@ -167,7 +192,7 @@ module qec_ingress
 
   assign take  = adc_valid & write_ready & aligned_q;
   assign first = (sample_count_q == 8'd0);
-  assign full  = (write_gray_q == {~read_pointer_sync[4:3], read_pointer_sync[2:0]});
+  assign full  = (write_gray_q == {~read_pointer_sync[5:4], read_pointer_sync[3:0]});
   assign lose  = take & full & (first | ~dropping_q);
   assign write = take & ~full & (first | ~dropping_q);
 
@@ -201,14 +226,16 @@ module qec_ingress
     end
   end
 
-  // write the FIFO at the capturing edge
+  // Write the slot at the write pointer at every edge while the FIFO is not full, taken sample or not,
+  // so that adc_valid and the take logic never reach the storage enables. The read half cannot see that
+  // slot until the pointer moves, and the pointer moves only for a taken sample that is not dropped.
   always_ff @(posedge clk) begin
-    if (write)
-      fifo_words[write_binary_q[3:0]] <= fifo_word;
+    if (!full)
+      fifo_words[write_binary_q[4:0]] <= fifo_word;
   end
 
   // Only rst_n clears the pointer, so a soft reset never moves it and the read half never sees a jump.
-  assign write_binary_next = write_binary_q + 5'd1;
+  assign write_binary_next = write_binary_q + 6'd1;
 
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
