@@ -5,25 +5,38 @@ module fifo_tb;
   import qec_pkg::*;
 
   localparam int SAMPLES = RECEIVERS * CHIRP_SAMPLES;
+  localparam int WORDS = 32;
 
   int unsigned seed = 1;
   int unsigned errors = 0;
   int unsigned checks_passed = 0;
   int unsigned checks_failed = 0;
 
+  // +rate=25 runs clk_dsp at 10 ns and clk_adc at 40 ns, otherwise 12.5 ns and 50 ns
+  function automatic int rate_option();
+    int value;
+    if (!$value$plusargs("rate=%d", value))
+      value = 20;
+    return value;
+  endfunction
+
+  int  rate = rate_option();
+  real dsp_period = (rate == 25) ? 10.0 : 12.5;
+  real adc_period = 4.0 * dsp_period;
+
   // clocks; clk_dsp and clk_adc stop at any phase when asked
   logic clk_dsp = 1'b0;
   logic clk_adc = 1'b0;
   logic clk_ramp = 1'b0;
   logic clk_ring = 1'b0;
-  real  adc_half = 25.0;
+  real  adc_half = adc_period / 2.0;
   bit   dsp_stop = 1'b0;
   bit   adc_stop = 1'b0;
 
   initial forever begin
     if (dsp_stop)
       wait (!dsp_stop);
-    #6.25 clk_dsp = ~clk_dsp;
+    #(dsp_period / 2.0) clk_dsp = ~clk_dsp;
   end
 
   initial forever begin
@@ -89,8 +102,8 @@ module fifo_tb;
   logic                                       adc_stop_ack;
 
   // Crossing wires: each change of a bit arrives after a delay of its own, up to the bounds that the
-  // constraints set (10 ns on Gray pointer bits, 12.5 ns on the discard levels), so the far side can
-  // sample a pointer with some bits moved and others not.
+  // constraints set (10 ns on Gray pointer bits, one clk_dsp period on the discard levels), so the far
+  // side can sample a pointer with some bits moved and others not.
   logic [5:0] write_pointer_far = '0;
   logic [5:0] read_pointer_far = '0;
   logic       discard_request_far = 1'b0;
@@ -123,7 +136,7 @@ module fifo_tb;
 
   always @(discard_request) begin
     automatic logic value = discard_request;
-    automatic real  delay = skew_on ? $urandom_range(12500, 0) / 1000.0 : 0.0;
+    automatic real  delay = skew_on ? $urandom_range(int'(dsp_period * 1000.0), 0) / 1000.0 : 0.0;
     fork
       begin
         #(delay);
@@ -134,7 +147,7 @@ module fifo_tb;
 
   always @(discard_done) begin
     automatic logic value = discard_done;
-    automatic real  delay = skew_on ? $urandom_range(12500, 0) / 1000.0 : 0.0;
+    automatic real  delay = skew_on ? $urandom_range(int'(dsp_period * 1000.0), 0) / 1000.0 : 0.0;
     fork
       begin
         #(delay);
@@ -280,7 +293,7 @@ module fifo_tb;
     end
   end
 
-  // reference model of the DC removal
+  // chirps sent, and the DC removal's subtraction
   typedef enum int {MUST_BIN, MAY_DROP, MUST_DROP, SKIPPED} expectation_t;
 
   class chirp_record;
@@ -309,33 +322,6 @@ module fifo_tb;
     return 12'(value);
   endfunction
 
-  bit dc_aligned = 1'b0;
-
-  always @(posedge clk_adc or negedge rst_adc_n) begin
-    if (!rst_adc_n) begin
-      foreach (dc_acc[channel])
-        dc_acc[channel] = 0;
-      dc_aligned = 1'b0;
-    end else if (adc_ready && !adc_valid) begin
-      dc_aligned = 1'b1;
-    end else if (adc_valid && adc_ready && dc_aligned) begin
-      if (filling != null && filling_count < CHIRP_SAMPLES) begin
-        for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
-          filling.re[receiver*CHIRP_SAMPLES + filling_count] = corrected(2*receiver, adc_i[receiver]);
-          filling.im[receiver*CHIRP_SAMPLES + filling_count] = corrected(2*receiver+1, adc_q[receiver]);
-        end
-        filling_count++;
-      end
-      if (adc_config.dc_enable) begin
-        for (int channel = 0; channel < 2*RECEIVERS; channel++) begin
-          longint sample;
-          sample = longint'(signed'(channel % 2 == 0 ? adc_i[channel/2] : adc_q[channel/2]));
-          dc_acc[channel] = dc_acc[channel] + (((sample <<< 8) - dc_acc[channel]) >>> adc_config.dc_shift);
-        end
-      end
-    end
-  end
-
   // words written into the FIFO since the last ingress reset
   int words_written = 0;
 
@@ -357,6 +343,7 @@ module fifo_tb;
   fifo_entry_t fifo_model [$];
   int          adc_generation = 0;
   int          words_discarded = 0;
+  int          stale_pops = 0;
   logic        adc_ready;
   logic        adc_ready_last = 1'b0;
 
@@ -364,11 +351,6 @@ module fifo_tb;
 
   always @(negedge rst_adc_n)
     adc_generation++;
-
-  always @(posedge clk_adc) begin
-    if (rst_adc_n && u_ingress.write)
-      fifo_model.push_back('{u_ingress.fifo_word, adc_generation});
-  end
 
   // drop what the discard must have removed once the write half is ready again
   always @(posedge clk_adc) begin
@@ -393,8 +375,11 @@ module fifo_tb;
         fail("the read half popped a word that was never written or was already discarded");
       else if (fifo_model[0].word !== popped)
         fail("the read half popped a word out of order or from a stale slot");
-      else
+      else begin
+        if (fifo_model[0].generation < adc_generation)
+          stale_pops++;
         void'(fifo_model.pop_front());
+      end
     end
   end
 
@@ -451,12 +436,16 @@ module fifo_tb;
   end
 
   // Time the write half's return after each clk_adc reset. With clk_dsp running from the reset's end
-  // it must be ready by READY_EDGES clk_adc edges after that end.
+  // it must be ready by READY_EDGES clk_adc edges after that end, at either rate, and after rst_n by
+  // POR_READY_EDGES edges after rst_n rises.
   localparam int READY_EDGES = 12;
+  localparam int POR_READY_EDGES = 7;
 
   int ready_edges = -1;
   int ready_edges_max = 0;
   bit ready_timed = 1'b0;
+  int por_edges = -1;
+  int por_edges_max = 0;
 
   always @(posedge dsp_stop)
     ready_timed = 1'b0;
@@ -464,8 +453,10 @@ module fifo_tb;
   always @(posedge clk_adc) begin
     if (!rst_adc_n) begin
       ready_edges = 0;
-      ready_timed = !dsp_stop;
+      ready_timed = 1'b1;
     end else if (ready_edges >= 0) begin
+      if (ready_edges == 0 && dsp_stop)
+        ready_timed = 1'b0;
       ready_edges++;
       if (adc_ready) begin
         if (ready_timed && ready_edges - 1 > READY_EDGES)
@@ -477,34 +468,186 @@ module fifo_tb;
     end
   end
 
-  // overflow rule: after a lost sample nothing more of that chirp is written; after a reset nothing is
-  // taken before a low adc_valid has been sampled with the write half ready
-  int  model_count = 0;
-  bit  model_dropping = 1'b0;
-  bit  model_aligned = 1'b0;
-  bit  expected_write;
+  always @(negedge rst_n)
+    por_edges = 0;
+
+  always @(posedge clk_adc) begin
+    if (!rst_n) begin
+      por_edges = 0;
+    end else if (por_edges >= 0) begin
+      por_edges++;
+      if (adc_ready) begin
+        if (por_edges - 1 > POR_READY_EDGES)
+          fail($sformatf("the write half was ready %0d clk_adc edges after rst_n", por_edges - 1));
+        if (por_edges - 1 > por_edges_max)
+          por_edges_max = por_edges - 1;
+        por_edges = -1;
+      end
+    end
+  end
+
+  // Write half, edge by edge: the take and overflow rules, DC removal with 1.0's arithmetic (the estimate
+  // from before the sample, then the step with that edge's dc_shift), and the word a counted sample must
+  // leave in the FIFO. After a lost sample nothing more of that chirp is written; after a reset nothing
+  // is taken before a low adc_valid has been sampled with the write half ready.
+  int                         model_count = 0;
+  bit                         model_dropping = 1'b0;
+  bit                         model_aligned = 1'b0;
+  bit                         expected_write;
+  logic [FIFO_WORD_BITS-1:0]  expected_word;
+  bit                         fetch_expected = 1'b0;
+  logic [11:0]                fetch_address_expected;
+  logic [31:0]                fetch_value_expected;
+  int                         fetches_checked = 0;
+  int                         dc_steps = 0;
+  int                         saturated_high = 0;
+  int                         saturated_low = 0;
+
+  // fetch value at the capturing edge
+  function automatic logic [31:0] fetch_model(logic [11:0] address);
+    if (address == 12'h002)
+      return {24'h000000, adc_config.dc_shift, adc_config.dc_enable, 3'b000};
+    return 32'(signed'(12'(dc_acc[address[2:0]] >>> 8)));
+  endfunction
 
   always @(posedge clk_adc or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
       model_count    = 0;
       model_dropping = 1'b0;
       model_aligned  = 1'b0;
+      fetch_expected = 1'b0;
+      foreach (dc_acc[channel])
+        dc_acc[channel] = 0;
     end else begin
+      bit take;
+
+      // a fetch captured at the edge before answers now
+      if (fetch_expected) begin
+        if (!fetch_done)
+          fail($sformatf("no answer to the fetch of %h", fetch_address_expected));
+        else if (fetch_data !== fetch_value_expected)
+          fail($sformatf("fetch of %h gave %h, expected %h", fetch_address_expected, fetch_data,
+                         fetch_value_expected));
+        fetches_checked++;
+        fetch_expected = 1'b0;
+      end
+      if (fetch_request && (fetch_address == 12'h002 || fetch_address[11:3] == 9'h002)) begin
+        fetch_expected         = 1'b1;
+        fetch_address_expected = fetch_address;
+        fetch_value_expected   = fetch_model(fetch_address);
+      end
+
+      // word with the estimate from before this sample
+      take = adc_valid && adc_ready && model_aligned;
+      expected_word[FIFO_WORD_BITS-1] = (model_count == 0);
+      for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+        expected_word[24*receiver+23 -: 12] = corrected(2*receiver, adc_i[receiver]);
+        expected_word[24*receiver+11 -: 12] = corrected(2*receiver+1, adc_q[receiver]);
+      end
+      for (int channel = 0; channel < 2*RECEIVERS; channel++) begin
+        longint difference;
+        difference = longint'(signed'(channel % 2 == 0 ? adc_i[channel/2] : adc_q[channel/2])) - (dc_acc[channel] >>> 8);
+        if (take && adc_config.dc_enable && difference > 2047)
+          saturated_high++;
+        if (take && adc_config.dc_enable && difference < -2048)
+          saturated_low++;
+      end
+
       expected_write = 1'b0;
-      if (adc_valid && adc_ready && model_aligned) begin
+      if (take) begin
         if (model_count == 0)
           model_dropping = u_ingress.full;
         else if (u_ingress.full)
           model_dropping = 1'b1;
         expected_write = !model_dropping;
         model_count    = (model_count + 1) % CHIRP_SAMPLES;
+        if (filling != null && filling_count < CHIRP_SAMPLES) begin
+          for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+            filling.re[receiver*CHIRP_SAMPLES + filling_count] = expected_word[24*receiver+23 -: 12];
+            filling.im[receiver*CHIRP_SAMPLES + filling_count] = expected_word[24*receiver+11 -: 12];
+          end
+          filling_count++;
+        end
+
+        // step the estimate after the sample
+        if (adc_config.dc_enable) begin
+          for (int channel = 0; channel < 2*RECEIVERS; channel++) begin
+            longint sample;
+            sample = longint'(signed'(channel % 2 == 0 ? adc_i[channel/2] : adc_q[channel/2]));
+            dc_acc[channel] = dc_acc[channel] + (((sample <<< 8) - dc_acc[channel]) >>> adc_config.dc_shift);
+            if (dc_acc[channel] >= (longint'(1) <<< 19) || dc_acc[channel] < -(longint'(1) <<< 19))
+              fail($sformatf("DC estimate of channel %0d left 20 bits: %0d", channel, dc_acc[channel]));
+          end
+          dc_steps++;
+        end
       end else begin
         model_count = 0;
       end
       if (u_ingress.write !== expected_write)
         fail($sformatf("FIFO write is %b, the overflow rule gives %b", u_ingress.write, expected_write));
+      if (expected_write)
+        fifo_model.push_back('{expected_word, adc_generation});
       if (adc_ready && !adc_valid)
         model_aligned = 1'b1;
+    end
+  end
+
+  function automatic logic [5:0] gray_to_binary(logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int position = 4; position >= 0; position--)
+      binary[position] = binary[position+1] ^ gray[position];
+    return binary;
+  endfunction
+
+  // FIFO storage after each clk_adc edge: only the slot at the write pointer may change, and never while
+  // it holds an unread word (32 unread); the pointer moves exactly for a counted sample, whose word must
+  // then be in that slot. Pointers are taken from the ports before the edge.
+  logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0] storage_seen;
+  bit  storage_known = 1'b0;
+  int  words_checked = 0;
+  int  full_edges = 0;
+  int  unread_max = 0;
+
+  always @(posedge clk_adc) begin
+    logic [5:0] write_before;
+    logic [5:0] read_before;
+    logic [5:0] write_after;
+    bit         modelled;
+    write_before = gray_to_binary(write_pointer_gray);
+    read_before  = gray_to_binary(read_pointer_gray);
+    modelled     = rst_n && rst_adc_n;
+    #1;
+    if (!rst_n) begin
+      storage_known = 1'b0;
+    end else begin
+      if (storage_known) begin
+        for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
+          if (fifo_words[slot] !== storage_seen[slot]) begin
+            if (slot != int'(write_before[4:0]))
+              fail($sformatf("FIFO slot %0d written with the write pointer at %0d", slot, write_before));
+            else if (6'(write_before - read_before) == 6'(WORDS))
+              fail($sformatf("FIFO slot %0d overwritten while it held an unread word", slot));
+          end
+        end
+      end
+      if (6'(write_before - read_before) == 6'(WORDS))
+        full_edges++;
+      if (int'(6'(write_before - read_before)) > unread_max)
+        unread_max = int'(6'(write_before - read_before));
+      write_after = gray_to_binary(write_pointer_gray);
+      if (modelled && write_after != (expected_write ? 6'(write_before + 1) : write_before))
+        fail($sformatf("write pointer went from %0d to %0d, expected a write %b", write_before, write_after,
+                       expected_write));
+      if (!modelled && write_after != write_before)
+        fail("write pointer moved in a clk_adc reset");
+      if (modelled && expected_write) begin
+        if (fifo_words[write_before[4:0]] !== expected_word)
+          fail($sformatf("FIFO word %h, expected %h", fifo_words[write_before[4:0]], expected_word));
+        words_checked++;
+      end
+      storage_seen  = fifo_words;
+      storage_known = 1'b1;
     end
   end
 
@@ -541,19 +684,74 @@ module fifo_tb;
     for (int sample = 0; sample < CHIRP_SAMPLES; sample++) begin
       @(posedge clk_adc);
       #2;
-      adc_valid = 1'b1;
-      for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
-        adc_i[receiver] = 12'($urandom);
-        adc_q[receiver] = 12'($urandom);
-      end
+      drive_sample();
     end
     @(posedge clk_adc);
     #2;
     adc_valid = 1'b0;
   endtask
 
+  // Sample values: random, or in extreme mode mostly full scale so that the DC removal saturates both
+  // ways. With dc_churn, dc_enable and dc_shift change between samples.
+  bit extreme_samples = 1'b0;
+  bit dc_churn = 1'b0;
+
+  function automatic logic [11:0] sample_value();
+    if (!extreme_samples)
+      return 12'($urandom);
+    case ($urandom_range(3))
+      0: return 12'h7FF;
+      1: return 12'h800;
+      2: return 12'($urandom_range(7) - 4);
+      default: return 12'($urandom);
+    endcase
+  endfunction
+
+  task automatic drive_sample();
+    adc_valid = 1'b1;
+    for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+      adc_i[receiver] = sample_value();
+      adc_q[receiver] = sample_value();
+    end
+    if (dc_churn) begin
+      if ($urandom_range(3) == 0)
+        adc_config.dc_enable = !adc_config.dc_enable;
+      if ($urandom_range(3) == 0)
+        adc_config.dc_shift = extreme_samples ? 4'($urandom_range(2)) : 4'($urandom_range(15));
+    end
+  endtask
+
+  // A burst of valid samples without a chirp-start event, cut short by a low adc_valid. The framer drops
+  // it as a chirp without an event; the DC removal and the FIFO take it like any other samples.
+  task automatic send_burst(int length, int gap_cycles);
+    filling = null;
+    for (int sample = 0; sample < length; sample++) begin
+      @(posedge clk_adc);
+      #2;
+      drive_sample();
+    end
+    @(posedge clk_adc);
+    #2;
+    adc_valid = 1'b0;
+    repeat (gap_cycles) @(posedge clk_adc);
+  endtask
+
+  // drive other values on the pins while adc_valid is low
+  bit idle_noise = 1'b0;
+
+  always @(posedge clk_adc) begin
+    #1;
+    if (idle_noise && !adc_valid) begin
+      for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+        adc_i[receiver] = 12'($urandom);
+        adc_q[receiver] = 12'($urandom);
+      end
+    end
+  end
+
   task automatic adc_gap(int cycles);
     repeat (cycles) @(posedge clk_adc);
+    #2;
   endtask
 
   // compare each binned chirp with the chirps sent, in order
@@ -663,8 +861,12 @@ module fifo_tb;
     errors_reported = errors;
   endtask
 
-  // fetch window of the ingress
+  // fetch window of the ingress, one fetch at a time
+  bit fetch_busy = 1'b0;
+
   task automatic fetch(logic [11:0] address, output logic [31:0] value);
+    wait (!fetch_busy);
+    fetch_busy = 1'b1;
     @(posedge clk_adc);
     #2;
     fetch_request = 1'b1;
@@ -675,7 +877,19 @@ module fifo_tb;
     wait (fetch_done);
     value = fetch_data;
     @(posedge clk_adc);
+    fetch_busy = 1'b0;
   endtask
+
+  // DC levels and the DC settings fetched at random edges while samples arrive; the edge model checks
+  // each answer
+  bit dc_fetches_on = 1'b0;
+
+  initial forever begin
+    logic [31:0] value;
+    @(posedge clk_adc);
+    if (dc_fetches_on && !fetch_busy && rst_adc_n && $urandom_range(2) == 0)
+      fetch(($urandom_range(4) == 0) ? 12'h002 : 12'h010 + 12'($urandom_range(7)), value);
+  end
 
   // Stop clk_dsp for at most 480 ns at least 4 us apart. Binning wins back 160 cycles in each 2 us chirp gap,
   // so denser stops would fall behind the chirps and drop them as specified.
@@ -691,9 +905,9 @@ module fifo_tb;
     end
   end
 
-  // Reset clk_adc once, with its bit high for 60 to 400 ns. Half the time clk_dsp stops for 50 to 900 ns
-  // and the reset starts inside that stop, so the FIFO holds words that the read half has not popped,
-  // up to all 32 of them.
+  // Reset clk_adc once, with its bit high for 60 to 400 ns. Half the time clk_dsp stops for 50 ns to 40
+  // ADC periods and the reset starts inside that stop, so the FIFO holds words that the read half has
+  // not popped, up to all 32 of them.
   int unsigned trials = 40;
   int          adc_resets_seen = 0;
 
@@ -704,7 +918,7 @@ module fifo_tb;
     int resets_before = adc_resets_seen;
     int stop_ns = 0;
     if ($urandom_range(1)) begin
-      stop_ns = $urandom_range(900, 50);
+      stop_ns = $urandom_range(int'(40.0 * adc_period), 50);
       dsp_stop = 1'b1;
       fork
         begin
@@ -719,6 +933,20 @@ module fifo_tb;
     soft_reset_adc = 1'b0;
     wait (adc_resets_seen > resets_before && rst_adc_n);
   endtask
+
+  // Hold clk_dsp at its level for exactly hold_ns: the stop is set just after an edge, the clock still
+  // makes its next edge, holds from there and makes the following one hold_ns later.
+  task automatic hold_dsp(real hold_ns);
+    @(clk_dsp);
+    #0.001;
+    dsp_stop = 1'b1;
+    #(hold_ns - 0.001);
+    dsp_stop = 1'b0;
+  endtask
+
+  function automatic int unread_words();
+    return int'(6'(gray_to_binary(write_pointer_gray) - gray_to_binary(read_pointer_gray)));
+  endfunction
 
   // end a run that hangs as failed
   initial begin
@@ -740,10 +968,15 @@ module fifo_tb;
   initial begin
     logic [31:0] value;
     int          overflow_before;
+    int          high_before;
+    int          discarded_min;
+    int          low_before;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trials=%d", trials));
     void'($urandom(seed));
-    $display("fifo_tb: seed %0d", seed);
+    $display("fifo_tb: seed %0d, %0d MSPS, clk_dsp %0.1f ns, clk_adc %0.1f ns", seed, rate, dsp_period, adc_period);
+    if (FIFO_DEPTH != WORDS)
+      fail($sformatf("the FIFO has %0d words, the bench expects %0d", FIFO_DEPTH, WORDS));
     adc_config.dc_enable = 1'b0;
     adc_config.dc_shift  = 4'd4;
     #100;
@@ -766,6 +999,36 @@ module fifo_tb;
       send_chirp(MUST_BIN, 1'b1, 40);
     end
     finish_scenario("DC removal", 4, 0, binned_mark, dropped_mark);
+
+    // dc_enable and dc_shift change between samples, bursts of valid samples between runs of invalid
+    // ones, other values on the pins while adc_valid is low, DC levels fetched while samples arrive
+    mark();
+    dc_churn      = 1'b1;
+    idle_noise    = 1'b1;
+    dc_fetches_on = 1'b1;
+    for (int chirp = 0; chirp < 3; chirp++) begin
+      for (int burst = 0; burst < 4; burst++)
+        send_burst($urandom_range(40, 1), $urandom_range(12, 1));
+      send_chirp(MUST_BIN, 1'b1, 40);
+    end
+    finish_scenario("DC settings changing between samples, bursts", 3, 12, binned_mark, dropped_mark);
+
+    // DC removal saturating both ways: full-scale samples and shifts of 0 to 2
+    mark();
+    high_before = saturated_high;
+    low_before  = saturated_low;
+    extreme_samples = 1'b1;
+    adc_config.dc_enable = 1'b1;
+    adc_config.dc_shift  = 4'd1;
+    for (int chirp = 0; chirp < 2; chirp++) begin
+      send_burst($urandom_range(40, 1), $urandom_range(12, 1));
+      send_chirp(MUST_BIN, 1'b1, 40);
+    end
+    extreme_samples = 1'b0;
+    if (saturated_high == high_before || saturated_low == low_before)
+      fail("DC removal did not saturate both ways");
+    finish_scenario($sformatf("DC removal saturating, %0d high, %0d low", saturated_high - high_before,
+                              saturated_low - low_before), 2, 2, binned_mark, dropped_mark);
 
     // chirps back to back, no low adc_valid between them
     mark();
@@ -818,10 +1081,13 @@ module fifo_tb;
     gate_enable = 1'b1;
     finish_scenario("gate held open", 2, 0, binned_mark, dropped_mark);
 
-    // a long clk_dsp stop overflows the FIFO: that chirp is dropped and counted
+    // A long clk_dsp stop overflows the FIFO after exactly 32 words: that chirp is dropped and counted,
+    // and the DC removal goes on through the lost samples.
+    dc_fetches_on = 1'b0;
     mark();
     fetch(12'h000, value);
     overflow_before = value;
+    unread_max = 0;
     fork
       send_chirp(MAY_DROP, 1'b1, 40);
       begin
@@ -833,10 +1099,44 @@ module fifo_tb;
     join
     send_chirp(MUST_BIN, 1'b1, 40);
     send_chirp(MUST_BIN, 1'b1, 40);
-    finish_scenario("FIFO overflow", 2, 1, binned_mark, dropped_mark);
+    if (unread_max != WORDS)
+      fail($sformatf("the FIFO held at most %0d words in a 3 us clk_dsp stop", unread_max));
+    finish_scenario($sformatf("FIFO overflow after %0d words", unread_max), 2, 1, binned_mark, dropped_mark);
     fetch(12'h000, value);
     if (value != overflow_before + 1)
       fail($sformatf("overflow_chirps is %0d, expected %0d", value, overflow_before + 1));
+    dc_churn   = 1'b0;
+    idle_noise = 1'b0;
+
+    // The longest clk_dsp stop in the middle of a chirp, 29 ADC periods (1,450 ns at 20 MSPS, 1,160 ns at
+    // 25 MSPS), loses nothing; one period more loses a sample. Random phase, gate open or closed.
+    mark();
+    fetch(12'h000, value);
+    overflow_before = value;
+    for (int trial = 0; trial < 8; trial++) begin
+      bit  losing;
+      int  stop_sample;
+      real hold_ns;
+      losing      = trial[0];
+      stop_sample = $urandom_range(150, 40);
+      hold_ns     = (WORDS - (losing ? 2 : 3)) * adc_period;
+      gate_enable = 1'($urandom_range(1));
+      fork
+        send_chirp(losing ? MAY_DROP : MUST_BIN, 1'b1, 40);
+        begin
+          wait (filling_count == stop_sample);
+          #($urandom_range(int'(adc_period * 1000.0), 0) / 1000.0);
+          hold_dsp(hold_ns);
+        end
+      join
+    end
+    gate_enable = 1'b1;
+    send_chirp(MUST_BIN, 1'b1, 40);
+    fetch(12'h000, value);
+    if (value != overflow_before + 4)
+      fail($sformatf("%0d chirps lost to overflow in the longest stops, expected 4", value - overflow_before));
+    finish_scenario($sformatf("clk_dsp stops of %0.0f ns and %0.0f ns", (WORDS - 3) * adc_period,
+                              (WORDS - 2) * adc_period), 5, 4, binned_mark, dropped_mark);
 
     // no event for a chirp, then measurement off
     mark();
@@ -1001,6 +1301,50 @@ module fifo_tb;
     finish_scenario($sformatf("clk_adc resets in %0d trials, ready by edge %0d", trials, ready_edges_max), -1,
                     -1, binned_mark, dropped_mark);
 
+    // A clk_adc reset with all 32 words unread and clk_dsp held until the reset ends: the read half
+    // pops up to three of them before it sees the request and discards the rest, and the write half is
+    // still ready by edge READY_EDGES.
+    mark();
+    skew_on = 1'b1;
+    ready_edges_max = 0;
+    discarded_min = WORDS;
+    for (int trial = 0; trial < 4; trial++) begin
+      int discarded_before;
+      int popped_before;
+      discarded_before = words_discarded;
+      popped_before    = stale_pops;
+      fork
+        send_chirp(MAY_DROP, 1'b1, 40);
+        begin
+          wait (filling_count == 20);
+          dsp_stop = 1'b1;
+          while (unread_words() != WORDS)
+            @(posedge clk_adc);
+          #($urandom_range(int'(adc_period * 1000.0), 0) / 1000.0);
+          soft_reset_adc = 1'b1;
+          wait (!rst_adc_n);
+          #($urandom_range(300, 60));
+          soft_reset_adc = 1'b0;
+          wait (rst_adc_n);
+          #0.5;
+          dsp_stop = 1'b0;
+        end
+      join
+      wait (adc_ready);
+      @(posedge clk_adc);
+      #1;
+      if (words_discarded - discarded_before + stale_pops - popped_before != WORDS)
+        fail($sformatf("%0d words discarded and %0d popped after a reset with a full FIFO",
+                       words_discarded - discarded_before, stale_pops - popped_before));
+      discarded_min = (words_discarded - discarded_before < discarded_min) ? words_discarded - discarded_before
+                                                                            : discarded_min;
+      send_chirp(MUST_BIN, 1'b1, 40);
+    end
+    skew_on = 1'b0;
+    finish_scenario($sformatf("clk_adc reset, %0d or more discarded, ready by edge %0d", discarded_min,
+                              ready_edges_max), 4, 4,
+                    binned_mark, dropped_mark);
+
     // rst_n in the middle of a chirp; the rest of it is not taken
     fork
       send_chirp(MAY_DROP, 1'b1, 40);
@@ -1035,6 +1379,9 @@ module fifo_tb;
       checks_failed++;
     $display("fifo_tb: %-48s %s", "fetch window", errors == errors_reported ? "passed" : "FAILED");
 
+    $display("fifo_tb: %0d FIFO words, %0d DC steps and %0d DC fetches checked, FIFO full at %0d clk_adc edges",
+             words_checked, dc_steps, fetches_checked, full_edges);
+    $display("fifo_tb: ready by edge %0d after rst_n", por_edges_max);
     $display("fifo_tb: %0d passed, %0d failed", checks_passed, checks_failed);
     $finish;
   end
