@@ -514,7 +514,7 @@ def test_old_mapping_misplaces_trim(monkeypatch):
     print(f"old mapping at 25 MSPS: trim off by {worst:.2f} code after one round")
     assert worst > 5 * FIRST_FIT_TOLERANCE
 
-    # receiver 3 sees a constant error, so only the centre moves; receiver 1's curvature shrinks
+    # compare receiver 0's words
     good_words = [qm.to_signed(word) for word in good.table[1][LOOP_PROFILE][0][:3]]
     bad_words = [qm.to_signed(word) for word in bad.table[1][LOOP_PROFILE][0][:3]]
     curvature = bad_words[2] / good_words[2]
