@@ -153,7 +153,7 @@ module qec_framer
   // On a discard request the read pointer steps over every word up to the write pointer, one Gray step
   // per cycle, and the answer rises in the cycle after the last step. Only rst_n clears the pointer and
   // the answer, so a clk_dsp soft reset neither moves the pointer nor stops a discard.
-  assign read_binary_next = read_binary_q + 6'd1;
+  assign read_binary_next = fifo_step(read_binary_q);
 
   always_ff @(posedge clk or negedge rst_aon_n) begin
     if (!rst_aon_n) begin
@@ -163,7 +163,7 @@ module qec_framer
     end else begin
       if (advance) begin
         read_binary_q <= read_binary_next;
-        read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
+        read_gray_q   <= fifo_code(read_binary_next);
       end
       discard_done_q <= discard_request_sync & (discard_done_q | ~words_waiting);
     end
@@ -187,7 +187,7 @@ module qec_framer
 
   always_ff @(posedge clk) begin
     if (pop)
-      word_q <= fifo_words[read_binary_q[4:0]];
+      word_q <= fifo_words[fifo_slot(read_binary_q)];
   end
 
   // classify the word, writing nothing after a reset before the next first sample

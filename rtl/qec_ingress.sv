@@ -46,6 +46,8 @@ module qec_ingress
   logic [5:0]                 write_binary_next;
   logic [5:0]                 write_gray_q;
   logic [5:0]                 read_pointer_sync;
+  logic [5:0]                 read_binary;
+  logic [5:0]                 pointer_distance;
   logic                       discard_done_sync;
   logic                       discard_request_q;
   logic                       discarded_q;
@@ -190,9 +192,14 @@ module qec_ingress
       aligned_q <= 1'b1;
   end
 
+  // Decode the synchronized read code. The FIFO is full when the write pointer leads by one lap of
+  // 20 steps, which the 6-bit difference shows as 20 or 44.
+  assign read_binary      = fifo_pointer(read_pointer_sync);
+  assign pointer_distance = write_binary_q - read_binary;
+
   assign take  = adc_valid & write_ready & aligned_q;
   assign first = (sample_count_q == 8'd0);
-  assign full  = (write_gray_q == {~read_pointer_sync[5:4], read_pointer_sync[3:0]});
+  assign full  = (pointer_distance == 6'(FIFO_DEPTH)) | (pointer_distance == 6'(64 - FIFO_DEPTH));
   assign lose  = take & full & (first | ~dropping_q);
   assign write = take & ~full & (first | ~dropping_q);
 
@@ -231,11 +238,11 @@ module qec_ingress
   // slot until the pointer moves, and the pointer moves only for a taken sample that is not dropped.
   always_ff @(posedge clk) begin
     if (!full)
-      fifo_words[write_binary_q[4:0]] <= fifo_word;
+      fifo_words[fifo_slot(write_binary_q)] <= fifo_word;
   end
 
   // Only rst_n clears the pointer, so a soft reset never moves it and the read half never sees a jump.
-  assign write_binary_next = write_binary_q + 6'd1;
+  assign write_binary_next = fifo_step(write_binary_q);
 
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
@@ -243,7 +250,7 @@ module qec_ingress
       write_gray_q   <= '0;
     end else if (write) begin
       write_binary_q <= write_binary_next;
-      write_gray_q   <= write_binary_next ^ (write_binary_next >> 1);
+      write_gray_q   <= fifo_code(write_binary_next);
     end
   end
 
