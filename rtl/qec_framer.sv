@@ -73,6 +73,8 @@ module qec_framer
   logic                       accept_q;
   logic                       pop;
   logic                       advance;
+  logic [4:0]                 read_slot;
+  logic [FIFO_WORD_BITS-1:0]  read_word;
   logic [FIFO_WORD_BITS-1:0]  word_q;
   logic                       word_valid_q;
 
@@ -185,9 +187,19 @@ module qec_framer
 
   assign pop = words_waiting & ~discarding & accept_q;
 
+  // Select the slot with an AND-OR over the 20 words. Slot values 20 to 31 never occur, and this
+  // gives them a defined word (0) where an index would read past the storage.
+  assign read_slot = fifo_slot(read_binary_q);
+
+  always_comb begin
+    read_word = '0;
+    for (int slot = 0; slot < FIFO_DEPTH; slot++)
+      read_word = read_word | (fifo_words[slot] & {FIFO_WORD_BITS{read_slot == 5'(slot)}});
+  end
+
   always_ff @(posedge clk) begin
     if (pop)
-      word_q <= fifo_words[fifo_slot(read_binary_q)];
+      word_q <= read_word;
   end
 
   // classify the word, writing nothing after a reset before the next first sample
