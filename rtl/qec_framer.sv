@@ -73,6 +73,8 @@ module qec_framer
   logic                       accept_q;
   logic                       pop;
   logic                       advance;
+  logic [4:0]                 read_slot;
+  logic [FIFO_WORD_BITS-1:0]  read_word;
   logic [FIFO_WORD_BITS-1:0]  word_q;
   logic                       word_valid_q;
 
@@ -153,7 +155,7 @@ module qec_framer
   // On a discard request the read pointer steps over every word up to the write pointer, one Gray step
   // per cycle, and the answer rises in the cycle after the last step. Only rst_n clears the pointer and
   // the answer, so a clk_dsp soft reset neither moves the pointer nor stops a discard.
-  assign read_binary_next = read_binary_q + 6'd1;
+  assign read_binary_next = fifo_step(read_binary_q);
 
   always_ff @(posedge clk or negedge rst_aon_n) begin
     if (!rst_aon_n) begin
@@ -163,7 +165,7 @@ module qec_framer
     end else begin
       if (advance) begin
         read_binary_q <= read_binary_next;
-        read_gray_q   <= read_binary_next ^ (read_binary_next >> 1);
+        read_gray_q   <= fifo_code(read_binary_next);
       end
       discard_done_q <= discard_request_sync & (discard_done_q | ~words_waiting);
     end
@@ -185,9 +187,19 @@ module qec_framer
 
   assign pop = words_waiting & ~discarding & accept_q;
 
+  // Select the slot with an AND-OR over the 20 words. Slot values 20 to 31 never occur, and this
+  // gives them a defined word (0) where an index would read past the storage.
+  assign read_slot = fifo_slot(read_binary_q);
+
+  always_comb begin
+    read_word = '0;
+    for (int slot = 0; slot < FIFO_DEPTH; slot++)
+      read_word = read_word | (fifo_words[slot] & {FIFO_WORD_BITS{read_slot == 5'(slot)}});
+  end
+
   always_ff @(posedge clk) begin
     if (pop)
-      word_q <= fifo_words[read_binary_q[4:0]];
+      word_q <= read_word;
   end
 
   // classify the word, writing nothing after a reset before the next first sample
