@@ -4,8 +4,11 @@ source flow/settings.tcl
 source tools/layout.tcl
 source flow/libraries.tcl
 
+# A round reads the routed design or the last round's, and writes its own
 set build $::env(BUILD_DIR)
-read_db $build/route.odb
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_db $build/$eco_input.odb
 set ::clock_tree_built 1
 source flow/scenes.tcl
 source flow/reports.tcl
@@ -15,7 +18,7 @@ set block [ord::get_db_block]
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # time the routed wires
-read_parasitics route_eco
+read_parasitics ${eco_input}_$stage
 
 # note each cell's master before the repair
 set before {}
@@ -57,22 +60,22 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "$stage: [dict size $touched] nets rerouted"
 global_connect
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-set handle [open $build/eco_drc.rpt]
+detailed_route -output_drc $build/${stage}_drc.rpt -verbose 1
+set handle [open $build/${stage}_drc.rpt]
 set violations [regexp -all {violation type} [read $handle]]
 close $handle
-check_antennas -report_file $build/eco_antennas.rpt
+check_antennas -report_file $build/${stage}_antennas.rpt
 
 # Write the repaired design before extraction, which drops the router's patches.
-write_db $build/eco.odb
+write_db $build/$stage.odb
 if {$violations} {
-  write_def $build/eco_unclean.def
-  error "eco: $violations violations are left after detailed routing, see $build/eco_drc.rpt"
+  write_def $build/${stage}_unclean.def
+  error "$stage: $violations violations are left after detailed routing, see $build/${stage}_drc.rpt"
 }
-write_def $build/eco.def
+write_def $build/$stage.def
 
 # timing on extracted wires
-read_parasitics eco
-report_stage eco
+read_parasitics $stage
+report_stage $stage
