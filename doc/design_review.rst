@@ -300,8 +300,8 @@ follows in a later release.
      - serious
      - 16 FIFO words with the synchronizers, the root gate's wake and the read pointer's return leave
        no margin over a 500 ns stop at 25 MSPS.
-     - The plan derives the longest stop at each rate (FIFO depth); the FIFO has 32 words and 6-bit
-       Gray pointers.
+     - The plan derives the longest stop at each rate (FIFO depth); the FIFO has 20 words and 6-bit
+       Gray pointers over 40 steps; a 32-word FIFO was tried first and did not route.
      - FIFO unit bench; bench run ``stops`` at both rates (the longest stop passes, one ADC period
        longer loses a sample); ``stoprestart`` at 25 MSPS
    * - G3

@@ -161,7 +161,7 @@ first:
 4. To restart, start the clock and then clear the request bit.
 
 A stop of ``clk_dsp`` of up to 500 ns while samples arrive loses nothing, at either rate, and the
-32-word FIFO leaves room up to 1,430 ns at 20 MSPS and 1,140 ns at 25 MSPS. Longer stops overflow the
+20-word FIFO leaves room up to 830 ns at 20 MSPS and 660 ns at 25 MSPS. Longer stops overflow the
 FIFO, and the chirp is dropped and counted. While ``clk_ramp`` or ``clk_ring`` is stopped, a word that
 ``clk_dsp`` has sent to it waits and is delivered when the clock restarts. The ring clock must run for
 16 cycles after the last configuration write, or a domain can keep the value before. ``clk_ring``
@@ -191,8 +191,8 @@ each does at the ports:
        each profile's next strobe until a new round has been fitted.
    * - ``clk_adc``
      - Samples are ignored until the FIFO has discarded every word written before the reset and a low
-       ``adc_valid`` has been sampled: the write half is ready by the twelfth ``clk_adc`` edge after the
-       reset ends, and the first chirp that starts after the fourteenth edge is taken whole. A chirp cut
+       ``adc_valid`` has been sampled: the write half is ready by the ninth ``clk_adc`` edge after the
+       reset ends, and the first chirp that starts after the eleventh edge is taken whole. A chirp cut
        by the reset is dropped and counted.
    * - ``clk_ramp``
      - ``trim*`` go to 512 and the chirp in progress ends. The committed coefficients are kept, so the

@@ -458,13 +458,13 @@ once.
      - the seventh ``clk_adc`` edge after ``rst_n`` rises
      - the ninth edge
    * - ``clk_adc`` soft reset
-     - the twelfth ``clk_adc`` edge after the domain's reset ends
-     - the fourteenth edge
+     - the ninth ``clk_adc`` edge after the domain's reset ends
+     - the eleventh edge
 
 A chirp that is under way when the write half becomes ready is therefore not taken at all, and the next
 chirp, after a gap in which ``adc_valid`` is sampled low, is taken whole. After a reset, start the first
-chirp that must be measured no earlier than the edge in the last column. Fourteen edges are 700 ns at 20 MSPS
-and 560 ns at 25 MSPS, well inside the 2 us gap between chirps. Resets of ``clk_adc`` may follow each other at any spacing, and none
+chirp that must be measured no earlier than the edge in the last column. Eleven edges are 550 ns at 20 MSPS
+and 440 ns at 25 MSPS, well inside the 2 us gap between chirps. Resets of ``clk_adc`` may follow each other at any spacing, and none
 leaves a stale word or a false full FIFO behind. With ``clk_dsp`` stopped, the discard and so the write
 half wait for it.
 
@@ -491,5 +491,5 @@ For clk_adc and clk_ramp the acknowledge only reports rest: samples and strobes 
 
 Any clock may also stop without a request, at any phase. No crossing then delivers a partial or stale
 word, and no sample is lost while ``clk_dsp`` stops for up to 500 ns, at either rate. The FIFO holds
-32 words, and the longest stop that loses nothing is 1,430 ns at 20 MSPS and 1,140 ns at 25 MSPS (the
+20 words, and the longest stop that loses nothing is 830 ns at 20 MSPS and 660 ns at 25 MSPS (the
 plan, `FIFO depth`).

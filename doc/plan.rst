@@ -182,8 +182,8 @@ Ingress
 
 Because ``clk_adc`` can stop at any phase, no ``clk_adc`` register holds a sample on its way: the DC
 removal is combinational between the pins and the FIFO storage, and the FIFO word is written at the
-edge that captures it. The FIFO is 32 words of 97 bits with 6-bit Gray pointers (the depth is derived
-below). Each word holds a first-sample flag and the four receivers' I and Q samples after DC removal.
+edge that captures it. The FIFO is 20 words of 97 bits with 6-bit Gray pointers (the depth and the
+pointers' code are derived below). Each word holds a first-sample flag and the four receivers' I and Q samples after DC removal.
 
 DC removal runs per channel (I and Q of each receiver) on a 20-bit signed state with eight fraction
 bits, cleared by reset, and only on valid samples with ``dc_enable`` set:
@@ -234,13 +234,13 @@ reset, and the framer drops that chirp as cut short at the first sample after th
 synchronizer is on the ungated ``clk_dsp`` and wakes the domain, and a ``clk_dsp`` soft reset neither
 moves the read pointer nor stops a discard.
 
-With ``clk_dsp`` running, the write half is ready by the twelfth ``clk_adc`` edge after its reset ends,
+With ``clk_dsp`` running, the write half is ready by the ninth ``clk_adc`` edge after its reset ends,
 at either grade. In the worst case the request rises at the edge where the reset ends and the FIFO
-holds 32 words. The read half sees the request within three ``clk_dsp`` cycles and the gated clock
-gives its first edge at the fifth. The 32 steps end at the 36th and the answer rises at the 37th, which
-is 462.5 ns after the request at 12.5 ns and 370 ns at 10 ns. With one ``clk_dsp`` period of wire
-(12.5 or 10 ns) it arrives at 475 or 380 ns, is sampled by the tenth ``clk_adc`` edge (500 or 400 ns)
-and leaves the synchronizer at the eleventh, so the request falls at the twelfth. After ``rst_n`` there
+holds 20 words. The read half sees the request within three ``clk_dsp`` cycles and the gated clock
+gives its first edge at the fifth. The 20 steps end at the 24th and the answer rises at the 25th, which
+is 312.5 ns after the request at 12.5 ns and 250 ns at 10 ns. With one ``clk_dsp`` period of wire
+(12.5 or 10 ns) it arrives at 325 or 260 ns, is sampled by the seventh ``clk_adc`` edge (350 or 280 ns)
+and leaves the synchronizer at the eighth, so the request falls at the ninth. After ``rst_n`` there
 is nothing to discard and the write half is ready by the seventh ``clk_adc`` edge after ``rst_n``
 rises.
 
@@ -282,14 +282,24 @@ stop is (D - 3) P - 20 ns.
    * - 16 words (1.0)
      - 650 / 630 ns
      - 520 / 500 ns
-   * - 32 words
-     - 1,450 / 1,430 ns
-     - 1,160 / 1,140 ns
+   * - 20 words
+     - 850 / 830 ns
+     - 680 / 660 ns
 
 With 16 words the 25 MSPS grade meets the 500 ns stop with nothing to spare, and any jitter of the
-restarted clock would lose samples, so the FIFO has 32 words. Its pointers gain one bit, and the Gray
-property and the full test (the two top bits inverted, the rest equal) are unchanged. The 16 extra
-words cost about 1,550 flip-flops in the south strip.
+restarted clock would lose samples. A FIFO of 32 words was laid out first: its 3,104 storage flops
+and their 32-to-1 read multiplexers overflowed the south strip into the channels, and global routing
+failed with 883 nets to cross the middle of the die over 715 tracks. The FIFO therefore has 20 words,
+which leave 160 ns, four ADC periods, over the 500 ns at 25 MSPS, for 388 more flip-flops than 1.0.
+
+A depth that is not a power of two needs its own pointer code. Each half counts a binary pointer b
+from 0 to 39, two laps of the 20 slots, and the slot is b modulo 20. The pointer crosses as the 6-bit
+code g(b) = gray(b + 12) XOR gray(12). The codes of 12 to 51 are the middle 40 of the 64 reflected Gray
+codes, so every step, the wrap from 39 to 0 included, changes exactly one bit (gray(51) and gray(12)
+differ in the top bit alone). The XOR changes no distance and makes g(0) = 0, the reset value of the
+pointers and their synchronizers. The read half waits while the synchronized write code differs from
+its own, as before. The write half turns the synchronized read code back into b and finds the FIFO
+full when the two pointers are 20 apart, on the same slot in different laps.
 
 Framer and frame buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,5 +720,5 @@ Budgets
        512x32 and 4 mW per 256x32 macro added to their typical-only views (estimates); R10 drops 0.077%,
        and about 0.22% if the SRAMs leaked at that corner as the kit's cells do
    * - ``clk_dsp`` stop while samples arrive
-     - 500 ns without loss at both grades; 1,430 ns at 20 MSPS and 1,140 ns at 25 MSPS in the chip
+     - 500 ns without loss at both grades; 830 ns at 20 MSPS and 660 ns at 25 MSPS in the chip
        (FIFO depth)
