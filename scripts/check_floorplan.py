@@ -232,7 +232,7 @@ class Checker:
                 continue
             cell_area += master["size"][0] * master["size"][1]
         utilization = cell_area / site_area
-        target = self.settings["core_utilization"]
+        target = self.settings.get("netlist_utilization", self.settings["core_utilization"])
         problems = []
         if abs(utilization - target) > 0.05:
             problems.append(f"{100 * utilization:.1f}% of the rows is cells, not {100 * target:.0f}% within 5 points")
