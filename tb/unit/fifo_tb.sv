@@ -5,7 +5,9 @@ module fifo_tb;
   import qec_pkg::*;
 
   localparam int SAMPLES = RECEIVERS * CHIRP_SAMPLES;
-  localparam int WORDS = 32;
+  localparam int WORDS = 20;
+  localparam int STEPS = 2 * WORDS;
+  localparam int CODE_OFFSET = 12;
 
   int unsigned seed = 1;
   int unsigned errors = 0;
@@ -322,6 +324,39 @@ module fifo_tb;
     return 12'(value);
   endfunction
 
+  // Pointer codes: position b (0 to 39) crosses as gray(b + 12) ^ gray(12), and its storage slot is
+  // b mod 20. A value outside the 40 codes has position -1.
+  function automatic logic [5:0] pointer_code(int position);
+    logic [5:0] shifted;
+    logic [5:0] origin;
+    shifted = 6'(position + CODE_OFFSET);
+    origin  = 6'(CODE_OFFSET);
+    return (shifted ^ (shifted >> 1)) ^ (origin ^ (origin >> 1));
+  endfunction
+
+  function automatic int code_position(logic [5:0] code);
+    for (int position = 0; position < STEPS; position++)
+      if (code === pointer_code(position))
+        return position;
+    return -1;
+  endfunction
+
+  function automatic int slot_of(logic [5:0] code);
+    int position = code_position(code);
+    if (position < 0)
+      return 0;
+    return (position < WORDS) ? position : position - WORDS;
+  endfunction
+
+  // words from the read code up to the write code, -1 if either is not a code
+  function automatic int distance(logic [5:0] write_code, logic [5:0] read_code);
+    int write_position = code_position(write_code);
+    int read_position  = code_position(read_code);
+    if (write_position < 0 || read_position < 0)
+      return -1;
+    return (write_position - read_position + STEPS) % STEPS;
+  endfunction
+
   // words written into the FIFO since the last ingress reset
   int words_written = 0;
 
@@ -366,7 +401,9 @@ module fifo_tb;
   always @(posedge clk_dsp_gated) begin
     logic [FIFO_WORD_BITS-1:0] popped;
     if (u_framer.pop) begin
-      popped = fifo_words[u_framer.read_binary_q[4:0]];
+      if (code_position(read_pointer_gray) < 0)
+        fail($sformatf("the read half popped at %b, which is none of the 40 codes", read_pointer_gray));
+      popped = fifo_words[slot_of(read_pointer_gray)];
       while (fifo_model.size() > 0 && fifo_model[0].word !== popped && fifo_model[0].generation < adc_generation) begin
         void'(fifo_model.pop_front());
         words_discarded++;
@@ -386,29 +423,49 @@ module fifo_tb;
   always @(negedge rst_n)
     fifo_model.delete();
 
-  // Gray pointers: each change is one step to the next code, and only rst_n clears them
-  function automatic logic [5:0] gray_next(logic [5:0] gray);
-    logic [5:0] binary;
-    binary[5] = gray[5];
-    for (int position = 4; position >= 0; position--)
-      binary[position] = binary[position+1] ^ gray[position];
-    binary = binary + 6'd1;
-    return binary ^ (binary >> 1);
-  endfunction
-
+  // Each change of write_gray_q and read_gray_q is one bit, to the next code in the sequence, the wrap
+  // from position 39 to 0 included, and only rst_n clears them. Laps count the wraps.
   logic [5:0] write_gray_seen = '0;
   logic [5:0] read_gray_seen = '0;
+  int         write_laps = 0;
+  int         read_laps = 0;
+  int         code_changes = 0;
 
-  always @(write_pointer_gray) begin
-    if (rst_n && write_pointer_gray !== gray_next(write_gray_seen))
-      fail($sformatf("the write pointer moved from %b to %b", write_gray_seen, write_pointer_gray));
-    write_gray_seen = write_pointer_gray;
+  function automatic string step_problem(logic [5:0] earlier, logic [5:0] later);
+    int position = code_position(earlier);
+    if (code_position(later) < 0)
+      return $sformatf("moved from %b to %b, which is none of the 40 codes", earlier, later);
+    if ($countones(earlier ^ later) != 1)
+      return $sformatf("changed %0d bits from %b to %b", $countones(earlier ^ later), earlier, later);
+    if (position < 0 || later !== pointer_code((position + 1) % STEPS))
+      return $sformatf("moved from %b to %b out of sequence", earlier, later);
+    return "";
+  endfunction
+
+  always @(u_ingress.write_gray_q) begin
+    string problem;
+    if (rst_n) begin
+      problem = step_problem(write_gray_seen, u_ingress.write_gray_q);
+      if (problem != "")
+        fail({"write_gray_q ", problem});
+      if (code_position(write_gray_seen) == STEPS - 1 && u_ingress.write_gray_q === pointer_code(0))
+        write_laps++;
+      code_changes++;
+    end
+    write_gray_seen = u_ingress.write_gray_q;
   end
 
-  always @(read_pointer_gray) begin
-    if (rst_n && read_pointer_gray !== gray_next(read_gray_seen))
-      fail($sformatf("the read pointer moved from %b to %b", read_gray_seen, read_pointer_gray));
-    read_gray_seen = read_pointer_gray;
+  always @(u_framer.read_gray_q) begin
+    string problem;
+    if (rst_n) begin
+      problem = step_problem(read_gray_seen, u_framer.read_gray_q);
+      if (problem != "")
+        fail({"read_gray_q ", problem});
+      if (code_position(read_gray_seen) == STEPS - 1 && u_framer.read_gray_q === pointer_code(0))
+        read_laps++;
+      code_changes++;
+    end
+    read_gray_seen = u_framer.read_gray_q;
   end
 
   always @(negedge rst_n) begin
@@ -416,29 +473,72 @@ module fifo_tb;
     read_gray_seen  = '0;
   end
 
-  // no false full: a ready write half sees the FIFO full only if 32 words were unread at one of the last
-  // four clk_adc edges, which covers the read pointer's synchronizer
-  logic [5:0] read_binary_history [4];
+  // Every value out of either pointer synchronizer is one of the 40 codes and 1 to 20 positions ahead
+  // of the one before. The far side samples the skewed wires, so this also shows that no edge caught a
+  // pointer between two codes.
+  logic [5:0] write_sync_seen = '0;
+  logic [5:0] read_sync_seen = '0;
+  int         sync_values = 0;
+
+  function automatic string sync_problem(logic [5:0] earlier, logic [5:0] later);
+    int ahead = distance(later, earlier);
+    if (code_position(later) < 0)
+      return $sformatf("gave %b, which is none of the 40 codes", later);
+    if (ahead < 1 || ahead > WORDS)
+      return $sformatf("went from %b to %b, %0d positions ahead", earlier, later, ahead);
+    return "";
+  endfunction
+
+  always @(u_framer.write_pointer_sync) begin
+    string problem;
+    if (rst_n && u_framer.rst_aon_n) begin
+      problem = sync_problem(write_sync_seen, u_framer.write_pointer_sync);
+      if (problem != "")
+        fail({"the write pointer's synchronizer ", problem});
+      sync_values++;
+    end
+    write_sync_seen = u_framer.write_pointer_sync;
+  end
+
+  always @(u_ingress.read_pointer_sync) begin
+    string problem;
+    if (rst_n && u_ingress.por_n) begin
+      problem = sync_problem(read_sync_seen, u_ingress.read_pointer_sync);
+      if (problem != "")
+        fail({"the read pointer's synchronizer ", problem});
+      sync_values++;
+    end
+    read_sync_seen = u_ingress.read_pointer_sync;
+  end
+
+  // Full, before each clk_adc edge, is exactly 20 positions from the synchronized read code to
+  // write_gray_q. A ready write half sees it only if 20 words were unread at one of the last four edges,
+  // which covers the synchronizer.
+  logic [5:0] read_code_history [4];
 
   always @(posedge clk_adc) begin
     bit unread_all;
+    if (rst_n && u_ingress.por_n
+        && u_ingress.full !== (distance(u_ingress.write_gray_q, u_ingress.read_pointer_sync) == WORDS))
+      fail($sformatf("full is %b with write code %b and synchronized read code %b", u_ingress.full,
+                     u_ingress.write_gray_q, u_ingress.read_pointer_sync));
     if (rst_adc_n && adc_ready && u_ingress.full) begin
-      unread_all = (6'(u_ingress.write_binary_q - u_framer.read_binary_q) == 6'd32);
-      foreach (read_binary_history[edge_index])
-        if (6'(u_ingress.write_binary_q - read_binary_history[edge_index]) == 6'd32)
+      unread_all = (distance(write_pointer_gray, read_pointer_gray) == WORDS);
+      foreach (read_code_history[edge_index])
+        if (distance(write_pointer_gray, read_code_history[edge_index]) == WORDS)
           unread_all = 1'b1;
       if (!unread_all)
-        fail("the write half saw the FIFO full with fewer than 32 words unread");
+        fail("the write half saw the FIFO full with fewer than 20 words unread");
     end
     for (int edge_index = 3; edge_index > 0; edge_index--)
-      read_binary_history[edge_index] = read_binary_history[edge_index-1];
-    read_binary_history[0] = u_framer.read_binary_q;
+      read_code_history[edge_index] = read_code_history[edge_index-1];
+    read_code_history[0] = read_pointer_gray;
   end
 
   // Time the write half's return after each clk_adc reset. With clk_dsp running from the reset's end
   // it must be ready by READY_EDGES clk_adc edges after that end, at either rate, and after rst_n by
   // POR_READY_EDGES edges after rst_n rises.
-  localparam int READY_EDGES = 12;
+  localparam int READY_EDGES = 9;
   localparam int POR_READY_EDGES = 7;
 
   int ready_edges = -1;
@@ -592,16 +692,8 @@ module fifo_tb;
     end
   end
 
-  function automatic logic [5:0] gray_to_binary(logic [5:0] gray);
-    logic [5:0] binary;
-    binary[5] = gray[5];
-    for (int position = 4; position >= 0; position--)
-      binary[position] = binary[position+1] ^ gray[position];
-    return binary;
-  endfunction
-
   // FIFO storage after each clk_adc edge: only the slot at the write pointer may change, and never while
-  // it holds an unread word (32 unread); the pointer moves exactly for a counted sample, whose word must
+  // it holds an unread word (20 unread); the pointer moves exactly for a counted sample, whose word must
   // then be in that slot. Pointers are taken from the ports before the edge.
   logic [FIFO_DEPTH-1:0][FIFO_WORD_BITS-1:0] storage_seen;
   bit  storage_known = 1'b0;
@@ -612,10 +704,12 @@ module fifo_tb;
   always @(posedge clk_adc) begin
     logic [5:0] write_before;
     logic [5:0] read_before;
-    logic [5:0] write_after;
+    logic [5:0] write_expected;
+    int         unread;
     bit         modelled;
-    write_before = gray_to_binary(write_pointer_gray);
-    read_before  = gray_to_binary(read_pointer_gray);
+    write_before = write_pointer_gray;
+    read_before  = read_pointer_gray;
+    unread       = distance(write_before, read_before);
     modelled     = rst_n && rst_adc_n;
     #1;
     if (!rst_n) begin
@@ -624,26 +718,26 @@ module fifo_tb;
       if (storage_known) begin
         for (int slot = 0; slot < FIFO_DEPTH; slot++) begin
           if (fifo_words[slot] !== storage_seen[slot]) begin
-            if (slot != int'(write_before[4:0]))
-              fail($sformatf("FIFO slot %0d written with the write pointer at %0d", slot, write_before));
-            else if (6'(write_before - read_before) == 6'(WORDS))
+            if (slot != slot_of(write_before))
+              fail($sformatf("FIFO slot %0d written with the write pointer at %b", slot, write_before));
+            else if (unread == WORDS)
               fail($sformatf("FIFO slot %0d overwritten while it held an unread word", slot));
           end
         end
       end
-      if (6'(write_before - read_before) == 6'(WORDS))
+      if (unread == WORDS)
         full_edges++;
-      if (int'(6'(write_before - read_before)) > unread_max)
-        unread_max = int'(6'(write_before - read_before));
-      write_after = gray_to_binary(write_pointer_gray);
-      if (modelled && write_after != (expected_write ? 6'(write_before + 1) : write_before))
-        fail($sformatf("write pointer went from %0d to %0d, expected a write %b", write_before, write_after,
+      if (unread > unread_max)
+        unread_max = unread;
+      write_expected = expected_write ? pointer_code((code_position(write_before) + 1) % STEPS) : write_before;
+      if (modelled && write_pointer_gray !== write_expected)
+        fail($sformatf("write pointer went from %b to %b, expected a write %b", write_before, write_pointer_gray,
                        expected_write));
-      if (!modelled && write_after != write_before)
+      if (!modelled && write_pointer_gray !== write_before)
         fail("write pointer moved in a clk_adc reset");
       if (modelled && expected_write) begin
-        if (fifo_words[write_before[4:0]] !== expected_word)
-          fail($sformatf("FIFO word %h, expected %h", fifo_words[write_before[4:0]], expected_word));
+        if (fifo_words[slot_of(write_before)] !== expected_word)
+          fail($sformatf("FIFO word %h, expected %h", fifo_words[slot_of(write_before)], expected_word));
         words_checked++;
       end
       storage_seen  = fifo_words;
@@ -907,7 +1001,7 @@ module fifo_tb;
 
   // Reset clk_adc once, with its bit high for 60 to 400 ns. Half the time clk_dsp stops for 50 ns to 40
   // ADC periods and the reset starts inside that stop, so the FIFO holds words that the read half has
-  // not popped, up to all 32 of them.
+  // not popped, up to all 20 of them.
   int unsigned trials = 40;
   int          adc_resets_seen = 0;
 
@@ -945,7 +1039,7 @@ module fifo_tb;
   endtask
 
   function automatic int unread_words();
-    return int'(6'(gray_to_binary(write_pointer_gray) - gray_to_binary(read_pointer_gray)));
+    return distance(write_pointer_gray, read_pointer_gray);
   endfunction
 
   // end a run that hangs as failed
@@ -1081,7 +1175,7 @@ module fifo_tb;
     gate_enable = 1'b1;
     finish_scenario("gate held open", 2, 0, binned_mark, dropped_mark);
 
-    // A long clk_dsp stop overflows the FIFO after exactly 32 words: that chirp is dropped and counted,
+    // A long clk_dsp stop overflows the FIFO after exactly 20 words: that chirp is dropped and counted,
     // and the DC removal goes on through the lost samples.
     dc_fetches_on = 1'b0;
     mark();
@@ -1108,7 +1202,7 @@ module fifo_tb;
     dc_churn   = 1'b0;
     idle_noise = 1'b0;
 
-    // The longest clk_dsp stop in the middle of a chirp, 29 ADC periods (1,450 ns at 20 MSPS, 1,160 ns at
+    // The longest clk_dsp stop in the middle of a chirp, 17 ADC periods (850 ns at 20 MSPS, 680 ns at
     // 25 MSPS), loses nothing; one period more loses a sample. Random phase, gate open or closed.
     mark();
     fetch(12'h000, value);
@@ -1301,7 +1395,7 @@ module fifo_tb;
     finish_scenario($sformatf("clk_adc resets in %0d trials, ready by edge %0d", trials, ready_edges_max), -1,
                     -1, binned_mark, dropped_mark);
 
-    // A clk_adc reset with all 32 words unread and clk_dsp held until the reset ends: the read half
+    // A clk_adc reset with all 20 words unread and clk_dsp held until the reset ends: the read half
     // pops up to three of them before it sees the request and discards the rest, and the write half is
     // still ready by edge READY_EDGES.
     mark();
@@ -1378,7 +1472,20 @@ module fifo_tb;
     else
       checks_failed++;
     $display("fifo_tb: %-48s %s", "fetch window", errors == errors_reported ? "passed" : "FAILED");
+    errors_reported = errors;
 
+    // both pointers through several laps of the 40 codes
+    if (write_laps < 3 || read_laps < 3)
+      fail($sformatf("the pointers made %0d and %0d laps, expected 3 or more", write_laps, read_laps));
+    if (errors == errors_reported)
+      checks_passed++;
+    else
+      checks_failed++;
+    $display("fifo_tb: %-48s %s", $sformatf("pointer codes, %0d and %0d laps", write_laps, read_laps),
+             errors == errors_reported ? "passed" : "FAILED");
+    errors_reported = errors;
+
+    $display("fifo_tb: %0d code changes and %0d synchronized values checked", code_changes, sync_values);
     $display("fifo_tb: %0d FIFO words, %0d DC steps and %0d DC fetches checked, FIFO full at %0d clk_adc edges",
              words_checked, dc_steps, fetches_checked, full_edges);
     $display("fifo_tb: ready by edge %0d after rst_n", por_edges_max);
