@@ -430,13 +430,16 @@ module fifo_tb;
   int         write_laps = 0;
   int         read_laps = 0;
   int         code_changes = 0;
+  int         wide_changes = 0;
 
   function automatic string step_problem(logic [5:0] earlier, logic [5:0] later);
     int position = code_position(earlier);
+    if ($countones(earlier ^ later) != 1) begin
+      wide_changes++;
+      return $sformatf("changed %0d bits from %b to %b", $countones(earlier ^ later), earlier, later);
+    end
     if (code_position(later) < 0)
       return $sformatf("moved from %b to %b, which is none of the 40 codes", earlier, later);
-    if ($countones(earlier ^ later) != 1)
-      return $sformatf("changed %0d bits from %b to %b", $countones(earlier ^ later), earlier, later);
     if (position < 0 || later !== pointer_code((position + 1) % STEPS))
       return $sformatf("moved from %b to %b out of sequence", earlier, later);
     return "";
@@ -1047,6 +1050,7 @@ module fifo_tb;
     #1ms;
     #(trials * 100us);
     $display("ERROR at %0.1f ns: simulation time limit reached", $realtime);
+    $display("fifo_tb: %0d code changes, %0d of them of more than one bit", code_changes, wide_changes);
     $display("fifo_tb: %0d passed, %0d failed", checks_passed, checks_failed + 1);
     $finish;
   end
@@ -1485,7 +1489,8 @@ module fifo_tb;
              errors == errors_reported ? "passed" : "FAILED");
     errors_reported = errors;
 
-    $display("fifo_tb: %0d code changes and %0d synchronized values checked", code_changes, sync_values);
+    $display("fifo_tb: %0d code changes, %0d of them of more than one bit, and %0d synchronized values checked",
+             code_changes, wide_changes, sync_values);
     $display("fifo_tb: %0d FIFO words, %0d DC steps and %0d DC fetches checked, FIFO full at %0d clk_adc edges",
              words_checked, dc_steps, fetches_checked, full_edges);
     $display("fifo_tb: ready by edge %0d after rst_n", por_edges_max);
