@@ -86,19 +86,22 @@ bench fifo_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rt
   "$rtl/qec_clock_reset.sv" "$rtl/qec_ingress.sv" "$rtl/qec_framer.sv" "$rtl/qec_sram_512x32.sv" \
   "$rtl/qec_dsp_wake.sv" "$models/qec_macro_monitor.sv" "$models"/*.v "$root/tb/unit/fifo_tb.sv"
 
-# With UNIT_FAULTS set, copies of the ingress with one line changed must each fail the FIFO bench at
-# 25 MSPS: 1.0's full test on five pointer bits, storage written while full, the DC level fetch from
-# the stored estimate, the deferred step with the current dc_shift, and a step pending without
-# dc_enable. They take about two minutes, so a plain run leaves them out.
+# With UNIT_FAULTS set, copies of the RTL with one line changed must each fail the FIFO bench at
+# 25 MSPS: the 6-bit Gray full test of the 32-word FIFO, full at 20 steps ahead but not at the wrapped
+# difference, pointer codes without the offset of 12 (so the wrap from 39 to 0 changes three bits),
+# storage written while full, the DC level fetch from the stored estimate, the deferred step with the
+# current dc_shift, and a step pending without dc_enable. They take a few minutes, so a plain run
+# leaves them out.
 fault() {
   local name=$1
-  local pattern=$2
-  local replacement=$3
+  local file=$2
+  local pattern=$3
+  local replacement=$4
   local work=$build/fault_$name
   mkdir -p "$work/rtl"
   cp "$rtl"/*.sv "$work/rtl/"
-  sed "s/$pattern/$replacement/" "$rtl/qec_ingress.sv" > "$work/rtl/qec_ingress.sv"
-  if cmp -s "$rtl/qec_ingress.sv" "$work/rtl/qec_ingress.sv"; then
+  sed "s/$pattern/$replacement/" "$rtl/$file" > "$work/rtl/$file"
+  if cmp -s "$rtl/$file" "$work/rtl/$file"; then
     echo "run.sh: fault $name found nothing to change"
     failed=$((failed + 1))
     return
@@ -125,12 +128,14 @@ fault() {
 }
 
 if [ -n "${UNIT_FAULTS:-}" ]; then
-  fault full_on_five_bits "(write_gray_q == {~read_pointer_sync\[5:4\], read_pointer_sync\[3:0\]})" \
-    "(write_gray_q[4:0] == {~read_pointer_sync[4:3], read_pointer_sync[2:0]})"
-  fault write_when_full "if (!full)" "if (1'b1)"
-  fault fetch_stored "dc_levels\[channel\]      = dc_level;" "dc_levels[channel]      = dc_acc_q[19:8];"
-  fault shift_current "difference >>> dc_shift_q;" "difference >>> config_value.dc_shift;"
-  fault step_without_enable "dc_pending_q <= take \& config_value.dc_enable;" "dc_pending_q <= take;"
+  fault full_plain_gray qec_ingress.sv "assign full  = (pointer_distance == .*;" \
+    "assign full  = (write_gray_q == {~read_pointer_sync[5:4], read_pointer_sync[3:0]});"
+  fault full_one_lap_only qec_ingress.sv " | (pointer_distance == 6'(64 - FIFO_DEPTH))" ""
+  fault codes_without_offset qec_pkg.sv "FIFO_CODE_START = 6'(32 - FIFO_DEPTH);" "FIFO_CODE_START = 6'd0;"
+  fault write_when_full qec_ingress.sv "if (!full)" "if (1'b1)"
+  fault fetch_stored qec_ingress.sv "dc_levels\[channel\]      = dc_level;" "dc_levels[channel]      = dc_acc_q[19:8];"
+  fault shift_current qec_ingress.sv "difference >>> dc_shift_q;" "difference >>> config_value.dc_shift;"
+  fault step_without_enable qec_ingress.sv "dc_pending_q <= take \& config_value.dc_enable;" "dc_pending_q <= take;"
 fi
 
 echo "unit: $passed passed, $failed failed"
