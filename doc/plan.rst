@@ -672,6 +672,21 @@ bench run ``stops``), and the two ambiguities that review left open. Each came w
 seen to fail first. A later change needs a reason from a report, a review or a failing test. The
 netlist of 78a6e5e has 34,067 cells (8,194 registers), so the outline below still holds.
 
+Release 1.1 changed the RTL for the 25 MSPS grade, for the reasons of the speed-grade review (see the
+design review). Commit adcb39a added ``sample_rate`` and the fit's step and origin per rate (G1), and
+1d019ea scales C in place so that d1 and d2 share one product. Commit 37b2f6a deepened the FIFO to 32
+words (G2), and 5dc1187 cut it to 20 words with pointers over 40 steps once the 32-word layout had
+failed to route (FIFO depth). Commit f8d667d moved the DC estimate's update after the edge and took
+``adc_valid`` off the storage enables (G3). The fit's check at 25 MSPS in the estimator and fit unit
+bench and the model's test of 1.0's constants at 25 MSPS failed on the RTL before G1's change, and the
+ingress unit bench's longest stops and pointer codes failed on the 32-word FIFO before the 20-word
+one. G3 changes no result, so the ingress unit bench holds the new DC removal to 1.0's arithmetic
+edge by edge, and the change shows in the ADC path's slack (run records, T1). The netlist has
+36,609 cells (8,703 registers) and 446,611 um2 of cells with scan flops, which take 48% of the frozen
+core's rows left after the macros and halos, against 45% at the first freeze. The outline stays, and
+the flow's floorplan check holds the placed design to 48% (``netlist_utilization`` in the flow's
+settings).
+
 At the first freeze the synthesized netlist had 34,172 cells (8,195 of them registers, counted with
 the root clock gate) and 418,874 um2 of standard cells once every flop is a
 scan flop. The seven macros with their 10 um halos take 2,050,246 um2, so the core is

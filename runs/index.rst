@@ -189,3 +189,33 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 482,374 um2 of cells, 50.9%; 34,060 cells synthesized; mutants 29 of 30, faults 4 of 4
      - :doc:`r12_release`
+   * - F2a
+     - 57f1d4d (32-word FIFO)
+     - final layout, 46 pins over a slew or load limit
+     - +0.742 (routed)
+     - 0
+     - 
+     - 4,385 congested edges
+     - 0
+     - 58.5% after placement; 40,024 cells synthesized
+     - :doc:`f2_fifo32`
+   * - F2b
+     - d47b22f (32-word FIFO)
+     - global route stopped, GRT-0232
+     - 
+     - 
+     - 
+     - 883 nets over 715 tracks across the middle
+     - 
+     - 58.3% after placement; 39,097 cells synthesized
+     - :doc:`f2_fifo32`
+   * - T1
+     - 95d1201 (20-word FIFO), clk_dsp 10 ns
+     - placement trial at 100 MHz
+     - -0.121
+     - -0.229
+     - 
+     - 
+     - 
+     - 43,169 cells placed; 38,377 cells synthesized
+     - :doc:`t1_trial_100`
