@@ -75,15 +75,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=phases",
-      "+test=delays",
-      "+test=converge",
-      "+test=commit",
+      "+test=phases+delays",
+      "+test=converge+commit",
       "+test=stops",
-      "+test=ring",
+      "+test=ring+review",
       "+test=resets",
       "+test=stoprestart",
-      "+test=review",
       "+test=handover"
     ]
   },
