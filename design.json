@@ -81,7 +81,11 @@
       "+test=ring+review",
       "+test=resets",
       "+test=stoprestart",
-      "+test=handover"
+      "+test=handover",
+      "+test=workload+delays +rate=25",
+      "+test=resets +rate=25",
+      "+test=stops +rate=25",
+      "+test=stoprestart +rate=25"
     ]
   },
   "spec": "doc/plan.rst",
