@@ -75,16 +75,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=phases",
-      "+test=delays",
-      "+test=converge",
-      "+test=commit",
+      "+test=phases+delays",
+      "+test=converge+commit",
       "+test=stops",
-      "+test=ring",
+      "+test=ring+review",
       "+test=resets",
       "+test=stoprestart",
-      "+test=review",
-      "+test=handover"
+      "+test=handover",
+      "+test=workload+delays +rate=25",
+      "+test=resets +rate=25",
+      "+test=stops +rate=25",
+      "+test=stoprestart +rate=25"
     ]
   },
   "spec": "doc/plan.rst",
