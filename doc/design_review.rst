@@ -7,8 +7,10 @@ budgets across boundaries and corners, clock and power plans, the design's own h
 only faults that they could show. A second review of the plan, by the same rules, gave cases R1 to R5.
 Every case below held for the plan, and the plan in :doc:`plan` is the corrected one.
 
-The last column names the test or run that covers each case. A run named there that has not yet passed
-is listed as open in the README.
+The last column names the test or run that covers each case. A run of the top-level bench holds one
+test or several in turn (``phases+delays``, ``converge+commit``, ``ring+review``), each from its own
+reset, and the table names the test. A test named there that has not yet passed is listed as open in
+the README.
 
 .. list-table::
    :header-rows: 1
@@ -26,21 +28,21 @@ is listed as open in the README.
        every round.
      - The fit is an update: the coefficients the round ran with plus the loop gain times the fit of
        the residual. A round holds chirps of one bank and one applied bit.
-     - bench run ``converge``
+     - bench test ``converge``
    * - O2
      - serious
      - Image over tone is rotated by twice the tone's phase, so a 2 degree phase error reads as gain error
        at 45 degrees and averages towards zero over random phases.
      - The estimate is image x tone / abs(tone)^2, which is K2/K1* and independent of the tone's phase;
        f_m sits on a bin centre.
-     - bench run ``phases``; model test
+     - bench test ``phases``; model test
    * - O3
      - serious
      - The fit counts time from the first ADC sample and the ramp from chirp start, so the correction runs
        about 122 ramp steps early.
      - A per-profile ``adc_delay`` in ramp steps; the fit places segment centres in ramp time with it and
        with the ramp's fixed latency of three edges.
-     - bench run ``delays``
+     - bench test ``delays``
    * - O4, L3
      - serious
      - A commit arriving in the middle of a 12-word prefetch loads some receivers from one bank and the
@@ -48,33 +50,33 @@ is listed as open in the README.
        while the ramp reports the new one.
      - Bank and valid bit are latched once at the strobe; commits are taken only outside the strobe to
        start window; the event reports the bank actually used; a bank is written only when released.
-     - bench run ``commit``; stale-coefficient check of ``stoprestart``
+     - bench test ``commit``; stale-coefficient check of ``stoprestart``
    * - O5
      - minor
      - The last tone and image pair of a chirp stays in the FFT when no sample follows.
      - The pipeline advances every cycle with zeros entering; idle only after the last sum is written.
-     - FFT unit bench (gaps after the last segment); bench run ``review`` case R4
+     - FFT unit bench (gaps after the last segment); bench test ``review`` case R4
    * - L1
      - serious
      - Short gaps and repeated ``clk_dsp`` stops pile up lag until a new chirp overwrites a half still being
        binned; an 8-word FIFO overflows after 350 ns.
      - A 2 us chirp gap, a 16-word FIFO, stops of up to 500 ns lose nothing; a chirp with no free half is
        dropped whole and counted.
-     - bench run ``stops`` (stops and a directed overflow)
+     - bench test ``stops`` (stops and a directed overflow)
    * - L2
      - serious
      - A second ring write while the first is crossing rewrites the held register and the destination can
        capture a mixed word; a retried fetch tears its address the same way.
      - The held copy is separate from the ring register and loaded only while the handshake is idle; the
        newest value is sent again while it differs; one fetch open at a time, others refused as busy.
-     - bench run ``ring``; crossing unit bench
+     - bench test ``ring``; crossing unit bench
    * - L4
      - serious
      - With ``clk_adc`` stopped in the gap, a ``clk_dsp`` reset that also reset the FIFO write half lost the
        first samples of the next chirp.
      - The FIFO pointers are cleared only by ``rst_n`` or the ``clk_adc`` soft reset; after a ``clk_dsp``
        reset the framer discards words up to the next first-sample flag.
-     - bench run ``resets``
+     - bench test ``resets``
    * - L5
      - serious
      - In scan shift a shifted zero in a regional reset register clears its whole region.
@@ -115,33 +117,33 @@ is listed as open in the README.
        commits 2e.
      - Every chirp-start event carries an applied bit; a round holds one applied value; a neutral round
        starts from zero coefficients.
-     - bench run ``review`` (case R1)
+     - bench test ``review`` (case R1)
    * - R2
      - serious
      - Nothing separates loopback from radar chirps or ties a sample chirp to its chirp start, so radar
        chirps are averaged or events are charged to the wrong profile.
      - ``adc_valid`` is asserted only for loopback chirps; each sample chirp is paired with the latest
        unpaired chirp start before it; one with none is dropped and counted.
-     - bench run ``review`` (case R2)
+     - bench test ``review`` (case R2)
    * - R3
      - serious
      - A soft reset clears the source's flops asynchronously next to the edge at which another domain
        captures the held word, or while an SRAM samples its inputs, giving a partial word.
      - Soft resets assert synchronously at the domain's own clock edge; held crossing words are cleared
        only by ``rst_n``; SRAM chip selects are cleared synchronously.
-     - crossing unit bench; bench run ``stoprestart``
+     - crossing unit bench; bench test ``stoprestart``
    * - R4
      - serious
      - With ``clk_adc`` stopped through the whole gap, no edge sees ``adc_valid`` low and the next chirp gets
        no first-sample flag.
      - A sample counter modulo 256 flags the first sample after a complete chirp as well.
-     - bench run ``review`` (case R4)
+     - bench test ``review`` (case R4)
    * - R5
      - serious
      - A fetch to a domain whose clock stops stays open, or its late answer is taken for a later fetch.
      - A time-out closes the fetch with an error; the domain stays outstanding until its answer arrives and
        is discarded; answers carry the fetch's tag.
-     - bench run ``ring``
+     - bench test ``ring``
 
 Review of the changed plan
 --------------------------
@@ -168,19 +170,19 @@ the design already did what the fix asks.
      - The plan held binning for as long as the fit read a round's sums (about 512 cycles), more than the
        320 cycles that binning may lag at 2 us gaps, so a chirp after every round would be dropped.
      - The plan's text: the design holds binning only until the fit's first read (three cycles).
-     - bench runs ``workload`` and ``handover`` (back-to-back rounds, counters exact)
+     - bench tests ``workload`` and ``handover`` (back-to-back rounds, counters exact)
    * - N2
      - serious
      - After a reset that ends inside a chirp, the sample count started mid-chirp, and with ``clk_adc``
        stopped through every later gap the chirps stayed spliced from two.
      - After a reset the ADC port takes samples only after it has sampled ``adc_valid`` low once.
-     - bench run ``resets`` (a chirp running through the reset's end is not taken); FIFO unit bench
+     - bench test ``resets`` (a chirp running through the reset's end is not taken); FIFO unit bench
    * - N3
      - serious
      - The next strobe refills the shadows while a chirp runs; a ramp reading d2 or its length from them
        would change course mid-chirp.
      - The plan's text: d2 and the run length are copied at E1, as the design does.
-     - bench run ``handover`` (strobes 2 edges, halfway and 2 edges before the end of a running
+     - bench test ``handover`` (strobes 2 edges, halfway and 2 edges before the end of a running
        chirp, both ways between two profiles; seen failing on a ramp that reads d2 from its shadows)
    * - N4
      - serious
@@ -188,7 +190,7 @@ the design already did what the fix asks.
      - A packet's payload is the flit of the cycle after its header, and a header is taken only after a
        sampled low cycle, which a reset clears. After any reset the next whole packet is answered.
      - ring unit bench (back-to-back packets, headers without payload, resets ending in every place of
-       a packet, a random flit stream with resets; seen failing before the fix); bench runs ``ring``
+       a packet, a random flit stream with resets; seen failing before the fix); bench tests ``ring``
        and ``resets`` (resets ending on a payload, on a header and with no low cycle seen; seen failing
        before the fix)
    * - N5
@@ -196,7 +198,7 @@ the design already did what the fix asks.
      - With ``clk_ramp`` stopped and a commit waiting for it, a clk_dsp stop request was never
        acknowledged.
      - A word waiting for another clock no longer holds off the clk_dsp acknowledge.
-     - bench run ``handover`` (seen failing before the fix)
+     - bench test ``handover`` (seen failing before the fix)
    * - N6
      - minor
      - A resend opened while the destination is in reset delivers the older word first, and a strobe in
@@ -207,7 +209,7 @@ the design already did what the fix asks.
        nothing valid.
      - ramp unit bench (commit during a soft reset, seen failing on a ramp that clears its committed
        state); crossing unit bench (kept copy, seen failing on a copy cleared by the soft reset); bench
-       run ``resets`` (a set committed during a clk_ramp reset, strobed on the first edge after it) and
+       tests ``resets`` (a set committed during a clk_ramp reset, strobed on the first edge after it) and
        ``handover`` (the fit's skip window forced by a clk_ramp reset at the end of a round), both seen
        failing before the fix
    * - N7
@@ -218,14 +220,14 @@ the design already did what the fix asks.
        written before it and answers a discard request, and the write half takes samples only after the
        answer.
      - FIFO unit bench (two clk_adc resets 0 to 2 us apart in 40 trials per seed, with skewed crossing
-       wires; seen failing before the fix); bench run ``resets`` (three trials of two resets with
+       wires; seen failing before the fix); bench test ``resets`` (three trials of two resets with
        clk_dsp running and stopped, the next chirp binned whole; without skewed wires it passed before
        the fix too)
    * - N8
      - minor
      - After a clk_ramp soft reset the sequence number could repeat the last one seen, losing a chirp.
      - The sequence counter is cleared by ``rst_n`` alone.
-     - bench run ``stoprestart`` (clk_ramp resets with every chirp counted); the collision itself is
+     - bench test ``stoprestart`` (clk_ramp resets with every chirp counted); the collision itself is
        not forced
    * - N9
      - minor
@@ -247,7 +249,7 @@ the design already did what the fix asks.
      - minor
      - The first ADC sample after ``rst_n`` was stated two ways.
      - One rule, with N2.
-     - bench run ``resets``
+     - bench test ``resets``
    * - N13
      - minor
      - A configuration write shortly before ``clk_ring`` stops may not reach a domain.
@@ -263,10 +265,10 @@ the design already did what the fix asks.
 The same review listed six points where two careful implementers could differ. The interface now
 settles all of them: fetch collisions and refusals, counter widths, the copy's value after a reset,
 clk_dsp at rest under a stop request, a strobe and a chirp start on the same edge (the strobe announces
-the next chirp, as the design already did; ramp unit bench, model test and bench run ``handover``),
+the next chirp, as the design already did; ramp unit bench, model test and bench test ``handover``),
 and a round across a fall of ``measure_enable`` (every round under way is abandoned and the chirp being
 binned counts in none, a change to the estimator; estimator and fit unit bench, model test and bench
-run ``review``, seen failing before the change).
+test ``review``, seen failing before the change).
 
 Speed-grade review
 ------------------
@@ -295,14 +297,15 @@ follows in a later release.
        -19 dB into the image.
      - ``sample_rate`` in ``CONTROL`` (reset to 20 MSPS) selects the step k and the origin c0 of the
        fit's mapping; the interface places the tone on a bin of each rate.
-     - model tests at 25 MSPS; estimator and fit unit bench; bench runs ``workload`` at 25 MSPS
+     - model tests at 25 MSPS; estimator and fit unit bench; bench tests ``workload`` and ``delays``
+       at 25 MSPS (trim codes against the model, two rounds)
    * - G2
      - serious
      - 16 FIFO words with the synchronizers, the root gate's wake and the read pointer's return leave
        no margin over a 500 ns stop at 25 MSPS.
      - The plan derives the longest stop at each rate (FIFO depth); the FIFO has 20 words and 6-bit
        Gray pointers over 40 steps; a 32-word FIFO was tried first and did not route.
-     - FIFO unit bench; bench run ``stops`` at both rates (the longest stop passes, one ADC period
+     - FIFO unit bench; bench test ``stops`` at both rates (the longest stop passes, one ADC period
        longer loses a sample); ``stoprestart`` at 25 MSPS
    * - G3
      - serious
@@ -317,7 +320,8 @@ follows in a later release.
      - The bench fixes ``clk_adc`` at 50 ns and times its stop gaps in ns, so at 10 ns the stop/restart
        run would exceed 50,000 cycles and no run applies the grade.
      - Bench options for the ADC period and the rate; gaps in ``clk_dsp`` cycles; runs at 10 and 40 ns.
-     - bench runs at 25 MSPS; cycle count printed and checked in every run
+     - bench runs at 25 MSPS (``workload+delays``, ``resets``, ``stops``, ``stoprestart``); every test
+       prints its ``clk_dsp`` cycles, and ``stoprestart`` fails above 50,000 at either rate
    * - G5
      - serious
      - FFT stage 3's limiting adder closes the feedback loop through its delay line, and stage 4 has a
