@@ -92,7 +92,7 @@ reason = "held words, loaded only when a handshake starts and captured only when
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress.fifo_words"]
-reason = "FIFO words, read only below the synchronized Gray write pointer, which moves after the word is written"
+reason = "FIFO words, read only below the synchronized write pointer's code, which moves after the word is written; the slot at the write pointer, rewritten at every clk_adc edge while the FIFO is not full, is never read before the pointer has moved past it"
 
 [[crossing]]
 scheme = "reset"

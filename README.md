@@ -6,7 +6,9 @@ the image against the tone in each segment as the phase and gain error at that p
 averages the errors over 8 to 16 chirps per chirp profile, fits a quadratic in time, and drives a
 10-bit trim code to each receiver on every `clk_ramp` cycle of every later chirp of that profile. It is
 one flat block, `guapore_qec`, on sky130hd with seven SRAM macros and four asynchronous clocks that may
-stop at any phase. The die is 2,194.20 um x 1,376.32 um.
+stop at any phase. The die is 2,194.20 um x 1,376.32 um. Release 1.1 adds a sample-rate setting for
+the transceiver's 25 MSPS speed grade (`clk_dsp` at 100 MHz) and is signed off at the 20 MSPS grade,
+with `clk_dsp` at 80 MHz; closing the layout at 100 MHz is the next step.
 
 ![Routed layout](doc/guapore_qec_routed.png)
 
@@ -123,11 +125,14 @@ test.
 | `make place`, `make flow-ci` | placement; placement with equivalence, early sign-off and the floorplan checker |
 | `make final` | clock trees, routing, repair on the routed design, fill, DEF, netlist and GDS |
 | `make views` | the hand-off views and their checks (doc/integration.rst) |
+| `make trial-100` | synthesis and placement with `clk_dsp` at 10 ns in `build/guapore_qec_100`, and its worst paths at ss (runs/t1_trial_100.rst) |
 | `make own-checks` | model, unit benches, clock report, utilization, scan shift, four-state runs, views, exceptions, each with its bad input |
 | `make signoff` | everything above, then one whole sign-off run, the reset-recovery table and the power per corner |
 | `bash .ci/run` | what CI runs (about 10 minutes) |
 
-A stage is redone when the content of its inputs changes. Build results go to `build/`, which is best
+`CLK_DSP_PERIOD` sets the period of `clk_dsp` in ns for synthesis and layout, with `clk_adc` at four
+times it; it is 12.5 unless given, and sign-off reads that default. A stage is redone when the content
+of its inputs changes. Build results go to `build/`, which is best
 made a link to a folder outside the work tree. `THREADS` (default 8) sets the thread count of every
 layout and sign-off step; the layout repeats exactly at a fixed count.
 
