@@ -219,3 +219,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 
      - 43,169 cells placed; 38,377 cells synthesized
      - :doc:`t1_trial_100`
+   * - R13
+     - 3893f28 (RTL 95d1201), bench 2a1743a
+     - GDS, own checks, whole sign-off run: every check passed but ``record`` (figures of 1.0 moved)
+     - +1.589
+     - 0
+     - +0.139
+     - none over the real capacity
+     - 0
+     - 500,240 um2 of cells, 54.5%; 36,602 cells synthesized; mutants 30 of 30, faults 4 of 4
+     - :doc:`r13_signoff`
