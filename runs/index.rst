@@ -227,5 +227,5 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - +0.139
      - none over the real capacity
      - 0
-     - 500,240 um2 of cells, 54.5%; 36,602 cells synthesized; mutants 30 of 30, faults 4 of 4
+     - 515,826 um2 of cells, 54.5%; 36,602 cells synthesized; mutants 30 of 30, faults 4 of 4
      - :doc:`r13_signoff`
