@@ -247,8 +247,9 @@ rises.
 Once ready, the write half takes samples only after it has sampled ``adc_valid`` low once: after a
 reset inside a chirp the sample count would otherwise start in the middle of that chirp, and with
 ``clk_adc`` stopped through every later gap it would never realign. Samples that find the write half
-not ready or not yet aligned are not taken; counted samples and DC tracking follow the samples taken,
-and samples lost to a full FIFO count too.
+not ready or not yet aligned are not taken. The sample counter that finds each chirp's first sample
+and the DC tracking follow the samples taken, those lost to a full FIFO included, while the count of
+samples accepted (fetch) counts only the words written.
 
 A sample that finds the FIFO full is lost, and the rest of its chirp is not written up to the next
 first-sample flag. The chirp is counted as lost to overflow.
