@@ -276,9 +276,9 @@ period and minimum pulse width. ``rst_n`` has recovery arcs against all four clo
   shift with the netlist, the SPEF and the ``scan_shift`` SDC.
 
 ``make views`` compares every port's setup, hold and clock-to-output figure of each model with the
-block's own timing of the same path at the same corner, and fails beyond 40 ps. In R12 the largest
-difference is 13.6 ps, in a hold arc of ``ring_in_data`` at the slow corner, where the model asks for
-more hold than the layout needs.
+block's own timing of the same path at the same corner, and fails beyond 40 ps. In R14 the largest
+difference is 30.6 ps, in the early clock-to-output of ``trim3[6]`` at the slow corner, where the
+model gives the output sooner than the layout does and so errs on the side of hold.
 
 Power and IR drop
 -----------------
@@ -290,21 +290,23 @@ Power and IR drop
      - Power on the workload
      - Current per rail
    * - ss_100C_1v60
-     - 87.5 mW
-     - 54.7 mA at 1.60 V
+     - 88.5 mW
+     - 55.3 mA at 1.60 V
    * - tt_025C_1v80
-     - 94.0 mW
-     - 52.2 mA at 1.80 V
+     - 95.2 mW
+     - 52.9 mA at 1.80 V
    * - ff_n40C_1v95
-     - 98.7 mW
-     - 50.6 mA at 1.95 V
+     - 100.1 mW
+     - 51.3 mA at 1.95 V
 
 Of each figure, about 61 mW are the seven SRAMs: their typical view's power plus 6 mW per 512x32 and 4 mW
 per 256x32 macro, an estimate. The static drop inside the block at the slow corner is 0.077% (1.23 mV)
 on the worst rail, at the north-east estimator macro, so 2.92% of the 3% budget is left to the chip
 grid.
 
-The figures come from the release run R12. Sign-off gives the slow corner, where the specification
+The figures come from the release run R14, at the 20 MSPS grade. At 25 MSPS ``clk_dsp`` runs 25%
+faster and the block's power rises with it; no figure is given for that grade until its layout is
+closed. Sign-off gives the slow corner, where the specification
 sets power and IR drop, and ``make signoff`` gives the other two from the same activity, the corner's
 cell library and parasitics (``power_corners.txt`` in the build folder).
 

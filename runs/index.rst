@@ -229,3 +229,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 515,826 um2 of cells, 54.5%; 36,602 cells synthesized; mutants 30 of 30, faults 4 of 4
      - :doc:`r13_signoff`
+   * - R14
+     - 13d143e (RTL 95d1201), release 1.1
+     - clean checkout, ``make signoff``: GDS, views, own checks, whole sign-off run: SIGNOFF PASS
+     - +1.589
+     - 0
+     - +0.139
+     - none over the real capacity
+     - 0
+     - 515,826 um2 of cells, 54.5%; 36,602 cells synthesized; mutants 30 of 30, faults 4 of 4
+     - :doc:`r14_release`

@@ -12,72 +12,81 @@ with `clk_dsp` at 80 MHz; closing the layout at 100 MHz is the next step.
 
 ![Routed layout](doc/guapore_qec_routed.png)
 
-The picture is the routed block of run R12: the four frame buffers stand rotated over their
+The picture is the routed block of run R14: the four frame buffers stand rotated over their
 receivers' pins on the south edge, the two estimator macros and the coefficient table lie along the
 north edge, and the standard cells (red) fill the channels and the band between.
 
-Every figure below comes from run R12, one `make signoff` from a clean checkout of commit cafd330
-with an empty build folder (see [runs/index.rst](runs/index.rst) and the run's record). Figures that
-rest on the SRAMs' typical-only views are estimates.
+Every figure below comes from run R14, one `make signoff` from a clean checkout of commit 13d143e
+with an empty build folder, at the 20 MSPS grade (see [runs/index.rst](runs/index.rst) and the run's
+record). Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, `chirp_cycles` | 1,024 clk_dsp cycles | 1,024 | bench, workload |
 | Chirp start to corrected code, `trim_latency` | 1 to 4 clk_ramp cycles | 3 | bench, workload |
-| Bench on RTL, synthesized and final netlists | pass | 11 of 11 runs, gate-level from three random starts and all ones | sign-off |
-| Coverage, lines / branches | 90% / 90% | 97.4% / 96.2% | sign-off |
-| Mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 100% (20 of 20) | sign-off |
+| Bench on RTL, synthesized and final netlists | pass | 12 of 12 runs (8 at 20 MSPS, 4 at 25 MSPS), gate-level from three random starts and all ones | sign-off |
+| Coverage, lines / branches | 90% / 90% | 98.0% / 96.9% | sign-off |
+| Mutants, all / control | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | sign-off |
 | Clock-stop and reset faults planted in the RTL | each caught | 4 of 4 caught | sign-off |
-| Cells, synthesized | about 36,000 (limit 72,000) | 34,060 | sign-off |
+| Cells, synthesized | about 36,000 (limit 72,000) | 36,602 | sign-off |
 | Die area | at most 3,020,000 um2 | 3,019,889 um2 | sign-off |
-| Setup and hold, both modes, ss / tt / ff | slack >= 0 | setup +1.116 ns, hold +0.148 ns (worst of all) | sign-off |
-| clk_dsp reset recovery at ss, removal at ff | slack >= 0 | recovery +6.865 ns, removal +0.203 ns | own table from sign-off's reports |
-| Clock skew, slow corner | 0.6 ns clk_dsp, 0.8 ns others | 0.327 / 0.081 / 0.078 / 0.041 ns (dsp, adc, ramp, ring) | own clock report |
-| Insertion delay, slow corner | 3.5 ns clk_dsp (planned 3.1 ns), 4.0 ns others | 2.726 / 1.677 / 1.762 / 1.548 ns | own clock report |
+| Setup and hold, both modes, ss / tt / ff | slack >= 0 | setup +1.589 ns, hold +0.139 ns (worst of all) | sign-off |
+| clk_dsp reset recovery at ss, removal at ff | slack >= 0 | recovery +7.603 ns, removal +0.211 ns | own table from sign-off's reports |
+| Clock skew, slow corner | 0.6 ns clk_dsp, 0.8 ns others | 0.309 / 0.066 / 0.114 / 0.053 ns (dsp, adc, ramp, ring) | own clock report |
+| Insertion delay, slow corner | 3.5 ns clk_dsp (planned 3.1 ns), 4.0 ns others | 2.618 / 1.996 / 1.749 / 1.657 ns | own clock report |
 | Static IR drop, slow corner | 3% per rail | 0.077%, 1.23 mV (estimate) | sign-off |
-| Power, workload, slow corner | none | 87.5 mW, of which 61.0 mW macros (estimate) | sign-off |
-| Standard-cell utilization | 45% at the floorplan | 45% sized, 50.9% final | own script |
+| Power, workload, slow corner | none | 88.5 mW, of which 61.0 mW macros (estimate) | sign-off |
+| Standard-cell utilization | 45% at the first freeze; this netlist 48% in that outline | 48% sized, 52.6% placed, 54.5% final | own scripts |
 | DRC, LVS, antennas, routing | clean | clean | sign-off |
-| Stop/restart, 100 stops of each clock, four states | no lost sample, stale set or unknown output | 0 samples lost, 0 stale sets, 0 unknown outputs, on the RTL and the placed and final netlists | own four-state runs |
+| Stop/restart, 100 stops of each clock, four states, both rates | no lost sample, stale set or unknown output, under 50,000 cycles | 0 samples lost, 0 stale sets, 0 unknown outputs, on the RTL and the placed and final netlists; 44,169 and 46,587 clk_dsp cycles | own four-state runs |
+| Longest clk_dsp stop while samples arrive | 500 ns at both rates | 850 ns (20 MSPS) and 680 ns (25 MSPS) lose nothing at 8 phases, one ADC period more loses a sample | bench, stops |
 | Scan shift through every chain | every chain shifts | 10 of 10 chains and the reset check | own scan simulation |
-| Hand-off views | GDS, LEF, netlists, SPEF, SDC, Liberty, pin order | 47 checks pass; SDC read back equal to sign-off, models within 13.6 ps of the layout | own view checks |
+| Hand-off views | GDS, LEF, netlists, SPEF, SDC, Liberty, pin order | 47 checks pass; SDC read back equal to sign-off | own view checks |
 
 The block is a single level, so there is no flat timing across a hierarchy to run: sign-off times the
 whole layout flat.
 
 ## Status
 
-Signed off, release 1.0. One `make signoff` from a clean checkout of commit cafd330 with an empty
-build folder (run R12, 35 minutes) rebuilt every result, the hand-off views included, and gave SIGNOFF
-PASS: 30 checks passed, none failed, and the own checks passed on the same build. The release bars
-(`signoff run signoff/guapore_qec.toml --release`) on that build then gave SIGNOFF PASS with 31 checks
-passed and nothing open, so no pending row is needed. The RTL is frozen at 78a6e5e (see the plan,
-`RTL freeze`). How to place, clock, reset, time and power the block is in
-[doc/integration.rst](doc/integration.rst).
+Signed off, release 1.1, at the 20 MSPS grade (`clk_dsp` 80 MHz). One `make signoff` from a clean
+checkout of commit 13d143e with an empty build folder (run R14) rebuilt every result, the hand-off
+views included, and gave SIGNOFF PASS; the own checks passed on the same build, and the release bars
+(`signoff run signoff/guapore_qec.toml --release`) on that build then gave SIGNOFF PASS with nothing
+open, so no pending row is needed. The RTL changed for release 1.1 (plan, `RTL freeze`): a
+`sample_rate` setting for 25 MSPS, a 20-word FIFO and the DC removal's update after the ADC edge.
+
+The 25 MSPS grade (`clk_dsp` 100 MHz, `clk_adc` 25 MHz) is ready in function and tested at its clock
+periods, but its layout is not closed: the placement trial T1 (runs/t1_trial_100.rst) misses by
+0.121 ns in the FIFO's read select and leaves 0.41 ns on FFT stage 3's loop before the clock tree.
+How to place, clock, reset, time and power the block is in [doc/integration.rst](doc/integration.rst).
 
 ## What is open
 
 These are known weaknesses and checks that were not made. None of them fails a check.
 
-- One of the 30 drawn mutants survives: a commit crossing that starts a handshake on every cycle. It
-  only sends the same word again, which no port shows. The bars are met.
+- The layout at 100 MHz: T1 names the paths (the FIFO's read select, FFT stage 3's loop, stage 4's
+  loop and output) and what each needs. Hold, the clock trees and routing at 100 MHz were not run.
+- The 25 MSPS `stops` run leaves out the gating checks of the 20 MSPS run (root gate, wake hold,
+  commit windows), which do not depend on the rate.
+- Only the stop/restart test is held to 50,000 `clk_dsp` cycles; other runs, some of which hold two
+  tests, run longer.
 - The fault patch for a held word captured without its request is caught through the `clk_dsp` wake
   that it leaves stuck, not through a wrong word: in zero-delay simulation the word taken early is the
   same word. Likewise the binary FIFO pointer is planted on the read side only, since a pointer that is
   binary on both sides behaves the same in simulation. No check of the project catches either literal
-  form: sign-off's crossings check judges structure and leaves Gray coding to the bench.
+  form: sign-off's crossings check judges structure and leaves the pointer code to the benches.
 - Four-state runs find unknowns only where the simulator's X propagation reaches them: they are run on
-  the RTL and the placed netlist without timing, so a glitch on a crossing is not modelled.
+  the RTL and the netlists without timing, so a glitch on a crossing is not modelled.
 - The SRAMs have typical views only. Their timing at ss and ff, their power at every corner and so the
   IR drop are estimates; their leakage at the slow corner is not characterised, and scaled as the kit's
   cells leak it would raise the drop to about 0.22% (runs/c4_slow_corner_power.rst).
 - The four `clk_dsp` regional reset registers are placed together near the middle of the die, not in
-  their regions; recovery still holds with over 6 ns to spare.
-- The planned `clk_dsp` tree was shown on three placements; one of them came within 0.18 ns of the
-  3.1 ns plan.
+  their regions; recovery still holds with over 7 ns to spare.
+- The planned `clk_dsp` tree was shown on three placements of release 1.0, one of which came within
+  0.18 ns of the 3.1 ns plan; release 1.1's layout has 2.618 ns.
 - Scan is checked by shifting only: there is no capture-cycle test or ATPG.
-- The timing models are held to the layout's own timing within 40 ps. On this layout the largest
-  difference is 13.6 ps (a hold arc of `ring_in_data`), but an earlier layout used 32.5 ps of it.
+- The timing models are held to the layout's own timing within 40 ps; on this layout the largest
+  difference is 30.6 ps, an early clock-to-output of `trim3[6]` at the slow corner.
 - Two address pins of an unused SRAM port are tied low against the core's north edge and are held to
   the constraints' slew limit in place of the macro's (`[[timing.macro_pin]]`, with the reason).
 - Left alone: the four frame-buffer instances and the two SRAM wrappers repeat each other; editing any
@@ -138,6 +147,12 @@ layout and sign-off step; the layout repeats exactly at a fixed count.
 
 ## Releases
 
-| Release | Commit of its figures | Signed off by |
-|---|---|---|
-| 1.0 | cafd330 (RTL 78a6e5e) | R12: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build |
+| Release | Commit of its figures | Signed off by | What changed |
+|---|---|---|---|
+| 1.1 | 13d143e (RTL 95d1201) | R14: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | the 25 MSPS setting, a 20-word FIFO, the ADC path's DC removal; signed off at 80 MHz |
+| 1.0 | cafd330 (RTL 78a6e5e) | R12: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | first release |
+
+To rebuild a release, check out its commit into a new folder whose `build` is empty and run
+`make signoff THREADS=8`; with `SIGNOFF_FLAGS=--record` it writes the run's figures to
+`runs/signoff.csv`, which `signoff run signoff/guapore_qec.toml --release` then compares on the same
+build. Release 1.0 is rebuilt the same way from commit cafd330.
