@@ -104,6 +104,19 @@ foreach group $groups {
   }
 }
 
+# near-critical clk_dsp endpoints
+# Every clk_dsp endpoint within 0.5 ns of the period is listed by register, with its worst start,
+# since the clock tree's skew and the routed wires take about that much after placement.
+set near [find_timing_paths -scenes $scene -path_group clk_dsp -path_delay max \
+  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.5]
+lappend summary "trial: clk_dsp endpoints within 0.5 ns: [llength $near], by register:" {*}[failing_registers $near]
+set near_lines {}
+foreach path $near {
+  lappend near_lines [format "%7.3f  %s  <-  %s" [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+}
+write_report $build/trial_clk_dsp_near.txt [join [lsort -real -index 0 $near_lines] \n]
+
 write_report $build/trial_summary.txt [join $summary \n]
 foreach line $summary {
   puts $line
