@@ -3,9 +3,10 @@
 set mode func
 
 # clocks
-# CLK_DSP_PERIOD in the environment sets the clk_dsp period in ns: 12.5 (20 MSPS) unless given,
-# 10.0 for 25 MSPS. clk_adc always runs at a quarter of the clk_dsp rate. Sign-off reads the default.
-set dsp_period 12.5
+# CLK_DSP_PERIOD in the environment sets the clk_dsp period in ns: 10.0 (25 MSPS) unless given,
+# 12.5 for 20 MSPS. clk_adc always runs at a quarter of the clk_dsp rate. The sign-off
+# configuration and the flow both set it.
+set dsp_period 10.0
 if {[info exists ::env(CLK_DSP_PERIOD)] && $::env(CLK_DSP_PERIOD) ne ""} {
   set dsp_period $::env(CLK_DSP_PERIOD)
 }

@@ -6,6 +6,10 @@ design = "design.json"
 # The layout flow's build folder; 'make -f Makefile.flow signoff' passes its own
 [vars]
 build = "build/guapore_qec"
+# clk_dsp period of the grade that is timed, in ns; clk_adc runs at four times it.
+# 10.0 is the 25 MSPS grade, which the release is signed off at; -D dsp_period=12.5 times the
+# 20 MSPS grade on the same layout.
+dsp_period = "10.0"
 
 [files]
 synth = "$build/synth.v"
@@ -15,6 +19,7 @@ gds = "$build/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_DSP_PERIOD = "$dsp_period" }
 
 [[mode]]
 name = "scan_shift"
