@@ -29,11 +29,11 @@ Clocks
      - Setup / hold uncertainty
      - Runs
    * - ``clk_dsp``
-     - 12.5 / 40 ns
+     - 10 / 40 ns
      - 0.4 / 0.05 ns
      - FIFO read side, frame buffers, FFT, estimator, fit, table port 0
    * - ``clk_adc``
-     - 50 / 40 ns
+     - 40 / 40 ns
      - 1.0 / 0.05 ns
      - capture, DC removal, FIFO write side
    * - ``clk_ramp``
@@ -45,12 +45,15 @@ Clocks
      - 1.0 / 0.05 ns
      - ring segment, registers, fetch windows
 
-The periods above are those of the 20 MSPS grade, at which the block is signed off. The AFE's sample
-divider always gives ``clk_dsp`` at four times the ADC rate, so the 25 MSPS grade runs ``clk_dsp`` at
-10 ns (100 MHz) and ``clk_adc`` at 40 ns, while ``clk_ramp`` and ``clk_ring`` stay as they are. The
-functional constraints take ``clk_dsp``'s period as one setting and derive ``clk_adc``'s from it.
+The periods above are those of the 25 MSPS grade, at which the block is laid out and signed off. The
+AFE's sample divider always gives ``clk_dsp`` at four times the ADC rate, so the 20 MSPS grade runs
+``clk_dsp`` at 12.5 ns (80 MHz) and ``clk_adc`` at 50 ns, while ``clk_ramp`` and ``clk_ring`` stay as
+they are. The same layout is timed at that grade too. The functional constraints take ``clk_dsp``'s
+period as one setting (``CLK_DSP_PERIOD``, 10.0 ns unless given) and derive ``clk_adc``'s from it.
+Synthesis, layout and sign-off read the default, and 12.5 ns times the second grade. The
+uncertainties, the scan shift clocks and every port budget in ns are the same at both grades.
 ``sample_rate`` in ``CONTROL`` tells the fit which grade runs (Fit and table), and nothing else in the
-block depends on the rate. Every port budget in ns and the 500 ns ``clk_dsp`` stop hold at both rates.
+block depends on the rate. The 500 ns ``clk_dsp`` stop holds at both rates.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -131,6 +134,13 @@ by up to 0.35 ns between placements and between the cells that the builder may u
 of cells the best on every placement. The builder therefore builds them with three lists (``clkinv``
 16, 8, 4 and 2; ``clkinv`` 16 and 8; the first list with ``clkbuf`` 16 and 8 added), and the flow keeps the
 one whose latest clock pin is earliest.
+
+The tree has the same stages at both grades, because none of its delays depends on the period: the
+port's wire, the root gate beside the port, the trunk and the builder's levels. At 10 ns the plan
+holds its skew to about 0.3 ns, the bound that the builder already works to, and its insertion near
+the 2.6 ns of release 1.1 (2.618 ns at 0.309 ns of skew in R14). These are the plan's targets, and
+the clock report of the 10 ns layout gives the figures. The 3.10 ns stage budget and the 3.5 ns limit
+stay as they are.
 
 The always-on group has a root buffer (``clkbuf_16``) beside the gate and a trunk of its own beside
 the gated one. Once the trees below both trunks are built and held, the builder balances the port net
@@ -270,9 +280,9 @@ stop:
   ``clk_adc`` edge after the pop and the write one period later still see the old pointer.
 
 That is at most ceil(S / P) + 3 words, so a zero-delay simulation loses nothing for S <= (D - 3) P. A stop one ADC period longer, S = (D - 2) P, loses a sample at every phase in the
-middle of a chirp with the gate open or closed. In the chip each pointer bit may take up to its 10 ns
-bound (Crossings) to arrive, which moves both synchronizers by up to one edge, and the longest safe
-stop is (D - 3) P - 20 ns.
+middle of a chirp with the gate open or closed. In the chip each pointer bit may take up to its
+bound (Crossings) to arrive, which moves both synchronizers by up to one edge. The bound is 10 ns at
+20 MSPS and 8 ns at 25 MSPS, and the longest safe stop is taken as (D - 3) P - 20 ns at both grades.
 
 .. list-table:: Longest ``clk_dsp`` stop while samples arrive
    :header-rows: 1
@@ -350,6 +360,12 @@ sits on a bin centre, f_m = ``tone_bin`` x f_adc / ``FFT_POINTS``: at 16 points 
 20 MSPS and 1.5625 MHz at 25 MSPS. A tone placed for one rate and sampled at the other sits between bins
 (1.25 MHz at 25 MSPS is bin 0.8) and leaks about -19 dB into the image bin. After a
 chirp's last sample the pipeline fills with zeros and the last pair comes out without further input.
+
+The last stage's result passes one register outside its feedback loop before the tone and image are
+captured (RTL freeze, release 1.2). A segment's pair is therefore valid 38 cycles after the segment's
+first sample at 16 points and 73 cycles at 32 points, one cycle later than in release 1.1. The FFT's
+busy flag counts segments until their pair is out, so the flush after a chirp's last sample and the
+root gate's idle count cover that cycle too.
 
 Estimator
 ~~~~~~~~~
@@ -579,13 +595,16 @@ The bank-commit crossing keeps its copy instead. Its copy, ready level and ackno
 the ramp never falls back to a set older than the newest commit that has reached it, and no resend is
 needed after a ``clk_ramp`` reset.
 
-Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``: 10 ns on
-Gray pointer bits (80% of the faster clock's period, so bit-to-bit skew stays under one launch period)
-and the faster clock's period elsewhere. There are no clock groups and no blanket false paths. The
-FIFO's discard handshake relies on the 10 ns bound too: the request rises one ``clk_adc`` period after
-the last write and the answer one ``clk_dsp`` cycle after the last step, so the pointer bits always
-arrive before the level that follows them, and the pointer seen with the request or the answer is
-final.
+Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. Gray
+pointer bits are bounded to 80% of the ``clk_dsp`` period, 8 ns at 25 MSPS and 10 ns at 20 MSPS (and
+10 ns in scan shift). The read pointer steps at most once a ``clk_dsp`` cycle, and its bits arrive within
+8 ns plus the 0.6 ns skew budget of ``clk_dsp``, which stays under the 10 ns step, so ``clk_adc`` never
+sees a pointer that did not exist. The write pointer steps once in 40 or 50 ns. Every other crossing
+path is bounded to the faster clock's period, which is 10 ns (12.5 ns at 20 MSPS) wherever ``clk_dsp``
+takes part. There are no clock groups and no blanket false paths. The FIFO's discard handshake relies
+on the Gray bound too: the request rises one ``clk_adc`` period after the last write and the answer one
+``clk_dsp`` cycle after the last step, so the pointer bits always arrive before the level that follows
+them, and the pointer seen with the request or the answer is final.
 
 Resets
 ------
@@ -595,7 +614,9 @@ ungated clock that releases the reset. A soft reset from the ring is synchronize
 asserts the domain's reset synchronously at a clock edge, so nothing in the domain changes between its
 edges and no SRAM or crossing sees a half-changed word. In ``clk_dsp`` the synchronizer feeds one
 regional reset register per floorplan region (frame-buffer channels, FFT, estimator and fit, table),
-and each region's flops are reset from its own register. In ``scan_mode`` every reset that flops see
+and each region's flops are reset from its own register. Each regional register, with its bypass
+multiplexer, stands at the centroid of the flops that it resets (Floorplan), so that a release at
+10 ns reaches its region over the shortest wires. In ``scan_mode`` every reset that flops see
 follows ``rst_n`` directly: the bypass multiplexer sits at the output of each synchronizer and of each
 regional register, because those are scan flops too. SRAM chip selects are cleared synchronously. A soft reset asserts four edges after its bit rises (two to
 synchronize the request, two through the reset chain) and releases four edges after it falls; each
@@ -635,11 +656,11 @@ Scan
 
 Scan flops replace every flip-flop after the floorplan. The chains are stitched by location after a
 first global placement, one set per clock domain so that no chain crosses clocks, at most 1,500 flops
-each, ten chains in all. No chain ends on a synchronizer's first stage. In ``scan_shift`` all four
-clocks run at 40 ns, ``scan_mode`` and ``scan_en`` are 1 by case analysis, SRAM chip selects are
-inactive, and ``scan_en`` has its own buffer tree. In that mode ``rst_n`` reaches every flop's reset
-through the bypass multiplexers with no synchronizer, so the tester holds it high through the shift
-and the constraints hold it at 1.
+each, ten chains in all. No chain ends on a synchronizer's first stage. The spare flops (Spare cells)
+stay plain flops on no chain. In ``scan_shift`` all four clocks run at 40 ns, ``scan_mode`` and
+``scan_en`` are 1 by case analysis, SRAM chip selects are inactive, and ``scan_en`` has its own buffer
+tree. In that mode ``rst_n`` reaches every flop's reset through the bypass multiplexers with no
+synchronizer, so the tester holds it high through the shift and the constraints hold it at 1.
 
 Floorplan
 ---------
@@ -660,6 +681,29 @@ grid. Placement follows the data flow from the south edge upward:
    edge between the macros.
 4. Signals use met1 to met4 and cannot cross a macro; power uses met5. Met5 straps lie exactly over the
    rotated frame buffers' met4 supply stripes.
+
+After the first global placement a script finds the flops behind each of the four ``clk_dsp``
+regional reset registers by query, tracing the register's output through its bypass multiplexer and
+buffers to the reset pins, and moves the register to the nearest free site at their centroid with the
+multiplexer beside it. The later placement steps keep them there. In release 1.1 the placer had put
+all four together near the middle of the die.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the cells (about 360) are spares for later metal-only fixes. They come in groups of
+NAND2, NOR2, inverter, MUX2, buffer and reset flop cells, named ``spare*``, spread on a grid
+over the standard-cell area and placed more densely near the FFT, the fit and estimator, and the
+framer. The exact count and mix are what the spare script sets. The script runs after the first global
+placement and finds free sites in the rows by query, never in a macro halo or a blockage. Every input
+of a spare is tied and every output is left open, so no spare pin is a timing endpoint and the flop's
+clock pin is no clock sink.
+
+The spares take no part in scan and are left out of every sizing, buffering and repair step. The
+floorplan check holds their count and spread. It exempts them from its scan checks by name, because
+they have no function, and it still fails on any other flop that is off its chain. Their area, about
+3,100 um2 or 0.34 point of utilization, counts in the netlist utilization that the check holds
+(RTL freeze).
 
 RTL freeze
 ~~~~~~~~~~
@@ -707,8 +751,64 @@ register on every cycle with no logic ahead of it, and a hold register keeps the
 wrapper's read data stays valid until its next read. The wrappers hold their macros deselected while
 ``scan_mode`` is 1, because the select registers are scan flops and shift then.
 
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 changes the RTL to close the layout at 10 ns. The placement trial T1 (run records) lists
+ten ``clk_dsp`` endpoints within 0.5 ns of the 10 ns period, about what the clock tree and the routed
+wires will take. They are seven bits of ``u_framer.word_q`` from ``read_binary_q``, the delay line of
+FFT stage 3 and two bits of ``u_fit.d1_work``. Each change below mends one of them, or a path that
+R14's routed layout leaves short of 10 ns, and no other path changes. The cases H1 to H4 are those of
+the design review, `100 MHz review`.
+
+FIFO read select. T1's worst path (-0.121 ns) starts at the read pointer
+(``u_framer.read_binary_q[2]``), decodes the slot in five gates, is buffered out to the 20 words of
+every bit and ends in the AND-OR select at ``u_framer.word_q``. A one-hot read-slot register now takes
+the decode's place. It changes at the same edge as the read pointer, rotating by one slot at every
+pop and every discard step and wrapping where the pointer's slot wraps, and it is reset with the
+pointer. The select reads its bits directly, so one register and one AND-OR level remain on the path.
+No data register stands ahead of the pop (H1). A word is read at the same edge as in 1.1, so the
+longest stops stay 850 and 680 ns without wire delay (830 and 660 ns in the chip).
+
+FFT loops. Stage 3's loop (+0.41 ns in T1) holds two chained 16-bit additions whose carries ripple,
+and stage 4's (+1.29 ns) a 17-bit addition or subtraction whose operands the rotation swaps. A
+register inside either loop would change the transform, so each loop now adds with a parallel-prefix
+adder written in the RTL (``qec_fast_adder``), and its margin no longer rests on the adder that
+synthesis picks. The sums are those of 1.1 bit for bit, and no latency changes.
+
+FFT output. The path from stage 4's adder through the result select to the tone and image capture
+(+1.47 ns) is cut by a register outside the loop. The FFT's latency grows from 37 to 38 cycles at 16
+points (Segment FFT), and the bin offset moves by one with it. The busy flag, the flush and the idle
+count still cover a chirp's last pair. The FFT still takes a sample on every cycle, so a chirp is
+still binned in 1,024 cycles.
+
+Fit scaling. R14's worst routed ``clk_dsp`` path is the fit's scaling of C in place, from
+``u_fit.final_c[5]`` to ``final_c[45]``: a 46-bit sum of shifted copies of C in one cycle, 9.04 ns of
+data path at ss and so about -0.9 ns at 10 ns. The scaling of C c0 into ``d1_work`` is a sum of the
+same form, and T1 found the update ``d1_work += (k B) >>> 8`` at +0.439 ns. These sums are now spread
+over the fit's sequence steps, which have cycles to spare. Each wide sum now takes its own sequence
+step, so that no cycle holds more than one wide addition of two operands. The results are those of
+1.1 bit for bit, and a fit still ends, round to commit, in about 570 cycles at 16 points (Fit and
+table).
+
+Nothing changes at the ports. A chirp still takes 1,024 ``clk_dsp`` cycles, the first trim code is
+still on ``trim*`` three ``clk_ramp`` edges after the chirp-start edge (1 to 4 allowed), and a 500 ns
+``clk_dsp`` stop loses nothing at either rate.
+
+The spares, the one-hot register and the FFT's output register add about 0.5 point to the placed
+design, which would take 1.1's 52.6% to about 53.1%, just beyond the 5 points that the floorplan check
+allows around 48%. The netlist utilization is therefore restated from the 1.2 netlist synthesized at
+10 ns, as its cell area with scan flops plus the spares over the frozen core's rows. 1.1's 48% plus
+0.34 point of spares and about 0.2 point of the two registers gives about 48.5% (a plan figure), and
+``netlist_utilization`` in the flow's settings takes the figure of the synthesized netlist. The
+outline stays.
+
 Budgets
 -------
+
+Figures are given at the 25 MSPS grade (``clk_dsp`` 10 ns, ``clk_adc`` 40 ns), with the 20 MSPS grade
+in parentheses where it differs. Those marked as plan figures are worked from earlier runs, not
+measured on the 10 ns layout.
 
 .. list-table::
    :header-rows: 1
@@ -716,11 +816,14 @@ Budgets
    * - Budget
      - Figure
    * - SRAM read data to capture register
-     - half a ``clk_dsp`` cycle: 6.25 - 0.4 ns, about 5 ns left for wire
+     - half a ``clk_dsp`` cycle less the setup uncertainty, 5.0 - 0.4 = 4.6 ns (5.85 ns), against
+       0.58 ns of derated read delay, so about 4 ns (5.3 ns) is left for wire
    * - ``clk_dsp`` reset recovery
-     - 12.5 - 0.4 ns: synchronizer to four regional registers, then local trees
+     - 10 - 0.4 = 9.6 ns (12.1 ns): synchronizer to four regional registers, then local trees. R14's
+       +7.6 ns at 12.5 ns would be about +5.1 ns at 10 ns on 1.1's layout, and about +3.4 ns is
+       planned for the region with the longest wires (plan figures)
    * - ADC input
-     - 50 - 20 - 1.0 = 29 ns from the ``clk_adc`` pin at 20 MSPS, 40 - 20 - 1.0 = 19 ns at 25 MSPS
+     - 40 - 20 - 1.0 = 19 ns from the ``clk_adc`` pin (50 - 20 - 1.0 = 29 ns), 2 ns of hold
    * - trim output
      - 20 - 8 - 0.6 ns from the mean ``clk_ramp`` arrival
    * - ``ramp_*`` inputs
@@ -728,13 +831,15 @@ Budgets
    * - ring
      - 40 - 20 - 1.0 ns each way
    * - skew, slow corner
-     - 0.6 ns on ``clk_dsp``, 0.8 ns elsewhere
+     - 0.6 ns on ``clk_dsp``, 0.8 ns elsewhere; planned to 0.3 ns (clk_dsp tree)
    * - insertion delay, slow corner
-     - 3.5 ns on ``clk_dsp`` with the root gate, planned to 3.1 ns (clk_dsp tree); 4.0 ns elsewhere
+     - 3.5 ns on ``clk_dsp`` with the root gate, planned to 3.1 ns and targeted near 2.6 ns (clk_dsp
+       tree); 4.0 ns elsewhere
    * - static IR drop
      - 3% per rail at the slow corner (ss_100C_1v60), where the power analysis runs, with 6 mW per
-       512x32 and 4 mW per 256x32 macro added to their typical-only views (estimates); R10 drops 0.077%,
-       and about 0.22% if the SRAMs leaked at that corner as the kit's cells do
+       512x32 and 4 mW per 256x32 macro added to their typical-only views (estimates). R10 drops 0.077%
+       at 12.5 ns, and about 0.22% if the SRAMs leaked at that corner as the kit's cells do. With all
+       of the power scaled by the 25% faster clock, 10 ns gives at most about 0.1% and 0.28% (plan
+       figures)
    * - ``clk_dsp`` stop while samples arrive
-     - 500 ns without loss at both grades; 830 ns at 20 MSPS and 660 ns at 25 MSPS in the chip
-       (FIFO depth)
+     - 500 ns without loss at both grades; 660 ns (830 ns) in the chip (FIFO depth)
