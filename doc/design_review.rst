@@ -331,3 +331,75 @@ follows in a later release.
        10 ns.
      - placement trial T1 (run records), which names the loop paths; the RTL change follows in a later
        release
+
+100 MHz review
+--------------
+
+Release 1.2 lays the block out at the 25 MSPS grade, with ``clk_dsp`` at 10 ns and ``clk_adc`` at
+40 ns, and times the 20 MSPS grade on the same layout. Its plan (the RTL changes, the spare cells, the
+regional reset registers and the budgets at both grades) was read against the placement trial T1 and
+R14's routed paths before the RTL changed, and its figures were worked by hand. The cases H1 to H4
+are that review's. A test or run marked "to be run" has not yet run on the changed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - Registering the FIFO's read word a cycle ahead of the pop loses the first chirp after every
+       gap. Between chirps the read slot is the write slot, which the ingress rewrites at every
+       ``clk_adc`` edge, so the first gated edge pops the word loaded before the stop, without the
+       first-sample flag. The safe form of that register adds a cycle and shortens the longest stop
+       from 680 to 670 ns at 25 MSPS and from 850 to 837.5 ns at 20 MSPS, so the bench's stop of 17
+       ADC periods loses a sample at 8 phases.
+     - No data register ahead of the pop. A one-hot read-slot register, which moves with the read
+       pointer, takes the slot decode off the path, and a word is read at the same edge as before.
+     - bench tests ``stops`` and ``stoprestart`` at both rates; FIFO unit bench (the one-hot register
+       against the pointer's slot every cycle, and a gate closure with the FIFO empty followed by a
+       first sample at each of 8 phases); to be run
+   * - H2
+     - minor
+     - Spare flops left out of scan fail the floorplan check's scan checks, and a floating spare input
+       can be an unconstrained timing endpoint.
+     - The check exempts ``spare*`` by name, with the reason, and still fails on any other flop off
+       its chain. Every spare input is tied.
+     - flow-ci with the spares; the floorplan check's bad input (a non-spare flop off its chain, spares
+       missing from an area); to be run
+   * - H3
+     - minor
+     - The floorplan check holds placement to the netlist utilization (48%) within 5 points. Release
+       1.1 placed at 52.6%, and the spares, the one-hot register and the FFT's output register take it
+       to about 53.1%.
+     - The netlist utilization is restated from the 1.2 netlist with the spares counted (plan, `RTL
+       freeze`).
+     - flow-ci floorplan check; to be run
+   * - H4
+     - serious
+     - The fit scales C in place with a 46-bit sum of shifted copies of itself in one cycle
+       (``u_fit.final_c[5]`` to ``final_c[45]``), R14's worst routed ``clk_dsp`` path: 9.04 ns of data
+       path at ss, about -0.9 ns at 10 ns. T1 at placement does not show it.
+     - The wide sums are split across the fit's sequence steps, the ``d1_work`` update from ``final_b``
+       (+0.439 ns in T1) with them. Every ``clk_dsp`` path within 0.5 ns of the period at the first
+       100 MHz placement is listed (plan, `RTL freeze`).
+     - estimator and fit unit bench at both rates; timing at placement and at sign-off at 10 ns; to be
+       run
+
+The review found the rest of the plan sound at 10 ns:
+
+- The FFT's output register sits outside both feedback loops, and the bin offset, the busy flag, the
+  flush and the idle count move with it, so the throughput stays 1,024 cycles a chirp.
+- The discard after a ``clk_adc`` reset is answered and sampled by the seventh ``clk_adc`` edge at
+  40 ns (280 ns), so the write half is ready by the ninth edge at both grades.
+- The Gray bound of 8 ns plus 0.6 ns of ``clk_dsp`` skew stays under the read pointer's 10 ns step.
+- The SRAM read data keep 4.6 ns of half cycle against 0.58 ns of derated read delay.
+- Reset recovery has 9.6 ns, about +5.1 ns of slack on 1.1's layout at 10 ns.
+- The ADC input keeps 19 ns after the 20 ns input delay and 1.0 ns of uncertainty.
+- The static IR drop stays far under 3% with 25% more ``clk_dsp`` power.
+- Moving the four regional reset registers to the centroids of their flops changes no logic and
+  shortens the wires that a release must cross at 10 ns.
