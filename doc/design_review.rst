@@ -329,8 +329,8 @@ follows in a later release.
        to the output.
      - A faster adder inside both loops and registers only outside them, planned from a placement at
        10 ns.
-     - placement trial T1 (run records), which names the loop paths; the RTL change follows in a later
-       release
+     - placement trial T1 (run records), which names the loop paths; the RTL change is release 1.2's
+       (plan, `RTL freeze`), covered by the FFT and adder unit benches (to be run)
 
 100 MHz review
 --------------
