@@ -16,7 +16,8 @@ The views are built from the final layout into one folder and are not kept in th
    make final
    make views
 
-Both read ``BUILD_DIR`` (default ``build/guapore_qec``) and ``THREADS``. The views land in
+Both read ``BUILD_DIR`` (default ``build/guapore_qec``), ``THREADS`` and ``CLK_DSP_PERIOD``, the
+``clk_dsp`` period in ns (10.0 unless given, with ``clk_adc`` at four times it). The views land in
 ``BUILD_DIR/handoff/``, and the work files, logs and check reports in ``BUILD_DIR/views/``. On a
 finished layout ``make views`` takes about 11 minutes at four threads, about 2.5 of them for a
 sign-off run limited to slack that the checks compare with. Run it without ``-j``, because each timer
@@ -41,16 +42,19 @@ session takes ``THREADS`` threads of its own.
    * - ``guapore_qec_ss_100C_1v60.spef``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
      - parasitics of the slow, typical and fast corners
    * - ``guapore_qec_func_CORNER.sdc``, ``guapore_qec_scan_shift_CORNER.sdc``
-     - stand-alone constraints of each mode at each corner
+     - stand-alone constraints of each mode at each corner: ``func`` at the build's period setting
+       (``clk_dsp`` 10 ns and ``clk_adc`` 40 ns by default), ``scan_shift`` with every clock at 40 ns
    * - ``guapore_qec_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
      - timing model of each corner
    * - ``guapore_qec_pins.txt``
      - pin order, one line per signal pin
 
-Both netlists hold the same instances, the antenna diodes included. Fill and tap cells are left out,
-because they have no signal pin. The SPEF files are extracted with the kit's maximum, nominal and
-minimum rule files for ss, tt and ff, with the nominal cut resistances at every corner. These are
-the rules of the sign-off run, and the files equal its parasitics.
+Both netlists hold the same instances, the antenna diodes and the spare cells included. The spares
+(about 360 cells named ``spare*``, kept for metal-only fixes) have every input tied and every output
+open. Fill and tap cells are left out, because they have no signal pin. The SPEF files are extracted
+with the kit's maximum, nominal and minimum rule files for ss, tt and ff, with the nominal cut
+resistances at every corner. These are the rules of the sign-off run, and the files equal its
+parasitics.
 
 Placing the block
 -----------------
@@ -115,12 +119,12 @@ Clocks
      - Source
      - Inside the block
    * - ``clk_dsp``
-     - 80 MHz (100 MHz at 25 MSPS)
+     - 100 MHz (80 MHz at 20 MSPS)
      - the AFE's sample divider, four times the ADC rate, free-running
      - one integrated clock gate next to the port, then the processing tree and six SRAM clock pins;
        a small always-on group on the ungated clock
    * - ``clk_adc``
-     - 20 MHz (25 MHz at 25 MSPS)
+     - 25 MHz (20 MHz at 20 MSPS)
      - the AFE, forwarded with the samples
      - capture, DC removal and the FIFO write half
    * - ``clk_ramp``
@@ -132,13 +136,14 @@ Clocks
      - the register ring
      - ring segment, registers and fetch windows
 
-Speed grades. Release 1.1 is signed off at the 20 MSPS grade (``clk_dsp`` 80 MHz, ``clk_adc``
-20 MHz), and every timing figure on this page is for it. Its function is ready for 25 MSPS: set
-``sample_rate`` in ``CONTROL`` to 1, run ``clk_dsp`` at 100 MHz and ``clk_adc`` at 25 MHz, and place
-the loopback tone on a bin of that rate (``tone_bin`` x 1.5625 MHz in place of x 1.25 MHz). The
-layout is not yet closed at 100 MHz: the placement trial T1 in the run records lists the paths that
-miss, so do not run the 25 MSPS grade on this release's silicon. ``clk_dsp`` must always run at
-exactly four times the ADC rate.
+Speed grades. Release 1.2 is laid out at the 25 MSPS grade (``clk_dsp`` 100 MHz, ``clk_adc``
+25 MHz), and sign-off times the same layout at that grade and at the 20 MSPS grade (80 and 20 MHz).
+One setting, ``CLK_DSP_PERIOD``, chooses the period for synthesis, layout and sign-off: 10.0 ns by
+default, and 12.5 ns for the second grade. Set ``sample_rate`` in ``CONTROL`` to the rate that the
+AFE runs at, and place the loopback tone on a bin of that rate (``tone_bin`` x 1.5625 MHz at
+25 MSPS, x 1.25 MHz at 20 MSPS). ``clk_dsp`` must always run at exactly four times the ADC rate.
+Until release 1.2's own release run replaces them, the timing, power and view figures on this page
+are those of release 1.1 (run R14, at the 20 MSPS grade).
 
 The four clocks are asynchronous to each other. Every crossing between them is resynchronized inside
 the block, so you need no phase or frequency relation between them. Each clock has its own balanced
@@ -209,9 +214,10 @@ before it has seen a low cycle pass through unanswered.
 Timing at the boundary
 ----------------------
 
-The block was closed to the budgets below, which are the specification's. The ADC bus counts from the
-``clk_adc`` pin, because the AFE forwards the clock with the samples. The other interfaces count from
-the mean arrival of their clock at the block's registers, so they follow the block's insertion delay.
+The block was closed to the budgets below, which are the specification's and the same at both grades.
+The ADC bus counts from the ``clk_adc`` pin, because the AFE forwards the clock with the samples. The
+other interfaces count from the mean arrival of their clock at the block's registers, so they follow
+the block's insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +261,12 @@ limit of 1.5 ns.
 Constraints. Each hand-off SDC stands alone: it sources no file and calls no procedure. The budgets
 that count from the mean clock arrival are written out as plain delays from the clock's edge at the
 port, and since that arrival differs by corner there is one file per mode and corner. Every exception
-carries its reason as a comment. ``make views`` reads each file back in a fresh timer session with
-the hand-off netlist, the kit's Liberty and the SPEF, and fails if the worst setup or hold slack of a
-mode and corner differs from the sign-off run's by more than 5 ps.
+carries its reason as a comment. The ``func`` files written at 10 ns also serve the 20 MSPS grade once
+you set ``clk_dsp`` to 12.5 ns and ``clk_adc`` to 50 ns in them. The bounds that follow the ``clk_dsp``
+period (8 ns on the FIFO's Gray pointer bits, 10 ns on the other crossings into or out of ``clk_dsp``
+and on the spread of ``rst_n``) then stay tighter than that grade needs. ``make views`` reads each file
+back in a fresh timer session with the hand-off netlist, the kit's Liberty and the SPEF, and fails if
+the worst setup or hold slack of a mode and corner differs from the sign-off run's by more than 5 ps.
 
 Timing models. Each Liberty file is written in a session of its own, with only its corner's libraries
 and parasitics loaded, because with several corners loaded the fast model would take the slow
@@ -305,8 +314,8 @@ on the worst rail, at the north-east estimator macro, so 2.92% of the 3% budget 
 grid.
 
 The figures come from the release run R14, at the 20 MSPS grade. At 25 MSPS ``clk_dsp`` runs 25%
-faster and the block's power rises with it; no figure is given for that grade until its layout is
-closed. Sign-off gives the slow corner, where the specification
+faster and the block's power rises with it. No figure is given for that grade until release 1.2's
+release run measures it on the 10 ns layout. Sign-off gives the slow corner, where the specification
 sets power and IR drop, and ``make signoff`` gives the other two from the same activity, the corner's
 cell library and parasitics (``power_corners.txt`` in the build folder).
 
