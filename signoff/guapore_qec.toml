@@ -10,6 +10,9 @@ build = "build/guapore_qec"
 # 10.0 is the 25 MSPS grade, which the release is signed off at; -D dsp_period=12.5 times the
 # 20 MSPS grade on the same layout.
 dsp_period = "10.0"
+# the bench run whose activity gives the power: the 25 MSPS workload at that grade, and
+# -D power_workload=test=workload with the 20 MSPS grade
+power_workload = "test=workload+delays,rate=25"
 
 [files]
 synth = "$build/synth.v"
@@ -46,7 +49,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+workload = "$power_workload"
 
 # scan ports: shift-mode budgets, and the scan outputs' delay in func
 [[timing.port]]
