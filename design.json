@@ -8,6 +8,7 @@
     "rtl/qec_divider.sv",
     "rtl/qec_dsp_wake.sv",
     "rtl/qec_estimator.sv",
+    "rtl/qec_fast_adder.sv",
     "rtl/qec_fetch_target.sv",
     "rtl/qec_fetch_window.sv",
     "rtl/qec_fft.sv",
