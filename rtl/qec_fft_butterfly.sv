@@ -47,11 +47,44 @@ module qec_fft_butterfly #(
   assign head_re = delay_re[SPAN-1];
   assign head_im = delay_im[SPAN-1];
 
-  // butterfly
-  assign sum_re = head_re + operand_re;
-  assign sum_im = rotate_input ? head_im - operand_im : head_im + operand_im;
-  assign difference_re = head_re - operand_re;
-  assign difference_im = rotate_input ? head_im + operand_im : head_im - operand_im;
+  // butterfly on prefix adders, subtracting as head + ~operand + 1
+  // The difference feeds the delay line back, so its carry chain sits inside the loop.
+  qec_fast_adder #(.WIDTH(WIDTH+1)) u_sum_re (
+    .a         (head_re),
+    .b         (operand_re),
+    .carry_in  (1'b0),
+    .sum       (sum_re),
+    .carry_out ()
+  );
+
+  qec_fast_adder #(.WIDTH(WIDTH+1)) u_difference_re (
+    .a         (head_re),
+    .b         (~operand_re),
+    .carry_in  (1'b1),
+    .sum       (difference_re),
+    .carry_out ()
+  );
+
+  if (ROTATE) begin : g_rotate_sums
+    assign sum_im = rotate_input ? head_im - operand_im : head_im + operand_im;
+    assign difference_im = rotate_input ? head_im + operand_im : head_im - operand_im;
+  end else begin : g_plain_sums
+    qec_fast_adder #(.WIDTH(WIDTH+1)) u_sum_im (
+      .a         (head_im),
+      .b         (operand_im),
+      .carry_in  (1'b0),
+      .sum       (sum_im),
+      .carry_out ()
+    );
+
+    qec_fast_adder #(.WIDTH(WIDTH+1)) u_difference_im (
+      .a         (head_im),
+      .b         (~operand_im),
+      .carry_in  (1'b1),
+      .sum       (difference_im),
+      .carry_out ()
+    );
+  end
 
   // feed back through the delay line
   always_ff @(posedge clk) begin
