@@ -23,6 +23,7 @@ module qec_fft_butterfly #(
   logic signed [WIDTH:0] operand_im;
   logic signed [WIDTH:0] head_re;
   logic signed [WIDTH:0] head_im;
+  logic signed [WIDTH:0] sum_operand_im;
   logic signed [WIDTH:0] sum_re;
   logic signed [WIDTH:0] sum_im;
   logic signed [WIDTH:0] difference_re;
@@ -47,8 +48,7 @@ module qec_fft_butterfly #(
   assign head_re = delay_re[SPAN-1];
   assign head_im = delay_im[SPAN-1];
 
-  // butterfly on prefix adders, subtracting as head + ~operand + 1
-  // The difference feeds the delay line back, so its carry chain sits inside the loop.
+  // add and subtract the real halves, as head + operand and head + ~operand + 1
   qec_fast_adder #(.WIDTH(WIDTH+1)) u_sum_re (
     .a         (head_re),
     .b         (operand_re),
@@ -65,26 +65,26 @@ module qec_fft_butterfly #(
     .carry_out ()
   );
 
-  if (ROTATE) begin : g_rotate_sums
-    assign sum_im = rotate_input ? head_im - operand_im : head_im + operand_im;
-    assign difference_im = rotate_input ? head_im + operand_im : head_im - operand_im;
-  end else begin : g_plain_sums
-    qec_fast_adder #(.WIDTH(WIDTH+1)) u_sum_im (
-      .a         (head_im),
-      .b         (operand_im),
-      .carry_in  (1'b0),
-      .sum       (sum_im),
-      .carry_out ()
-    );
+  // add and subtract the imaginary halves
+  // The rotation makes the imaginary sum subtract and the difference add, so the operand is inverted
+  // once under it and each adder takes the matching carry in.
+  assign sum_operand_im = operand_im ^ {(WIDTH+1){rotate_input}};
 
-    qec_fast_adder #(.WIDTH(WIDTH+1)) u_difference_im (
-      .a         (head_im),
-      .b         (~operand_im),
-      .carry_in  (1'b1),
-      .sum       (difference_im),
-      .carry_out ()
-    );
-  end
+  qec_fast_adder #(.WIDTH(WIDTH+1)) u_sum_im (
+    .a         (head_im),
+    .b         (sum_operand_im),
+    .carry_in  (rotate_input),
+    .sum       (sum_im),
+    .carry_out ()
+  );
+
+  qec_fast_adder #(.WIDTH(WIDTH+1)) u_difference_im (
+    .a         (head_im),
+    .b         (~sum_operand_im),
+    .carry_in  (~rotate_input),
+    .sum       (difference_im),
+    .carry_out ()
+  );
 
   // feed back through the delay line
   always_ff @(posedge clk) begin
