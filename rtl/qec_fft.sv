@@ -40,7 +40,7 @@ module qec_fft #(
 
   localparam int BITS = $clog2(POINTS);
   localparam int TWIDDLES = (BITS - 1) / 2;
-  localparam int BIN_OFFSET = POINTS + BITS - 1 + 2 * TWIDDLES;
+  localparam int BIN_OFFSET = POINTS + BITS + 2 * TWIDDLES;
   localparam int LATENCY = BIN_OFFSET + POINTS;
   localparam int SLOTS = (LATENCY - 2) / POINTS + 1;
   localparam int COUNT_BITS = $clog2(LATENCY / POINTS + 2);
@@ -120,8 +120,7 @@ module qec_fft #(
       .out_im   (rotated_im)
     );
 
-    qec_fft_butterfly #(.WIDTH(15), .SPAN(1), .POSITION_BITS(BITS), .ROTATE(1'b0),
-                        .OUTPUT_REGISTER(1'b0)) u_stage_3 (
+    qec_fft_butterfly #(.WIDTH(15), .SPAN(1), .POSITION_BITS(BITS), .ROTATE(1'b0)) u_stage_3 (
       .clk      (clk),
       .position (phase - BITS'(11)),
       .in_re    (rotated_re),
@@ -175,8 +174,7 @@ module qec_fft #(
       .out_im   (third_im)
     );
 
-    qec_fft_butterfly #(.WIDTH(16), .SPAN(1), .POSITION_BITS(BITS), .ROTATE(1'b1),
-                        .OUTPUT_REGISTER(1'b0)) u_stage_4 (
+    qec_fft_butterfly #(.WIDTH(16), .SPAN(1), .POSITION_BITS(BITS), .ROTATE(1'b1)) u_stage_4 (
       .clk      (clk),
       .position (phase - BITS'(20)),
       .in_re    (third_re),
@@ -255,8 +253,7 @@ module qec_fft #(
       .out_im   (inner_im)
     );
 
-    qec_fft_butterfly #(.WIDTH(17), .SPAN(1), .POSITION_BITS(BITS), .ROTATE(1'b0),
-                        .OUTPUT_REGISTER(1'b0)) u_stage_5 (
+    qec_fft_butterfly #(.WIDTH(17), .SPAN(1), .POSITION_BITS(BITS), .ROTATE(1'b0)) u_stage_5 (
       .clk      (clk),
       .position (phase - BITS'(39)),
       .in_re    (inner_re),
@@ -302,7 +299,7 @@ module qec_fft #(
   end
 
   // capture the pair
-  // out_valid follows a segment's first sample by LATENCY cycles (20, 37 and 72 cycles at 8, 16
+  // out_valid follows a segment's first sample by LATENCY cycles (21, 38 and 73 cycles at 8, 16
   // and 32 points). The pair is valid in that cycle only, since the next window may overwrite it.
   always_ff @(posedge clk) begin
     if (bin_position == tone_position) begin

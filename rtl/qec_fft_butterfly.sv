@@ -4,8 +4,7 @@ module qec_fft_butterfly #(
   parameter int WIDTH = 12,
   parameter int SPAN = 8,
   parameter int POSITION_BITS = 4,
-  parameter bit ROTATE = 1'b0,
-  parameter bit OUTPUT_REGISTER = 1'b1
+  parameter bit ROTATE = 1'b0
 ) (
   input  logic                      clk,
   input  logic [POSITION_BITS-1:0]  position,
@@ -105,14 +104,10 @@ module qec_fft_butterfly #(
   assign result_re = second_half ? sum_re : head_re;
   assign result_im = second_half ? sum_im : head_im;
 
-  if (OUTPUT_REGISTER) begin : g_registered
-    always_ff @(posedge clk) begin
-      out_re <= result_re;
-      out_im <= result_im;
-    end
-  end else begin : g_direct
-    assign out_re = result_re;
-    assign out_im = result_im;
+  // register the output outside the loop
+  always_ff @(posedge clk) begin
+    out_re <= result_re;
+    out_im <= result_im;
   end
 
 endmodule
