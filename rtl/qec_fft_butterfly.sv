@@ -4,8 +4,7 @@ module qec_fft_butterfly #(
   parameter int WIDTH = 12,
   parameter int SPAN = 8,
   parameter int POSITION_BITS = 4,
-  parameter bit ROTATE = 1'b0,
-  parameter bit OUTPUT_REGISTER = 1'b1
+  parameter bit ROTATE = 1'b0
 ) (
   input  logic                      clk,
   input  logic [POSITION_BITS-1:0]  position,
@@ -23,6 +22,7 @@ module qec_fft_butterfly #(
   logic signed [WIDTH:0] operand_im;
   logic signed [WIDTH:0] head_re;
   logic signed [WIDTH:0] head_im;
+  logic signed [WIDTH:0] sum_operand_im;
   logic signed [WIDTH:0] sum_re;
   logic signed [WIDTH:0] sum_im;
   logic signed [WIDTH:0] difference_re;
@@ -47,11 +47,43 @@ module qec_fft_butterfly #(
   assign head_re = delay_re[SPAN-1];
   assign head_im = delay_im[SPAN-1];
 
-  // butterfly
-  assign sum_re = head_re + operand_re;
-  assign sum_im = rotate_input ? head_im - operand_im : head_im + operand_im;
-  assign difference_re = head_re - operand_re;
-  assign difference_im = rotate_input ? head_im + operand_im : head_im - operand_im;
+  // add and subtract the real halves, as head + operand and head + ~operand + 1
+  qec_fast_adder #(.WIDTH(WIDTH+1)) u_sum_re (
+    .a         (head_re),
+    .b         (operand_re),
+    .carry_in  (1'b0),
+    .sum       (sum_re),
+    .carry_out ()
+  );
+
+  qec_fast_adder #(.WIDTH(WIDTH+1)) u_difference_re (
+    .a         (head_re),
+    .b         (~operand_re),
+    .carry_in  (1'b1),
+    .sum       (difference_re),
+    .carry_out ()
+  );
+
+  // add and subtract the imaginary halves
+  // The rotation makes the imaginary sum subtract and the difference add, so the operand is inverted
+  // once under it and each adder takes the matching carry in.
+  assign sum_operand_im = operand_im ^ {(WIDTH+1){rotate_input}};
+
+  qec_fast_adder #(.WIDTH(WIDTH+1)) u_sum_im (
+    .a         (head_im),
+    .b         (sum_operand_im),
+    .carry_in  (rotate_input),
+    .sum       (sum_im),
+    .carry_out ()
+  );
+
+  qec_fast_adder #(.WIDTH(WIDTH+1)) u_difference_im (
+    .a         (head_im),
+    .b         (~sum_operand_im),
+    .carry_in  (~rotate_input),
+    .sum       (difference_im),
+    .carry_out ()
+  );
 
   // feed back through the delay line
   always_ff @(posedge clk) begin
@@ -72,14 +104,10 @@ module qec_fft_butterfly #(
   assign result_re = second_half ? sum_re : head_re;
   assign result_im = second_half ? sum_im : head_im;
 
-  if (OUTPUT_REGISTER) begin : g_registered
-    always_ff @(posedge clk) begin
-      out_re <= result_re;
-      out_im <= result_im;
-    end
-  end else begin : g_direct
-    assign out_re = result_re;
-    assign out_im = result_im;
+  // register the output outside the loop
+  always_ff @(posedge clk) begin
+    out_re <= result_re;
+    out_im <= result_im;
   end
 
 endmodule
