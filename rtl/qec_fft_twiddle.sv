@@ -17,6 +17,7 @@ module qec_fft_twiddle #(
   localparam int HIGH_WIDTH = WIDTH_OUT + 6;
   localparam int LOW_WIDTH = WIDTH_IN + 1;
   localparam int LOW_SUM_WIDTH = WIDTH_IN + 10;
+  localparam int PRODUCT_WIDTH = WIDTH_IN + 8;
   localparam logic signed [LOW_SUM_WIDTH-1:0] ROUNDING = 8192;
 
   // round(16384 * cos(2 * pi * step / 32)) for the first quadrant
@@ -62,12 +63,18 @@ module qec_fft_twiddle #(
   logic signed [7:0]        sin_high;
   logic signed [8:0]        cos_low;
   logic signed [8:0]        sin_low;
+  logic signed [PRODUCT_WIDTH-1:0] re_cos_high;
+  logic signed [PRODUCT_WIDTH-1:0] im_sin_high;
+  logic signed [PRODUCT_WIDTH-1:0] im_cos_high;
+  logic signed [PRODUCT_WIDTH-1:0] re_sin_high;
+  logic signed [PRODUCT_WIDTH-1:0] re_cos_low;
+  logic signed [PRODUCT_WIDTH-1:0] im_sin_low;
+  logic signed [PRODUCT_WIDTH-1:0] im_cos_low;
+  logic signed [PRODUCT_WIDTH-1:0] re_sin_low;
   logic signed [HIGH_WIDTH-1:0] high_sum_re;
   logic signed [HIGH_WIDTH-1:0] high_sum_im;
   logic signed [LOW_SUM_WIDTH-1:0] low_sum_re;
   logic signed [LOW_SUM_WIDTH-1:0] low_sum_im;
-  logic signed [HIGH_WIDTH-1:0] high_re;
-  logic signed [HIGH_WIDTH-1:0] high_im;
   logic signed [LOW_WIDTH-1:0]  low_re;
   logic signed [LOW_WIDTH-1:0]  low_im;
   logic signed [HIGH_WIDTH-1:0] total_re;
@@ -98,24 +105,33 @@ module qec_fft_twiddle #(
   assign cos_low = {1'b0, factor_cos[7:0]};
   assign sin_low = {1'b0, factor_sin[7:0]};
 
-  // form partial products, rounding constant in the low half
-  assign high_sum_re = in_re * cos_high + in_im * sin_high;
-  assign high_sum_im = in_im * cos_high - in_re * sin_high;
-  assign low_sum_re = in_re * cos_low + in_im * sin_low + ROUNDING;
-  assign low_sum_im = in_im * cos_low - in_re * sin_low + ROUNDING;
-
-  // drop the low byte of the low half
-  // The high half starts at bit 8, so that byte never carries into the total.
+  // form the partial products
+  // Each product is registered alone and the sums are formed in the next stage, because a product
+  // and its sum in one cycle miss the 10 ns clk_dsp period. A low byte is at most 255, so every
+  // product fits PRODUCT_WIDTH bits.
   always_ff @(posedge clk) begin
-    high_re <= high_sum_re;
-    high_im <= high_sum_im;
-    low_re <= LOW_WIDTH'(low_sum_re >>> 8);
-    low_im <= LOW_WIDTH'(low_sum_im >>> 8);
+    re_cos_high <= PRODUCT_WIDTH'(in_re * cos_high);
+    im_sin_high <= PRODUCT_WIDTH'(in_im * sin_high);
+    im_cos_high <= PRODUCT_WIDTH'(in_im * cos_high);
+    re_sin_high <= PRODUCT_WIDTH'(in_re * sin_high);
+    re_cos_low <= PRODUCT_WIDTH'(in_re * cos_low);
+    im_sin_low <= PRODUCT_WIDTH'(in_im * sin_low);
+    im_cos_low <= PRODUCT_WIDTH'(in_im * cos_low);
+    re_sin_low <= PRODUCT_WIDTH'(in_re * sin_low);
   end
 
-  // add the halves and drop 14 fraction bits
-  assign total_re = high_re + HIGH_WIDTH'(low_re);
-  assign total_im = high_im + HIGH_WIDTH'(low_im);
+  // sum each half, rounding constant in the low half
+  assign high_sum_re = HIGH_WIDTH'(re_cos_high) + HIGH_WIDTH'(im_sin_high);
+  assign high_sum_im = HIGH_WIDTH'(im_cos_high) - HIGH_WIDTH'(re_sin_high);
+  assign low_sum_re = LOW_SUM_WIDTH'(re_cos_low) + LOW_SUM_WIDTH'(im_sin_low) + ROUNDING;
+  assign low_sum_im = LOW_SUM_WIDTH'(im_cos_low) - LOW_SUM_WIDTH'(re_sin_low) + ROUNDING;
+
+  // drop the low byte of the low half, add the halves and drop 14 fraction bits
+  // The high half starts at bit 8, so that byte never carries into the total.
+  assign low_re = LOW_WIDTH'(low_sum_re >>> 8);
+  assign low_im = LOW_WIDTH'(low_sum_im >>> 8);
+  assign total_re = high_sum_re + HIGH_WIDTH'(low_re);
+  assign total_im = high_sum_im + HIGH_WIDTH'(low_im);
 
   always_ff @(posedge clk) begin
     out_re <= WIDTH_OUT'(total_re >>> 6);
