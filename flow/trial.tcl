@@ -71,13 +71,16 @@ foreach group $groups {
 
 # named paths
 # The FFT's butterflies feed back from their delay lines into the first delay register, and the
-# fourth one has no output register ahead of the bin capture. The ADC bus reaches the FIFO storage
-# and, through the DC removal, other clk_adc registers.
+# fourth one's output register feeds the bin capture. The twiddle multiplier's products are
+# registered ahead of its sums. The ADC bus reaches the FIFO storage and, through the DC removal,
+# other clk_adc registers.
 set adc_ports [get_ports {adc_i* adc_q* adc_valid}]
 set named [list \
   fft_stage_3_loop [list -from [matching_cells *u_stage_3.delay_*] -to [matching_cells {*u_stage_3.delay_*\[0\]*}]] \
   fft_stage_4_loop [list -from [matching_cells *u_stage_4.delay_*] -to [matching_cells {*u_stage_4.delay_*\[0\]*}]] \
-  fft_stage_4_out [list -from [matching_cells *u_stage_4.delay_*] -to [matching_cells {*u_fft.tone_* *u_fft.image_*}]] \
+  fft_stage_4_out [list -from [matching_cells *u_stage_4.out_*] -to [matching_cells {*u_fft.tone_* *u_fft.image_*}]] \
+  fft_twiddle_products [list -to [matching_cells {*u_twiddle.re_* *u_twiddle.im_*}]] \
+  fft_twiddle_sums [list -from [matching_cells {*u_twiddle.re_* *u_twiddle.im_*}]] \
   adc_to_fifo [list -from $adc_ports -to [matching_cells *fifo_words*]] \
   adc_to_any [list -from $adc_ports]]
 foreach {name selection} $named {
