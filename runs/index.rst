@@ -239,3 +239,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 515,826 um2 of cells, 54.5%; 36,602 cells synthesized; mutants 30 of 30, faults 4 of 4
      - :doc:`r14_release`
+   * - B1
+     - 1be9e16 (RTL 95d1201), clk_dsp 10 ns
+     - GDS; sign-off timing group only: slack, clocks passed, electrical failed (5 pins)
+     - +0.340 (flow's extraction -0.003)
+     - 0 (flow's -0.003)
+     - +0.151
+     - none over the real capacity
+     - 0
+     - 528,010 um2 of cells without fill; 45,838 cells placed
+     - :doc:`b1_baseline_100`

@@ -104,3 +104,27 @@ accumulators and ``clk_ring`` 10.6 ns.
 
 Not run: the clock trees, routing and hold at 100 MHz, and sign-off at that rate, which the
 specification's limits do not ask for in this release.
+
+Near-critical endpoints
+-----------------------
+
+The trial script was given a list of every ``clk_dsp`` endpoint within 0.5 ns of the period
+(commit f204e8b) and run again on the same placed database (``make trial-report
+BUILD_DIR=build/guapore_qec_100 CLK_DSP_PERIOD=10.0``). It lists ten:
+
+.. code-block:: text
+
+   -0.121  u_framer.word_q[87]   <-  u_framer.read_binary_q[2]
+   -0.108  u_framer.word_q[86]   <-  u_framer.read_binary_q[2]
+    0.024  u_framer.word_q[93]   <-  u_framer.read_binary_q[2]
+    0.177  u_framer.word_q[89]   <-  u_framer.read_binary_q[2]
+    0.282  u_framer.word_q[29]   <-  u_framer.read_binary_q[2]
+    0.312  u_framer.word_q[74]   <-  u_framer.read_binary_q[2]
+    0.407  u_fft.g_points_16.u_stage_3.delay_im[0][15]  <-  u_stage_3.delay_im[1][0]
+    0.439  u_fit.d1_work[53]     <-  u_fit.final_b[6]
+    0.493  u_fit.d1_work[41]     <-  u_fit.final_b[6]
+    0.499  u_framer.word_q[11]   <-  u_framer.read_gray_q[0]
+
+So besides the FIFO read select and the stage 3 loop, the fit's update of ``d1_work`` from ``final_b``
+needs its own step. The twiddle multiplier was not on the list; the routed run B1 found it.
+
