@@ -249,3 +249,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 528,010 um2 of cells without fill; 45,838 cells placed
      - :doc:`b1_baseline_100`
+   * - B2
+     - 9986e7b, clk_dsp 10 ns
+     - GDS; sign-off timing group only: every check passed
+     - +0.895
+     - 0
+     - +0.113
+     - none over the real capacity
+     - 0
+     - 529,703 um2 of cells without fill; 38,836 cells synthesized, 8,837 registers
+     - :doc:`b2_fft_100`
