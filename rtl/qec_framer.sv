@@ -73,7 +73,7 @@ module qec_framer
   logic                       accept_q;
   logic                       pop;
   logic                       advance;
-  logic [4:0]                 read_slot;
+  logic [FIFO_DEPTH-1:0]      read_slot_q;
   logic [FIFO_WORD_BITS-1:0]  read_word;
   logic [FIFO_WORD_BITS-1:0]  word_q;
   logic                       word_valid_q;
@@ -155,17 +155,21 @@ module qec_framer
   // On a discard request the read pointer steps over every word up to the write pointer, one Gray step
   // per cycle, and the answer rises in the cycle after the last step. Only rst_n clears the pointer and
   // the answer, so a clk_dsp soft reset neither moves the pointer nor stops a discard.
+  // The read slot is also held one-hot, turning with the pointer, so the word select needs no decode.
+  // Its 20 steps wrap at the same step as the pointer's slot, which is the pointer modulo 20.
   assign read_binary_next = fifo_step(read_binary_q);
 
   always_ff @(posedge clk or negedge rst_aon_n) begin
     if (!rst_aon_n) begin
       read_binary_q  <= '0;
       read_gray_q    <= '0;
+      read_slot_q    <= FIFO_DEPTH'(1);
       discard_done_q <= 1'b0;
     end else begin
       if (advance) begin
         read_binary_q <= read_binary_next;
         read_gray_q   <= fifo_code(read_binary_next);
+        read_slot_q   <= {read_slot_q[FIFO_DEPTH-2:0], read_slot_q[FIFO_DEPTH-1]};
       end
       discard_done_q <= discard_request_sync & (discard_done_q | ~words_waiting);
     end
@@ -187,14 +191,12 @@ module qec_framer
 
   assign pop = words_waiting & ~discarding & accept_q;
 
-  // Select the slot with an AND-OR over the 20 words. Slot values 20 to 31 never occur, and this
-  // gives them a defined word (0) where an index would read past the storage.
-  assign read_slot = fifo_slot(read_binary_q);
-
+  // Select the slot with an AND-OR over the 20 words, in the cycle of the pop. Never read the word a
+  // cycle ahead: between chirps the read slot is also the write slot, which clk_adc rewrites at every edge.
   always_comb begin
     read_word = '0;
     for (int slot = 0; slot < FIFO_DEPTH; slot++)
-      read_word = read_word | (fifo_words[slot] & {FIFO_WORD_BITS{read_slot == 5'(slot)}});
+      read_word = read_word | (fifo_words[slot] & {FIFO_WORD_BITS{read_slot_q[slot]}});
   end
 
   always_ff @(posedge clk) begin
@@ -447,5 +449,10 @@ module qec_framer
 
   assign busy = (half_state_q[0] != HALF_FREE) | (half_state_q[1] != HALF_FREE) | bin_active_q | feed_busy
               | word_valid_q | words_waiting;
+
+  // the one-hot read slot matches the pointer's slot
+  assert property (@(posedge clk) disable iff (!rst_aon_n)
+    read_slot_q == (FIFO_DEPTH'(1) << fifo_slot(read_binary_q)))
+    else $error("read slot %b does not match read pointer %0d", read_slot_q, read_binary_q);
 
 endmodule
