@@ -308,8 +308,8 @@ module qec_fit
   logic signed [20:0]     multiplier_b;
   logic signed [45:0]     product;
   logic signed [55:0]     v0_work;
-  logic signed [55:0]     d1_work;
-  logic signed [42:0]     final_b;
+  logic signed [59:0]     d1_work;
+  logic signed [45:0]     final_b;
   logic signed [45:0]     final_c;
   logic signed [20:0]     final_g;
 
@@ -417,22 +417,24 @@ module qec_fit
   end
 
   // finalization steps, counted from the copy of the sums
-  //   7, 8    issue C * c0                       9       final_c = k^2 C
-  //   10, 11  d1_work = C * c0                   17      d1_work = (2k d1_work + final_c) >>> 16
-  //   15, 16  issue (d1_work >>> 8) * c0         20      d1_work += (k B) >>> 8, giving d1_fit
-  //   18, 19  v0_work += that product >>> 8      26, 27  v0_work += (B * c0) >>> 8, giving v0_fit
-  //   23, 24  issue B * c0                       31..33  add the scaled fits to the old words
-  //   28..30  read the old words                 36      commit after the last receiver
-  //   32..35  write words 0 to 3
-  // The step k is 4 at 20 MSPS and 5 at 25 MSPS. The k = 4 multiples are always formed, and the job's
-  // rate adds what the k = 5 ones need on top (2 C c0, 9 C and B). C is scaled in place once its
-  // product with c0 has been issued, which keeps the adder off the path into the update, and then
-  // d2_fit = (2 k^2 C) >>> 16 is final_c >>> 15.
+  //   7, 8    issue C * c0                       9       final_c = k C
+  //   10, 11  d1_work = C * c0                   12      final_c = k^2 C
+  //   15, 16  issue (d1_work >>> 8) * c0         17      d1_work = k d1_work
+  //   18, 19  v0_work += that product >>> 8      18      d1_work = (2 d1_work + final_c) >>> 16
+  //   23, 24  issue B * c0                       25      final_b = k B
+  //   26, 27  v0_work += (B * c0) >>> 8          26      d1_work += final_b >>> 8, giving d1_fit
+  //   28..30  read the old words                 31..33  add the scaled fits to the old words
+  //   32..35  write words 0 to 3                 36      commit after the last receiver
+  // The step k is 4 at 20 MSPS and 5 at 25 MSPS. A scaling by k is one addition, 4x + x at 25 MSPS and
+  // 4x + 0 at 20 MSPS, and k^2 C takes two of them, so no step adds more than two wide operands. C, C c0
+  // and B are scaled in place once their products with c0 have been issued, and d2_fit = (2 k^2 C) >>> 16
+  // is then final_c >>> 15. d1_work is 60 bits wide to hold k C c0 ahead of the shift.
   // A wide factor x + y * 2^24 goes through the multiplier as its unsigned low 24 bits x and its signed
   // high part y. The shifted partial products add up exactly, because (x + y * 2^24) >>> 8 is
   // (x >>> 8) + y * 2^16.
+  logic signed [45:0]   c_scaled;
   logic signed [59:0]   d1_scaled;
-  logic signed [45:0]   c_squared;
+  logic signed [59:0]   d1_sum;
   logic signed [45:0]   b_scaled;
   logic signed [43:0]   final_sum;
   logic signed [43:0]   update;
@@ -447,9 +449,12 @@ module qec_fit
   assign final_issue_high = final_active & ((final_step == 6'd8) | (final_step == 6'd16) | (final_step == 6'd24));
 
   // scale C, C c0 and B by the step
-  assign c_squared = (final_c <<< 4) + (job_sample_rate ? (final_c <<< 3) + final_c : 46'sd0);
-  assign d1_scaled = (60'(d1_work) <<< 3) + (job_sample_rate ? 60'(d1_work) <<< 1 : 60'sd0) + 60'(final_c);
-  assign b_scaled = (46'(final_b) <<< 2) + (job_sample_rate ? 46'(final_b) : 46'sd0);
+  assign c_scaled = (final_c <<< 2) + (job_sample_rate ? final_c : 46'sd0);
+  assign d1_scaled = (d1_work <<< 2) + (job_sample_rate ? d1_work : 60'sd0);
+  assign b_scaled = (final_b <<< 2) + (job_sample_rate ? final_b : 46'sd0);
+
+  // add k^2 C to 2k C c0
+  assign d1_sum = (d1_work <<< 1) + 60'(final_c);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -475,19 +480,26 @@ module qec_fit
   always_ff @(posedge clk) begin
     if (receiver_complete) begin
       v0_work <= 56'(sum_a);
-      final_b <= sum_b;
+      final_b <= 46'(sum_b);
       final_c <= 46'(sum_c);
       final_g <= sum_g;
     end else if (final_active) begin
       case (final_step)
-        6'd9: final_c <= c_squared;
-        6'd10: d1_work <= 56'(product);
-        6'd11: d1_work <= d1_work + (56'(product) <<< 24);
-        6'd17: d1_work <= 56'(d1_scaled >>> 16);
-        6'd18: v0_work <= v0_work + 56'(product >>> 8);
+        6'd9: final_c <= c_scaled;
+        6'd10: d1_work <= 60'(product);
+        6'd11: d1_work <= d1_work + (60'(product) <<< 24);
+        6'd12: final_c <= c_scaled;
+        6'd17: d1_work <= d1_scaled;
+        6'd18: begin
+          v0_work <= v0_work + 56'(product >>> 8);
+          d1_work <= d1_sum >>> 16;
+        end
         6'd19: v0_work <= v0_work + (56'(product) <<< 16);
-        6'd20: d1_work <= d1_work + 56'(b_scaled >>> 8);
-        6'd26: v0_work <= v0_work + 56'(product >>> 8);
+        6'd25: final_b <= b_scaled;
+        6'd26: begin
+          v0_work <= v0_work + 56'(product >>> 8);
+          d1_work <= d1_work + 60'(final_b >>> 8);
+        end
         6'd27: v0_work <= v0_work + (56'(product) <<< 16);
         default: ;
       endcase
