@@ -308,7 +308,7 @@ module qec_fit
   logic signed [20:0]     multiplier_b;
   logic signed [45:0]     product;
   logic signed [55:0]     v0_work;
-  logic signed [59:0]     d1_work;
+  logic signed [57:0]     d1_work;
   logic signed [45:0]     final_b;
   logic signed [45:0]     final_c;
   logic signed [20:0]     final_g;
@@ -428,12 +428,13 @@ module qec_fit
   // The step k is 4 at 20 MSPS and 5 at 25 MSPS. A scaling by k is one addition, 4x + x at 25 MSPS and
   // 4x + 0 at 20 MSPS, and k^2 C takes two of them, so no step adds more than two wide operands. C, C c0
   // and B are scaled in place once their products with c0 have been issued, and d2_fit = (2 k^2 C) >>> 16
-  // is then final_c >>> 15. d1_work is 60 bits wide to hold k C c0 ahead of the shift.
+  // is then final_c >>> 15. d1_work is 58 bits wide to hold k C c0, below 2^57 in magnitude, and the
+  // sum with k^2 C is formed in 60 bits ahead of the shift.
   // A wide factor x + y * 2^24 goes through the multiplier as its unsigned low 24 bits x and its signed
   // high part y. The shifted partial products add up exactly, because (x + y * 2^24) >>> 8 is
   // (x >>> 8) + y * 2^16.
   logic signed [45:0]   c_scaled;
-  logic signed [59:0]   d1_scaled;
+  logic signed [57:0]   d1_scaled;
   logic signed [59:0]   d1_sum;
   logic signed [45:0]   b_scaled;
   logic signed [43:0]   final_sum;
@@ -450,11 +451,11 @@ module qec_fit
 
   // scale C, C c0 and B by the step
   assign c_scaled = (final_c <<< 2) + (job_sample_rate ? final_c : 46'sd0);
-  assign d1_scaled = (d1_work <<< 2) + (job_sample_rate ? d1_work : 60'sd0);
+  assign d1_scaled = (d1_work <<< 2) + (job_sample_rate ? d1_work : 58'sd0);
   assign b_scaled = (final_b <<< 2) + (job_sample_rate ? final_b : 46'sd0);
 
   // add k^2 C to 2k C c0
-  assign d1_sum = (d1_work <<< 1) + 60'(final_c);
+  assign d1_sum = (60'(d1_work) <<< 1) + 60'(final_c);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -486,19 +487,19 @@ module qec_fit
     end else if (final_active) begin
       case (final_step)
         6'd9: final_c <= c_scaled;
-        6'd10: d1_work <= 60'(product);
-        6'd11: d1_work <= d1_work + (60'(product) <<< 24);
+        6'd10: d1_work <= 58'(product);
+        6'd11: d1_work <= d1_work + (58'(product) <<< 24);
         6'd12: final_c <= c_scaled;
         6'd17: d1_work <= d1_scaled;
         6'd18: begin
           v0_work <= v0_work + 56'(product >>> 8);
-          d1_work <= d1_sum >>> 16;
+          d1_work <= 58'(d1_sum >>> 16);
         end
         6'd19: v0_work <= v0_work + (56'(product) <<< 16);
         6'd25: final_b <= b_scaled;
         6'd26: begin
           v0_work <= v0_work + 56'(product >>> 8);
-          d1_work <= d1_work + 60'(final_b >>> 8);
+          d1_work <= d1_work + 58'(final_b >>> 8);
         end
         6'd27: v0_work <= v0_work + (56'(product) <<< 16);
         default: ;
