@@ -68,8 +68,10 @@ words of every bit (an inverter with a fanout of 19 among them), and ends in the
            9.128   data required time, slack -0.121
 
 It needs a register outside the path's loop, which it has room for: a one-hot slot register that
-moves with the pointer takes the decode off the path, and the FIFO word is stable while it is read,
-so its select can also be registered a cycle ahead.
+moves with the pointer takes the decode off the path. Registering the word itself a cycle ahead, as
+first thought, is wrong: between chirps the read slot is also the write slot, which the ingress
+rewrites at every ``clk_adc`` edge, so the first word after a gap would be a stale one (the design
+review's H1). Release 1.2 has the one-hot register alone.
 
 FFT stage 3. The loop runs from the stage's delay line back into it (``u_stage_3.delay_im[1][0]`` to
 ``delay_im[0][15]``) through two chained 16-bit additions whose carries ripple, four ``fa_2`` cells,
