@@ -786,10 +786,21 @@ Fit scaling. R14's worst routed ``clk_dsp`` path is the fit's scaling of C in pl
 ``u_fit.final_c[5]`` to ``final_c[45]``: a 46-bit sum of shifted copies of C in one cycle, 9.04 ns of
 data path at ss and so about -0.9 ns at 10 ns. The scaling of C c0 into ``d1_work`` is a sum of the
 same form, and T1 found the update ``d1_work += (k B) >>> 8`` at +0.439 ns. These sums are now spread
-over the fit's sequence steps, which have cycles to spare. Each wide sum now takes its own sequence
-step, so that no cycle holds more than one wide addition of two operands. The results are those of
-1.1 bit for bit, and a fit still ends, round to commit, in about 570 cycles at 16 points (Fit and
-table).
+over the fit's sequence steps, which have cycles to spare, so that no cycle holds more than one wide
+addition of two operands. Each scaling by k is one addition (4x + x at 25 MSPS, 4x + 0 at 20 MSPS):
+k C at step 9 and k^2 C at step 12, k (C c0) at step 17 with (2 k C c0 + k^2 C) >>> 16 at step 18,
+and k B at step 25 with its shifted sum into ``d1_work`` at step 26. ``final_b`` widens to 46 bits
+and ``d1_work`` to 58. The multiplier's issue steps do not move, so the longest fit still takes 567
+cycles at 16 points and 308 at 32, round to commit (Fit and table), and the results are those of
+1.1 bit for bit.
+
+Twiddle products. The routed run B1 (1.1's RTL at 10 ns) missed by 0.003 ns in the twiddle
+multiplier, from a factor register through a partial product, the sum of two products and the carry
+chain into ``low_im``, with every endpoint of that stage within 0.13 ns, while its output stage kept
+1.08 ns. T1 had not listed it, because the tree's skew and the routed wires took its margin after
+placement. The multiplier now registers its eight partial products, and the output stage forms both
+sums, the shift of the low half and the total. The stages stay three, so the latency does not
+change, and the output is that of 1.1 bit for bit. It costs 104 registers.
 
 Nothing changes at the ports. A chirp still takes 1,024 ``clk_dsp`` cycles, the first trim code is
 still on ``trim*`` three ``clk_ramp`` edges after the chirp-start edge (1 to 4 allowed), and a 500 ns
