@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
   puts "place: [$inst getName] set next to [$port getName]"
 }
 
+# regional reset registers
+source flow/reset_registers.tcl
+place_reset_registers
+
 # Let the registers gather round the fixed cells before the chains are stitched
 global_placement -incremental -density $placement_density -random_seed $placement_seed
 
@@ -53,6 +57,7 @@ read_sdc $::env(FUNC_SDC)
 # second placement
 # The chains changed the nets, so the placement is refined from where the cells stand.
 global_placement -incremental -timing_driven -density $placement_density -random_seed $placement_seed
+place_reset_registers
 
 # repair and legalization
 estimate_parasitics -placement
@@ -168,6 +173,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
 lappend summary [format "size: %d cells (%d scan flops, %d clock gates) and %d taps, %.0f um2" $cells $scan_flops $clock_gates $taps $cell_area]
+lappend summary {*}[report_reset_registers placed]
 
 foreach line $summary {
   puts $line

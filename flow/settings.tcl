@@ -105,3 +105,8 @@ set antenna_margin 30
 
 # fill
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# regional reset registers
+# A register and its bypass multiplexer search this many microns up and down for a free site
+set reset_register_reach 40.0
+
