@@ -41,9 +41,10 @@ foreach inst [$block getInsts] {
   puts "place: [$inst getName] set next to [$port getName]"
 }
 
-# regional reset registers
+# regional reset registers and spare cells
 source flow/reset_registers.tcl
 place_reset_registers
+source flow/spares.tcl
 
 # Let the registers gather round the fixed cells before the chains are stitched
 global_placement -incremental -density $placement_density -random_seed $placement_seed
@@ -173,7 +174,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
 lappend summary [format "size: %d cells (%d scan flops, %d clock gates) and %d taps, %.0f um2" $cells $scan_flops $clock_gates $taps $cell_area]
-lappend summary {*}[report_reset_registers placed]
+lappend summary {*}[report_reset_registers placed] [check_spares placed]
 
 foreach line $summary {
   puts $line

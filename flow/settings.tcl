@@ -110,3 +110,14 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # A register and its bypass multiplexer search this many microns up and down for a free site
 set reset_register_reach 40.0
 
+# spare cells
+# A group is these cells and a tie cell that holds every input low. One group stands in every tile
+# of the grid that holds rows, and a second one where the cells of the listed modules in a tile
+# pass the given area in um2. Each part of a group searches this many microns up and down for
+# free sites.
+set spare_cells {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__dfrtp_1}
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_pitch 200.0
+set spare_dense_modules {u_fft u_fit u_estimator u_framer}
+set spare_dense_area 3000.0
+set spare_reach 60.0

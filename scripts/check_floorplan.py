@@ -16,6 +16,7 @@ import sys
 ORIENTATIONS = ("N", "S", "W", "E", "FN", "FS", "FW", "FE")
 ROTATED = ("W", "E", "FW", "FE")
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 
 
 class Failed(Exception):
@@ -403,8 +404,12 @@ class Checker:
             for inst, pin in connections:
                 pin_net[(inst, pin)] = net
         problems = []
-        flops = {name for name, c in components.items() if "SCD" in self.macros[c["master"]]["pins"]}
-        plain = [name for name, c in components.items() if re.match(r"sky130_fd_sc_hd__df", c["master"])]
+        # Spare flops are left out of scan by name: they have no function and every input is tied,
+        # so a chain through them would test nothing.
+        flops = {name for name, c in components.items()
+                 if "SCD" in self.macros[c["master"]]["pins"] and not SPARE.match(name)}
+        plain = [name for name, c in components.items()
+                 if re.match(r"sky130_fd_sc_hd__df", c["master"]) and not SPARE.match(name)]
         if plain:
             problems.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
 
