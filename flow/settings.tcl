@@ -121,3 +121,7 @@ set spare_pitch 200.0
 set spare_dense_modules {u_fft u_fit u_estimator u_framer}
 set spare_dense_area 3000.0
 set spare_reach 60.0
+# The floorplan check holds the spare cells to this count, about 1% of the netlist's 36,609 cells,
+# and every point of the rows to this distance in microns from the centre of a group
+set spare_count_window {330 440}
+set spare_spread 150.0

@@ -3,7 +3,8 @@
 
 Reads the placed DEF, the flow's settings and the LEF views, and holds them to the floorplan of
 the specification: outline, utilization, halos, macro places and orientations, the met5 straps
-over the rotated frame buffers, pin sides and order, routing layers and the scan chains. Every
+over the rotated frame buffers, pin sides and order, routing layers, the scan chains and the
+spare cells. Every
 finding is printed; the exit code is 1 if any check fails, 2 if an input can't be read.
 """
 
@@ -17,6 +18,7 @@ ORIENTATIONS = ("N", "S", "W", "E", "FN", "FS", "FW", "FE")
 ROTATED = ("W", "E", "FW", "FE")
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+TIE = re.compile(r"__conb_\d+$")
 
 
 class Failed(Exception):
@@ -405,7 +407,7 @@ class Checker:
                 pin_net[(inst, pin)] = net
         problems = []
         # Spare flops are left out of scan by name: they have no function and every input is tied,
-        # so a chain through them would test nothing.
+        # so a chain through them would test nothing. The spare check holds their ties.
         flops = {name for name, c in components.items()
                  if "SCD" in self.macros[c["master"]]["pins"] and not SPARE.match(name)}
         plain = [name for name, c in components.items()
@@ -483,6 +485,69 @@ class Checker:
         self.report("scan chains", problems, f"{len(ports)} chains hold all {len(flops)} scan flops")
 
 
+    def check_spares(self):
+        settings = self.settings
+        components = self.design["components"]
+        problems = []
+        pin_net = {}
+        for net, connections in self.design["nets"].items():
+            for inst, pin in connections:
+                pin_net[(inst, pin)] = net
+        tied = {net for net, connections in self.design["nets"].items()
+                if any(inst != "PIN" and TIE.search(components[inst]["master"]) for inst, pin in connections)}
+
+        # groups, mix and ties
+        groups = {}
+        for name, component in components.items():
+            match = SPARE.match(name)
+            if not match:
+                continue
+            groups.setdefault(int(match.group(1)), {})[match.group(2)] = name
+            if component["place"] is None:
+                problems.append(f"{name} is not placed")
+            if TIE.search(component["master"]):
+                continue
+            master = self.macros[component["master"]]
+            for pin, view in master["pins"].items():
+                if view["direction"] == "INPUT" and pin_net.get((name, pin)) not in tied:
+                    problems.append(f"{name}/{pin} is not tied")
+        cells = [name for group in groups.values() for kind, name in group.items() if kind != "tie"]
+        low, high = (float(value) for value in settings["spare_count_window"])
+        if not low <= len(cells) <= high:
+            problems.append(f"{len(cells)} spare cells, not {low:.0f} to {high:.0f}")
+        for index, group in sorted(groups.items()):
+            masters = sorted(components[name]["master"] for kind, name in group.items() if kind != "tie")
+            if masters != sorted(settings["spare_cells"]) or "tie" not in group:
+                problems.append(f"spare group {index} holds {', '.join(masters) or 'no cell'}, "
+                                f"{'with' if 'tie' in group else 'without'} a tie cell, not the mix of the settings")
+
+        # spread
+        # Every point of the rows, taken every 10 um, must lie within the stated distance of the
+        # centre of a group.
+        centres = []
+        for group in groups.values():
+            boxes = [(*components[n]["place"], *self.macros[components[n]["master"]]["size"])
+                     for n in group.values() if components[n]["place"]]
+            if boxes:
+                centres.append((sum(x + w / 2 for x, y, w, h in boxes) / len(boxes),
+                                sum(y + h / 2 for x, y, w, h in boxes) / len(boxes)))
+        limit = settings["spare_spread"]
+        core, row_height = self.core()
+        worst = (0.0, None)
+        far = 0
+        for x, y, width in self.design["rows"]:
+            for step in range(int(width // 10) + 1):
+                point = (x + min(width, 10.0 * step), y + row_height / 2)
+                distance = min((math.hypot(point[0] - cx, point[1] - cy) for cx, cy in centres), default=math.inf)
+                worst = max(worst, (distance, point))
+                far += distance > limit
+        if far:
+            problems.append(f"{far} points of the rows lie over {limit:g} um from every spare group, the farthest "
+                            f"{worst[0]:.0f} um at ({worst[1][0]:.0f}, {worst[1][1]:.0f}) um")
+        self.report("spares", problems, f"{len(cells)} cells in {len(groups)} groups, every row within "
+                    f"{worst[0]:.0f} um of one (limit {limit:g} um)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -502,7 +567,8 @@ def main():
         print(f"check_floorplan: ERROR the inputs could not be read: {error}")
         return 2
     steps = [checker.check_outline, checker.check_utilization, checker.check_halos, checker.check_macros,
-             checker.check_straps, checker.check_pins, checker.check_layers, checker.check_scan]
+             checker.check_straps, checker.check_pins, checker.check_layers, checker.check_scan,
+             checker.check_spares]
     for step in steps:
         try:
             step()
