@@ -70,7 +70,7 @@ proc report_reset_registers {label} {
     }
     set slacks {}
     foreach delay {max min} {
-      set path [lindex [find_timing_paths -from [get_pins [$inst getName]/CLK] -path_delay $delay -group_path_count 1] 0]
+      set path [lindex [find_timing_paths -from [get_pins [$inst getName]/CLK] -path_group asynchronous -path_delay $delay -group_path_count 1] 0]
       if {$path eq ""} {
         lappend slacks -
       } else {
