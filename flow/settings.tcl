@@ -111,7 +111,7 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 set reset_register_reach 40.0
 
 # spare cells
-# A group is these cells and a tie cell that holds every input low. One group stands in every tile
+# A group is these cells and a tie cell that holds their inputs. One group stands in every tile
 # of the grid that holds rows, and a second one where the cells of the listed modules in a tile
 # pass the given area in um2. Each part of a group searches this many microns up and down for
 # free sites.

@@ -25,7 +25,7 @@ proc check_spares {label} {
       incr faults
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_low [[$iterm getNet] getName]])} {
+      if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![regexp {^spare_[0-9]+_(low|high)$} [[$iterm getNet] getName]])} {
         incr faults
       }
     }
@@ -175,10 +175,11 @@ proc stretch_width {pieces} {
 # groups
 # Each group is set in stretches around its place: the first two cells of the mix with the tie cell
 # between them, then the others, widest first. The tie cell keeps a site clear on each side, as its
-# padding asks, and its neighbours are the group's own, so no other cell can abut it. The logic
-# cells, the tie cell and its net are kept from every repair. The flop stays free, because the
-# tree builder stops on a flop under dont_touch, and no repair can reach it with its inputs tied
-# and its output open.
+# padding asks, and its neighbours are the group's own, so no other cell can abut it. It holds every
+# input of the group low but the flop's reset, which it holds high, so that no reset pin moves
+# while the scan chains shift. The logic cells, the tie cell and its nets are kept from every
+# repair. The flop stays free, because the tree builder stops on a flop under dont_touch, and no
+# repair can reach it with its inputs tied and its output open.
 row_occupancy
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -196,13 +197,17 @@ foreach place $places {
   lassign $place x y
   set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
   set low [odb::dbNet_create $block spare_${group}_low]
+  set high [odb::dbNet_create $block spare_${group}_high]
   [$tie findITerm LO] connect $low
+  [$tie findITerm HI] connect $high
   set cells {}
   foreach name $spare_cells {
     set master [[ord::get_db] findMaster $name]
     set cell [odb::dbInst_create $block $master spare_${group}_[regsub {^.*__} $name {}]]
     foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        $iterm connect $high
+      } elseif {[$iterm isInputSignal]} {
         $iterm connect $low
       }
     }
@@ -224,6 +229,7 @@ foreach place $places {
   }
   $tie setDoNotTouch 1
   $low setDoNotTouch 1
+  $high setDoNotTouch 1
   incr group
 }
 puts [format "spares: %d groups of %d cells and a tie cell, %.0f um2 without the tie cells, on a %.0f um grid" \
