@@ -38,6 +38,7 @@ proc check_spares {label} {
     $label $total [join [lmap {name count} $counts { list $count $name }] ", "] $area $ties]
 }
 
+# tile grid
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
