@@ -27,9 +27,10 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# unit benches of the fabric, framer, ingress, estimator, fit, ramp and ring
+# unit benches of the fabric, framer, ingress, FFT, estimator, fit, ramp and ring
 unit:
 	UNIT_BUILD=build/unit bash tb/unit/run.sh
+	bash tb/unit/run_fft.sh build/unit/fft
 	bash tb/unit/run_estfit.sh build/unit/estfit
 	bash tb/unit/run_rampring.sh build/unit/rampring
 

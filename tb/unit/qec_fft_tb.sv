@@ -4,8 +4,10 @@ module qec_fft_tb #(
   parameter int POINTS = qec_pkg::FFT_POINTS
 );
 
-  localparam int LATENCY = (POINTS == 8) ? 20 : (POINTS == 16) ? 37 : 72;
   localparam int MAX_ERRORS = 20;
+
+  // cycles from a segment's first sample to out_valid, given by the run script
+  int latency = 0;
 
   typedef struct {
     int start;
@@ -92,8 +94,8 @@ module qec_fft_tb #(
         end else begin
           pending_t head;
           head = pending.pop_front();
-          if (cycle - head.start != LATENCY) begin
-            fail($sformatf("latency %0d, expected %0d", cycle - head.start, LATENCY));
+          if (cycle - head.start != latency) begin
+            fail($sformatf("latency %0d, expected %0d", cycle - head.start, latency));
           end
           if (out_tag !== head.tag[7:0] || int'(tone_re) !== head.tone_re || int'(tone_im) !== head.tone_im ||
               int'(image_re) !== head.image_re || int'(image_im) !== head.image_im) begin
@@ -103,7 +105,7 @@ module qec_fft_tb #(
           end
           checked++;
         end
-      end else if (pending.size() != 0 && cycle - pending[0].start >= LATENCY) begin
+      end else if (pending.size() != 0 && cycle - pending[0].start >= latency) begin
         fail($sformatf("no out_valid %0d cycles after segment start", cycle - pending[0].start));
         void'(pending.pop_front());
       end
@@ -126,6 +128,9 @@ module qec_fft_tb #(
     int segments;
     pending_t entry;
 
+    if (!$value$plusargs("latency=%d", latency) || latency <= 0) begin
+      $fatal(1, "no expected latency: give +latency=N");
+    end
     if (!$value$plusargs("stimulus=%s", stimulus_path)) begin
       stimulus_path = "stimulus.txt";
     end
@@ -152,7 +157,7 @@ module qec_fft_tb #(
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
-    $display("points %0d, latency %0d, reading %s", POINTS, LATENCY, stimulus_path);
+    $display("points %0d, latency %0d, reading %s", POINTS, latency, stimulus_path);
 
     while ($fscanf(stimulus_file, "%d %d %d", next_tone_bin, tag, gap) == 3) begin
       for (int index = 0; index < POINTS; index++) begin
@@ -207,7 +212,7 @@ module qec_fft_tb #(
     in_valid = 1'b0;
     in_re = 12'($urandom);
     in_im = 12'($urandom);
-    repeat (LATENCY + 2 * POINTS) @(posedge clk);
+    repeat (latency + 2 * POINTS) @(posedge clk);
     #1;
 
     if (pending.size() != 0) begin
@@ -219,7 +224,7 @@ module qec_fft_tb #(
     if (errors != 0) begin
       $fatal(1, "FAIL %0d errors, %0d of %0d segments checked", errors, checked, segments);
     end
-    $display("PASS %0d segments at %0d points, latency %0d cycles", checked, POINTS, LATENCY);
+    $display("PASS %0d segments at %0d points, latency %0d cycles", checked, POINTS, latency);
     $finish;
   end
 
