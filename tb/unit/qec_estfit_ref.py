@@ -77,9 +77,57 @@ def fits(value, bits, name):
     return value
 
 
-# cases reached, reported at the end of a build
+# cases reached, reported at the end of a build, each of which must be reached
 REACHED = {"zero tone": 0, "estimate clamped": 0, "error clamped": 0, "word clamped": 0, "gain mean clamped": 0,
            "fits at 25 MSPS": 0, "at delay 0": 0, "at delay 4095": 0}
+
+# Signs and large magnitudes of B and C at each rate, counted only where the d1 and d2 words are not
+# clamped, so that any error in the scaling of C, C c0 or B reaches a table word.
+for rate_name in ("20 MSPS", "25 MSPS"):
+    for case in ("B > 0", "B < 0", "C > 0", "C < 0", "|k B| >= 2^42", "|2k C c0 + k^2 C| >= 2^55",
+                 "d1 update at a carry"):
+        REACHED[f"{rate_name} {case}"] = 0
+
+# Wrong scalings of d1 and d2 for the fault runs; the bench must fail on each.
+FAULTS = {
+    "c_squared_24": "k^2 C taken as 24 C at 25 MSPS, in d1 and d2",
+    "origin_term_k4": "2 k C c0 taken with k = 4 at 25 MSPS",
+    "b_term_k4": "k B taken with k = 4 at 25 MSPS",
+    "b_shift_7": "(k B) >>> 7 in place of >>> 8",
+    "d1_shift_15": "(C (k^2 + 2 k c0)) >>> 15 in place of >>> 16",
+    "d1_scaled_56_bits": "2 k C c0 + k^2 C wrapped to 56 bits",
+    "d1_truncated_early": "C c0 and k^2 C each shifted right by 8 before they are added",
+    "b_truncated_early": "k (B >>> 8) in place of (k B) >>> 8",
+    "d1_one_low": "d1_fit one unit low, a lost carry into the last addition",
+}
+fault = None
+
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def faulty_fits(coefficient_b, coefficient_c, step, origin, d1_fit, d2_fit):
+    """d1_fit and d2_fit with the selected fault applied."""
+    if fault is None:
+        return d1_fit, d2_fit
+    fast = step == 5
+    squared = 24 if fast and fault == "c_squared_24" else step * step
+    origin_step = 4 if fast and fault == "origin_term_k4" else step
+    b_step = 4 if fast and fault == "b_term_k4" else step
+    b_shift = 7 if fault == "b_shift_7" else 8
+    c_shift = 15 if fault == "d1_shift_15" else 16
+    scaled = coefficient_c * (squared + 2 * origin_step * origin)
+    if fault == "d1_scaled_56_bits":
+        scaled = wrap(scaled, 56)
+    c_term = scaled >> c_shift
+    if fault == "d1_truncated_early":
+        c_term = ((2 * step * ((coefficient_c * origin) >> 8)) + ((squared * coefficient_c) >> 8)) >> 8
+    b_term = (b_step * coefficient_b) >> b_shift
+    if fault == "b_truncated_early":
+        b_term = b_step * (coefficient_b >> 8)
+    return b_term + c_term - (fault == "d1_one_low"), (2 * squared * coefficient_c) >> 16
 
 
 def estimate(tone, image):
@@ -138,6 +186,8 @@ def fit_receiver(weights, phase_sums, gain_sums, chirps, trim_gain, adc_delay, l
     fits(v0_fit, WIDTHS["work"], "v0_fit")
     fits(d1_fit, WIDTHS["d1_fit"], "d1_fit")
 
+    d1_fit, d2_fit = faulty_fits(coefficient_b, coefficient_c, step, origin, d1_fit, d2_fit)
+
     # the register holds A plus the partial terms in this order
     b_low = (coefficient_b & 0xFFFFFF) * origin
     b_high = (coefficient_b >> 24) * origin
@@ -151,9 +201,22 @@ def fit_receiver(weights, phase_sums, gain_sums, chirps, trim_gain, adc_delay, l
     updates = [(v0_fit >> loop_shift) >> 12, (d1_fit >> loop_shift) >> 8, d2_fit >> loop_shift]
     words = []
     for old_word, update in zip(old, updates):
-        fits(old_word + update, WIDTHS["update"], "update")
+        if fault is None:
+            fits(old_word + update, WIDTHS["update"], "update")
         words.append(unsigned32(saturate(old_word + update, 32)))
         REACHED["word clamped"] += saturate(old_word + update, 32) != old_word + update
+
+    # count the scaling cases that reach unclamped d1 and d2 words
+    if all(saturate(old_word + update, 32) == old_word + update for old_word, update in zip(old[1:], updates[1:])):
+        rate_name = "25 MSPS" if sample_rate else "20 MSPS"
+        scaled = 2 * step * c_product + step * step * coefficient_c
+        REACHED[f"{rate_name} B > 0"] += coefficient_b > 0
+        REACHED[f"{rate_name} B < 0"] += coefficient_b < 0
+        REACHED[f"{rate_name} C > 0"] += coefficient_c > 0
+        REACHED[f"{rate_name} C < 0"] += coefficient_c < 0
+        REACHED[f"{rate_name} |k B| >= 2^42"] += abs(step * coefficient_b) >= 1 << 42
+        REACHED[f"{rate_name} |2k C c0 + k^2 C| >= 2^55"] += abs(scaled) >= 1 << 55
+        REACHED[f"{rate_name} d1 update at a carry"] += loop_shift == 0 and d1_fit % 256 in (0, 255)
     gain_mean = saturate(gain_total >> (segments.bit_length() - 1), 16)
     REACHED["gain mean clamped"] += gain_mean != gain_total >> (segments.bit_length() - 1)
     words.append((sequence & 0xFF) << 24 | (chirps & 0x1F) << 16 | (gain_mean & 0xFFFF))
@@ -416,6 +479,64 @@ class Bench:
             result.append((tone, image))
         return result
 
+    # Pairs whose phase errors follow a line and a parabola over the segments, with the slope's and the
+    # curvature's signs set per receiver (receiver r: slope sign bit 0, curvature sign bit 1) so that
+    # one round fits B and C of every sign pairing. Amplitudes past 32767 clamp the estimates.
+    def shaped_pairs(self, slope, curvature):
+        generator = self.random
+        result = []
+        for receiver in range(RECEIVERS):
+            slope_sign = -1 if receiver & 1 else 1
+            curvature_sign = -1 if receiver & 2 else 1
+            for segment in range(self.segments):
+                position = (2 * segment - (self.segments - 1)) / (self.segments - 1)
+                phase = slope_sign * slope * position + curvature_sign * curvature * (3 * position * position - 1) / 2
+                phase = max(-40000.0, min(40000.0, phase))
+                tone = (VALUE_MAX, 0)
+                image = (generator.randint(-64, 64), int(phase * VALUE_MAX / (1 << 17)))
+                result.append((tone, image))
+        return result
+
+    # Eight equal chirps whose d1_fit ends in eight 0 bits (or 1 bits) on every receiver, with the
+    # scaled C term's dropped 16 bits just above (or below) a carry, found by trying random shapes. An
+    # error of one unit in d1_fit, which the >>> 8 hides elsewhere, then changes the d1 word, as does
+    # a C term whose parts are shifted before they are added. Needs loop_shift 0 and a round of eight.
+    def carry_round(self, low_byte):
+        assert self.loop_shift == 0 and min(max(self.average, 8), 16) == 8
+        profile = [p for p in range(PROFILES - 1) if self.rounds[p] is None][0]
+        generator = self.random
+        step = 5 if self.sample_rate else 4
+        origin = step * (3 - self.adc_delay[profile]) - 1275
+        applied = self.valid[profile]
+        saved = dict(REACHED)
+        pairs = []
+        for receiver in range(RECEIVERS):
+            old_address = ((self.bank[profile] * PROFILES + profile) * RECEIVERS + receiver) * 4 + 1
+            old = signed32(self.table[old_address]) if applied else 0
+            while True:
+                slope = generator.uniform(-40000, 40000)
+                curvature = generator.uniform(-40000, 40000)
+                candidate = []
+                for segment in range(self.segments):
+                    position = (2 * segment - (self.segments - 1)) / (self.segments - 1)
+                    phase = slope * position + curvature * (3 * position * position - 1) / 2
+                    phase += generator.uniform(-2000, 2000)
+                    image = int(max(-40000.0, min(40000.0, phase)) * VALUE_MAX / (1 << 17))
+                    candidate.append(((VALUE_MAX, 0), (generator.randint(-64, 64), image)))
+                errors = [saturate((estimate(tone, image)[0] * self.trim_gain) >> 8, 20) for tone, image in candidate]
+                coefficient_b = sum(w * e for w, e in zip(self.weights.b, errors))
+                coefficient_c = sum(w * e for w, e in zip(self.weights.c, errors))
+                scaled = coefficient_c * (step * step + 2 * step * origin)
+                d1_fit = ((step * coefficient_b) >> 8) + (scaled >> 16)
+                dropped = scaled % 65536 if low_byte == 0 else 65535 - scaled % 65536
+                if d1_fit % 256 == low_byte and dropped < 8192 and abs(old + (d1_fit >> 8)) < (1 << 31) - 1:
+                    break
+            pairs.extend(candidate)
+        REACHED.clear()
+        REACHED.update(saved)
+        for _ in range(8):
+            self.chirp(profile, pairs)
+
 
 def build(points, seed, rounds):
     generator = random.Random(seed)
@@ -598,6 +719,39 @@ def build(points, seed, rounds):
         bench.ramp_state()
     print(f"settings changed during fits: {bench.fits} fits")
 
+    # The scaling of C, C c0 and B at both rates: full-scale slopes and curvatures at the extreme delays,
+    # where d1's scaled C term needs more than 56 bits, with loop_shift 3 so that the d1 word is not
+    # clamped, then random amplitudes, gains and shifts.
+    for sample_rate in (0, 1):
+        for delay in (4095, 0, generator.randrange(4096)):
+            bench.configure(average=8, loop_shift=3, trim_gain=65535, adc_delay=[delay] * PROFILES,
+                            sample_rate=sample_rate)
+            bench.ramp_state()
+            for _ in range(8):
+                bench.chirp(0, bench.shaped_pairs(40000, 40000))
+        for _ in range(4):
+            bench.configure(average=8, loop_shift=generator.randint(0, 3),
+                            trim_gain=generator.choice((1146, 65535, generator.randrange(65536))),
+                            adc_delay=[generator.choice((0, 4095, generator.randrange(4096))) for _ in range(PROFILES)],
+                            sample_rate=sample_rate)
+            bench.ramp_state()
+            slope = 2 ** generator.uniform(2, 15.3)
+            curvature = 2 ** generator.uniform(2, 15.3)
+            for _ in range(8):
+                bench.chirp(1, bench.shaped_pairs(slope * generator.uniform(0.9, 1.1),
+                                                  curvature * generator.uniform(0.9, 1.1)))
+        bench.ramp_state()
+
+        # d1 updates at a carry out of the bits that the >>> 8 drops
+        for low_byte in (0, 255, 0, 255):
+            bench.configure(average=8, loop_shift=0, trim_gain=generator.choice((1146, 65535)),
+                            adc_delay=[generator.choice((0, 4095, generator.randrange(4096)))] * PROFILES,
+                            sample_rate=sample_rate)
+            bench.ramp_state()
+            bench.carry_round(low_byte)
+        bench.ramp_state()
+    print(f"scaling of B and C: {bench.fits} fits")
+
     for address in (0x102, 0x103, 0x104):
         bench.fetch(address)
     bench.idle()
@@ -611,8 +765,13 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=6, help="rounds of mixed traffic")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--fault", choices=sorted(FAULTS), help="expect a wrong scaling of d1 and d2")
     arguments = parser.parse_args()
 
+    global fault
+    fault = arguments.fault
+    if fault is not None:
+        print(f"fault {fault}: {FAULTS[fault]}")
     bench = build(arguments.points, arguments.seed, arguments.rounds)
     arguments.out.mkdir(parents=True, exist_ok=True)
     with open(arguments.out / "stimulus.txt", "w") as stimulus:
@@ -624,6 +783,9 @@ def main():
             expected.write(" ".join(str(value) for value in fields) + "\n")
     print("reached: " + ", ".join(f"{name} {count}" for name, count in REACHED.items()))
     print(f"wrote {len(bench.commands)} commands and {len(bench.expected)} expected events to {arguments.out}")
+    missed = [name for name, count in REACHED.items() if count == 0]
+    if missed and fault is None:
+        raise SystemExit("not reached: " + ", ".join(missed))
 
 
 if __name__ == "__main__":

@@ -56,4 +56,30 @@ check_stop held_reads "written before the fit read it" +stall_reads=300
 check_stop second_round "while the fit is busy" +collide=100
 check_stop rate_stuck "table write .*, expected" +rate_stuck=1
 
+# Expected values with a wrong scaling of d1 and d2: the RTL must fail each. Three run always, the
+# rest with UNIT_FAULTS set.
+check_scaling() {
+  name=$1
+  case_dir=$work/fault_$name
+  echo "== wrong scaling: $name"
+  python3 "$root/tb/unit/qec_estfit_ref.py" --points 16 --fault "$name" --out "$case_dir" | grep "^fault"
+  if "$work/obj/qec_estfit_tb" +stimulus="$case_dir/stimulus.txt" +expected="$case_dir/expected.txt" \
+      > "$case_dir/run.log" 2>&1 && grep -q "^PASS" "$case_dir/run.log"; then
+    echo "FAIL: the fit passed with $name"
+    exit 1
+  fi
+  if ! grep -q "table write .*, expected" "$case_dir/run.log"; then
+    echo "FAIL: $name stopped without a table write check, see $case_dir/run.log"
+    exit 1
+  fi
+  grep -m 1 "table write .*, expected" "$case_dir/run.log"
+}
+scalings="c_squared_24 d1_scaled_56_bits d1_one_low"
+if [ -n "${UNIT_FAULTS:-}" ]; then
+  scalings="$scalings origin_term_k4 b_term_k4 b_shift_7 d1_shift_15 d1_truncated_early b_truncated_early"
+fi
+for name in $scalings; do
+  check_scaling "$name"
+done
+
 echo "PASS: estimator and fit unit bench"
