@@ -1,5 +1,9 @@
 // Ingress, FIFO and framer testbench
 
+// The framer's one-hot read-slot register. With SLOT_DECODE (release 1.1's framer) the bench checks
+// the slot decoded from the read pointer in its place.
+`define READ_SLOT_REGISTER u_framer.read_slot_q
+
 module fifo_tb;
 
   import qec_pkg::*;
@@ -309,6 +313,7 @@ module fifo_tb;
 
   longint       dc_acc [2*RECEIVERS];
   chirp_record  sent [$];
+  chirp_record  sent_last;
   chirp_record  filling;
   int           filling_count = 0;
 
@@ -422,6 +427,50 @@ module fifo_tb;
 
   always @(negedge rst_n)
     fifo_model.delete();
+
+  // The one-hot read slot has exactly one bit set, at the slot of the read pointer, in every clk_dsp
+  // cycle: after pops, discard steps, clk_dsp soft resets and rst_n. It is sampled mid-cycle, from
+  // the first rise of rst_n on, because the simulator applies no reset to a level that starts low.
+  logic [FIFO_DEPTH-1:0] read_slot_now;
+  bit                    slot_check_on = 1'b0;
+  logic [5:0]            read_pointer_last = '0;
+  int                    slot_cycles = 0;
+  int                    slot_pops = 0;
+  int                    slot_discard_steps = 0;
+  int                    slot_soft_reset_cycles = 0;
+  int                    slot_por_cycles = 0;
+
+`ifdef SLOT_DECODE
+  assign read_slot_now = FIFO_DEPTH'(1) << u_framer.read_slot;
+`else
+  assign read_slot_now = `READ_SLOT_REGISTER;
+`endif
+
+  int                    slot_errors_shown = 0;
+
+  always @(posedge rst_n)
+    slot_check_on = 1'b1;
+
+  always @(negedge clk_dsp iff slot_check_on) begin
+    if ($countones(read_slot_now) != 1)
+      fail_shown($sformatf("the read slot %b has %0d bits set", read_slot_now, $countones(read_slot_now)),
+                 slot_errors_shown);
+    else if (read_slot_now !== FIFO_DEPTH'(1) << slot_of(read_pointer_gray))
+      fail_shown($sformatf("the read slot %b does not match the read pointer at position %0d",
+                           read_slot_now, code_position(read_pointer_gray)), slot_errors_shown);
+    slot_cycles++;
+    if (read_pointer_gray !== read_pointer_last) begin
+      if (discard_pending && !discard_done)
+        slot_discard_steps++;
+      else
+        slot_pops++;
+    end
+    if (!rst_n)
+      slot_por_cycles++;
+    else if (!rst_dsp_n)
+      slot_soft_reset_cycles++;
+    read_pointer_last = read_pointer_gray;
+  end
 
   // Each change of write_gray_q and read_gray_q is one bit, to the next code in the sequence, the wrap
   // from position 39 to 0 included, and only rst_n clears them. Laps count the wraps.
@@ -777,6 +826,7 @@ module fifo_tb;
     repeat (gap_cycles) @(posedge clk_adc);
     filling       = record;
     filling_count = 0;
+    sent_last     = record;
     sent.push_back(record);
     for (int sample = 0; sample < CHIRP_SAMPLES; sample++) begin
       @(posedge clk_adc);
@@ -861,6 +911,14 @@ module fifo_tb;
     errors++;
     if (errors <= 30)
       $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endtask
+
+  // The read-slot and gap checks show their first ten errors even after thirty others.
+  task automatic fail_shown(string message, inout int shown);
+    errors++;
+    if (errors <= 30 || shown < 10)
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+    shown++;
   endtask
 
   function automatic bit first_matches(chirp_record record);
@@ -1044,6 +1102,106 @@ module fifo_tb;
   function automatic int unread_words();
     return distance(write_pointer_gray, read_pointer_gray);
   endfunction
+
+  // Gap trials: clk_adc stops between chirps and the root gate closes with the FIFO empty, then clk_adc
+  // restarts so that every edge falls offset_ns after a clk_dsp edge. The first word popped after the
+  // gate opens must be the chirp's first sample with its first-sample flag, and the first frame-buffer
+  // write must put that sample at index 0.
+  bit                        gap_armed = 1'b0;
+  bit                        gap_written;
+  bit                        gap_gate_closed;
+  bit                        gap_popped;
+  bit                        gap_stored;
+  realtime                   gap_write_time;
+  logic [FIFO_WORD_BITS-1:0] gap_word;
+  logic [8:0]                gap_store_address;
+  logic [RECEIVERS-1:0][31:0] gap_store_data;
+  int                        gap_edges;
+  int                        gap_edges_min = 1000;
+  int                        gap_edges_max = 0;
+  int                        gap_errors_shown = 0;
+
+  always @(posedge clk_adc) begin
+    if (gap_armed && !gap_written && u_ingress.write) begin
+      gap_written     = 1'b1;
+      gap_gate_closed = !dsp_clock_enable && !fifo_pending;
+      gap_write_time  = $realtime;
+    end
+  end
+
+  always @(posedge clk_dsp_gated) begin
+    if (gap_armed && gap_written && !gap_popped && u_framer.pop) begin
+      gap_popped = 1'b1;
+      gap_word   = fifo_words[slot_of(read_pointer_gray)];
+      gap_edges  = int'($ceil(($realtime - gap_write_time) / dsp_period - 0.001));
+    end
+    if (gap_armed && gap_popped && !gap_stored && fb_write_enable) begin
+      gap_stored        = 1'b1;
+      gap_store_address = fb_write_address;
+      gap_store_data    = fb_write_data;
+    end
+  end
+
+  task automatic gap_trial(real offset_ns);
+    chirp_record              record;
+    logic [FIFO_WORD_BITS-1:0] expected;
+    int                        quiet;
+    gap_written = 1'b0;
+    gap_popped  = 1'b0;
+    gap_stored  = 1'b0;
+    adc_stop    = 1'b1;
+    fork
+      send_chirp(MUST_BIN, 1'b1, 1);
+      begin
+        // eight cycles with the event taken, the gate closed and nothing waiting
+        quiet = 0;
+        while (quiet < 8) begin
+          @(posedge clk_dsp);
+          quiet = (event_request || dsp_clock_enable || fifo_pending || framer_busy) ? 0 : quiet + 1;
+        end
+        @(posedge clk_dsp);
+        #(offset_ns);
+        gap_armed = 1'b1;
+        adc_stop  = 1'b0;
+      end
+    join
+    settle(50);
+    gap_armed = 1'b0;
+    record = sent_last;
+
+    // the first word popped and the first frame-buffer write
+    expected[FIFO_WORD_BITS-1] = 1'b1;
+    for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+      expected[24*receiver+23 -: 12] = record.re[receiver*CHIRP_SAMPLES];
+      expected[24*receiver+11 -: 12] = record.im[receiver*CHIRP_SAMPLES];
+    end
+    if (!gap_written || !gap_gate_closed)
+      fail_shown($sformatf("gap at %0.3f ns: the first sample did not find the gate closed and the FIFO empty",
+                           offset_ns), gap_errors_shown);
+    else if (!gap_popped)
+      fail_shown($sformatf("gap at %0.3f ns: nothing was popped after the first sample", offset_ns),
+                 gap_errors_shown);
+    else if (gap_word !== expected)
+      fail_shown($sformatf("gap at %0.3f ns: first word popped %h (flag %b), expected the first sample %h",
+                           offset_ns, gap_word, gap_word[FIFO_WORD_BITS-1], expected), gap_errors_shown);
+    if (gap_popped && !gap_stored)
+      fail_shown($sformatf("gap at %0.3f ns: the first sample was not written to a frame buffer", offset_ns),
+                 gap_errors_shown);
+    else if (gap_stored) begin
+      if (gap_store_address[7:0] != 8'd0)
+        fail_shown($sformatf("gap at %0.3f ns: first frame-buffer write at index %0d", offset_ns,
+                             gap_store_address[7:0]), gap_errors_shown);
+      for (int receiver = 0; receiver < RECEIVERS; receiver++)
+        if (gap_store_data[receiver] !== {{4{expected[24*receiver+23]}}, expected[24*receiver+23 -: 12],
+                                          {4{expected[24*receiver+11]}}, expected[24*receiver+11 -: 12]})
+          fail_shown($sformatf("gap at %0.3f ns: receiver %0d's first sample written as %h", offset_ns,
+                               receiver, gap_store_data[receiver]), gap_errors_shown);
+    end
+    if (gap_popped) begin
+      gap_edges_min = (gap_edges < gap_edges_min) ? gap_edges : gap_edges_min;
+      gap_edges_max = (gap_edges > gap_edges_max) ? gap_edges : gap_edges_max;
+    end
+  endtask
 
   // end a run that hangs as failed
   initial begin
@@ -1236,6 +1394,14 @@ module fifo_tb;
     finish_scenario($sformatf("clk_dsp stops of %0.0f ns and %0.0f ns", (WORDS - 3) * adc_period,
                               (WORDS - 2) * adc_period), 5, 4, binned_mark, dropped_mark);
 
+    // First samples after the gate has closed with the FIFO empty, at 16 phases of clk_adc against
+    // clk_dsp, the edges coinciding included
+    mark();
+    for (int phase = 0; phase < 16; phase++)
+      gap_trial(phase * dsp_period / 16.0);
+    finish_scenario($sformatf("first sample after a gap at 16 phases, edge %0d to %0d",
+                              gap_edges_min, gap_edges_max), 16, 0, binned_mark, dropped_mark);
+
     // no event for a chirp, then measurement off
     mark();
     send_chirp(MUST_DROP, 1'b0, 40);
@@ -1391,6 +1557,11 @@ module fifo_tb;
       if (!adc_ready)
         fail("the write half was not ready 100 us after the second reset");
       send_chirp(MUST_BIN, 1'b1, $urandom_range(40, 1));
+
+      // Let the read half take this chirp's last words first, or a stop and reset at the start of the
+      // next trial would discard them as specified.
+      while (unread_words() != 0)
+        @(posedge clk_dsp);
       if (trial % 10 == 0)
         $display("fifo_tb: %0d of %0d reset trials, %0d errors, %0d words discarded", trial, trials, errors,
                  words_discarded);
@@ -1487,6 +1658,22 @@ module fifo_tb;
       checks_failed++;
     $display("fifo_tb: %-48s %s", $sformatf("pointer codes, %0d and %0d laps", write_laps, read_laps),
              errors == errors_reported ? "passed" : "FAILED");
+    errors_reported = errors;
+
+    // the read slot through pops, discard steps and both kinds of reset
+    if (slot_pops == 0 || slot_discard_steps == 0 || slot_soft_reset_cycles == 0 || slot_por_cycles == 0)
+      fail("the read slot was not checked through pops, discard steps, clk_dsp resets and rst_n");
+    if (errors == errors_reported)
+      checks_passed++;
+    else
+      checks_failed++;
+`ifdef SLOT_DECODE
+    $display("fifo_tb: %-48s %s", "read slot (decoded) at every clk_dsp cycle", errors == errors_reported ? "passed" : "FAILED");
+`else
+    $display("fifo_tb: %-48s %s", "read-slot register at every clk_dsp cycle", errors == errors_reported ? "passed" : "FAILED");
+`endif
+    $display("fifo_tb: read slot checked at %0d cycles: %0d pops, %0d discard steps, %0d cycles in clk_dsp resets, %0d in rst_n",
+             slot_cycles, slot_pops, slot_discard_steps, slot_soft_reset_cycles, slot_por_cycles);
     errors_reported = errors;
 
     $display("fifo_tb: %0d code changes, %0d of them of more than one bit, and %0d synchronized values checked",

@@ -11,6 +11,11 @@ models=$root/tb/models
 passed=0
 failed=0
 
+# The framer's read slot: "decode" for release 1.1, which decodes it from the read pointer, and
+# "register" for the one-hot read-slot register of the 100 MHz RTL, which the FIFO bench then checks
+# at every clk_dsp cycle.
+framer_slot=decode
+
 if ! command -v verilator > /dev/null; then
   echo "run.sh: verilator not found"
   echo "0 passed, 1 failed"
@@ -81,8 +86,22 @@ bench sram_tb "$rtl/qec_sram_512x32.sv" "$rtl/qec_sram_256x32.sv" "$models/qec_m
   "$root/tb/unit/sram_tb.sv"
 
 # the ingress and framer run at both ADC rates
+case $framer_slot in
+  decode)
+    slot_define=+define+SLOT_DECODE
+    echo "run.sh: the FIFO bench checks the decoded read slot; the read-slot register of the 100 MHz RTL is not checked"
+    if grep -q "read_slot_q" "$rtl/qec_framer.sv"; then
+      echo "run.sh: the framer has a read-slot register, set framer_slot=register in run.sh"
+      failed=$((failed + 1))
+    fi
+    ;;
+  register)
+    slot_define=+define+SLOT_REGISTER
+    echo "run.sh: the FIFO bench checks the framer's read-slot register"
+    ;;
+esac
 rate_25=yes
-bench fifo_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" \
+bench fifo_tb "$slot_define" "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" \
   "$rtl/qec_clock_reset.sv" "$rtl/qec_ingress.sv" "$rtl/qec_framer.sv" "$rtl/qec_sram_512x32.sv" \
   "$rtl/qec_dsp_wake.sv" "$models/qec_macro_monitor.sv" "$models"/*.v "$root/tb/unit/fifo_tb.sv"
 
@@ -90,17 +109,19 @@ bench fifo_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rt
 # 25 MSPS: the 6-bit Gray full test of the 32-word FIFO, full at 20 steps ahead but not at the wrapped
 # difference, pointer codes without the offset of 12 (so the wrap from 39 to 0 changes three bits),
 # storage written while full, the DC level fetch from the stored estimate, the deferred step with the
-# current dc_shift, and a step pending without dc_enable. They take a few minutes, so a plain run
-# leaves them out.
-fault() {
+# current dc_shift, and a step pending without dc_enable. The framer's faults follow its read slot: a
+# decode that wraps one step early, or a register that turns on pops alone, turns one edge late or is
+# cleared by a clk_dsp soft reset, and in both the read word registered a cycle ahead of the pop. They
+# take a few minutes, so a plain run leaves them out.
+fault_edit() {
   local name=$1
   local file=$2
-  local pattern=$3
-  local replacement=$4
+  local message=$3
+  local script=$4
   local work=$build/fault_$name
   mkdir -p "$work/rtl"
   cp "$rtl"/*.sv "$work/rtl/"
-  sed "s/$pattern/$replacement/" "$rtl/$file" > "$work/rtl/$file"
+  sed "$script" "$rtl/$file" > "$work/rtl/$file"
   if cmp -s "$rtl/$file" "$work/rtl/$file"; then
     echo "run.sh: fault $name found nothing to change"
     failed=$((failed + 1))
@@ -108,7 +129,7 @@ fault() {
   fi
   echo "run.sh: building fifo_tb with fault $name"
   if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-      --top-module fifo_tb -Mdir "$work/obj" -o fifo_tb "$work/rtl/qec_pkg.sv" "$work/rtl/qec_sync.sv" \
+      --top-module fifo_tb -Mdir "$work/obj" -o fifo_tb "$slot_define" "$work/rtl/qec_pkg.sv" "$work/rtl/qec_sync.sv" \
       "$work/rtl/qec_reset_sync.sv" "$work/rtl/qec_clock_gate.sv" "$work/rtl/qec_clock_reset.sv" \
       "$work/rtl/qec_ingress.sv" "$work/rtl/qec_framer.sv" "$work/rtl/qec_sram_512x32.sv" \
       "$work/rtl/qec_dsp_wake.sv" "$models/qec_macro_monitor.sv" "$models"/*.v "$root/tb/unit/fifo_tb.sv" \
@@ -121,10 +142,17 @@ fault() {
   if grep -qE "^fifo_tb: [0-9]+ passed, 0 failed$" "$work/run.log"; then
     echo "run.sh: fault $name passed the FIFO bench, see $work/run.log"
     failed=$((failed + 1))
+  elif [ -n "$message" ] && ! grep -q "^ERROR.*$message" "$work/run.log"; then
+    echo "run.sh: fault $name failed the FIFO bench, but without an error on \"$message\", see $work/run.log"
+    failed=$((failed + 1))
   else
-    echo "run.sh: fault $name fails as it must: $(grep -m 1 '^ERROR' "$work/run.log")"
+    echo "run.sh: fault $name fails as it must: $(grep -m 1 "^ERROR.*$message" "$work/run.log")"
     passed=$((passed + 1))
   fi
+}
+
+fault() {
+  fault_edit "$1" "$2" "" "s/$3/$4/"
 }
 
 if [ -n "${UNIT_FAULTS:-}" ]; then
@@ -136,6 +164,33 @@ if [ -n "${UNIT_FAULTS:-}" ]; then
   fault fetch_stored qec_ingress.sv "dc_levels\[channel\]      = dc_level;" "dc_levels[channel]      = dc_acc_q[19:8];"
   fault shift_current qec_ingress.sv "difference >>> dc_shift_q;" "difference >>> config_value.dc_shift;"
   fault step_without_enable qec_ingress.sv "dc_pending_q <= take \& config_value.dc_enable;" "dc_pending_q <= take;"
+
+  # The read word registered a cycle ahead of the pop, from the slot that the pointer will hold after
+  # the edge: right while the gate is open, stale at the first edge after a gap.
+  case $framer_slot in
+    decode)
+      fault_edit slot_wraps_early qec_framer.sv "read slot" \
+        "s/assign read_slot = fifo_slot(read_binary_q);/assign read_slot = (read_binary_q == 6'd39) ? 5'd0 : fifo_slot(read_binary_q);/"
+      fault_edit word_ahead_of_pop qec_framer.sv "gap at" "
+        s/^  logic \[FIFO_WORD_BITS-1:0\]  read_word;/&\n  logic [FIFO_WORD_BITS-1:0]  word_ahead;\n  logic [FIFO_WORD_BITS-1:0]  word_ahead_q;\n  logic [4:0]                 slot_ahead;/
+        s/^  assign pop = words_waiting \& ~discarding \& accept_q;/&\n  assign slot_ahead = fifo_slot(advance ? read_binary_next : read_binary_q);\n  always_comb begin\n    word_ahead = '0;\n    for (int slot = 0; slot < FIFO_DEPTH; slot++)\n      word_ahead = word_ahead | (fifo_words[slot] \& {FIFO_WORD_BITS{slot_ahead == 5'(slot)}});\n  end\n  always_ff @(posedge clk) word_ahead_q <= word_ahead;/
+        s/^      word_q <= read_word;/      word_q <= word_ahead_q;/"
+      ;;
+    register)
+      fault_edit slot_without_discard qec_framer.sv "read slot" \
+        "s/^        read_slot_q   <= {read_slot_q\[FIFO_DEPTH-2:0\], read_slot_q\[FIFO_DEPTH-1\]};/        if (pop) read_slot_q <= {read_slot_q[FIFO_DEPTH-2:0], read_slot_q[FIFO_DEPTH-1]};/"
+      fault_edit slot_one_step_late qec_framer.sv "read slot" "
+        s/^  logic                       advance;/&\n  logic                       advance_late_q;/
+        /^        read_slot_q   <= {read_slot_q\[FIFO_DEPTH-2:0\], read_slot_q\[FIFO_DEPTH-1\]};/d
+        s/^      discard_done_q <= discard_request_sync \& (discard_done_q | ~words_waiting);/&\n      advance_late_q <= advance;\n      if (advance_late_q) read_slot_q <= {read_slot_q[FIFO_DEPTH-2:0], read_slot_q[FIFO_DEPTH-1]};/"
+      fault_edit slot_cleared_by_soft_reset qec_framer.sv "read slot" \
+        "s/^      discard_done_q <= discard_request_sync \& (discard_done_q | ~words_waiting);/&\n      if (!rst_n) read_slot_q <= FIFO_DEPTH'(1);/"
+      fault_edit word_ahead_of_pop qec_framer.sv "gap at" "
+        s/^  logic \[FIFO_WORD_BITS-1:0\]  read_word;/&\n  logic [FIFO_WORD_BITS-1:0]  word_ahead;\n  logic [FIFO_WORD_BITS-1:0]  word_ahead_q;\n  logic [FIFO_DEPTH-1:0]      slot_ahead;/
+        s/^  assign pop = words_waiting \& ~discarding \& accept_q;/&\n  assign slot_ahead = advance ? {read_slot_q[FIFO_DEPTH-2:0], read_slot_q[FIFO_DEPTH-1]} : read_slot_q;\n  always_comb begin\n    word_ahead = '0;\n    for (int slot = 0; slot < FIFO_DEPTH; slot++)\n      word_ahead = word_ahead | (fifo_words[slot] \& {FIFO_WORD_BITS{slot_ahead[slot]}});\n  end\n  always_ff @(posedge clk) word_ahead_q <= word_ahead;/
+        s/^      word_q <= read_word;/      word_q <= word_ahead_q;/"
+      ;;
+  esac
 fi
 
 echo "unit: $passed passed, $failed failed"
