@@ -82,10 +82,11 @@ REACHED = {"zero tone": 0, "estimate clamped": 0, "error clamped": 0, "word clam
            "fits at 25 MSPS": 0, "at delay 0": 0, "at delay 4095": 0}
 
 # Signs and large magnitudes of B and C at each rate, counted only where the d1 and d2 words are not
-# clamped, so that any error in the scaling of C, C c0 or B reaches a table word.
+# clamped, so that any error in the scaling of C, C c0 or B reaches a table word. The largest sums
+# count even so, because a sum wrapped in a register one bit too narrow changes sign.
 for rate_name in ("20 MSPS", "25 MSPS"):
     for case in ("B > 0", "B < 0", "C > 0", "C < 0", "|k B| >= 2^42", "|2k C c0 + k^2 C| >= 2^55",
-                 "d1 update at a carry"):
+                 "d1 update at a carry", "|k B| >= 2^43", "|2k C c0 + k^2 C| >= 2^57"):
         REACHED[f"{rate_name} {case}"] = 0
 
 # Wrong scalings of d1 and d2 for the fault runs; the bench must fail on each.
@@ -95,7 +96,7 @@ FAULTS = {
     "b_term_k4": "k B taken with k = 4 at 25 MSPS",
     "b_shift_7": "(k B) >>> 7 in place of >>> 8",
     "d1_shift_15": "(C (k^2 + 2 k c0)) >>> 15 in place of >>> 16",
-    "d1_scaled_56_bits": "2 k C c0 + k^2 C wrapped to 56 bits",
+    "d1_scaled_58_bits": "2 k C c0 + k^2 C wrapped to 58 bits",
     "d1_truncated_early": "C c0 and k^2 C each shifted right by 8 before they are added",
     "b_truncated_early": "k (B >>> 8) in place of (k B) >>> 8",
     "d1_one_low": "d1_fit one unit low, a lost carry into the last addition",
@@ -119,8 +120,8 @@ def faulty_fits(coefficient_b, coefficient_c, step, origin, d1_fit, d2_fit):
     b_shift = 7 if fault == "b_shift_7" else 8
     c_shift = 15 if fault == "d1_shift_15" else 16
     scaled = coefficient_c * (squared + 2 * origin_step * origin)
-    if fault == "d1_scaled_56_bits":
-        scaled = wrap(scaled, 56)
+    if fault == "d1_scaled_58_bits":
+        scaled = wrap(scaled, 58)
     c_term = scaled >> c_shift
     if fault == "d1_truncated_early":
         c_term = ((2 * step * ((coefficient_c * origin) >> 8)) + ((squared * coefficient_c) >> 8)) >> 8
@@ -207,9 +208,11 @@ def fit_receiver(weights, phase_sums, gain_sums, chirps, trim_gain, adc_delay, l
         REACHED["word clamped"] += saturate(old_word + update, 32) != old_word + update
 
     # count the scaling cases that reach unclamped d1 and d2 words
+    rate_name = "25 MSPS" if sample_rate else "20 MSPS"
+    scaled = 2 * step * c_product + step * step * coefficient_c
+    REACHED[f"{rate_name} |k B| >= 2^43"] += abs(step * coefficient_b) >= 1 << 43
+    REACHED[f"{rate_name} |2k C c0 + k^2 C| >= 2^57"] += abs(scaled) >= 1 << 57
     if all(saturate(old_word + update, 32) == old_word + update for old_word, update in zip(old[1:], updates[1:])):
-        rate_name = "25 MSPS" if sample_rate else "20 MSPS"
-        scaled = 2 * step * c_product + step * step * coefficient_c
         REACHED[f"{rate_name} B > 0"] += coefficient_b > 0
         REACHED[f"{rate_name} B < 0"] += coefficient_b < 0
         REACHED[f"{rate_name} C > 0"] += coefficient_c > 0
@@ -497,6 +500,18 @@ class Bench:
                 result.append((tone, image))
         return result
 
+    # Pairs whose phase errors clamp with the signs of the C weights (receivers 0 and 1) or the B
+    # weights (receivers 2 and 3), negated on receivers 1 and 3, for the largest C and B.
+    def weight_pairs(self):
+        result = []
+        for receiver in range(RECEIVERS):
+            weights = self.weights.c if receiver < 2 else self.weights.b
+            sign = -1 if receiver & 1 else 1
+            for segment in range(self.segments):
+                image = sign * (1 if weights[segment] > 0 else -1) * 20000
+                result.append(((VALUE_MAX, 0), (self.random.randint(-64, 64), image)))
+        return result
+
     # Eight equal chirps whose d1_fit ends in eight 0 bits (or 1 bits) on every receiver, with the
     # scaled C term's dropped 16 bits just above (or below) a carry, found by trying random shapes. An
     # error of one unit in d1_fit, which the >>> 8 hides elsewhere, then changes the d1 word, as does
@@ -719,10 +734,15 @@ def build(points, seed, rounds):
         bench.ramp_state()
     print(f"settings changed during fits: {bench.fits} fits")
 
-    # The scaling of C, C c0 and B at both rates: full-scale slopes and curvatures at the extreme delays,
-    # where d1's scaled C term needs more than 56 bits, with loop_shift 3 so that the d1 word is not
-    # clamped, then random amplitudes, gains and shifts.
+    # The scaling of C, C c0 and B at both rates: the largest C and B at the longest delay, full-scale
+    # slopes and curvatures at the extreme delays, where d1's scaled C term needs more than 56 bits,
+    # with loop_shift 3 so that the d1 word is not clamped, then random amplitudes, gains and shifts.
     for sample_rate in (0, 1):
+        bench.configure(average=8, loop_shift=3, trim_gain=65535, adc_delay=[4095] * PROFILES,
+                        sample_rate=sample_rate)
+        bench.ramp_state()
+        for _ in range(8):
+            bench.chirp(3, bench.weight_pairs())
         for delay in (4095, 0, generator.randrange(4096)):
             bench.configure(average=8, loop_shift=3, trim_gain=65535, adc_delay=[delay] * PROFILES,
                             sample_rate=sample_rate)

@@ -74,7 +74,7 @@ check_scaling() {
   fi
   grep -m 1 "table write .*, expected" "$case_dir/run.log"
 }
-scalings="c_squared_24 d1_scaled_56_bits d1_one_low"
+scalings="c_squared_24 d1_scaled_58_bits d1_one_low"
 if [ -n "${UNIT_FAULTS:-}" ]; then
   scalings="$scalings origin_term_k4 b_term_k4 b_shift_7 d1_shift_15 d1_truncated_early b_truncated_early"
 fi

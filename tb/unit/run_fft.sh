@@ -12,8 +12,8 @@ passed=0
 failed=0
 not_run=0
 
-# Cycles from a segment's first sample to out_valid. The 16-point figure is release 1.1's 37 until
-# the FFT's stage 4 gets its output register, and 38 from then on.
+# Cycles from a segment's first sample to out_valid: release 1.1's 37 and 72 at 16 and 32 points, and
+# 38 and 73 once the last stage's result is registered ahead of the bin capture.
 latency_16=37
 latency_32=72
 
@@ -119,7 +119,7 @@ for points in 16 32; do
   fi
 done
 if [ "$latency_16" -eq 37 ]; then
-  echo "run_fft.sh: latency 37 at 16 points is release 1.1's; the FFT with stage 4 registered takes 38"
+  echo "run_fft.sh: latencies 37 and 72 are release 1.1's; the FFT with its last stage registered takes 38 and 73"
 fi
 
 # bad inputs at 16 points: a latency one cycle off, and one expected value off by one
@@ -134,5 +134,8 @@ if [ -x "$work/obj/qec_fft_tb" ]; then
     +stimulus="$work/case/stimulus.txt" +expected="$work/case/expected_bad.txt"
 fi
 
-echo "fft: $passed passed, $failed failed, $not_run not run (for the 100 MHz RTL)"
+if [ "$not_run" -gt 0 ]; then
+  echo "fft: $not_run not run, for want of the 100 MHz RTL"
+fi
+echo "fft: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
