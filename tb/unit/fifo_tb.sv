@@ -1107,19 +1107,19 @@ module fifo_tb;
   // restarts so that every edge falls offset_ns after a clk_dsp edge. The first word popped after the
   // gate opens must be the chirp's first sample with its first-sample flag, and the first frame-buffer
   // write must put that sample at index 0.
-  bit                        gap_armed = 1'b0;
-  bit                        gap_written;
-  bit                        gap_gate_closed;
-  bit                        gap_popped;
-  bit                        gap_stored;
-  realtime                   gap_write_time;
-  logic [FIFO_WORD_BITS-1:0] gap_word;
-  logic [8:0]                gap_store_address;
+  bit                         gap_armed = 1'b0;
+  bit                         gap_written;
+  bit                         gap_gate_closed;
+  bit                         gap_popped;
+  bit                         gap_stored;
+  realtime                    gap_write_time;
+  logic [FIFO_WORD_BITS-1:0]  gap_word;
+  logic [8:0]                 gap_store_address;
   logic [RECEIVERS-1:0][31:0] gap_store_data;
-  int                        gap_edges;
-  int                        gap_edges_min = 1000;
-  int                        gap_edges_max = 0;
-  int                        gap_errors_shown = 0;
+  int                         gap_edges;
+  int                         gap_edges_min = 1000;
+  int                         gap_edges_max = 0;
+  int                         gap_errors_shown = 0;
 
   always @(posedge clk_adc) begin
     if (gap_armed && !gap_written && u_ingress.write) begin
@@ -1143,7 +1143,7 @@ module fifo_tb;
   end
 
   task automatic gap_trial(real offset_ns);
-    chirp_record              record;
+    chirp_record               record;
     logic [FIFO_WORD_BITS-1:0] expected;
     int                        quiet;
     gap_written = 1'b0;
