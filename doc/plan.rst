@@ -806,13 +806,13 @@ Nothing changes at the ports. A chirp still takes 1,024 ``clk_dsp`` cycles, the 
 still on ``trim*`` three ``clk_ramp`` edges after the chirp-start edge (1 to 4 allowed), and a 500 ns
 ``clk_dsp`` stop loses nothing at either rate.
 
-The spares, the one-hot register and the FFT's output register add about 0.5 point to the placed
-design, which would take 1.1's 52.6% to about 53.1%, just beyond the 5 points that the floorplan check
-allows around 48%. The netlist utilization is therefore restated from the 1.2 netlist synthesized at
-10 ns, as its cell area with scan flops plus the spares over the frozen core's rows. 1.1's 48% plus
-0.34 point of spares and about 0.2 point of the two registers gives about 48.5% (a plan figure), and
-``netlist_utilization`` in the flow's settings takes the figure of the synthesized netlist. The
-outline stays.
+The spares, the one-hot register and the FFT's output and twiddle registers push the placed design
+beyond the 5 points that the floorplan check allowed around 1.1's 48%: run B4 placed at 53.9%. The
+netlist utilization is therefore restated from the 1.2 netlist synthesized at 10 ns (run B4), as
+its cell area with scan flops (458,125 um2, 48.7% of the frozen core's 940,437 um2 of rows) plus the
+spare cells and their tie cells (4,046 um2, 0.4 point), which is 49.1%. ``netlist_utilization`` in
+the flow's settings holds that figure, and the check's window of 5 points leaves 0.2 point to the
+taps (1.7 points) and the repair's buffers. The outline stays.
 
 Budgets
 -------

@@ -5,8 +5,9 @@ set core_utilization 0.45
 set aspect_ratio 1.6
 # core width and height fixed at RTL freeze, from the synthesized area then (plan, RTL freeze)
 set frozen_core_size {2184.08 1365.44}
-# the share of the frozen core's free rows that the current netlist's cells take, scan flops counted
-set netlist_utilization 0.48
+# the share of the frozen core's free rows that the netlist synthesized at 10 ns takes, scan flops,
+# spare cells and their tie cells counted (458,125 and 4,046 of 940,437 um2)
+set netlist_utilization 0.491
 set core_margin 5.0
 set macro_halo 10.0
 set south_strip 70.0

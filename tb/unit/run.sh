@@ -11,10 +11,10 @@ models=$root/tb/models
 passed=0
 failed=0
 
-# The framer's read slot: "decode" for release 1.1, which decodes it from the read pointer, and
-# "register" for the one-hot read-slot register of the 100 MHz RTL, which the FIFO bench then checks
-# at every clk_dsp cycle.
-framer_slot=decode
+# The framer's read slot: "register" for its one-hot read-slot register, which the FIFO bench then
+# checks at every clk_dsp cycle, and "decode" for release 1.1's framer, which decodes the slot from
+# the read pointer.
+framer_slot=register
 
 if ! command -v verilator > /dev/null; then
   echo "run.sh: verilator not found"

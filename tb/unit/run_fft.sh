@@ -14,8 +14,8 @@ not_run=0
 
 # Cycles from a segment's first sample to out_valid: release 1.1's 37 and 72 at 16 and 32 points, and
 # 38 and 73 once the last stage's result is registered ahead of the bin capture.
-latency_16=37
-latency_32=72
+latency_16=38
+latency_32=73
 
 for tool in verilator python3; do
   if ! command -v "$tool" > /dev/null; then
