@@ -811,8 +811,9 @@ beyond the 5 points that the floorplan check allowed around 1.1's 48%: run B4 pl
 netlist utilization is therefore restated from the 1.2 netlist synthesized at 10 ns (run B4), as
 its cell area with scan flops (458,125 um2, 48.7% of the frozen core's 940,437 um2 of rows) plus the
 spare cells and their tie cells (4,046 um2, 0.4 point), which is 49.1%. ``netlist_utilization`` in
-the flow's settings holds that figure, and the check's window of 5 points leaves 0.2 point to the
-taps (1.7 points) and the repair's buffers. The outline stays.
+the flow's settings holds that figure. B4's placement stands 4.8 points above it, inside the
+check's window of 5 points, the taps (1.7 points) and the repair's buffers making the difference.
+The outline stays.
 
 Budgets
 -------
