@@ -259,3 +259,23 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 529,703 um2 of cells without fill; 38,836 cells synthesized, 8,837 registers
      - :doc:`b2_fft_100`
+   * - B3
+     - e750e04, clk_dsp 10 ns
+     - GDS; sign-off timing group only: every check passed
+     - +0.371
+     - 0
+     - +0.107
+     - none over the real capacity
+     - 0
+     - 525,819 um2 of cells without fill
+     - :doc:`b3_b4_rtl_spares`
+   * - B4
+     - df87e56, clk_dsp 10 ns, spares
+     - GDS; sign-off timing group only: every check passed
+     - +0.536
+     - 0
+     - +0.131
+     - none over the real capacity
+     - 0
+     - 534,119 um2 of cells without fill; 396 spare cells
+     - :doc:`b3_b4_rtl_spares`
