@@ -134,6 +134,23 @@ if [ -x "$work/obj/qec_fft_tb" ]; then
     +stimulus="$work/case/stimulus.txt" +expected="$work/case/expected_bad.txt"
 fi
 
+# The top-level bench keeps the loopback tone on bin 1, whose butterflies never read stage 1's sum
+# path, so sign-off's mutants leave a group propagate term of that adder alive (group_propagate[47],
+# level 3, bit 8). This bench sweeps the tone over bins 1 to 7 and must fail the same mutant, with
+# that term inverted where level 4 combines it in the 13-bit adders.
+work=$out/p16_mutant
+echo "run_fft.sh: FFT bench on stage 1's adders with a group propagate term inverted"
+mkdir -p "$work"
+if ! sed 's/| (group_propagate\[level-1\]\[index\] & group_generate/| (((WIDTH == 13 \&\& level == 4 \&\& index == 8) ? ~group_propagate[level-1][index] : group_propagate[level-1][index]) \& group_generate/' \
+    "$rtl/qec_fast_adder.sv" > "$work/qec_fast_adder.sv" || cmp -s "$rtl/qec_fast_adder.sv" "$work/qec_fast_adder.sv"; then
+  echo "run_fft.sh: found no group term to invert in rtl/qec_fast_adder.sv"
+  failed=$((failed + 1))
+elif build "$work" qec_fft_tb -GPOINTS=16 "$rtl/qec_pkg.sv" "$rtl/qec_fft_twiddle.sv" "$rtl/qec_fft_butterfly.sv" \
+    "$rtl/qec_fft.sv" "$work/qec_fast_adder.sv" "$unit/qec_fft_tb.sv"; then
+  judge "$work" qec_fft_tb fail "tone .*, expected" "$work/run.log" +latency="$latency_16" \
+    +stimulus="$out/p16/case/stimulus.txt" +expected="$out/p16/case/expected.txt"
+fi
+
 if [ "$not_run" -gt 0 ]; then
   echo "fft: $not_run not run, for want of the 100 MHz RTL"
 fi
