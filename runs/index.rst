@@ -279,3 +279,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 534,119 um2 of cells without fill; 396 spare cells
      - :doc:`b3_b4_rtl_spares`
+   * - R15
+     - b9084f0
+     - ``make signoff`` on the working tree at 100 MHz: GDS, views, own checks, whole sign-off run SIGNOFF PASS; 80 MHz timing and power passed
+     - +0.536 (80 MHz: +1.786)
+     - 0
+     - +0.131
+     - none over the real capacity
+     - 0
+     - 534,119 um2 of cells, 53.9% placed; 38,986 cells synthesized; mutants 29 of 30
+     - :doc:`r15_signoff`
