@@ -339,7 +339,7 @@ Release 1.2 lays the block out at the 25 MSPS grade, with ``clk_dsp`` at 10 ns a
 40 ns, and times the 20 MSPS grade on the same layout. Its plan (the RTL changes, the spare cells, the
 regional reset registers and the budgets at both grades) was read against the placement trial T1 and
 R14's routed paths before the RTL changed, and its figures were worked by hand. The cases H1 to H4
-are that review's. A test or run marked "to be run" has not yet run on the changed design.
+are that review's. The runs that cover them are in the run records (runs B3, B4 and R15).
 
 .. list-table::
    :header-rows: 1
@@ -360,17 +360,19 @@ are that review's. A test or run marked "to be run" has not yet run on the chang
        ADC periods loses a sample at 8 phases.
      - No data register ahead of the pop. A one-hot read-slot register, which moves with the read
        pointer, takes the slot decode off the path, and a word is read at the same edge as before.
-     - bench tests ``stops`` and ``stoprestart`` at both rates; FIFO unit bench (the one-hot register
-       against the pointer's slot every cycle, and a gate closure with the FIFO empty followed by a
-       first sample at each of 8 phases); to be run
+     - bench tests ``stops`` and ``stoprestart`` at both rates (R15, passed); FIFO unit bench: the
+       one-hot register against the pointer's slot at every cycle through pops, discard steps and
+       resets, and a gate closure with the FIFO empty followed by a first sample at each of 16 phases,
+       each seen to fail on a faulty framer, a read word registered ahead of the pop among them
    * - H2
      - minor
      - Spare flops left out of scan fail the floorplan check's scan checks, and a floating spare input
        can be an unconstrained timing endpoint.
      - The check exempts ``spare*`` by name, with the reason, and still fails on any other flop off
        its chain. Every spare input is tied.
-     - flow-ci with the spares; the floorplan check's bad input (a non-spare flop off its chain, spares
-       missing from an area); to be run
+     - flow-ci with the spares (B4, R15: check_setup clean, equivalence, floorplan and scan checks
+       passed); the floorplan check's bad input (a non-spare flop off its chain, an untied spare input,
+       spares missing from an area), which fails as it must
    * - H3
      - minor
      - The floorplan check holds placement to the netlist utilization (48%) within 5 points. Release
@@ -378,7 +380,7 @@ are that review's. A test or run marked "to be run" has not yet run on the chang
        to about 53.1%.
      - The netlist utilization is restated from the 1.2 netlist with the spares counted (plan, `RTL
        freeze`).
-     - flow-ci floorplan check; to be run
+     - flow-ci floorplan check: the 1.2 netlist with spares at 49.1%, placed at 53.9% (B4, R15)
    * - H4
      - serious
      - The fit scales C in place with a 46-bit sum of shifted copies of itself in one cycle
@@ -387,8 +389,9 @@ are that review's. A test or run marked "to be run" has not yet run on the chang
      - The wide sums are split across the fit's sequence steps, the ``d1_work`` update from ``final_b``
        (+0.439 ns in T1) with them. Every ``clk_dsp`` path within 0.5 ns of the period at the first
        100 MHz placement is listed (plan, `RTL freeze`).
-     - estimator and fit unit bench at both rates; timing at placement and at sign-off at 10 ns; to be
-       run
+     - estimator and fit unit bench at both rates, with wrong scalings that must fail; sign-off at
+       10 ns (R15): ``final_c`` and ``d1_work`` are off the list of worst paths, which the SRAM read
+       capture leads at +0.536 ns
 
 The review found the rest of the plan sound at 10 ns:
 
@@ -398,8 +401,10 @@ The review found the rest of the plan sound at 10 ns:
   40 ns (280 ns), so the write half is ready by the ninth edge at both grades.
 - The Gray bound of 8 ns plus 0.6 ns of ``clk_dsp`` skew stays under the read pointer's 10 ns step.
 - The SRAM read data keep 4.6 ns of half cycle against 0.58 ns of derated read delay.
-- Reset recovery has 9.6 ns, about +5.1 ns of slack on 1.1's layout at 10 ns.
+- Reset recovery has 9.6 ns, about +5.1 ns of slack on 1.1's layout at 10 ns. On the 1.2 layout
+  (R15) the worst is +1.880 ns, region 2's, whose net the repair built as a long buffer chain.
 - The ADC input keeps 19 ns after the 20 ns input delay and 1.0 ns of uncertainty.
 - The static IR drop stays far under 3% with 25% more ``clk_dsp`` power.
-- Moving the four regional reset registers to the centroids of their flops changes no logic and
-  shortens the wires that a release must cross at 10 ns.
+- Moving the four regional reset registers to the centroids of their flops changes no logic. It
+  shortens the longest reset wire of regions 0, 1 and 3; region 2's flops spread over half the die, so
+  its longest wire stays about as long (runs B3 and B4).
