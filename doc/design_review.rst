@@ -330,7 +330,8 @@ follows in a later release.
      - A faster adder inside both loops and registers only outside them, planned from a placement at
        10 ns.
      - placement trial T1 (run records), which names the loop paths; the RTL change is release 1.2's
-       (plan, `RTL freeze`), covered by the FFT and adder unit benches (to be run)
+       (plan, `RTL freeze`), covered by the FFT and adder unit benches (``make unit``, passed) and by
+       sign-off at 10 ns (R15: both loops off the list of worst paths)
 
 100 MHz review
 --------------
