@@ -142,8 +142,8 @@ One setting, ``CLK_DSP_PERIOD``, chooses the period for synthesis, layout and si
 default, and 12.5 ns for the second grade. Set ``sample_rate`` in ``CONTROL`` to the rate that the
 AFE runs at, and place the loopback tone on a bin of that rate (``tone_bin`` x 1.5625 MHz at
 25 MSPS, x 1.25 MHz at 20 MSPS). ``clk_dsp`` must always run at exactly four times the ADC rate.
-Until release 1.2's own release run replaces them, the timing, power and view figures on this page
-are those of release 1.1 (run R14, at the 20 MSPS grade).
+The timing, power and view figures on this page come from run R15 on the 10 ns layout, with the
+20 MSPS grade's from the same layout (``make signoff-80``).
 
 The four clocks are asynchronous to each other. Every crossing between them is resynchronized inside
 the block, so you need no phase or frequency relation between them. Each clock has its own balanced
@@ -285,8 +285,8 @@ period and minimum pulse width. ``rst_n`` has recovery arcs against all four clo
   shift with the netlist, the SPEF and the ``scan_shift`` SDC.
 
 ``make views`` compares every port's setup, hold and clock-to-output figure of each model with the
-block's own timing of the same path at the same corner, and fails beyond 40 ps. In R14 the largest
-difference is 30.6 ps, in the early clock-to-output of ``trim3[6]`` at the slow corner, where the
+block's own timing of the same path at the same corner, and fails beyond 40 ps. In R15 the largest
+difference is 35.3 ps, in the early clock-to-output of ``trim3[8]`` at the slow corner, where the
 model gives the output sooner than the layout does and so errs on the side of hold.
 
 Power and IR drop
@@ -296,28 +296,37 @@ Power and IR drop
    :header-rows: 1
 
    * - Corner
-     - Power on the workload
+     - 25 MSPS workload at 100 MHz
+     - Current per rail
+     - 20 MSPS workload at 80 MHz
      - Current per rail
    * - ss_100C_1v60
-     - 88.5 mW
-     - 55.3 mA at 1.60 V
+     - 77.5 mW
+     - 48.5 mA at 1.60 V
+     - 90.3 mW
+     - 56.4 mA at 1.60 V
    * - tt_025C_1v80
-     - 95.2 mW
-     - 52.9 mA at 1.80 V
+     - 83.0 mW
+     - 46.1 mA at 1.80 V
+     - 97.3 mW
+     - 54.1 mA at 1.80 V
    * - ff_n40C_1v95
-     - 100.1 mW
-     - 51.3 mA at 1.95 V
+     - 87.2 mW
+     - 44.7 mA at 1.95 V
+     - 102.5 mW
+     - 52.5 mA at 1.95 V
 
-Of each figure, about 61 mW are the seven SRAMs: their typical view's power plus 6 mW per 512x32 and 4 mW
-per 256x32 macro, an estimate. The static drop inside the block at the slow corner is 0.077% (1.23 mV)
-on the worst rail, at the north-east estimator macro, so 2.92% of the 3% budget is left to the chip
-grid.
+The 25 MSPS figures are the bench's ``+test=workload+delays +rate=25`` run, which sign-off takes for
+the 100 MHz grade, and the 20 MSPS ones its ``+test=workload`` run. Each is the average over its
+run: 1.19 ms at 25 MSPS, the delay tests included, and 0.34 ms at 20 MSPS, so the two do not compare
+as rates of the same work. Of each figure, 54 to 61 mW are the seven SRAMs: their typical view's power plus 6 mW
+per 512x32 and 4 mW per 256x32 macro, an estimate. The static drop inside the block at the slow
+corner and the 100 MHz activity is 0.071% (1.14 mV) on the worst rail, at the north-east estimator
+macro, so 2.93% of the 3% budget is left to the chip grid.
 
-The figures come from the release run R14, at the 20 MSPS grade. At 25 MSPS ``clk_dsp`` runs 25%
-faster and the block's power rises with it. No figure is given for that grade until release 1.2's
-release run measures it on the 10 ns layout. Sign-off gives the slow corner, where the specification
-sets power and IR drop, and ``make signoff`` gives the other two from the same activity, the corner's
-cell library and parasitics (``power_corners.txt`` in the build folder).
+Sign-off gives the slow corner, where the specification sets power and IR drop, and ``make signoff``
+gives the other two from the same activity, the corner's cell library and parasitics
+(``power_corners.txt`` in the build folder, ``power_80`` for the 20 MSPS grade).
 
 The drop counts from the met5 pins, fed along their whole length, to the cells and macros, so the drop
 of your grid up to the pins, and along the straps from where you feed them, must stay within the share

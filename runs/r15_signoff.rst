@@ -170,9 +170,10 @@ Power and IR drop
      - 102.47
 
 Each figure includes the 40 mW that the specification's limits give the seven SRAMs, and the SRAMs'
-own internal power comes from their typical view at every corner, so all are estimates. The 25 MSPS
-run averages over 1.19 ms, workload and delays tests together; the 20 MSPS workload alone lasts
-0.34 ms and keeps the FFT and the estimator busier, so its average is higher. The static IR drop at the
+own internal power comes from their typical view at every corner, so all are estimates. Each is the
+average over its run: 1.19 ms at 25 MSPS, workload and delay tests together, and 0.34 ms for the
+20 MSPS workload alone, so the two are not rates of the same work. The cause of the lower 25 MSPS
+figure was not analysed. The static IR drop at the
 100 MHz activity is 0.071% (1.14 mV) on the worst rail, against 3%.
 
 Reset recovery and removal
