@@ -6,37 +6,39 @@ the image against the tone in each segment as the phase and gain error at that p
 averages the errors over 8 to 16 chirps per chirp profile, fits a quadratic in time, and drives a
 10-bit trim code to each receiver on every `clk_ramp` cycle of every later chirp of that profile. It is
 one flat block, `guapore_qec`, on sky130hd with seven SRAM macros and four asynchronous clocks that may
-stop at any phase. The die is 2,194.20 um x 1,376.32 um. Release 1.1 adds a sample-rate setting for
-the transceiver's 25 MSPS speed grade (`clk_dsp` at 100 MHz) and is signed off at the 20 MSPS grade,
-with `clk_dsp` at 80 MHz; closing the layout at 100 MHz is the next step.
+stop at any phase. The die is 2,194.20 um x 1,376.32 um. Release 1.2 is signed off at the
+transceiver's 25 MSPS speed grade, with `clk_dsp` at 100 MHz and `clk_adc` at 25 MHz, and the same
+layout is timed at the 20 MSPS grade (80 and 20 MHz).
 
 ![Routed layout](doc/guapore_qec_routed.png)
 
-The picture is the routed block of run R14: the four frame buffers stand rotated over their
+The picture is the routed block of run R15: the four frame buffers stand rotated over their
 receivers' pins on the south edge, the two estimator macros and the coefficient table lie along the
 north edge, and the standard cells (red) fill the channels and the band between.
 
-Every figure below comes from run R14, one `make signoff` from a clean checkout of commit 13d143e
-with an empty build folder, at the 20 MSPS grade (see [runs/index.rst](runs/index.rst) and the run's
-record). Figures that rest on the SRAMs' typical-only views are estimates.
+Every figure below comes from run R15, one `make signoff` at commit b9084f0, at the 25 MSPS grade
+unless the row says otherwise (see [runs/index.rst](runs/index.rst) and the run's record). Figures
+that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, `chirp_cycles` | 1,024 clk_dsp cycles | 1,024 | bench, workload |
 | Chirp start to corrected code, `trim_latency` | 1 to 4 clk_ramp cycles | 3 | bench, workload |
 | Bench on RTL, synthesized and final netlists | pass | 12 of 12 runs (8 at 20 MSPS, 4 at 25 MSPS), gate-level from three random starts and all ones | sign-off |
-| Coverage, lines / branches | 90% / 90% | 98.0% / 96.9% | sign-off |
-| Mutants, all / control | 85% / 70% | 100% (30 of 30) / 100% (20 of 20) | sign-off |
+| Coverage, lines / branches | 90% / 90% | 98.1% / 96.8% | sign-off |
+| Mutants, all / control | 85% / 70% | 96.7% (29 of 30) / 100% (20 of 20); the survivor is caught by the FFT unit bench | sign-off, own unit bench |
 | Clock-stop and reset faults planted in the RTL | each caught | 4 of 4 caught | sign-off |
-| Cells, synthesized | about 36,000 (limit 72,000) | 36,602 | sign-off |
-| Die area | at most 3,020,000 um2 | 3,019,889 um2 | sign-off |
-| Setup and hold, both modes, ss / tt / ff | slack >= 0 | setup +1.589 ns, hold +0.139 ns (worst of all) | sign-off |
-| clk_dsp reset recovery at ss, removal at ff | slack >= 0 | recovery +7.603 ns, removal +0.211 ns | own table from sign-off's reports |
-| Clock skew, slow corner | 0.6 ns clk_dsp, 0.8 ns others | 0.309 / 0.066 / 0.114 / 0.053 ns (dsp, adc, ramp, ring) | own clock report |
-| Insertion delay, slow corner | 3.5 ns clk_dsp (planned 3.1 ns), 4.0 ns others | 2.618 / 1.996 / 1.749 / 1.657 ns | own clock report |
-| Static IR drop, slow corner | 3% per rail | 0.077%, 1.23 mV (estimate) | sign-off |
-| Power, workload, slow corner | none | 88.5 mW, of which 61.0 mW macros (estimate) | sign-off |
-| Standard-cell utilization | 45% at the first freeze; this netlist 48% in that outline | 48% sized, 52.6% placed, 54.5% final | own scripts |
+| Cells, synthesized | about 36,000 (limit 72,000) | 38,986 | sign-off |
+| Die area | at most 3,020,000 um2 | 3,019,921 um2 | sign-off |
+| Setup and hold at 100 MHz, both modes, ss / tt / ff | slack >= 0 | setup +0.536 ns, hold +0.131 ns (worst of all) | sign-off |
+| Setup and hold at 80 MHz, same layout | slack >= 0 | setup +1.786 ns, hold +0.131 ns | sign-off, timing group |
+| clk_dsp reset recovery at ss, removal at ff | slack >= 0 | recovery +1.880 ns, removal +0.131 ns | own table from sign-off's reports |
+| Clock skew, slow corner | 0.6 ns clk_dsp, 0.8 ns others | 0.327 / 0.115 / 0.077 / 0.043 ns (dsp, adc, ramp, ring) | own clock report |
+| Insertion delay, slow corner | 3.5 ns clk_dsp (planned 3.1 ns), 4.0 ns others | 2.753 / 1.855 / 2.244 / 1.325 ns | own clock report |
+| Static IR drop, slow corner, 100 MHz activity | 3% per rail | 0.071%, 1.14 mV (estimate) | sign-off |
+| Power, slow corner | none | 77.5 mW on the 25 MSPS workload at 100 MHz, 90.3 mW on the 20 MSPS workload at 80 MHz (estimates) | sign-off |
+| Standard-cell utilization | 45% at the first freeze; this netlist 49.1% in that outline, spares counted | 53.9% placed, 56.4% final | own scripts |
+| Spare cells | about 1% of the cells, spread | 396 cells in 66 groups, every row within 133 um of one | own floorplan check |
 | DRC, LVS, antennas, routing | clean | clean | sign-off |
 | Stop/restart, 100 stops of each clock, four states, both rates | no lost sample, stale set or unknown output, under 50,000 cycles | 0 samples lost, 0 stale sets, 0 unknown outputs, on the RTL and the placed and final netlists; 44,169 and 46,587 clk_dsp cycles | own four-state runs |
 | Longest clk_dsp stop while samples arrive | 500 ns at both rates | 850 ns (20 MSPS) and 680 ns (25 MSPS) lose nothing at 8 phases, one ADC period more loses a sample | bench, stops |
@@ -48,24 +50,29 @@ whole layout flat.
 
 ## Status
 
-Signed off, release 1.1, at the 20 MSPS grade (`clk_dsp` 80 MHz). One `make signoff` from a clean
-checkout of commit 13d143e with an empty build folder (run R14) rebuilt every result, the hand-off
-views included, and gave SIGNOFF PASS; the own checks passed on the same build, and the release bars
-(`signoff run signoff/guapore_qec.toml --release`) on that build then gave SIGNOFF PASS with nothing
-open, so no pending row is needed. The RTL changed for release 1.1 (plan, `RTL freeze`): a
-`sample_rate` setting for 25 MSPS, a 20-word FIFO and the DC removal's update after the ADC edge.
-
-The 25 MSPS grade (`clk_dsp` 100 MHz, `clk_adc` 25 MHz) is ready in function and tested at its clock
-periods, but its layout is not closed: the placement trial T1 (runs/t1_trial_100.rst) misses by
-0.121 ns in the FIFO's read select and leaves 0.41 ns on FFT stage 3's loop before the clock tree.
+Signed off at the 25 MSPS grade (`clk_dsp` 100 MHz): run R15 gave SIGNOFF PASS, with the own checks
+and the hand-off views passing on the same build, and the 20 MSPS grade's timing and power on the same
+layout passed (`make signoff-80`). The RTL changed for release 1.2 (plan, `RTL freeze`): a one-hot
+read-slot register in the FIFO, prefix adders in the FFT's feedback loops, a register after FFT stage 4
+(latency 38 cycles), the twiddle multiplier's products registered, and the fit's scaling spread over
+its steps. The layout gained 396 spare cells and places the four regional reset registers at the
+centroids of their flops. Release 1.2's release run from a clean checkout is not recorded here yet.
 How to place, clock, reset, time and power the block is in [doc/integration.rst](doc/integration.rst).
 
 ## What is open
 
 These are known weaknesses and checks that were not made. None of them fails a check.
 
-- The layout at 100 MHz: T1 names the paths (the FIFO's read select, FFT stage 3's loop, stage 4's
-  loop and output) and what each needs. Hold, the clock trees and routing at 100 MHz were not run.
+- Region 2's regional reset net (estimator and fit, 502 flops over half the die) is built by the
+  repair as a chain of about 25 buffers, and its recovery slack, +1.880 ns at ss, is the block's
+  worst; a buffer tree planned for the reset nets would give the margin back.
+- The top-level bench keeps the loopback tone on bin 1, so it never reads the FFT's stage 1 sum path,
+  which feeds only the even bins. Sign-off's mutants leave one term of that adder alive; the FFT unit
+  bench, which sweeps bins 1 to 7, catches it, but the bench that sign-off runs cannot change.
+- Placement stands 4.8 points above the restated netlist utilization (49.1%), inside the floorplan
+  check's window of 5 points with 0.2 point to spare.
+- The spare flops are not marked dont_touch, because a dont_touch flop stops the tree builder; they
+  are fixed and tied, and every stage checks that none was resized, moved or untied.
 - The 25 MSPS `stops` run leaves out the gating checks of the 20 MSPS run (root gate, wake hold,
   commit windows), which do not depend on the rate.
 - Only the stop/restart test is held to 50,000 `clk_dsp` cycles; other runs, some of which hold two
@@ -77,20 +84,23 @@ These are known weaknesses and checks that were not made. None of them fails a c
   form: sign-off's crossings check judges structure and leaves the pointer code to the benches.
 - Four-state runs find unknowns only where the simulator's X propagation reaches them: they are run on
   the RTL and the netlists without timing, so a glitch on a crossing is not modelled.
+- The FIFO unit bench's gap test runs without wire delay; where a `clk_adc` and a `clk_dsp` edge
+  coincide, its outcome rests on the simulator's event order.
 - The SRAMs have typical views only. Their timing at ss and ff, their power at every corner and so the
   IR drop are estimates; their leakage at the slow corner is not characterised, and scaled as the kit's
   cells leak it would raise the drop to about 0.22% (runs/c4_slow_corner_power.rst).
-- The four `clk_dsp` regional reset registers are placed together near the middle of the die, not in
-  their regions; recovery still holds with over 7 ns to spare.
-- The planned `clk_dsp` tree was shown on three placements of release 1.0, one of which came within
-  0.18 ns of the 3.1 ns plan; release 1.1's layout has 2.618 ns.
+- The 25 MSPS workload's power (77.5 mW over 1.19 ms) is below the 20 MSPS workload's (90.3 mW over
+  0.34 ms); the two runs hold different tests, and the cause was not analysed.
+- The port's wire into the `clk_dsp` root gate takes 0.158 ns against its 0.15 ns share of the tree's
+  plan; the insertion, 2.753 ns, stays inside the planned 3.1 ns.
 - Scan is checked by shifting only: there is no capture-cycle test or ATPG.
 - The timing models are held to the layout's own timing within 40 ps; on this layout the largest
-  difference is 30.6 ps, an early clock-to-output of `trim3[6]` at the slow corner.
+  difference is 35.3 ps, an early clock-to-output of `trim3[8]` at the slow corner.
 - Two address pins of an unused SRAM port are tied low against the core's north edge and are held to
   the constraints' slew limit in place of the macro's (`[[timing.macro_pin]]`, with the reason).
 - Left alone: the four frame-buffer instances and the two SRAM wrappers repeat each other; editing any
-  back-end script reruns the flow from the floorplan.
+  back-end script reruns the flow from the floorplan; one tools-only commit (f40619d) names the router
+  by its tool's name in its message.
 
 ## Layout of the repository
 
@@ -134,13 +144,16 @@ test.
 | `make place`, `make flow-ci` | placement; placement with equivalence, early sign-off and the floorplan checker |
 | `make final` | clock trees, routing, repair on the routed design, fill, DEF, netlist and GDS |
 | `make views` | the hand-off views and their checks (doc/integration.rst) |
-| `make trial-100` | synthesis and placement with `clk_dsp` at 10 ns in `build/guapore_qec_100`, and its worst paths at ss (runs/t1_trial_100.rst) |
+| `make trial-100` | synthesis and placement with `clk_dsp` at 10 ns in `build/guapore_qec_100`, and its worst paths and every `clk_dsp` endpoint within 0.5 ns at ss (runs/t1_trial_100.rst) |
+| `make signoff-80` | the timing group and the power check of sign-off at the 20 MSPS grade on the same layout, and the power per corner |
 | `make own-checks` | model, unit benches, clock report, utilization, scan shift, four-state runs, views, exceptions, each with its bad input |
-| `make signoff` | everything above, then one whole sign-off run, the reset-recovery table and the power per corner |
+| `make signoff` | everything above, then one whole sign-off run at 100 MHz, the reset-recovery table, the power per corner and `make signoff-80` |
 | `bash .ci/run` | what CI runs (about 10 minutes) |
 
 `CLK_DSP_PERIOD` sets the period of `clk_dsp` in ns for synthesis and layout, with `clk_adc` at four
-times it; it is 12.5 unless given, and sign-off reads that default. A stage is redone when the content
+times it. It is 10.0, the 25 MSPS grade, whatever the environment holds; only the command line
+(`make CLK_DSP_PERIOD=12.5`) builds another grade. The sign-off configuration times `func` at 10 ns
+through its own variable, `dsp_period`, which `make signoff-80` sets to 12.5. A stage is redone when the content
 of its inputs changes. Build results go to `build/`, which is best
 made a link to a folder outside the work tree. `THREADS` (default 8) sets the thread count of every
 layout and sign-off step; the layout repeats exactly at a fixed count.
