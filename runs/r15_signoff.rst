@@ -193,6 +193,55 @@ From sign-off's reports, by source of the ``clk_dsp`` reset (``make reset-recove
 Against R14 at 12.5 ns (worst +7.603 ns recovery, from ``region_q[0]``), recovery is 2.5 ns shorter
 from the shorter period, and region 2's buffer chain takes another 3 ns. Every slack is positive.
 
+Regional reset registers before and after
+-----------------------------------------
+
+B3 is the same RTL with the four registers where placement put them, beside the synchronizer in the
+middle of the die; R15 (and B4, the same layout) stands each at the centroid of the reset pins that it
+drives. The longest wire is the distance from the register to its farthest reset pin at placement
+(``report_reset_registers`` of the placement script, run on both placed databases); recovery at ss and
+removal at ff are sign-off's, on the routed layouts (``make reset-recovery`` on B3's timing run and on
+R15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Reset pins
+     - Longest wire, B3 / R15 (um)
+     - Recovery, B3 / R15 (ns)
+     - Removal, B3 / R15 (ns)
+   * - ``region_q[0]``, frame-buffer channels
+     - 229
+     - 750 / 600
+     - +5.843 / +2.840
+     - +0.167 / +0.506
+   * - ``region_q[1]``, FFT
+     - 12
+     - 492 / 215
+     - +6.332 / +7.500
+     - +0.107 / +0.131
+   * - ``region_q[2]``, estimator and fit
+     - 502
+     - 1,401 / 1,223
+     - +3.185 / +1.880
+     - +0.244 / +0.315
+   * - ``region_q[3]``, table
+     - 2
+     - 838 / 6
+     - +6.001 / +7.843
+     - +0.749 / +0.261
+   * - synchronizer
+     - 131
+     - 
+     - +2.463 / +6.365
+     - +0.199 / +0.178
+
+The move shortened every region's longest wire, and regions 1 and 3 and the synchronizer's own loads
+gained recovery margin. Regions 0 and 2 lost it: their flops spread over much of the die, and the
+repair buffers each net from the register's new place as a long chain rather than a tree. The worst
+recovery slack fell from +2.463 to +1.880 ns, and the worst removal rose from +0.107 to +0.131 ns.
+
 Figures against R14
 -------------------
 

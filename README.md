@@ -65,7 +65,9 @@ These are known weaknesses and checks that were not made. None of them fails a c
 
 - Region 2's regional reset net (estimator and fit, 502 flops over half the die) is built by the
   repair as a chain of about 25 buffers, and its recovery slack, +1.880 ns at ss, is the block's
-  worst; a buffer tree planned for the reset nets would give the margin back.
+  worst. Placing the regional registers at their centroids shortened every region's longest wire but
+  lowered the worst recovery slack from +2.463 ns (run B3) to +1.880 ns; a buffer tree planned for
+  the reset nets would give the margin back (runs/r15_signoff.rst).
 - The top-level bench keeps the loopback tone on bin 1, so it never reads the FFT's stage 1 sum path,
   which feeds only the even bins. Sign-off's mutants leave one term of that adder alive; the FFT unit
   bench, which sweeps bins 1 to 7, catches it, but the bench that sign-off runs cannot change.
