@@ -802,6 +802,10 @@ placement. The multiplier now registers its eight partial products, and the outp
 sums, the shift of the low half and the total. The stages stay three, so the latency does not
 change, and the output is that of 1.1 bit for bit. It costs 104 registers.
 
+The changes are these commits: ec21075 (FIFO read slot), a4ec9d4, a3c7579 and bd223ea (prefix
+adders), 3cd5cdb (stage 4 output register), e9d7efe and d9cc694 (fit scaling) and f10cba5 (twiddle
+products).
+
 Nothing changes at the ports. A chirp still takes 1,024 ``clk_dsp`` cycles, the first trim code is
 still on ``trim*`` three ``clk_ramp`` edges after the chirp-start edge (1 to 4 allowed), and a 500 ns
 ``clk_dsp`` stop loses nothing at either rate.
