@@ -142,8 +142,8 @@ One setting, ``CLK_DSP_PERIOD``, chooses the period for synthesis, layout and si
 default, and 12.5 ns for the second grade. Set ``sample_rate`` in ``CONTROL`` to the rate that the
 AFE runs at, and place the loopback tone on a bin of that rate (``tone_bin`` x 1.5625 MHz at
 25 MSPS, x 1.25 MHz at 20 MSPS). ``clk_dsp`` must always run at exactly four times the ADC rate.
-The timing, power and view figures on this page come from run R15 on the 10 ns layout, with the
-20 MSPS grade's from the same layout (``make signoff-80``).
+The timing, power and view figures on this page come from the release run R16 on the 10 ns layout
+(equal to R15's), with the 20 MSPS grade's from the same layout (``make signoff-80``).
 
 The four clocks are asynchronous to each other. Every crossing between them is resynchronized inside
 the block, so you need no phase or frequency relation between them. Each clock has its own balanced
@@ -285,7 +285,7 @@ period and minimum pulse width. ``rst_n`` has recovery arcs against all four clo
   shift with the netlist, the SPEF and the ``scan_shift`` SDC.
 
 ``make views`` compares every port's setup, hold and clock-to-output figure of each model with the
-block's own timing of the same path at the same corner, and fails beyond 40 ps. In R15 the largest
+block's own timing of the same path at the same corner, and fails beyond 40 ps. In R16 the largest
 difference is 35.3 ps, in the early clock-to-output of ``trim3[8]`` at the slow corner, where the
 model gives the output sooner than the layout does and so errs on the side of hold.
 

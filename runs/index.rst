@@ -289,3 +289,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 534,119 um2 of cells, 53.9% placed; 38,986 cells synthesized; mutants 29 of 30
      - :doc:`r15_signoff`
+   * - R16
+     - 10ddf3e, release 1.2
+     - clean checkout, ``make signoff``: GDS, views, own checks, whole sign-off run at 100 MHz: SIGNOFF PASS; 80 MHz timing and power passed; release bars SIGNOFF PASS
+     - +0.536 (80 MHz: +1.786)
+     - 0
+     - +0.131
+     - none over the real capacity
+     - 0
+     - 534,119 um2 of cells, 53.9% placed; 38,986 cells synthesized; mutants 29 of 30, faults 4 of 4
+     - :doc:`r16_release`

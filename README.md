@@ -12,12 +12,13 @@ layout is timed at the 20 MSPS grade (80 and 20 MHz).
 
 ![Routed layout](doc/guapore_qec_routed.png)
 
-The picture is the routed block of run R15: the four frame buffers stand rotated over their
+The picture is the routed block of release 1.2: the four frame buffers stand rotated over their
 receivers' pins on the south edge, the two estimator macros and the coefficient table lie along the
 north edge, and the standard cells (red) fill the channels and the band between.
 
-Every figure below comes from run R15, one `make signoff` at commit b9084f0, at the 25 MSPS grade
-unless the row says otherwise (see [runs/index.rst](runs/index.rst) and the run's record). Figures
+Every figure below comes from run R16, one `make signoff` from a clean checkout of commit 10ddf3e
+with an empty build folder, at the 25 MSPS grade unless the row says otherwise (see
+[runs/index.rst](runs/index.rst) and the records of R16 and R15, whose figures R16 repeats). Figures
 that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
@@ -50,13 +51,15 @@ whole layout flat.
 
 ## Status
 
-Signed off at the 25 MSPS grade (`clk_dsp` 100 MHz): run R15 gave SIGNOFF PASS, with the own checks
-and the hand-off views passing on the same build, and the 20 MSPS grade's timing and power on the same
-layout passed (`make signoff-80`). The RTL changed for release 1.2 (plan, `RTL freeze`): a one-hot
+Signed off, release 1.2, at the 25 MSPS grade (`clk_dsp` 100 MHz). One `make signoff` from a clean
+checkout of commit 10ddf3e with an empty build folder (run R16) rebuilt every result, the hand-off
+views included, and gave SIGNOFF PASS; the own checks passed on the same build, the 20 MSPS grade's
+timing and power on the same layout passed (`make signoff-80`), and the release bars
+(`signoff run signoff/guapore_qec.toml --release`) on that build then gave SIGNOFF PASS with nothing open, so no pending row is needed. The RTL changed for release 1.2 (plan, `RTL freeze`): a one-hot
 read-slot register in the FIFO, prefix adders in the FFT's feedback loops, a register after FFT stage 4
 (latency 38 cycles), the twiddle multiplier's products registered, and the fit's scaling spread over
 its steps. The layout gained 396 spare cells and places the four regional reset registers at the
-centroids of their flops. Release 1.2's release run from a clean checkout is not recorded here yet.
+centroids of their flops.
 How to place, clock, reset, time and power the block is in [doc/integration.rst](doc/integration.rst).
 
 ## What is open
@@ -164,10 +167,13 @@ layout and sign-off step; the layout repeats exactly at a fixed count.
 
 | Release | Commit of its figures | Signed off by | What changed |
 |---|---|---|---|
+| 1.2 | 10ddf3e | R16: `make signoff` from a clean checkout, SIGNOFF PASS at 100 MHz with the 80 MHz grade timed on the same layout, and the release bars passed on its build | signed off at 25 MSPS (`clk_dsp` 100 MHz): one-hot FIFO read slot, prefix adders in the FFT loops, FFT output and twiddle product registers, the fit's scaling over its steps, spare cells, regional reset registers in their regions |
 | 1.1 | 13d143e (RTL 95d1201) | R14: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | the 25 MSPS setting, a 20-word FIFO, the ADC path's DC removal; signed off at 80 MHz |
 | 1.0 | cafd330 (RTL 78a6e5e) | R12: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | first release |
 
 To rebuild a release, check out its commit into a new folder whose `build` is empty and run
 `make signoff THREADS=8`; with `SIGNOFF_FLAGS=--record` it writes the run's figures to
 `runs/signoff.csv`, which `signoff run signoff/guapore_qec.toml --release` then compares on the same
-build. Release 1.0 is rebuilt the same way from commit cafd330.
+build. At commits 13d143e (1.1) and cafd330 (1.0) the flow and sign-off take `clk_dsp` at 12.5 ns
+unless `CLK_DSP_PERIOD` is given, so the same commands rebuild them at 80 MHz, as they were signed
+off; leave `CLK_DSP_PERIOD` unset in the environment for them.
