@@ -129,9 +129,10 @@ These are known weaknesses and checks that were not made. None of them fails a c
 
 The project needs the installed tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
 OpenSTA, KLayout, Verilator, the sky130A kit with its SRAM macros in `$PDK_ROOT`, the flow scripts'
-platform in `$FLOW_HOME`, and the machine's `signoff` command, which is the project's sign-off: only
-its SIGNOFF PASS signs the block off. Python 3.11 or later (`python3` on the path) runs the model, the
-vector generator and the project's scripts. It needs pytest for the model test, numpy for the view
+platform in `$FLOW_HOME` (make stops with a plain message when either folder is missing), and the
+machine's `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the block
+off. Python 3.11 or later (`python3` on the path) runs the model, the vector generator and the
+project's scripts. It needs pytest for the model test, numpy for the view
 checks and the klayout module for the GDS merge. Install what is missing before the first `make`:
 
 ```sh
