@@ -50,7 +50,7 @@ session takes ``THREADS`` threads of its own.
      - pin order, one line per signal pin
 
 Both netlists hold the same instances, the antenna diodes and the spare cells included. The spares
-(about 360 cells named ``spare*``, kept for metal-only fixes) have every input tied and every output
+(396 cells named ``spare*``, kept for metal-only fixes) have every input tied and every output
 open. Fill and tap cells are left out, because they have no signal pin. The SPEF files are extracted
 with the kit's maximum, nominal and minimum rule files for ss, tt and ff, with the nominal cut
 resistances at every corner. These are the rules of the sign-off run, and the files equal its

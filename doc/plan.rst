@@ -701,7 +701,9 @@ clock pin is no clock sink.
 
 The spares take no part in scan and are left out of every sizing, buffering and repair step. The
 floorplan check holds their count and spread. It exempts them from its scan checks by name, because
-they have no function, and it still fails on any other flop that is off its chain. Their area, about
+they have no function, and it still fails on any other flop that is off its chain. Placement and every
+later layout stage (clock trees, routing, each ECO round, fill) end with a check that no spare cell
+was resized, unfixed or untied, before the stage writes its database. Their area, about
 3,100 um2 or 0.34 point of utilization, counts in the netlist utilization that the check holds
 (RTL freeze).
 

@@ -242,6 +242,9 @@ check_placement -verbose
 # supplies
 global_connect
 
+source flow/spare_check.tcl
+puts [check_spares cts]
+
 report_stage cts
 write_db $build/cts.odb
 write_def $build/cts.def

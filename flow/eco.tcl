@@ -68,6 +68,9 @@ set violations [regexp -all {violation type} [read $handle]]
 close $handle
 check_antennas -report_file $build/${stage}_antennas.rpt
 
+source flow/spare_check.tcl
+puts [check_spares $stage]
+
 # Write the repaired design before extraction, which drops the router's patches.
 write_db $build/$stage.odb
 if {$violations} {

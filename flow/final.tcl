@@ -50,6 +50,9 @@ if {[llength $markers]} {
 }
 puts "final: [expr {[llength $markers] / 5}] markers after fill, $removed fill cells taken out"
 
+source flow/spare_check.tcl
+puts [check_spares final]
+
 # views
 write_db $build/final.odb
 write_def $build/final.def

@@ -48,6 +48,9 @@ set violations [regexp -all {violation type} [read $handle]]
 close $handle
 check_antennas -report_file $build/route_antennas.rpt
 
+source flow/spare_check.tcl
+puts [check_spares route]
+
 # Write the routed design before extraction, which drops the router's patches. A route with
 # violations is kept for a look, under another name, so that make does not take it.
 write_db $build/route.odb

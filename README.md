@@ -77,9 +77,9 @@ These are known weaknesses and checks that were not made. None of them fails a c
 - Placement stands 4.8 points above the restated netlist utilization (49.1%), inside the floorplan
   check's window of 5 points with 0.2 point to spare.
 - The spare flops are not marked dont_touch, because a dont_touch flop stops the tree builder; they
-  are fixed and tied. The placement stage checks that no spare cell was resized, unfixed or untied;
-  the later stages do not run that check, and it passed when run once by hand on R16's final
-  database.
+  are fixed and tied. Placement and every later layout stage (clock trees, routing, each ECO round,
+  fill) stop before writing their database if a spare cell was resized, unfixed or untied, and
+  `make check-spares-bad` shows that check stop on each of those faults.
 - The 25 MSPS `stops` run leaves out the gating checks of the 20 MSPS run (root gate, wake hold,
   commit windows), which do not depend on the rate.
 - Only the stop/restart test is held to 50,000 `clk_dsp` cycles; other runs, some of which hold two
