@@ -142,8 +142,9 @@ One setting, ``CLK_DSP_PERIOD``, chooses the period for synthesis, layout and si
 default, and 12.5 ns for the second grade. Set ``sample_rate`` in ``CONTROL`` to the rate that the
 AFE runs at, and place the loopback tone on a bin of that rate (``tone_bin`` x 1.5625 MHz at
 25 MSPS, x 1.25 MHz at 20 MSPS). ``clk_dsp`` must always run at exactly four times the ADC rate.
-The timing, power and view figures on this page come from the release run R16 on the 10 ns layout
-(equal to R15's), with the 20 MSPS grade's from the same layout (``make signoff-80``).
+The timing, power and view figures on this page come from run R17 (release 1.2.1) on the 10 ns
+layout, which repeats the figures of R16 (release 1.2), with the 20 MSPS grade's from the same layout
+(``make signoff-80``).
 
 The four clocks are asynchronous to each other. Every crossing between them is resynchronized inside
 the block, so you need no phase or frequency relation between them. Each clock has its own balanced
@@ -285,7 +286,7 @@ period and minimum pulse width. ``rst_n`` has recovery arcs against all four clo
   shift with the netlist, the SPEF and the ``scan_shift`` SDC.
 
 ``make views`` compares every port's setup, hold and clock-to-output figure of each model with the
-block's own timing of the same path at the same corner, and fails beyond 40 ps. In R16 the largest
+block's own timing of the same path at the same corner, and fails beyond 40 ps. In R17, as in R16, the largest
 difference is 35.3 ps, in the early clock-to-output of ``trim3[8]`` at the slow corner, where the
 model gives the output sooner than the layout does and so errs on the side of hold.
 
@@ -298,31 +299,39 @@ Power and IR drop
    * - Corner
      - 25 MSPS workload at 100 MHz
      - Current per rail
+     - Sign-off's 25 MSPS run
      - 20 MSPS workload at 80 MHz
      - Current per rail
    * - ss_100C_1v60
+     - 98.9 mW
+     - 61.8 mA at 1.60 V
      - 77.5 mW
-     - 48.5 mA at 1.60 V
      - 90.3 mW
      - 56.4 mA at 1.60 V
    * - tt_025C_1v80
+     - 107.1 mW
+     - 59.5 mA at 1.80 V
      - 83.0 mW
-     - 46.1 mA at 1.80 V
      - 97.3 mW
      - 54.1 mA at 1.80 V
    * - ff_n40C_1v95
+     - 113.1 mW
+     - 58.0 mA at 1.95 V
      - 87.2 mW
-     - 44.7 mA at 1.95 V
      - 102.5 mW
      - 52.5 mA at 1.95 V
 
-The 25 MSPS figures are the bench's ``+test=workload+delays +rate=25`` run, which sign-off takes for
-the 100 MHz grade, and the 20 MSPS ones its ``+test=workload`` run. Each is the average over its
-run: 1.19 ms at 25 MSPS, the delay tests included, and 0.34 ms at 20 MSPS, so the two do not compare
-as rates of the same work. Of each figure, 54 to 61 mW are the seven SRAMs: their typical view's power plus 6 mW
-per 512x32 and 4 mW per 256x32 macro, an estimate. The static drop inside the block at the slow
-corner and the 100 MHz activity is 0.071% (1.14 mV) on the worst rail, at the north-east estimator
-macro, so 2.93% of the 3% budget is left to the chip grid.
+Budget the first and fourth columns: each is the bench's workload test alone at its grade
+(``+test=workload +rate=25`` and ``+test=workload``). Sign-off takes for the 100 MHz grade the run
+``+test=workload+delays +rate=25``, which adds the delay test; its figure (third column) is the
+average over 1.19 ms of which the delay test, with much less work per microsecond, takes 0.90 ms, so it
+is lower than either workload (runs/r17_rebuild.rst gives the split). Of the sign-off runs'
+figures, 54 to 61 mW are the seven SRAMs, and 65 mW of the 25 MSPS workload's at ss: their typical
+view's power plus 6 mW per 512x32 and 4 mW per 256x32 macro, an estimate. The static drop inside the
+block at the slow corner and sign-off's 100 MHz activity is 0.071% (1.14 mV) on the worst rail, at
+the north-east estimator macro, so 2.93% of the 3% budget is left to the chip grid. At the 25 MSPS
+workload's own activity the drop is 0.086% (1.37 mV) on ``vccd1``, leaving 2.91% (R17, sign-off's
+IR check run on that workload alone).
 
 Sign-off gives the slow corner, where the specification sets power and IR drop, and ``make signoff``
 gives the other two from the same activity, the corner's cell library and parasitics

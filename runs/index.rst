@@ -299,3 +299,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 534,119 um2 of cells, 53.9% placed; 38,986 cells synthesized; mutants 29 of 30, faults 4 of 4
      - :doc:`r16_release`
+   * - R17
+     - 9f285db, release 1.2.1
+     - clean checkout, ``make signoff`` with the spare check at every layout stage: SIGNOFF PASS, R16's figures repeated; 80 MHz timing and power passed; release bars SIGNOFF PASS; power check on each 25 MSPS test alone
+     - +0.536 (80 MHz: +1.786)
+     - 0
+     - +0.131
+     - none over the real capacity
+     - 0
+     - 534,119 um2 of cells, 53.9% placed; 38,986 cells synthesized; mutants 29 of 30, faults 4 of 4; spares unchanged at every stage
+     - :doc:`r17_rebuild`

@@ -16,10 +16,10 @@ The picture is the routed block of release 1.2: the four frame buffers stand rot
 receivers' pins on the south edge, the two estimator macros and the coefficient table lie along the
 north edge, and the standard cells (red) fill the channels and the band between.
 
-Every figure below comes from run R16, one `make signoff` from a clean checkout of commit 10ddf3e
-with an empty build folder, at the 25 MSPS grade unless the row says otherwise (see
-[runs/index.rst](runs/index.rst) and the records of R16 and R15, whose figures R16 repeats). Figures
-that rest on the SRAMs' typical-only views are estimates.
+Every figure below comes from run R17, one `make signoff` from a clean checkout of commit 9f285db
+(release 1.2.1) with an empty build folder, at the 25 MSPS grade unless the row says otherwise (see
+[runs/index.rst](runs/index.rst) and the records of R17, R16 and R15: R17 repeats R16's figures, and
+R16 R15's). Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -36,10 +36,10 @@ that rest on the SRAMs' typical-only views are estimates.
 | clk_dsp reset recovery at ss, removal at ff | slack >= 0 | recovery +1.880 ns, removal +0.131 ns | own table from sign-off's reports |
 | Clock skew, slow corner | 0.6 ns clk_dsp, 0.8 ns others | 0.327 / 0.115 / 0.077 / 0.043 ns (dsp, adc, ramp, ring) | own clock report |
 | Insertion delay, slow corner | 3.5 ns clk_dsp (planned 3.1 ns), 4.0 ns others | 2.753 / 1.855 / 2.244 / 1.325 ns | own clock report |
-| Static IR drop, slow corner, 100 MHz activity | 3% per rail | 0.071%, 1.14 mV (estimate) | sign-off |
-| Power, slow corner | none | 77.5 mW on the 25 MSPS workload at 100 MHz, 90.3 mW on the 20 MSPS workload at 80 MHz (estimates) | sign-off |
+| Static IR drop, slow corner, 100 MHz activity | 3% per rail | 0.071%, 1.14 mV on sign-off's run; 0.086%, 1.37 mV on the 25 MSPS workload alone (estimates) | sign-off |
+| Power, slow corner | none | 98.9 mW on the 25 MSPS workload at 100 MHz, 90.3 mW on the 20 MSPS workload at 80 MHz; 77.5 mW on sign-off's 25 MSPS run, which adds the delay test (estimates) | sign-off, power check on each run |
 | Standard-cell utilization | 45% at the first freeze; this netlist 49.1% in that outline, spares counted | 53.9% placed, 56.4% final | own scripts |
-| Spare cells | about 1% of the cells, spread | 396 cells in 66 groups, every row within 133 um of one | own floorplan check |
+| Spare cells | about 1% of the cells, spread, left out of every repair | 396 cells in 66 groups, every row within 133 um of one; unchanged after placement, clock trees, routing, both ECO rounds and fill | own floorplan check, each layout stage's spare check |
 | DRC, LVS, antennas, routing | clean | clean | sign-off |
 | Stop/restart, 100 stops of each clock, four states, both rates | no lost sample, stale set or unknown output, under 50,000 cycles | 0 samples lost, 0 stale sets, 0 unknown outputs, on the RTL and the placed and final netlists; 44,169 and 46,587 clk_dsp cycles | own four-state runs |
 | Longest clk_dsp stop while samples arrive | 500 ns at both rates | 850 ns (20 MSPS) and 680 ns (25 MSPS) lose nothing at 8 phases, one ADC period more loses a sample | bench, stops |
@@ -51,11 +51,15 @@ whole layout flat.
 
 ## Status
 
-Signed off, release 1.2, at the 25 MSPS grade (`clk_dsp` 100 MHz). One `make signoff` from a clean
-checkout of commit 10ddf3e with an empty build folder (run R16) rebuilt every result, the hand-off
+Signed off, release 1.2.1, at the 25 MSPS grade (`clk_dsp` 100 MHz). One `make signoff` from a clean
+checkout of commit 9f285db with an empty build folder (run R17) rebuilt every result, the hand-off
 views included, and gave SIGNOFF PASS; the own checks passed on the same build, the 20 MSPS grade's
 timing and power on the same layout passed (`make signoff-80`), and the release bars
-(`signoff run signoff/guapore_qec.toml --release`) on that build then gave SIGNOFF PASS with nothing open, so no pending row is needed. The RTL changed for release 1.2 (plan, `RTL freeze`): a one-hot
+(`signoff run signoff/guapore_qec.toml --release`) on that build then gave SIGNOFF PASS (31 checks) with
+nothing open, so no pending row is needed. Release 1.2.1 adds to 1.2 only checks and a message: the
+spare cells' check now ends every layout stage, not placement alone, and make names a missing kit or
+flow folder. R17 gave every figure of R16, the release run of 1.2. The RTL changed for release 1.2
+(plan, `RTL freeze`): a one-hot
 read-slot register in the FIFO, prefix adders in the FFT's feedback loops, a register after FFT stage 4
 (latency 38 cycles), the twiddle multiplier's products registered, and the fit's scaling spread over
 its steps. The layout gained 396 spare cells and places the four regional reset registers at the
@@ -96,8 +100,13 @@ These are known weaknesses and checks that were not made. None of them fails a c
 - The SRAMs have typical views only. Their timing at ss and ff, their power at every corner and so the
   IR drop are estimates; their leakage at the slow corner is not characterised, and scaled as the kit's
   cells leak it would raise the drop to about 0.22% (runs/c4_slow_corner_power.rst).
-- The 25 MSPS workload's power (77.5 mW over 1.19 ms) is below the 20 MSPS workload's (90.3 mW over
-  0.34 ms); the two runs hold different tests, and the cause was not analysed.
+- Sign-off's power figure at 25 MSPS (77.5 mW at ss) is the average of its configured bench run, the
+  workload and the delay test together, and so lies below both workloads: the 25 MSPS workload alone
+  takes 98.9 mW at 100 MHz, the 20 MSPS workload 90.3 mW at 80 MHz (runs/r17_rebuild.rst). The power
+  check and the IR drop that sign-off judges rest on that run; the workload-alone figures come from
+  sign-off's power and IR checks run again on the workload alone (IR drop 0.086% there, 0.071% on
+  sign-off's run). Without the SRAM allowance and leakage the two
+  workloads differ by a factor of 1.17, not the clocks' 1.25; that was not analysed further.
 - The port's wire into the `clk_dsp` root gate takes 0.158 ns against its 0.15 ns share of the tree's
   plan; the insertion, 2.753 ns, stays inside the planned 3.1 ns.
 - Scan is checked by shifting only: there is no capture-cycle test or ATPG.
@@ -170,6 +179,7 @@ layout and sign-off step; the layout repeats exactly at a fixed count.
 
 | Release | Commit of its figures | Signed off by | What changed |
 |---|---|---|---|
+| 1.2.1 | 9f285db | R17: `make signoff` from a clean checkout, SIGNOFF PASS at 100 MHz with the 80 MHz grade timed on the same layout, and the release bars passed on its build | the spare cells' check at the end of every layout stage, with its bad input; a plain message for a missing kit or flow folder; R16's figures repeated |
 | 1.2 | 10ddf3e | R16: `make signoff` from a clean checkout, SIGNOFF PASS at 100 MHz with the 80 MHz grade timed on the same layout, and the release bars passed on its build | signed off at 25 MSPS (`clk_dsp` 100 MHz): one-hot FIFO read slot, prefix adders in the FFT loops, FFT output and twiddle product registers, the fit's scaling over its steps, spare cells, regional reset registers in their regions |
 | 1.1 | 13d143e (RTL 95d1201) | R14: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | the 25 MSPS setting, a 20-word FIFO, the ADC path's DC removal; signed off at 80 MHz |
 | 1.0 | cafd330 (RTL 78a6e5e) | R12: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | first release |
