@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 
 include Makefile.flow
 include Makefile.sim
+include Makefile.eco
 
 .PHONY: all model-test cases unit bench function-ci own-checks
 
