@@ -409,3 +409,74 @@ The review found the rest of the plan sound at 10 ns:
 - Moving the four regional reset registers to the centroids of their flops changes no logic. It
   shortens the longest reset wire of regions 0, 1 and 3; region 2's flops spread over half the die, so
   its longest wire stays about as long (runs B3 and B4).
+
+ECO review
+----------
+
+Release 1.3 adds ``STATUS[18:16]`` and a new ``ID`` as a metal-only revision of release 1.2's layout
+(plan, `RTL freeze`). The change, its polling procedure and the way the revision is built on the
+frozen design were reviewed by the same rules. The cases E1 to E5 are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - With the bit taken from the crossing's whole handshake (busy), polling hangs or ends early. A
+       ``clk_dsp`` stop request closes the root gate, so a word written during the stop is never
+       taken and the poll never ends, and a domain held in soft reset captures nothing. After
+       ``SOFT_RESET[1]`` is written to 1 and then 0, the bit reads 0 for about 8 ``clk_ring`` cycles
+       before the reset reaches the domain and the resend is owed.
+     - The interface states the whole polling procedure and which domains are polled, and that
+       after a soft reset the bits are read only once the domain's ready bit (``STATUS[2:0]``) has
+       shown the reset.
+     - the patched bench: polls during a ``clk_dsp`` stop request, a soft reset and every cycle after
+       its release
+   * - E2
+     - serious
+     - With ``clk_ramp`` in standby the CPU writes the eight ``PROFILE`` registers. The first write
+       starts a transfer and the other seven wait behind the open handshake. A busy bit reads 1 both
+       when the newest word is sent and waits for the clock and when it is not yet sent, so software
+       cannot tell when ``clk_ring`` may stop.
+     - The bit means that the newest value is not yet sent: it differs from the held word, or a
+       resend is owed. All three bits must read 0 before ``clk_ring`` stops, and a stopped domain with
+       an older word in flight keeps its bit at 1 until its clock runs.
+     - the patched bench: eight ``PROFILE`` writes with ``clk_ramp`` stopped, ``clk_ring`` stopped as
+       soon as the bits allow, every profile's length checked after ``clk_ramp`` restarts
+   * - E3
+     - serious
+     - A tapped net whose wiring in release 1.2 uses via3 or met4 gains a pin, so the ECO's router
+       removes and reroutes the whole net. Its met4 shapes go and the check of the frozen layers
+       fails. Refilling adds or removes fill cells, which the base-layer check counts.
+     - Tap only nets wired on met3 and below, found by query and recorded, or an equivalent net
+       nearer the spare. Add or remove no fill.
+     - the ECO record's list of tapped nets and their layers; the revision's ``[frozen]`` check, with
+       ``base_layers`` and the upper layers held
+   * - E4
+     - serious
+     - With the 1.3 RTL in ``rtl/`` and release 1.2 rebuilt from a reverse patch, the frozen design's
+       sign-off checks the 1.3 RTL and bench against the 1.2 layout, and its RTL, equivalence and
+       gate-level bench checks fail on ``ID``. Editing a flow script reruns the 1.2 flow.
+     - ``rtl/``, ``tb/``, ``constraints/`` and ``flow/`` stay at release 1.2.1. The change is a forward
+       patch in ``eco/``, beside the ECO script and the spare allowance, and the revision has its own
+       sign-off configuration with the same limits.
+     - ``make signoff`` passing both configurations; the lock check with the held bench
+   * - E5
+     - serious
+     - A GDS checksum can never show the rebuilt base equal to release 1.2, because the GDS writer
+       stores the time.
+     - A checksum of the DEF and a layer-by-layer XOR of the GDS.
+     - the base-equality step of ``make signoff``, with a changed base as its bad input, on which it
+       fails
+
+The review found the rest of the change sound. The bits depend on ``clk_ring`` registers alone and
+are read through the ring's output register, so no crossing is added, and a refused or unchanged write
+leaves them as they are. The logic fits the spare cells' types and adds no flop, every new path is on
+``clk_ring``, whose worst setup slack is +9.84 ns, and the abstract stays equal because its
+obstructions cover whole layers.

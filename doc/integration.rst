@@ -56,6 +56,21 @@ with the kit's maximum, nominal and minimum rule files for ss, tt and ff, with t
 resistances at every corner. These are the rules of the sign-off run, and the files equal its
 parasitics.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only revision of release 1.2. Every cell of release 1.2 keeps its master,
+place and orientation, the fill is untouched, and the new logic (``STATUS[18:16]`` and the new
+``ID``) is built from spare cells, so no register and no scan flop is added and the clock trees and
+scan chains stay as they were. The outline, the pins and the supply straps do not move, and the
+abstract stays the same because its obstructions cover whole layers.
+
+Against release 1.2 the masks that change are met1, met2 and met3 and the vias between them (via
+and via2). The router reaches a cell's pins on li1 through mcon, so the new connections to the spare
+cells' pins can change mcon, and li1 where a wire is drawn on it. The layer-by-layer comparison of the
+two GDS files gives the exact list. Via3, met4, via4 and met5 and every base layer are those of
+release 1.2.
+
 Placing the block
 -----------------
 
@@ -169,9 +184,19 @@ first:
 A stop of ``clk_dsp`` of up to 500 ns while samples arrive loses nothing, at either rate, and the
 20-word FIFO leaves room up to 830 ns at 20 MSPS and 660 ns at 25 MSPS. Longer stops overflow the
 FIFO, and the chirp is dropped and counted. While ``clk_ramp`` or ``clk_ring`` is stopped, a word that
-``clk_dsp`` has sent to it waits and is delivered when the clock restarts. The ring clock must run for
-16 cycles after the last configuration write, or a domain can keep the value before. ``clk_ring``
-itself has no stop request, because every access to the block goes through it.
+``clk_dsp`` has sent to it waits and is delivered when the clock restarts. ``clk_ring`` itself has no
+stop request, because every access to the block goes through it.
+
+Stopping ``clk_ring``. Before you stop ``clk_ring`` on release 1.3, read ``STATUS`` until bits 18 to
+16 (configuration not yet sent to ``clk_dsp``, ``clk_adc`` and ``clk_ramp``) are all 0. Each domain
+then takes the newest configuration when its clock next runs. A bit that stays 1 means that an older
+word waits for its domain, which cannot take it because its clock is stopped, ``clk_dsp`` is held by
+its stop request or the domain is held in soft reset. Let that domain run and read again. After a
+soft reset, read the bits only once the domain's ready bit (``STATUS[2:0]``) has fallen and risen
+again. The interface gives the whole procedure and every case (:doc:`interface`, `Configuration in
+the domains`). ``ID`` tells the dies apart: it reads 0x51EC0103 on release 1.3 and 0x51EC0100 on
+releases 1.0 to 1.2. Bits 18 to 16 read 0 on the older dies, which keep to the 16-cycle rule that the
+interface gives for them.
 
 Resets
 ------

@@ -227,8 +227,8 @@ nothing and set the error bit.
    * - 0x000
      - ``ID``
      - RO
-     - 0x51EC0100
-     - block identifier and version
+     - 0x51EC0103
+     - block identifier and version (see below)
    * - 0x001
      - ``CONTROL``
      - RW
@@ -254,7 +254,8 @@ nothing and set the error bit.
      - RO
      - 
      - [2:0] domain out of reset (clk_dsp, clk_adc, clk_ramp), [6:4] stop acknowledged,
-       [8] fetch open, [9] fetch ready, [10] fetch error, [14:12] late answer outstanding
+       [8] fetch open, [9] fetch ready, [10] fetch error, [14:12] late answer outstanding,
+       [18:16] configuration not yet sent (clk_dsp, clk_adc, clk_ramp; release 1.3 on)
    * - 0x006
      - ``FETCH_ADDRESS``
      - RW
@@ -320,6 +321,21 @@ nothing and set the error bit.
      - 0
      - ADC rate: 0 for 20 MSPS, 1 for 25 MSPS; set it to the rate that the AFE runs at
 
+``ID`` tells the releases apart. Read it before you rely on a field that a release added.
+
+.. list-table:: ID by release
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - ``STATUS[18:16]``
+   * - 1.0 to 1.2 (1.2.1 included)
+     - 0x51EC0100
+     - read 0
+   * - 1.3
+     - 0x51EC0103
+     - configuration not yet sent
+
 A write to ``CONTROL`` with ``tone_bin`` outside 1 to FFT_POINTS/2 - 1 or ``average_chirps`` outside 8
 to 16 is refused. ``adc_delay`` is the number of ``clk_ramp`` cycles from the chirp-start edge to the
 first ADC sample of the chirp, including the analog path from the trim code to the sample; the fit
@@ -341,12 +357,108 @@ and open the new rounds. So change the measurement fields (``tone_bin``, ``avera
 chirps binned stops rising); a round under way when one of them changes gives an undefined result,
 though never a fault.
 
-Configuration reaches each clock domain through a held copy that crosses when its handshake is idle,
-so the newest value always arrives, within a few cycles of the slower clock, provided ``clk_ring`` keeps
-running for 16 cycles after the last write; stop it earlier and a domain can keep the value before. While a domain's clock is
-stopped its copy waits. A soft reset of a domain clears its copy, which is sent again: from the edge at
-which the domain's reset ends, the copy holds the newest value within 8 cycles of the slower of
-``clk_ring`` and the domain's clock, as long as both run.
+Configuration in the domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock domain works from its own copy of the configuration fields that it uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Domain
+     - ``STATUS``
+     - Fields
+   * - clk_dsp
+     - bit 16
+     - ``measure_enable``, ``gate_enable``, ``tone_bin``, ``average_chirps``, ``loop_shift`` and
+       ``sample_rate`` of ``CONTROL``, ``TRIM_GAIN``, ``adc_delay`` of every profile
+   * - clk_adc
+     - bit 17
+     - ``dc_enable`` and ``dc_shift`` of ``CONTROL``
+   * - clk_ramp
+     - bit 18
+     - ``ramp_enable`` of ``CONTROL``, ``ramp_length`` of every profile
+
+The fields of a domain cross as one word through a held register with a toggling request and
+acknowledge. When no transfer is open, the held register is loaded with the newest value at the next
+``clk_ring`` edge, and the domain takes it a few edges of its own clock later. Once loaded, the word
+reaches the domain whenever its clock next runs, whether ``clk_ring`` runs or not. A change that comes
+while a transfer is open waits until the domain has taken the word in flight and its acknowledge has
+come back on ``clk_ring``, so it needs both clocks to run. A soft reset of a domain clears its copy,
+and the ring then sends the newest value again. From the edge at which the domain's reset ends, its
+copy holds the newest value within 8 cycles of the slower of ``clk_ring`` and the domain's clock, as
+long as both run.
+
+``STATUS[16]``, ``[17]`` and ``[18]`` read 1 while the newest value of that domain's fields has not
+been loaded into the held register. That is the case while the fields differ from the held word, and
+while a resend is owed after ``rst_n`` or after a reset of the domain. A bit that reads 0 therefore
+means that the domain will take the newest value the next time its clock runs. The bits are kept on
+``clk_ring`` and read like any other ``STATUS`` field.
+
+.. list-table:: Events and the configuration bits
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Event
+     - ``STATUS[18:16]``
+   * - a write that changes a field of the domain
+     - The domain's bit is 1 from the ``clk_ring`` edge that takes the payload. With no transfer open
+       the word is loaded at the next edge and the bit is 0 again, so no later read sees it.
+   * - a write that changes a field while the domain's previous word is in flight
+     - The bit stays 1 until the domain has taken the word in flight. It falls at the third
+       ``clk_ring`` edge after that capture (two through the acknowledge's synchronizer, one to load
+       the held register).
+   * - a write that leaves the domain's fields as they are, a ``CONTROL`` write refused for its
+       value, a write to a read-only or unmapped address
+     - No bit changes. A ``CONTROL`` or ``PROFILE`` write sets only the bits of the domains whose
+       fields it changes.
+   * - a write that returns the fields to the value in the held register
+     - The bit falls at once, unless a resend is owed.
+   * - ``rst_n``
+     - All three bits are 1 until each domain, out of reset, has taken its first word and the
+       acknowledge has come back on ``clk_ring``.
+   * - a ``SOFT_RESET`` bit
+     - The domain's bit rises within two ``clk_ring`` edges after the domain's ready bit (``STATUS[2:0]``)
+       falls, and stays 1 until the domain, out of reset, has taken the word sent again. It never falls
+       before the ready bit has risen again.
+   * - ``STOP_REQUEST[0]`` while it holds the ``clk_dsp`` root gate closed
+     - ``clk_dsp`` takes no word. A change that finds no transfer open is loaded and its bit falls,
+       and a further change keeps bit 16 at 1 until the request is cleared.
+   * - ``STOP_REQUEST[1]`` or ``[2]``
+     - No effect. The domain goes on taking words while its clock runs.
+   * - the domain's clock stopped
+     - As under a stop request. The bit falls once the clock has run and the domain has taken the word
+       in flight.
+
+Stopping ``clk_ring``. On release 1.3, read ``STATUS`` until bits 18 to 16 are all 0, and then stop
+``clk_ring``. Every domain then takes the newest configuration at its next clock edges. Make no
+configuration write between that read and the stop, or poll again after it. While every domain's
+clock runs, the bits fall within a few cycles of the slower clock.
+
+A bit that stays 1 belongs to a domain that has an older word in flight and cannot take it, because
+its clock is stopped, ``clk_dsp`` is held by its stop request, or the domain is held in soft reset. The
+new word waits behind the open handshake until that domain captures. Let the domain run (restart its
+clock, clear ``STOP_REQUEST[0]`` or the ``SOFT_RESET`` bit), keep ``clk_ring`` running, and poll
+again. With ``clk_ramp`` in standby, for example, the first ``PROFILE`` write is loaded at once and
+the other seven wait for ``clk_ramp``, so bit 18 stays 1 until ``clk_ramp`` runs.
+
+After a soft reset the bits are not valid until the reset has reached the domain, which happens a few
+``clk_ring`` cycles after the ``SOFT_RESET`` write. Before that the domain's bit can read 0 although a
+resend will be owed. Reset a domain in this order:
+
+1. Set its ``SOFT_RESET`` bit.
+2. Read ``STATUS`` until the domain's ready bit is 0. With the domain's clock stopped this waits for
+   the clock.
+3. Clear the ``SOFT_RESET`` bit.
+4. Read ``STATUS`` until the ready bit is 1, and only then poll bits 18 to 16.
+
+Releases 1.0 to 1.2. Bits 18 to 16 read 0 on these dies, so check ``ID`` first. On them, keep
+``clk_ring`` running for 16 cycles after the last configuration write while every domain's clock
+runs, no stop request holds ``clk_dsp`` and no soft reset is in force. If a write found a domain
+stopped, held by its stop request or in soft reset, count the 16 cycles from the moment its clock
+runs, the request is cleared or its ready bit has risen again. Stop ``clk_ring`` earlier and a domain
+can keep the value before.
 
 Fetch windows
 ~~~~~~~~~~~~~
@@ -438,7 +550,8 @@ Soft resets
 
 A ``SOFT_RESET`` bit puts its domain into reset at that domain's next clock edges and holds it there
 until the bit is cleared; the reset then ends through the domain's synchronizer. With the clock
-stopped, the reset waits for the clock. While a domain is in reset it takes no sample, strobe, flit,
+stopped, the reset waits for the clock, and a bit that is cleared again before the clock runs resets
+nothing. While a domain is in reset it takes no sample, strobe, flit,
 configuration or crossing word.
 
 After ``rst_n`` rises, each domain's reset ends at the second rising edge of its clock, and the third

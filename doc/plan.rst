@@ -821,6 +821,45 @@ the flow's settings holds that figure. B4's placement stands 4.8 points above it
 check's window of 5 points, the taps (1.7 points) and the repair's buffers making the difference.
 The outline stays.
 
+Release 1.3
+^^^^^^^^^^^
+
+Release 1.3 lets software see when ``clk_ring`` may stop. Release 1.2 asked for 16 ``clk_ring``
+cycles after the last configuration write (case N13 of the design review). That count holds only
+while every domain's clock runs. With ``clk_adc`` stopped between frames or ``clk_ramp`` in standby, a
+second write to the same domain waits behind the first transfer until that clock runs again, and its
+word is loaded into the crossing only after the acknowledge has come back on ``clk_ring``, so no
+fixed count of cycles covers it. The release adds two things and nothing else:
+
+- ``STATUS[16]``, ``[17]`` and ``[18]`` read the pending state of the configuration crossings of
+  ``clk_dsp``, ``clk_adc`` and ``clk_ramp`` (``u_xfer_dsp_config``, ``u_xfer_adc_config`` and
+  ``u_xfer_ramp_config``). ``qec_xfer`` gets the output ``src_pending = dirty | resend_q``, which is 1
+  while the source value differs from the held word or a resend is owed after a reset of either side.
+  Once it is 0, the domain takes the newest value when its clock next runs.
+- ``ID`` reads 0x51EC0103, so that software can tell the revised die from releases 1.0 to 1.2
+  (0x51EC0100).
+
+The interface gives the polling procedure that replaces the 16-cycle rule, and the design review's
+`ECO review` its cases E1 to E5. The bits come from ``clk_ring`` registers that release 1.2 already
+has and are read through the ring segment's output register, so the change adds no register and no
+crossing. The new logic is two address decodes (``ID`` and ``STATUS``) and a few ORs into that
+register's input, all on ``clk_ring``.
+
+The change is made in metal on release 1.2's layout. Every cell
+keeps its master, place and orientation, the fill is untouched, and the logic is built from the 396
+spare cells (NAND2, NOR2, MUX2, inverter, buffer). Only met3 and the layers below it change, and via3,
+met4, via4 and met5 stay as in release 1.2. The clock trees and the scan chains stay as they are.
+
+The frozen design is kept exactly as release 1.2.1 has it. ``rtl/``, ``tb/``, ``constraints/`` and
+``flow/`` are not edited, so make rebuilds release 1.2's database, and the revision is a script that
+runs on that database. ``eco/`` holds that script with the spare cells it may use, and the RTL and
+bench change as forward patches (``eco/rtl.patch``, ``eco/tb.patch``), which ``make eco-src`` applies to
+a copy in the build folder. The revision has its own sign-off configuration,
+``signoff/guapore_qec_eco.toml``, on the patched copy, with the block's limits, a ``[frozen]`` table
+that holds the base layers and the upper metal to release 1.2, and its own targets. Putting the 1.3
+RTL into ``rtl/`` and rebuilding 1.2 from a reverse patch would leave the frozen design's sign-off
+checking the new RTL and bench against the old layout (case E4).
+
 Budgets
 -------
 

@@ -129,3 +129,27 @@ fails = "bench:run/test=resets"
 patch = "tests/faults/ramp_commit_window_removed.patch"
 build = "make eco-src"
 fails = "bench:run/test=stoprestart"
+
+# metal-only revision
+# The ECO starts from release 1.2's final layout and connects spare cells: every cell keeps its
+# master, place and orientation, the fill stays, and no wire or via from via3 up changes.
+[frozen]
+start = "$base/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["via3", "met4", "via4", "met5"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
