@@ -15,6 +15,11 @@ RESET_PROFILE = 0x03200064
 RAMP_CLOCK_HZ = 50_000_000
 SAMPLE_RATES_HZ = (20_000_000, 25_000_000)
 
+# ID of each release; 1.3 is the first whose STATUS has the configuration bits
+RELEASE_IDS = {"1.0": 0x51EC0100, "1.1": 0x51EC0100, "1.2": 0x51EC0100, "1.3": 0x51EC0103}
+LATEST_RELEASE = "1.3"
+STATUS_PENDING_SHIFT = 16
+
 
 # Integer arithmetic
 
@@ -117,6 +122,118 @@ class Profile:
     @staticmethod
     def pack(adc_delay, ramp_length):
         return (ramp_length & 0xFFF) << 16 | (adc_delay & 0xFFF)
+
+
+def id_value(release=LATEST_RELEASE):
+    return RELEASE_IDS[release]
+
+
+def has_pending_bits(release):
+    return tuple(int(part) for part in release.split(".")) >= (1, 3)
+
+
+# configuration word of each clock domain: clk_dsp, clk_adc, clk_ramp
+def domain_words(control_word, trim_gain, profiles):
+    control = Control(control_word)
+    dsp = (control.measure_enable, control.gate_enable, control.tone_bin, control.average_chirps,
+           control.loop_shift, control.sample_rate, trim_gain & 0xFFFF,
+           tuple(profile.adc_delay for profile in profiles))
+    adc = (control.dc_enable, control.dc_shift)
+    ramp = (control.ramp_enable, tuple(profile.ramp_length for profile in profiles))
+    return dsp, adc, ramp
+
+
+# Configuration crossing, clk_ring to one domain, counted in whole handshakes
+#
+# The source loads the held word and opens a transfer only while no transfer is open. The synchronizers
+# are left out: a capture closes the transfer for the next clk_ring edge. After rst_n, and after a
+# reset of the domain, the word is sent again until the domain reports a capture since its reset.
+
+class ConfigCrossing:
+    def __init__(self, value):
+        self.value = value
+        self.held = None
+        self.open = False
+        self.resend = True
+        self.ready = False
+        self.in_reset = False
+        self.copy = None
+
+    def write(self, value):
+        self.value = value
+
+    @property
+    def dirty(self):
+        return self.value != self.held
+
+    # newest value not yet loaded into the held word: STATUS[18:16] from release 1.3
+    @property
+    def pending(self):
+        return self.dirty or self.resend
+
+    @property
+    def busy(self):
+        return self.open or self.pending
+
+    def ring_edge(self):
+        if not self.open and self.pending:
+            self.held = self.value
+            self.open = True
+            self.resend = not self.ready
+        elif not self.ready:
+            self.resend = True
+
+    # an edge of the domain's clock, gated or not
+    def domain_edge(self):
+        if self.open and not self.in_reset:
+            self.copy = self.held
+            self.open = False
+            self.ready = True
+
+    def domain_reset(self, active):
+        self.in_reset = active
+        if active:
+            self.ready = False
+            self.copy = None
+
+
+class ConfigCrossings:
+    def __init__(self, control=RESET_CONTROL, trim_gain=RESET_TRIM_GAIN, profiles=None):
+        self.control = control
+        self.trim_gain = trim_gain
+        self.profiles = list(profiles) if profiles else [Profile(RESET_PROFILE) for _ in range(PROFILES)]
+        self.domains = [ConfigCrossing(word) for word in self.words()]
+
+    def words(self):
+        return domain_words(self.control, self.trim_gain, self.profiles)
+
+    def configure(self, control=None, trim_gain=None, profile=None, profile_word=None):
+        if control is not None:
+            if not Control(control).valid(16):
+                return False
+            self.control = control & 0x1FFFFF
+        if trim_gain is not None:
+            self.trim_gain = trim_gain & 0xFFFF
+        if profile is not None:
+            self.profiles[profile] = Profile(profile_word & 0x0FFF0FFF)
+        for crossing, word in zip(self.domains, self.words()):
+            crossing.write(word)
+        return True
+
+    def ring_edge(self):
+        for crossing in self.domains:
+            crossing.ring_edge()
+
+    # clocks: the domains whose clock runs in this step
+    def domain_edge(self, clocks=(0, 1, 2)):
+        for domain in clocks:
+            self.domains[domain].domain_edge()
+
+    def status_bits(self, release=LATEST_RELEASE):
+        if not has_pending_bits(release):
+            return 0
+        return sum(int(crossing.pending) << (STATUS_PENDING_SHIFT + domain)
+                   for domain, crossing in enumerate(self.domains))
 
 
 # Sample rate
@@ -458,8 +575,10 @@ def chirp_announcements(edges):
 # Whole block
 
 class Block:
-    def __init__(self, points=16):
+    def __init__(self, points=16, release=LATEST_RELEASE):
         self.points = points
+        self.release = release
+        self.id_value = id_value(release)
         self.segments = SAMPLES_PER_CHIRP // points
         self.filters = [DcRemoval() for _ in range(CHANNELS)]
         self.averager = Averager(points)

@@ -540,3 +540,161 @@ def test_old_mapping_converges_slowly(monkeypatch):
     drifting = loop_errors(4, drift_deg=0.1)
     print("under drift, old mapping: " + " ".join(f"{error:.2f}" for error in drifting))
     assert not converged(drifting, TRIM_TOLERANCE)
+
+
+# Release ID and configuration bits
+
+def test_id_by_release():
+    assert qm.id_value("1.0") == qm.id_value("1.1") == qm.id_value("1.2") == 0x51EC0100
+    assert qm.id_value("1.3") == 0x51EC0103
+    assert qm.Block().id_value == 0x51EC0103
+    assert qm.Block(release="1.2").id_value == 0x51EC0100
+
+
+def settle(crossings, clocks=(0, 1, 2), steps=4):
+    for _ in range(steps):
+        crossings.ring_edge()
+        crossings.domain_edge(clocks)
+
+
+def pending_bits(crossings):
+    return crossings.status_bits() >> qm.STATUS_PENDING_SHIFT
+
+
+def test_domain_words_follow_their_fields():
+    base = qm.ConfigCrossings()
+    before = base.words()
+
+    # name the domains each write changes
+    def changed(**write):
+        crossings = qm.ConfigCrossings()
+        assert crossings.configure(**write)
+        return [a != b for a, b in zip(before, crossings.words())]
+
+    assert changed(control=qm.RESET_CONTROL ^ 0x10) == [False, True, False]
+    assert changed(control=qm.RESET_CONTROL ^ 0x4) == [False, False, True]
+    assert changed(control=qm.RESET_CONTROL ^ 0x1) == [True, False, False]
+    assert changed(trim_gain=2000) == [True, False, False]
+    assert changed(profile=5, profile_word=qm.Profile.pack(40, 300)) == [True, False, True]
+    assert changed(profile=5, profile_word=qm.RESET_PROFILE) == [False, False, False]
+
+
+def test_pending_after_reset_until_first_capture():
+    crossings = qm.ConfigCrossings()
+    assert pending_bits(crossings) == 0b111
+    crossings.ring_edge()
+    assert pending_bits(crossings) == 0b111
+    crossings.domain_edge()
+    crossings.ring_edge()
+    assert pending_bits(crossings) == 0
+    assert [c.copy for c in crossings.domains] == list(crossings.words())
+
+
+def test_first_write_to_stopped_domain_is_sent_at_once():
+    crossings = qm.ConfigCrossings()
+    settle(crossings)
+
+    # clk_ramp stopped: the first write loads the held word, the second waits behind it
+    crossings.configure(profile=2, profile_word=qm.Profile.pack(100, 400))
+    settle(crossings, clocks=(0, 1))
+    assert pending_bits(crossings) == 0
+    assert crossings.domains[2].busy
+    crossings.configure(profile=2, profile_word=qm.Profile.pack(100, 500))
+    settle(crossings, clocks=(0, 1))
+    assert pending_bits(crossings) == 0b100
+
+    # clk_ramp runs: the first word arrives, then the newest is sent
+    crossings.domain_edge((2,))
+    assert crossings.domains[2].copy[1][2] == 400
+    crossings.ring_edge()
+    assert pending_bits(crossings) == 0
+    crossings.domain_edge((2,))
+    assert crossings.domains[2].copy == crossings.words()[2]
+
+
+def test_eight_profiles_in_standby():
+    crossings = qm.ConfigCrossings()
+    settle(crossings)
+    for profile in range(qm.PROFILES):
+        crossings.configure(profile=profile, profile_word=qm.Profile.pack(20 + 9 * profile, 600 + 17 * profile))
+        settle(crossings, clocks=(0, 1), steps=1)
+        assert pending_bits(crossings) == (0 if profile == 0 else 0b100)
+
+    # run clk_ramp until the bit falls, then stop clk_ring and let clk_ramp alone run
+    polls = 0
+    while pending_bits(crossings):
+        crossings.domain_edge((2,))
+        crossings.ring_edge()
+        polls += 1
+        assert polls < 4
+    for _ in range(3):
+        crossings.domain_edge((2,))
+    assert crossings.domains[2].copy[1] == tuple(600 + 17 * p for p in range(qm.PROFILES))
+
+
+def test_unchanged_refused_and_restored_writes():
+    crossings = qm.ConfigCrossings()
+    settle(crossings)
+    first = qm.Profile.pack(30, 300)
+    second = qm.Profile.pack(31, 301)
+    crossings.configure(profile=4, profile_word=first)
+    crossings.ring_edge()
+    crossings.configure(profile=4, profile_word=second)
+    crossings.ring_edge()
+    assert pending_bits(crossings) == 0b101
+
+    # nothing new: a refused write and the same value
+    assert not crossings.configure(control=qm.Control.pack(tone_bin=0))
+    crossings.configure(profile=4, profile_word=second)
+    crossings.ring_edge()
+    assert pending_bits(crossings) == 0b101
+
+    # the held word written back leaves nothing to send
+    crossings.configure(profile=4, profile_word=first)
+    crossings.ring_edge()
+    assert pending_bits(crossings) == 0
+
+
+def test_soft_reset_owes_a_resend():
+    crossings = qm.ConfigCrossings()
+    settle(crossings)
+    adc = crossings.domains[1]
+    adc.domain_reset(True)
+    crossings.ring_edge()
+    assert pending_bits(crossings) == 0b010
+
+    # the domain captures nothing in reset, whatever is written
+    crossings.configure(control=qm.RESET_CONTROL ^ 0x10)
+    settle(crossings)
+    assert pending_bits(crossings) == 0b010
+    assert adc.copy is None
+
+    # released, it takes the newest word and the bit falls
+    adc.domain_reset(False)
+    settle(crossings, steps=2)
+    assert pending_bits(crossings) == 0
+    assert adc.copy == crossings.words()[1]
+
+
+def test_pending_is_not_busy_under_a_stop_request():
+    crossings = qm.ConfigCrossings()
+    settle(crossings)
+
+    # the root gate stays closed: the clk_dsp copy never runs, one write still clears its bit
+    crossings.configure(trim_gain=1200)
+    settle(crossings, clocks=(1, 2), steps=8)
+    assert pending_bits(crossings) == 0
+    assert crossings.domains[0].busy
+    crossings.configure(trim_gain=1300)
+    settle(crossings, clocks=(1, 2), steps=8)
+    assert pending_bits(crossings) == 0b001
+    settle(crossings)
+    assert pending_bits(crossings) == 0
+    assert crossings.domains[0].copy == crossings.words()[0]
+
+
+def test_releases_before_1_3_read_no_bits():
+    crossings = qm.ConfigCrossings()
+    assert crossings.status_bits("1.3") == 0b111 << qm.STATUS_PENDING_SHIFT
+    assert crossings.status_bits("1.2") == 0
+    assert crossings.status_bits("1.0") == 0

@@ -153,3 +153,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# STATUS[18:16] taken from each crossing's busy state, planted in the revision's RTL patch
+[[fault]]
+patch = "tests/faults/eco_pending_from_busy.patch"
+build = "make eco-src"
+fails = "bench:run/test=ring+review"
