@@ -65,7 +65,7 @@ module qec_eco_patch (
   sky130_fd_sc_hd__inv_2 u_ramp_pending (.A(ramp_settled), .Y(ramp_pending));
 
   // STATUS[16]: the NAND input is held at 0 on a status read while the dsp crossing is pending,
-  // by gates beside the buffer that drives it
+  // by a NAND2 and an inverter
   sky130_fd_sc_hd__nand2_2 u_out_data_term16_held_n (.A(out_data_term16), .B(dsp_read_pending_n), .Y(out_data_term16_held_n));
   sky130_fd_sc_hd__inv_2 u_out_data_term16_gated (.A(out_data_term16_held_n), .Y(out_data_term16_gated));
 
