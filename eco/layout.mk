@@ -10,7 +10,7 @@ ECO_LAYOUT = BASE_DIR=$(BASE_DIR) ECO_BUILD=$(ECO_BUILD) ECO_PATCH=$(ECO_PATCH) 
   ECO_DRIVE=$(ECO_BUILD)/spare_drive.tsv \
   ECO_MACRO_LEFS="$(ECO_MACRO_LEFS)" MACRO_LEFS="$(ECO_MACRO_LEFS)" MACRO_LIBS="$(ECO_MACRO_LIBS)" $(LAYOUT)
 
-.PHONY: eco-layout eco-taps eco-taps-bad eco-timing eco-spares eco-spares-bad eco-layers eco-layers-bad eco-opens eco-opens-bad
+.PHONY: eco-layout eco-masks eco-taps eco-taps-bad eco-timing eco-spares eco-spares-bad eco-layers eco-layers-bad eco-opens eco-opens-bad
 
 eco-layout: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v $(ECO_BUILD)/final.gds
 
@@ -156,3 +156,16 @@ eco-opens-bad: $(ECO_BUILD)/final.def
 	@grep -q "is not reached\|falls into" $(ECO_BUILD)/opens_bad.txt || (echo "eco-opens-bad: no open reported"; exit 1)
 	@grep "is not reached\|falls into" $(ECO_BUILD)/opens_bad.txt | head -3
 	@echo "eco-opens-bad: the check stopped on the bad DEF, as it must"
+
+# masks that change against release 1.2: the revision's GDS against the base's, layer by layer
+# The comparison is the base-equality step's; here it must find exactly the six layers of the patch.
+ECO_MASKS := 67/44 68/20 68/44 69/20 69/44 70/20
+
+eco-masks: $(ECO_BUILD)/final.gds $(BASE_DIR)/final.gds eco/base_check.py
+	python3 eco/base_check.py --def $(ECO_BUILD)/final.def --gds $(ECO_BUILD)/final.gds \
+	  --reference eco/base_reference.txt --reference-gds $(BASE_DIR)/final.gds --threads $(THREADS) \
+	  > $(ECO_BUILD)/masks.txt; test $$? -eq 1
+	@grep "FAIL: layer" $(ECO_BUILD)/masks.txt | sed 's/.*layer \([0-9/]*\) differs.*/\1/' | sort > $(ECO_BUILD)/masks_changed.txt
+	@echo $(ECO_MASKS) | tr ' ' '\n' | sort | diff - $(ECO_BUILD)/masks_changed.txt \
+	  || (echo "eco-masks: the changed layers are not the patch's six"; false)
+	@echo "eco-masks: only mcon, met1, via, met2, via2 and met3 differ from release 1.2 ($$(grep -c 'layer .*: 0 differences' $(ECO_BUILD)/masks.txt) layers equal)"
