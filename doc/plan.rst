@@ -849,6 +849,11 @@ The change is made in metal on release 1.2's layout. Every cell
 keeps its master, place and orientation, the fill is untouched, and the logic is built from the 396
 spare cells (NAND2, NOR2, MUX2, inverter, buffer). Only met3 and the layers below it change, and via3,
 met4, via4 and met5 stay as in release 1.2. The clock trees and the scan chains stay as they are.
+In the 1.2 netlist the two decodes already exist and are tapped. The D nets of bits 16 and 17 come
+from weak NAND4 gates that can drive no further wire, so for those bits the patch forces the NAND4's
+input that arrives through a buffer, which on a status read is 1, to the crossing's settled state;
+bit 18 and bits 1 and 0 get a MUX2 at the register's D. Run record E1 gives the 17 gates, the taps
+and their proofs, and the eight attempts that led there.
 
 The frozen design is kept exactly as release 1.2.1 has it. ``rtl/``, ``tb/``, ``constraints/`` and
 ``flow/`` are not edited, so make rebuilds release 1.2's database, and the revision is a script that

@@ -309,3 +309,23 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 534,119 um2 of cells, 53.9% placed; 38,986 cells synthesized; mutants 29 of 30, faults 4 of 4; spares unchanged at every stage
      - :doc:`r17_rebuild`
+   * - E1
+     - b6dcb4b
+     - release 1.3's ECO on release 1.2's final layout, attempts A1 to A8: the last with 0 pins over a limit, 0 routing and antenna violations, equivalence passed
+     - +8.42 through the patch (ring)
+     - 
+     - +0.498 through the patch
+     - 
+     - 0
+     - 17 of 396 spares; 0 cells added, removed, resized or moved
+     - :doc:`e1_eco_layout`
+   * - R18
+     - e66c23e, release 1.3 (own checks completed at 9c84e5b)
+     - clean checkout, ``make signoff`` with both configurations: release 1.2 rebuilt equal to 9f285db (DEF checksum, 51 GDS layers) and SIGNOFF PASS with R17's figures; release 1.3 on the ECO's layout SIGNOFF PASS, 80 MHz timing and power passed, own checks passed after three make-file fixes; release bars on its build
+     - +0.536 (80 MHz: +1.786)
+     - 0
+     - +0.132
+     - none over the real capacity
+     - 0
+     - 17 of 396 spares used; 0 cells added, removed, resized or moved; 59 nets rerouted; mutants 30 of 30, faults 5 of 5
+     - :doc:`r18_release`

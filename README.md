@@ -8,7 +8,11 @@ averages the errors over 8 to 16 chirps per chirp profile, fits a quadratic in t
 one flat block, `guapore_qec`, on sky130hd with seven SRAM macros and four asynchronous clocks that may
 stop at any phase. The die is 2,194.20 um x 1,376.32 um. Release 1.2 is signed off at the
 transceiver's 25 MSPS speed grade, with `clk_dsp` at 100 MHz and `clk_adc` at 25 MHz, and the same
-layout is timed at the 20 MSPS grade (80 and 20 MHz).
+layout is timed at the 20 MSPS grade (80 and 20 MHz). Release 1.3 is a metal-only revision of that
+layout: `STATUS[18:16]` show whether each clock domain's newest configuration is still to be sent,
+so that software can tell when `clk_ring` may stop, and `ID` reads 0x51EC0103. Its 17 new gates are
+spare cells of release 1.2, joined by new wiring on met3 and below; every cell, the fill and the
+upper metal stay as release 1.2 has them. Both are signed off.
 
 ![Routed layout](doc/guapore_qec_routed.png)
 
@@ -16,10 +20,11 @@ The picture is the routed block of release 1.2: the four frame buffers stand rot
 receivers' pins on the south edge, the two estimator macros and the coefficient table lie along the
 north edge, and the standard cells (red) fill the channels and the band between.
 
-Every figure below comes from run R17, one `make signoff` from a clean checkout of commit 9f285db
-(release 1.2.1) with an empty build folder, at the 25 MSPS grade unless the row says otherwise (see
-[runs/index.rst](runs/index.rst) and the records of R17, R16 and R15: R17 repeats R16's figures, and
-R16 R15's). Figures that rest on the SRAMs' typical-only views are estimates.
+Every figure below is release 1.2's, from run R17, one `make signoff` from a clean checkout of commit
+9f285db (release 1.2.1) with an empty build folder, at the 25 MSPS grade unless the row says otherwise
+(see [runs/index.rst](runs/index.rst) and the records of R17, R16 and R15). Run R18 rebuilt release 1.2
+from commit e66c23e and gave the same figures; release 1.3's own figures follow in the next table.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -49,21 +54,61 @@ R16 R15's). Figures that rest on the SRAMs' typical-only views are estimates.
 The block is a single level, so there is no flat timing across a hierarchy to run: sign-off times the
 whole layout flat.
 
+### Release 1.3
+
+![Patch of release 1.3](doc/guapore_qec_eco_patch.png)
+
+The picture (`make eco-picture`, generated from the two GDS files of run R18's build at commit
+9c84e5b) is a 604 um x 494 um window of the die around the ring's register logic. It shows only the
+shapes that release 1.3 adds to or removes from release 1.2: met1 blue, met2 red, met3 green (li1: none),
+and the 17 spare cells that the patch uses, black, in spare groups 35 to 37 and 42 to 44.
+
+Figures of run R18 (commit e66c23e), from the release 1.3 configuration `signoff/guapore_qec_eco.toml`
+on the ECO's final layout, beside release 1.2 rebuilt in the same run (equal to R17):
+
+| Target | Specification | Release 1.3 | Release 1.2 | Source |
+|---|---|---|---|---|
+| Whole sign-off run at 100 MHz | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | sign-off |
+| Base equal to release 1.2 | DEF checksum and every GDS layer | 29717d35314f1b5ecefe0cbdee4652f9, 51 of 51 layers equal to a 9f285db build | | own base-equality step |
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0; `[frozen]` 11 of 11 (base layers, placement, clock tree, ports, pins, pin order, outline, via3, met4, via4, met5) | | sign-off |
+| Nets rerouted | the patch's | 59: tapped, new, tie and 19 neighbour nets, all listed by the ECO stage (named in runs/r18_release.rst) | | sign-off, own layer comparison |
+| Masks changed | met3 and below | mcon, met1, via, met2, via2, met3; 45 GDS layers equal | | own mask comparison |
+| Spare cells used | spare types only | 17 of 396 (2 BUF, 4 INV, 4 NAND2, 3 NOR2, 4 MUX2) | | ECO record |
+| Setup / hold at 100 MHz, worst | slack >= 0 | +0.536 / +0.132 ns | +0.536 / +0.131 ns | sign-off |
+| Setup / hold at 80 MHz, worst | slack >= 0 | +1.786 / +0.132 ns | +1.786 / +0.131 ns | sign-off, timing group |
+| Setup at 100 MHz by clock (dsp, adc, ramp, ring) | slack >= 0 | +0.536 / +8.539 / +2.369 / +8.488 ns | +0.536 / +8.539 / +2.369 / +9.843 ns | sign-off's reports |
+| Power at ss, sign-off's run | none | 77.53 mW (80 MHz: 90.27 mW) | 77.52 mW (80 MHz: 90.27 mW) | sign-off |
+| Static IR drop | 3% per rail | 0.071%, 1.14 mV | 0.071%, 1.14 mV | sign-off |
+| Bench, coverage, mutants, faults | pass, 90% / 90%, 85% / 70%, each caught | 18 of 18; pass; 100% (30 of 30) / 100% (20 of 20); 5 of 5 | 18 of 18; pass; 96.7% (29 of 30) / 100%; 4 of 4 | sign-off |
+| Equivalence of the final netlist and the 1.3 RTL | proved | 6 of 6 | | sign-off |
+| DRC, LVS, antennas, routing | clean | clean | clean | sign-off |
+| Hand-off views | LEF and pin order as release 1.2 | LEF equal byte for byte, pin order equal but for its first line, which names the DEF it was read from; 29 view checks passed | | own view checks |
+
 ## Status
 
-Signed off, release 1.2.1, at the 25 MSPS grade (`clk_dsp` 100 MHz). One `make signoff` from a clean
-checkout of commit 9f285db with an empty build folder (run R17) rebuilt every result, the hand-off
-views included, and gave SIGNOFF PASS; the own checks passed on the same build, the 20 MSPS grade's
-timing and power on the same layout passed (`make signoff-80`), and the release bars
-(`signoff run signoff/guapore_qec.toml --release`) on that build then gave SIGNOFF PASS (31 checks) with
-nothing open, so no pending row is needed. Release 1.2.1 adds to 1.2 only checks and a message: the
-spare cells' check now ends every layout stage, not placement alone, and make names a missing kit or
-flow folder. R17 gave every figure of R16, the release run of 1.2. The RTL changed for release 1.2
-(plan, `RTL freeze`): a one-hot
-read-slot register in the FIFO, prefix adders in the FFT's feedback loops, a register after FFT stage 4
-(latency 38 cycles), the twiddle multiplier's products registered, and the fit's scaling spread over
-its steps. The layout gained 396 spare cells and places the four regional reset registers at the
-centroids of their flops.
+Signed off: release 1.3 and release 1.2.1, at the 25 MSPS grade (`clk_dsp` 100 MHz), from run R18
+(commit e66c23e; the own checks on release 1.3's layout completed at commit 9c84e5b, see below).
+
+- Release 1.3, the metal-only revision, gave SIGNOFF PASS (31 checks) in a whole sign-off run of
+  `signoff/guapore_qec_eco.toml` on the ECO's layout, with the 80 MHz grade's timing and power passed
+  on the same layout. Its `[frozen]` check held the base layers, placement, clock trees, ports, pins,
+  pin order, outline and via3 to met5 to release 1.2 with 0 changes, and its goals of no cell added,
+  removed, resized or moved passed; 59 nets were rerouted, all of them nets that the ECO stage
+  listed (runs/r18_release.rst names them). The patch is 17 spare cells (runs/e1_eco_layout.rst). The release bars
+  (`signoff run signoff/guapore_qec_eco.toml --release`) on R18's build gave SIGNOFF PASS (32 checks).
+- Release 1.2.1 was rebuilt in the same run from the unchanged `rtl/`, `tb/`, `constraints/` and
+  `flow/`: its final DEF has release 1.2's checksum and its GDS equals a build of 9f285db on all 51
+  layers; its whole sign-off run gave SIGNOFF PASS (30 checks) with every figure of R17, and its
+  release bars SIGNOFF PASS (31 checks).
+
+R18's `make signoff`, from a clean checkout with an empty build, passed everything up to release
+1.3's own checks, where it stopped on a fault of the make file: the clock report of the ECO's layout
+found no SRAM views in the ECO's build folder. That fix (2a7f912) and two that the resumed own checks
+then needed (d1389b0: the ECO's netlist made before the scan shift run; 9c84e5b: the pin order
+compared without its header line) change no layout, patch or sign-off input; the own checks on
+release 1.3's layout were run to the end in the same build and passed. An uninterrupted `make signoff`
+from a clean checkout of 9c84e5b or later has not been run (see What is open).
+
 How to place, clock, reset, time and power the block is in [doc/integration.rst](doc/integration.rst).
 
 ## What is open
@@ -75,9 +120,26 @@ These are known weaknesses and checks that were not made. None of them fails a c
   worst. Placing the regional registers at their centroids shortened every region's longest wire but
   lowered the worst recovery slack from +2.463 ns (run B3) to +1.880 ns; a buffer tree planned for
   the reset nets would give the margin back (runs/r15_signoff.rst).
-- The top-level bench keeps the loopback tone on bin 1, so it never reads the FFT's stage 1 sum path,
-  which feeds only the even bins. Sign-off's mutants leave one term of that adder alive; the FFT unit
-  bench, which sweeps bins 1 to 7, catches it, but the bench that sign-off runs cannot change.
+- Release 1.2's top-level bench keeps the loopback tone on bin 1, so it never reads the FFT's stage 1
+  sum path, which feeds only the even bins, and its sign-off mutants leave one term of that adder
+  alive (29 of 30); the FFT unit bench, which sweeps bins 1 to 7, catches it, and release 1.2's bench
+  stays frozen. Release 1.3's patched bench adds a fit round with the tone on bin 2, and its
+  configuration's mutants catch 30 of 30 (R18).
+- Release 1.3's ECO: three tapped nets carry more wire than the ECO stage's own allowance, which
+  assumes a 1.2 ns slew; their slews are 1.23, 1.28 and 1.28 ns against the 1.5 ns limit (the dsp
+  crossing's `nor4_2` and `nor4_1` outputs and the adc crossing's `o221ai_1` output). The worst
+  `clk_ring` setup slack falls from +9.843 to +8.488 ns, on the new paths through the patch, and the
+  `clk_dsp` recovery slack from +1.880 to +1.875 ns, through the coupling of the new wires; nothing
+  else moved (runs/r18_release.rst).
+- The ECO stage chooses spares one gate at a time, nearest first within the weak drivers' wire
+  budgets, and reaches the patch nets' far ends through estimates; it took eight attempts to find a
+  patch that the router could join within the limits (runs/e1_eco_layout.rst). After release 1.3,
+  7 of the 66 spare MUX2 and 10 of the 66 spare flops cannot be reached, because a held met1 wire of a
+  net wired above met3 covers an input pin; a later metal ECO has 62 INV, 62 NAND2, 63 NOR2, 64 BUF,
+  55 MUX2 and 56 flops to draw on.
+- Rebuilding release 1.3 needs a GDS of release 1.2 built from commit 9f285db (`BASE_REFERENCE_GDS`),
+  since the base-equality step compares the rebuilt base with it layer by layer; `make signoff` stops
+  at that step without it.
 - Placement stands 4.8 points above the restated netlist utilization (49.1%), inside the floorplan
   check's window of 5 points with 0.2 point to spare.
 - The spare flops are not marked dont_touch, because a dont_touch flop stops the tree builder; they
@@ -114,6 +176,12 @@ These are known weaknesses and checks that were not made. None of them fails a c
   difference is 35.3 ps, an early clock-to-output of `trim3[8]` at the slow corner.
 - Two address pins of an unused SRAM port are tied low against the core's north edge and are held to
   the constraints' slew limit in place of the macro's (`[[timing.macro_pin]]`, with the reason).
+- R18's `make signoff` from a clean checkout stopped at release 1.3's first own check on a make-file
+  fault; the own checks were completed in the same build after three make-file fixes (2a7f912,
+  d1389b0, 9c84e5b), which change no layout, patch or sign-off input. One uninterrupted `make signoff`
+  from a clean checkout of 9c84e5b or later was not run.
+- `make eco-src` deletes and rewrites `build/eco/src` on every call, so two make runs that use the
+  patched copy must not run side by side in one build folder.
 - Left alone: the four frame-buffer instances and the two SRAM wrappers repeat each other; editing any
   back-end script reruns the flow from the floorplan; one tools-only commit (f40619d) names the router
   by its tool's name in its message.
@@ -129,7 +197,8 @@ These are known weaknesses and checks that were not made. None of them fails a c
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock trees, routing, repair, GDS and hand-off scripts |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, utilization, exceptions, reset recovery, power per corner, views |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `eco/` | release 1.3: the forward RTL and bench patches (`rtl.patch`, `tb.patch`), the gate-level patch on the spare cells (`patch.v`), the ECO stage on release 1.2's final database and its checks (`layout.mk` and the scripts it runs), the base-equality step and its reference checksum |
+| `signoff/` | sign-off configurations (`guapore_qec.toml` for release 1.2, `guapore_qec_eco.toml` for release 1.3) and the specification's limits |
 | `doc/` | the plan (the specification), interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something; `signoff.csv` holds the recorded figures |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
@@ -137,7 +206,7 @@ These are known weaknesses and checks that were not made. None of them fails a c
 ## Building
 
 The project needs the installed tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
-OpenSTA, KLayout, Verilator, the sky130A kit with its SRAM macros in `$PDK_ROOT`, the flow scripts'
+OpenSTA, KLayout, Verilator, Yosys and Z3 (release 1.3's tap query), the sky130A kit with its SRAM macros in `$PDK_ROOT`, the flow scripts'
 platform in `$FLOW_HOME` (make stops with a plain message when either folder is missing), and the
 machine's `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the block
 off. Python 3.11 or later (`python3` on the path) runs the model, the vector generator and the
@@ -164,8 +233,12 @@ test.
 | `make trial-100` | synthesis and placement with `clk_dsp` at 10 ns in `build/guapore_qec_100`, and its worst paths and every `clk_dsp` endpoint within 0.5 ns at ss (runs/t1_trial_100.rst) |
 | `make signoff-80` | the timing group and the power check of sign-off at the 20 MSPS grade on the same layout, and the power per corner |
 | `make own-checks` | model, unit benches, clock report, utilization, scan shift, four-state runs, views, exceptions, each with its bad input |
-| `make signoff` | everything above, then one whole sign-off run at 100 MHz, the reset-recovery table, the power per corner and `make signoff-80` |
-| `bash .ci/run` | what CI runs (about 10 minutes) |
+| `make signoff` | everything above, then one whole sign-off run at 100 MHz, the reset-recovery table, the power per corner and `make signoff-80`; then release 1.3: `make signoff-eco` |
+| `make eco-src` | the 1.3 RTL and bench: `rtl/` and `tb/` copied to `build/eco/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
+| `make eco-layout`, `make eco-timing` | release 1.3's ECO stage on release 1.2's final database into `build/guapore_qec_eco/`, and the timing and limits through the patch (runs/e1_eco_layout.rst) |
+| `make base-check`, `make base-check-bad` | release 1.2's rebuilt database against a build of 9f285db: DEF checksum and GDS layer by layer (`BASE_REFERENCE_GDS` names that build's GDS), and the same step on a changed copy, which must fail |
+| `make signoff-eco` | release 1.3: base equality, the whole sign-off run of `signoff/guapore_qec_eco.toml` at 100 MHz, the 80 MHz timing and power, the own checks on the ECO's layout (spares, layers, opens, masks, taps' proof, clock report, recovery, scan shift, four-state runs on the patched RTL and the ECO's netlist, views equal to 1.2's) and the frozen goals' bad inputs |
+| `bash .ci/run` | what CI runs (28 minutes at 9c84e5b, beside two other runs on the machine) |
 
 `CLK_DSP_PERIOD` sets the period of `clk_dsp` in ns for synthesis and layout, with `clk_adc` at four
 times it. It is 10.0, the 25 MSPS grade, whatever the environment holds; only the command line
@@ -179,13 +252,19 @@ layout and sign-off step; the layout repeats exactly at a fixed count.
 
 | Release | Commit of its figures | Signed off by | What changed |
 |---|---|---|---|
+| 1.3 | e66c23e (own checks on the ECO's layout completed at 9c84e5b) | R18: `make signoff` from a clean checkout, SIGNOFF PASS of both configurations at 100 MHz with the 80 MHz grade timed on the same layouts; release bars on its build (runs/r18_release.rst) | a metal-only revision of 1.2, built from 1.2.1 and `eco/`: `STATUS[18:16]` read each configuration crossing's pending state, `ID` reads 0x51EC0103; 17 spare cells, mcon to met3 changed, every cell, the fill and via3 to met5 as in 1.2 |
 | 1.2.1 | 9f285db | R17: `make signoff` from a clean checkout, SIGNOFF PASS at 100 MHz with the 80 MHz grade timed on the same layout, and the release bars passed on its build | the spare cells' check at the end of every layout stage, with its bad input; a plain message for a missing kit or flow folder; R16's figures repeated |
 | 1.2 | 10ddf3e | R16: `make signoff` from a clean checkout, SIGNOFF PASS at 100 MHz with the 80 MHz grade timed on the same layout, and the release bars passed on its build | signed off at 25 MSPS (`clk_dsp` 100 MHz): one-hot FIFO read slot, prefix adders in the FFT loops, FFT output and twiddle product registers, the fit's scaling over its steps, spare cells, regional reset registers in their regions |
 | 1.1 | 13d143e (RTL 95d1201) | R14: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | the 25 MSPS setting, a 20-word FIFO, the ADC path's DC removal; signed off at 80 MHz |
 | 1.0 | cafd330 (RTL 78a6e5e) | R12: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | first release |
 
-To rebuild a release, check out its commit into a new folder whose `build` is empty and run
-`make signoff THREADS=8`; with `SIGNOFF_FLAGS=--record` it writes the run's figures to
+To rebuild release 1.3, first build release 1.2's GDS from commit 9f285db in a folder of its own
+(`make final THREADS=8`), then check out 1.3's commit into a new folder whose `build` is empty and run
+`make signoff THREADS=8 BASE_REFERENCE_GDS=<that GDS>`: it rebuilds and signs off release 1.2 with
+`signoff/guapore_qec.toml`, shows the base equal to the 9f285db build, puts the ECO on it and signs
+off release 1.3 with `signoff/guapore_qec_eco.toml` (`--release` of each configuration then compares
+`runs/signoff.csv` on the same build). To rebuild an older release, check out its commit into a new
+folder whose `build` is empty and run `make signoff THREADS=8`; with `SIGNOFF_FLAGS=--record` it writes the run's figures to
 `runs/signoff.csv`, which `signoff run signoff/guapore_qec.toml --release` then compares on the same
 build. At commits 13d143e (1.1) and cafd330 (1.0) the flow and sign-off take `clk_dsp` at 12.5 ns
 unless `CLK_DSP_PERIOD` is given, so the same commands rebuild them at 80 MHz, as they were signed
