@@ -6,6 +6,9 @@ SIGNOFF_OUT := build/signoff
 
 .DEFAULT_GOAL := all
 
+# a line with the time at each phase of a long run, such as make signoff
+phase = @date -u +"make: %F %T UTC: $(1)"
+
 include Makefile.flow
 include Makefile.sim
 include Makefile.eco
@@ -17,6 +20,7 @@ all: final views
 # the project's own checks beside sign-off, each also seen to fail on its bad input
 own-checks: model-test unit clock-report utilization check-clocks-bad check-floorplan check-floorplan-bad check-spares-bad \
   scan-sim scan-sim-bad xsim xsim-netlist xsim-final check-views check-views-bad exceptions check-exceptions-bad check-recovery-bad check-power-bad
+	$(call phase,release 1.2: own checks done)
 
 # a whole sign-off run also runs the own checks
 signoff: own-checks

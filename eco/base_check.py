@@ -1,5 +1,15 @@
 #!/usr/bin/env python3
-"""Base layout equality"""
+"""Base layout equality
+
+The base is release 1.2's final layout rebuilt from the frozen sources. It equals release 1.2 when
+its DEF has the checksum that the reference holds and every layer of its GDS has the reference's
+digest (eco/gds_digest.py says why the digest is exact and why it does not depend on the time that
+the GDS writer stores). The reference, eco/base_reference.txt, is written by eco/base_reference.py
+from a build of release 1.2.1.
+
+With --reference-gds the GDS is instead compared with another stream by a layer-by-layer XOR; release
+1.3's mask check uses this to find the layers that its patch changed.
+"""
 
 import argparse
 import hashlib
@@ -7,6 +17,8 @@ import sys
 import time
 
 import klayout.db as db
+
+import gds_digest
 
 
 def def_checksum(path):
@@ -18,19 +30,58 @@ def def_checksum(path):
 
 
 def read_reference(path):
-    reference = {}
+    reference = {"layers": {}}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
             fields = line.split()
-            if len(fields) != 2:
+            if fields[0] in ("def_md5", "dbu", "top") and len(fields) == 2:
+                reference[fields[0]] = fields[1]
+            elif fields[0] == "layer" and len(fields) == 6 and fields[1].count("/") == 1:
+                layer, datatype = (int(value) for value in fields[1].split("/"))
+                reference["layers"][(layer, datatype)] = (int(fields[2]), fields[3], int(fields[4]), fields[5])
+            else:
                 sys.exit(f"base_check: {path}:{number}: unparsed line: {line}")
-            reference[fields[0]] = fields[1]
-    if "def_md5" not in reference:
-        sys.exit(f"base_check: {path} gives no def_md5")
+    for name in ("def_md5", "dbu", "top"):
+        if name not in reference:
+            sys.exit(f"base_check: {path} gives no {name}")
+    if not reference["layers"]:
+        sys.exit(f"base_check: {path} gives no layer digest")
     return reference
+
+
+def compare_digests(gds, reference, processes):
+    # digest every layer of the built stream and compare each with the reference's
+    dbu, top_name, digests = gds_digest.stream_digest(gds, processes)
+    faults = []
+    if f"{dbu:g}" != reference["dbu"]:
+        faults.append(f"database unit {dbu:g} differs from the reference's {reference['dbu']}")
+    if top_name != reference["top"]:
+        faults.append(f"top cell {top_name} differs from the reference's {reference['top']}")
+    for key in sorted(set(digests) | set(reference["layers"])):
+        name = f"{key[0]}/{key[1]}"
+        if key not in digests:
+            faults.append(f"layer {name} is missing from the built stream")
+            continue
+        if key not in reference["layers"]:
+            faults.append(f"layer {name} is not in the reference")
+            continue
+        built = digests[key]
+        wanted = reference["layers"][key]
+        parts = []
+        if built[:2] != wanted[:2]:
+            parts.append(f"{built[0]} polygons against the reference's {wanted[0]}, digest "
+                         f"{built[1][:12]} against {wanted[1][:12]}")
+        if built[2:] != wanted[2:]:
+            parts.append(f"{built[2]} texts against the reference's {wanted[2]}, digest "
+                         f"{built[3][:12]} against {wanted[3][:12]}")
+        print(f"base_check: layer {name}: {built[0]} polygons, {built[2]} texts, "
+              f"{'equal' if not parts else 'different'}", flush=True)
+        if parts:
+            faults.append(f"layer {name} differs: " + "; ".join(parts))
+    return faults, len(digests)
 
 
 def top_cell(layout, path):
@@ -81,8 +132,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--reference", required=True, help="file with the reference DEF checksum")
-    parser.add_argument("--reference-gds", required=True)
+    parser.add_argument("--reference", required=True, help="release 1.2's checksum and layer digests")
+    parser.add_argument("--reference-gds", help="compare with this stream by XOR instead of the digests")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
@@ -96,14 +147,20 @@ def main():
         faults.append("the DEF checksum differs from the reference")
 
     # compare the GDS layer by layer
-    faults += xor_layers(args.gds, args.reference_gds, args.threads)
+    if args.reference_gds:
+        faults += xor_layers(args.gds, args.reference_gds, args.threads)
+        what = "every GDS layer by XOR"
+    else:
+        layer_faults, layers = compare_digests(args.gds, reference, args.threads)
+        faults += layer_faults
+        what = f"the digest of each of the {layers} GDS layers"
 
     for fault in faults:
         print(f"base_check: FAIL: {fault}")
     if faults:
         print(f"base_check: the base differs from release 1.2 ({len(faults)} faults)")
         return 1
-    print("base_check: the base equals release 1.2 (DEF checksum and every GDS layer)")
+    print(f"base_check: the base equals release 1.2 (DEF checksum and {what})")
     return 0
 
 
