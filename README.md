@@ -236,7 +236,7 @@ test.
 | `make signoff` | everything above, then one whole sign-off run at 100 MHz, the reset-recovery table, the power per corner and `make signoff-80`; then release 1.3: `make signoff-eco` |
 | `make eco-src` | the 1.3 RTL and bench: `rtl/` and `tb/` copied to `build/eco/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
 | `make eco-layout`, `make eco-timing` | release 1.3's ECO stage on release 1.2's final database into `build/guapore_qec_eco/`, and the timing and limits through the patch (runs/e1_eco_layout.rst) |
-| `make base-check`, `make base-check-bad` | release 1.2's rebuilt database against a build of 9f285db: DEF checksum and GDS layer by layer (`BASE_REFERENCE_GDS` names that build's GDS), and the same step on a changed copy, which must fail |
+| `make base-check`, `make base-check-bad` | release 1.2's rebuilt database against the reference in `eco/base_reference.txt`, written from a build of 9f285db: the DEF checksum and a digest of each GDS layer's merged shapes and texts that the time stored by the GDS writer does not change (`eco/gds_digest.py`); and the same step on a copy with one cell moved and one met2 shape added, which must fail |
 | `make signoff-eco` | release 1.3: base equality, the whole sign-off run of `signoff/guapore_qec_eco.toml` at 100 MHz, the 80 MHz timing and power, the own checks on the ECO's layout (spares, layers, opens, masks, taps' proof, clock report, recovery, scan shift, four-state runs on the patched RTL and the ECO's netlist, views equal to 1.2's) and the frozen goals' bad inputs |
 | `bash .ci/run` | what CI runs (28 minutes at 9c84e5b, beside two other runs on the machine) |
 
@@ -258,12 +258,21 @@ layout and sign-off step; the layout repeats exactly at a fixed count.
 | 1.1 | 13d143e (RTL 95d1201) | R14: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | the 25 MSPS setting, a 20-word FIFO, the ADC path's DC removal; signed off at 80 MHz |
 | 1.0 | cafd330 (RTL 78a6e5e) | R12: `make signoff` from a clean checkout, SIGNOFF PASS, and the release bars passed on its build | first release |
 
-To rebuild release 1.3, first build release 1.2's GDS from commit 9f285db in a folder of its own
-(`make final THREADS=8`), then check out 1.3's commit into a new folder whose `build` is empty and run
-`make signoff THREADS=8 BASE_REFERENCE_GDS=<that GDS>`: it rebuilds and signs off release 1.2 with
-`signoff/guapore_qec.toml`, shows the base equal to the 9f285db build, puts the ECO on it and signs
-off release 1.3 with `signoff/guapore_qec_eco.toml` (`--release` of each configuration then compares
-`runs/signoff.csv` on the same build). To rebuild an older release, check out its commit into a new
+To rebuild release 1.3.1, or 1.3, whose design, layout and checks it repeats, check out 1.3.1's
+commit into a new folder whose `build` is empty and run `make signoff THREADS=8`: it rebuilds and
+signs off release 1.2 with `signoff/guapore_qec.toml`, shows the base equal to release 1.2 against the
+checksum and layer digests that `eco/base_reference.txt` holds, puts the ECO on it and signs off
+release 1.3 with `signoff/guapore_qec_eco.toml`. With `SIGNOFF_FLAGS=--record` it writes both
+configurations' figures to `runs/signoff.csv`, which the release bars then compare on the same build:
+
+```sh
+signoff run signoff/guapore_qec.toml --release -D build=build/guapore_qec -j 6 --out build/signoff_release
+signoff run signoff/guapore_qec_eco.toml --release -D build=build/guapore_qec_eco -D base=build/guapore_qec \
+  -j 6 --out build/signoff_release_eco
+```
+
+Nothing outside the checkout is read.
+To rebuild an older release, check out its commit into a new
 folder whose `build` is empty and run `make signoff THREADS=8`; with `SIGNOFF_FLAGS=--record` it writes the run's figures to
 `runs/signoff.csv`, which `signoff run signoff/guapore_qec.toml --release` then compares on the same
 build. At commits 13d143e (1.1) and cafd330 (1.0) the flow and sign-off take `clk_dsp` at 12.5 ns
