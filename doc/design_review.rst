@@ -415,7 +415,8 @@ ECO review
 
 Release 1.3 adds ``STATUS[18:16]`` and a new ``ID`` as a metal-only revision of release 1.2's layout
 (plan, `RTL freeze`). The change, its polling procedure and the way the revision is built on the
-frozen design were reviewed by the same rules. The cases E1 to E5 are that review's.
+frozen design were reviewed by the same rules. The cases E1 to E5 are that review's; E6 was found
+after release 1.3, when a clean checkout could not rebuild it.
 
 .. list-table::
    :header-rows: 1
@@ -471,9 +472,21 @@ frozen design were reviewed by the same rules. The cases E1 to E5 are that revie
      - serious
      - A GDS checksum can never show the rebuilt base equal to release 1.2, because the GDS writer
        stores the time.
-     - A checksum of the DEF and a layer-by-layer XOR of the GDS.
+     - A checksum of the DEF and a layer-by-layer XOR of the GDS; from release 1.3.1, a digest of
+       each layer's merged shapes and texts in place of the XOR (case E6).
      - the base-equality step of ``make signoff``, with a changed base as its bad input, on which it
        fails
+   * - E6
+     - serious
+     - The XOR of E5 needs release 1.2's GDS, which only a build of another commit (9f285db) has, so a
+       clean checkout of release 1.3 stops at the base-equality step and cannot rebuild the release.
+     - The repository holds the reference: the DEF checksum and, for each GDS layer, a SHA-256 of the
+       layer's shapes flattened, merged and written in a canonical order, and of its texts, written
+       by ``eco/base_reference.py`` from a build of 9f285db (release 1.3.1).
+     - run R19 (one ``make signoff`` from a new clone); the digests of two builds' GDS written at
+       different times are equal; on R19's base and a 9f285db build they agree with the XOR (51 of
+       51 layers equal), and on release 1.3's GDS they differ on exactly the six layers that the XOR
+       finds changed; ``make base-check-bad``
 
 The review found the rest of the change sound. The bits depend on ``clk_ring`` registers alone and
 are read through the ring's output register, so no crossing is added, and a refused or unchanged write

@@ -67,7 +67,7 @@ abstract stays the same because its obstructions cover whole layers.
 
 Against release 1.2 the masks that change are mcon (GDS layer 67/44), met1 (68/20), via (68/44),
 met2 (69/20), via2 (69/44) and met3 (70/20). A layer-by-layer XOR of the release 1.3 GDS against
-release 1.2's (``make eco-masks``, run R18) differs on those six layers and on no other: li1, every
+release 1.2's (``make eco-masks``, runs R18 and R19) differs on those six layers and on no other: li1, every
 base layer, via3, met4, via4 and met5 and the pin and text layers are those of release 1.2. ``ID``
 tells the dies apart: 0x51EC0103 on release 1.3, 0x51EC0100 on releases 1.0 to 1.2.
 

@@ -865,6 +865,21 @@ that holds the base layers and the upper metal to release 1.2, and its own targe
 RTL into ``rtl/`` and rebuilding 1.2 from a reverse patch would leave the frozen design's sign-off
 checking the new RTL and bench against the old layout (case E4).
 
+Release 1.3.1
+^^^^^^^^^^^^^
+
+Release 1.3.1 changes no design, layout, check or threshold. It makes release 1.3 rebuild from its
+own checkout. The base-equality step of release 1.3 compared the rebuilt base with the GDS of a
+build of another commit, which a clean checkout does not have. It now compares with a reference
+that the repository holds, ``eco/base_reference.txt``: the DEF checksum, as before, and for each of
+the GDS's 51 layers a digest of release 1.2's shapes and texts. Each layer's shapes are flattened,
+merged and written in a canonical form in integer database units, sorted and hashed, so the digest is
+exact and does not see the time that the GDS writer stores, the cell names or the order of records
+(``eco/gds_digest.py`` gives the argument; case E6 of the design review). ``eco/base_reference.py``
+wrote the reference from a build of 9f285db at eight threads. Release 1.3's mask check keeps the
+layer-by-layer XOR of the revision's GDS against the base's, since it must name the layers that the
+patch changed.
+
 Budgets
 -------
 

@@ -269,8 +269,9 @@ which 19 came out with other wiring). Both
 sessions ended with 0 violations after one round; the pass loop ran three passes, which differed
 only in the tapped nets' measured detours, and kept the third. Three tapped nets remain above the
 stage's own conservative allowance (``_00689_`` 43 um for 22, ``_00812_`` 43 um for 32, ``_31243_``
-109 um for 85), and ``make eco-timing`` shows their slews within the limit (1.23, 1.28 and 1.28 ns
-against 1.5).
+109 um for 85), and ``make eco-timing`` shows their slews within the limit (1.23, 1.28 and 1.31 ns
+against 1.5; this record first gave 1.28 ns for ``_31243_``, a misquote of the report's 1.311 ns,
+corrected after R19 printed the same report).
 
 ``make eco-layers`` compares the ECO's ``final.def`` with the base's layer by layer: 59 nets changed,
 all of them patch nets, 46,914 nets as in the base, no shape on via3, met4, via4 or met5. Shapes
@@ -281,5 +282,5 @@ checks fail on a DEF with a met1 path moved to met4 and on one with a patch net'
 Timing through the patch (``make eco-timing``, extracted wires): worst setup slack of a path through
 a patch gate +8.42 ns (``ring_in_data[25]`` to ``out_data_q[1]``), worst hold slack +0.498 ns
 (``ring_in_data[0]`` to ``out_data_q[0]``), and 0 pins over a slew, load or fanout limit. The largest
-slews on the patch's nets are 1.28 ns (``_00812_``, ``nor4_1``) and 1.01 ns
-(``eco_status_read_buffered``).
+slews on the patch's nets are 1.31 ns (``_31243_``, ``o221ai_1``), 1.28 ns (``_00812_``,
+``nor4_1``) and 1.01 ns (``eco_status_read_buffered``).

@@ -329,3 +329,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 17 of 396 spares used; 0 cells added, removed, resized or moved; 59 nets rerouted; mutants 30 of 30, faults 5 of 5
      - :doc:`r18_release`
+   * - R19
+     - e68df66, release 1.3.1
+     - new clone, one uninterrupted ``make signoff`` with both configurations and no outside file: release 1.2 rebuilt, DEF checksum and 51 GDS layer digests equal to the committed reference, SIGNOFF PASS with R17's figures; release 1.3's ECO DEF equal to R18's, SIGNOFF PASS, 80 MHz timing and power passed, own checks passed; release bars on its build
+     - +0.536 (80 MHz: +1.786)
+     - 0
+     - +0.132
+     - none over the real capacity
+     - 0
+     - every figure equal to R18's
+     - :doc:`r19_release`

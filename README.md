@@ -12,7 +12,9 @@ layout is timed at the 20 MSPS grade (80 and 20 MHz). Release 1.3 is a metal-onl
 layout: `STATUS[18:16]` show whether each clock domain's newest configuration is still to be sent,
 so that software can tell when `clk_ring` may stop, and `ID` reads 0x51EC0103. Its 17 new gates are
 spare cells of release 1.2, joined by new wiring on met3 and below; every cell, the fill and the
-upper metal stay as release 1.2 has them. Both are signed off.
+upper metal stay as release 1.2 has them. Both are signed off. Release 1.3.1 changes no design,
+layout or check: it rebuilds and signs off release 1.3 from its own checkout, with release 1.2's
+layout held in the repository as a DEF checksum and a digest of each GDS layer.
 
 ![Routed layout](doc/guapore_qec_routed.png)
 
@@ -22,8 +24,9 @@ north edge, and the standard cells (red) fill the channels and the band between.
 
 Every figure below is release 1.2's, from run R17, one `make signoff` from a clean checkout of commit
 9f285db (release 1.2.1) with an empty build folder, at the 25 MSPS grade unless the row says otherwise
-(see [runs/index.rst](runs/index.rst) and the records of R17, R16 and R15). Run R18 rebuilt release 1.2
-from commit e66c23e and gave the same figures; release 1.3's own figures follow in the next table.
+(see [runs/index.rst](runs/index.rst) and the records of R17, R16 and R15). Runs R18 (commit e66c23e)
+and R19 (commit e68df66, release 1.3.1) rebuilt release 1.2 and gave the same figures; release 1.3's
+own figures follow in the next table.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Source |
@@ -63,13 +66,15 @@ The picture (`make eco-picture`, generated from the two GDS files of run R18's b
 shapes that release 1.3 adds to or removes from release 1.2: met1 blue, met2 red, met3 green (li1: none),
 and the 17 spare cells that the patch uses, black, in spare groups 35 to 37 and 42 to 44.
 
-Figures of run R18 (commit e66c23e), from the release 1.3 configuration `signoff/guapore_qec_eco.toml`
-on the ECO's final layout, beside release 1.2 rebuilt in the same run (equal to R17):
+Figures of run R19 (commit e68df66, release 1.3.1: one uninterrupted `make signoff` from a new clone),
+from the release 1.3 configuration `signoff/guapore_qec_eco.toml` on the ECO's final layout, beside
+release 1.2 rebuilt in the same run (equal to R17). Every figure equals run R18's (commit e66c23e).
 
 | Target | Specification | Release 1.3 | Release 1.2 | Source |
 |---|---|---|---|---|
 | Whole sign-off run at 100 MHz | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | sign-off |
-| Base equal to release 1.2 | DEF checksum and every GDS layer | 29717d35314f1b5ecefe0cbdee4652f9, 51 of 51 layers equal to a 9f285db build | | own base-equality step |
+| Base equal to release 1.2 | DEF checksum and every GDS layer | 29717d35314f1b5ecefe0cbdee4652f9; 51 of 51 layer digests equal to the committed reference, written from a 9f285db build | | own base-equality step |
+| ECO stage's final DEF | repeats | d57e960ad9d9d1350612cff9bb24a10b, as in R18 | | ECO stage |
 | Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0; `[frozen]` 11 of 11 (base layers, placement, clock tree, ports, pins, pin order, outline, via3, met4, via4, met5) | | sign-off |
 | Nets rerouted | the patch's | 59: tapped, new, tie and 19 neighbour nets, all listed by the ECO stage (named in runs/r18_release.rst) | | sign-off, own layer comparison |
 | Masks changed | met3 and below | mcon, met1, via, met2, via2, met3; 45 GDS layers equal | | own mask comparison |
@@ -86,28 +91,27 @@ on the ECO's final layout, beside release 1.2 rebuilt in the same run (equal to 
 
 ## Status
 
-Signed off: release 1.3 and release 1.2.1, at the 25 MSPS grade (`clk_dsp` 100 MHz), from run R18
-(commit e66c23e; the own checks on release 1.3's layout completed at commit 9c84e5b, see below).
+Signed off: release 1.3.1, which repeats release 1.3, and release 1.2.1, at the 25 MSPS grade
+(`clk_dsp` 100 MHz), from run R19: one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a new clone
+of commit e68df66 with an empty build folder, which ran to its end without a stop and read nothing
+outside the checkout, then the release bars of both configurations on that build
+(runs/r19_release.rst).
 
-- Release 1.3, the metal-only revision, gave SIGNOFF PASS (31 checks) in a whole sign-off run of
-  `signoff/guapore_qec_eco.toml` on the ECO's layout, with the 80 MHz grade's timing and power passed
-  on the same layout. Its `[frozen]` check held the base layers, placement, clock trees, ports, pins,
-  pin order, outline and via3 to met5 to release 1.2 with 0 changes, and its goals of no cell added,
-  removed, resized or moved passed; 59 nets were rerouted, all of them nets that the ECO stage
-  listed (runs/r18_release.rst names them). The patch is 17 spare cells (runs/e1_eco_layout.rst). The release bars
-  (`signoff run signoff/guapore_qec_eco.toml --release`) on R18's build gave SIGNOFF PASS (32 checks).
-- Release 1.2.1 was rebuilt in the same run from the unchanged `rtl/`, `tb/`, `constraints/` and
-  `flow/`: its final DEF has release 1.2's checksum and its GDS equals a build of 9f285db on all 51
-  layers; its whole sign-off run gave SIGNOFF PASS (30 checks) with every figure of R17, and its
-  release bars SIGNOFF PASS (31 checks).
-
-R18's `make signoff`, from a clean checkout with an empty build, passed everything up to release
-1.3's own checks, where it stopped on a fault of the make file: the clock report of the ECO's layout
-found no SRAM views in the ECO's build folder. That fix (2a7f912) and two that the resumed own checks
-then needed (d1389b0: the ECO's netlist made before the scan shift run; 9c84e5b: the pin order
-compared without its header line) change no layout, patch or sign-off input; the own checks on
-release 1.3's layout were run to the end in the same build and passed. An uninterrupted `make signoff`
-from a clean checkout of 9c84e5b or later has not been run (see What is open).
+- Release 1.2.1 was rebuilt from the unchanged `rtl/`, `tb/`, `constraints/` and `flow/`: its final
+  DEF has release 1.2's checksum (29717d35314f1b5ecefe0cbdee4652f9) and each of its 51 GDS layers the
+  digest that `eco/base_reference.txt` holds for a build of 9f285db. Its whole sign-off run gave
+  SIGNOFF PASS (30 checks) and its release bars SIGNOFF PASS (31 checks), with every figure of R17.
+- Release 1.3: the ECO stage on that base wrote the same final DEF as R18
+  (d57e960ad9d9d1350612cff9bb24a10b). The whole sign-off run of `signoff/guapore_qec_eco.toml` gave
+  SIGNOFF PASS (31 checks), with the 80 MHz grade's timing and power passed on the same layout; its
+  `[frozen]` check held the base layers, placement, clock trees, ports, pins, pin order, outline and
+  via3 to met5 to release 1.2 with 0 changes, its goals of no cell added, removed, resized or moved
+  passed, and 59 nets were rerouted, all listed by the ECO stage (runs/r18_release.rst names them).
+  The own checks on its layout passed, and its release bars gave SIGNOFF PASS (32 checks).
+- Every item and figure of the four sign-off reports (both configurations at 100 and 80 MHz) equals
+  R18's, but for the simulator's run time, and the own checks' reports equal R18's but for run
+  times and the base-equality report's new form (runs/r19_release.rst). R18 had stopped at release 1.3's first own check on a make-file fault and
+  was completed in the same build after three fixes; R19 is one run.
 
 How to place, clock, reset, time and power the block is in [doc/integration.rst](doc/integration.rst).
 
@@ -126,7 +130,7 @@ These are known weaknesses and checks that were not made. None of them fails a c
   stays frozen. Release 1.3's patched bench adds a fit round with the tone on bin 2, and its
   configuration's mutants catch 30 of 30 (R18).
 - Release 1.3's ECO: three tapped nets carry more wire than the ECO stage's own allowance, which
-  assumes a 1.2 ns slew; their slews are 1.23, 1.28 and 1.28 ns against the 1.5 ns limit (the dsp
+  assumes a 1.2 ns slew; their slews are 1.23, 1.28 and 1.31 ns against the 1.5 ns limit (the dsp
   crossing's `nor4_2` and `nor4_1` outputs and the adc crossing's `o221ai_1` output). The worst
   `clk_ring` setup slack falls from +9.843 to +8.488 ns, on the new paths through the patch, and the
   `clk_dsp` recovery slack from +1.880 to +1.875 ns, through the coupling of the new wires; nothing
@@ -137,9 +141,11 @@ These are known weaknesses and checks that were not made. None of them fails a c
   7 of the 66 spare MUX2 and 10 of the 66 spare flops cannot be reached, because a held met1 wire of a
   net wired above met3 covers an input pin; a later metal ECO has 62 INV, 62 NAND2, 63 NOR2, 64 BUF,
   55 MUX2 and 56 flops to draw on.
-- Rebuilding release 1.3 needs a GDS of release 1.2 built from commit 9f285db (`BASE_REFERENCE_GDS`),
-  since the base-equality step compares the rebuilt base with it layer by layer; `make signoff` stops
-  at that step without it.
+- The base-equality step's layer digests rest on the GDS reader and the merge of the KLayout module
+  (0.30.12 wrote the reference). A version that read or merged differently would make layers differ
+  and the step fail, not pass; the reference would then be written again from a 9f285db build with
+  `eco/base_reference.py`. Text labels enter the digest by string and position; their orientation and
+  size do not.
 - Placement stands 4.8 points above the restated netlist utilization (49.1%), inside the floorplan
   check's window of 5 points with 0.2 point to spare.
 - The spare flops are not marked dont_touch, because a dont_touch flop stops the tree builder; they
@@ -176,10 +182,6 @@ These are known weaknesses and checks that were not made. None of them fails a c
   difference is 35.3 ps, an early clock-to-output of `trim3[8]` at the slow corner.
 - Two address pins of an unused SRAM port are tied low against the core's north edge and are held to
   the constraints' slew limit in place of the macro's (`[[timing.macro_pin]]`, with the reason).
-- R18's `make signoff` from a clean checkout stopped at release 1.3's first own check on a make-file
-  fault; the own checks were completed in the same build after three make-file fixes (2a7f912,
-  d1389b0, 9c84e5b), which change no layout, patch or sign-off input. One uninterrupted `make signoff`
-  from a clean checkout of 9c84e5b or later was not run.
 - `make eco-src` deletes and rewrites `build/eco/src` on every call, so two make runs that use the
   patched copy must not run side by side in one build folder.
 - Left alone: the four frame-buffer instances and the two SRAM wrappers repeat each other; editing any
@@ -196,8 +198,8 @@ These are known weaknesses and checks that were not made. None of them fails a c
 | `tests/` | vectors written by the model (`tests/cases/`), the checkers' bad inputs, fault patches (`tests/faults/`), the scan shift bench (`tests/scan/`) |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock trees, routing, repair, GDS and hand-off scripts |
-| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, utilization, exceptions, reset recovery, power per corner, views |
-| `eco/` | release 1.3: the forward RTL and bench patches (`rtl.patch`, `tb.patch`), the gate-level patch on the spare cells (`patch.v`), the ECO stage on release 1.2's final database and its checks (`layout.mk` and the scripts it runs), the base-equality step and its reference checksum |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, utilization, exceptions, reset recovery, power per corner, views; helpers for the run records (worst slack per clock, two sign-off reports compared) |
+| `eco/` | release 1.3: the forward RTL and bench patches (`rtl.patch`, `tb.patch`), the gate-level patch on the spare cells (`patch.v`), the ECO stage on release 1.2's final database and its checks (`layout.mk` and the scripts it runs), the base-equality step, its reference (`base_reference.txt`: release 1.2's DEF checksum and GDS layer digests) and the scripts that digest a GDS and write the reference |
 | `signoff/` | sign-off configurations (`guapore_qec.toml` for release 1.2, `guapore_qec_eco.toml` for release 1.3) and the specification's limits |
 | `doc/` | the plan (the specification), interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something; `signoff.csv` holds the recorded figures |
@@ -233,7 +235,7 @@ test.
 | `make trial-100` | synthesis and placement with `clk_dsp` at 10 ns in `build/guapore_qec_100`, and its worst paths and every `clk_dsp` endpoint within 0.5 ns at ss (runs/t1_trial_100.rst) |
 | `make signoff-80` | the timing group and the power check of sign-off at the 20 MSPS grade on the same layout, and the power per corner |
 | `make own-checks` | model, unit benches, clock report, utilization, scan shift, four-state runs, views, exceptions, each with its bad input |
-| `make signoff` | everything above, then one whole sign-off run at 100 MHz, the reset-recovery table, the power per corner and `make signoff-80`; then release 1.3: `make signoff-eco` |
+| `make signoff` | everything above, then one whole sign-off run at 100 MHz, the reset-recovery table, the power per corner and `make signoff-80`; then release 1.3: `make signoff-eco`. A line with the time marks each phase |
 | `make eco-src` | the 1.3 RTL and bench: `rtl/` and `tb/` copied to `build/eco/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
 | `make eco-layout`, `make eco-timing` | release 1.3's ECO stage on release 1.2's final database into `build/guapore_qec_eco/`, and the timing and limits through the patch (runs/e1_eco_layout.rst) |
 | `make base-check`, `make base-check-bad` | release 1.2's rebuilt database against the reference in `eco/base_reference.txt`, written from a build of 9f285db: the DEF checksum and a digest of each GDS layer's merged shapes and texts that the time stored by the GDS writer does not change (`eco/gds_digest.py`); and the same step on a copy with one cell moved and one met2 shape added, which must fail |
@@ -252,6 +254,7 @@ layout and sign-off step; the layout repeats exactly at a fixed count.
 
 | Release | Commit of its figures | Signed off by | What changed |
 |---|---|---|---|
+| 1.3.1 | e68df66 | R19: one uninterrupted `make signoff` from a new clone, with nothing outside the checkout, SIGNOFF PASS of both configurations at 100 MHz with the 80 MHz grade timed on the same layouts; release bars on its build (runs/r19_release.rst) | no design, layout or check changed: the base-equality step compares with release 1.2's DEF checksum and GDS layer digests held in `eco/base_reference.txt`, so release 1.3 rebuilds from its own checkout; `make signoff` prints the time of each phase; every figure as in R18 |
 | 1.3 | e66c23e (own checks on the ECO's layout completed at 9c84e5b) | R18: `make signoff` from a clean checkout, SIGNOFF PASS of both configurations at 100 MHz with the 80 MHz grade timed on the same layouts; release bars on its build (runs/r18_release.rst) | a metal-only revision of 1.2, built from 1.2.1 and `eco/`: `STATUS[18:16]` read each configuration crossing's pending state, `ID` reads 0x51EC0103; 17 spare cells, mcon to met3 changed, every cell, the fill and via3 to met5 as in 1.2 |
 | 1.2.1 | 9f285db | R17: `make signoff` from a clean checkout, SIGNOFF PASS at 100 MHz with the 80 MHz grade timed on the same layout, and the release bars passed on its build | the spare cells' check at the end of every layout stage, with its bad input; a plain message for a missing kit or flow folder; R16's figures repeated |
 | 1.2 | 10ddf3e | R16: `make signoff` from a clean checkout, SIGNOFF PASS at 100 MHz with the 80 MHz grade timed on the same layout, and the release bars passed on its build | signed off at 25 MSPS (`clk_dsp` 100 MHz): one-hot FIFO read slot, prefix adders in the FFT loops, FFT output and twiddle product registers, the fit's scaling over its steps, spare cells, regional reset registers in their regions |
