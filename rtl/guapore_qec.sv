@@ -84,6 +84,7 @@ module guapore_qec (
   ramp_config_t            ramp_config_ring;
   fetch_request_t [2:0]    fetch_request_ring;
   fetch_response_t [2:0]   fetch_response_ring;
+  logic [2:0]              config_pending;
   logic [2:0]              fetch_response_update;
 
   qec_ring u_ring (
@@ -100,6 +101,7 @@ module guapore_qec (
     .stop_request          (stop_request),
     .stop_ack              (stop_ack),
     .domain_ready          ({rst_ramp_n, rst_adc_n, rst_dsp_n}),
+    .config_pending        (config_pending),
     .fetch_request         (fetch_request_ring),
     .fetch_response        (fetch_response_ring),
     .fetch_response_update (fetch_response_update)
@@ -117,6 +119,7 @@ module guapore_qec (
     .src_por_n    (rst_ring_n),
     .src_value    (dsp_config_ring),
     .src_busy     (),
+    .src_pending  (config_pending[0]),
     .dst_clk_free (clk_dsp),
     .dst_clk      (clk_dsp_gated),
     .dst_rst_n    (rst_dsp_region_n[2]),
@@ -132,6 +135,7 @@ module guapore_qec (
     .src_por_n    (rst_ring_n),
     .src_value    (adc_config_ring),
     .src_busy     (),
+    .src_pending  (config_pending[1]),
     .dst_clk_free (clk_adc),
     .dst_clk      (clk_adc),
     .dst_rst_n    (rst_adc_n),
@@ -147,6 +151,7 @@ module guapore_qec (
     .src_por_n    (rst_ring_n),
     .src_value    (ramp_config_ring),
     .src_busy     (),
+    .src_pending  (config_pending[2]),
     .dst_clk_free (clk_ramp),
     .dst_clk      (clk_ramp),
     .dst_rst_n    (rst_ramp_n),
@@ -174,6 +179,7 @@ module guapore_qec (
     .src_por_n    (rst_dsp_aon_n),
     .src_value    (commit_dsp),
     .src_busy     (),
+    .src_pending  (),
     .dst_clk_free (clk_ramp),
     .dst_clk      (clk_ramp),
     .dst_rst_n    (rst_ramp_n),
@@ -189,6 +195,7 @@ module guapore_qec (
     .src_por_n    (rst_ramp_por_n),
     .src_value    (event_ramp),
     .src_busy     (),
+    .src_pending  (),
     .dst_clk_free (clk_dsp),
     .dst_clk      (clk_dsp_gated),
     .dst_rst_n    (rst_dsp_region_n[2]),
@@ -225,6 +232,7 @@ module guapore_qec (
       .src_por_n    (rst_ring_n),
       .src_value    (fetch_request_ring[domain]),
       .src_busy     (),
+      .src_pending  (),
       .dst_clk_free (domain_clk_free[domain]),
       .dst_clk      (domain_clk[domain]),
       .dst_rst_n    (domain_rst_n[domain]),
@@ -254,6 +262,7 @@ module guapore_qec (
       .src_por_n    (domain_por_n[domain]),
       .src_value    (fetch_response_domain[domain]),
       .src_busy     (),
+      .src_pending  (),
       .dst_clk_free (clk_ring),
       .dst_clk      (clk_ring),
       .dst_rst_n    (rst_ring_n),

@@ -50,7 +50,7 @@ package qec_pkg;
 
   // ring
   localparam logic [7:0] RING_NODE_ID = 8'h51;
-  localparam logic [31:0] RING_ID_VALUE = 32'h51EC_0100;
+  localparam logic [31:0] RING_ID_VALUE = 32'h51EC_0103;
 
   // trim
   localparam logic [9:0] TRIM_NEUTRAL = 10'd512;

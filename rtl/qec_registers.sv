@@ -22,6 +22,7 @@ module qec_registers
   output logic [2:0]         stop_request,
   input  logic [2:0]         stop_ack,
   input  logic [2:0]         domain_ready,
+  input  logic [2:0]         config_pending,
   output logic               fetch_open_request,
   output logic               fetch_refused_request,
   output logic [1:0]         fetch_domain,
@@ -95,6 +96,7 @@ module qec_registers
     status_value[9] = fetch_ready;
     status_value[10] = fetch_error;
     status_value[14:12] = fetch_outstanding;
+    status_value[18:16] = config_pending;
   end
 
   // read the register under the payload

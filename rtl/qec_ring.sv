@@ -16,6 +16,7 @@ module qec_ring
   output logic [2:0]              stop_request,
   input  logic [2:0]              stop_ack,
   input  logic [2:0]              domain_ready,
+  input  logic [2:0]              config_pending,
   output fetch_request_t [2:0]    fetch_request,
   input  fetch_response_t [2:0]   fetch_response,
   input  logic [2:0]              fetch_response_update
@@ -98,6 +99,7 @@ module qec_ring
     .stop_request          (stop_request),
     .stop_ack              (stop_ack_sync),
     .domain_ready          (domain_ready_sync),
+    .config_pending        (config_pending),
     .fetch_open_request    (fetch_open_request),
     .fetch_refused_request (fetch_refused_request),
     .fetch_domain          (fetch_domain),

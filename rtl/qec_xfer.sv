@@ -9,6 +9,7 @@ module qec_xfer #(
   input  logic             src_por_n,
   input  logic [WIDTH-1:0] src_value,
   output logic             src_busy,
+  output logic             src_pending,
   input  logic             dst_clk_free,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
@@ -77,6 +78,9 @@ module qec_xfer #(
   );
 
   assign src_busy = ~closed | dirty | resend_q;
+
+  // newest value not yet loaded into the held word
+  assign src_pending = dirty | resend_q;
 
   // synchronize the request level
   qec_sync u_request_sync (

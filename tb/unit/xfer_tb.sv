@@ -105,6 +105,7 @@ module xfer_tb;
   logic [WIDTH-1:0] src_value;
   logic [WIDTH-1:0] dst_value;
   logic             src_busy;
+  logic             src_pending;
   logic             dst_update;
   int unsigned      change_percent = 20;
   bit               frozen = 1'b0;
@@ -122,6 +123,7 @@ module xfer_tb;
     .src_por_n    (src_por_n),
     .src_value    (src_value),
     .src_busy     (src_busy),
+    .src_pending  (src_pending),
     .dst_clk_free (free_clk),
     .dst_clk      (dst_clk),
     .dst_rst_n    (dst_rst_n),
@@ -141,6 +143,7 @@ module xfer_tb;
     .src_por_n    (src_por_n),
     .src_value    (src_value),
     .src_busy     (kept_busy),
+    .src_pending  (),
     .dst_clk_free (free_clk),
     .dst_clk      (free_clk),
     .dst_rst_n    (dst_rst_n),
@@ -221,6 +224,12 @@ module xfer_tb;
     if (rst_n && ($realtime - kept_last_capture < 2.0 * src_half))
       fail($sformatf("kept held word changed %0.3f ns after a capture", $realtime - kept_last_capture));
     kept_held_change = $realtime;
+  end
+
+  // a value not yet sent keeps the crossing busy
+  always @(posedge src_clk) begin
+    if (src_rst_n && src_pending && !src_busy)
+      fail("src_pending without src_busy");
   end
 
   // dst_update follows every capture by one destination cycle
@@ -357,6 +366,8 @@ module xfer_tb;
     end
     if (quiet < 40)
       fail($sformatf("episode %0d: the crossing did not settle", index));
+    else if (src_pending)
+      fail($sformatf("episode %0d: src_pending after the crossing settled", index));
     else if (dst_value !== src_value)
       fail($sformatf("episode %0d: destination holds %h, source %h", index, dst_value, src_value));
     else if (kept_value !== src_value)
@@ -406,6 +417,59 @@ module xfer_tb;
       fail($sformatf("copy arrived %0.2f slower-clock cycles after the destination reset", cycles));
   endtask
 
+  // Change the source several times with the destination stopped. The first change is loaded into the
+  // held word at once, and src_pending then shows whether a newer value waits behind it. Once it has
+  // fallen, stop the source clock: the destination must still take the newest value.
+  int unsigned pending_trials = 0;
+  int unsigned pending_raised = 0;
+
+  task automatic pending_trial();
+    logic [WIDTH-1:0] first;
+    int               changes;
+    int               edges;
+    src_half    = pick_half();
+    free_half   = pick_half();
+    gate_always = $urandom_range(1);
+    settle_and_check(-1);
+    frozen = 1'b1;
+    free_stop = 1'b1;
+    #(4.0 * (src_half + free_half));
+
+    // change the source with the destination stopped
+    change_percent = 100;
+    changes = $urandom_range(8, 1);
+    frozen = 1'b0;
+    @(posedge src_clk);
+    #0.1 first = src_value;
+    repeat (changes - 1)
+      @(posedge src_clk);
+    #0.1 frozen = 1'b1;
+    repeat (3)
+      @(posedge src_clk);
+    #0.1;
+    pending_trials++;
+    if (src_pending)
+      pending_raised++;
+    if (src_pending != (src_value != first))
+      fail($sformatf("src_pending %b after %0d changes with the destination stopped, newest %h, first %h", src_pending,
+                     changes, src_value, first));
+
+    // run the destination until the newest value is sent, then stop the source
+    free_stop = 1'b0;
+    edges = 0;
+    while (src_pending && edges < 100) begin
+      @(posedge src_clk);
+      #0.1 edges++;
+    end
+    if (src_pending)
+      fail("src_pending still high 100 source cycles after the destination restarted");
+    src_stop = 1'b1;
+    #(80.0 * free_half + 4.0 * src_half);
+    if (dst_value !== src_value)
+      fail($sformatf("source stopped with src_pending low: destination holds %h, newest %h", dst_value, src_value));
+    src_stop = 1'b0;
+  endtask
+
   initial begin
     int unsigned errors_before;
     void'($value$plusargs("episodes=%d", episodes));
@@ -449,6 +513,17 @@ module xfer_tb;
       resend_trial(trial % 3, (trial % 3 == 0) ? 6.25 : (trial % 3 == 1) ? 10.0 : 25.0, trial % 3 == 0);
     $display("xfer_tb: resent copy within %0.2f, %0.2f and %0.2f slower-clock cycles of the end of a %s",
              resend_worst[0], resend_worst[1], resend_worst[2], "clk_dsp, clk_ramp and clk_adc reset");
+    if (errors == errors_before)
+      episodes_passed++;
+    else
+      episodes_failed++;
+
+    // src_pending with the source clock stopped
+    errors_before = errors;
+    for (int trial = 0; trial < 300; trial++)
+      pending_trial();
+    $display("xfer_tb: src_pending raised in %0d of %0d trials, the newest value taken with the source stopped in each",
+             pending_raised, pending_trials);
     if (errors == errors_before)
       episodes_passed++;
     else
