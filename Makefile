@@ -11,7 +11,6 @@ phase = @date -u +"make: %F %T UTC: $(1)"
 
 include Makefile.flow
 include Makefile.sim
-include Makefile.eco
 
 .PHONY: all model-test cases unit bench function-ci own-checks
 
@@ -20,7 +19,7 @@ all: final views
 # the project's own checks beside sign-off, each also seen to fail on its bad input
 own-checks: model-test unit clock-report utilization check-clocks-bad check-floorplan check-floorplan-bad check-spares-bad \
   scan-sim scan-sim-bad xsim xsim-netlist xsim-final check-views check-views-bad exceptions check-exceptions-bad check-recovery-bad check-power-bad
-	$(call phase,release 1.2: own checks done)
+	$(call phase,own checks done)
 
 # a whole sign-off run also runs the own checks
 signoff: own-checks

@@ -124,3 +124,8 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/ramp_commit_window_removed.patch"
 fails = "bench:run/test=stoprestart"
+
+# STATUS[18:16] taken from each crossing's busy state
+[[fault]]
+patch = "tests/faults/xfer_pending_from_busy.patch"
+fails = "bench:run/test=ring+review"
