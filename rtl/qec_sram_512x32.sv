@@ -31,6 +31,7 @@ module qec_sram_512x32 #(
   logic                    capture0_valid_q;
   logic [31:0]             capture0_q;
   logic [31:0]             hold0_q;
+  logic                    clock0;
   logic                    select1_n;
   logic                    clock1;
   logic [ADDRESS_BITS-1:0] address1_pin;
@@ -80,6 +81,15 @@ module qec_sram_512x32 #(
 
   assign rdata0 = capture0_valid_q ? capture0_q : hold0_q;
 
+  // The macro charges its clock pin on every edge, selected or not, so each port's clock passes only
+  // the edges at which the macro samples its select low. Scan mode closes it.
+  qec_clock_gate u_clock0_gate (
+    .clk         (clk0),
+    .enable      (~select0_n_q & ~scan_mode),
+    .test_enable (1'b0),
+    .gated_clk   (clock0)
+  );
+
   // drive and capture port 1, or tie it off
   if (USE_PORT1) begin : g_port1
     logic                    select1_n_q;
@@ -117,8 +127,14 @@ module qec_sram_512x32 #(
         hold1_q <= capture1_q;
     end
 
+    qec_clock_gate u_clock1_gate (
+      .clk         (clk1),
+      .enable      (~select1_n_q & ~scan_mode),
+      .test_enable (1'b0),
+      .gated_clk   (clock1)
+    );
+
     assign select1_n = select1_n_q;
-    assign clock1    = clk1;
     assign rdata1    = capture1_valid_q ? capture1_q : hold1_q;
   end else begin : g_port1_off
     assign select1_n    = 1'b1;
@@ -129,7 +145,7 @@ module qec_sram_512x32 #(
 
   // The select registers shift in scan mode, so scan_mode holds the macro deselected there.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
-    .clk0   (clk0),
+    .clk0   (clock0),
     .csb0   (select0_n_q | scan_mode),
     .web0   (write0_n_q),
     .wmask0 (mask0_pin),
