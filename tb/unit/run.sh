@@ -82,7 +82,7 @@ bench control_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "
   "$rtl/qec_clock_reset.sv" "$rtl/qec_dsp_wake.sv" "$rtl/qec_fetch_target.sv" "$rtl/qec_xfer.sv" \
   "$models/sky130_fd_sc_hd__sdlclkp_4.v" "$root/tb/unit/control_tb.sv"
 
-bench sram_tb "$rtl/qec_sram_512x32.sv" "$rtl/qec_sram_256x32.sv" "$models/qec_macro_monitor.sv" "$models"/*.v \
+bench sram_tb "$rtl/qec_clock_gate.sv" "$rtl/qec_sram_512x32.sv" "$rtl/qec_sram_256x32.sv" "$models/qec_macro_monitor.sv" "$models"/*.v \
   "$root/tb/unit/sram_tb.sv"
 
 # the ingress and framer run at both ADC rates
