@@ -85,6 +85,49 @@ bench control_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "
 bench sram_tb "$rtl/qec_clock_gate.sv" "$rtl/qec_sram_512x32.sv" "$rtl/qec_sram_256x32.sv" "$models/qec_macro_monitor.sv" "$models"/*.v \
   "$root/tb/unit/sram_tb.sv"
 
+# The SRAM bench must fail on copies of the 512x32 wrapper whose port clock gates are broken: an enable
+# taken from the unregistered request, which opens the gate one edge early, both gates left open, and
+# port 1's gate left open in scan mode.
+sram_fault() {
+  local name=$1
+  local message=$2
+  local script=$3
+  local work=$build/sram_fault_$name
+  mkdir -p "$work"
+  sed "$script" "$rtl/qec_sram_512x32.sv" > "$work/qec_sram_512x32.sv"
+  if cmp -s "$rtl/qec_sram_512x32.sv" "$work/qec_sram_512x32.sv"; then
+    echo "run.sh: broken wrapper $name found nothing to change"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "run.sh: building sram_tb with broken wrapper $name"
+  if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+      --top-module sram_tb -Mdir "$work/obj" -o sram_tb "$rtl/qec_clock_gate.sv" "$work/qec_sram_512x32.sv" \
+      "$rtl/qec_sram_256x32.sv" "$models/qec_macro_monitor.sv" "$models"/*.v "$root/tb/unit/sram_tb.sv" \
+      > "$work/build.log" 2>&1; then
+    echo "run.sh: broken wrapper $name did not build, see $work/build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 600 "$work/obj/sram_tb" +seed=1 > "$work/run.log" 2>&1
+  if grep -qE "^sram_tb: [0-9]+ passed, 0 failed$" "$work/run.log" && ! grep -q "^ERROR" "$work/run.log"; then
+    echo "run.sh: broken wrapper $name passed the SRAM bench, see $work/run.log"
+    failed=$((failed + 1))
+  elif ! grep -q "^ERROR.*$message" "$work/run.log"; then
+    echo "run.sh: broken wrapper $name failed the SRAM bench, but without an error on \"$message\", see $work/run.log"
+    failed=$((failed + 1))
+  else
+    echo "run.sh: broken wrapper $name fails as it must: $(grep -m 1 "^ERROR.*$message" "$work/run.log")"
+    grep -E "^sram_tb: .*(FAILED|[0-9]+ failed)$" "$work/run.log" | sed 's/^/  /'
+    passed=$((passed + 1))
+  fi
+}
+
+sram_fault gate_from_request "frame port 0 clock rose" \
+  "s/\.enable      (~select0_n_q & ~scan_mode),/.enable      (en0 \& rst0_n \& ~scan_mode),/"
+sram_fault gates_open "clock rose" "s/\.enable      (~select\([01]\)_n_q & ~scan_mode),/.enable      (1'b1),/"
+sram_fault scan_open "frame port 1 clock rose" "s/\.enable      (~select1_n_q & ~scan_mode),/.enable      (~select1_n_q),/"
+
 # the ingress and framer run at both ADC rates
 case $framer_slot in
   decode)
