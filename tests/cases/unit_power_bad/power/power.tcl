@@ -1,0 +1,2 @@
+set ::so::libs [list "cells.lib"]
+set ::so::annotate "../activity/activity.tcl"
