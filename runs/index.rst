@@ -339,3 +339,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - every figure equal to R18's
      - :doc:`r19_release`
+   * - M1
+     - 02ce76b, release 1.4 sources before gating
+     - final layout at 10 ns; sign-off power of the 25 MSPS workload alone (100 MHz) and the 20 MSPS workload (80 MHz); power per unit and enable activity per register bank
+     - +0.361 (flow's own, ss)
+     - 0
+     - +0.160 (flow's own, ff)
+     - 
+     - 
+     - 45,356 cells; 97.39 mW (25 MSPS) and 88.97 mW (20 MSPS)
+     - :doc:`m1_before_gating`
