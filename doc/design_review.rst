@@ -493,3 +493,70 @@ are read through the ring's output register, so no crossing is added, and a refu
 leaves them as they are. The logic fits the spare cells' types and adds no flop, every new path is on
 ``clk_ring``, whose worst setup slack is +9.84 ns, and the abstract stays equal because its
 obstructions cover whole layers.
+
+Power and reset-tree review
+---------------------------
+
+Release 1.4 adds clock gates on the macro port clocks and on register banks that seldom load,
+planned reset trees with split regions, and read capture registers at the macros, on release 1.3's
+function with the 1.3 bench held (plan, `Release 1.4`). The plan was read against release 1.3: its
+RTL and patches, the bench to be held and its macro model, the constraints, the flow scripts, the
+run records and the SRAM views. Nothing was simulated, synthesized or laid out for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - Bank gates with the root gate's test enable (``scan_mode``) are open on every edge while
+       ``scan_mode`` is 1 and ``scan_en`` 0, and the hold multiplexer is gone. The held bench's scan
+       gate check does exactly that for 100 ``clk_dsp`` cycles at the end of the 20 MSPS ``stops``
+       run. The ring's configuration registers then take the ring input, bypassing the field
+       checks, and the crossings' held words toggle under their handshakes. Equivalence with
+       ``scan_mode`` free fails as well.
+     - Bank gates take ``scan_en`` as their test enable. Only the root gate keeps ``scan_mode``, and
+       the macro port gates are closed in ``scan_mode``.
+     - held bench ``stops`` at 20 MSPS (its scan gate check); equivalence with ``scan_en`` at 0 and
+       ``scan_mode`` free; scan shift through every chain
+   * - P2
+     - minor
+     - Sign-off's hold figure counts removal (release 1.2's worst hold, +0.131 ns, is a removal
+       check), and the reset trees are held against repair, so a tree balanced to a removal of
+       +0.05 ns would meet a removal target of 0 and miss the +0.1 ns hold target with no way to pad
+       it.
+     - Removal of at least +0.1 ns at ff is part of each tree's balance, and hold repair may pad a
+       tree's last level.
+     - recovery and removal table by source on the final layout; sign-off timing
+   * - P3
+     - minor
+     - The flow and the held models assume one gate. The placement script takes every ``dlclkp``
+       cell for the root gate and stops on a gate below it, synthesis lists ``dlclkp`` as don't-use,
+       and the held models cover only ``sdlclkp_4``.
+     - Every gate is an instance of the root gate's wrapper on ``sdlclkp_4``. Synthesis infers none,
+       and the flow finds the root gate by its instance name and places each other gate at its
+       sinks.
+     - RTL bench elaboration; placement log naming each gate and its place; equivalence
+   * - P4
+     - minor
+     - The own clock report holds ``clk_dsp`` insertion to 3.1 ns. Release 1.2 measured 2.753 ns and
+       one ``sdlclkp_4`` costs about 0.46 ns at ss, so a gate that the tree builder does not
+       balance out fails that check.
+     - A gate takes the place of a buffer level where it can, each gated branch is balanced, and a
+       new planned figure is derived from the gate's delay, never above the 3.5 ns budget.
+     - own clock report at the clock tree stage and on the final layout
+
+The review found the rest of the plan sound. The macro model counts accesses only on edges whose
+select is low, so gates enabled by the registered select remove only idle edges and every access
+count that the held bench compares stays as it is, and the table's port 0, whose edges the bench
+counts as the root gate's, keeps the root-gated clock. The SRAM views charge every edge, so about
+17 mW of their 25.01 mW goes with the idle edges. A select register against a gate clock about 1 ns
+early leaves about 8 ns at 10 ns, and a split region's balanced tree leaves about +6 ns of recovery.
+Capture registers at the macro pins move the long wire into a full-cycle path and change no
+latency. An unreset select gives at most one unknown pulse on a macro clock at power-up, which the
+model counts as neither an edge nor an access, and the gates pass asynchronous clears.
