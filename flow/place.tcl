@@ -14,12 +14,12 @@ set block [ord::get_db_block]
 # Keep the padded cells one site clear of their neighbours
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
+# SRAM pin drivers and capture registers
+source flow/sram_pins.tcl
+
 # first placement
 global_placement -density $placement_density -random_seed $placement_seed
 set summary [report_regions global]
-
-# SRAM pin drivers
-source flow/sram_pins.tcl
 
 # tie cells
 # Every load of a constant gets its own tie cell beside it, the SRAM pin drivers included, so that
@@ -174,6 +174,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
 lappend summary [format "size: %d cells (%d scan flops, %d clock gates) and %d taps, %.0f um2" $cells $scan_flops $clock_gates $taps $cell_area]
+lappend summary {*}[report_capture_registers]
 lappend summary {*}[report_reset_registers placed] [check_spares placed]
 
 foreach line $summary {

@@ -64,6 +64,7 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set placement_seed [expr {[info exists ::env(PLACEMENT_SEED)] ? $::env(PLACEMENT_SEED) : 1}]
 set sram_driver_inverter sky130_fd_sc_hd__clkinv_16
 set sram_driver_reach 30.0
+set capture_register_limit 50.0
 set tie_separation 1.0
 
 # scan

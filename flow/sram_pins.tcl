@@ -1,4 +1,4 @@
-# SRAM pin drivers
+# SRAM pin drivers and capture registers
 
 # The wrappers drive the SRAMs' address and mask pins from strong inverters, which meet the pins'
 # 40 ps slew limit only with a few microns of wire and a sharp input edge that no register gives
@@ -99,28 +99,35 @@ proc set_on_free_site {inst x y reach} {
   lappend row_taken($bottom) [list $left [expr {$left + $width}]]
 }
 
+# Set a cell on the free site nearest a macro pin, just outside the halo on the macro's side that
+# the pin lies on, searching rows up to reach away, and fix it there
+proc set_beside_pin {inst macro iterm reach} {
+  global macro_halo
+  set halo [expr {int($macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set box [$macro getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set gaps [dict create W [expr {$x - [$box xMin]}] E [expr {[$box xMax] - $x}] S [expr {$y - [$box yMin]}] N [expr {[$box yMax] - $y}]]
+  switch [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] {
+    W { set_on_free_site $inst [expr {[$box xMin] - $halo - $width}] [expr {$y - $height / 2}] $reach }
+    E { set_on_free_site $inst [expr {[$box xMax] + $halo}] [expr {$y - $height / 2}] $reach }
+    S { set_on_free_site $inst [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - $height}] $reach }
+    N { set_on_free_site $inst [expr {$x - $width / 2}] [expr {[$box yMax] + $halo}] $reach }
+  }
+}
+
 set pin_drivers [sram_pin_drivers]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr {int($macro_halo * $dbu)}]
 set reach [expr {int($sram_driver_reach * $dbu)}]
 row_occupancy
 
 # drivers
 foreach entry [lsort -index 0 $pin_drivers] {
   lassign $entry driver macro iterm
-  set box [$macro getBBox]
-  set pin [$iterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set width [[$driver getMaster] getWidth]
-  set height [[$driver getMaster] getHeight]
-  set gaps [dict create W [expr {$x - [$box xMin]}] E [expr {[$box xMax] - $x}] S [expr {$y - [$box yMin]}] N [expr {[$box yMax] - $y}]]
-  switch [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] {
-    W { set_on_free_site $driver [expr {[$box xMin] - $halo - $width}] [expr {$y - $height / 2}] $reach }
-    E { set_on_free_site $driver [expr {[$box xMax] + $halo}] [expr {$y - $height / 2}] $reach }
-    S { set_on_free_site $driver [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - $height}] $reach }
-    N { set_on_free_site $driver [expr {$x - $width / 2}] [expr {[$box yMax] + $halo}] $reach }
-  }
+  set_beside_pin $driver $macro $iterm $reach
 }
 
 # predrivers
@@ -161,3 +168,15 @@ foreach entry $pin_drivers {
 }
 set_dont_touch $protected
 puts "sram_pins: [llength $pin_drivers] drivers set at their pins, $predrivers of them with predrivers"
+
+# capture registers
+# Each read-data capture register is set on the free site nearest its data pin before global
+# placement and stays there. Left to the placer, one port's registers ended up far from their
+# pins, and the read data then crossed the die on buffered wire in half a cycle.
+source flow/capture_registers.tcl
+set captures [capture_registers]
+foreach entry [lsort -index 0 $captures] {
+  lassign $entry register macro pin
+  set_beside_pin $register $macro $pin $reach
+}
+puts "sram_pins: [llength $captures] capture registers set at their data pins"
