@@ -26,20 +26,10 @@ set summary [report_regions global]
 # no constant crosses the die on a buffered net with slow edges.
 repair_ties $tie_separation
 
-# root clock gate
-# The gate of the DSP clock stands next to its port, where the tree starts.
-foreach inst [$block getInsts] {
-  if {![string match "*dlclkp*" [[$inst getMaster] getName]]} {
-    continue
-  }
-  set port [lindex [[[$inst findITerm CLK] getNet] getBTerms] 0]
-  if {$port eq ""} {
-    error "place: no port drives the clock of [$inst getName]"
-  }
-  set pin [$port getBBox]
-  set_on_free_site $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $reach
-  puts "place: [$inst getName] set next to [$port getName]"
-}
+# clock gates
+source flow/clock_gates.tcl
+place_root_clock_gate
+place_clock_gates
 
 # regional reset registers and spare cells
 source flow/reset_registers.tcl
@@ -59,6 +49,7 @@ read_sdc $::env(FUNC_SDC)
 # The chains changed the nets, so the placement is refined from where the cells stand.
 global_placement -incremental -timing_driven -density $placement_density -random_seed $placement_seed
 place_reset_registers
+place_clock_gates
 
 # repair and legalization
 estimate_parasitics -placement
@@ -152,7 +143,6 @@ lappend summary [format "sram pins: worst slew %.3f ns at %s, limit 0.040 ns" $w
 set cells 0
 set taps 0
 set scan_flops 0
-set clock_gates 0
 set cell_area 0.0
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
@@ -168,13 +158,15 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flops
   }
-  if {[string match "*dlclkp*" [$master getName]]} {
-    incr clock_gates
-  }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
 }
-lappend summary [format "size: %d cells (%d scan flops, %d clock gates) and %d taps, %.0f um2" $cells $scan_flops $clock_gates $taps $cell_area]
-lappend summary {*}[report_capture_registers]
+set gate_counts {root 1 macro 0 bank 0}
+foreach gate [clock_gates] {
+  dict incr gate_counts [lindex $gate 1]
+}
+lappend summary [format "size: %d cells (%d scan flops, %d clock gates: %d root, %d macro, %d bank) and %d taps, %.0f um2" \
+  $cells $scan_flops [tcl::mathop::+ {*}[dict values $gate_counts]] {*}[dict values $gate_counts] $taps $cell_area]
+lappend summary [report_clock_gates] {*}[report_capture_registers]
 lappend summary {*}[report_reset_registers placed] [check_spares placed]
 
 foreach line $summary {

@@ -67,6 +67,13 @@ set sram_driver_reach 30.0
 set capture_register_limit 50.0
 set tie_separation 1.0
 
+# clock gates
+# Every gate is a wrapper instance of this cell. The root gate of clk_dsp stands at its port, and
+# the others search this many microns up and down for a free site at their sinks.
+set clock_gate_cells *__sdlclkp_*
+set root_clock_gate u_clock_reset.u_dsp_gate.u_icg
+set clock_gate_reach 40.0
+
 # scan
 set scan_chain_limit 1500
 set scan_enable_port scan_en
