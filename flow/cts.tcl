@@ -72,16 +72,12 @@ detailed_placement
 # DSP clock root
 # The DSP clock keeps its one root gate at the west port, and the always-on group stays on the
 # ungated branch.
+source flow/clock_gates.tcl
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set port_net [[$block findBTerm clk_dsp] getNet]
-set root_gate ""
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal] && [string match "*dlclkp*" [[[$iterm getInst] getMaster] getName]]} {
-    set root_gate [$iterm getInst]
-  }
-}
-if {$root_gate eq ""} {
-  error "cts: no clock gate on clk_dsp"
+set root_gate [root_clock_gate]
+if {[[$root_gate findITerm CLK] getNet] ne $port_net} {
+  error "cts: [$root_gate getName] is not on the clk_dsp port"
 }
 set gated_net [[$root_gate findITerm GCLK] getNet]
 set gate_box [$root_gate getBBox]
@@ -168,6 +164,71 @@ foreach clock [all_clocks] {
   }
 }
 
+# gated branches
+# A net behind a clock gate gets a tree only when it is listed, and a branch that is built in the
+# same call as the tree above it is not balanced against it (1.9 ns of skew on this layout with a
+# gate ahead of each bank of eight or more registers). The trees behind the bank gates are
+# therefore built first and held, so that the tree above times each gate with its own delay and
+# the tree behind it, and reaches it that much earlier. A gate takes the place of the leaf level
+# where it drives a macro pin or a small bank close by: its delay grows quickly with load, and its
+# net is then left out.
+set bank_nets {}
+set direct_gates 0
+set direct_reach [expr {$clock_gate_direct_reach * $dbu}]
+foreach gate [clock_gates] {
+  lassign $gate inst kind sinks
+  set box [$inst getBBox]
+  set farthest 0
+  foreach iterm $sinks {
+    set sink [[$iterm getInst] getBBox]
+    set farthest [expr {max($farthest, abs([$sink xCenter] - [$box xCenter]) + abs([$sink yCenter] - [$box yCenter]))}]
+  }
+  if {$kind eq "macro" || ([llength $sinks] <= $clock_gate_direct_sinks && $farthest <= $direct_reach)} {
+    incr direct_gates
+  } else {
+    lappend bank_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+puts "cts: clk_dsp gates below the root: $direct_gates driving their sinks directly, [llength $bank_nets] with a tree behind them"
+
+# Return the tree cells that nets drive through buffers and inverters of the list
+proc tree_cells {nets cells} {
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $cells || $inst in $found} {
+        continue
+      }
+      lappend found $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Build the trees behind the bank gates and hold them, then the trees below the trunk ends, with
+# one list of cells, and return the held cells
+proc build_trees {cells} {
+  global clock_tree_options bank_nets tree_nets
+  set held {}
+  if {[llength $bank_nets]} {
+    clock_tree_synthesis {*}$clock_tree_options -clk_nets [lmap net $bank_nets { $net getName }] -buf_list $cells
+    set held [tree_cells $bank_nets $cells]
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+  }
+  clock_tree_synthesis {*}$clock_tree_options -clk_nets $tree_nets -buf_list $cells
+  return $held
+}
+
 # Return the latest arrival of a clock at its sinks in a scene, derates included
 proc latest_clock_arrival {clock scene} {
   with_output_to_variable text {
@@ -187,7 +248,7 @@ proc latest_clock_arrival {clock scene} {
 set best_arrival ""
 foreach cells $clock_tree_choices {
   set arrival [try_and_undo {
-    clock_tree_synthesis {*}$clock_tree_options -clk_nets $tree_nets -buf_list $cells
+    build_trees $cells
     latest_clock_arrival clk_dsp func_slow
   }]
   puts [format "cts: clk_dsp tree of %s ends at %.3f ns" [join [lmap cell $cells { regsub {^.*__} $cell {} }] {, }] $arrival]
@@ -196,32 +257,18 @@ foreach cells $clock_tree_choices {
     set clock_tree_cells $cells
   }
 }
-clock_tree_synthesis {*}$clock_tree_options -clk_nets $tree_nets -buf_list $clock_tree_cells
+set bank_tree [build_trees $clock_tree_cells]
+puts "cts: [llength $bank_tree] tree cells behind the bank gates"
 
 # balance at the port
 # With the trees below the gate held, the builder times the port net against what lies behind the
 # gate and the root buffer, and pads the always-on branch, which is the shorter one.
-set held {}
-set nets [list $gated_net $always_on_net]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $clock_tree_cells} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal]} {
-        lappend nets [$output getNet]
-      }
-    }
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
+set held [tree_cells [list $gated_net $always_on_net] $clock_tree_cells]
+foreach inst $held {
+  $inst setDoNotTouch 1
 }
 clock_tree_synthesis {*}$clock_tree_options -clk_nets [list [$port_net getName]] -buf_list $clock_tree_cells
-foreach inst $held {
+foreach inst [concat $held $bank_tree] {
   $inst setDoNotTouch 0
 }
 puts "cts: [llength $held] tree cells held while the port net was balanced"

@@ -87,6 +87,10 @@ set clock_max_skew 0.3
 # die. Below it the tree builder takes the one of these cell lists that ends earliest.
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set always_on_root_cell sky130_fd_sc_hd__clkbuf_16
+# A bank gate drives its registers without a tree of its own up to this count and distance in
+# microns. A gate with 22 registers close by gave 0.43 ns of slew at the slow corner.
+set clock_gate_direct_sinks 12
+set clock_gate_direct_reach 50.0
 set clock_tree_choices {
   {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
   {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
