@@ -17,22 +17,24 @@ def read_limits(path, name):
 
 
 def read_arrivals(path):
-    """Return {clock: [(latency, pin, kind)]} from the arrival table; lines starting with # are notes."""
+    """Return {clock: [(latency, pin, kind, gate)]} from the arrival table, latency None where the
+    timer gave none; lines starting with # are notes."""
     with open(path) as handle:
         lines = [line for line in handle if not line.startswith("#")]
-    if not lines or lines[0].rstrip("\n").split("\t") != ["clock", "pin", "kind", "latency_ns"]:
-        raise ValueError(f"{path} has no header line 'clock pin kind latency_ns'")
+    if not lines or lines[0].rstrip("\n").split("\t") != ["clock", "pin", "kind", "gate", "latency_ns"]:
+        raise ValueError(f"{path} has no header line 'clock pin kind gate latency_ns'")
     arrivals = {}
-    for number, line in enumerate(lines[1:], 2):
+    for line in lines[1:]:
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 4 or fields[2] not in ("register", "macro"):
+        if len(fields) != 5 or fields[2] not in ("register", "macro") or not fields[3]:
             raise ValueError(f"{path}: cannot read line '{line.strip()}'")
-        clock, pin, kind, latency = fields
-        arrivals.setdefault(clock, []).append((float(latency), pin, kind))
+        clock, pin, kind, gate, latency = fields
+        arrivals.setdefault(clock, []).append((None if latency == "none" else float(latency), pin, kind, gate))
     return arrivals
 
 
-# The exit code is 1 if a clock is over a budget or reaches no sink, and 2 if an input can't be read.
+# The exit code is 1 if a clock is over a budget, reaches no sink or has a pin behind a gate without
+# an arrival, and 2 if an input can't be read.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("arrivals", help="table written by scripts/clock_report.tcl")
@@ -48,16 +50,20 @@ def main():
         return 2
 
     print(f"clock_report: {args.arrivals}, slow corner, arrivals midway between early and late")
-    print(f"{'clock':<10} {'sinks':>6} {'macros':>6} {'earliest':>9} {'latest':>9} {'skew':>7} {'limit':>6} "
-          f"{'insertion':>9} {'limit':>6}  verdict")
+    print(f"{'clock':<10} {'sinks':>6} {'macros':>6} {'gated':>6} {'gates':>5} {'earliest':>9} {'latest':>9} {'skew':>7} "
+          f"{'limit':>6} {'insertion':>9} {'limit':>6}  verdict")
     failed = []
     for clock in sorted(set(skew_limits) | set(insertion_limits) | set(arrivals)):
         sinks = arrivals.get(clock, [])
         if clock not in skew_limits or clock not in insertion_limits:
             failed.append(f"{clock} has no budget in {args.settings}")
             continue
+        untimed = [sink for sink in sinks if sink[0] is None]
+        for sink in untimed:
+            failed.append(f"{clock} reaches {sink[1]} behind {sink[3]}, which has no arrival")
+        sinks = [sink for sink in sinks if sink[0] is not None]
         if not sinks:
-            print(f"{clock:<10} {0:>6} {0:>6} {'-':>9} {'-':>9} {'-':>7} {skew_limits[clock]:>6.3f} "
+            print(f"{clock:<10} {0:>6} {0:>6} {0:>6} {0:>5} {'-':>9} {'-':>9} {'-':>7} {skew_limits[clock]:>6.3f} "
                   f"{'-':>9} {insertion_limits[clock]:>6.3f}  FAIL")
             failed.append(f"{clock} reaches no register or SRAM clock pin")
             continue
@@ -70,8 +76,11 @@ def main():
         if latest[0] > insertion_limits[clock]:
             over.append(f"{clock} insertion delay {latest[0]:.3f} ns over {insertion_limits[clock]:.3f} ns at {latest[1]}")
         macros = sum(1 for sink in sinks if sink[2] == "macro")
-        print(f"{clock:<10} {len(sinks):>6} {macros:>6} {earliest[0]:>9.3f} {latest[0]:>9.3f} {skew:>7.3f} "
-              f"{skew_limits[clock]:>6.3f} {latest[0]:>9.3f} {insertion_limits[clock]:>6.3f}  {'FAIL' if over else 'pass'}")
+        gated = [sink for sink in sinks if sink[3] != "-"]
+        gates = len({sink[3] for sink in gated})
+        print(f"{clock:<10} {len(sinks):>6} {macros:>6} {len(gated):>6} {gates:>5} {earliest[0]:>9.3f} {latest[0]:>9.3f} "
+              f"{skew:>7.3f} {skew_limits[clock]:>6.3f} {latest[0]:>9.3f} {insertion_limits[clock]:>6.3f}  "
+              f"{'FAIL' if over or untimed else 'pass'}")
         failed += over
     for line in failed:
         print(f"clock_report: FAIL {line}")
