@@ -24,6 +24,19 @@ proc capture_registers {} {
   return $registers
 }
 
+# Set each capture register on the free site nearest its data pin and fix it there
+proc place_capture_registers {} {
+  global sram_driver_reach
+  set reach [expr {int($sram_driver_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set registers [capture_registers]
+  row_occupancy
+  foreach entry [lsort -index 0 $registers] {
+    lassign $entry register macro pin
+    set_beside_pin $register $macro $pin $reach
+  }
+  puts "capture_registers: [llength $registers] registers set at their data pins"
+}
+
 # Return a summary line for each macro port with the worst Manhattan distance from a capture
 # register's centre to its data pin, and stop if one is over the limit
 proc report_capture_registers {} {

@@ -14,12 +14,20 @@ set block [ord::get_db_block]
 # Keep the padded cells one site clear of their neighbours
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
-# SRAM pin drivers and capture registers
-source flow/sram_pins.tcl
+# capture registers
+# Each read-data capture register is set beside its data pin before global placement and stays
+# there. Left to the placer, one port's registers ended up far from their pins, and the read data
+# then crossed the die on buffered wire in half a cycle.
+source flow/free_sites.tcl
+source flow/capture_registers.tcl
+place_capture_registers
 
 # first placement
 global_placement -density $placement_density -random_seed $placement_seed
 set summary [report_regions global]
+
+# SRAM pin drivers
+source flow/sram_pins.tcl
 
 # tie cells
 # Every load of a constant gets its own tie cell beside it, the SRAM pin drivers included, so that
