@@ -64,7 +64,15 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set placement_seed [expr {[info exists ::env(PLACEMENT_SEED)] ? $::env(PLACEMENT_SEED) : 1}]
 set sram_driver_inverter sky130_fd_sc_hd__clkinv_16
 set sram_driver_reach 30.0
+set capture_register_limit 50.0
 set tie_separation 1.0
+
+# clock gates
+# Every gate is a wrapper instance of this cell. The root gate of clk_dsp stands at its port, and
+# the others search this many microns up and down for a free site at their sinks.
+set clock_gate_cells *__sdlclkp_*
+set root_clock_gate u_clock_reset.u_dsp_gate.u_icg
+set clock_gate_reach 40.0
 
 # scan
 set scan_chain_limit 1500
@@ -79,6 +87,10 @@ set clock_max_skew 0.3
 # die. Below it the tree builder takes the one of these cell lists that ends earliest.
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set always_on_root_cell sky130_fd_sc_hd__clkbuf_16
+# A bank gate drives its registers without a tree of its own up to this count and distance in
+# microns. A gate with 22 registers close by gave 0.43 ns of slew at the slow corner.
+set clock_gate_direct_sinks 12
+set clock_gate_direct_reach 50.0
 set clock_tree_choices {
   {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
   {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
