@@ -28,10 +28,9 @@ repair_ties $tie_separation
 
 # root clock gate
 # The gate of the DSP clock stands next to its port, where the tree starts.
-foreach inst [$block getInsts] {
-  if {![string match "*dlclkp*" [[$inst getMaster] getName]]} {
-    continue
-  }
+# Stopgap: only the root gate is placed here, and the SRAM wrappers' port gates are left to the
+# placer until their own placement lands.
+foreach inst [list [$block findInst u_clock_reset.u_dsp_gate.u_icg]] {
   set port [lindex [[[$inst findITerm CLK] getNet] getBTerms] 0]
   if {$port eq ""} {
     error "place: no port drives the clock of [$inst getName]"
