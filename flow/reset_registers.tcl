@@ -30,16 +30,25 @@ proc reset_fanout {net} {
   return [list $pins $cells]
 }
 
+# the RTL's count of clk_dsp reset regions
+set reset_region_count 6
+
 # Return the clk_dsp regional reset registers by region
 proc reset_registers {} {
+  global reset_region_count
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^u_clock_reset\.region_q\\?\[([0-9])\\?\]} [$inst getName] -> region] && [$inst findITerm CLK] ne "NULL"} {
+    if {[regexp {^u_clock_reset\.region_q\\?\[([0-9]+)\\?\]} [$inst getName] -> region] && [$inst findITerm CLK] ne "NULL"} {
       dict set registers $region $inst
     }
   }
-  if {[dict size $registers] != 4} {
-    error "reset_registers: found [dict size $registers] regional reset registers, not 4"
+  for {set region 0} {$region < $reset_region_count} {incr region} {
+    if {![dict exists $registers $region]} {
+      error "reset_registers: no regional reset register for region $region of $reset_region_count"
+    }
+  }
+  if {[dict size $registers] != $reset_region_count} {
+    error "reset_registers: found [dict size $registers] regional reset registers, not $reset_region_count"
   }
   return [lsort -stride 2 -integer -index 0 $registers]
 }

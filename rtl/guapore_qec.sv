@@ -41,11 +41,15 @@ module guapore_qec (
 
   import qec_pkg::*;
 
+  // clk_dsp reset regions: 0 framer and frame buffers, 1 FFT, 2 fit, fetch target and configuration
+  // crossing, 3 table port 0, 4 estimator and its sums, 5 event and commit crossings
+  localparam int RESET_REGIONS = 6;
+
   // clocks and resets
   logic       clk_dsp_gated;
   logic       rst_dsp_aon_n;
   logic       rst_dsp_n;
-  logic [3:0] rst_dsp_region_n;
+  logic [RESET_REGIONS-1:0] rst_dsp_region_n;
   logic       rst_adc_n;
   logic       rst_adc_por_n;
   logic       rst_ramp_n;
@@ -56,7 +60,7 @@ module guapore_qec (
   logic [2:0] stop_request;
   logic [2:0] stop_ack;
 
-  qec_clock_reset u_clock_reset (
+  qec_clock_reset #(.REGIONS(RESET_REGIONS)) u_clock_reset (
     .clk_dsp          (clk_dsp),
     .clk_adc          (clk_adc),
     .clk_ramp         (clk_ramp),
@@ -175,7 +179,7 @@ module guapore_qec (
   // commit waiting for a stopped clk_ramp neither holds the root gate open nor needs it to finish.
   qec_xfer #(.WIDTH($bits(commit_t)), .KEEP_COPY(1'b1)) u_xfer_commit (
     .src_clk      (clk_dsp),
-    .src_rst_n    (rst_dsp_region_n[2]),
+    .src_rst_n    (rst_dsp_region_n[5]),
     .src_por_n    (rst_dsp_aon_n),
     .src_value    (commit_dsp),
     .src_busy     (),
@@ -198,7 +202,7 @@ module guapore_qec (
     .src_pending  (),
     .dst_clk_free (clk_dsp),
     .dst_clk      (clk_dsp_gated),
-    .dst_rst_n    (rst_dsp_region_n[2]),
+    .dst_rst_n    (rst_dsp_region_n[5]),
     .dst_por_n    (rst_dsp_aon_n),
     .dst_value    (event_dsp),
     .dst_update   (event_update),
@@ -473,7 +477,7 @@ module guapore_qec (
 
   qec_estimator u_estimator (
     .clk              (clk_dsp_gated),
-    .rst_n            (rst_dsp_region_n[2]),
+    .rst_n            (rst_dsp_region_n[4]),
     .measure_enable   (dsp_config.measure_enable),
     .bin_start        (bin_start),
     .fft_valid        (fft_out_valid),
@@ -511,7 +515,7 @@ module guapore_qec (
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_sum_phase (
     .scan_mode (scan_mode),
     .clk0   (clk_dsp_gated),
-    .rst0_n (rst_dsp_region_n[2]),
+    .rst0_n (rst_dsp_region_n[4]),
     .en0    (phase_en),
     .we0    (phase_we),
     .addr0  (phase_addr),
@@ -527,7 +531,7 @@ module guapore_qec (
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_sum_gain (
     .scan_mode (scan_mode),
     .clk0   (clk_dsp_gated),
-    .rst0_n (rst_dsp_region_n[2]),
+    .rst0_n (rst_dsp_region_n[4]),
     .en0    (gain_en),
     .we0    (gain_we),
     .addr0  (gain_addr),

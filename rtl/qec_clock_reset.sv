@@ -1,6 +1,8 @@
 // Clock gating and reset distribution
 
-module qec_clock_reset (
+module qec_clock_reset #(
+  parameter int REGIONS = 4
+) (
   input  logic       clk_dsp,
   input  logic       clk_adc,
   input  logic       clk_ramp,
@@ -14,7 +16,7 @@ module qec_clock_reset (
   output logic       clk_dsp_gated,
   output logic       rst_dsp_aon_n,
   output logic       rst_dsp_n,
-  output logic [3:0] rst_dsp_region_n,
+  output logic [REGIONS-1:0] rst_dsp_region_n,
   output logic       rst_adc_n,
   output logic       rst_adc_por_n,
   output logic       rst_ramp_n,
@@ -22,8 +24,8 @@ module qec_clock_reset (
   output logic       rst_ring_n
 );
 
-  logic [3:0] region_q;
-  logic       ring_q;
+  logic [REGIONS-1:0] region_q;
+  logic               ring_q;
 
   // gate the clk_dsp root, open in scan mode
   qec_clock_gate u_dsp_gate (
@@ -44,7 +46,8 @@ module qec_clock_reset (
   );
 
   // One register per floorplan region keeps each recovery path inside its region. Each has its own
-  // scan bypass, because a shifted zero would otherwise clear the whole region.
+  // scan bypass, because a shifted zero would otherwise clear the whole region. The registers are
+  // equal, so every region leaves reset at the same edge.
   always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
     if (!rst_dsp_n)
       region_q <= '0;
@@ -52,7 +55,7 @@ module qec_clock_reset (
       region_q <= '1;
   end
 
-  assign rst_dsp_region_n = scan_mode ? {4{rst_n}} : region_q;
+  assign rst_dsp_region_n = scan_mode ? {REGIONS{rst_n}} : region_q;
 
   // synchronize the clk_adc resets
   qec_reset_sync u_adc_reset (
