@@ -59,6 +59,10 @@ read_sdc $::env(FUNC_SDC)
 global_placement -incremental -timing_driven -density $placement_density -random_seed $placement_seed
 place_reset_registers
 
+# reset trees
+source flow/reset_trees.tcl
+build_reset_trees
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
