@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Recovery and removal of the clk_dsp reset, region by region, from a sign-off timing run."""
+"""Recovery and removal of the clk_dsp reset, source by source, from a sign-off timing run."""
 
 import argparse
 import collections
@@ -62,7 +62,7 @@ def unit_of(endpoint):
     return re.split(r"\.|\$|/", endpoint, maxsplit=1)[0]
 
 
-# The exit code is 1 if a slack is negative, and 2 if a report or one of its sections is missing.
+# The exit code is 1 if a slack is under its target, and 2 if a report or one of its sections is missing.
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("signoff", help="output folder of a sign-off run of the timing group")
@@ -71,9 +71,15 @@ def main():
     parser.add_argument("--fast", default="ff_n40C_1v95", help="corner for removal")
     parser.add_argument("--registers", default="u_clock_reset.region_q[[]*[]]$*",
                         help="instances of the regional reset registers")
-    parser.add_argument("--synchronizer", default="u_clock_reset.u_dsp_reset.*",
-                        help="instances of the reset synchronizer")
+    parser.add_argument("--synchronizer", action="append",
+                        help="LABEL=PATTERN, instances of a synchronizer output that launches resets; "
+                             "the clk_dsp domain and power-on outputs unless given")
+    parser.add_argument("--recovery-target", type=float, default=4.0, help="least recovery slack in ns")
+    parser.add_argument("--removal-target", type=float, default=0.1, help="least removal slack in ns")
     args = parser.parse_args()
+    synchronizers = [entry.split("=", 1) for entry in args.synchronizer or [
+        "rst_dsp_n=u_clock_reset.u_dsp_reset.u_domain_sync.*",
+        "rst_dsp_aon_n=u_clock_reset.u_dsp_reset.u_por_sync.*"]]
 
     timing = os.path.join(args.signoff, "timing", args.mode)
     try:
@@ -88,9 +94,15 @@ def main():
         print(f"reset_recovery: {error}")
         return 2
 
-    sources = [(name, lambda instance, name=name: instance == name) for name in sorted(places)]
-    sources.append(("synchronizer", lambda instance: fnmatch.fnmatchcase(instance, args.synchronizer)))
-    print(f"reset_recovery: {args.signoff}, mode {args.mode}, recovery at {args.slow}, removal at {args.fast}")
+    def region(name):
+        match = re.search(r"\[(\d+)\]", name)
+        return int(match.group(1)) if match else -1
+
+    sources = [(name, lambda instance, name=name: instance == name) for name in sorted(places, key=region)]
+    for label, pattern in synchronizers:
+        sources.append((label, lambda instance, pattern=pattern: fnmatch.fnmatchcase(instance, pattern)))
+    print(f"reset_recovery: {args.signoff}, mode {args.mode}, recovery at {args.slow}, removal at {args.fast}, "
+          f"targets {args.recovery_target:+.3f} and {args.removal_target:+.3f} ns")
     print(f"{'source':<36} {'x um':>8} {'y um':>8} {'endpoints':>9} {'recovery':>9} {'removal':>9}  units")
     failed = []
     for label, launches in sources:
@@ -107,9 +119,10 @@ def main():
         worst_early = min(early)
         print(f"{label:<36} {place} {len(endpoints):>9} {worst_late[0]:>9.3f} {worst_early[0]:>9.3f}  "
               + ", ".join(f"{unit} {count}" for unit, count in units))
-        for kind, worst in (("recovery", worst_late), ("removal", worst_early)):
-            if worst[0] < 0:
-                failed.append(f"{label} {kind} {worst[0]:.3f} ns at {worst[1]}")
+        for kind, worst, target in (("recovery", worst_late, args.recovery_target),
+                                    ("removal", worst_early, args.removal_target)):
+            if worst[0] < target:
+                failed.append(f"{label} {kind} {worst[0]:.3f} ns under {target:+.3f} ns at {worst[1]}")
     for line in failed:
         print(f"reset_recovery: FAIL {line}")
     print(f"reset_recovery: {'FAIL' if failed else 'PASS'}")
