@@ -90,6 +90,18 @@ proc output_iterm {inst} {
   error "reset_trees: [$inst getName] has no output"
 }
 
+# Return buf or inv for a master that buffers or inverts its one input, delay cells counted as
+# buffers, else an empty string
+proc reset_cell_kind {master} {
+  if {[regexp {__(clk)?inv_[0-9]+$} $master]} {
+    return inv
+  }
+  if {[regexp {__((clk)?buf_[0-9]+|dlygate\w+|clkdlybuf\w+|dlymetal\w+)$} $master]} {
+    return buf
+  }
+  return ""
+}
+
 # Return the input pins that a net reaches through buffers and inverters, each with the count of
 # inverters on its way modulo 2, and the buffers and inverters passed
 proc reset_tree_loads {net} {
@@ -103,8 +115,8 @@ proc reset_tree_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {__(clk)?(buf|inv)_[0-9]+$} $master -> clock kind] && [[output_iterm $inst] getNet] ne "NULL"} {
+      set kind [reset_cell_kind [[$inst getMaster] getName]]
+      if {$kind ne "" && [[output_iterm $inst] getNet] ne "NULL"} {
         lappend cells $inst
         lappend nets [[output_iterm $inst] getNet] [expr {$kind eq "inv" ? 1 - $parity : $parity}]
       } else {
@@ -258,7 +270,7 @@ proc insert_reset_cell {net loads master name x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
   set cell [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
@@ -414,7 +426,8 @@ proc build_reset_tree {label root inverted} {
   }
 
   # Name the cells and their nets by level, through names of their own first, because a trunk
-  # moves the levels below it
+  # moves the levels below it. A net never takes its driver's name, which a parasitics file
+  # would read as that cell's pins.
   for {set level 0} {$level < [llength $levels]} {incr level} {
     set index 0
     foreach cell [lindex $levels $level] {
@@ -428,7 +441,7 @@ proc build_reset_tree {label root inverted} {
     foreach cell $level {
       set name [regsub {_cell$} [$cell getName] {}]
       $cell rename $name
-      [[output_iterm $cell] getNet] rename $name
+      [[output_iterm $cell] getNet] rename ${name}_out
     }
   }
   return $levels

@@ -51,17 +51,20 @@ def main():
 
     print(f"reset_trees: {args.arrivals}, delays from each tree's root at the slow corner to its reset and set "
           f"pins, skew limit {skew_limit:.3f} ns, insertion limit {insertion_limit:.3f} ns")
+    print("reset_trees: pins that the hold repair padded count in the padded columns alone")
     print(f"{'tree':<10} {'pins':>5} {'cells':>5} {'levels':>6} {'padded':>6} {'earliest':>9} {'latest':>9} "
-          f"{'skew':>7}  root, verdict")
+          f"{'skew':>7} {'padded to':>9}  root, verdict")
     failed = []
     for label, (root, cells, pins) in trees.items():
         if not pins:
-            print(f"{label:<10} {0:>5} {cells:>5} {'-':>6} {'-':>6} {'-':>9} {'-':>9} {'-':>7}  {root}, FAIL")
+            print(f"{label:<10} {0:>5} {cells:>5} {'-':>6} {'-':>6} {'-':>9} {'-':>9} {'-':>7} {'-':>9}  {root}, FAIL")
             failed.append(f"{label} reaches no pin")
             continue
         resets = [pin for pin in pins if pin[2] == "reset"] or pins
-        earliest = min(resets)
-        latest = max(resets)
+        unpadded = [pin for pin in resets if not pin[4]] or resets
+        earliest = min(unpadded)
+        latest = max(unpadded)
+        padded_latest = max([pin[0] for pin in resets if pin[4]], default=None)
         skew = latest[0] - earliest[0]
         levels = sorted({pin[3] for pin in pins})
         padded = sum(1 for pin in pins if pin[4])
@@ -75,8 +78,9 @@ def main():
         if latest[0] > insertion_limit:
             over.append(f"{label} insertion delay {latest[0]:.3f} ns over {insertion_limit:.3f} ns at {latest[1]}")
         level_text = "-".join(map(str, levels)) if len(levels) > 1 else str(levels[0])
+        padded_text = f"{padded_latest:>9.3f}" if padded_latest is not None else f"{'-':>9}"
         print(f"{label:<10} {len(pins):>5} {cells:>5} {level_text:>6} {padded:>6} {earliest[0]:>9.3f} {latest[0]:>9.3f} "
-              f"{skew:>7.3f}  {root}, {'FAIL' if over else 'pass'}")
+              f"{skew:>7.3f} {padded_text}  {root}, {'FAIL' if over else 'pass'}")
         failed += over
     for line in failed:
         print(f"reset_trees: FAIL {line}")

@@ -50,7 +50,7 @@ proc tree_pins {net} {
       }
       set inst [$iterm getInst]
       set name [$inst getName]
-      if {[regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]] && ![string match "reset_tree_*_inverted" $name]} {
+      if {[reset_cell_kind [[$inst getMaster] getName]] ne "" && ![string match "reset_tree_*_inverted" $name]} {
         if {[string match "reset_tree_*" $name]} {
           lappend nets [[output_iterm $inst] getNet] [expr {$levels + 1}] $others
         } else {
