@@ -613,10 +613,31 @@ Resets
 ungated clock that releases the reset. A soft reset from the ring is synchronized first and then
 asserts the domain's reset synchronously at a clock edge, so nothing in the domain changes between its
 edges and no SRAM or crossing sees a half-changed word. In ``clk_dsp`` the synchronizer feeds one
-regional reset register per floorplan region (frame-buffer channels, FFT, estimator and fit, table),
-and each region's flops are reset from its own register. Each regional register, with its bypass
-multiplexer, stands at the centroid of the flops that it resets (Floorplan), so that a release at
-10 ns reaches its region over the shortest wires. In ``scan_mode`` every reset that flops see
+regional reset register per region, and each region's flops are reset from its own register. The
+units are grouped by where they stand, and a region whose reset pins spread over more than about
+1 mm is split by unit:
+
+.. list-table:: Regions of the ``clk_dsp`` reset
+   :header-rows: 1
+
+   * - Region
+     - Units
+   * - 0
+     - framer and frame buffers
+   * - 1
+     - FFT
+   * - 2
+     - fit, the ``clk_dsp`` fetch target and the configuration crossing's destination
+   * - 3
+     - table port 0
+   * - 4
+     - estimator and its two sum memories
+   * - 5
+     - the chirp-event and bank-commit crossings' ``clk_dsp`` ends
+
+The registers are equal, so every region leaves reset at the same edge. Each regional register, with
+its bypass multiplexer, stands at the centroid of the flops that it resets (Floorplan), so that a
+release at 10 ns reaches its region over the shortest wires. In ``scan_mode`` every reset that flops see
 follows ``rst_n`` directly: the bypass multiplexer sits at the output of each synchronizer and of each
 regional register, because those are scan flops too. SRAM chip selects are cleared synchronously. A soft reset asserts four edges after its bit rises (two to
 synchronize the request, two through the reset chain) and releases four edges after it falls; each
@@ -682,11 +703,20 @@ grid. Placement follows the data flow from the south edge upward:
 4. Signals use met1 to met4 and cannot cross a macro; power uses met5. Met5 straps lie exactly over the
    rotated frame buffers' met4 supply stripes.
 
-After the first global placement a script finds the flops behind each of the four ``clk_dsp``
+After the first global placement a script finds the flops behind each of the six ``clk_dsp``
 regional reset registers by query, tracing the register's output through its bypass multiplexer and
 buffers to the reset pins, and moves the register to the nearest free site at their centroid with the
 multiplexer beside it. The later placement steps keep them there. In release 1.1 the placer had put
-all four together near the middle of the die.
+all four registers of that release together near the middle of the die.
+
+After the second global placement every reset source gets a buffer tree planned from the placement:
+each regional register's bypass output, and each synchronizer's output in every domain. The pins are
+split by place into leaves of at most 24 pins, every pin sits under the same number of levels, a
+trunk of single buffers carries the reset from a far root to its pins, and the cells are sized for
+slew and then for skew. Timing repair leaves the tree alone above its last level; the hold repair may
+pad the last level. The reset tree report gives each tree's insertion delay and skew at the slow
+corner and fails a tree over 0.4 ns of skew or 3.0 ns of insertion delay, or whose pins sit under
+unequal levels.
 
 Spare cells
 ~~~~~~~~~~~
@@ -896,9 +926,9 @@ measured on the 10 ns layout.
      - half a ``clk_dsp`` cycle less the setup uncertainty, 5.0 - 0.4 = 4.6 ns (5.85 ns), against
        0.58 ns of derated read delay, so about 4 ns (5.3 ns) is left for wire
    * - ``clk_dsp`` reset recovery
-     - 10 - 0.4 = 9.6 ns (12.1 ns): synchronizer to four regional registers, then local trees. R14's
-       +7.6 ns at 12.5 ns would be about +5.1 ns at 10 ns on 1.1's layout, and about +3.4 ns is
-       planned for the region with the longest wires (plan figures)
+     - 10 - 0.4 = 9.6 ns (12.1 ns): synchronizer to six regional registers, then a reset tree each;
+       at least +4.0 ns of recovery at the slow corner and +0.1 ns of removal at the fast corner from
+       every ``clk_dsp`` source
    * - ADC input
      - 40 - 20 - 1.0 = 19 ns from the ``clk_adc`` pin (50 - 20 - 1.0 = 29 ns), 2 ns of hold
    * - trim output
