@@ -59,6 +59,10 @@ global_placement -incremental -timing_driven -density $placement_density -random
 place_reset_registers
 place_clock_gates
 
+# reset trees
+source flow/reset_trees.tcl
+build_reset_trees
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
