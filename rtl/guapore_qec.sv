@@ -284,6 +284,7 @@ module guapore_qec (
     .clk                (clk_adc),
     .rst_n              (rst_adc_n),
     .por_n              (rst_adc_por_n),
+    .scan_en            (scan_en),
     .adc_i              ({adc_i3, adc_i2, adc_i1, adc_i0}),
     .adc_q              ({adc_q3, adc_q2, adc_q1, adc_q0}),
     .adc_valid          (adc_valid),

@@ -6,6 +6,7 @@ module qec_ingress
   input  logic                                       clk,
   input  logic                                       rst_n,
   input  logic                                       por_n,
+  input  logic                                       scan_en,
   input  logic [RECEIVERS-1:0][11:0]                 adc_i,
   input  logic [RECEIVERS-1:0][11:0]                 adc_q,
   input  logic                                       adc_valid,
@@ -35,6 +36,7 @@ module qec_ingress
   logic                       full;
   logic                       lose;
   logic                       write;
+  logic [FIFO_DEPTH-1:0]      slot_write;
   logic [FIFO_WORD_BITS-1:0]  fifo_word;
   logic [7:0]                 sample_count_q;
   logic                       valid_last_q;
@@ -234,11 +236,26 @@ module qec_ingress
   end
 
   // Write the slot at the write pointer at every edge while the FIFO is not full, taken sample or not,
-  // so that adc_valid and the take logic never reach the storage enables. The read half cannot see that
+  // so that adc_valid and the take logic never reach the storage gates. The read half cannot see that
   // slot until the pointer moves, and the pointer moves only for a taken sample that is not dropped.
-  always_ff @(posedge clk) begin
-    if (!full)
-      fifo_words[fifo_slot(write_binary_q)] <= fifo_word;
+  // The slot enables carry the full test, whose Gray decode and subtraction put about 15 cells ahead
+  // of each gate. The 40 ns clk_adc period leaves about 30 ns of that path to spare.
+  always_comb
+    for (int slot = 0; slot < FIFO_DEPTH; slot++)
+      slot_write[slot] = !full && fifo_slot(write_binary_q) == 5'(slot);
+
+  for (genvar slot = 0; slot < FIFO_DEPTH; slot++) begin : g_fifo_slot
+    logic word_clock;
+
+    qec_clock_gate u_fifo_words_gate (
+      .clk         (clk),
+      .enable      (slot_write[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock)
+      fifo_words[slot] <= fifo_word;
   end
 
   // Only rst_n clears the pointer, so a soft reset never moves it and the read half never sees a jump.

@@ -166,6 +166,7 @@ module fifo_tb;
     .clk                (clk_adc),
     .rst_n              (rst_adc_n),
     .por_n              (rst_adc_por_n),
+    .scan_en            (1'b0),
     .adc_i              (adc_i),
     .adc_q              (adc_q),
     .adc_valid          (adc_valid),

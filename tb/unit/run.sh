@@ -203,7 +203,7 @@ if [ -n "${UNIT_FAULTS:-}" ]; then
     "assign full  = (write_gray_q == {~read_pointer_sync[5:4], read_pointer_sync[3:0]});"
   fault full_one_lap_only qec_ingress.sv " | (pointer_distance == 6'(64 - FIFO_DEPTH))" ""
   fault codes_without_offset qec_pkg.sv "FIFO_CODE_START = 6'(32 - FIFO_DEPTH);" "FIFO_CODE_START = 6'd0;"
-  fault write_when_full qec_ingress.sv "if (!full)" "if (1'b1)"
+  fault write_when_full qec_ingress.sv "slot_write\[slot\] = !full \&\& " "slot_write[slot] = "
   fault fetch_stored qec_ingress.sv "dc_levels\[channel\]      = dc_level;" "dc_levels[channel]      = dc_acc_q[19:8];"
   fault shift_current qec_ingress.sv "difference >>> dc_shift_q;" "difference >>> config_value.dc_shift;"
   fault step_without_enable qec_ingress.sv "dc_pending_q <= take \& config_value.dc_enable;" "dc_pending_q <= take;"
