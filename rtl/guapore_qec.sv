@@ -126,7 +126,8 @@ module guapore_qec (
     .dst_por_n    (rst_dsp_aon_n),
     .dst_value    (dsp_config),
     .dst_update   (),
-    .dst_pending  (dsp_config_pending)
+    .dst_pending  (dsp_config_pending),
+    .scan_en      (scan_en)
   );
 
   qec_xfer #(.WIDTH($bits(adc_config_t))) u_xfer_adc_config (
@@ -142,7 +143,8 @@ module guapore_qec (
     .dst_por_n    (rst_adc_por_n),
     .dst_value    (adc_config),
     .dst_update   (),
-    .dst_pending  ()
+    .dst_pending  (),
+    .scan_en      (scan_en)
   );
 
   qec_xfer #(.WIDTH($bits(ramp_config_t))) u_xfer_ramp_config (
@@ -158,7 +160,8 @@ module guapore_qec (
     .dst_por_n    (rst_ramp_por_n),
     .dst_value    (ramp_config),
     .dst_update   (),
-    .dst_pending  ()
+    .dst_pending  (),
+    .scan_en      (scan_en)
   );
 
   // bank commit and chirp-start events
@@ -186,7 +189,8 @@ module guapore_qec (
     .dst_por_n    (rst_ramp_por_n),
     .dst_value    (commit_ramp),
     .dst_update   (commit_update),
-    .dst_pending  ()
+    .dst_pending  (),
+    .scan_en      (scan_en)
   );
 
   qec_xfer #(.WIDTH($bits(chirp_event_t))) u_xfer_event (
@@ -202,7 +206,8 @@ module guapore_qec (
     .dst_por_n    (rst_dsp_aon_n),
     .dst_value    (event_dsp),
     .dst_update   (event_update),
-    .dst_pending  (event_pending)
+    .dst_pending  (event_pending),
+    .scan_en      (scan_en)
   );
 
   // fetch windows: requests from clk_ring, answers back
@@ -239,7 +244,8 @@ module guapore_qec (
       .dst_por_n    (domain_por_n[domain]),
       .dst_value    (fetch_request_domain[domain]),
       .dst_update   (fetch_request_update[domain]),
-      .dst_pending  (fetch_request_pending[domain])
+      .dst_pending  (fetch_request_pending[domain]),
+      .scan_en      (scan_en)
     );
 
     qec_fetch_target u_target (
@@ -269,7 +275,8 @@ module guapore_qec (
       .dst_por_n    (rst_ring_n),
       .dst_value    (fetch_response_ring[domain]),
       .dst_update   (fetch_response_update[domain]),
-      .dst_pending  ()
+      .dst_pending  (),
+      .scan_en      (scan_en)
     );
   end
 

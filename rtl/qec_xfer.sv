@@ -16,7 +16,8 @@ module qec_xfer #(
   input  logic             dst_por_n,
   output logic [WIDTH-1:0] dst_value,
   output logic             dst_update,
-  output logic             dst_pending
+  output logic             dst_pending,
+  input  logic             scan_en
 );
 
   logic [WIDTH-1:0] held_q;
@@ -42,15 +43,12 @@ module qec_xfer #(
   assign dirty  = (src_value != held_q);
   assign start  = closed & (dirty | resend_q);
 
-  // load and send the held word
+  // send the held word
   always_ff @(posedge src_clk or negedge src_por_n) begin
-    if (!src_por_n) begin
+    if (!src_por_n)
       request_q <= 1'b0;
-      held_q    <= '0;
-    end else if (start) begin
+    else if (start)
       request_q <= ~request_q;
-      held_q    <= src_value;
-    end
   end
 
   // Send again after a reset of this side, and until the destination reports a capture since its own reset.
@@ -107,13 +105,61 @@ module qec_xfer #(
     if (!copy_rst_n) begin
       ready_q    <= 1'b0;
       dst_update <= 1'b0;
-      dst_value  <= '0;
     end else begin
       dst_update <= capture;
-      if (capture) begin
-        ready_q   <= 1'b1;
+      if (capture)
+        ready_q <= 1'b1;
+    end
+  end
+
+  // Load the held word at start and the copy at capture, through clock gates for a word of eight bits
+  // or more. The copy's gate leaves out the domain reset that capture carries: that reset also clears
+  // the copy, so the edges it would block change nothing, and the regional reset tree stays off the
+  // gate's enable path.
+  if (WIDTH >= 8) begin : g_gated
+    logic held_clock;
+    logic value_clock;
+
+    qec_clock_gate u_held_gate (
+      .clk         (src_clk),
+      .enable      (start),
+      .test_enable (scan_en),
+      .gated_clk   (held_clock)
+    );
+
+    always_ff @(posedge held_clock or negedge src_por_n) begin
+      if (!src_por_n)
+        held_q <= '0;
+      else
+        held_q <= src_value;
+    end
+
+    qec_clock_gate u_dst_value_gate (
+      .clk         (dst_clk),
+      .enable      (request_sync != acknowledge_q),
+      .test_enable (scan_en),
+      .gated_clk   (value_clock)
+    );
+
+    always_ff @(posedge value_clock or negedge copy_rst_n) begin
+      if (!copy_rst_n)
+        dst_value <= '0;
+      else
         dst_value <= held_q;
-      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge src_clk or negedge src_por_n) begin
+      if (!src_por_n)
+        held_q <= '0;
+      else if (start)
+        held_q <= src_value;
+    end
+
+    always_ff @(posedge dst_clk or negedge copy_rst_n) begin
+      if (!copy_rst_n)
+        dst_value <= '0;
+      else if (capture)
+        dst_value <= held_q;
     end
   end
 

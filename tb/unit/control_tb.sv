@@ -154,7 +154,8 @@ module control_tb;
     .dst_por_n    (rst_ramp_por_n),
     .dst_value    (commit_ramp),
     .dst_update   (),
-    .dst_pending  ()
+    .dst_pending  (),
+    .scan_en      (1'b0)
   );
 
   // gated edges since a mark

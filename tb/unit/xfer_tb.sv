@@ -130,7 +130,8 @@ module xfer_tb;
     .dst_por_n    (dst_por_n),
     .dst_value    (dst_value),
     .dst_update   (dst_update),
-    .dst_pending  (dst_pending)
+    .dst_pending  (dst_pending),
+    .scan_en      (1'b0)
   );
 
   // the same crossing with its copy kept through soft resets, on an ungated destination clock
@@ -150,7 +151,8 @@ module xfer_tb;
     .dst_por_n    (dst_por_n),
     .dst_value    (kept_value),
     .dst_update   (),
-    .dst_pending  ()
+    .dst_pending  (),
+    .scan_en      (1'b0)
   );
 
   // values the source has presented since the last power-on reset
