@@ -366,6 +366,7 @@ module guapore_qec (
 
   qec_sram_512x32 u_fb0 (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -382,6 +383,7 @@ module guapore_qec (
 
   qec_sram_512x32 u_fb1 (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -398,6 +400,7 @@ module guapore_qec (
 
   qec_sram_512x32 u_fb2 (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -414,6 +417,7 @@ module guapore_qec (
 
   qec_sram_512x32 u_fb3 (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -518,6 +522,7 @@ module guapore_qec (
 
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_sum_phase (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[2]),
     .en0    (phase_en),
@@ -534,6 +539,7 @@ module guapore_qec (
 
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_sum_gain (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[2]),
     .en0    (gain_en),
@@ -593,6 +599,7 @@ module guapore_qec (
 
   qec_sram_256x32 u_table (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[3]),
     .en0    (table_en_dsp),

@@ -4,6 +4,7 @@ module qec_sram_512x32 #(
   parameter bit USE_PORT1 = 1'b1
 ) (
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        clk0,
   input  logic        rst0_n,
   input  logic        en0,
@@ -31,6 +32,7 @@ module qec_sram_512x32 #(
   logic                    capture0_valid_q;
   logic [31:0]             capture0_q;
   logic [31:0]             hold0_q;
+  logic                    hold0_clock;
   logic                    clock0;
   logic                    select1_n;
   logic                    clock1;
@@ -73,11 +75,19 @@ module qec_sram_512x32 #(
     end
   end
 
-  always_ff @(posedge clk0) begin
+  always_ff @(posedge clk0)
     capture0_q <= dout0;
-    if (capture0_valid_q)
-      hold0_q <= capture0_q;
-  end
+
+  // keep the last read
+  qec_clock_gate u_hold0_gate (
+    .clk         (clk0),
+    .enable      (capture0_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (hold0_clock)
+  );
+
+  always_ff @(posedge hold0_clock)
+    hold0_q <= capture0_q;
 
   assign rdata0 = capture0_valid_q ? capture0_q : hold0_q;
 
@@ -98,6 +108,7 @@ module qec_sram_512x32 #(
     logic                    capture1_valid_q;
     logic [31:0]             capture1_q;
     logic [31:0]             hold1_q;
+    logic                    hold1_clock;
 
     always_ff @(posedge clk1) begin
       select1_n_q  <= ~(en1 & rst1_n);
@@ -121,11 +132,18 @@ module qec_sram_512x32 #(
       end
     end
 
-    always_ff @(posedge clk1) begin
+    always_ff @(posedge clk1)
       capture1_q <= dout1;
-      if (capture1_valid_q)
-        hold1_q <= capture1_q;
-    end
+
+    qec_clock_gate u_hold1_gate (
+      .clk         (clk1),
+      .enable      (capture1_valid_q),
+      .test_enable (scan_en),
+      .gated_clk   (hold1_clock)
+    );
+
+    always_ff @(posedge hold1_clock)
+      hold1_q <= capture1_q;
 
     qec_clock_gate u_clock1_gate (
       .clk         (clk1),

@@ -244,6 +244,7 @@ module fifo_tb;
   for (genvar receiver = 0; receiver < RECEIVERS; receiver++) begin : g_buffer
     qec_sram_512x32 u_buffer (
       .scan_mode (1'b0),
+      .scan_en   (1'b0),
       .clk0   (clk_dsp_gated),
       .rst0_n (rst_dsp_region_n[0]),
       .en0    (fb_write_enable),

@@ -41,6 +41,7 @@ module sram_tb;
 
   qec_sram_512x32 u_dual (
     .scan_mode (scan_mode),
+    .scan_en   (1'b0),
     .clk0   (clk_fast),
     .rst0_n (rst_fast_n),
     .en0    (en0),
@@ -60,6 +61,7 @@ module sram_tb;
 
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_single (
     .scan_mode (scan_mode),
+    .scan_en   (1'b0),
     .clk0   (clk_fast),
     .rst0_n (rst_fast_n),
     .en0    (en0),
@@ -83,6 +85,7 @@ module sram_tb;
 
   qec_sram_256x32 u_table (
     .scan_mode (scan_mode),
+    .scan_en   (1'b0),
     .clk0   (clk_fast),
     .rst0_n (rst_fast_n),
     .en0    (en0),
