@@ -258,7 +258,8 @@ module guapore_qec (
       .read_done      (fetch_read_done[domain]),
       .read_data      (fetch_read_data[domain]),
       .response_value (fetch_response_domain[domain]),
-      .busy           (fetch_target_busy[domain])
+      .busy           (fetch_target_busy[domain]),
+      .scan_en        (scan_en)
     );
 
     // The answer's source end runs on the free clock, like the commit's.

@@ -10,7 +10,8 @@ module qec_fetch_target (
   input  logic                     read_done,
   input  logic [31:0]              read_data,
   output qec_pkg::fetch_response_t response_value,
-  output logic                     busy
+  output logic                     busy,
+  input  logic                     scan_en
 );
 
   qec_pkg::fetch_request_t waiting_q;
@@ -18,6 +19,7 @@ module qec_fetch_target (
   logic                    open_q;
   logic [3:0]              tag_q;
   logic                    issue;
+  logic                    response_clock;
 
   // Tag 0 is the ring's value from before its first fetch, sent again after every reset; it asks for nothing.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,10 +56,17 @@ module qec_fetch_target (
   end
 
   // answer with the tag of the read
-  always_ff @(posedge clk or negedge rst_n) begin
+  qec_clock_gate u_response_value_gate (
+    .clk         (clk),
+    .enable      (open_q & read_done),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge rst_n) begin
     if (!rst_n)
       response_value <= '0;
-    else if (open_q & read_done)
+    else
       response_value <= {tag_q, 1'b0, read_data};
   end
 

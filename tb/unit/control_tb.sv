@@ -128,7 +128,8 @@ module control_tb;
     .read_done      (read_done),
     .read_data      (read_data),
     .response_value (response_value),
-    .busy           (target_busy)
+    .busy           (target_busy),
+    .scan_en        (1'b0)
   );
 
   // a bank commit from a gated clk_dsp register to clk_ramp, its source end on the free clock
