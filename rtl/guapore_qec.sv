@@ -104,7 +104,8 @@ module guapore_qec (
     .config_pending        (config_pending),
     .fetch_request         (fetch_request_ring),
     .fetch_response        (fetch_response_ring),
-    .fetch_response_update (fetch_response_update)
+    .fetch_response_update (fetch_response_update),
+    .scan_en               (scan_en)
   );
 
   // configuration crossings

@@ -32,7 +32,8 @@ module qec_registers
   input  logic               fetch_ready,
   input  logic               fetch_error,
   input  logic [2:0]         fetch_outstanding,
-  input  logic [31:0]        fetch_data
+  input  logic [31:0]        fetch_data,
+  input  logic               scan_en
 );
 
   localparam logic [15:0] ADDRESS_ID = 16'h000;
@@ -77,6 +78,15 @@ module qec_registers
   logic [31:0]                status_value;
   logic [4:0]                 write_tone_bin;
   logic [4:0]                 write_average_chirps;
+  logic                       control_write;
+  logic                       trim_gain_write;
+  logic                       fetch_address_write;
+  logic                       fetch_timeout_write;
+  logic [PROFILES-1:0]        profile_write;
+  logic                       control_clock;
+  logic                       trim_gain_clock;
+  logic                       fetch_address_clock;
+  logic                       fetch_timeout_clock;
 
   // check the header before its payload
   always_comb begin
@@ -173,37 +183,106 @@ module qec_registers
   assign fetch_address = access_data[11:0];
   assign fetch_timeout = fetch_timeout_q;
 
-  // write the registers
+  // write strobes of the wide registers
+  assign control_write = write_accepted && access_address == ADDRESS_CONTROL;
+  assign trim_gain_write = write_accepted && access_address == ADDRESS_TRIM_GAIN;
+  assign fetch_address_write = write_accepted && access_address == ADDRESS_FETCH_ADDRESS;
+  assign fetch_timeout_write = write_accepted && access_address == ADDRESS_FETCH_TIMEOUT;
+
+  always_comb
+    for (int profile = 0; profile < PROFILES; profile++)
+      profile_write[profile] = write_accepted && access_profile && access_profile_index == 3'(profile);
+
+  // write the control levels
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control_q <= CONTROL_RESET;
-      trim_gain_q <= TRIM_GAIN_RESET;
       soft_reset_q <= '0;
       stop_request_q <= '0;
-      fetch_address_q <= '0;
-      fetch_timeout_q <= FETCH_TIMEOUT_RESET;
     end else if (write_accepted) begin
       case (access_address)
-        ADDRESS_CONTROL:       control_q <= access_data[20:0];
-        ADDRESS_TRIM_GAIN:     trim_gain_q <= access_data[15:0];
-        ADDRESS_SOFT_RESET:    soft_reset_q <= access_data[2:0];
-        ADDRESS_STOP_REQUEST:  stop_request_q <= access_data[2:0];
-        ADDRESS_FETCH_ADDRESS: fetch_address_q <= access_data[13:0];
-        ADDRESS_FETCH_TIMEOUT: fetch_timeout_q <= access_data[15:0];
-        default:               ;
+        ADDRESS_SOFT_RESET:   soft_reset_q <= access_data[2:0];
+        ADDRESS_STOP_REQUEST: stop_request_q <= access_data[2:0];
+        default:              ;
       endcase
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int profile = 0; profile < PROFILES; profile++) begin
+  // Each wide register takes the payload through a clock gate opened by its own write strobe.
+  qec_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_write),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n)
+      control_q <= CONTROL_RESET;
+    else
+      control_q <= access_data[20:0];
+  end
+
+  qec_clock_gate u_trim_gain_gate (
+    .clk         (clk),
+    .enable      (trim_gain_write),
+    .test_enable (scan_en),
+    .gated_clk   (trim_gain_clock)
+  );
+
+  always_ff @(posedge trim_gain_clock or negedge rst_n) begin
+    if (!rst_n)
+      trim_gain_q <= TRIM_GAIN_RESET;
+    else
+      trim_gain_q <= access_data[15:0];
+  end
+
+  qec_clock_gate u_fetch_address_gate (
+    .clk         (clk),
+    .enable      (fetch_address_write),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_address_clock)
+  );
+
+  always_ff @(posedge fetch_address_clock or negedge rst_n) begin
+    if (!rst_n)
+      fetch_address_q <= '0;
+    else
+      fetch_address_q <= access_data[13:0];
+  end
+
+  qec_clock_gate u_fetch_timeout_gate (
+    .clk         (clk),
+    .enable      (fetch_timeout_write),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_timeout_clock)
+  );
+
+  always_ff @(posedge fetch_timeout_clock or negedge rst_n) begin
+    if (!rst_n)
+      fetch_timeout_q <= FETCH_TIMEOUT_RESET;
+    else
+      fetch_timeout_q <= access_data[15:0];
+  end
+
+  // one gate per profile word
+  for (genvar profile = 0; profile < PROFILES; profile++) begin : g_profile
+    logic profile_clock;
+
+    qec_clock_gate u_profile_gate (
+      .clk         (clk),
+      .enable      (profile_write[profile]),
+      .test_enable (scan_en),
+      .gated_clk   (profile_clock)
+    );
+
+    always_ff @(posedge profile_clock or negedge rst_n) begin
+      if (!rst_n) begin
         adc_delay_q[profile] <= ADC_DELAY_RESET;
         ramp_length_q[profile] <= RAMP_LENGTH_RESET;
+      end else begin
+        adc_delay_q[profile] <= access_data[11:0];
+        ramp_length_q[profile] <= access_data[27:16];
       end
-    end else if (write_accepted && access_profile) begin
-      adc_delay_q[access_profile_index] <= access_data[11:0];
-      ramp_length_q[access_profile_index] <= access_data[27:16];
     end
   end
 

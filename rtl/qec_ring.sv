@@ -19,7 +19,8 @@ module qec_ring
   input  logic [2:0]              config_pending,
   output fetch_request_t [2:0]    fetch_request,
   input  fetch_response_t [2:0]   fetch_response,
-  input  logic [2:0]              fetch_response_update
+  input  logic [2:0]              fetch_response_update,
+  input  logic                    scan_en
 );
 
   logic          header_write;
@@ -109,7 +110,8 @@ module qec_ring
     .fetch_ready           (fetch_ready),
     .fetch_error           (fetch_error),
     .fetch_outstanding     (fetch_outstanding),
-    .fetch_data            (fetch_data)
+    .fetch_data            (fetch_data),
+    .scan_en               (scan_en)
   );
 
   qec_fetch_window u_fetch_window (

@@ -66,7 +66,8 @@ module qec_ring_tb;
     .domain_ready          (domain_ready),
     .fetch_request         (fetch_request),
     .fetch_response        (fetch_response),
-    .fetch_response_update (fetch_response_update)
+    .fetch_response_update (fetch_response_update),
+    .scan_en               (1'b0)
   );
 
   initial begin
