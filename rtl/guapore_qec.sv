@@ -639,7 +639,8 @@ module guapore_qec (
     .fetch_request       (fetch_read_request[2]),
     .fetch_address       (fetch_read_address[2]),
     .fetch_done          (fetch_read_done[2]),
-    .fetch_data          (fetch_read_data[2])
+    .fetch_data          (fetch_read_data[2]),
+    .scan_en             (scan_en)
   );
 
   assign trim0 = trim[0];

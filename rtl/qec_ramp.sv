@@ -22,7 +22,8 @@ module qec_ramp
   input  logic                         fetch_request,
   input  logic [11:0]                  fetch_address,
   output logic                         fetch_done,
-  output logic [31:0]                  fetch_data
+  output logic [31:0]                  fetch_data,
+  input  logic                         scan_en
 );
 
   localparam int TABLE_LATENCY = 3;
@@ -62,6 +63,7 @@ module qec_ramp
   logic                          last_return;
   logic [RECEIVERS-1:0][2:0]     shadow_write;
   logic [31:0]                   fetch_value;
+  logic                          fetch_data_clock;
 
   // sample the west pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -218,7 +220,8 @@ module qec_ramp
       .load         (chirp_start_q),
       .apply        (applied),
       .advance      (running),
-      .trim         (trim[receiver])
+      .trim         (trim[receiver]),
+      .scan_en      (scan_en)
     );
   end
 
@@ -316,12 +319,23 @@ module qec_ramp
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_done_q <= 1'b0;
-      fetch_data_q <= '0;
     end else begin
       fetch_done_q <= fetch_request;
-      if (fetch_request) begin
-        fetch_data_q <= fetch_value;
-      end
+    end
+  end
+
+  qec_clock_gate u_fetch_data_gate (
+    .clk         (clk),
+    .enable      (fetch_request),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_data_clock)
+  );
+
+  always_ff @(posedge fetch_data_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_data_q <= '0;
+    end else begin
+      fetch_data_q <= fetch_value;
     end
   end
 

@@ -8,7 +8,8 @@ module qec_trim_channel (
   input  logic         load,
   input  logic         apply,
   input  logic         advance,
-  output logic [9:0]   trim
+  output logic [9:0]   trim,
+  input  logic         scan_en
 );
 
   logic signed [31:0]  shadow_v0_q;
@@ -21,23 +22,53 @@ module qec_trim_channel (
   logic [9:0]          trim_q;
   logic signed [16:0]  rounded;
   logic signed [17:0]  offset_code;
+  logic                v0_clock;
+  logic                d1_clock;
+  logic                d2_clock;
 
-  // capture the prefetched words
-  always_ff @(posedge clk or negedge rst_n) begin
+  // capture the prefetched words, each through its own clock gate
+  qec_clock_gate u_shadow_v0_gate (
+    .clk         (clk),
+    .enable      (shadow_write[0]),
+    .test_enable (scan_en),
+    .gated_clk   (v0_clock)
+  );
+
+  always_ff @(posedge v0_clock or negedge rst_n) begin
     if (!rst_n) begin
       shadow_v0_q <= '0;
+    end else begin
+      shadow_v0_q <= shadow_data;
+    end
+  end
+
+  qec_clock_gate u_shadow_d1_gate (
+    .clk         (clk),
+    .enable      (shadow_write[1]),
+    .test_enable (scan_en),
+    .gated_clk   (d1_clock)
+  );
+
+  always_ff @(posedge d1_clock or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_d1_q <= '0;
+    end else begin
+      shadow_d1_q <= shadow_data;
+    end
+  end
+
+  qec_clock_gate u_shadow_d2_gate (
+    .clk         (clk),
+    .enable      (shadow_write[2]),
+    .test_enable (scan_en),
+    .gated_clk   (d2_clock)
+  );
+
+  always_ff @(posedge d2_clock or negedge rst_n) begin
+    if (!rst_n) begin
       shadow_d2_q <= '0;
     end else begin
-      if (shadow_write[0]) begin
-        shadow_v0_q <= shadow_data;
-      end
-      if (shadow_write[1]) begin
-        shadow_d1_q <= shadow_data;
-      end
-      if (shadow_write[2]) begin
-        shadow_d2_q <= shadow_data;
-      end
+      shadow_d2_q <= shadow_data;
     end
   end
 

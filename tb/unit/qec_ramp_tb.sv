@@ -72,7 +72,8 @@ module qec_ramp_tb;
     .fetch_request       (fetch_request),
     .fetch_address       (fetch_address),
     .fetch_done          (fetch_done),
-    .fetch_data          (fetch_data)
+    .fetch_data          (fetch_data),
+    .scan_en             (1'b0)
   );
 
   initial begin
