@@ -596,7 +596,8 @@ module guapore_qec (
     .chirps_binned    (chirps_binned),
     .chirps_dropped   (chirps_dropped),
     .chirp_cycles     (chirp_cycles),
-    .busy             (fit_busy)
+    .busy             (fit_busy),
+    .scan_en          (scan_en)
   );
 
   qec_sram_256x32 u_table (

@@ -31,7 +31,8 @@ module qec_fit
   input  logic [15:0]   chirps_binned,
   input  logic [15:0]   chirps_dropped,
   input  logic [15:0]   chirp_cycles,
-  output logic          busy
+  output logic          busy,
+  input  logic          scan_en
 );
 
   localparam int PAIRS = 4 * SEGMENTS;
@@ -405,15 +406,44 @@ module qec_fit
     if (pair_token[7]) begin
       sum_g <= accumulate_result[20:0];
     end
-    if (pair_token[10]) begin
-      sum_a <= accumulate_result;
-    end
-    if (pair_token[12]) begin
-      sum_b <= accumulate_result[42:0];
-    end
-    if (pair_token[13]) begin
-      sum_c <= accumulate_result[40:0];
-    end
+  end
+
+  // A, B and C each load through a clock gate at their token
+  logic sum_a_clock;
+  logic sum_b_clock;
+  logic sum_c_clock;
+
+  qec_clock_gate u_sum_a_gate (
+    .clk         (clk),
+    .enable      (pair_token[10]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_a_clock)
+  );
+
+  always_ff @(posedge sum_a_clock) begin
+    sum_a <= accumulate_result;
+  end
+
+  qec_clock_gate u_sum_b_gate (
+    .clk         (clk),
+    .enable      (pair_token[12]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_b_clock)
+  );
+
+  always_ff @(posedge sum_b_clock) begin
+    sum_b <= accumulate_result[42:0];
+  end
+
+  qec_clock_gate u_sum_c_gate (
+    .clk         (clk),
+    .enable      (pair_token[13]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_c_clock)
+  );
+
+  always_ff @(posedge sum_c_clock) begin
+    sum_c <= accumulate_result[40:0];
   end
 
   // finalization steps, counted from the copy of the sums
@@ -480,30 +510,90 @@ module qec_fit
 
   always_ff @(posedge clk) begin
     if (receiver_complete) begin
-      v0_work <= 56'(sum_a);
-      final_b <= 46'(sum_b);
-      final_c <= 46'(sum_c);
       final_g <= sum_g;
-    end else if (final_active) begin
-      case (final_step)
-        6'd9: final_c <= c_scaled;
-        6'd10: d1_work <= 58'(product);
-        6'd11: d1_work <= d1_work + (58'(product) <<< 24);
-        6'd12: final_c <= c_scaled;
-        6'd17: d1_work <= d1_scaled;
-        6'd18: begin
-          v0_work <= v0_work + 56'(product >>> 8);
-          d1_work <= 58'(d1_sum >>> 16);
-        end
-        6'd19: v0_work <= v0_work + (56'(product) <<< 16);
-        6'd25: final_b <= b_scaled;
-        6'd26: begin
-          v0_work <= v0_work + 56'(product >>> 8);
-          d1_work <= d1_work + 58'(final_b >>> 8);
-        end
-        6'd27: v0_work <= v0_work + (56'(product) <<< 16);
-        default: ;
-      endcase
+    end
+  end
+
+  // The finalization registers load through clock gates, each opened at the copy of the sums or at
+  // its own steps. The copy takes precedence, and d1_work holds at it.
+  logic v0_load;
+  logic d1_load;
+  logic final_b_load;
+  logic final_c_load;
+  logic v0_clock;
+  logic d1_clock;
+  logic final_b_clock;
+  logic final_c_clock;
+
+  assign v0_load = receiver_complete | (final_active & ((final_step == 6'd18) | (final_step == 6'd19) |
+                                                        (final_step == 6'd26) | (final_step == 6'd27)));
+  assign d1_load = !receiver_complete & final_active & ((final_step == 6'd10) | (final_step == 6'd11) |
+                                                        (final_step == 6'd17) | (final_step == 6'd18) |
+                                                        (final_step == 6'd26));
+  assign final_b_load = receiver_complete | (final_active & (final_step == 6'd25));
+  assign final_c_load = receiver_complete | (final_active & ((final_step == 6'd9) | (final_step == 6'd12)));
+
+  qec_clock_gate u_v0_work_gate (
+    .clk         (clk),
+    .enable      (v0_load),
+    .test_enable (scan_en),
+    .gated_clk   (v0_clock)
+  );
+
+  always_ff @(posedge v0_clock) begin
+    if (receiver_complete) begin
+      v0_work <= 56'(sum_a);
+    end else if ((final_step == 6'd18) | (final_step == 6'd26)) begin
+      v0_work <= v0_work + 56'(product >>> 8);
+    end else begin
+      v0_work <= v0_work + (56'(product) <<< 16);
+    end
+  end
+
+  qec_clock_gate u_d1_work_gate (
+    .clk         (clk),
+    .enable      (d1_load),
+    .test_enable (scan_en),
+    .gated_clk   (d1_clock)
+  );
+
+  always_ff @(posedge d1_clock) begin
+    case (final_step)
+      6'd10: d1_work <= 58'(product);
+      6'd11: d1_work <= d1_work + (58'(product) <<< 24);
+      6'd17: d1_work <= d1_scaled;
+      6'd18: d1_work <= 58'(d1_sum >>> 16);
+      default: d1_work <= d1_work + 58'(final_b >>> 8);
+    endcase
+  end
+
+  qec_clock_gate u_final_b_gate (
+    .clk         (clk),
+    .enable      (final_b_load),
+    .test_enable (scan_en),
+    .gated_clk   (final_b_clock)
+  );
+
+  always_ff @(posedge final_b_clock) begin
+    if (receiver_complete) begin
+      final_b <= 46'(sum_b);
+    end else begin
+      final_b <= b_scaled;
+    end
+  end
+
+  qec_clock_gate u_final_c_gate (
+    .clk         (clk),
+    .enable      (final_c_load),
+    .test_enable (scan_en),
+    .gated_clk   (final_c_clock)
+  );
+
+  always_ff @(posedge final_c_clock) begin
+    if (receiver_complete) begin
+      final_c <= 46'(sum_c);
+    end else begin
+      final_c <= c_scaled;
     end
   end
 
@@ -518,10 +608,17 @@ module qec_fit
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (final_active & (final_step >= 6'd31) & (final_step <= 6'd33)) begin
-      final_sum <= 44'(old_word) + update;
-    end
+  logic final_sum_clock;
+
+  qec_clock_gate u_final_sum_gate (
+    .clk         (clk),
+    .enable      (final_active & (final_step >= 6'd31) & (final_step <= 6'd33)),
+    .test_enable (scan_en),
+    .gated_clk   (final_sum_clock)
+  );
+
+  always_ff @(posedge final_sum_clock) begin
+    final_sum <= 44'(old_word) + update;
   end
 
   always_comb begin

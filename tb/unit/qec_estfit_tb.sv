@@ -155,7 +155,8 @@ module qec_estfit_tb;
     .chirps_binned    (chirps_binned),
     .chirps_dropped   (chirps_dropped),
     .chirp_cycles     (chirp_cycles),
-    .busy             (fit_busy)
+    .busy             (fit_busy),
+    .scan_en          (1'b0)
   );
 
   longint cycle;

@@ -5,7 +5,8 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/estfit/unit}
-rtl="$root/rtl/qec_multiplier.sv $root/rtl/qec_divider.sv $root/rtl/qec_estimator.sv $root/rtl/qec_fit.sv"
+rtl="$root/rtl/qec_clock_gate.sv $root/rtl/qec_multiplier.sv $root/rtl/qec_divider.sv $root/rtl/qec_estimator.sv $root/rtl/qec_fit.sv"
+models="$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.v"
 
 # build and run one FFT size
 for points in 16 32; do
@@ -20,7 +21,7 @@ for points in 16 32; do
   python3 "$root/tb/unit/qec_estfit_ref.py" --points "$points" --out "$work/case"
   echo "== $points points: build"
   verilator --binary --timing --assert --timescale 1ns/1ps -j 2 --Mdir "$work/obj" --top-module qec_estfit_tb \
-    -o qec_estfit_tb "$work/qec_pkg.sv" $rtl "$root/tb/unit/qec_estfit_tb.sv" > "$work/build.log" 2>&1 || {
+    -o qec_estfit_tb "$work/qec_pkg.sv" $rtl $models "$root/tb/unit/qec_estfit_tb.sv" > "$work/build.log" 2>&1 || {
     tail -20 "$work/build.log"
     echo "FAIL: build at $points points"
     exit 1
