@@ -252,6 +252,7 @@ module guapore_qec (
     qec_fetch_target u_target (
       .clk            (domain_clk[domain]),
       .rst_n          (domain_rst_n[domain]),
+      .por_n          (domain_por_n[domain]),
       .request_value  (fetch_request_domain[domain]),
       .request_update (fetch_request_update[domain]),
       .read_request   (fetch_read_request[domain]),

@@ -3,6 +3,7 @@
 module qec_fetch_target (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     por_n,
   input  qec_pkg::fetch_request_t  request_value,
   input  logic                     request_update,
   output logic                     read_request,
@@ -55,10 +56,11 @@ module qec_fetch_target (
     end
   end
 
-  // answer with the tag of the read
+  // Answer with the tag of the read. The gate is also open through the power-on reset, so that a
+  // simulation that starts in reset, with no falling reset edge, still clears the answer.
   qec_clock_gate u_response_value_gate (
     .clk         (clk),
-    .enable      (open_q & read_done),
+    .enable      ((open_q & read_done) | ~por_n),
     .test_enable (scan_en),
     .gated_clk   (response_clock)
   );

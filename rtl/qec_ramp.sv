@@ -324,9 +324,10 @@ module qec_ramp
     end
   end
 
+  // open through the reset too, as the trim channels' shadow gates are
   qec_clock_gate u_fetch_data_gate (
     .clk         (clk),
-    .enable      (fetch_request),
+    .enable      (fetch_request | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (fetch_data_clock)
   );

@@ -207,10 +207,12 @@ module qec_registers
     end
   end
 
-  // Each wide register takes the payload through a clock gate opened by its own write strobe.
+  // Each wide register takes the payload through a clock gate opened by its own write strobe. The
+  // gates are also open through the reset, so that a simulation that starts in reset, with no falling
+  // reset edge, still loads the reset values at a clock edge.
   qec_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (control_write),
+    .enable      (control_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clock)
   );
@@ -224,7 +226,7 @@ module qec_registers
 
   qec_clock_gate u_trim_gain_gate (
     .clk         (clk),
-    .enable      (trim_gain_write),
+    .enable      (trim_gain_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (trim_gain_clock)
   );
@@ -238,7 +240,7 @@ module qec_registers
 
   qec_clock_gate u_fetch_address_gate (
     .clk         (clk),
-    .enable      (fetch_address_write),
+    .enable      (fetch_address_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (fetch_address_clock)
   );
@@ -252,7 +254,7 @@ module qec_registers
 
   qec_clock_gate u_fetch_timeout_gate (
     .clk         (clk),
-    .enable      (fetch_timeout_write),
+    .enable      (fetch_timeout_write | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (fetch_timeout_clock)
   );
@@ -270,7 +272,7 @@ module qec_registers
 
     qec_clock_gate u_profile_gate (
       .clk         (clk),
-      .enable      (profile_write[profile]),
+      .enable      (profile_write[profile] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (profile_clock)
     );

@@ -26,10 +26,11 @@ module qec_trim_channel (
   logic                d1_clock;
   logic                d2_clock;
 
-  // capture the prefetched words, each through its own clock gate
+  // Capture the prefetched words, each through its own clock gate. The gates are also open through the
+  // reset, so that a simulation that starts in reset, with no falling reset edge, still clears them.
   qec_clock_gate u_shadow_v0_gate (
     .clk         (clk),
-    .enable      (shadow_write[0]),
+    .enable      (shadow_write[0] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (v0_clock)
   );
@@ -44,7 +45,7 @@ module qec_trim_channel (
 
   qec_clock_gate u_shadow_d1_gate (
     .clk         (clk),
-    .enable      (shadow_write[1]),
+    .enable      (shadow_write[1] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (d1_clock)
   );
@@ -59,7 +60,7 @@ module qec_trim_channel (
 
   qec_clock_gate u_shadow_d2_gate (
     .clk         (clk),
-    .enable      (shadow_write[2]),
+    .enable      (shadow_write[2] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (d2_clock)
   );

@@ -113,9 +113,10 @@ module qec_xfer #(
   end
 
   // Load the held word at start and the copy at capture, through clock gates for a word of eight bits
-  // or more. The copy's gate leaves out the domain reset that capture carries: that reset also clears
-  // the copy, so the edges it would block change nothing, and the regional reset tree stays off the
-  // gate's enable path.
+  // or more. The copy's gate leaves out the domain reset that capture carries, because that reset also
+  // clears the copy, and so keeps the regional reset tree off its enable. It stays open through the
+  // power-on reset instead, so that a simulation that starts in reset, with no falling reset edge,
+  // still clears the copy at a clock edge. The held word's gate is open then already.
   if (WIDTH >= 8) begin : g_gated
     logic held_clock;
     logic value_clock;
@@ -136,7 +137,7 @@ module qec_xfer #(
 
     qec_clock_gate u_dst_value_gate (
       .clk         (dst_clk),
-      .enable      (request_sync != acknowledge_q),
+      .enable      ((request_sync != acknowledge_q) | ~dst_por_n),
       .test_enable (scan_en),
       .gated_clk   (value_clock)
     );
