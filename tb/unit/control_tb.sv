@@ -121,6 +121,7 @@ module control_tb;
   qec_fetch_target u_target (
     .clk            (clk_dsp),
     .rst_n          (rst_dsp_region_n[2]),
+    .por_n          (rst_dsp_aon_n),
     .request_value  (request_value),
     .request_update (request_update),
     .read_request   (read_request),

@@ -64,6 +64,7 @@ module qec_ring_tb;
     .stop_request          (stop_request),
     .stop_ack              (stop_ack),
     .domain_ready          (domain_ready),
+    .config_pending        (3'b000),
     .fetch_request         (fetch_request),
     .fetch_response        (fetch_response),
     .fetch_response_update (fetch_response_update),

@@ -5,8 +5,8 @@
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${1:-$root/build/rampring/unit}
-ramp_rtl="qec_pkg.sv qec_sync.sv qec_trim_channel.sv qec_ramp.sv"
-ring_rtl="qec_pkg.sv qec_sync.sv qec_fetch_window.sv qec_registers.sv qec_ring_node.sv qec_ring.sv"
+ramp_rtl="qec_pkg.sv qec_sync.sv qec_clock_gate.sv qec_trim_channel.sv qec_ramp.sv"
+ring_rtl="qec_pkg.sv qec_sync.sv qec_clock_gate.sv qec_fetch_window.sv qec_registers.sv qec_ring_node.sv qec_ring.sv"
 
 # build one bench from an RTL folder and run it; $4 is pass or fail
 run_bench() {
@@ -22,8 +22,10 @@ run_bench() {
   done
   bench=${name%%_*}
   echo "== $name: build"
-  verilator --binary --timing --timescale 1ns/1ps -j 2 --Mdir "$work/obj" --top-module "qec_${bench}_tb" \
-    -o "qec_${bench}_tb" $sources "$root/tb/unit/qec_${bench}_tb.sv" > "$work/build.log" 2>&1 || {
+  # Each profile word is written by its own gated block, which Verilator reports as several drivers.
+  verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-MULTIDRIVEN --Mdir "$work/obj" --top-module "qec_${bench}_tb" \
+    -o "qec_${bench}_tb" $sources "$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.v" "$root/tb/unit/qec_${bench}_tb.sv" \
+    > "$work/build.log" 2>&1 || {
     tail -20 "$work/build.log"
     echo "FAIL: build of $name"
     exit 1
