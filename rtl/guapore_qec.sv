@@ -459,7 +459,8 @@ module guapore_qec (
     .tone_im    (tone_im),
     .image_re   (image_re),
     .image_im   (image_im),
-    .busy       (fft_busy)
+    .busy       (fft_busy),
+    .scan_en    (scan_en)
   );
 
   // estimator and its sums
@@ -520,7 +521,8 @@ module guapore_qec (
     .round_applied    (round_applied),
     .round_chirps     (round_chirps),
     .sums_hold        (sums_hold),
-    .busy             (estimator_busy)
+    .busy             (estimator_busy),
+    .scan_en          (scan_en)
   );
 
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_sum_phase (

@@ -36,7 +36,8 @@ module qec_estimator
   output logic                  round_applied,
   output logic [4:0]            round_chirps,
   output logic                  sums_hold,
-  output logic                  busy
+  output logic                  busy,
+  input  logic                  scan_en
 );
 
   localparam int INDEX_BITS = 2 + SEGMENT_BITS;
@@ -148,18 +149,44 @@ module qec_estimator
   assign sum_magnitude = product_sum[34] ? 34'(-product_sum) : product_sum[33:0];
   assign tone_power = product_sum[33:0];
 
-  always_ff @(posedge clk) begin
-    if ((product_step == 4'd3) | (product_step == 4'd5) | (product_step == 4'd7)) begin
-      partial_sum <= 35'(product);
-    end
-    if (product_step == 4'd4) begin
-      real_negative <= product_sum[34];
-      real_magnitude <= sum_magnitude;
-    end
-    if (product_step == 4'd6) begin
-      imaginary_negative <= product_sum[34];
-      imaginary_magnitude <= sum_magnitude;
-    end
+  // each result loads through a clock gate at its step
+  logic partial_sum_clock;
+  logic real_clock;
+  logic imaginary_clock;
+
+  qec_clock_gate u_partial_sum_gate (
+    .clk         (clk),
+    .enable      ((product_step == 4'd3) | (product_step == 4'd5) | (product_step == 4'd7)),
+    .test_enable (scan_en),
+    .gated_clk   (partial_sum_clock)
+  );
+
+  always_ff @(posedge partial_sum_clock) begin
+    partial_sum <= 35'(product);
+  end
+
+  qec_clock_gate u_real_magnitude_gate (
+    .clk         (clk),
+    .enable      (product_step == 4'd4),
+    .test_enable (scan_en),
+    .gated_clk   (real_clock)
+  );
+
+  always_ff @(posedge real_clock) begin
+    real_negative <= product_sum[34];
+    real_magnitude <= sum_magnitude;
+  end
+
+  qec_clock_gate u_imaginary_magnitude_gate (
+    .clk         (clk),
+    .enable      (product_step == 4'd6),
+    .test_enable (scan_en),
+    .gated_clk   (imaginary_clock)
+  );
+
+  always_ff @(posedge imaginary_clock) begin
+    imaginary_negative <= product_sum[34];
+    imaginary_magnitude <= sum_magnitude;
   end
 
   // stage B: two dividers for 2^17 |P| / M, 15 quotient bits each
@@ -193,17 +220,25 @@ module qec_estimator
     end
   end
 
-  // a quotient of 2^15 or more saturates, which is 4 |P| >= M
-  always_ff @(posedge clk) begin
-    if (divide_load) begin
-      divide_tag <= product_tag;
-      divisor <= tone_power;
-      power_zero <= (tone_power == '0);
-      real_saturated <= ({real_magnitude, 2'b00} >= {2'b00, tone_power});
-      imaginary_saturated <= ({imaginary_magnitude, 2'b00} >= {2'b00, tone_power});
-      real_negative_q <= real_negative;
-      imaginary_negative_q <= imaginary_negative;
-    end
+  // A quotient of 2^15 or more saturates, which is 4 |P| >= M. The divider's operands load through
+  // one clock gate.
+  logic divide_clock;
+
+  qec_clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (divide_load),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clock)
+  );
+
+  always_ff @(posedge divide_clock) begin
+    divide_tag <= product_tag;
+    divisor <= tone_power;
+    power_zero <= (tone_power == '0);
+    real_saturated <= ({real_magnitude, 2'b00} >= {2'b00, tone_power});
+    imaginary_saturated <= ({imaginary_magnitude, 2'b00} >= {2'b00, tone_power});
+    real_negative_q <= real_negative;
+    imaginary_negative_q <= imaginary_negative;
   end
 
   qec_divider #(.DIVISOR_WIDTH(34), .QUOTIENT_BITS(15)) u_divider_real (
@@ -275,10 +310,21 @@ module qec_estimator
       phase_result <= phase_value;
       gain_result <= gain_value;
     end
-    if (access_step == 3'd3) begin
-      phase_total <= phase_rdata + 32'(phase_result);
-      gain_total <= gain_rdata + 32'(gain_result);
-    end
+  end
+
+  // both totals load through one clock gate
+  logic total_clock;
+
+  qec_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (access_step == 3'd3),
+    .test_enable (scan_en),
+    .gated_clk   (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    phase_total <= phase_rdata + 32'(phase_result);
+    gain_total <= gain_rdata + 32'(gain_result);
   end
 
   assign access_read = access_valid & access_enabled & !access_first & (access_step == 3'd0);

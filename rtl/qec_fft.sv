@@ -35,7 +35,8 @@ module qec_fft #(
   output logic signed [16:0]    tone_im,
   output logic signed [16:0]    image_re,
   output logic signed [16:0]    image_im,
-  output logic                  busy
+  output logic                  busy,
+  input  logic                  scan_en
 );
 
   localparam int BITS = $clog2(POINTS);
@@ -326,12 +327,19 @@ module qec_fft #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_zero) begin
-      slot_tag[0] <= in_tag;
-      for (int index = 1; index < SLOTS; index++) begin
-        slot_tag[index] <= slot_tag[index-1];
-      end
+  logic slot_tag_clock;
+
+  qec_clock_gate u_slot_tag_gate (
+    .clk         (clk),
+    .enable      (phase_zero),
+    .test_enable (scan_en),
+    .gated_clk   (slot_tag_clock)
+  );
+
+  always_ff @(posedge slot_tag_clock) begin
+    slot_tag[0] <= in_tag;
+    for (int index = 1; index < SLOTS; index++) begin
+      slot_tag[index] <= slot_tag[index-1];
     end
   end
 

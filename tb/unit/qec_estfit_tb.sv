@@ -123,7 +123,8 @@ module qec_estfit_tb;
     .round_applied    (round_applied),
     .round_chirps     (round_chirps),
     .sums_hold        (sums_hold),
-    .busy             (estimator_busy)
+    .busy             (estimator_busy),
+    .scan_en          (1'b0)
   );
 
   qec_fit u_fit (

@@ -55,7 +55,8 @@ module qec_fft_tb #(
     .tone_im    (tone_im),
     .image_re   (image_re),
     .image_im   (image_im),
-    .busy       (busy)
+    .busy       (busy),
+    .scan_en    (1'b0)
   );
 
   initial begin

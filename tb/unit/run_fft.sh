@@ -95,7 +95,8 @@ if build "$out/adder_broken" adder_tb +define+BROKEN_PREFIX "$unit/adder_model.s
 fi
 
 # the FFT at both sizes
-fft_sources=("$rtl/qec_pkg.sv" "$rtl/qec_fft_twiddle.sv" "$rtl/qec_fft_butterfly.sv" "$rtl/qec_fft.sv")
+fft_sources=("$rtl/qec_pkg.sv" "$rtl/qec_clock_gate.sv" "$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.v" "$rtl/qec_fft_twiddle.sv"
+  "$rtl/qec_fft_butterfly.sv" "$rtl/qec_fft.sv")
 if [ -f "$rtl/qec_fast_adder.sv" ]; then
   fft_sources+=("$rtl/qec_fast_adder.sv")
 fi
@@ -145,8 +146,8 @@ if ! sed 's/| (group_propagate\[level-1\]\[index\] & group_generate/| (((WIDTH =
     "$rtl/qec_fast_adder.sv" > "$work/qec_fast_adder.sv" || cmp -s "$rtl/qec_fast_adder.sv" "$work/qec_fast_adder.sv"; then
   echo "run_fft.sh: found no group term to invert in rtl/qec_fast_adder.sv"
   failed=$((failed + 1))
-elif build "$work" qec_fft_tb -GPOINTS=16 "$rtl/qec_pkg.sv" "$rtl/qec_fft_twiddle.sv" "$rtl/qec_fft_butterfly.sv" \
-    "$rtl/qec_fft.sv" "$work/qec_fast_adder.sv" "$unit/qec_fft_tb.sv"; then
+elif build "$work" qec_fft_tb -GPOINTS=16 "$rtl/qec_pkg.sv" "$rtl/qec_clock_gate.sv" "$root/tb/models/sky130_fd_sc_hd__sdlclkp_4.v" \
+    "$rtl/qec_fft_twiddle.sv" "$rtl/qec_fft_butterfly.sv" "$rtl/qec_fft.sv" "$work/qec_fast_adder.sv" "$unit/qec_fft_tb.sv"; then
   judge "$work" qec_fft_tb fail "tone .*, expected" "$work/run.log" +latency="$latency_16" \
     +stimulus="$out/p16/case/stimulus.txt" +expected="$out/p16/case/expected.txt"
 fi
