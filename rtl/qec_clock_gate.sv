@@ -1,4 +1,4 @@
-// Root clock gate
+// Integrated clock gate
 
 module qec_clock_gate (
   input  logic clk,
