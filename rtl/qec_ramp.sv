@@ -215,6 +215,7 @@ module qec_ramp
     qec_trim_channel u_channel (
       .clk          (clk),
       .rst_n        (rst_n),
+      .por_n        (por_n),
       .shadow_write (shadow_write[receiver]),
       .shadow_data  (table_rdata),
       .load         (chirp_start_q),
@@ -324,10 +325,10 @@ module qec_ramp
     end
   end
 
-  // open through the reset too, as the trim channels' shadow gates are
+  // open through the power-on reset too, as the trim channels' shadow gates are
   qec_clock_gate u_fetch_data_gate (
     .clk         (clk),
-    .enable      (fetch_request | ~rst_n),
+    .enable      (fetch_request | ~por_n),
     .test_enable (scan_en),
     .gated_clk   (fetch_data_clock)
   );

@@ -3,6 +3,7 @@
 module qec_trim_channel (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         por_n,
   input  logic [2:0]   shadow_write,
   input  logic [31:0]  shadow_data,
   input  logic         load,
@@ -27,10 +28,11 @@ module qec_trim_channel (
   logic                d2_clock;
 
   // Capture the prefetched words, each through its own clock gate. The gates are also open through the
-  // reset, so that a simulation that starts in reset, with no falling reset edge, still clears them.
+  // power-on reset, so that a simulation that starts in reset, with no falling reset edge, still clears
+  // the words. The power-on reset net is far smaller than the domain reset, which also clears them.
   qec_clock_gate u_shadow_v0_gate (
     .clk         (clk),
-    .enable      (shadow_write[0] | ~rst_n),
+    .enable      (shadow_write[0] | ~por_n),
     .test_enable (scan_en),
     .gated_clk   (v0_clock)
   );
@@ -45,7 +47,7 @@ module qec_trim_channel (
 
   qec_clock_gate u_shadow_d1_gate (
     .clk         (clk),
-    .enable      (shadow_write[1] | ~rst_n),
+    .enable      (shadow_write[1] | ~por_n),
     .test_enable (scan_en),
     .gated_clk   (d1_clock)
   );
@@ -60,7 +62,7 @@ module qec_trim_channel (
 
   qec_clock_gate u_shadow_d2_gate (
     .clk         (clk),
-    .enable      (shadow_write[2] | ~rst_n),
+    .enable      (shadow_write[2] | ~por_n),
     .test_enable (scan_en),
     .gated_clk   (d2_clock)
   );
