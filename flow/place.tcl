@@ -28,18 +28,18 @@ repair_ties $tie_separation
 
 # root clock gate
 # The gate of the DSP clock stands next to its port, where the tree starts.
-foreach inst [$block getInsts] {
-  if {![string match "*dlclkp*" [[$inst getMaster] getName]]} {
-    continue
-  }
-  set port [lindex [[[$inst findITerm CLK] getNet] getBTerms] 0]
-  if {$port eq ""} {
-    error "place: no port drives the clock of [$inst getName]"
-  }
-  set pin [$port getBBox]
-  set_on_free_site $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $reach
-  puts "place: [$inst getName] set next to [$port getName]"
+# Stopgap until the flow places the bank gates: only the root gate is set by its port.
+set inst [$block findInst u_clock_reset.u_dsp_gate.u_icg]
+if {$inst eq "NULL"} {
+  error "place: no root clock gate u_clock_reset.u_dsp_gate.u_icg"
 }
+set port [lindex [[[$inst findITerm CLK] getNet] getBTerms] 0]
+if {$port eq ""} {
+  error "place: no port drives the clock of [$inst getName]"
+}
+set pin [$port getBBox]
+set_on_free_site $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $reach
+puts "place: [$inst getName] set next to [$port getName]"
 
 # regional reset registers and spare cells
 source flow/reset_registers.tcl
