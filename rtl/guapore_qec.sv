@@ -108,7 +108,8 @@ module guapore_qec (
     .config_pending        (config_pending),
     .fetch_request         (fetch_request_ring),
     .fetch_response        (fetch_response_ring),
-    .fetch_response_update (fetch_response_update)
+    .fetch_response_update (fetch_response_update),
+    .scan_en               (scan_en)
   );
 
   // configuration crossings
@@ -130,7 +131,8 @@ module guapore_qec (
     .dst_por_n    (rst_dsp_aon_n),
     .dst_value    (dsp_config),
     .dst_update   (),
-    .dst_pending  (dsp_config_pending)
+    .dst_pending  (dsp_config_pending),
+    .scan_en      (scan_en)
   );
 
   qec_xfer #(.WIDTH($bits(adc_config_t))) u_xfer_adc_config (
@@ -146,7 +148,8 @@ module guapore_qec (
     .dst_por_n    (rst_adc_por_n),
     .dst_value    (adc_config),
     .dst_update   (),
-    .dst_pending  ()
+    .dst_pending  (),
+    .scan_en      (scan_en)
   );
 
   qec_xfer #(.WIDTH($bits(ramp_config_t))) u_xfer_ramp_config (
@@ -162,7 +165,8 @@ module guapore_qec (
     .dst_por_n    (rst_ramp_por_n),
     .dst_value    (ramp_config),
     .dst_update   (),
-    .dst_pending  ()
+    .dst_pending  (),
+    .scan_en      (scan_en)
   );
 
   // bank commit and chirp-start events
@@ -190,7 +194,8 @@ module guapore_qec (
     .dst_por_n    (rst_ramp_por_n),
     .dst_value    (commit_ramp),
     .dst_update   (commit_update),
-    .dst_pending  ()
+    .dst_pending  (),
+    .scan_en      (scan_en)
   );
 
   qec_xfer #(.WIDTH($bits(chirp_event_t))) u_xfer_event (
@@ -206,7 +211,8 @@ module guapore_qec (
     .dst_por_n    (rst_dsp_aon_n),
     .dst_value    (event_dsp),
     .dst_update   (event_update),
-    .dst_pending  (event_pending)
+    .dst_pending  (event_pending),
+    .scan_en      (scan_en)
   );
 
   // fetch windows: requests from clk_ring, answers back
@@ -243,12 +249,14 @@ module guapore_qec (
       .dst_por_n    (domain_por_n[domain]),
       .dst_value    (fetch_request_domain[domain]),
       .dst_update   (fetch_request_update[domain]),
-      .dst_pending  (fetch_request_pending[domain])
+      .dst_pending  (fetch_request_pending[domain]),
+      .scan_en      (scan_en)
     );
 
     qec_fetch_target u_target (
       .clk            (domain_clk[domain]),
       .rst_n          (domain_rst_n[domain]),
+      .por_n          (domain_por_n[domain]),
       .request_value  (fetch_request_domain[domain]),
       .request_update (fetch_request_update[domain]),
       .read_request   (fetch_read_request[domain]),
@@ -256,7 +264,8 @@ module guapore_qec (
       .read_done      (fetch_read_done[domain]),
       .read_data      (fetch_read_data[domain]),
       .response_value (fetch_response_domain[domain]),
-      .busy           (fetch_target_busy[domain])
+      .busy           (fetch_target_busy[domain]),
+      .scan_en        (scan_en)
     );
 
     // The answer's source end runs on the free clock, like the commit's.
@@ -273,7 +282,8 @@ module guapore_qec (
       .dst_por_n    (rst_ring_n),
       .dst_value    (fetch_response_ring[domain]),
       .dst_update   (fetch_response_update[domain]),
-      .dst_pending  ()
+      .dst_pending  (),
+      .scan_en      (scan_en)
     );
   end
 
@@ -288,6 +298,7 @@ module guapore_qec (
     .clk                (clk_adc),
     .rst_n              (rst_adc_n),
     .por_n              (rst_adc_por_n),
+    .scan_en            (scan_en),
     .adc_i              ({adc_i3, adc_i2, adc_i1, adc_i0}),
     .adc_q              ({adc_q3, adc_q2, adc_q1, adc_q0}),
     .adc_valid          (adc_valid),
@@ -362,6 +373,7 @@ module guapore_qec (
 
   qec_sram_512x32 u_fb0 (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -378,6 +390,7 @@ module guapore_qec (
 
   qec_sram_512x32 u_fb1 (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -394,6 +407,7 @@ module guapore_qec (
 
   qec_sram_512x32 u_fb2 (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -410,6 +424,7 @@ module guapore_qec (
 
   qec_sram_512x32 u_fb3 (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[0]),
     .en0    (fb_write_enable),
@@ -448,7 +463,8 @@ module guapore_qec (
     .tone_im    (tone_im),
     .image_re   (image_re),
     .image_im   (image_im),
-    .busy       (fft_busy)
+    .busy       (fft_busy),
+    .scan_en    (scan_en)
   );
 
   // estimator and its sums
@@ -509,11 +525,13 @@ module guapore_qec (
     .round_applied    (round_applied),
     .round_chirps     (round_chirps),
     .sums_hold        (sums_hold),
-    .busy             (estimator_busy)
+    .busy             (estimator_busy),
+    .scan_en          (scan_en)
   );
 
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_sum_phase (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[4]),
     .en0    (phase_en),
@@ -530,6 +548,7 @@ module guapore_qec (
 
   qec_sram_512x32 #(.USE_PORT1(1'b0)) u_sum_gain (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[4]),
     .en0    (gain_en),
@@ -584,11 +603,13 @@ module guapore_qec (
     .chirps_binned    (chirps_binned),
     .chirps_dropped   (chirps_dropped),
     .chirp_cycles     (chirp_cycles),
-    .busy             (fit_busy)
+    .busy             (fit_busy),
+    .scan_en          (scan_en)
   );
 
   qec_sram_256x32 u_table (
     .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .clk0   (clk_dsp_gated),
     .rst0_n (rst_dsp_region_n[3]),
     .en0    (table_en_dsp),
@@ -626,7 +647,8 @@ module guapore_qec (
     .fetch_request       (fetch_read_request[2]),
     .fetch_address       (fetch_read_address[2]),
     .fetch_done          (fetch_read_done[2]),
-    .fetch_data          (fetch_read_data[2])
+    .fetch_data          (fetch_read_data[2]),
+    .scan_en             (scan_en)
   );
 
   assign trim0 = trim[0];

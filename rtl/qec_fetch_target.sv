@@ -3,6 +3,7 @@
 module qec_fetch_target (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     por_n,
   input  qec_pkg::fetch_request_t  request_value,
   input  logic                     request_update,
   output logic                     read_request,
@@ -10,7 +11,8 @@ module qec_fetch_target (
   input  logic                     read_done,
   input  logic [31:0]              read_data,
   output qec_pkg::fetch_response_t response_value,
-  output logic                     busy
+  output logic                     busy,
+  input  logic                     scan_en
 );
 
   qec_pkg::fetch_request_t waiting_q;
@@ -18,6 +20,7 @@ module qec_fetch_target (
   logic                    open_q;
   logic [3:0]              tag_q;
   logic                    issue;
+  logic                    response_clock;
 
   // Tag 0 is the ring's value from before its first fetch, sent again after every reset; it asks for nothing.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,11 +56,19 @@ module qec_fetch_target (
     end
   end
 
-  // answer with the tag of the read
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Answer with the tag of the read. The gate is also open through the power-on reset, so that a
+  // simulation that starts in reset, with no falling reset edge, still clears the answer.
+  qec_clock_gate u_response_value_gate (
+    .clk         (clk),
+    .enable      ((open_q & read_done) | ~por_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge rst_n) begin
     if (!rst_n)
       response_value <= '0;
-    else if (open_q & read_done)
+    else
       response_value <= {tag_q, 1'b0, read_data};
   end
 

@@ -121,6 +121,7 @@ module control_tb;
   qec_fetch_target u_target (
     .clk            (clk_dsp),
     .rst_n          (rst_dsp_region_n[2]),
+    .por_n          (rst_dsp_aon_n),
     .request_value  (request_value),
     .request_update (request_update),
     .read_request   (read_request),
@@ -128,7 +129,8 @@ module control_tb;
     .read_done      (read_done),
     .read_data      (read_data),
     .response_value (response_value),
-    .busy           (target_busy)
+    .busy           (target_busy),
+    .scan_en        (1'b0)
   );
 
   // a bank commit from a gated clk_dsp register to clk_ramp, its source end on the free clock
@@ -154,7 +156,8 @@ module control_tb;
     .dst_por_n    (rst_ramp_por_n),
     .dst_value    (commit_ramp),
     .dst_update   (),
-    .dst_pending  ()
+    .dst_pending  (),
+    .scan_en      (1'b0)
   );
 
   // gated edges since a mark

@@ -123,7 +123,8 @@ module qec_estfit_tb;
     .round_applied    (round_applied),
     .round_chirps     (round_chirps),
     .sums_hold        (sums_hold),
-    .busy             (estimator_busy)
+    .busy             (estimator_busy),
+    .scan_en          (1'b0)
   );
 
   qec_fit u_fit (
@@ -155,7 +156,8 @@ module qec_estfit_tb;
     .chirps_binned    (chirps_binned),
     .chirps_dropped   (chirps_dropped),
     .chirp_cycles     (chirp_cycles),
-    .busy             (fit_busy)
+    .busy             (fit_busy),
+    .scan_en          (1'b0)
   );
 
   longint cycle;
