@@ -1,7 +1,9 @@
 # Reset trees
 
 # tree shape
-# A leaf buffer drives at most this many pins and every buffer above it at most this many buffers.
+# The pin count over the first number gives the count of leaves, and every buffer above the leaves
+# drives at most the second number of cells. Cuts at gaps and the freedom of a tenth at each cut let
+# a leaf take more or fewer pins than its share.
 set reset_tree_leaf_pins 24
 set reset_tree_fanout 4
 

@@ -51,7 +51,7 @@ def main():
 
     print(f"reset_trees: {args.arrivals}, delays from each tree's root at the slow corner to its reset and set "
           f"pins, skew limit {skew_limit:.3f} ns, insertion limit {insertion_limit:.3f} ns")
-    print("reset_trees: pins that the hold repair padded count in the padded columns alone")
+    print("reset_trees: pins behind buffers that a repair added to the last level count in the padded columns alone")
     print(f"{'tree':<10} {'pins':>5} {'cells':>5} {'levels':>6} {'padded':>6} {'earliest':>9} {'latest':>9} "
           f"{'skew':>7} {'padded to':>9}  root, verdict")
     failed = []
