@@ -910,6 +910,70 @@ wrote the reference from a build of 9f285db at eight threads. Release 1.3's mask
 layer-by-layer XOR of the revision's GDS against the base's, since it must name the layers that the
 patch changed.
 
+Release 1.4
+^^^^^^^^^^^
+
+Release 1.4 is a full mask set with release 1.3's function: the same ports, register map and
+behaviour, ``STATUS[18:16]`` included, and ``ID`` 0x51EC0103, since the ID names the function and the
+register map. The outline, pins, macro places and power grid are release 1.2's. The release adds
+clock gates for power, plans the reset trees, and places each macro port's read capture registers
+at its data pins. It is signed off at the 25 MSPS grade, and the 20 MSPS grade is timed on the same
+layout. The cases P1 to P4 of the design review (`Power and reset-tree review`) apply.
+
+Release 1.3's change is part of ``rtl/`` and ``tb/`` (commit 02ce76b), and the top-level testbench
+is held as it was signed off with the 1.3 RTL. The metal-only revision's configuration, base
+rebuild and base-equality step are no longer part of the build; release 1.3.1 is rebuilt from its own
+commit, e68df66. The spare cells of release 1.2 go with the layout, and a new set is placed as
+described in `Spare cells`.
+
+Power. Run M1 measured release 1.3's function on a fresh layout before any gate: 97.39 mW on the
+25 MSPS workload alone at ss and 100 MHz (R17: 98.88 mW), of which 40.00 mW is the SRAM allowance of
+the limits, 25.01 mW the SRAM views' own power, 9.83 mW the clock network, 17.67 mW sequential cells
+and 4.89 mW combinational cells. The root gate saves nothing on this workload, because at 25 MSPS the
+datapath takes a sample on every ``clk_dsp`` cycle of a chirp. Two things are recovered:
+
+- Macro port clocks. The SRAM views charge 13.81 pJ (512x32) or 9.59 pJ (256x32) at every clock
+  edge, selected or not. Each port of the four frame buffers and port 0 of the two sum macros gets
+  its own gate, enabled by the registered select that the port samples at that edge and closed in
+  ``scan_mode`` (``u_clock0_gate`` and ``u_clock1_gate`` in the 512x32 wrapper). The gated clock then
+  has an edge exactly where the macro has an access. The table keeps port 0 on the root-gated clock,
+  because the testbench counts its edges as the root gate's, and port 1 on ``clk_ramp``.
+- Register banks. A register that holds its value is built as a multiplexer in front of a flop
+  clocked on every edge. Each bank of eight or more flops that loads on few cycles of the workload
+  (M1's enable activity) gets a gate in place of the multiplexer: the 20 FIFO slots, the held and
+  destination words of every crossing of eight bits or more, the fetch targets' answers, the ring's
+  configuration words, the ramp's shadow sets and fetch word, the fit's sums and final words, and the
+  wrappers' read hold registers. The gate's test enable is ``scan_en``, so a bank shifts in scan
+  shift and otherwise follows its own enable. It must not be ``scan_mode``, the root gate's test
+  enable: with the multiplexer gone, a bank opened by ``scan_mode`` would load on every edge while
+  ``scan_mode`` is 1 and ``scan_en`` 0 (case P1). A bank whose flops have an asynchronous reset keeps
+  its gate open through its power-on reset, so that a simulation that starts in reset loads the reset
+  values at a clock edge. Synchronizers, the wake logic, the reset registers, the root gate's enable
+  and the macro select, address and data registers stay on their present clocks.
+
+Every gate is an instance of the root gate's wrapper ``qec_clock_gate`` on ``sdlclkp_4``, the cell
+that the testbench's models cover, and synthesis infers none (case P3). Every enable is a flop output
+or a few gates from flops, because a gate sees its clock about 1 ns before the flops below it. The
+placement script finds the root gate by its instance name, keeps it at the ``clk_dsp`` port, puts
+each macro port gate beside its macro's clock pin and each bank gate at the centroid of its clock
+pins.
+
+Clock trees with gates. The trees behind the bank gates are built first and held, so that the tree
+above sees each gate with its branch and balances it, and the gate stands in place of a leaf level
+where its sinks are close. A macro port gate drives its one clock pin alone. One ``sdlclkp_4`` costs
+about 0.46 ns at ss against about 0.3 ns for the leaf inverter level that it replaces.
+
+Reset trees. Every reset source gets a tree that the flow plans from the placement and that
+timing repair leaves alone (Floorplan), in place of the repair's buffer chains, which had reached 25
+buffers on region 2's net in release 1.2. Region 2 reached 502 pins over about 1.2 mm of the die and
+is split by unit into regions 2, 4 and 5 (Resets). The trees are balanced for recovery of at least
++4.0 ns at ss, 100 MHz, and removal of at least +0.1 ns at ff (case P2).
+
+Read capture at the macros. Release 1.2's worst path at 100 MHz (+0.536 ns) was a frame buffer's
+port-1 read, with 3.1 ns of buffered wire to a capture register that the placer left far from the
+macro. Every macro port's capture registers are now set within 50 um of their data pins before
+placement, bit by bit, and the placement stage fails if one stands farther.
+
 Budgets
 -------
 
