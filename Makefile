@@ -18,7 +18,8 @@ all: final views
 
 # the project's own checks beside sign-off, each also seen to fail on its bad input
 own-checks: model-test unit clock-report utilization check-clocks-bad check-floorplan check-floorplan-bad check-spares-bad check-captures-bad \
-  scan-sim scan-sim-bad xsim xsim-netlist xsim-final check-views check-views-bad exceptions check-exceptions-bad check-recovery-bad check-power-bad check-unit-power-bad
+  scan-sim scan-sim-bad xsim xsim-netlist xsim-final check-views check-views-bad exceptions check-exceptions-bad check-recovery-bad check-power-bad check-unit-power-bad \
+  reset-trees reset-trees-final check-reset-trees-bad
 	$(call phase,own checks done)
 
 # a whole sign-off run also runs the own checks

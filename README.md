@@ -16,6 +16,11 @@ upper metal stay as release 1.2 has them. Both are signed off. Release 1.3.1 cha
 layout or check: it rebuilds and signs off release 1.3 from its own checkout, with release 1.2's
 layout held in the repository as a DEF checksum and a digest of each GDS layer.
 
+Release 1.4 is under way at this commit and not signed off: a full mask set with release 1.3's
+function, which gates the SRAM port clocks and the register banks that seldom load for power, plans
+a buffer tree for every reset, and places the macros' read capture registers at their data pins, in
+the same outline, pins, macro places and power grid (see [Release 1.4](#release-14-under-way)).
+
 ![Routed layout](doc/guapore_qec_routed.png)
 
 The picture is the routed block of release 1.2: the four frame buffers stand rotated over their
@@ -59,15 +64,11 @@ whole layout flat.
 
 ### Release 1.3
 
-![Patch of release 1.3](doc/guapore_qec_eco_patch.png)
-
-The picture (`make eco-picture`, generated from the two GDS files of run R18's build at commit
-9c84e5b) is a 604 um x 494 um window of the die around the ring's register logic. It shows only the
-shapes that release 1.3 adds to or removes from release 1.2: met1 blue, met2 red, met3 green (li1: none),
-and the 17 spare cells that the patch uses, black, in spare groups 35 to 37 and 42 to 44.
+The picture of release 1.3's patch, `doc/guapore_qec_eco_patch.png`, and the ECO's scripts are in
+the release's own commit, e68df66 (see [Releases](#releases)); they left the build with release 1.4.
 
 Figures of run R19 (commit e68df66, release 1.3.1: one uninterrupted `make signoff` from a new clone),
-from the release 1.3 configuration `signoff/guapore_qec_eco.toml` on the ECO's final layout, beside
+from the release 1.3 configuration `signoff/guapore_qec_eco.toml` of that commit on the ECO's final layout, beside
 release 1.2 rebuilt in the same run (equal to R17). Every figure equals run R18's (commit e66c23e).
 
 | Target | Specification | Release 1.3 | Release 1.2 | Source |
