@@ -339,3 +339,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - every figure equal to R18's
      - :doc:`r19_release`
+   * - C5
+     - 8878d08
+     - ``make final`` with the split regions and planned reset trees, sign-off timing group on it
+     - +0.060
+     - 0
+     - +0.138
+     - 
+     - 
+     - worst clk_dsp reset recovery +6.855 ns, removal +0.238 ns; 13 trees of 308 cells
+     - :doc:`c5_reset_trees`
