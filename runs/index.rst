@@ -349,3 +349,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 
      - 45,356 cells; 97.39 mW (25 MSPS) and 88.97 mW (20 MSPS)
      - :doc:`m1_before_gating`
+   * - C5
+     - 8878d08
+     - ``make final`` with the split regions and planned reset trees, sign-off timing group on it
+     - +0.060
+     - 0
+     - +0.138
+     - 
+     - 
+     - worst clk_dsp reset recovery +6.855 ns, removal +0.238 ns; 13 trees of 308 cells
+     - :doc:`c5_reset_trees`
