@@ -90,6 +90,25 @@ release 1.2 rebuilt in the same run (equal to R17). Every figure equals run R18'
 | DRC, LVS, antennas, routing | clean | clean | clean | sign-off |
 | Hand-off views | LEF and pin order as release 1.2 | LEF equal byte for byte, pin order equal but for its first line, which names the DEF it was read from; 29 view checks passed | | own view checks |
 
+### Release 1.4 (under way)
+
+Release 1.4 is not signed off. The sources at this commit hold its function and gates, and the flow
+places them; the clock trees with every gate in, routing, sign-off and the release run are still to
+come. Figures name their run; none is a sign-off figure of release 1.4.
+
+| Target | Figure | R17 (release 1.2) | Release 1.4 so far |
+|---|---|---|---|
+| Power, 25 MSPS workload alone, ss, 100 MHz | at most 85 mW; breakdown before and after | 98.88 mW | before gating (M1, commit 02ce76b): 97.39 mW = 40.00 SRAM allowance + 25.01 SRAM views + 9.83 clock + 17.67 sequential + 4.89 combinational; after: not yet measured |
+| Power, 20 MSPS workload, ss, 80 MHz | reported | 90.27 mW | before gating (M1): 88.97 mW |
+| `clk_dsp` recovery at ss, 100 MHz, every source / removal at ff | at least +4.0 / +0.1 ns | +1.880 / +0.131 ns | +6.855 / +0.238 ns with the split regions and reset trees, before the bank gates (C5, sign-off's timing group) |
+| Setup / hold at 100 MHz, both modes, ss/tt/ff | at least +0.5 / +0.1 ns | +0.536 / +0.131 ns | not yet routed with every gate |
+| Setup / hold at 80 MHz | at least 0 | +1.786 / +0.131 ns | not yet |
+| Skew / insertion, slow corner, every gate in | 0.6 / 3.5 ns `clk_dsp` (planned 3.1 ns or a derived figure), 0.8 / 4.0 ns others | 0.327 / 2.753 ns | not yet |
+| `clk_dsp` reset trees, insertion and skew at ss | reported at placement and final | not planned | C5: every `clk_dsp` tree under 0.26 ns of skew on the final layout; the `clk_adc` and `clk_ring` trees over the report's 0.4 ns bound there (0.670 and 0.474 ns) |
+| Capture registers to their macro's data pins | about 50 um | up to 1,432 um | at most 22.4 um on all eight read ports, held at placement |
+| Clock gates | instantiated, none inferred | 1 | 101: the root gate, 10 macro port gates, 90 bank gates (4,433 flops) |
+| Throughput, trim latency, stop/restart, longest stop, mutants, coverage, faults | as in release 1.2 | see the table above | bench 18 of 18 runs, 1,024 cycles and latency 3; mutants and coverage pass; four-state runs and scan shift through every chain pass on the RTL and the placed netlist; equivalence of the placed netlist proved |
+
 ## Status
 
 Signed off: release 1.3.1, which repeats release 1.3, and release 1.2.1, at the 25 MSPS grade
@@ -114,17 +133,46 @@ outside the checkout, then the release bars of both configurations on that build
   times and the base-equality report's new form (runs/r19_release.rst). R18 had stopped at release 1.3's first own check on a make-file fault and
   was completed in the same build after three fixes; R19 is one run.
 
+Release 1.4 is under way at this commit and not signed off. Its sources pass the held bench, the
+unit benches, mutants and coverage, and the flow places them with every gate and reset tree; the
+clock trees with all 101 gates, routing and sign-off are open (see below).
+
 How to place, clock, reset, time and power the block is in [doc/integration.rst](doc/integration.rst).
 
 ## What is open
 
 These are known weaknesses and checks that were not made. None of them fails a check.
 
-- Region 2's regional reset net (estimator and fit, 502 flops over half the die) is built by the
-  repair as a chain of about 25 buffers, and its recovery slack, +1.880 ns at ss, is the block's
-  worst. Placing the regional registers at their centroids shortened every region's longest wire but
-  lowered the worst recovery slack from +2.463 ns (run B3) to +1.880 ns; a buffer tree planned for
-  the reset nets would give the margin back (runs/r15_signoff.rst).
+Release 1.4, at this commit:
+
+- The clock trees are not yet built with all 101 gates: with the 90 bank gates on all four clocks
+  the tree builder stopped on `clk_ring` ("the tree does not reach its root"), and the layout has
+  not been routed with them. Until it is, release 1.4 has no setup, hold, skew, insertion or power
+  figure after gating.
+- On a layout with only the macro port gates, the router detoured two of receiver 3's ADC inputs
+  (`adc_i3[9]`, `adc_q3[2]`) by 3.6 to 3.9 mm along the south strip, and sign-off's electrical check
+  failed on their slew; the placer had put that receiver's DC removal in the channel between
+  `u_fb1` and `u_fb2`.
+- On the final layout of run C5 the `clk_adc` and `clk_ring` reset trees exceed the reset tree
+  report's 0.4 ns skew bound (0.670 and 0.474 ns), though their recovery keeps over 34 ns; one tree
+  net that repair may not touch, `reset_tree_dsp_3_0_out`, was reported as exposed to crosstalk.
+- Region 0 (the framer, 229 reset pins) spans 1.03 mm and is not split, because 221 of its pins
+  belong to the framer's single reset input; region 4 (estimator and its sum macros) reaches pins up
+  to 1,012 um from its register.
+- Two kinds of bank gate break the plan's rule of an enable a few gates from flops: the FIFO slots'
+  enable decodes `full` (a Gray decode, a subtraction and a compare, 15 to 17 cells, +29 ns of slack
+  at 40 ns at placement), and the crossings' held-word enable holds the word-wide compare of
+  `start` (4 to 8 cells, +3.6 ns). The ring's configuration strobes start at the ring input pins.
+- Every gated bank with an asynchronous reset keeps its gate open through that reset (its domain's
+  power-on reset where one exists), because the simulator applies such a reset only at a clock edge
+  or a falling reset edge; the silicon's function is the same either way.
+- The proof of the new RTL against release 1.3's RTL was tried and not reached (inconclusive after
+  about 24 minutes); the gated RTL is held to the held bench and to equivalence with its own netlist.
+- The netlist utilization of the floorplan check (49.1%) is release 1.2's; the 1.4 placement stands
+  at 50.4%, inside the window, and the figure is not restated.
+
+Release 1.2 and 1.3 (unchanged):
+
 - Release 1.2's top-level bench keeps the loopback tone on bin 1, so it never reads the FFT's stage 1
   sum path, which feeds only the even bins, and its sign-off mutants leave one term of that adder
   alive (29 of 30); the FFT unit bench, which sweeps bins 1 to 7, catches it, and release 1.2's bench
@@ -183,8 +231,8 @@ These are known weaknesses and checks that were not made. None of them fails a c
   difference is 35.3 ps, an early clock-to-output of `trim3[8]` at the slow corner.
 - Two address pins of an unused SRAM port are tied low against the core's north edge and are held to
   the constraints' slew limit in place of the macro's (`[[timing.macro_pin]]`, with the reason).
-- `make eco-src` deletes and rewrites `build/eco/src` on every call, so two make runs that use the
-  patched copy must not run side by side in one build folder.
+- At release 1.3's commit, `make eco-src` deletes and rewrites `build/eco/src` on every call, so two
+  make runs that use the patched copy must not run side by side in one build folder.
 - Left alone: the four frame-buffer instances and the two SRAM wrappers repeat each other; editing any
   back-end script reruns the flow from the floorplan; one tools-only commit (f40619d) names the router
   by its tool's name in its message.
@@ -199,9 +247,8 @@ These are known weaknesses and checks that were not made. None of them fails a c
 | `tests/` | vectors written by the model (`tests/cases/`), the checkers' bad inputs, fault patches (`tests/faults/`), the scan shift bench (`tests/scan/`) |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock trees, routing, repair, GDS and hand-off scripts |
-| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, utilization, exceptions, reset recovery, power per corner, views; helpers for the run records (worst slack per clock, two sign-off reports compared) |
-| `eco/` | release 1.3: the forward RTL and bench patches (`rtl.patch`, `tb.patch`), the gate-level patch on the spare cells (`patch.v`), the ECO stage on release 1.2's final database and its checks (`layout.mk` and the scripts it runs), the base-equality step, its reference (`base_reference.txt`: release 1.2's DEF checksum and GDS layer digests) and the scripts that digest a GDS and write the reference |
-| `signoff/` | sign-off configurations (`guapore_qec.toml` for release 1.2, `guapore_qec_eco.toml` for release 1.3) and the specification's limits |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, utilization, exceptions, reset recovery and reset trees, power per corner and per unit with the banks' enable activity, views; helpers for the run records (worst slack per clock, two sign-off reports compared) |
+| `signoff/` | the sign-off configuration (`guapore_qec.toml`) and the specification's limits; release 1.3's own configuration is at its commit, e68df66 |
 | `doc/` | the plan (the specification), interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something; `signoff.csv` holds the recorded figures |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
@@ -209,7 +256,7 @@ These are known weaknesses and checks that were not made. None of them fails a c
 ## Building
 
 The project needs the installed tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
-OpenSTA, KLayout, Verilator, Yosys and Z3 (release 1.3's tap query), the sky130A kit with its SRAM macros in `$PDK_ROOT`, the flow scripts'
+OpenSTA, KLayout, Verilator, the sky130A kit with its SRAM macros in `$PDK_ROOT`, the flow scripts'
 platform in `$FLOW_HOME` (make stops with a plain message when either folder is missing), and the
 machine's `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the block
 off. Python 3.11 or later (`python3` on the path) runs the model, the vector generator and the
@@ -236,12 +283,10 @@ test.
 | `make trial-100` | synthesis and placement with `clk_dsp` at 10 ns in `build/guapore_qec_100`, and its worst paths and every `clk_dsp` endpoint within 0.5 ns at ss (runs/t1_trial_100.rst) |
 | `make signoff-80` | the timing group and the power check of sign-off at the 20 MSPS grade on the same layout, and the power per corner |
 | `make own-checks` | model, unit benches, clock report, utilization, scan shift, four-state runs, views, exceptions, each with its bad input |
-| `make signoff` | everything above, then one whole sign-off run at 100 MHz, the reset-recovery table, the power per corner and `make signoff-80`; then release 1.3: `make signoff-eco`. A line with the time marks each phase |
-| `make eco-src` | the 1.3 RTL and bench: `rtl/` and `tb/` copied to `build/eco/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
-| `make eco-layout`, `make eco-timing` | release 1.3's ECO stage on release 1.2's final database into `build/guapore_qec_eco/`, and the timing and limits through the patch (runs/e1_eco_layout.rst) |
-| `make base-check`, `make base-check-bad` | release 1.2's rebuilt database against the reference in `eco/base_reference.txt`, written from a build of 9f285db: the DEF checksum and a digest of each GDS layer's merged shapes and texts that the time stored by the GDS writer does not change (`eco/gds_digest.py`); and the same step on a copy with one cell moved and one met2 shape added, which must fail |
-| `make signoff-eco` | release 1.3: base equality, the whole sign-off run of `signoff/guapore_qec_eco.toml` at 100 MHz, the 80 MHz timing and power, the own checks on the ECO's layout (spares, layers, opens, masks, taps' proof, clock report, recovery, scan shift, four-state runs on the patched RTL and the ECO's netlist, views equal to 1.2's) and the frozen goals' bad inputs |
-| `bash .ci/run` | what CI runs (28 minutes at 9c84e5b, beside two other runs on the machine) |
+| `make signoff` | everything above, then one whole sign-off run at 100 MHz, the reset-recovery table, the power per corner, `make power-w25` and `make signoff-80`. A line with the time marks each phase |
+| `make reset-trees`, `make reset-trees-final` | each reset tree's insertion delay and skew at the slow corner, at placement and on the final layout, against the report's bounds |
+| `make power-w25`, `make unit-power` | sign-off's power check on the 25 MSPS workload alone, and the power per unit and enable activity of every register bank of a sign-off run with power |
+| `bash .ci/run` | what CI runs |
 
 `CLK_DSP_PERIOD` sets the period of `clk_dsp` in ns for synthesis and layout, with `clk_adc` at four
 times it. It is 10.0, the 25 MSPS grade, whatever the environment holds; only the command line
