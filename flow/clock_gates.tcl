@@ -10,8 +10,38 @@ proc root_clock_gate {} {
   return $inst
 }
 
-# Return every clock gate but the root one, each with its kind and the input pins on its output
-# net: a macro gate drives one SRAM clock pin alone, a bank gate drives registers
+# Return the clock port that reaches a clock gate through other gates, buffers and inverters, or
+# an empty string where none does
+proc gate_clock_port {gate} {
+  global clock_gate_cells
+  set net [[$gate findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set input ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[string match $clock_gate_cells [[$driver getMaster] getName]]} {
+        set input [$driver findITerm CLK]
+      } else {
+        set input [$driver findITerm A]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Return every clock gate but the root one, each with its kind, the input pins on its output net
+# and the clock port above it: a macro gate drives one SRAM clock pin alone, a bank gate drives
+# registers. Bank gates stand on every clock, some of them straight on a clock port.
 proc clock_gates {} {
   global root_clock_gate clock_gate_cells
   set gates {}
@@ -35,7 +65,11 @@ proc clock_gates {} {
     if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
       set kind macro
     }
-    lappend gates [list $inst $kind $sinks]
+    set port [gate_clock_port $inst]
+    if {$port eq ""} {
+      error "clock_gates: no clock port reaches [$inst getName]"
+    }
+    lappend gates [list $inst $kind $sinks $port]
   }
   return [lsort -index 0 $gates]
 }
@@ -70,7 +104,7 @@ proc place_clock_gates {} {
   }
   row_occupancy
   foreach gate $gates {
-    lassign $gate inst kind sinks
+    lassign $gate inst kind sinks port
     if {$kind eq "macro"} {
       set pin [lindex $sinks 0]
       set_beside_pin $inst [$pin getInst] $pin $reach
@@ -82,7 +116,7 @@ proc place_clock_gates {} {
       set target [format "sinks about (%.1f, %.1f)" [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
     lassign [$inst getLocation] x y
-    puts [format "clock_gates: %-5s %s at (%.1f, %.1f), %d clock pins, %s" $kind [$inst getName] \
+    puts [format "clock_gates: %-5s %-8s %s at (%.1f, %.1f), %d clock pins, %s" $kind $port [$inst getName] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $sinks] $target]
   }
 }

@@ -156,11 +156,15 @@ global_connect
 detailed_placement
 
 # trees below the trunks
-# The builder makes the levels under both trunk ends and the whole trees of the other clocks.
-set tree_nets [list [$gated_net getName] [$always_on_net getName]]
+# The builder makes the levels under both trunk ends and the whole trees of the other clocks, each
+# from the nets at its root.
+set root_nets [dict create clk_dsp [list $gated_net $always_on_net]]
+set clock_of_port {}
 foreach clock [all_clocks] {
+  set port [get_name [get_property $clock sources]]
+  dict set clock_of_port $port [get_name $clock]
   if {[get_name $clock] ne "clk_dsp"} {
-    lappend tree_nets [[[$block findBTerm [get_name [get_property $clock sources]]] getNet] getName]
+    dict set root_nets [get_name $clock] [list [[$block findBTerm $port] getNet]]
   }
 }
 
@@ -173,10 +177,11 @@ foreach clock [all_clocks] {
 # where it drives a macro pin or a small bank close by: its delay grows quickly with load, and its
 # net is then left out.
 set bank_nets {}
-set direct_gates 0
+set direct_gates {}
 set direct_reach [expr {$clock_gate_direct_reach * $dbu}]
 foreach gate [clock_gates] {
-  lassign $gate inst kind sinks
+  lassign $gate inst kind sinks port
+  set clock [dict get $clock_of_port $port]
   set box [$inst getBBox]
   set farthest 0
   foreach iterm $sinks {
@@ -184,12 +189,16 @@ foreach gate [clock_gates] {
     set farthest [expr {max($farthest, abs([$sink xCenter] - [$box xCenter]) + abs([$sink yCenter] - [$box yCenter]))}]
   }
   if {$kind eq "macro" || ([llength $sinks] <= $clock_gate_direct_sinks && $farthest <= $direct_reach)} {
-    incr direct_gates
+    dict incr direct_gates $clock
   } else {
-    lappend bank_nets [[$inst findITerm GCLK] getNet]
+    dict lappend bank_nets $clock [[$inst findITerm GCLK] getNet]
   }
 }
-puts "cts: clk_dsp gates below the root: $direct_gates driving their sinks directly, [llength $bank_nets] with a tree behind them"
+foreach clock [dict keys $root_nets] {
+  set direct [expr {[dict exists $direct_gates $clock] ? [dict get $direct_gates $clock] : 0}]
+  set banks [expr {[dict exists $bank_nets $clock] ? [llength [dict get $bank_nets $clock]] : 0}]
+  puts "cts: $clock gates below its root: $direct driving their sinks directly, $banks with a tree behind them"
+}
 
 # Return the tree cells that nets drive through buffers and inverters of the list
 proc tree_cells {nets cells} {
@@ -213,20 +222,29 @@ proc tree_cells {nets cells} {
   return $found
 }
 
-# Build the trees behind the bank gates and hold them, then the trees below the trunk ends, with
-# one list of cells, and return the held cells
-proc build_trees {cells} {
-  global clock_tree_options bank_nets tree_nets
+# Build a clock's trees with one list of cells, those behind its bank gates first and then the
+# tree above them from its root nets, and hold them all; return the held cells.
+# Each clock has a call of its own. With clk_adc, clk_ramp and clk_ring in one call, in that
+# order, the builder stopped on clk_ring (CTS-0900, the tree does not reach its root), and the
+# clocks have no sink in common to balance.
+proc build_clock {clock cells} {
+  global clock_tree_options bank_nets root_nets
   set held {}
-  if {[llength $bank_nets]} {
-    clock_tree_synthesis {*}$clock_tree_options -clk_nets [lmap net $bank_nets { $net getName }] -buf_list $cells
-    set held [tree_cells $bank_nets $cells]
+  if {[dict exists $bank_nets $clock]} {
+    set nets [dict get $bank_nets $clock]
+    clock_tree_synthesis {*}$clock_tree_options -clk_nets [lmap net $nets { $net getName }] -buf_list $cells
+    set held [tree_cells $nets $cells]
     foreach inst $held {
       $inst setDoNotTouch 1
     }
   }
-  clock_tree_synthesis {*}$clock_tree_options -clk_nets $tree_nets -buf_list $cells
-  return $held
+  set nets [dict get $root_nets $clock]
+  clock_tree_synthesis {*}$clock_tree_options -clk_nets [lmap net $nets { $net getName }] -buf_list $cells
+  set above [tree_cells $nets $cells]
+  foreach inst $above {
+    $inst setDoNotTouch 1
+  }
+  return [concat $held $above]
 }
 
 # Return the latest arrival of a clock at its sinks in a scene, derates included
@@ -243,12 +261,13 @@ proc latest_clock_arrival {clock scene} {
 
 # choose the tree cells
 # The levels that the builder makes under the trunk end came out up to 0.35 ns apart between
-# placements and between cell lists, with no list best on every placement. Each list is tried,
-# and the one whose last DSP clock pin is earliest at the slow corner is kept.
+# placements and between cell lists, with no list best on every placement. Each list is tried on
+# the DSP clock alone, and the one whose last DSP clock pin is earliest at the slow corner is kept
+# for every clock.
 set best_arrival ""
 foreach cells $clock_tree_choices {
   set arrival [try_and_undo {
-    build_trees $cells
+    build_clock clk_dsp $cells
     latest_clock_arrival clk_dsp func_slow
   }]
   puts [format "cts: clk_dsp tree of %s ends at %.3f ns" [join [lmap cell $cells { regsub {^.*__} $cell {} }] {, }] $arrival]
@@ -257,18 +276,18 @@ foreach cells $clock_tree_choices {
     set clock_tree_cells $cells
   }
 }
-set bank_tree [build_trees $clock_tree_cells]
-puts "cts: [llength $bank_tree] tree cells behind the bank gates"
+set held {}
+foreach clock [dict keys $root_nets] {
+  set tree [build_clock $clock $clock_tree_cells]
+  puts "cts: $clock tree of [llength $tree] cells"
+  lappend held {*}$tree
+}
 
 # balance at the port
 # With the trees below the gate held, the builder times the port net against what lies behind the
 # gate and the root buffer, and pads the always-on branch, which is the shorter one.
-set held [tree_cells [list $gated_net $always_on_net] $clock_tree_cells]
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
 clock_tree_synthesis {*}$clock_tree_options -clk_nets [list [$port_net getName]] -buf_list $clock_tree_cells
-foreach inst [concat $held $bank_tree] {
+foreach inst $held {
   $inst setDoNotTouch 0
 }
 puts "cts: [llength $held] tree cells held while the port net was balanced"
