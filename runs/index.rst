@@ -359,3 +359,13 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 
      - worst clk_dsp reset recovery +6.855 ns, removal +0.238 ns; 13 trees of 308 cells
      - :doc:`c5_reset_trees`
+   * - L1
+     - 0dfc648
+     - final layout with all 101 clock gates, six reset regions, a tree on every reset and the capture registers at the macros; sign-off timing group and power on the 25 MSPS workload alone
+     - +0.646
+     - 0
+     - +0.096
+     - 
+     - 
+     - 41,448 cells; 70.59 mW (25 MSPS alone); clock report fails on clk_adc skew 0.958 ns and clk_dsp insertion 3.412 ns; electrical and clock slew fail
+     - :doc:`l1_gated_layout`

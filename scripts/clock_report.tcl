@@ -34,6 +34,10 @@ proc gate_sinks {gate} {
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
+      # Antenna diodes that the router adds on a gated net are loads without a clock pin
+      if {[string match "*__diode_*" $master]} {
+        continue
+      }
       if {[string match $clock_gate_cells $master]} {
         lappend gates $cell
       } elseif {[regexp {__(clk)?(buf|inv|invlp|bufinv|dlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $master]} {
