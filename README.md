@@ -92,22 +92,23 @@ release 1.2 rebuilt in the same run (equal to R17). Every figure equals run R18'
 
 ### Release 1.4 (under way)
 
-Release 1.4 is not signed off. The sources at this commit hold its function and gates, and the flow
-places them; the clock trees with every gate in, routing, sign-off and the release run are still to
-come. Figures name their run; none is a sign-off figure of release 1.4.
+Release 1.4 is not signed off. The sources at this commit hold its function, gates and reset trees,
+and the flow lays them out to a final layout (run L1, commit 0dfc648); a whole sign-off run and the
+release run are still to come. Figures name their run; none is a sign-off verdict of release 1.4.
 
 | Target | Figure | R17 (release 1.2) | Release 1.4 so far |
 |---|---|---|---|
-| Power, 25 MSPS workload alone, ss, 100 MHz | at most 85 mW; breakdown before and after | 98.88 mW | before gating (M1, commit 02ce76b): 97.39 mW = 40.00 SRAM allowance + 25.01 SRAM views + 9.83 clock + 17.67 sequential + 4.89 combinational; after: not yet measured |
-| Power, 20 MSPS workload, ss, 80 MHz | reported | 90.27 mW | before gating (M1): 88.97 mW |
-| `clk_dsp` recovery at ss, 100 MHz, every source / removal at ff | at least +4.0 / +0.1 ns | +1.880 / +0.131 ns | +6.855 / +0.238 ns with the split regions and reset trees, before the bank gates (C5, sign-off's timing group) |
-| Setup / hold at 100 MHz, both modes, ss/tt/ff | at least +0.5 / +0.1 ns | +0.536 / +0.131 ns | not yet routed with every gate |
-| Setup / hold at 80 MHz | at least 0 | +1.786 / +0.131 ns | not yet |
-| Skew / insertion, slow corner, every gate in | 0.6 / 3.5 ns `clk_dsp` (planned 3.1 ns or a derived figure), 0.8 / 4.0 ns others | 0.327 / 2.753 ns | not yet |
-| `clk_dsp` reset trees, insertion and skew at ss | reported at placement and final | not planned | C5: every `clk_dsp` tree under 0.26 ns of skew on the final layout; the `clk_adc` and `clk_ring` trees over the report's 0.4 ns bound there (0.670 and 0.474 ns) |
+| Power, 25 MSPS workload alone, ss, 100 MHz | at most 85 mW; breakdown (SRAM allowance, SRAM views, clock, sequential, combinational) before and after | 98.88 mW | 70.59 mW = 40.00 + 6.13 + 8.37 + 11.64 + 4.45 (L1); before gating 97.39 mW = 40.00 + 25.01 + 9.83 + 17.67 + 4.89 (M1) |
+| Power, 20 MSPS workload, ss, 80 MHz | reported | 90.27 mW | 88.97 mW before gating (M1); not yet run after |
+| `clk_dsp` recovery at ss, 100 MHz, every source / removal at ff | at least +4.0 / +0.1 ns | +1.880 / +0.131 ns | +5.616 / +0.263 ns (L1, sign-off's timing group) |
+| Setup / hold at 100 MHz, both modes, ss/tt/ff | at least +0.5 / +0.1 ns | +0.536 / +0.131 ns | +0.646 / +0.096 ns (L1); hold misses the target by 4 ps |
+| Setup / hold at 80 MHz | at least 0 | +1.786 / +0.131 ns | not yet run |
+| Skew / insertion, slow corner, every gate in | 0.6 / 3.5 ns `clk_dsp` (planned 3.1 ns or a derived figure), 0.8 / 4.0 ns others | 0.327 / 2.753 ns | `clk_dsp` 0.486 / 3.412 ns, over the planned 3.1 ns; `clk_adc` 0.958 / 3.392 ns, over its skew budget; `clk_ramp` 0.164 / 2.229 ns; `clk_ring` 0.131 / 2.119 ns (L1) |
+| `clk_dsp` reset trees, insertion and skew at ss | reported at placement and final | not planned | every `clk_dsp` tree within the report's bounds on L1's final layout; the `clk_adc` tree over them (0.508 ns skew, 4.285 ns insertion) |
 | Capture registers to their macro's data pins | about 50 um | up to 1,432 um | at most 22.4 um on all eight read ports, held at placement |
-| Clock gates | instantiated, none inferred | 1 | 101: the root gate, 10 macro port gates, 90 bank gates (4,433 flops) |
-| Throughput, trim latency, stop/restart, longest stop, mutants, coverage, faults | as in release 1.2 | see the table above | bench 18 of 18 runs, 1,024 cycles and latency 3; mutants and coverage pass; four-state runs and scan shift through every chain pass on the RTL and the placed netlist; equivalence of the placed netlist proved |
+| Clock gates | instantiated, none inferred | 1 | 101: the root gate, 10 macro port gates, 90 bank gates on 4,433 flops |
+| Throughput, trim latency, stop/restart, longest stop, mutants, coverage | as in release 1.2 | see the table above | bench 18 of 18 runs, 1,024 cycles and latency 3; mutants 30 of 30 and 20 of 20; coverage 98.1% / 96.7%; four-state runs and scan shift through every chain pass on the RTL and the placed netlist; equivalence of the placed netlist proved |
+| Faults, IR, DRC, LVS, antennas | as in release 1.2 | see the table above | not yet run on a 1.4 layout |
 
 ## Status
 
@@ -134,8 +135,9 @@ outside the checkout, then the release bars of both configurations on that build
   was completed in the same build after three fixes; R19 is one run.
 
 Release 1.4 is under way at this commit and not signed off. Its sources pass the held bench, the
-unit benches, mutants and coverage, and the flow places them with every gate and reset tree; the
-clock trees with all 101 gates, routing and sign-off are open (see below).
+unit benches, mutants and coverage, and the flow lays them out with every gate and reset tree
+(run L1, runs/l1_gated_layout.rst); the layout still fails the checks listed under What is open, and
+no whole sign-off run or release run has been made.
 
 How to place, clock, reset, time and power the block is in [doc/integration.rst](doc/integration.rst).
 
@@ -145,17 +147,20 @@ These are known weaknesses and checks that were not made. None of them fails a c
 
 Release 1.4, at this commit:
 
-- The clock trees are not yet built with all 101 gates: with the 90 bank gates on all four clocks
-  the tree builder stopped on `clk_ring` ("the tree does not reach its root"), and the layout has
-  not been routed with them. Until it is, release 1.4 has no setup, hold, skew, insertion or power
-  figure after gating.
+- Run L1 is the only layout with every gate in, and it fails four checks that release 1.4 must
+  pass: the own clock report (`clk_adc` skew 0.958 ns against 0.8 ns, from the 20 FIFO slot gates'
+  branches; `clk_dsp` insertion 3.412 ns against the planned 3.1 ns, inside the 3.5 ns budget, with no
+  planned figure yet derived from the gate's delay), sign-off's electrical check (six pins of the
+  `clk_adc` reset tree at up to 1.91 ns of slew against 1.5 ns), sign-off's clock check (clock-pin
+  slew 156 ps against 150 ps at tt on 4 of 8,864 pins) and the reset tree report (the `clk_adc` tree
+  at 0.508 ns of skew and 4.285 ns of insertion). Its worst hold, +0.096 ns, is under the +0.1 ns
+  target. Each needs a fix in the flow and a new layout.
 - On a layout with only the macro port gates, the router detoured two of receiver 3's ADC inputs
   (`adc_i3[9]`, `adc_q3[2]`) by 3.6 to 3.9 mm along the south strip, and sign-off's electrical check
-  failed on their slew; the placer had put that receiver's DC removal in the channel between
-  `u_fb1` and `u_fb2`.
-- On the final layout of run C5 the `clk_adc` and `clk_ring` reset trees exceed the reset tree
-  report's 0.4 ns skew bound (0.670 and 0.474 ns), though their recovery keeps over 34 ns; one tree
-  net that repair may not touch, `reset_tree_dsp_3_0_out`, was reported as exposed to crosstalk.
+  failed on their slew; L1 did not show it, but nothing in the flow prevents it.
+- Run C5's final layout also had the `clk_ring` reset tree over the report's skew bound (0.474 ns),
+  and one tree net that repair may not touch, `reset_tree_dsp_3_0_out`, was reported as exposed to
+  crosstalk.
 - Region 0 (the framer, 229 reset pins) spans 1.03 mm and is not split, because 221 of its pins
   belong to the framer's single reset input; region 4 (estimator and its sum macros) reaches pins up
   to 1,012 um from its register.
