@@ -360,7 +360,7 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - worst clk_dsp reset recovery +6.855 ns, removal +0.238 ns; 13 trees of 308 cells
      - :doc:`c5_reset_trees`
    * - L1
-     - 0dfc648
+     - d369e5b
      - final layout with all 101 clock gates, six reset regions, a tree on every reset and the capture registers at the macros; sign-off timing group and power on the 25 MSPS workload alone
      - +0.646
      - 0

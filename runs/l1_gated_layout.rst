@@ -4,7 +4,7 @@ L1: first layout with every gate and reset tree
 L1 lays out release 1.4's sources with all 101 clock gates (the root gate, 10 macro port gates, 90
 bank gates on 4,433 flops), the six ``clk_dsp`` reset regions, a planned tree on every reset and the
 capture registers at the macros. It is the first layout that holds all of them, and it is not a
-sign-off run. The commit is 0dfc648, built with ``make final THREADS=8`` and then::
+sign-off run. The commit is d369e5b, built with ``make final THREADS=8`` and then::
 
    signoff run signoff/guapore_qec.toml -D build=build/guapore_qec -j 6 --only timing --out build/signoff/timing
    make power-w25 THREADS=4

@@ -93,7 +93,7 @@ release 1.2 rebuilt in the same run (equal to R17). Every figure equals run R18'
 ### Release 1.4 (under way)
 
 Release 1.4 is not signed off. The sources at this commit hold its function, gates and reset trees,
-and the flow lays them out to a final layout (run L1, commit 0dfc648); a whole sign-off run and the
+and the flow lays them out to a final layout (run L1, commit d369e5b); a whole sign-off run and the
 release run are still to come. Figures name their run; none is a sign-off verdict of release 1.4.
 
 | Target | Figure | R17 (release 1.2) | Release 1.4 so far |
