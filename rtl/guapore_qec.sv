@@ -123,6 +123,9 @@ module guapore_qec (
     .src_rst_n    (rst_ring_n),
     .src_por_n    (rst_ring_n),
     .src_value    (dsp_config_ring),
+    .src_load     (1'b0),
+    .src_load_value ('0),
+    .src_held     (),
     .src_busy     (),
     .src_pending  (config_pending[0]),
     .dst_clk_free (clk_dsp),
@@ -140,6 +143,9 @@ module guapore_qec (
     .src_rst_n    (rst_ring_n),
     .src_por_n    (rst_ring_n),
     .src_value    (adc_config_ring),
+    .src_load     (1'b0),
+    .src_load_value ('0),
+    .src_held     (),
     .src_busy     (),
     .src_pending  (config_pending[1]),
     .dst_clk_free (clk_adc),
@@ -157,6 +163,9 @@ module guapore_qec (
     .src_rst_n    (rst_ring_n),
     .src_por_n    (rst_ring_n),
     .src_value    (ramp_config_ring),
+    .src_load     (1'b0),
+    .src_load_value ('0),
+    .src_held     (),
     .src_busy     (),
     .src_pending  (config_pending[2]),
     .dst_clk_free (clk_ramp),
@@ -175,7 +184,15 @@ module guapore_qec (
   logic          commit_update;
   chirp_event_t  event_ramp;
   chirp_event_t  event_dsp;
+  logic          event_load;
+  chirp_start_t  event_load_value;
+  chirp_start_t  event_held;
+  chirp_start_t  start_ramp;
+  chirp_start_t  start_dsp;
+  commit_t       state_dsp;
   logic          event_update;
+  logic          start_pending;
+  logic          state_pending;
   logic          event_pending;
 
   // The ramp's copy of the commits is kept through a clk_ramp soft reset, so the first strobe after it
@@ -186,6 +203,9 @@ module guapore_qec (
     .src_rst_n    (rst_dsp_region_n[5]),
     .src_por_n    (rst_dsp_aon_n),
     .src_value    (commit_dsp),
+    .src_load     (1'b0),
+    .src_load_value ('0),
+    .src_held     (),
     .src_busy     (),
     .src_pending  (),
     .dst_clk_free (clk_ramp),
@@ -198,22 +218,55 @@ module guapore_qec (
     .scan_en      (scan_en)
   );
 
-  qec_xfer #(.WIDTH($bits(chirp_event_t))) u_xfer_event (
+  // The chirp start and the committed state cross apart, so that a commit taken just before a
+  // chirp-start edge never holds the chirp start back. The chirp start's copy is kept through a clk_dsp
+  // soft reset, as the framer's record of it is, so the source never sends it again to a framer that
+  // has forgotten it.
+  assign start_ramp = {event_ramp.sequence_number, event_ramp.profile, event_ramp.bank, event_ramp.applied,
+                       event_ramp.cut};
+
+  qec_xfer #(.WIDTH($bits(chirp_start_t)), .KEEP_COPY(1'b1)) u_xfer_event (
     .src_clk      (clk_ramp),
     .src_rst_n    (rst_ramp_n),
     .src_por_n    (rst_ramp_por_n),
-    .src_value    (event_ramp),
+    .src_value    (start_ramp),
+    .src_load     (event_load),
+    .src_load_value (event_load_value),
+    .src_held     (event_held),
     .src_busy     (),
     .src_pending  (),
     .dst_clk_free (clk_dsp),
     .dst_clk      (clk_dsp_gated),
     .dst_rst_n    (rst_dsp_region_n[5]),
     .dst_por_n    (rst_dsp_aon_n),
-    .dst_value    (event_dsp),
+    .dst_value    (start_dsp),
     .dst_update   (event_update),
-    .dst_pending  (event_pending),
+    .dst_pending  (start_pending),
     .scan_en      (scan_en)
   );
+
+  qec_xfer #(.WIDTH($bits(commit_t))) u_xfer_state (
+    .src_clk      (clk_ramp),
+    .src_rst_n    (rst_ramp_n),
+    .src_por_n    (rst_ramp_por_n),
+    .src_value    (event_ramp.state),
+    .src_load     (1'b0),
+    .src_load_value ('0),
+    .src_held     (),
+    .src_busy     (),
+    .src_pending  (),
+    .dst_clk_free (clk_dsp),
+    .dst_clk      (clk_dsp_gated),
+    .dst_rst_n    (rst_dsp_region_n[5]),
+    .dst_por_n    (rst_dsp_aon_n),
+    .dst_value    (state_dsp),
+    .dst_update   (),
+    .dst_pending  (state_pending),
+    .scan_en      (scan_en)
+  );
+
+  assign event_dsp = {start_dsp, state_dsp};
+  assign event_pending = start_pending | state_pending;
 
   // fetch windows: requests from clk_ring, answers back
   fetch_request_t [2:0]   fetch_request_domain;
@@ -241,6 +294,9 @@ module guapore_qec (
       .src_rst_n    (rst_ring_n),
       .src_por_n    (rst_ring_n),
       .src_value    (fetch_request_ring[domain]),
+      .src_load     (1'b0),
+      .src_load_value ('0),
+      .src_held     (),
       .src_busy     (),
       .src_pending  (),
       .dst_clk_free (domain_clk_free[domain]),
@@ -274,6 +330,9 @@ module guapore_qec (
       .src_rst_n    (domain_rst_n[domain]),
       .src_por_n    (domain_por_n[domain]),
       .src_value    (fetch_response_domain[domain]),
+      .src_load     (1'b0),
+      .src_load_value ('0),
+      .src_held     (),
       .src_busy     (),
       .src_pending  (),
       .dst_clk_free (clk_ring),
@@ -328,6 +387,7 @@ module guapore_qec (
   logic [RECEIVERS-1:0][31:0]         fb_read_data;
   logic                               fft_phase_zero;
   logic                               bin_start;
+  logic                               bin_cut;
   logic                               fft_in_valid;
   logic signed [11:0]                 fft_in_re;
   logic signed [11:0]                 fft_in_im;
@@ -361,6 +421,7 @@ module guapore_qec (
     .fb_read_data       (fb_read_data),
     .fft_phase_zero     (fft_phase_zero),
     .bin_start          (bin_start),
+    .bin_cut            (bin_cut),
     .fft_valid          (fft_in_valid),
     .fft_re             (fft_in_re),
     .fft_im             (fft_in_im),
@@ -496,6 +557,7 @@ module guapore_qec (
     .rst_n            (rst_dsp_region_n[4]),
     .measure_enable   (dsp_config.measure_enable),
     .bin_start        (bin_start),
+    .bin_cut          (bin_cut),
     .fft_valid        (fft_out_valid),
     .fft_tag          (fft_out_tag),
     .tone_re          (tone_re),
@@ -638,6 +700,9 @@ module guapore_qec (
     .commit_value        (commit_ramp),
     .commit_update       (commit_update),
     .event_value         (event_ramp),
+    .event_load          (event_load),
+    .event_load_value    (event_load_value),
+    .event_held_sequence (event_held.sequence_number),
     .table_en            (table_en_ramp),
     .table_addr          (table_addr_ramp),
     .table_rdata         (table_rdata_ramp),

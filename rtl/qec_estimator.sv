@@ -7,6 +7,7 @@ module qec_estimator
   input  logic                  rst_n,
   input  logic                  measure_enable,
   input  logic                  bin_start,
+  input  logic                  bin_cut,
   input  logic                  fft_valid,
   input  logic [TAG_WIDTH-1:0]  fft_tag,
   input  logic signed [16:0]    tone_re,
@@ -375,7 +376,9 @@ module qec_estimator
 
   // When measure_enable falls, every round under way is abandoned, and so is the chirp being binned: the
   // one in stage C, or the one whose binning has started but whose first pair has not reached it yet.
-  // Sums it has written are never read, because the next chirp of its profile starts a new round.
+  // Sums it has written are never read, because the next chirp of its profile starts a new round. A chirp
+  // that starts binning cut, its codes sent to 512 by a clk_ramp reset, is skipped in the same way and
+  // leaves its round as it was.
   assign abandon = measure_q & !measure_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -391,7 +394,9 @@ module qec_estimator
         entering_q <= 1'b0;
       end
       if (abandon) begin
-        skip_q <= entering_q & !first_pair;
+        skip_q <= (entering_q & !first_pair) | (bin_start & bin_cut);
+      end else if (bin_start) begin
+        skip_q <= bin_cut;
       end else if (first_pair) begin
         skip_q <= 1'b0;
       end

@@ -26,6 +26,7 @@ module qec_framer
   input  logic [RECEIVERS-1:0][31:0]                 fb_read_data,
   input  logic                                       fft_phase_zero,
   output logic                                       bin_start,
+  output logic                                       bin_cut,
   output logic                                       fft_valid,
   output logic signed [11:0]                         fft_re,
   output logic signed [11:0]                         fft_im,
@@ -50,6 +51,7 @@ module qec_framer
   } half_state_t;
 
   typedef struct packed {
+    logic       cut;
     logic       applied;
     logic       bank;
     logic [2:0] profile;
@@ -84,11 +86,17 @@ module qec_framer
   logic                       continue_chirp;
   logic                       cut_short;
   logic                       event_new;
+  logic                       event_cancel;
   logic                       event_available;
   chirp_meta_t                event_now;
   chirp_meta_t                event_q;
   logic                       fresh_q;
   logic [3:0]                 last_sequence_q;
+  logic                       last_cut_q;
+  logic                       paired_q;
+  logic                       paired_half_q;
+  logic                       paired_binning;
+  logic                       cancel_half;
   logic [1:0]                 half_free;
   logic                       take_half;
   logic                       accept_chirp;
@@ -211,28 +219,56 @@ module qec_framer
   assign cut_short      = start_chirp & writing_q;
   assign last_sample    = continue_chirp & (write_index_q == 8'hFF);
 
-  // The crossing sends a value again after a reset of either side, so only a sequence number that is not
-  // 0 and differs from the last one seen marks a new chirp start.
+  // The crossing sends a value again after a reset of its source, so only a sequence number that is not
+  // 0 and differs from the last one seen marks a new chirp start. The same number with the cut bit newly
+  // set reports that a clk_ramp reset sent that chirp's codes to 512.
   assign event_new       = event_update & (event_value.sequence_number != 4'd0)
                          & (event_value.sequence_number != last_sequence_q);
+  assign event_cancel    = event_update & ~event_new & event_value.cut & ~last_cut_q;
   assign event_available = event_new | fresh_q;
-  assign event_now       = event_new ? {event_value.applied, event_value.bank, event_value.profile} : event_q;
 
-  // keep the latest chirp-start event for the next first sample
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_comb begin
+    event_now = event_q;
+    event_now.cut = event_q.cut | event_cancel;
+    if (event_new)
+      event_now = {event_value.cut, event_value.applied, event_value.bank, event_value.profile};
+  end
+
+  // Keep the latest chirp start for the next first sample. The record outlives a clk_dsp soft reset, as
+  // the crossing's copy does, so a chirp start is paired once and a reset never loses one.
+  always_ff @(posedge clk or negedge rst_aon_n) begin
+    if (!rst_aon_n) begin
       event_q         <= '0;
       fresh_q         <= 1'b0;
       last_sequence_q <= '0;
+      last_cut_q      <= 1'b0;
     end else begin
-      if (event_update)
+      if (event_update) begin
         last_sequence_q <= event_value.sequence_number;
-      if (event_new)
-        event_q <= {event_value.applied, event_value.bank, event_value.profile};
+        last_cut_q      <= event_value.cut;
+      end
+      event_q <= event_now;
       if (start_chirp)
         fresh_q <= 1'b0;
       else if (event_new)
         fresh_q <= 1'b1;
+    end
+  end
+
+  // Follow the half that holds the latest chirp start's samples until its binning begins, so that a cut
+  // reported later still reaches them.
+  assign paired_binning = bin_start & (bin_select == paired_half_q);
+  assign cancel_half    = event_cancel & paired_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paired_q      <= 1'b0;
+      paired_half_q <= 1'b0;
+    end else if (accept_chirp) begin
+      paired_q      <= 1'b1;
+      paired_half_q <= take_half;
+    end else if (event_new | paired_binning | (cut_short & (write_half_q == paired_half_q))) begin
+      paired_q      <= 1'b0;
     end
   end
 
@@ -291,6 +327,14 @@ module qec_framer
       end else if (accept_chirp & (take_half == 1'(half))) begin
         half_state_q[half] <= HALF_FILLING;
         half_meta_q[half]  <= event_now;
+      end else if (cancel_half & (paired_half_q == 1'(half))) begin
+        half_meta_q[half].cut <= 1'b1;
+        if (cut_short & (write_half_q == 1'(half)))
+          half_state_q[half] <= HALF_FREE;
+        else if (last_sample & (write_half_q == 1'(half)))
+          half_state_q[half] <= HALF_FULL;
+        else if (bin_start & (bin_select == 1'(half)))
+          half_state_q[half] <= HALF_BINNING;
       end else if (cut_short & (write_half_q == 1'(half))) begin
         half_state_q[half] <= HALF_FREE;
       end else if (last_sample & (write_half_q == 1'(half))) begin
@@ -339,6 +383,7 @@ module qec_framer
   assign full_mask  = {half_state_q[1] == HALF_FULL, half_state_q[0] == HALF_FULL};
   assign bin_select = (&full_mask) ? older_q : full_mask[1];
   assign bin_start  = ~bin_active_q & (|full_mask) & ~sums_hold & phase_known_q & (phase_now == START_PHASE);
+  assign bin_cut    = half_meta_q[bin_select].cut | (cancel_half & (paired_half_q == bin_select));
 
   // read one sample per cycle for 1,024 cycles, receivers 0 to 3
   assign issue          = bin_start | bin_active_q;
@@ -447,8 +492,10 @@ module qec_framer
       feed_busy = feed_busy | feed_q[stage].valid;
   end
 
-  assign busy = (half_state_q[0] != HALF_FREE) | (half_state_q[1] != HALF_FREE) | bin_active_q | feed_busy
-              | word_valid_q | words_waiting;
+  // A half that is filling waits for clk_adc, not for this clock, so it keeps no stop waiting.
+  assign busy = (half_state_q[0] == HALF_FULL) | (half_state_q[1] == HALF_FULL)
+              | (half_state_q[0] == HALF_BINNING) | (half_state_q[1] == HALF_BINNING)
+              | bin_active_q | feed_busy | word_valid_q | fb_write_enable | words_waiting;
 
   // the one-hot read slot matches the pointer's slot
   assert property (@(posedge clk) disable iff (!rst_aon_n)

@@ -13,6 +13,9 @@ module qec_ramp
   input  commit_t                      commit_value,
   input  logic                         commit_update,
   output chirp_event_t                 event_value,
+  output logic                         event_load,
+  output chirp_start_t                 event_load_value,
+  input  logic [3:0]                   event_held_sequence,
   output logic                         table_en,
   output logic [7:0]                   table_addr,
   input  logic [31:0]                  table_rdata,
@@ -43,7 +46,17 @@ module qec_ramp
   logic [TABLE_LATENCY-1:0][1:0] return_receiver_q;
   logic [TABLE_LATENCY-1:0][1:0] return_word_q;
   logic                          prefetch_done_q;
-  logic                          applied;
+  logic                          window_next;
+  logic [2:0]                    chirp_profile_next;
+  logic                          chirp_bank_next;
+  logic                          chirp_valid_next;
+  logic                          prefetch_done_next;
+  logic                          applied_next;
+  logic                          applied_q;
+  logic                          window_chained_q;
+  logic                          chirp_start_now;
+  logic [3:0]                    sequence_step;
+  logic [3:0]                    sequence_next;
   logic [11:0]                   ramp_length;
   logic [11:0]                   run_count_q;
   logic                          running;
@@ -52,6 +65,7 @@ module qec_ramp
   logic [2:0]                    event_profile_q;
   logic                          event_bank_q;
   logic                          event_applied_q;
+  logic                          event_cut_q;
   logic [15:0]                   chirps_started_q;
   logic [15:0]                   chirps_unapplied_q;
   logic [15:0]                   prefetches_late_q;
@@ -78,11 +92,12 @@ module qec_ramp
     end
   end
 
-  // hold each profile's commit inside its window
+  // Hold each profile's commit inside its window. A strobe of the same profile on the chirp-start edge
+  // opens the next window at once, so the edge after a chirp-start edge still takes a held commit.
   always_comb begin
     for (int profile = 0; profile < PROFILES; profile++) begin
       commit_blocked[profile] = (strobe_q && profile_q == 3'(profile)) ||
-                                (window_open_q && chirp_profile_q == 3'(profile));
+                                (window_open_q && chirp_profile_q == 3'(profile) && !window_chained_q);
     end
   end
 
@@ -102,19 +117,24 @@ module qec_ramp
   end
 
   // latch the announced profile
+  assign window_next        = strobe_q || (window_open_q && !chirp_start_q);
+  assign chirp_profile_next = strobe_q ? profile_q : chirp_profile_q;
+  assign chirp_bank_next    = strobe_q ? committed_q.bank[profile_q] : chirp_bank_q;
+  assign chirp_valid_next   = strobe_q ? committed_q.valid[profile_q] : chirp_valid_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open_q <= 1'b0;
       chirp_profile_q <= '0;
       chirp_bank_q <= 1'b0;
       chirp_valid_q <= 1'b0;
-    end else if (strobe_q) begin
-      window_open_q <= 1'b1;
-      chirp_profile_q <= profile_q;
-      chirp_bank_q <= committed_q.bank[profile_q];
-      chirp_valid_q <= committed_q.valid[profile_q];
-    end else if (chirp_start_q) begin
-      window_open_q <= 1'b0;
+      window_chained_q <= 1'b0;
+    end else begin
+      window_open_q <= window_next;
+      chirp_profile_q <= chirp_profile_next;
+      chirp_bank_q <= chirp_bank_next;
+      chirp_valid_q <= chirp_valid_next;
+      window_chained_q <= chirp_start_q;
     end
   end
 
@@ -172,19 +192,28 @@ module qec_ramp
 
   assign last_return = shadow_write[RECEIVERS-1][2];
 
+  assign prefetch_done_next = !strobe_q && (last_return || prefetch_done_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_done_q <= 1'b0;
-    end else if (strobe_q) begin
-      prefetch_done_q <= 1'b0;
-    end else if (last_return) begin
-      prefetch_done_q <= 1'b1;
+    end else begin
+      prefetch_done_q <= prefetch_done_next;
     end
   end
 
-  // decide at the chirp-start edge
-  // A chirp start with no strobe since the last one runs neutral, so old shadows are never reused.
-  assign applied = config_value.ramp_enable && window_open_q && chirp_valid_q && prefetch_done_q;
+  // Decide at the chirp-start edge, from the state that the edge leaves, so that the event can leave
+  // at that edge. A chirp start with no strobe since the last one runs neutral, so old shadows are
+  // never reused.
+  assign applied_next = config_value.ramp_enable && window_next && chirp_valid_next && prefetch_done_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applied_q <= 1'b0;
+    end else begin
+      applied_q <= applied_next;
+    end
+  end
 
   // step for the profile's ramp length
   assign ramp_length = config_value.ramp_length[chirp_profile_q];
@@ -219,39 +248,56 @@ module qec_ramp
       .shadow_write (shadow_write[receiver]),
       .shadow_data  (table_rdata),
       .load         (chirp_start_q),
-      .apply        (applied),
+      .apply        (applied_q),
       .advance      (running),
       .trim         (trim[receiver]),
       .scan_en      (scan_en)
     );
   end
 
-  // Chirp sequence numbers survive a clk_ramp soft reset, so the first chirp after it never repeats the
-  // number that clk_dsp saw last and is never taken for an old event.
-  always_ff @(posedge clk or negedge por_n) begin
-    if (!por_n)
-      sequence_q <= '0;
-    else if (chirp_start_q)
-      sequence_q <= (sequence_q == 4'd15) ? 4'd1 : sequence_q + 4'd1;
-  end
+  // The chirp start leaves at its own edge, straight from the pin, so that a clk_ramp stop right after
+  // that edge can't hold it back. The domain reset asserts and releases right after an edge, so as data
+  // it tells whether this edge is out of reset, as the pin registers see it.
+  assign chirp_start_now = ramp_chirp_start && rst_n;
 
-  // report the chirp start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Step the sequence number past the one that the crossing holds, which clk_dsp has seen last or sees
+  // next, so that the newest event always differs from it however many chirp starts a stop skipped.
+  assign sequence_step = (sequence_q == 4'd15) ? 4'd1 : sequence_q + 4'd1;
+  assign sequence_next = (sequence_step == event_held_sequence) ?
+                         ((sequence_step == 4'd15) ? 4'd1 : sequence_step + 4'd1) : sequence_step;
+
+  // The event outlives a clk_ramp soft reset, so the crossing never sends a cleared one. A reset after a
+  // trimmed chirp start sends that chirp's codes to 512, which the event then reports as cut.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      sequence_q <= '0;
       event_profile_q <= '0;
       event_bank_q <= 1'b0;
       event_applied_q <= 1'b0;
-    end else if (chirp_start_q) begin
-      event_profile_q <= chirp_profile_q;
-      event_bank_q <= chirp_bank_q;
-      event_applied_q <= applied;
+      event_cut_q <= 1'b0;
+    end else if (chirp_start_now) begin
+      sequence_q <= sequence_next;
+      event_profile_q <= chirp_profile_next;
+      event_bank_q <= chirp_bank_next;
+      event_applied_q <= applied_next;
+      event_cut_q <= 1'b0;
+    end else if (!rst_n && event_applied_q) begin
+      event_cut_q <= 1'b1;
     end
   end
+
+  assign event_load = chirp_start_now;
+  assign event_load_value.sequence_number = sequence_next;
+  assign event_load_value.profile = chirp_profile_next;
+  assign event_load_value.bank = chirp_bank_next;
+  assign event_load_value.applied = applied_next;
+  assign event_load_value.cut = 1'b0;
 
   assign event_value.sequence_number = sequence_q;
   assign event_value.profile = event_profile_q;
   assign event_value.bank = event_bank_q;
   assign event_value.applied = event_applied_q;
+  assign event_value.cut = event_cut_q;
   assign event_value.state = committed_q;
 
   // count chirps
@@ -264,7 +310,7 @@ module qec_ramp
       if (chirps_started_q != 16'hFFFF) begin
         chirps_started_q <= chirps_started_q + 16'd1;
       end
-      if (!applied && chirps_unapplied_q != 16'hFFFF) begin
+      if (!applied_q && chirps_unapplied_q != 16'hFFFF) begin
         chirps_unapplied_q <= chirps_unapplied_q + 16'd1;
       end
       if (window_open_q && chirp_valid_q && !prefetch_done_q && prefetches_late_q != 16'hFFFF) begin
