@@ -79,7 +79,7 @@
       "+test=phases+delays",
       "+test=converge+commit",
       "+test=stops",
-      "+test=ring+review",
+      "+test=ring+review+rampstop+dspreset+dspstop",
       "+test=resets",
       "+test=stoprestart",
       "+test=handover",
