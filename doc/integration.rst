@@ -227,7 +227,8 @@ each does at the ports:
        by the reset is dropped and counted.
    * - ``clk_ramp``
      - ``trim*`` go to 512 and the chirp in progress ends. The committed coefficients are kept, so the
-       first strobe after the reset uses the newest set.
+       first strobe after the reset uses the newest set. If the latest chirp started trimmed, it is
+       left out of every round unless its binning has begun, though it is still binned.
    * - ``clk_ring``
      - only through ``rst_n``; flits are dropped and ``ring_out_valid`` is 0 while the reset lasts
 

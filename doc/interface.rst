@@ -135,9 +135,17 @@ first.
 The AFE asserts ``adc_valid`` only during loopback chirps, for exactly 256 samples per chirp, and keeps
 it low for at least 2 us between chirps. ``clk_adc`` may stop in the gap, at any phase. The first
 sample of a loopback chirp comes at least 1 us after its chirp-start edge. Each sample chirp is paired
-with the latest chirp start that came before it and has not been paired yet; a sample chirp for which
-there is no such chirp start is dropped and counted. Radar chirps of the same profiles therefore pass
-through the ramp, which trims them, without entering the measurement.
+with the latest chirp start that came before it, whether or not ``clk_ramp`` runs during its samples. A
+sample chirp whose latest chirp start has already been paired, or that has none, is dropped and
+counted. Radar chirps of the same profiles therefore pass through the ramp, which trims them, without
+entering the measurement.
+
+A ``clk_ramp`` soft reset after a chirp start that ran trimmed sends that chirp's codes to 512. Unless
+its binning has begun, that chirp then counts in no round, although it is still binned and counts as
+binned (clk_dsp 0x100). A chirp that started with codes of 512 is binned as announced. The codes on
+``trim*`` hold while ``clk_ramp`` is stopped, so a chirp measured then is measured under the held codes
+and is still binned as announced. If the measurement matters, stop ``clk_ramp`` only between loopback
+chirps.
 
 Trim codes
 ~~~~~~~~~~
@@ -591,12 +599,16 @@ Clock-stop requests
 A ``STOP_REQUEST`` bit asks its domain to come to rest so that its clock can be stopped without
 losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest:
 
-- clk_dsp: all work done and nothing waiting for ``clk_dsp``; a word already sent to another clock waits
-  in its crossing's held register however long that clock is stopped, and neither holds off the
-  acknowledge nor keeps the root gate open. Its handshake completes on the ungated ``clk_dsp`` once
-  that clock runs again. The root gate is closed and stays closed, also with ``gate_enable`` at 0 (new
-  FIFO words, the discard after a clk_adc reset and fetches wait, a fetch times out, and a chirp that
-  overflows the FIFO is dropped and counted), until the request is cleared.
+- clk_dsp: all work done and nothing waiting for ``clk_dsp``. A frame-buffer half that waits for more
+  samples is not work for ``clk_dsp``, so the acknowledge also comes while a chirp's samples have
+  stopped coming (after a clk_adc reset or a FIFO overflow). The half stays as it is until the next
+  first-sample word frees it, and the cut-short chirp is then dropped and counted. A word already sent
+  to another clock waits in its crossing's held register however long that clock is stopped, and
+  neither holds off the acknowledge nor keeps the root gate open. Its handshake completes on the
+  ungated ``clk_dsp`` once that clock runs again. The root gate is closed and stays closed, also with
+  ``gate_enable`` at 0 (new FIFO words, the discard after a clk_adc reset and fetches wait, a fetch
+  times out, and a chirp that overflows the FIFO is dropped and counted), until the request is
+  cleared.
 - clk_adc: no chirp in progress.
 - clk_ramp: no chirp running and no prefetch open.
 

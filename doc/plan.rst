@@ -80,11 +80,11 @@ block depends on the rate. The 500 ns ``clk_dsp`` stop holds at both rates.
 The four clocks are asynchronous to each other in both modes, and each may stop at any phase and
 restart. None is divided or generated inside the block. ``clk_dsp`` passes one integrated clock gate
 (``sky130_fd_sc_hd__sdlclkp_4``) next to its port. A small always-on group on the ungated clock holds
-the reset synchronizer, the regional reset registers, the wake controller, the synchronizers that
-can wake the domain (FIFO write pointer and discard request, configuration, chirp-start events and
-fetch requests) and the source ends of the two crossings that ``clk_dsp`` sends on (bank commits and
-fetch answers). Every other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock pins are on the
-gated clock. In ``scan_mode`` the gate is held open.
+the reset synchronizer, the regional reset registers, the wake controller, the synchronizers that can
+wake the domain (FIFO write pointer and discard request, configuration, chirp-start events, the ramp's
+committed state and fetch requests) and the source ends of the two crossings that ``clk_dsp`` sends on
+(bank commits and fetch answers). Every other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock
+pins are on the gated clock. In ``scan_mode`` the gate is held open.
 
 The gate opens while any of those synchronizers holds a request or any unit is busy. With
 ``gate_enable`` set, an idle counter then counts eight cycles without activity, and the registered
@@ -319,10 +319,27 @@ Each receiver's 512x32 frame buffer holds two 256-sample halves (address {half, 
 in bits 31:16 and Q in bits 15:0, sign-extended from 12 bits. A FIFO word with the first-sample flag
 starts a sample chirp. The ``clk_dsp`` copy of ``measure_enable`` is taken at that first sample: with it
 at 0 the chirp is skipped, is not counted as dropped and uses up its chirp-start event. Otherwise it is
-paired with the latest chirp-start event not yet paired, and dropped and counted when there is none. The
-paired chirp takes a free half; when neither half is free it is dropped whole and counted, so a half
-being binned is never overwritten. A chirp cut short by a new first-sample flag is dropped and counted.
-After a ``clk_dsp`` reset the framer discards FIFO words up to the next first-sample flag.
+paired with the latest chirp-start event, and dropped and counted when that event has already been
+paired or there is none. The paired chirp takes a free half; when neither half is free it is dropped
+whole and counted, so a half being binned is never overwritten. A chirp cut short by a new first-sample
+flag is dropped and counted. After a ``clk_dsp`` reset the framer discards FIFO words up to the next
+first-sample flag.
+
+The framer keeps a record of the latest event: its sequence number, profile, bank, applied and cut
+bits, and whether it has been paired. Only ``rst_n`` clears the record, so a ``clk_dsp`` soft reset
+never lets a paired event be paired again, and an event that arrived before the reset and was not yet
+paired is paired with the next sample chirp after it. An event that carries the recorded sequence
+number with its cut bit newly set (Ramp) marks that chirp start cut. A record not yet paired passes
+the mark to the sample chirp that it is paired with, and the framer follows a paired chirp's half
+until its binning begins, so the mark also reaches a chirp that is being written or is full. A cut
+chirp is binned and counted as binned, and the estimator skips it as it skips the chirp abandoned by
+a ``measure_enable`` fall, so it counts in no round and its profile's round goes on without it. A mark
+that comes once the chirp's binning has begun changes nothing.
+
+A half that is being filled waits for ``clk_adc``, not for ``clk_dsp``, so it does not keep the framer
+busy. While a chirp's samples have stopped coming (a ``clk_adc`` reset, a FIFO overflow), the root
+gate closes and a ``clk_dsp`` stop request is acknowledged, and the half stays as it is until the next
+first-sample word frees it.
 
 Full halves are binned in order of arrival: receiver 0's 256 samples, then receivers 1, 2 and 3, from
 port 1, one sample per cycle for 1,024 consecutive cycles, starting at the FFT's phase 0. The tag that
@@ -474,15 +491,16 @@ its centre would land about 64 ``clk_ramp`` cycles late. ``c0`` lies in -17,643.
 -21,735..-1,260 at 25 MSPS (``adc_delay`` up to 4,095), so it takes 16 signed bits, and every product
 above stays inside 64 bits.
 
-Bank handover, per profile. The writer writes only a bank that the ramp has released, and then
-commits it. Every chirp-start event carries the bank and applied bit that the ramp used; a round holds
-only chirps that ran on one bank with one applied bit, and the fit writes the other bank. Before it
-writes, it checks the ramp's reported state for p: if that already shows the other bank valid, the
-fit is skipped and counted, because the ramp could be loading from it. The ramp keeps its committed
-state through a ``clk_ramp`` soft reset (Crossings), so the reported state never falls back to
-nothing valid, and a neutral round can never write the bank that the ramp is about to load. A round that ran neutral
-(applied 0) starts from zero coefficients, never from table words, so nothing uninitialised is ever
-used and measurements taken with and without coefficients never mix.
+Bank handover, per profile. The writer writes only a bank that the ramp has released, and then commits
+it. Every chirp-start event carries the bank and applied bit that the ramp used; a round holds only
+chirps that ran on one bank with one applied bit, and the fit writes the other bank. Before it writes,
+it checks the ramp's committed state for p, which it reads from the committed-state crossing
+(Crossings): if that already shows the other bank valid, the fit is skipped and counted, because the
+ramp could be loading from it. The ramp keeps its committed state through a ``clk_ramp`` soft reset
+(Crossings), so the reported state never falls back to nothing valid, and a neutral round can never
+write the bank that the ramp is about to load. A round that ran neutral (applied 0) starts from zero
+coefficients, never from table words, so nothing uninitialised is ever used and measurements taken with
+and without coefficients never mix.
 
 On port 0 of the table a fit reads the 12 old words (three per receiver) when the round ran applied and
 writes 16 words unless it is skipped; each table fetch reads one word. On port 1 the ramp reads 12
@@ -521,20 +539,43 @@ chirp-start edge, and its event carries that announcement's profile, bank and ap
 chirp without one reports the profile and bank of the last strobe, applied 0). The new strobe's
 prefetch starts at E1 while that chirp runs.
 
-The bank-commit crossing's copy changes at a ``clk_ramp`` edge, and the ramp's committed state takes
-it at the next edge, except for a profile whose window is open. The window of profile p runs from the
-edge that samples p's strobe (S) to the edge that ends it (W): the chirp-start edge, or an earlier edge
-that samples a strobe of another profile. A commit for p that reaches the copy at an edge from S to W
-is held and taken at edge W + 2, so the chirp runs and reports the set latched at its strobe; one that
-reaches it before S is used by that chirp. A commit for another profile is taken at once, also during
-p's window and at p's strobe edge.
+The bank-commit crossing's copy changes at a ``clk_ramp`` edge, and the ramp's committed state takes a
+profile's bank and valid bit from it at the next edge, unless that profile's window holds them. The
+window of profile p runs from the edge that samples p's strobe (S) to the edge that ends it (W): the
+chirp-start edge, or an earlier edge that samples a strobe of another profile. A commit for p that
+reaches the copy at an edge from S to W + 1 is held and taken at edge W + 2, so the chirp runs and
+reports the set latched at its strobe; one that reaches it before S is used by that chirp. This holds
+also when a strobe of p sampled at W opens p's next window at once: the commit is still taken at W + 2,
+after that strobe has latched the set before it. Only a strobe of p sampled at W + 1 holds the commit
+on, to W + 2 of the window that it opens. A commit for another profile is taken at once, also during
+p's window and at p's strobe edge. With a strobe of p on every chirp-start edge, each commit for p is
+therefore taken at W + 2 of the window in which it arrived. The chirp announced at W still runs the
+set before it, and the chirp announced at the next chirp-start edge is the first to run the new set.
 
-Each chirp-start edge sends an event {sequence, profile, bank, applied, state} to ``clk_dsp``, where state
-is the ramp's committed bank and valid bit of every profile, which is also the acknowledge of the
-commits. Sequence numbers run 1 to 15 and wrap to 1; 0 means no chirp since ``rst_n``, and an event is new to
-the framer only when its sequence number is not 0 and differs from the last one seen. The sequence
-counter is cleared by ``rst_n`` alone, so the first chirp after a ``clk_ramp`` soft reset never repeats
-the number that ``clk_dsp`` saw last.
+Each chirp-start edge E0 loads an event {sequence, profile, bank, applied, cut} into the chirp-start
+crossing, and the crossing's request toggles at E0 itself. ``clk_dsp`` therefore receives the event
+even when ``clk_ramp`` stops right after E0, and each sample chirp is paired with its own chirp start
+whether or not ``clk_ramp`` runs during its samples. Only while the crossing is still busy with the
+previous event, which happens when ``clk_dsp`` is stopped or two chirp starts are a few cycles apart,
+does the event leave later, at the first ``clk_ramp`` edge at which the crossing is free. The ramp's
+committed bank and valid bit of every profile, which are also the acknowledge of the commits, cross to
+``clk_dsp`` on a crossing of their own, so a commit taken just before E0 never delays the event.
+
+Sequence numbers run 1 to 15 and wrap to 1, and 0 means no chirp since ``rst_n``. The ramp skips the
+number that the chirp-start crossing holds, which is the one that ``clk_dsp`` saw last or is about to
+see, so after a stop of ``clk_dsp`` over any number of chirp starts the newest event still differs
+from the one delivered before it. An event is new to the framer only when its sequence number is not 0
+and differs from the last one seen, and an event with the last number seen and its cut bit newly set
+marks that chirp start cut (Framer and frame buffers). The sequence counter and the framer's record are
+cleared by ``rst_n`` alone, so a soft reset of either domain never makes an old event look new or a
+new one look old.
+
+The event's sequence number, profile, bank and applied bit are cleared by ``rst_n`` alone too, since
+they describe what was sent. A ``clk_ramp`` soft reset sends the codes to 512, so when the latest chirp
+start before it ran applied, the reset sets the event's cut bit and the crossing delivers the same
+event again with that bit. A chirp that started unapplied drove 512 anyway, is not cut, and is binned
+into its profile's unapplied round as announced. A chirp measured while ``clk_ramp`` is stopped is
+measured under the codes that ``trim*`` hold and is paired and binned like any other.
 
 Crossings
 ---------
@@ -567,7 +608,10 @@ Crossings
      - bank commits
      - held word, toggling request and acknowledge
    * - clk_ramp to clk_dsp
-     - chirp-start events with the ramp's state
+     - chirp-start events, with the copy kept through a ``clk_dsp`` soft reset
+     - held word, toggling request and acknowledge
+   * - clk_ramp to clk_dsp
+     - the ramp's committed state
      - held word, toggling request and acknowledge
 
 The source ends of the bank-commit and fetch-answer crossings run on the ungated ``clk_dsp``. Their
@@ -578,22 +622,26 @@ gated clock for every handshake and need its own hold; the free clock costs 65 f
 
 Every held-word crossing carries a value, not an event. The source copies its current value into the
 held register when it starts a handshake, which it does only when the last one is closed and the value
-differs from the copy, or the other side has been reset since. The request toggles once per transfer;
-the destination captures the held word when the synchronized request differs from its acknowledge, and
-the acknowledge then copies the request, so a handshake is closed when the synchronized acknowledge
-equals the request. The held register, the request and the acknowledge are cleared only by their own
-domain's power-on reset, so a soft reset of either side never moves them and never changes a word that
-the destination is capturing. A soft reset of the destination blocks its capture while it lasts and
-clears its copy; the destination's ready level (set by its first capture after a reset) returns through
-a synchronizer, and the source sends again while it is low. A four-phase handshake whose ends a soft
-reset clears was tried first: a unit bench showed it reading an old acknowledge and reloading the held
-word while a capture was pending. A repeated transfer of the same value does no harm.
+differs from the copy, or the other side has been reset since. The chirp-start crossing also starts one
+at a chirp-start edge that finds the last one closed, with the event decided at that edge (Ramp). The
+request toggles once per transfer; the destination captures the held word when the synchronized request
+differs from its acknowledge, and the acknowledge then copies the request, so a handshake is closed
+when the synchronized acknowledge equals the request. The held register, the request and the
+acknowledge are cleared only by their own domain's power-on reset, so a soft reset of either side never
+moves them and never changes a word that the destination is capturing. A soft reset of the destination
+blocks its capture while it lasts and clears its copy; the destination's ready level (set by its first
+capture after a reset) returns through a synchronizer, and the source sends again while it is low. A
+four-phase handshake whose ends a soft reset clears was tried first: a unit bench showed it reading an
+old acknowledge and reloading the held word while a capture was pending. A repeated transfer of the
+same value does no harm.
 
 The bank-commit crossing keeps its copy instead. Its copy, ready level and acknowledge are cleared by
 ``rst_n`` alone, and it goes on capturing while ``clk_ramp`` is in soft reset, as long as
 ``clk_ramp`` runs. The ramp's committed banks and valid bits are cleared by ``rst_n`` alone as well, so
 the ramp never falls back to a set older than the newest commit that has reached it, and no resend is
-needed after a ``clk_ramp`` reset.
+needed after a ``clk_ramp`` reset. The chirp-start crossing keeps its copy in the same way through a
+``clk_dsp`` soft reset, together with the framer's record of the latest event, so an event is never
+delivered twice as new and never lost to that reset.
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. Gray
 pointer bits are bounded to 80% of the ``clk_dsp`` period, 8 ns at 25 MSPS and 10 ns at 20 MSPS (and
@@ -633,7 +681,7 @@ units are grouped by where they stand, and a region whose reset pins spread over
    * - 4
      - estimator and its two sum memories
    * - 5
-     - the chirp-event and bank-commit crossings' ``clk_dsp`` ends
+     - the chirp-start, committed-state and bank-commit crossings' ``clk_dsp`` ends
 
 The registers are equal, so every region leaves reset at the same edge. Each regional register, with
 its bypass multiplexer, stands at the centroid of the flops that it resets (Floorplan), so that a
@@ -645,7 +693,8 @@ synchronize the request, two through the reset chain) and releases four edges af
 reset one edge later than the other domains (the third edge after ``rst_n``, the fifth after a soft
 reset's bit falls). A crossing's capture, its acknowledge and its ready level move only together, on a
 capture, so a crossing's destination never acknowledges a word that it did not take. A destination's
-copy reads 0 from its reset until its first capture; the bank-commit copy reads 0 only after ``rst_n``.
+copy reads 0 from its reset until its first capture; the bank-commit and chirp-start copies read 0
+only after ``rst_n``.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -657,7 +706,10 @@ copy reads 0 from its reset until its first capture; the bank-commit copy reads 
        uncounted. The commit register clears, so every profile becomes invalid and, once the commit
        arrives, trims neutral from its next strobe; the next round then starts from zero. The FIFO
        pointers and a discard under way are kept, and the framer discards words up to the next
-       first-sample flag. Table and sum contents stay but are not used before being written again.
+       first-sample flag. The framer's record of the latest chirp start and the chirp-start crossing's
+       copy are kept, so a chirp start already paired is never paired again, and one not yet paired is
+       paired with the next sample chirp. Table and sum contents stay but are not used before being
+       written again.
    * - clk_adc
      - The DC estimates and the write half's counters clear, but not the FIFO pointers. The read half
        discards every word written before the reset, the samples of a chirp in progress are lost, and
@@ -665,10 +717,12 @@ copy reads 0 from its reset until its first capture; the bank-commit copy reads 
        discard and a low ``adc_valid`` (Ingress).
    * - clk_ramp
      - Codes go to 512 and the chirp in progress ends; shadows, prefetch, accumulators and counters
-       clear. The committed banks and valid bits are kept, and commits that arrive during the reset
-       are taken, so the first strobe after it (at the first edge after the reset ends) loads the
-       newest committed set, and every chirp-start event reports it. Event sequence numbers
-       go on from where they were.
+       clear. The event's fields are kept. A reset after a chirp start that ran trimmed reports that
+       chirp as cut, and ``clk_dsp`` leaves it out of every round unless its binning has begun (Framer
+       and frame buffers). The committed banks and valid bits are kept, and commits that arrive during
+       the reset are taken, so the first strobe after it (at the first edge after the reset ends) loads
+       the newest committed set, and the committed-state crossing reports it. Event sequence numbers go
+       on from where they were.
    * - clk_ring
      - Only through ``rst_n``, which resets everything.
 
