@@ -135,10 +135,12 @@ first.
 The AFE asserts ``adc_valid`` only during loopback chirps, for exactly 256 samples per chirp, and keeps
 it low for at least 2 us between chirps. ``clk_adc`` may stop in the gap, at any phase. The first
 sample of a loopback chirp comes at least 1 us after its chirp-start edge. Each sample chirp is paired
-with the latest chirp start that came before it, whether or not ``clk_ramp`` runs during its samples. A
-sample chirp whose latest chirp start has already been paired, or that has none, is dropped and
-counted. Radar chirps of the same profiles therefore pass through the ramp, which trims them, without
-entering the measurement.
+with the latest chirp start that came before it, whether or not ``clk_ramp`` runs during its samples.
+A chirp start sampled less than 40 ns after the ``clk_adc`` edge that takes a chirp's first sample may
+be paired with that chirp, so keep chirp starts out of that window (the plan, `Chirp starts and
+samples`). A sample chirp whose latest chirp start has already been paired, or that has none, is
+dropped and counted. Radar chirps of the same profiles therefore pass through the ramp, which trims
+them, without entering the measurement.
 
 A ``clk_ramp`` soft reset after a chirp start that ran trimmed sends that chirp's codes to 512. Unless
 its binning has begun, that chirp then counts in no round, although it is still binned and counts as
@@ -357,13 +359,13 @@ x 1.25 MHz at 20 MSPS, ``tone_bin`` x 1.5625 MHz at 25 MSPS.
 
 ``measure_enable`` is taken at each loopback chirp's first sample. A chirp that begins while it is 0
 is not binned and not counted as dropped, and it uses up its chirp start. When ``measure_enable``
-falls, every round under way is abandoned: the chirp being binned at that moment counts in no round,
-and the next chirp of each profile that is binned starts a new round. A round that had already ended
-is fitted and committed normally. The chirps that began before the fall, at most two, are still binned
-and open the new rounds. So change the measurement fields (``tone_bin``, ``average_chirps``,
-``adc_delay``, ``sample_rate``) only while ``measure_enable`` is 0 and after those chirps have been binned (the count of
-chirps binned stops rising); a round under way when one of them changes gives an undefined result,
-though never a fault.
+falls, every round under way is abandoned: the chirp being binned at that moment counts in no round
+but still counts as binned (clk_dsp 0x100), and the next chirp of each profile that is binned starts a
+new round. A round that had already ended is fitted and committed normally. The chirps that began
+before the fall, at most two, are still binned and open the new rounds. So change the measurement
+fields (``tone_bin``, ``average_chirps``, ``adc_delay``, ``sample_rate``) only while
+``measure_enable`` is 0 and after those chirps have been binned (the count of chirps binned stops
+rising); a round under way when one of them changes gives an undefined result, though never a fault.
 
 Configuration in the domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,7 +491,8 @@ Only one fetch is open at a time.
    * - domain 3, or the domain is in reset
      - refused; fetch error in ``STATUS``
 
-An open fetch is closed by its answer (fetch ready) or after ``FETCH_TIMEOUT`` cycles (fetch error);
+An open fetch is closed by its answer (fetch ready), or with fetch error at the ``FETCH_TIMEOUT``-th
+``clk_ring`` edge after the edge that takes the ``FETCH_ADDRESS`` payload, where 0 acts as 1;
 a domain whose reset starts while its fetch is open closes it with fetch error at once. After a
 time-out the domain's answer is still on its way: the domain is marked outstanding until that answer
 arrives, and the answer is then discarded. Answers carry the fetch's tag, so no answer is ever taken
@@ -536,7 +539,8 @@ reset, which matches no fetch. An answer with its error bit set closes the fetch
      - the domain's configuration copy: [3] dc_enable, [7:4] dc_shift (as in ``CONTROL``)
    * - clk_adc
      - 0x010 + c
-     - DC estimate of channel c (0 I0, 1 Q0, 2 I1 .. 7 Q3), integer part, sign-extended
+     - DC estimate of channel c (0 I0, 1 Q0, 2 I1 .. 7 Q3), acc >>> 8 (rounded toward minus infinity),
+       sign-extended, the value that the DC removal subtracts
    * - clk_ramp
      - 0x000 - 0x003
      - trim code of receivers 0 to 3
@@ -544,8 +548,12 @@ reset, which matches no fetch. An answer with its error bit set closes the fetch
      - 0x004
      - the ramp's banks [15:8] and valid bits [7:0] per profile
    * - clk_ramp
-     - 0x005, 0x006, 0x007
-     - chirps started, chirps without coefficients, prefetches not finished (16 bits, saturating)
+     - 0x005, 0x007
+     - chirps started, prefetches not finished (16 bits, saturating)
+   * - clk_ramp
+     - 0x006
+     - chirps started unapplied (codes 512), for any reason: no valid coefficients, prefetch not
+       finished, no strobe since the previous chirp start, or ``ramp_enable`` 0 (16 bits, saturating)
    * - clk_ramp
      - 0x008, 0x010 + p
      - the domain's copy of ``ramp_enable`` (bit 2, as in ``CONTROL``) and of ``ramp_length`` of profile p
@@ -597,7 +605,8 @@ Clock-stop requests
 ~~~~~~~~~~~~~~~~~~~
 
 A ``STOP_REQUEST`` bit asks its domain to come to rest so that its clock can be stopped without
-losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest:
+losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest and its ``STOP_REQUEST``
+bit is 1, and it reads 0 while that bit is 0. Each domain is at rest as follows:
 
 - clk_dsp: all work done and nothing waiting for ``clk_dsp``. A frame-buffer half that waits for more
   samples is not work for ``clk_dsp``, so the acknowledge also comes while a chirp's samples have
@@ -608,7 +617,8 @@ losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest:
   ungated ``clk_dsp`` once that clock runs again. The root gate is closed and stays closed, also with
   ``gate_enable`` at 0 (new FIFO words, the discard after a clk_adc reset and fetches wait, a fetch
   times out, and a chirp that overflows the FIFO is dropped and counted), until the request is
-  cleared.
+  cleared. Once 1, the acknowledge stays 1 until the request is cleared, also while new work waits
+  behind the closed gate.
 - clk_adc: no chirp in progress.
 - clk_ramp: no chirp running and no prefetch open.
 

@@ -654,6 +654,70 @@ on the Gray bound too: the request rises one ``clk_adc`` period after the last w
 ``clk_dsp`` cycle after the last step, so the pointer bits always arrive before the level that follows
 them, and the pointer seen with the request or the answer is final.
 
+Chirp starts and samples
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chirp's first sample and a chirp start reach the framer by different crossings, and both paths have
+the same steps on ``clk_dsp``. Call D1 and R1 the first ``clk_dsp`` edges that sample the new write
+pointer and the toggled request. Without wire delay, D1 comes 0 to 1 cycle after A0 and R1 0 to 1
+cycle after E0. A pointer or request bit may take up to its bound (Crossings) and a first stage may
+resolve late, so either edge may come one cycle later, 0 to 2 cycles after its source edge.
+
+.. list-table:: Edges from the pins to the framer
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Edge
+     - First sample
+     - Chirp start
+   * - source
+     - A0, the ``clk_adc`` edge that takes the first sample, writes the word and steps the write
+       pointer
+     - E0, the ``clk_ramp`` edge that samples ``ramp_chirp_start``, loads the event and toggles the
+       request
+   * - D1, R1
+     - the pointer's synchronizer samples the new pointer
+     - the request's synchronizer samples the new request
+   * - + 1
+     - the synchronizer's output moves
+     - the synchronizer's output moves
+   * - + 2
+     - the word is popped
+     - the copy is captured and ``event_update`` rises
+   * - + 3
+     - the framer classifies the word (``start_chirp``)
+     - the framer takes the event
+   * - latency
+     - 3 to 5 cycles after A0, 4 to 6 when the pointer opens the root gate
+     - 3 to 5 cycles after E0, 4 to 6 when the request opens the root gate
+
+The framer pairs the chirp with a chirp start that it takes at the edge at which it classifies the
+word or earlier. With the root gate open, a chirp start sampled after A0 is therefore paired with that
+chirp when R1 is no later than D1, which the uncertainty allows for E0 up to 2 cycles after A0, the
+first sample's longest latency less the chirp start's shortest. With the gate closed, the first
+sample's pointer opens it. The word then takes up to 6 cycles, while a chirp start that follows within
+a cycle finds the gate open and takes 3, so the window grows to 3 cycles.
+
+.. list-table:: Chirp starts after A0 that may be paired with the chirp
+   :header-rows: 1
+
+   * - Grade
+     - ``clk_dsp``
+     - Gate open
+     - Gate closed
+   * - 25 MSPS
+     - 10 ns
+     - up to 20 ns
+     - up to 30 ns
+   * - 20 MSPS
+     - 12.5 ns
+     - up to 25 ns
+     - up to 37.5 ns
+
+The interface rounds the larger figure up to 40 ns. A chirp start sampled just before A0 may reach the
+framer after the word in the same way, but a loopback chirp's own chirp-start edge comes at least 1 us
+before its first sample, so the chirp start that the chirp must be paired with is never that close.
+
 Resets
 ------
 
@@ -716,13 +780,14 @@ only after ``rst_n``.
        the framer drops that chirp as cut short. The write half takes samples again after the
        discard and a low ``adc_valid`` (Ingress).
    * - clk_ramp
-     - Codes go to 512 and the chirp in progress ends; shadows, prefetch, accumulators and counters
-       clear. The event's fields are kept. A reset after a chirp start that ran trimmed reports that
-       chirp as cut, and ``clk_dsp`` leaves it out of every round unless its binning has begun (Framer
-       and frame buffers). The committed banks and valid bits are kept, and commits that arrive during
-       the reset are taken, so the first strobe after it (at the first edge after the reset ends) loads
-       the newest committed set, and the committed-state crossing reports it. Event sequence numbers go
-       on from where they were.
+     - Codes go to 512 and the chirp in progress ends; shadows, prefetch, accumulators, counters and
+       the last strobe clear, so a chirp start with no strobe since the reset reports profile 0,
+       bank 0, applied 0. The event's fields are kept. A reset after a chirp start that ran trimmed
+       reports that chirp as cut, and ``clk_dsp`` leaves it out of every round unless its binning has
+       begun (Framer and frame buffers). The committed banks and valid bits are kept, and commits that
+       arrive during the reset are taken, so the first strobe after it (at the first edge after the
+       reset ends) loads the newest committed set, and the committed-state crossing reports it. Event
+       sequence numbers go on from where they were.
    * - clk_ring
      - Only through ``rst_n``, which resets everything.
 
