@@ -82,7 +82,7 @@
       "+test=ring+review+rampstop+dspreset+dspstop",
       "+test=resets",
       "+test=stoprestart",
-      "+test=handover",
+      "+test=handover+commitchain+stopack+rampreset",
       "+test=workload+delays +rate=25",
       "+test=resets +rate=25",
       "+test=stops +rate=25",
