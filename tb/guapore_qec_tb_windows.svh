@@ -377,6 +377,19 @@
     expect_counters("rampreset: trimmed chirp with a clk_ramp reset at E1", counts_before, counts_after, 0, 1, 0,
                     SAMPLES);
 
+    // Seven chirps of profile 0 make no round, unless a chirp of the other profile was counted in it.
+    read_counters(counts_before);
+    for (chirp = 0; chirp < 7; chirp++)
+      last = loopback_chirp(0, 0, EXPECT_NEUTRAL);
+    wait_chirps_done();
+    fits_after(counts_before.committed + 1, last, committed);
+    if (committed > counts_before.committed)
+      error($sformatf("rampreset: fit of profile 0 after 7 of its own chirps; a chirp of profile %0d with a clk_ramp reset at E1 was counted in profile 0's round",
+                      profile));
+    else
+      progress("rampreset: no fit of profile 0 after 7 of its own chirps, so no chirp cut at E1 joined its round");
+    wait_binned(counts_before.binned + 7, 30.0, counts_after);
+
     // Reset clk_ramp 20 edges into a trimmed chirp, so that every sample sees neutral codes. The seven
     // chirps after it must not make a round with it.
     read_counters(counts_before);
