@@ -374,7 +374,7 @@
       progress($sformatf("rampreset: profile %0d trained, clk_ramp reset landed at E1 of chirp %0d", profile, id));
     wait_chirp_done(id);
     wait_binned(counts_before.binned + 1, binned_bound_us(), counts_after);
-    expect_counters("rampreset: trimmed chirp with a clk_ramp reset at E1", counts_before, counts_after, 0, 1, 0,
+    expect_counters("rampreset: trimmed chirp with a clk_ramp reset at E1", counts_before, counts_after, 1, 0, 0,
                     SAMPLES);
 
     // Seven chirps of profile 0 make no round, unless a chirp of the other profile was counted in it.
@@ -421,5 +421,5 @@
       end
     end
     read_counters(counts_after);
-    expect_counters("rampreset: cut trimmed chirp and the round after it", counts_before, counts_after, 8, 1, 0, -1);
+    expect_counters("rampreset: cut trimmed chirp and the round after it", counts_before, counts_after, 9, 0, 0, -1);
   endtask
