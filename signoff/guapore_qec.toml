@@ -128,4 +128,4 @@ fails = "bench:run/test=stoprestart"
 # STATUS[18:16] taken from each crossing's busy state
 [[fault]]
 patch = "tests/faults/xfer_pending_from_busy.patch"
-fails = "bench:run/test=ring+review"
+fails = "bench:run/test=ring+review+rampstop+dspreset+dspstop"
