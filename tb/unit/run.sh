@@ -77,6 +77,49 @@ extra_args="+episodes=1000"
 bench xfer_tb "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" "$rtl/qec_xfer.sv" \
   "$models/sky130_fd_sc_hd__sdlclkp_4.v" "$root/tb/unit/xfer_tb.sv"
 
+# The crossing bench must fail on copies of the crossing whose load path is broken: a load that starts
+# no transfer of its own, a load word that never reaches the held word, and src_held taken from the
+# source's value.
+xfer_fault() {
+  local name=$1
+  local message=$2
+  local script=$3
+  local work=$build/xfer_fault_$name
+  mkdir -p "$work"
+  sed "$script" "$rtl/qec_xfer.sv" > "$work/qec_xfer.sv"
+  if cmp -s "$rtl/qec_xfer.sv" "$work/qec_xfer.sv"; then
+    echo "run.sh: broken crossing $name found nothing to change"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "run.sh: building xfer_tb with broken crossing $name"
+  if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+      --top-module xfer_tb -Mdir "$work/obj" -o xfer_tb "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" \
+      "$rtl/qec_clock_gate.sv" "$work/qec_xfer.sv" "$models/sky130_fd_sc_hd__sdlclkp_4.v" "$root/tb/unit/xfer_tb.sv" \
+      > "$work/build.log" 2>&1; then
+    echo "run.sh: broken crossing $name did not build, see $work/build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 600 "$work/obj/xfer_tb" +seed=1 +episodes=100 > "$work/run.log" 2>&1
+  if grep -qE "^xfer_tb: [0-9]+ passed, 0 failed$" "$work/run.log" && ! grep -q "^ERROR" "$work/run.log"; then
+    echo "run.sh: broken crossing $name passed the crossing bench, see $work/run.log"
+    failed=$((failed + 1))
+  elif ! grep -q "^ERROR.*$message" "$work/run.log"; then
+    echo "run.sh: broken crossing $name failed the crossing bench, but without an error on \"$message\", see $work/run.log"
+    failed=$((failed + 1))
+  else
+    echo "run.sh: broken crossing $name fails as it must: $(grep -m 1 "^ERROR.*$message" "$work/run.log")"
+    passed=$((passed + 1))
+  fi
+}
+
+xfer_fault load_not_started "with the crossing free sent no request" \
+  "s/assign start     = closed \& (src_load | dirty | resend_q);/assign start     = closed \& (dirty | resend_q);/"
+xfer_fault load_word_dropped "after a load of .* with the crossing free" \
+  "s/assign held_next = src_load ? src_load_value : src_value;/assign held_next = src_value;/"
+xfer_fault held_from_value "at a load with the crossing busy" "s/assign src_held  = held_q;/assign src_held  = src_value;/"
+
 extra_args=""
 bench control_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" \
   "$rtl/qec_clock_reset.sv" "$rtl/qec_dsp_wake.sv" "$rtl/qec_fetch_target.sv" "$rtl/qec_xfer.sv" \
