@@ -200,6 +200,8 @@ module fifo_tb;
   logic [8:0]                  fb_read_address;
   logic [RECEIVERS-1:0][31:0]  fb_read_data;
   logic                        fft_phase_zero;
+  logic                        bin_start;
+  logic                        bin_cut;
   logic                        fft_valid;
   logic signed [11:0]          fft_re;
   logic signed [11:0]          fft_im;
@@ -231,6 +233,8 @@ module fifo_tb;
     .fb_read_address    (fb_read_address),
     .fb_read_data       (fb_read_data),
     .fft_phase_zero     (fft_phase_zero),
+    .bin_start          (bin_start),
+    .bin_cut            (bin_cut),
     .fft_valid          (fft_valid),
     .fft_re             (fft_re),
     .fft_im             (fft_im),
@@ -291,11 +295,14 @@ module fifo_tb;
   assign fft_phase_zero = (fft_phase_q == '0);
 
   // deliver a chirp-start event on the gated clock
+  int events_delivered = 0;
+
   always @(posedge clk_dsp_gated) begin
     if (event_request && !event_update) begin
       event_value   <= event_next;
       event_update  <= 1'b1;
       event_request <= 1'b0;
+      events_delivered++;
     end else begin
       event_update <= 1'b0;
     end
@@ -311,11 +318,13 @@ module fifo_tb;
     logic [11:0]  im [SAMPLES];
     chirp_event_t event_word;
     bit           with_event;
+    bit           expect_cut;
   endclass
 
   longint       dc_acc [2*RECEIVERS];
   chirp_record  sent [$];
   chirp_record  sent_last;
+  chirp_record  sending;
   chirp_record  filling;
   int           filling_count = 0;
 
@@ -808,6 +817,8 @@ module fifo_tb;
     record.number      = chirp_number++;
     record.expectation = expectation;
     record.with_event  = with_event;
+    record.expect_cut  = 1'b0;
+    sending            = record;
     record.event_word  = '0;
     record.event_word.sequence_number = 4'(record.number % 15 + 1);
     record.event_word.profile         = 3'($urandom_range(7));
@@ -838,6 +849,25 @@ module fifo_tb;
     @(posedge clk_adc);
     #2;
     adc_valid = 1'b0;
+  endtask
+
+  // Report a chirp start as cut: its own sequence number with the cut bit set, as the ramp sends after a
+  // clk_ramp reset. expect_cut says whether its chirp's binning must still show it.
+  task automatic announce_cut(chirp_record record, bit expect_cut);
+    chirp_event_t word;
+    word     = record.event_word;
+    word.cut = 1'b1;
+    if (expect_cut)
+      record.expect_cut = 1'b1;
+    wait (!event_request);
+    sent_event_last = word;
+    event_next      = word;
+    event_request   = 1'b1;
+    wait (!event_request);
+  endtask
+
+  task automatic wait_event_delivered(int count);
+    wait (events_delivered >= count);
   endtask
 
   // Sample values: random, or in extreme mode mostly full scale so that the DC removal saturates both
@@ -932,6 +962,17 @@ module fifo_tb;
   int                   receiver;
   int                   index;
 
+  // bin_cut at each start of binning, for the chirp whose first sample follows
+  bit cut_at_start [$];
+  int cut_binned = 0;
+
+  always @(posedge clk_dsp_gated) begin
+    if (!rst_dsp_region_n[0])
+      cut_at_start.delete();
+    else if (bin_start)
+      cut_at_start.push_back(bin_cut);
+  end
+
   always @(posedge clk_dsp_gated) begin
     if (!rst_dsp_region_n[0]) begin
       feed_index = 0;
@@ -952,6 +993,16 @@ module fifo_tb;
           fail("binned a chirp that was never sent");
         if (!fft_phase_zero)
           fail("first sample of a chirp off the FFT phase");
+        if (cut_at_start.size() == 0) begin
+          fail("first sample of a chirp without a start of binning");
+        end else begin
+          bit cut;
+          cut = cut_at_start.pop_front();
+          if (binning != null && cut !== binning.expect_cut)
+            fail($sformatf("chirp %0d binned with bin_cut %b, expected %b", binning.number, cut, binning.expect_cut));
+          if (cut)
+            cut_binned++;
+        end
       end
       if (binning != null) begin
         receiver = feed_index / CHIRP_SAMPLES;
@@ -1217,10 +1268,115 @@ module fifo_tb;
 
   int binned_mark;
   int dropped_mark;
+  int delivered_mark;
 
   task automatic mark();
     binned_mark  = chirps_binned;
     dropped_mark = chirps_dropped;
+  endtask
+
+  // A cut that reaches the framer before its chirp's binning begins goes out on bin_cut: before the
+  // samples, while they are written, and with them all in and the binning held. A cut after the binning
+  // has begun changes nothing, a cut sent again is not new, and the next chirp start is not cut. Each
+  // chirp is binned and none dropped.
+  task automatic cut_scenarios();
+    mark();
+    delivered_mark = events_delivered;
+    fork
+      send_chirp(MUST_BIN, 1'b1, 60);
+      begin
+        wait_event_delivered(delivered_mark + 1);
+        announce_cut(sending, 1'b1);
+      end
+    join
+    fork
+      send_chirp(MUST_BIN, 1'b1, 40);
+      begin
+        wait (filling_count == 100);
+        announce_cut(filling, 1'b1);
+      end
+    join
+    adc_gap(10);
+    announce_cut(sent_last, 1'b1);
+    send_chirp(MUST_BIN, 1'b1, 40);
+
+    // cut with the samples in and the binning held, then after the binning has begun
+    sums_hold = 1'b1;
+    send_chirp(MUST_BIN, 1'b1, 40);
+    adc_gap(20);
+    announce_cut(sent_last, 1'b1);
+    adc_gap(10);
+    sums_hold = 1'b0;
+    settle(200);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    fork
+      wait (bin_start);
+      #20000;
+    join_any
+    disable fork;
+    if (!bin_start)
+      fail("no start of binning after the chirp");
+    announce_cut(sent_last, 1'b0);
+    finish_scenario($sformatf("cut before, while and after its samples, %0d cut", cut_binned), 5, 0, binned_mark,
+                    dropped_mark);
+
+    // with the binning held, a cut of the chirp being written marks its own half, not the older full one
+    mark();
+    sums_hold = 1'b1;
+    send_chirp(MUST_BIN, 1'b1, 40);
+    fork
+      send_chirp(MUST_BIN, 1'b1, 40);
+      begin
+        wait (filling_count == 200);
+        announce_cut(filling, 1'b1);
+      end
+    join
+    adc_gap(20);
+    sums_hold = 1'b0;
+    settle(100);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("cut of the newer of two held chirps", 3, 0, binned_mark, dropped_mark);
+  endtask
+
+  // The record of the latest chirp start outlives a clk_dsp soft reset. A chirp start paired before the
+  // reset is not paired again, even when it arrives once more after the reset as from a crossing that
+  // sends again, so the next chirp without a chirp start of its own is dropped.
+  task automatic record_scenarios();
+    send_chirp(MUST_BIN, 1'b1, 40);
+    settle(50);
+    soft_reset_dsp = 1'b1;
+    wait (!rst_dsp_n);
+    #200;
+    soft_reset_dsp = 1'b0;
+    wait (rst_dsp_region_n[0]);
+    #200;
+    wait (!event_request);
+    event_next    = sent_event_last;
+    event_request = 1'b1;
+    wait (!event_request);
+    send_chirp(MUST_DROP, 1'b0, 40);
+    send_chirp(MUST_BIN, 1'b1, 40);
+    finish_scenario("chirp start paired before a clk_dsp reset", 1, 1, 0, 0);
+
+    // a chirp start not yet paired at the reset is paired after it, and so is its cut sent after it
+    for (int trial = 0; trial < 2; trial++) begin
+      settle(50);
+      delivered_mark = events_delivered;
+      fork
+        send_chirp(MUST_BIN, 1'b1, 100);
+        begin
+          wait_event_delivered(delivered_mark + 1);
+          soft_reset_dsp = 1'b1;
+          wait (!rst_dsp_n);
+          #100;
+          soft_reset_dsp = 1'b0;
+          wait (rst_dsp_region_n[0]);
+          if (trial == 1)
+            announce_cut(sending, 1'b1);
+        end
+      join
+    end
+    finish_scenario("chirp start before a clk_dsp reset, paired after", 1, 0, 0, 0);
   endtask
 
   initial begin
@@ -1445,6 +1601,8 @@ module fifo_tb;
     send_chirp(MUST_BIN, 1'b1, 40);
     finish_scenario("binning held, no free half", 3, 1, binned_mark, dropped_mark);
 
+    cut_scenarios();
+
     // clk_dsp soft reset while clk_adc is stopped in the gap, then a full chirp
     mark();
     send_chirp(MUST_BIN, 1'b1, 40);
@@ -1489,6 +1647,9 @@ module fifo_tb;
     mark();
     send_chirp(MUST_BIN, 1'b1, 40);
     finish_scenario("clk_dsp reset at a chirp start", 1, 0, binned_mark, dropped_mark);
+
+    record_scenarios();
+
 
     // clk_adc soft reset just after a chirp starts, clk_dsp stopped
     mark();

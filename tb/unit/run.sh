@@ -186,8 +186,11 @@ case $framer_slot in
     echo "run.sh: the FIFO bench checks the framer's read-slot register"
     ;;
 esac
+# Verilator splits the FIFO bench's long initial block into several functions and loses a fork's join
+# state across the split, so that bench is built with its functions whole.
+unsplit="--output-split-cfuncs 0"
 rate_25=yes
-bench fifo_tb "$slot_define" "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" \
+bench fifo_tb $unsplit "$slot_define" "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" \
   "$rtl/qec_clock_reset.sv" "$rtl/qec_ingress.sv" "$rtl/qec_framer.sv" "$rtl/qec_sram_512x32.sv" \
   "$rtl/qec_dsp_wake.sv" "$models/qec_macro_monitor.sv" "$models"/*.v "$root/tb/unit/fifo_tb.sv"
 
@@ -197,7 +200,9 @@ bench fifo_tb "$slot_define" "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_rese
 # storage written while full, the DC level fetch from the stored estimate, the deferred step with the
 # current dc_shift, and a step pending without dc_enable. The framer's faults follow its read slot: a
 # decode that wraps one step early, or a register that turns on pops alone, turns one edge late or is
-# cleared by a clk_dsp soft reset, and in both the read word registered a cycle ahead of the pop. They
+# cleared by a clk_dsp soft reset, and in both the read word registered a cycle ahead of the pop. The
+# framer's chirp-start record cleared by a clk_dsp soft reset, and a cut never put on bin_cut, never
+# carried to the half, never taken from the crossing or carried to the other half, must fail too. They
 # take a few minutes, so a plain run leaves them out.
 fault_edit() {
   local name=$1
@@ -215,7 +220,7 @@ fault_edit() {
   fi
   echo "run.sh: building fifo_tb with fault $name"
   if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-      --top-module fifo_tb -Mdir "$work/obj" -o fifo_tb "$slot_define" "$work/rtl/qec_pkg.sv" "$work/rtl/qec_sync.sv" \
+      --top-module fifo_tb -Mdir "$work/obj" -o fifo_tb $unsplit "$slot_define" "$work/rtl/qec_pkg.sv" "$work/rtl/qec_sync.sv" \
       "$work/rtl/qec_reset_sync.sv" "$work/rtl/qec_clock_gate.sv" "$work/rtl/qec_clock_reset.sv" \
       "$work/rtl/qec_ingress.sv" "$work/rtl/qec_framer.sv" "$work/rtl/qec_sram_512x32.sv" \
       "$work/rtl/qec_dsp_wake.sv" "$models/qec_macro_monitor.sv" "$models"/*.v "$root/tb/unit/fifo_tb.sv" \
@@ -250,6 +255,15 @@ if [ -n "${UNIT_FAULTS:-}" ]; then
   fault fetch_stored qec_ingress.sv "dc_levels\[channel\]      = dc_level;" "dc_levels[channel]      = dc_acc_q[19:8];"
   fault shift_current qec_ingress.sv "difference >>> dc_shift_q;" "difference >>> config_value.dc_shift;"
   fault step_without_enable qec_ingress.sv "dc_pending_q <= take \& config_value.dc_enable;" "dc_pending_q <= take;"
+  fault_edit record_soft_reset qec_framer.sv "binned a chirp that was never sent" \
+    "/Keep the latest chirp start/,/last_cut_q      <= 1'b0;/s/rst_aon_n/rst_n/g"
+  fault_edit cut_unreported qec_framer.sv "binned with bin_cut" \
+    "s/assign bin_cut    = half_meta_q\[bin_select\].cut | (cancel_half \& (paired_half_q == bin_select));/assign bin_cut    = 1'b0;/"
+  fault_edit cut_not_carried qec_framer.sv "binned with bin_cut" \
+    "s/assign cancel_half    = event_cancel \& paired_q;/assign cancel_half    = 1'b0;/"
+  fault_edit cut_ignored qec_framer.sv "binned with bin_cut" \
+    "s/assign event_cancel    = event_update \& ~event_new \& event_value.cut \& ~last_cut_q;/assign event_cancel    = 1'b0;/"
+  fault_edit cut_other_half qec_framer.sv "binned with bin_cut" "s/      paired_half_q <= take_half;/      paired_half_q <= ~take_half;/"
 
   # The read word registered a cycle ahead of the pop, from the slot that the pointer will hold after
   # the edge: right while the gate is open, stale at the first edge after a gap.
