@@ -22,6 +22,10 @@ module qec_ramp_tb;
   commit_t                      commit_value;
   logic                         commit_update;
   chirp_event_t                 event_value;
+  logic                         event_load;
+  chirp_start_t                 event_load_value;
+  logic [3:0]                   held_sequence;
+  logic                         crossing_stuck;
   logic                         table_en;
   logic [7:0]                   table_addr;
   logic [31:0]                  table_rdata;
@@ -63,6 +67,9 @@ module qec_ramp_tb;
     .commit_value        (commit_value),
     .commit_update       (commit_update),
     .event_value         (event_value),
+    .event_load          (event_load),
+    .event_load_value    (event_load_value),
+    .event_held_sequence (held_sequence),
     .table_en            (table_en),
     .table_addr          (table_addr),
     .table_rdata         (table_rdata),
@@ -125,6 +132,86 @@ module qec_ramp_tb;
     end
     cycle++;
   end
+
+  // The crossing's held sequence number: a free crossing takes a load at its edge and otherwise follows
+  // the event, a stuck one keeps the number it holds, as with clk_dsp stopped.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_sequence <= '0;
+    end else if (!crossing_stuck) begin
+      held_sequence <= event_load ? event_load_value.sequence_number : event_value.sequence_number;
+    end
+  end
+
+  // The chirp start loads the crossing at its own edge, never cut, and the event shows the loaded word
+  // from that edge on.
+  int loads;
+
+  always @(posedge clk) begin
+    logic         loading;
+    chirp_start_t loaded;
+    loading = event_load;
+    loaded = event_load_value;
+    if (rst_n) begin
+      if (event_load !== (ramp_chirp_start && soft_reset_n)) begin
+        fail($sformatf("event_load %b with ramp_chirp_start %b and the soft reset %b", event_load, ramp_chirp_start,
+                       !soft_reset_n));
+      end
+      if (event_load && event_load_value.cut) begin
+        fail("chirp start loaded with the cut bit set");
+      end
+    end
+    #0.5;
+    if (loading && rst_n) begin
+      loads++;
+      if ({event_value.sequence_number, event_value.profile, event_value.bank, event_value.applied,
+           event_value.cut} !== loaded) begin
+        fail($sformatf("event %h after the chirp-start edge, loaded %h", {event_value.sequence_number,
+                       event_value.profile, event_value.bank, event_value.applied, event_value.cut}, loaded));
+      end
+    end
+  end
+
+  // next sequence number, 1 to 15, past the one that the crossing holds
+  function automatic logic [3:0] next_sequence(input logic [3:0] current, input logic [3:0] held);
+    logic [3:0] next;
+    next = (current == 4'd15) ? 4'd1 : current + 4'd1;
+    if (next == held) begin
+      next = (next == 4'd15) ? 4'd1 : next + 4'd1;
+    end
+    return next;
+  endfunction
+
+  // Change the commit just after edge commit_cycle, so that the ramp's copy first samples it at the
+  // edge after, and check the state at every edge while a watch is on: the old set before take_cycle,
+  // the new one from it on.
+  int      commit_cycle;
+  commit_t commit_pending;
+  bit      watch_on;
+  int      take_cycle;
+  commit_t watch_old;
+  commit_t watch_new;
+
+  always @(posedge clk) begin
+    #0.5;
+    if (cycle == commit_cycle) begin
+      commit_value = commit_pending;
+    end
+    if (watch_on && rst_n) begin
+      expect_equal($sformatf("state %0d edges after the commit was due at edge %0d", cycle - take_cycle, take_cycle),
+                   longint'(event_value.state), longint'((cycle >= take_cycle) ? watch_new : watch_old));
+    end
+  end
+
+  // the chirp start's fields in the event, cut bit included
+  task automatic expect_start(input string when, input logic [3:0] sequence_value, input logic [2:0] profile,
+                              input logic bank, input logic applied, input logic cut);
+    expect_equal({"event sequence ", when}, event_value.sequence_number, sequence_value);
+    expect_equal({"event profile ", when}, event_value.profile, profile);
+    expect_equal({"event bank ", when}, event_value.bank, bank);
+    expect_equal({"event applied ", when}, event_value.applied, applied);
+    expect_equal({"event cut ", when}, event_value.cut, cut);
+  endtask
 
   task automatic tick(input int count);
     repeat (count) begin
@@ -224,7 +311,15 @@ module qec_ramp_tb;
       ramp_profile_strobe = 1'b1;
       ramp_profile = 3'(next_profile);
     end
+    sequence_number = next_sequence(sequence_number, held_sequence);
+    #1;
+    expect_equal("event_load before E0", event_load, 1);
+    expect_equal("loaded sequence", event_load_value.sequence_number, sequence_number);
+    expect_equal("loaded profile", event_load_value.profile, profile);
+    expect_equal("loaded bank", event_load_value.bank, bank);
+    expect_equal("loaded applied", event_load_value.applied, applied);
     tick(1);
+    expect_start("at E0", sequence_number, profile, bank, applied, 1'b0);
     ramp_chirp_start = 1'b0;
     if (next_profile >= 0) begin
       expected_bank_valid = state.valid[next_profile];
@@ -235,17 +330,13 @@ module qec_ramp_tb;
     chirps_started++;
     chirps_unapplied += applied ? 0 : 1;
     prefetches_late += late ? 1 : 0;
-    sequence_number = (sequence_number == 4'd15) ? 4'd1 : sequence_number + 4'd1;
 
     // previous codes hold until the third edge
     for (int edge_index = 1; edge_index < TRIM_LATENCY; edge_index++) begin
       tick(1);
       expect_equal($sformatf("trim held at E%0d", edge_index), longint'(trim), longint'(previous));
       if (edge_index == 1) begin
-        expect_equal("event sequence", event_value.sequence_number, sequence_number);
-        expect_equal("event profile", event_value.profile, profile);
-        expect_equal("event bank", event_value.bank, bank);
-        expect_equal("event applied", event_value.applied, applied);
+        expect_start("at E1", sequence_number, profile, bank, applied, 1'b0);
         expect_equal("event state", longint'(event_value.state), longint'(state));
       end
       if (edge_index == 2 && check_taken) begin
@@ -291,9 +382,14 @@ module qec_ramp_tb;
     fetch_check(12'h007, 32'(prefetches_late), {"prefetches late ", when});
   endtask
 
+  logic [3:0] held_targets [3] = '{4'd15, 4'd1, 4'd7};
+
   initial begin
     commit_t state;
     logic [31:0] data;
+    logic cut_bank;
+    int chain_gap;
+    int chain_span;
 
     cycle = 0;
     errors = 0;
@@ -303,6 +399,14 @@ module qec_ramp_tb;
     chirps_unapplied = 0;
     prefetches_late = 0;
     sequence_number = 0;
+    crossing_stuck = 1'b0;
+    loads = 0;
+    commit_cycle = -1;
+    commit_pending = '0;
+    watch_on = 1'b0;
+    take_cycle = 0;
+    watch_old = '0;
+    watch_new = '0;
     check_taken = 1'b0;
     taken_state = '0;
     expected_bank_valid = 1'b0;
@@ -519,6 +623,24 @@ module qec_ramp_tb;
     fetch_check(12'hFFF, 32'hDEAD_0FFF, "unmapped fetch 0xFFF");
     fetch_check(12'h104, 32'hDEAD_0104, "unmapped fetch 0x104");
 
+    // Hold the crossing on one number, as a stopped clk_dsp does, and run past it twice: the ramp
+    // skips it, 15 and 1 included.
+    $display("sequence past the number the crossing holds");
+    foreach (held_targets[target_index]) begin
+      while (sequence_number != held_targets[target_index]) begin
+        chirp(3'd1, 1'b0, 1'b0, 1'b0, state, 0);
+      end
+      crossing_stuck = 1'b1;
+      for (int index = 0; index < 30; index++) begin
+        chirp(3'd1, 1'b0, 1'b0, 1'b0, state, 0);
+        if (event_value.sequence_number == held_sequence) begin
+          fail($sformatf("event sequence %0d equals the one the crossing holds", event_value.sequence_number));
+        end
+      end
+      crossing_stuck = 1'b0;
+    end
+    check_counters("after the held numbers");
+
     // stop request waits for the chirp and the prefetch
     $display("stop request");
     stop_request = 1'b1;
@@ -539,10 +661,10 @@ module qec_ramp_tb;
       expect_equal("edges from the strobe edge to stop_ack", cycles + 1, 17);
     end
     ramp_chirp_start = 1'b1;
+    sequence_number = next_sequence(sequence_number, held_sequence);
     tick(1);
     ramp_chirp_start = 1'b0;
     chirps_started++;
-    sequence_number = (sequence_number == 4'd15) ? 4'd1 : sequence_number + 4'd1;
     begin
       int cycles;
       logic [RECEIVERS-1:0][9:0] codes;
@@ -579,14 +701,76 @@ module qec_ramp_tb;
     tick(55);
     chirp(3'd1, 1'b0, 1'b1, 1'b0, state, 2);
 
-    // a commit taken in a soft reset reaches the first strobe after it
+    // With a strobe of profile 6 on every chirp-start edge, a commit that arrives from the edge S of one
+    // strobe up to W + 2, W being the next chirp-start edge, is taken by W + 2 (by S + 2 from the window
+    // before), so the chirp announced at W still runs the old bank and a later announced one the new.
+    $display("commits with a strobe on every chirp-start edge");
+    fill_words(3'd6, 0);
+    config_value.ramp_length[6] = 12'd12;
+    state.valid[6] = 1'b1;
+    set_commit(state.valid, state.bank);
+    tick(2);
+    chain_gap = 5;
+    chain_span = 4 + 12 + chain_gap;
+    for (int arrival = 0; arrival <= chain_span + 2; arrival++) begin
+      commit_t old_state;
+      commit_t new_state;
+      commit_t state_at_w;
+      int      start_cycle;
+      int      window_cycle;
+      old_state = state;
+      new_state = old_state;
+      new_state.bank[6] = !old_state.bank[6];
+      strobe(3'd6);
+      tick(40);
+
+      // chirp P samples the strobe for chirp X at S, and X the next one at W
+      start_cycle = cycle + 1;
+      window_cycle = start_cycle + chain_span;
+      commit_pending = new_state;
+      commit_cycle = start_cycle + arrival - 1;
+      if (commit_cycle == cycle) begin
+        commit_value = new_state;
+      end
+      take_cycle = (arrival <= 2) ? start_cycle + 2 : window_cycle + 2;
+      watch_old = old_state;
+      watch_new = new_state;
+      watch_on = 1'b1;
+      check_taken = 1'b1;
+      taken_state = (arrival <= 2) ? new_state : old_state;
+      chirp(3'd6, old_state.bank[6], 1'b1, 1'b0, old_state, 0, 6);
+      tick(chain_gap);
+      state_at_w = (arrival <= 2) ? new_state : old_state;
+      expect_equal("chirp-start edge W as planned", cycle + 1, window_cycle);
+      taken_state = new_state;
+      chirp(3'd6, old_state.bank[6], 1'b1, 1'b0, state_at_w, 0, 6);
+      check_taken = 1'b0;
+      tick(40);
+      watch_on = 1'b0;
+      expect_equal($sformatf("state after the chained windows, commit at S + %0d", arrival),
+                   longint'(event_value.state), longint'(new_state));
+
+      // the chirp announced at W, then one announced after the commit
+      chirp(3'd6, state_at_w.bank[6], 1'b1, 1'b0, new_state, 0);
+      strobe(3'd6);
+      tick(40);
+      chirp(3'd6, new_state.bank[6], 1'b1, 1'b0, new_state, 0);
+      commit_cycle = -1;
+      state = new_state;
+    end
+    state.valid[6] = 1'b0;
+    set_commit(state.valid, state.bank);
+
+    // A commit taken in a soft reset reaches the first strobe after it. The event keeps its fields
+    // through the reset and reports the trimmed chirp as cut.
     $display("commit during a soft reset");
+    cut_bank = state.bank[2];
     strobe(3'd2);
     tick(55);
     ramp_chirp_start = 1'b1;
+    sequence_number = next_sequence(sequence_number, held_sequence);
     tick(1);
     ramp_chirp_start = 1'b0;
-    sequence_number = (sequence_number == 4'd15) ? 4'd1 : sequence_number + 4'd1;
     tick(5);
     soft_reset_n = 1'b0;
     tick(3);
@@ -594,12 +778,15 @@ module qec_ramp_tb;
       expect_equal($sformatf("trim%0d in a soft reset", receiver), trim[receiver], 512);
     end
     expect_equal("event state in a soft reset", longint'(event_value.state), longint'(state));
+    expect_start("in a soft reset after a trimmed chirp start", sequence_number, 3'd2, cut_bank, 1'b1, 1'b1);
     state.bank[2] = 1'b0;
     set_commit(state.valid, state.bank);
     tick(1);
     expect_equal("commit taken in a soft reset", longint'(event_value.state), longint'(state));
     tick(2);
     soft_reset_n = 1'b1;
+    tick(2);
+    expect_start("after a soft reset after a trimmed chirp start", sequence_number, 3'd2, cut_bank, 1'b1, 1'b1);
     chirps_started = 0;
     chirps_unapplied = 0;
     prefetches_late = 0;
@@ -611,6 +798,66 @@ module qec_ramp_tb;
     expect_equal("reads of the first prefetch after a soft reset", reads, 12);
     chirp(3'd2, 1'b0, 1'b1, 1'b0, state, 0);
     check_counters("after a soft reset");
+
+    // A chirp start that ran neutral is not cut by a soft reset, a trimmed one that has run to its end
+    // is, also by a reset at E1, and a second reset or a chirp-start pin in reset changes nothing. With
+    // no strobe since the reset the next chirp start reports profile 0, bank 0, not applied.
+    $display("chirp starts around soft resets");
+    chirp(3'd2, 1'b0, 1'b0, 1'b0, state, 0);
+    soft_reset_n = 1'b0;
+    tick(3);
+    expect_start("in a soft reset after a neutral chirp start", sequence_number, 3'd2, 1'b0, 1'b0, 1'b0);
+    soft_reset_n = 1'b1;
+    tick(2);
+    expect_start("after a soft reset after a neutral chirp start", sequence_number, 3'd2, 1'b0, 1'b0, 1'b0);
+    chirps_started = 0;
+    chirps_unapplied = 0;
+    prefetches_late = 0;
+    strobe(3'd2);
+    tick(55);
+    chirp(3'd2, 1'b0, 1'b1, 1'b0, state, 2);
+    soft_reset_n = 1'b0;
+    tick(2);
+    expect_start("in a soft reset after a trimmed chirp ran out", sequence_number, 3'd2, 1'b0, 1'b1, 1'b1);
+    ramp_chirp_start = 1'b1;
+    tick(1);
+    ramp_chirp_start = 1'b0;
+    tick(1);
+    expect_start("after a chirp-start pin in a soft reset", sequence_number, 3'd2, 1'b0, 1'b1, 1'b1);
+    soft_reset_n = 1'b1;
+    tick(2);
+    soft_reset_n = 1'b0;
+    tick(2);
+    soft_reset_n = 1'b1;
+    tick(2);
+    expect_start("after a second soft reset", sequence_number, 3'd2, 1'b0, 1'b1, 1'b1);
+    chirps_started = 0;
+    chirps_unapplied = 0;
+    prefetches_late = 0;
+    chirp(3'd0, 1'b0, 1'b0, 1'b0, state, 0);
+    expect_start("at the end of a chirp after a soft reset", sequence_number, 3'd0, 1'b0, 1'b0, 1'b0);
+    strobe(3'd2);
+    tick(55);
+    ramp_chirp_start = 1'b1;
+    sequence_number = next_sequence(sequence_number, held_sequence);
+    tick(1);
+    ramp_chirp_start = 1'b0;
+    soft_reset_n = 1'b0;
+    tick(1);
+    expect_start("in a soft reset from E1", sequence_number, 3'd2, 1'b0, 1'b1, 1'b1);
+    for (int receiver = 0; receiver < RECEIVERS; receiver++) begin
+      expect_equal($sformatf("trim%0d in a soft reset from E1", receiver), trim[receiver], 512);
+    end
+    tick(2);
+    soft_reset_n = 1'b1;
+    tick(2);
+    chirps_started = 0;
+    chirps_unapplied = 0;
+    prefetches_late = 0;
+    strobe(3'd2);
+    tick(55);
+    chirp(3'd2, 1'b0, 1'b1, 1'b0, state, 0);
+    check_counters("after the soft resets");
 
     // reset in the middle of a chirp
     $display("reset during a chirp");
@@ -646,6 +893,7 @@ module qec_ramp_tb;
     tick(55);
     chirp(3'd2, 1'b1, 1'b1, 1'b0, state, 1);
 
+    $display("%0d chirp starts loaded at their own edge", loads);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
       $fatal(1, "qec_ramp_tb FAILED");

@@ -43,20 +43,23 @@ run_bench() {
   fi
 }
 
-# copy the RTL with one line changed
-break_rtl() {
+# copy the RTL with one line changed by a sed script
+break_rtl_script() {
   name=$1
   file=$2
-  pattern=$3
-  replacement=$4
+  script=$3
   broken=$out/$name/rtl
   mkdir -p "$broken"
   cp "$root"/rtl/*.sv "$broken/"
-  sed "s/$pattern/$replacement/" "$root/rtl/$file" > "$broken/$file"
+  sed "$script" "$root/rtl/$file" > "$broken/$file"
   if cmp -s "$root/rtl/$file" "$broken/$file"; then
     echo "FAIL: $name found nothing to change in $file"
     exit 1
   fi
+}
+
+break_rtl() {
+  break_rtl_script "$1" "$2" "s/$3/$4/"
 }
 
 run_bench ramp "$root/rtl" "$ramp_rtl" pass
@@ -65,13 +68,35 @@ run_bench ring "$root/rtl" "$ring_rtl" pass
 # bad input: commits taken inside the window, committed state cleared by a soft reset, a strobe that
 # also announces the chirp starting on its edge, no busy bit on a second fetch, and a header taken
 # wherever no payload is due
-break_rtl ramp_window qec_ramp.sv "(window_open_q \&\& chirp_profile_q == 3'(profile));" "1'b0;"
+break_rtl ramp_window qec_ramp.sv "(window_open_q \&\& chirp_profile_q == 3'(profile) \&\& !window_chained_q);" "1'b0;"
 run_bench ramp_window "$out/ramp_window/rtl" "$ramp_rtl" fail
-break_rtl ramp_kept qec_ramp.sv "if (!por_n) begin" "if (!por_n || !rst_n) begin"
+break_rtl_script ramp_kept qec_ramp.sv \
+  '/if (!por_n) begin/{N;s/if (!por_n) begin\(\n *committed_q\)/if (!por_n || !rst_n) begin\1/}'
 run_bench ramp_kept "$out/ramp_kept/rtl" "$ramp_rtl" fail
-break_rtl ramp_same_edge qec_ramp.sv "config_value.ramp_enable \&\& window_open_q" \
-  "config_value.ramp_enable \&\& (window_open_q || strobe_q)"
+break_rtl ramp_same_edge qec_ramp.sv "config_value.ramp_enable \&\& window_next" \
+  "config_value.ramp_enable \&\& (window_next || ramp_profile_strobe)"
 run_bench ramp_same_edge "$out/ramp_same_edge/rtl" "$ramp_rtl" fail
+
+# bad input for the chirp start: the event loaded and shown one edge late, as from the registered pin,
+# or only shown late, a sequence number that may equal the crossing's, a trimmed chirp never cut or a
+# neutral one cut by a soft reset, the event's fields cleared by it, and a commit held through a window
+# opened on the chirp-start edge
+break_rtl ramp_event_late qec_ramp.sv "assign chirp_start_now = ramp_chirp_start \&\& rst_n;" \
+  "assign chirp_start_now = chirp_start_q;"
+run_bench ramp_event_late "$out/ramp_event_late/rtl" "$ramp_rtl" fail
+break_rtl ramp_event_shown_late qec_ramp.sv "end else if (chirp_start_now) begin" "end else if (chirp_start_q) begin"
+run_bench ramp_event_shown_late "$out/ramp_event_shown_late/rtl" "$ramp_rtl" fail
+break_rtl ramp_held_number qec_ramp.sv "(sequence_step == event_held_sequence)" "1'b0"
+run_bench ramp_held_number "$out/ramp_held_number/rtl" "$ramp_rtl" fail
+break_rtl ramp_never_cut qec_ramp.sv "event_cut_q <= 1'b1;" "event_cut_q <= 1'b0;"
+run_bench ramp_never_cut "$out/ramp_never_cut/rtl" "$ramp_rtl" fail
+break_rtl ramp_neutral_cut qec_ramp.sv "end else if (!rst_n \&\& event_applied_q) begin" "end else if (!rst_n) begin"
+run_bench ramp_neutral_cut "$out/ramp_neutral_cut/rtl" "$ramp_rtl" fail
+break_rtl ramp_event_cleared qec_ramp.sv "end else if (!rst_n \&\& event_applied_q) begin" \
+  "end else if (!rst_n) begin event_profile_q <= '0; event_bank_q <= 1'b0; event_applied_q <= 1'b0;"
+run_bench ramp_event_cleared "$out/ramp_event_cleared/rtl" "$ramp_rtl" fail
+break_rtl ramp_window_chained qec_ramp.sv " \&\& !window_chained_q" ""
+run_bench ramp_window_chained "$out/ramp_window_chained/rtl" "$ramp_rtl" fail
 break_rtl ring_busy qec_registers.sv "|| header_busy;" ";"
 run_bench ring_busy "$out/ring_busy/rtl" "$ring_rtl" fail
 break_rtl ring_framing qec_ring_node.sv "ring_in_valid \&\& low_seen_q;" "ring_in_valid \&\& !payload_expected_q;"
