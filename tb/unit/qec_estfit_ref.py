@@ -256,6 +256,7 @@ class Bench:
         self.fits = 0
         self.fit_reset_after = None
         self.last_gap = 0
+        self.cuts = 0
         for address, word in enumerate(self.table):
             self.commands.append([PRELOAD, address, word])
 
@@ -343,7 +344,7 @@ class Bench:
         self.skipped = 0
         self.sequence = 0
 
-    def chirp(self, profile, pairs, bank=None, applied=None, gap=0, reset_after=None, fall=None):
+    def chirp(self, profile, pairs, bank=None, applied=None, gap=0, reset_after=None, fall=None, cut=False):
         if reset_after is not None:
             self.idle()
             self.commands.append([RESET, AFTER_SUM_WRITES, reset_after])
@@ -360,7 +361,15 @@ class Bench:
             applied = self.valid[profile]
         self.chirps += 1
         self.last_gap = gap
-        self.commands.append([CHIRP, profile, bank, applied, gap])
+        self.commands.append([CHIRP, profile, bank, applied, gap, int(cut)])
+
+        # A chirp binned cut writes no sums and leaves every round as it was.
+        if cut:
+            assert reset_after is None and fall is None
+            self.cuts += 1
+            for tone, image in pairs:
+                self.commands.append([tone[0], tone[1], image[0], image[1]])
+            return
         current = self.rounds[profile]
         first = current is None or current["bank"] != bank or current["applied"] != applied
         if first:
@@ -771,6 +780,36 @@ def build(points, seed, rounds):
             bench.carry_round(low_byte)
         bench.ramp_state()
     print(f"scaling of B and C: {bench.fits} fits")
+
+    # Cut chirps, their codes sent to 512 by a clk_ramp reset, count in no round: not as the first chirp
+    # of a profile, not with another bank or applied bit, not as the last chirp of a round, and not
+    # between the chirps of two interleaved rounds.
+    bench.configure(average=8, loop_shift=0, trim_gain=1146, adc_delay=[100, 0, 4095, 37, 250, 1, 2, 3],
+                    sample_rate=0)
+    bench.ramp_state()
+    bench.chirp(4, bench.pairs("loopback"), cut=True)
+    for _ in range(8):
+        bench.chirp(4, bench.pairs("loopback"))
+    bench.ramp_state()
+    for _ in range(3):
+        bench.chirp(2, bench.pairs("loopback"))
+    bench.chirp(2, bench.pairs("random"), cut=True)
+    bench.chirp(2, bench.pairs("random"), bank=1 - bench.bank[2], applied=1 - bench.valid[2], cut=True, gap=200)
+    for _ in range(5):
+        bench.chirp(2, bench.pairs("loopback"))
+    bench.ramp_state()
+    for _ in range(7):
+        bench.chirp(1, bench.pairs("loopback"))
+    bench.chirp(1, bench.pairs("saturating"), cut=True, gap=5)
+    bench.chirp(1, bench.pairs("loopback"))
+    bench.ramp_state()
+    for index in range(16):
+        profile = (3, 5)[index % 2]
+        bench.chirp(profile, bench.pairs("loopback"))
+        if index % 5 == 2:
+            bench.chirp(profile, bench.pairs("random"), cut=True)
+    bench.ramp_state()
+    print(f"cut chirps: {bench.fits} fits, {bench.cuts} chirps cut")
 
     for address in (0x102, 0x103, 0x104):
         bench.fetch(address)

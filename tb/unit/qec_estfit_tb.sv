@@ -36,11 +36,13 @@ module qec_estfit_tb;
     int image_re;
     int image_im;
     logic [TAG_WIDTH-1:0] tag;
+    bit cut;
   } pair_t;
 
   logic                  clk;
   logic                  rst_n;
   logic                  bin_start;
+  logic                  bin_cut;
   logic                  fft_valid;
   logic [TAG_WIDTH-1:0]  fft_tag;
   logic signed [16:0]    tone_re;
@@ -94,6 +96,7 @@ module qec_estfit_tb;
     .rst_n            (rst_n),
     .measure_enable   (config_value.measure_enable),
     .bin_start        (bin_start),
+    .bin_cut          (bin_cut),
     .fft_valid        (fft_valid),
     .fft_tag          (fft_tag),
     .tone_re          (tone_re),
@@ -260,6 +263,8 @@ module qec_estfit_tb;
   int writes_abandoned;
   int writes_before_fall;
   int falls;
+  int cuts;
+  int cut_pairs;
   longint fall_offset;
   longint fall_length;
   longint fall_cycle;
@@ -320,8 +325,12 @@ module qec_estfit_tb;
           latency_max = (latency > latency_max) ? latency : latency_max;
         end
       end
-      if (fft_valid) begin
+      // the pairs of a chirp binned cut write nothing
+      if (fft_valid && !fft_cut) begin
         pair_cycles.push_back(cycle);
+      end
+      if (fft_valid && fft_cut) begin
+        cut_pairs++;
       end
 
       // Once the estimator is idle, pairs still waiting are those of an abandoned chirp that never wrote.
@@ -449,9 +458,12 @@ module qec_estfit_tb;
   end
 
   // pairs at their scheduled cycles
+  logic fft_cut;
+
   always @(posedge clk) begin
     #1;
     fft_valid = 1'b0;
+    fft_cut = 1'b0;
     tone_re = 17'($urandom);
     tone_im = 17'($urandom);
     image_re = 17'($urandom);
@@ -461,6 +473,7 @@ module qec_estfit_tb;
       pair_t pair;
       pair = schedule.pop_front();
       fft_valid = 1'b1;
+      fft_cut = pair.cut;
       tone_re = 17'(pair.tone_re);
       tone_im = 17'(pair.tone_im);
       image_re = 17'(pair.image_re);
@@ -481,10 +494,12 @@ module qec_estfit_tb;
     end
   end
 
-  // binning starts one cycle, pulse cleared at the next edge
+  // binning starts one cycle, pulse cleared at the next edge; bin_cut is driven with it and at random
+  // in every other cycle, where it must not matter
   always @(posedge clk) begin
     #2;
     bin_start = 1'b0;
+    bin_cut = 1'($urandom);
   end
 
   // table reads of the unused profile 7 while traffic runs
@@ -651,6 +666,9 @@ module qec_estfit_tb;
     fall_cycle = -1;
     rise_cycle = -1;
     bin_start = 1'b0;
+    bin_cut = 1'b0;
+    cuts = 0;
+    cut_pairs = 0;
     last_commit = '0;
     chirps = 0;
     rst_n = 1'b0;
@@ -684,7 +702,7 @@ module qec_estfit_tb;
           ramp_event.state.bank = 8'(values[1]);
         end
         2: begin
-          fields = $fscanf(stimulus_file, "%d %d %d %d", values[0], values[1], values[2], values[3]);
+          fields = $fscanf(stimulus_file, "%d %d %d %d %d", values[0], values[1], values[2], values[3], values[4]);
 
           // binning starts only while sums_hold is low
           while (cycle < next_start || (sums_hold && stall_reads == 0)) begin
@@ -696,6 +714,8 @@ module qec_estfit_tb;
           end
           start = cycle;
           bin_start = 1'b1;
+          bin_cut = 1'(values[4]);
+          cuts += values[4];
           if (fall_offset >= 0) begin
             fall_cycle = start + fall_offset;
             rise_cycle = fall_cycle + fall_length;
@@ -711,6 +731,7 @@ module qec_estfit_tb;
               end
               offset = FFT_POINTS * (receiver * SEGMENTS + segment);
               pair.cycle = start + FFT_DELAY + longint'(offset);
+              pair.cut = 1'(values[4]);
               pair.tag = {1'(values[2]), 1'(values[1]), 3'(values[0]), 2'(receiver), SEGMENT_BITS'(segment),
                           (receiver == 3 && segment == SEGMENTS - 1)};
               schedule.push_back(pair);
@@ -789,6 +810,7 @@ module qec_estfit_tb;
              chirps, sum_writes, fits_seen, table_writes, fetches_checked, background_fetches);
     $display("%0d falls of measure_enable, abandoned chirps wrote %0d sums and dropped %0d", falls,
              writes_before_fall, writes_abandoned);
+    $display("%0d chirps binned cut, %0d of their pairs skipped", cuts, cut_pairs);
     $display("%0d configurations changed during a fit", late_changes);
     if (late_armed || late_cycle >= 0) begin
       fail("a configuration armed for a fit never arrived");

@@ -28,7 +28,7 @@ for points in 16 32; do
   }
   echo "== $points points: run"
   "$work/obj/qec_estfit_tb" +stimulus="$work/case/stimulus.txt" +expected="$work/case/expected.txt" > "$work/run.log" 2>&1 || true
-  grep "FAIL\|cycles\|chirps,\|PASS" "$work/run.log" | grep -v "done after" | head -30
+  grep "FAIL\|cycles\|chirps,\|binned cut\|PASS" "$work/run.log" | grep -v "done after" | head -30
   if ! grep -q "^PASS" "$work/run.log"; then
     echo "FAIL: bench at $points points, see $work/run.log"
     exit 1
@@ -82,5 +82,32 @@ fi
 for name in $scalings; do
   check_scaling "$name"
 done
+
+# A copy of the estimator that counts a chirp binned cut must fail on that chirp's sum writes.
+echo "== broken estimator: chirps binned cut counted in their rounds"
+broken=$out/cut_counted
+mkdir -p "$broken"
+sed "s/        skip_q <= bin_cut;/        skip_q <= 1'b0;/" "$root/rtl/qec_estimator.sv" > "$broken/qec_estimator.sv"
+if cmp -s "$root/rtl/qec_estimator.sv" "$broken/qec_estimator.sv"; then
+  echo "FAIL: cut_counted found nothing to change in qec_estimator.sv"
+  exit 1
+fi
+broken_rtl=$(echo "$rtl" | sed "s|$root/rtl/qec_estimator.sv|$broken/qec_estimator.sv|")
+verilator --binary --timing --assert --timescale 1ns/1ps -j 2 --Mdir "$broken/obj" --top-module qec_estfit_tb \
+  -o qec_estfit_tb "$work/qec_pkg.sv" $broken_rtl $models "$root/tb/unit/qec_estfit_tb.sv" > "$broken/build.log" 2>&1 || {
+  tail -20 "$broken/build.log"
+  echo "FAIL: build of cut_counted"
+  exit 1
+}
+if "$broken/obj/qec_estfit_tb" +stimulus="$work/case/stimulus.txt" +expected="$work/case/expected.txt" \
+    > "$broken/run.log" 2>&1 && grep -q "^PASS" "$broken/run.log"; then
+  echo "FAIL: the estimator passed with cut chirps counted"
+  exit 1
+fi
+if ! grep -q "sum write .*, expected" "$broken/run.log"; then
+  echo "FAIL: cut_counted stopped without a sum write check, see $broken/run.log"
+  exit 1
+fi
+grep -m 1 "sum write .*, expected" "$broken/run.log"
 
 echo "PASS: estimator and fit unit bench"
