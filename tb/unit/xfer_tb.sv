@@ -263,6 +263,22 @@ module xfer_tb;
     capture_seen_q <= dut.capture;
   end
 
+  // The copy changes only at an edge that captures, never while the held word waits for its request.
+  logic [WIDTH-1:0] value_before = '0;
+  logic             capture_before = 1'b0;
+  logic             reset_before = 1'b1;
+
+  always @(negedge dst_rst_n or negedge dst_por_n)
+    reset_before = 1'b1;
+
+  always @(posedge dst_clk) begin
+    if (!reset_before && dst_rst_n && dst_por_n && dst_value !== value_before && !capture_before)
+      fail($sformatf("dst_value went from %h to %h at an edge without a capture", value_before, dst_value));
+    value_before = dst_value;
+    capture_before = dut.capture;
+    reset_before = !dst_rst_n || !dst_por_n;
+  end
+
   // The copy takes the word that src_held showed when the capture was due.
   logic [WIDTH-1:0] held_at_capture = '0;
 
