@@ -19,7 +19,10 @@ layout held in the repository as a DEF checksum and a digest of each GDS layer.
 Release 1.4 is under way at this commit and not signed off: a full mask set with release 1.3's
 function, which gates the SRAM port clocks and the register banks that seldom load for power, plans
 a buffer tree for every reset, and places the macros' read capture registers at their data pins, in
-the same outline, pins, macro places and power grid (see [Release 1.4](#release-14-under-way)).
+the same outline, pins, macro places and power grid (see [Release 1.4](#release-14-under-way)). Its
+RTL also mends chirp pairing across clock stops and resets, the commit window of a profile strobed on
+every chirp-start edge, the `clk_dsp` stop acknowledge after a chirp cut short, and the reporting of a
+chirp whose codes a `clk_ramp` reset sent to 512 (doc/interface.rst, Chirps and profiles).
 
 ![Routed layout](doc/guapore_qec_routed.png)
 
@@ -64,8 +67,9 @@ whole layout flat.
 
 ### Release 1.3
 
-The picture of release 1.3's patch, `doc/guapore_qec_eco_patch.png`, and the ECO's scripts are in
-the release's own commit, e68df66 (see [Releases](#releases)); they left the build with release 1.4.
+The ECO's scripts, patches, configuration and planted fault stay in `eco/` and `signoff/`, outside
+the build and CI of this commit; they run at the release's own commit, e68df66 (see
+[Releases](#releases) and eco/README.rst), which also holds the picture of the patch.
 
 Figures of run R19 (commit e68df66, release 1.3.1: one uninterrupted `make signoff` from a new clone),
 from the release 1.3 configuration `signoff/guapore_qec_eco.toml` of that commit on the ECO's final layout, beside
