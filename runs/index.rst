@@ -369,3 +369,23 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 
      - 41,448 cells; 70.59 mW (25 MSPS alone); clock report fails on clk_adc skew 0.958 ns and clk_dsp insertion 3.412 ns; electrical and clock slew fail
      - :doc:`l1_gated_layout`
+   * - F3
+     - b3945bd and the bench of 322ed5a
+     - sign-off's bench group on the mended RTL and on 0249cc2's RTL, with six new tests in two runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 18 of 18 items after the mend; both runs fail on 0249cc2's RTL, each test on its case
+     - :doc:`f3_pairing_faults`
+   * - R20
+     - 3f80322 (tree c61e67b4)
+     - one whole ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a new clone with an empty build: SIGNOFF OPEN, electrical open on its pending row; three own checks failed on theirs
+     - +0.467
+     - 0
+     - +0.101
+     - 
+     - 0
+     - 32,778 cells synthesized, 41,411 placed; 72.47 mW (25 MSPS alone), 67.97 mW (20 MSPS at 80 MHz); recovery at least +6.674 ns, removal +0.184 ns
+     - :doc:`r20_signoff`
