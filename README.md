@@ -96,23 +96,29 @@ release 1.2 rebuilt in the same run (equal to R17). Every figure equals run R18'
 
 ### Release 1.4 (under way)
 
-Release 1.4 is not signed off. The sources at this commit hold its function, gates and reset trees,
-and the flow lays them out to a final layout (run L1, commit d369e5b); a whole sign-off run and the
-release run are still to come. Figures name their run; none is a sign-off verdict of release 1.4.
+Release 1.4 is not signed off. Its figures come from run R20, one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a new clone of commit 3f80322's tree with an empty build folder
+(runs/r20_signoff.rst); sign-off gave SIGNOFF OPEN, with the misses in the pending list
+(see [What is open](#what-is-open)). Earlier runs M1 and L1 are release 1.4's measurement before
+gating and its first gated layout.
 
-| Target | Figure | R17 (release 1.2) | Release 1.4 so far |
+| Target | Figure | R17 (release 1.2) | Release 1.4, R20 |
 |---|---|---|---|
-| Power, 25 MSPS workload alone, ss, 100 MHz | at most 85 mW; breakdown (SRAM allowance, SRAM views, clock, sequential, combinational) before and after | 98.88 mW | 70.59 mW = 40.00 + 6.13 + 8.37 + 11.64 + 4.45 (L1); before gating 97.39 mW = 40.00 + 25.01 + 9.83 + 17.67 + 4.89 (M1) |
-| Power, 20 MSPS workload, ss, 80 MHz | reported | 90.27 mW | 88.97 mW before gating (M1); not yet run after |
-| `clk_dsp` recovery at ss, 100 MHz, every source / removal at ff | at least +4.0 / +0.1 ns | +1.880 / +0.131 ns | +5.616 / +0.263 ns (L1, sign-off's timing group) |
-| Setup / hold at 100 MHz, both modes, ss/tt/ff | at least +0.5 / +0.1 ns | +0.536 / +0.131 ns | +0.646 / +0.096 ns (L1); hold misses the target by 4 ps |
-| Setup / hold at 80 MHz | at least 0 | +1.786 / +0.131 ns | not yet run |
-| Skew / insertion, slow corner, every gate in | 0.6 / 3.5 ns `clk_dsp` (planned 3.1 ns or a derived figure), 0.8 / 4.0 ns others | 0.327 / 2.753 ns | `clk_dsp` 0.486 / 3.412 ns, over the planned 3.1 ns; `clk_adc` 0.958 / 3.392 ns, over its skew budget; `clk_ramp` 0.164 / 2.229 ns; `clk_ring` 0.131 / 2.119 ns (L1) |
-| `clk_dsp` reset trees, insertion and skew at ss | reported at placement and final | not planned | every `clk_dsp` tree within the report's bounds on L1's final layout; the `clk_adc` tree over them (0.508 ns skew, 4.285 ns insertion) |
-| Capture registers to their macro's data pins | about 50 um | up to 1,432 um | at most 22.4 um on all eight read ports, held at placement |
-| Clock gates | instantiated, none inferred | 1 | 101: the root gate, 10 macro port gates, 90 bank gates on 4,433 flops |
-| Throughput, trim latency, stop/restart, longest stop, mutants, coverage | as in release 1.2 | see the table above | bench 18 of 18 runs, 1,024 cycles and latency 3; mutants 30 of 30 and 20 of 20; coverage 98.1% / 96.7%; four-state runs and scan shift through every chain pass on the RTL and the placed netlist; equivalence of the placed netlist proved |
-| Faults, IR, DRC, LVS, antennas | as in release 1.2 | see the table above | not yet run on a 1.4 layout |
+| Whole sign-off run at 100 MHz | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, electrical open on its pending row (4 pins of the `clk_adc` reset tree at up to 1.982 ns of slew against 1.5 ns) |
+| Power, 25 MSPS workload alone, ss, 100 MHz | at most 85 mW; breakdown (SRAM allowance, SRAM views, clock, sequential, combinational) before and after | 98.88 mW | 72.47 mW = 40.00 + 6.13 + 10.14 + 11.70 + 4.50; before gating 97.39 mW = 40.00 + 25.01 + 9.83 + 17.67 + 4.89 (M1) |
+| Power, 20 MSPS workload, ss, 80 MHz | reported | 90.27 mW | 67.97 mW (before gating 88.97 mW, M1) |
+| `clk_dsp` recovery at ss, 100 MHz, every source / removal at ff | at least +4.0 / +0.1 ns | +1.880 / +0.131 ns | +6.674 / +0.184 ns |
+| Setup / hold at 100 MHz, both modes, ss/tt/ff | at least +0.5 / +0.1 ns | +0.536 / +0.131 ns | +0.467 / +0.101 ns; setup misses the target by 33 ps |
+| Setup / hold at 80 MHz, same layout | at least 0 | +1.786 / +0.131 ns | +2.967 / +0.101 ns (electrical open on the same pending row) |
+| Skew / insertion, slow corner, every gate in | 0.6 / 3.5 ns `clk_dsp` (planned 3.1 ns or a derived figure), 0.8 / 4.0 ns others | 0.327 / 2.753 ns | `clk_dsp` 0.514 / 3.430 ns, over the planned 3.1 ns (pending); `clk_adc` 0.353 / 2.654 ns; `clk_ramp` 0.136 / 1.863 ns; `clk_ring` 0.171 / 2.221 ns |
+| `clk_dsp` reset trees, insertion and skew at ss | reported at placement and final | not planned | final: every `clk_dsp` tree within the report's bounds (skew 0.003 to 0.275 ns, insertion at most 1.746 ns); the `clk_adc` tree over them at 0.339 / 4.276 ns (pending) |
+| Capture registers to their macro's data pins | about 50 um | up to 1,432 um | at most 22.4 um on every read port, held at placement |
+| Clock gates | instantiated, none inferred | 1 | 101: the root gate, 10 macro port gates, 90 bank gates |
+| Throughput, trim latency | 1,024 cycles, 1 to 4 | 1,024, 3 | 1,024, 3 |
+| Bench, coverage, mutants, faults | pass, 90% / 90%, 85% / 70%, each caught | 12 of 12 runs, 98.1% / 96.8%, 96.7% / 100%, 4 of 4 | 18 of 18 items (12 runs, six new tests), 24 of 24 gate-level; 97.7% / 96.2%; 96.7% (29 of 30) / 95% (19 of 20); 5 of 5 |
+| Stop/restart, longest stop | as in release 1.2 | 44,169 / 46,587 cycles; 850 / 680 ns | 43,434 / 45,981 cycles (20 / 25 MSPS), 0 lost; the longest `clk_dsp` stop while samples arrive 850 / 680 ns; four-state runs pass on the RTL and the placed and final netlists |
+| IR, DRC, LVS, antennas, routing | as in release 1.2 | clean, 0.071% | clean; 0.060%, 0.97 mV |
+| Cells, synthesized / placed | about 36,000 | 38,986 | 32,778 / 41,411 |
 
 ## Status
 
@@ -138,10 +144,14 @@ outside the checkout, then the release bars of both configurations on that build
   times and the base-equality report's new form (runs/r19_release.rst). R18 had stopped at release 1.3's first own check on a make-file fault and
   was completed in the same build after three fixes; R19 is one run.
 
-Release 1.4 is under way at this commit and not signed off. Its sources pass the held bench, the
-unit benches, mutants and coverage, and the flow lays them out with every gate and reset tree
-(run L1, runs/l1_gated_layout.rst); the layout still fails the checks listed under What is open, and
-no whole sign-off run or release run has been made.
+Release 1.4 is under way at this commit and not signed off. Run R20 (runs/r20_signoff.rst), one
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a new clone of this commit's sources with an
+empty build folder, ran to its end without a stop and gave SIGNOFF OPEN: 29 checks passed and the
+electrical check is open on its pending row. Three own checks failed on their pending rows (clock
+report, reset trees on the final layout, hand-off views); every other own check passed. The pending
+list, `tb/pending`, holds the four misses with their figures, so the release bars were not run. The
+RTL mends of run F3 (runs/f3_pairing_faults.rst) are in this layout, with their six bench tests,
+which fail on the RTL before the mends.
 
 How to place, clock, reset, time and power the block is in [doc/integration.rst](doc/integration.rst).
 
@@ -151,14 +161,27 @@ These are known weaknesses and checks that were not made. None of them fails a c
 
 Release 1.4, at this commit:
 
-- Run L1 is the only layout with every gate in, and it fails four checks that release 1.4 must
-  pass: the own clock report (`clk_adc` skew 0.958 ns against 0.8 ns, from the 20 FIFO slot gates'
-  branches; `clk_dsp` insertion 3.412 ns against the planned 3.1 ns, inside the 3.5 ns budget, with no
-  planned figure yet derived from the gate's delay), sign-off's electrical check (six pins of the
-  `clk_adc` reset tree at up to 1.91 ns of slew against 1.5 ns), sign-off's clock check (clock-pin
-  slew 156 ps against 150 ps at tt on 4 of 8,864 pins) and the reset tree report (the `clk_adc` tree
-  at 0.508 ns of skew and 4.285 ns of insertion). Its worst hold, +0.096 ns, is under the +0.1 ns
-  target. Each needs a fix in the flow and a new layout.
+- The pending list (`tb/pending`) holds four misses of run R20's layout, each with its figure, which
+  a whole `make signoff` lets through and prints: sign-off's electrical check (4 pins of the
+  `clk_adc` reset tree's last level at up to 1.982 ns of slew against 1.5 ns, in both modes), the
+  own clock report (`clk_dsp` insertion 3.430 ns against the planned 3.1 ns, inside the 3.5 ns
+  budget, with no planned figure yet derived from the gate's delay), the reset tree report (the
+  `clk_adc` tree at 4.276 ns of insertion against 3.0 ns) and the hand-off views' check (one timing
+  model arc, `trim1[1]`'s early clock-to-output at ss, 43.1 ps from the layout's against a 40 ps
+  tolerance). Each needs a fix in the flow and a new layout. The worst setup slack at 100 MHz,
+  +0.467 ns, is under the +0.5 ns target, and the worst hold, +0.101 ns, meets +0.1 ns by 1 ps.
+- A chirp measured while `clk_ramp` is stopped is measured under the codes that `trim*` holds and is
+  binned as announced (doc/interface.rst, Chirps and profiles); no test runs one with trimmed codes.
+- A chirp that a `clk_ramp` reset cuts is kept out of its round only if the cut reaches `clk_dsp`
+  before its binning begins. The chirp-start crossing still waits for the previous transfer when
+  `clk_dsp` is stopped or two chirp starts come a few cycles apart, and a `clk_ramp` stop then holds
+  the newest event back until `clk_ramp` runs again.
+- Sign-off's mutants leave two survivors of the 1.4 RTL. One inverts the synchronized request in the
+  enable of a fetch crossing's copy gate, which loads the copy early with the same word, so no
+  zero-delay run of the top-level bench sees it; the crossing unit bench checks that the copy changes
+  only at a capture and fails on that copy. The other holds the estimator's `entering_q` at 1, which
+  the cut-chirp skip made equivalent: the skip flag is loaded again at every chirp's binning start,
+  before the only place that reads it, so no test can tell it apart.
 - On a layout with only the macro port gates, the router detoured two of receiver 3's ADC inputs
   (`adc_i3[9]`, `adc_q3[2]`) by 3.6 to 3.9 mm along the south strip, and sign-off's electrical check
   failed on their slew; L1 did not show it, but nothing in the flow prevents it.
@@ -251,13 +274,14 @@ Release 1.2 and 1.3 (unchanged):
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `guapore_qec.sv` is the top, `qec_pkg.sv` the constants |
-| `tb/` | the self-checking top-level bench (`guapore_qec_tb.sv`), simulation models of the SRAMs and the clock-gate cell (`tb/models/`), unit benches (`tb/unit/`) |
+| `tb/` | the self-checking top-level bench (`guapore_qec_tb.sv`), simulation models of the SRAMs and the clock-gate cell (`tb/models/`), unit benches (`tb/unit/`), and the pending list of open sign-off items and own checks (`tb/pending`) |
 | `model/` | the bit-exact Python reference model and the vector generator |
 | `tests/` | vectors written by the model (`tests/cases/`), the checkers' bad inputs, fault patches (`tests/faults/`), the scan shift bench (`tests/scan/`) |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock trees, routing, repair, GDS and hand-off scripts |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock skew and insertion, utilization, exceptions, reset recovery and reset trees, power per corner and per unit with the banks' enable activity, views; helpers for the run records (worst slack per clock, two sign-off reports compared) |
-| `signoff/` | the sign-off configuration (`guapore_qec.toml`) and the specification's limits; release 1.3's own configuration is at its commit, e68df66 |
+| `signoff/` | the sign-off configuration (`guapore_qec.toml`) and the specification's limits; release 1.3's own configuration (`guapore_qec_eco.toml`), which runs at e68df66 |
+| `eco/` | release 1.3's metal-only ECO scripts and patches, outside the build (eco/README.rst) |
 | `doc/` | the plan (the specification), interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something; `signoff.csv` holds the recorded figures |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
@@ -291,7 +315,7 @@ test.
 | `make views` | the hand-off views and their checks (doc/integration.rst) |
 | `make trial-100` | synthesis and placement with `clk_dsp` at 10 ns in `build/guapore_qec_100`, and its worst paths and every `clk_dsp` endpoint within 0.5 ns at ss (runs/t1_trial_100.rst) |
 | `make signoff-80` | the timing group and the power check of sign-off at the 20 MSPS grade on the same layout, and the power per corner |
-| `make own-checks` | model, unit benches, clock report, utilization, scan shift, four-state runs, views, exceptions, each with its bad input |
+| `make own-checks` | model, unit benches, clock report, utilization, scan shift, four-state runs, views, exceptions, each with its bad input, run in turn; a failure passes only with an `own:CHECK` row in `tb/pending`, and a listed check that passes fails |
 | `make signoff` | everything above, then one whole sign-off run at 100 MHz, the reset-recovery table, the power per corner, `make power-w25` and `make signoff-80`. A line with the time marks each phase |
 | `make reset-trees`, `make reset-trees-final` | each reset tree's insertion delay and skew at the slow corner, at placement and on the final layout, against the report's bounds |
 | `make power-w25`, `make unit-power` | sign-off's power check on the 25 MSPS workload alone, and the power per unit and enable activity of every register bank of a sign-off run with power |
