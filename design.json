@@ -17,6 +17,7 @@
     "rtl/qec_fit.sv",
     "rtl/qec_framer.sv",
     "rtl/qec_ingress.sv",
+    "rtl/qec_mailbox.sv",
     "rtl/qec_multiplier.sv",
     "rtl/qec_ramp.sv",
     "rtl/qec_registers.sv",

@@ -123,9 +123,6 @@ module guapore_qec (
     .src_rst_n    (rst_ring_n),
     .src_por_n    (rst_ring_n),
     .src_value    (dsp_config_ring),
-    .src_load     (1'b0),
-    .src_load_value ('0),
-    .src_held     (),
     .src_busy     (),
     .src_pending  (config_pending[0]),
     .dst_clk_free (clk_dsp),
@@ -143,9 +140,6 @@ module guapore_qec (
     .src_rst_n    (rst_ring_n),
     .src_por_n    (rst_ring_n),
     .src_value    (adc_config_ring),
-    .src_load     (1'b0),
-    .src_load_value ('0),
-    .src_held     (),
     .src_busy     (),
     .src_pending  (config_pending[1]),
     .dst_clk_free (clk_adc),
@@ -163,9 +157,6 @@ module guapore_qec (
     .src_rst_n    (rst_ring_n),
     .src_por_n    (rst_ring_n),
     .src_value    (ramp_config_ring),
-    .src_load     (1'b0),
-    .src_load_value ('0),
-    .src_held     (),
     .src_busy     (),
     .src_pending  (config_pending[2]),
     .dst_clk_free (clk_ramp),
@@ -179,21 +170,15 @@ module guapore_qec (
   );
 
   // bank commit and chirp-start events
-  commit_t       commit_dsp;
-  commit_t       commit_ramp;
-  logic          commit_update;
-  chirp_event_t  event_ramp;
-  chirp_event_t  event_dsp;
-  logic          event_load;
-  chirp_start_t  event_load_value;
-  chirp_start_t  event_held;
-  chirp_start_t  start_ramp;
-  chirp_start_t  start_dsp;
-  commit_t       state_dsp;
-  logic          event_update;
-  logic          start_pending;
-  logic          state_pending;
-  logic          event_pending;
+  commit_t                 commit_dsp;
+  commit_t                 commit_ramp;
+  logic                    commit_update;
+  logic                    event_write;
+  chirp_event_t            event_word;
+  chirp_event_t [7:0]      event_slots;
+  chirp_event_t            event_dsp;
+  logic                    event_update;
+  logic                    event_pending;
 
   // The ramp's copy of the commits is kept through a clk_ramp soft reset, so the first strobe after it
   // never loads an older set than the fit committed. The source end runs on the free clk_dsp, so a
@@ -203,9 +188,6 @@ module guapore_qec (
     .src_rst_n    (rst_dsp_region_n[5]),
     .src_por_n    (rst_dsp_aon_n),
     .src_value    (commit_dsp),
-    .src_load     (1'b0),
-    .src_load_value ('0),
-    .src_held     (),
     .src_busy     (),
     .src_pending  (),
     .dst_clk_free (clk_ramp),
@@ -218,55 +200,23 @@ module guapore_qec (
     .scan_en      (scan_en)
   );
 
-  // The chirp start and the committed state cross apart, so that a commit taken just before a
-  // chirp-start edge never holds the chirp start back. The chirp start's copy is kept through a clk_dsp
-  // soft reset, as the framer's record of it is, so the source never sends it again to a framer that
-  // has forgotten it.
-  assign start_ramp = {event_ramp.sequence_number, event_ramp.profile, event_ramp.bank, event_ramp.applied,
-                       event_ramp.cut};
-
-  qec_xfer #(.WIDTH($bits(chirp_start_t)), .KEEP_COPY(1'b1)) u_xfer_event (
+  // The chirp start and the ramp's committed state cross together as one word. The copy is cleared by
+  // rst_n alone, as the framer's record of it is, so a clk_dsp soft reset never loses a chirp start or
+  // shows an old one as new.
+  qec_mailbox #(.WIDTH($bits(chirp_event_t))) u_event_mailbox (
     .src_clk      (clk_ramp),
-    .src_rst_n    (rst_ramp_n),
     .src_por_n    (rst_ramp_por_n),
-    .src_value    (start_ramp),
-    .src_load     (event_load),
-    .src_load_value (event_load_value),
-    .src_held     (event_held),
-    .src_busy     (),
-    .src_pending  (),
+    .src_write    (event_write),
+    .src_word     (event_word),
+    .src_slots    (event_slots),
     .dst_clk_free (clk_dsp),
     .dst_clk      (clk_dsp_gated),
-    .dst_rst_n    (rst_dsp_region_n[5]),
     .dst_por_n    (rst_dsp_aon_n),
-    .dst_value    (start_dsp),
+    .dst_value    (event_dsp),
     .dst_update   (event_update),
-    .dst_pending  (start_pending),
+    .dst_pending  (event_pending),
     .scan_en      (scan_en)
   );
-
-  qec_xfer #(.WIDTH($bits(commit_t))) u_xfer_state (
-    .src_clk      (clk_ramp),
-    .src_rst_n    (rst_ramp_n),
-    .src_por_n    (rst_ramp_por_n),
-    .src_value    (event_ramp.state),
-    .src_load     (1'b0),
-    .src_load_value ('0),
-    .src_held     (),
-    .src_busy     (),
-    .src_pending  (),
-    .dst_clk_free (clk_dsp),
-    .dst_clk      (clk_dsp_gated),
-    .dst_rst_n    (rst_dsp_region_n[5]),
-    .dst_por_n    (rst_dsp_aon_n),
-    .dst_value    (state_dsp),
-    .dst_update   (),
-    .dst_pending  (state_pending),
-    .scan_en      (scan_en)
-  );
-
-  assign event_dsp = {start_dsp, state_dsp};
-  assign event_pending = start_pending | state_pending;
 
   // fetch windows: requests from clk_ring, answers back
   fetch_request_t [2:0]   fetch_request_domain;
@@ -294,9 +244,6 @@ module guapore_qec (
       .src_rst_n    (rst_ring_n),
       .src_por_n    (rst_ring_n),
       .src_value    (fetch_request_ring[domain]),
-      .src_load     (1'b0),
-      .src_load_value ('0),
-      .src_held     (),
       .src_busy     (),
       .src_pending  (),
       .dst_clk_free (domain_clk_free[domain]),
@@ -330,9 +277,6 @@ module guapore_qec (
       .src_rst_n    (domain_rst_n[domain]),
       .src_por_n    (domain_por_n[domain]),
       .src_value    (fetch_response_domain[domain]),
-      .src_load     (1'b0),
-      .src_load_value ('0),
-      .src_held     (),
       .src_busy     (),
       .src_pending  (),
       .dst_clk_free (clk_ring),
@@ -699,10 +643,9 @@ module guapore_qec (
     .config_value        (ramp_config),
     .commit_value        (commit_ramp),
     .commit_update       (commit_update),
-    .event_value         (event_ramp),
-    .event_load          (event_load),
-    .event_load_value    (event_load_value),
-    .event_held_sequence (event_held.sequence_number),
+    .event_write         (event_write),
+    .event_word          (event_word),
+    .event_slots         (event_slots),
     .table_en            (table_en_ramp),
     .table_addr          (table_addr_ramp),
     .table_rdata         (table_rdata_ramp),

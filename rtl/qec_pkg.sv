@@ -85,15 +85,6 @@ package qec_pkg;
     logic [7:0]  bank;
   } commit_t;
 
-  // chirp start, clk_ramp to clk_dsp
-  typedef struct packed {
-    logic [3:0]  sequence_number;
-    logic [2:0]  profile;
-    logic        bank;
-    logic        applied;
-    logic        cut;
-  } chirp_start_t;
-
   // chirp start and the ramp's committed state, as clk_dsp sees them
   typedef struct packed {
     logic [3:0]  sequence_number;

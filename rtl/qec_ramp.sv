@@ -12,10 +12,9 @@ module qec_ramp
   input  ramp_config_t                 config_value,
   input  commit_t                      commit_value,
   input  logic                         commit_update,
-  output chirp_event_t                 event_value,
-  output logic                         event_load,
-  output chirp_start_t                 event_load_value,
-  input  logic [3:0]                   event_held_sequence,
+  output logic                         event_write,
+  output chirp_event_t                 event_word,
+  input  chirp_event_t [7:0]           event_slots,
   output logic                         table_en,
   output logic [7:0]                   table_addr,
   input  logic [31:0]                  table_rdata,
@@ -35,6 +34,7 @@ module qec_ramp
   logic [2:0]                    profile_q;
   logic                          chirp_start_q;
   commit_t                       committed_q;
+  commit_t                       committed_next;
   logic                          window_open_q;
   logic [2:0]                    chirp_profile_q;
   logic                          chirp_bank_q;
@@ -55,8 +55,11 @@ module qec_ramp
   logic                          applied_q;
   logic                          window_chained_q;
   logic                          chirp_start_now;
-  logic [3:0]                    sequence_step;
+  logic [15:0]                   sequence_used;
+  logic [3:0]                    sequence_candidate;
+  logic                          sequence_found;
   logic [3:0]                    sequence_next;
+  logic                          cut_next;
   logic [11:0]                   ramp_length;
   logic [11:0]                   run_count_q;
   logic                          running;
@@ -92,28 +95,28 @@ module qec_ramp
     end
   end
 
-  // Hold each profile's commit inside its window. A strobe of the same profile on the chirp-start edge
-  // opens the next window at once, so the edge after a chirp-start edge still takes a held commit.
+  // Hold each profile's commit inside its window. The second edge after a chirp-start edge takes a held
+  // commit even when a strobe of the same profile came on either of the two edges before it, since that
+  // strobe latches the set before the commit, and so every commit is taken within two chirps.
   always_comb begin
     for (int profile = 0; profile < PROFILES; profile++) begin
-      commit_blocked[profile] = (strobe_q && profile_q == 3'(profile)) ||
-                                (window_open_q && chirp_profile_q == 3'(profile) && !window_chained_q);
+      commit_blocked[profile] = !window_chained_q &&
+                                ((strobe_q && profile_q == 3'(profile)) ||
+                                 (window_open_q && chirp_profile_q == 3'(profile)));
+      committed_next.valid[profile] = commit_blocked[profile] ? committed_q.valid[profile] :
+                                                                commit_value.valid[profile];
+      committed_next.bank[profile]  = commit_blocked[profile] ? committed_q.bank[profile] :
+                                                                commit_value.bank[profile];
     end
   end
 
   // The committed banks and valid bits outlive a soft reset, as the crossing that feeds them does, so the
   // first strobe after the reset loads the newest set and every event reports what the ramp may load.
   always_ff @(posedge clk or negedge por_n) begin
-    if (!por_n) begin
+    if (!por_n)
       committed_q <= '0;
-    end else begin
-      for (int profile = 0; profile < PROFILES; profile++) begin
-        if (!commit_blocked[profile]) begin
-          committed_q.valid[profile] <= commit_value.valid[profile];
-          committed_q.bank[profile] <= commit_value.bank[profile];
-        end
-      end
-    end
+    else
+      committed_q <= committed_next;
   end
 
   // latch the announced profile
@@ -255,19 +258,35 @@ module qec_ramp
     );
   end
 
-  // The chirp start leaves at its own edge, straight from the pin, so that a clk_ramp stop right after
-  // that edge can't hold it back. The domain reset asserts and releases right after an edge, so as data
-  // it tells whether this edge is out of reset, as the pin registers see it.
+  // The chirp start is written into the crossing at its own edge, straight from the pin, so that a
+  // clk_ramp stop right after that edge can't hold it back. The domain reset asserts and releases right
+  // after an edge, so as data it tells whether this edge is out of reset, as the pin registers see it.
   assign chirp_start_now = ramp_chirp_start && rst_n;
 
-  // Step the sequence number past the one that the crossing holds, which clk_dsp has seen last or sees
-  // next, so that the newest event always differs from it however many chirp starts a stop skipped.
-  assign sequence_step = (sequence_q == 4'd15) ? 4'd1 : sequence_q + 4'd1;
-  assign sequence_next = (sequence_step == event_held_sequence) ?
-                         ((sequence_step == 4'd15) ? 4'd1 : sequence_step + 4'd1) : sequence_step;
+  // Number the chirp start past every number that the crossing's slots hold. The word that clk_dsp
+  // holds is always among them, so the newest event differs from it however many chirp starts a stop
+  // skipped.
+  always_comb begin
+    sequence_used = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      sequence_used[event_slots[slot].sequence_number] = 1'b1;
+    end
+    sequence_next = sequence_q;
+    sequence_candidate = sequence_q;
+    sequence_found = 1'b0;
+    for (int step = 0; step < 15; step++) begin
+      sequence_candidate = (sequence_candidate == 4'd15) ? 4'd1 : sequence_candidate + 4'd1;
+      if (!sequence_found && !sequence_used[sequence_candidate]) begin
+        sequence_next = sequence_candidate;
+        sequence_found = 1'b1;
+      end
+    end
+  end
 
   // The event outlives a clk_ramp soft reset, so the crossing never sends a cleared one. A reset after a
   // trimmed chirp start sends that chirp's codes to 512, which the event then reports as cut.
+  assign cut_next = event_cut_q || (!rst_n && event_applied_q);
+
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
       sequence_q <= '0;
@@ -281,24 +300,30 @@ module qec_ramp
       event_bank_q <= chirp_bank_next;
       event_applied_q <= applied_next;
       event_cut_q <= 1'b0;
-    end else if (!rst_n && event_applied_q) begin
-      event_cut_q <= 1'b1;
+    end else begin
+      event_cut_q <= cut_next;
     end
   end
 
-  assign event_load = chirp_start_now;
-  assign event_load_value.sequence_number = sequence_next;
-  assign event_load_value.profile = chirp_profile_next;
-  assign event_load_value.bank = chirp_bank_next;
-  assign event_load_value.applied = applied_next;
-  assign event_load_value.cut = 1'b0;
+  // write the event and the committed state at each edge that changes them
+  assign event_write = chirp_start_now || (cut_next != event_cut_q) || (committed_next != committed_q);
 
-  assign event_value.sequence_number = sequence_q;
-  assign event_value.profile = event_profile_q;
-  assign event_value.bank = event_bank_q;
-  assign event_value.applied = event_applied_q;
-  assign event_value.cut = event_cut_q;
-  assign event_value.state = committed_q;
+  always_comb begin
+    if (chirp_start_now) begin
+      event_word.sequence_number = sequence_next;
+      event_word.profile = chirp_profile_next;
+      event_word.bank = chirp_bank_next;
+      event_word.applied = applied_next;
+      event_word.cut = 1'b0;
+    end else begin
+      event_word.sequence_number = sequence_q;
+      event_word.profile = event_profile_q;
+      event_word.bank = event_bank_q;
+      event_word.applied = event_applied_q;
+      event_word.cut = cut_next;
+    end
+    event_word.state = committed_next;
+  end
 
   // count chirps
   always_ff @(posedge clk or negedge rst_n) begin

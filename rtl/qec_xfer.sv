@@ -8,9 +8,6 @@ module qec_xfer #(
   input  logic             src_rst_n,
   input  logic             src_por_n,
   input  logic [WIDTH-1:0] src_value,
-  input  logic             src_load,
-  input  logic [WIDTH-1:0] src_load_value,
-  output logic [WIDTH-1:0] src_held,
   output logic             src_busy,
   output logic             src_pending,
   input  logic             dst_clk_free,
@@ -31,7 +28,6 @@ module qec_xfer #(
   logic             closed;
   logic             dirty;
   logic             start;
-  logic [WIDTH-1:0] held_next;
   logic             request_sync;
   logic             acknowledge_q;
   logic             ready_q;
@@ -43,13 +39,9 @@ module qec_xfer #(
   // once, so a soft reset of either side never moves them and an acknowledge always belongs to the last
   // request. Both ends hold their reset values until the source starts, so the two releases may come in
   // any order.
-  // A load sends its word at the same edge, when the crossing is free; otherwise the source keeps the
-  // word as its value and the crossing sends it once it is free.
-  assign closed    = (acknowledge_sync == request_q);
-  assign dirty     = (src_value != held_q);
-  assign start     = closed & (src_load | dirty | resend_q);
-  assign held_next = src_load ? src_load_value : src_value;
-  assign src_held  = held_q;
+  assign closed = (acknowledge_sync == request_q);
+  assign dirty  = (src_value != held_q);
+  assign start  = closed & (dirty | resend_q);
 
   // send the held word
   always_ff @(posedge src_clk or negedge src_por_n) begin
@@ -140,7 +132,7 @@ module qec_xfer #(
       if (!src_por_n)
         held_q <= '0;
       else
-        held_q <= held_next;
+        held_q <= src_value;
     end
 
     qec_clock_gate u_dst_value_gate (
@@ -161,7 +153,7 @@ module qec_xfer #(
       if (!src_por_n)
         held_q <= '0;
       else if (start)
-        held_q <= held_next;
+        held_q <= src_value;
     end
 
     always_ff @(posedge dst_clk or negedge copy_rst_n) begin
