@@ -136,9 +136,10 @@ The AFE asserts ``adc_valid`` only during loopback chirps, for exactly 256 sampl
 it low for at least 2 us between chirps. ``clk_adc`` may stop in the gap, at any phase. The first
 sample of a loopback chirp comes at least 1 us after its chirp-start edge. Each sample chirp is paired
 with the latest chirp start that came before it, whether or not ``clk_ramp`` runs during its samples.
-A chirp start sampled less than 40 ns after the ``clk_adc`` edge that takes a chirp's first sample may
-be paired with that chirp, so keep chirp starts out of that window (the plan, `Chirp starts and
-samples`). A sample chirp whose latest chirp start has already been paired, or that has none, is
+A chirp start sampled after the ``clk_adc`` edge that takes a chirp's first sample is never paired
+with that chirp. One sampled less than 80 ns before that edge may reach the block's measurement after
+the first sample, and the chirp is then paired with the chirp start before it, so keep chirp starts of
+other chirps out of that window (the plan, `Chirp starts and samples`). A sample chirp whose latest chirp start has already been paired, or that has none, is
 dropped and counted. Radar chirps of the same profiles therefore pass through the ramp, which trims
 them, without entering the measurement.
 

@@ -81,8 +81,8 @@ The four clocks are asynchronous to each other in both modes, and each may stop 
 restart. None is divided or generated inside the block. ``clk_dsp`` passes one integrated clock gate
 (``sky130_fd_sc_hd__sdlclkp_4``) next to its port. A small always-on group on the ungated clock holds
 the reset synchronizer, the regional reset registers, the wake controller, the synchronizers that can
-wake the domain (FIFO write pointer and discard request, configuration, chirp-start events, the ramp's
-committed state and fetch requests) and the source ends of the two crossings that ``clk_dsp`` sends on
+wake the domain (FIFO write pointer and discard request, configuration, the chirp-start crossing's
+slot numbers and fetch requests) and the source ends of the two crossings that ``clk_dsp`` sends on
 (bank commits and fetch answers). Every other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock
 pins are on the gated clock. In ``scan_mode`` the gate is held open.
 
@@ -494,9 +494,9 @@ above stays inside 64 bits.
 Bank handover, per profile. The writer writes only a bank that the ramp has released, and then commits
 it. Every chirp-start event carries the bank and applied bit that the ramp used; a round holds only
 chirps that ran on one bank with one applied bit, and the fit writes the other bank. Before it writes,
-it checks the ramp's committed state for p, which it reads from the committed-state crossing
-(Crossings): if that already shows the other bank valid, the fit is skipped and counted, because the
-ramp could be loading from it. The ramp keeps its committed state through a ``clk_ramp`` soft reset
+it checks the ramp's committed state for p, which comes with the chirp-start events (Crossings): if
+that already shows the other bank valid, the fit is skipped and counted, because the ramp could be
+loading from it. The ramp keeps its committed state through a ``clk_ramp`` soft reset
 (Crossings), so the reported state never falls back to nothing valid, and a neutral round can never
 write the bank that the ramp is about to load. A round that ran neutral (applied 0) starts from zero
 coefficients, never from table words, so nothing uninitialised is ever used and measurements taken with
@@ -544,27 +544,27 @@ profile's bank and valid bit from it at the next edge, unless that profile's win
 window of profile p runs from the edge that samples p's strobe (S) to the edge that ends it (W): the
 chirp-start edge, or an earlier edge that samples a strobe of another profile. A commit for p that
 reaches the copy at an edge from S to W + 1 is held and taken at edge W + 2, so the chirp runs and
-reports the set latched at its strobe; one that reaches it before S is used by that chirp. This holds
-also when a strobe of p sampled at W opens p's next window at once: the commit is still taken at W + 2,
-after that strobe has latched the set before it. Only a strobe of p sampled at W + 1 holds the commit
-on, to W + 2 of the window that it opens. A commit for another profile is taken at once, also during
-p's window and at p's strobe edge. With a strobe of p on every chirp-start edge, each commit for p is
-therefore taken at W + 2 of the window in which it arrived. The chirp announced at W still runs the
-set before it, and the chirp announced at the next chirp-start edge is the first to run the new set.
+reports the set latched at its strobe; one that reaches it before S is used by that chirp. Edge W + 2
+after a chirp-start edge W takes the held commit also when a strobe of p sampled at W or at W + 1 has
+already opened p's next window, because that strobe has latched the set before the commit. The chirp
+that it announces still runs the set before the commit, and the chirp announced after it is the first
+to run the new set. A commit for p is therefore taken at W + 2 of the window in which it arrived,
+whatever the strobes, and reaches the trim codes within two chirps of p. A commit for another profile
+is taken at once, also during p's window and at p's strobe edge.
 
-Each chirp-start edge E0 loads an event {sequence, profile, bank, applied, cut} into the chirp-start
-crossing, and the crossing's request toggles at E0 itself. ``clk_dsp`` therefore receives the event
-even when ``clk_ramp`` stops right after E0, and each sample chirp is paired with its own chirp start
-whether or not ``clk_ramp`` runs during its samples. Only while the crossing is still busy with the
-previous event, which happens when ``clk_dsp`` is stopped or two chirp starts are a few cycles apart,
-does the event leave later, at the first ``clk_ramp`` edge at which the crossing is free. The ramp's
-committed bank and valid bit of every profile, which are also the acknowledge of the commits, cross to
-``clk_dsp`` on a crossing of their own, so a commit taken just before E0 never delays the event.
+Each chirp-start edge E0 writes an event {sequence, profile, bank, applied, cut} into the chirp-start
+crossing at E0 itself, together with the ramp's committed bank and valid bit of every profile, which are
+also the acknowledge of the commits. The ramp writes the word again at every edge that changes the
+committed state or sets the cut bit. The crossing never waits for ``clk_dsp`` (Crossings), so the
+newest word reaches ``clk_dsp`` even when ``clk_ramp`` stops right after the edge that wrote it, while
+``clk_dsp`` is stopped or held by its stop request, and each sample chirp is paired with its own chirp
+start whether or not ``clk_ramp`` runs during its samples.
 
-Sequence numbers run 1 to 15 and wrap to 1, and 0 means no chirp since ``rst_n``. The ramp skips the
-number that the chirp-start crossing holds, which is the one that ``clk_dsp`` saw last or is about to
-see, so after a stop of ``clk_dsp`` over any number of chirp starts the newest event still differs
-from the one delivered before it. An event is new to the framer only when its sequence number is not 0
+Sequence numbers run 1 to 15 and wrap to 1, and 0 means no chirp since ``rst_n``. A new chirp start
+takes the first number after the last one that none of the crossing's eight slots holds. The word that
+``clk_dsp`` holds is still in its slot whenever a word that ``clk_dsp`` may copy next is written
+(Crossings), so after a stop of ``clk_dsp`` over any number of chirp starts the newest event still
+differs from the one delivered before it. An event is new to the framer only when its sequence number is not 0
 and differs from the last one seen, and an event with the last number seen and its cut bit newly set
 marks that chirp start cut (Framer and frame buffers). The sequence counter and the framer's record are
 cleared by ``rst_n`` alone, so a soft reset of either domain never makes an old event look new or a
@@ -608,11 +608,10 @@ Crossings
      - bank commits
      - held word, toggling request and acknowledge
    * - clk_ramp to clk_dsp
-     - chirp-start events, with the copy kept through a ``clk_dsp`` soft reset
-     - held word, toggling request and acknowledge
-   * - clk_ramp to clk_dsp
-     - the ramp's committed state
-     - held word, toggling request and acknowledge
+     - chirp-start events with the ramp's committed state, the copy kept through a ``clk_dsp`` soft
+       reset
+     - newest word in two pairs of four slots; the newest pair, Gray slot numbers and the pair read
+       through two-stage synchronizers
 
 The source ends of the bank-commit and fetch-answer crossings run on the ungated ``clk_dsp``. Their
 words are loaded from registers on the gated clock, which hold still while the gate is closed, and the
@@ -622,26 +621,52 @@ gated clock for every handshake and need its own hold; the free clock costs 65 f
 
 Every held-word crossing carries a value, not an event. The source copies its current value into the
 held register when it starts a handshake, which it does only when the last one is closed and the value
-differs from the copy, or the other side has been reset since. The chirp-start crossing also starts one
-at a chirp-start edge that finds the last one closed, with the event decided at that edge (Ramp). The
-request toggles once per transfer; the destination captures the held word when the synchronized request
-differs from its acknowledge, and the acknowledge then copies the request, so a handshake is closed
-when the synchronized acknowledge equals the request. The held register, the request and the
-acknowledge are cleared only by their own domain's power-on reset, so a soft reset of either side never
-moves them and never changes a word that the destination is capturing. A soft reset of the destination
-blocks its capture while it lasts and clears its copy; the destination's ready level (set by its first
-capture after a reset) returns through a synchronizer, and the source sends again while it is low. A
-four-phase handshake whose ends a soft reset clears was tried first: a unit bench showed it reading an
-old acknowledge and reloading the held word while a capture was pending. A repeated transfer of the
-same value does no harm.
+differs from the copy, or the other side has been reset since. The request toggles once per transfer;
+the destination captures the held word when the synchronized request differs from its acknowledge, and
+the acknowledge then copies the request, so a handshake is closed when the synchronized acknowledge
+equals the request. The held register, the request and the acknowledge are cleared only by their own
+domain's power-on reset, so a soft reset of either side never moves them and never changes a word that
+the destination is capturing. A soft reset of the destination blocks its capture while it lasts and
+clears its copy; the destination's ready level (set by its first capture after a reset) returns through
+a synchronizer, and the source sends again while it is low. A four-phase handshake whose ends a soft
+reset clears was tried first: a unit bench showed it reading an old acknowledge and reloading the held
+word while a capture was pending. A repeated transfer of the same value does no harm.
 
 The bank-commit crossing keeps its copy instead. Its copy, ready level and acknowledge are cleared by
-``rst_n`` alone, and it goes on capturing while ``clk_ramp`` is in soft reset, as long as
-``clk_ramp`` runs. The ramp's committed banks and valid bits are cleared by ``rst_n`` alone as well, so
-the ramp never falls back to a set older than the newest commit that has reached it, and no resend is
-needed after a ``clk_ramp`` reset. The chirp-start crossing keeps its copy in the same way through a
-``clk_dsp`` soft reset, together with the framer's record of the latest event, so an event is never
-delivered twice as new and never lost to that reset.
+``rst_n`` alone, and it goes on capturing while ``clk_ramp`` is in soft reset, as long as ``clk_ramp``
+runs. The ramp's committed banks and valid bits are cleared by ``rst_n`` alone as well, so the ramp
+never falls back to a set older than the newest commit that has reached it, and no resend is needed
+after a ``clk_ramp`` reset.
+
+A held word waits for the acknowledge before it takes a newer value, so a newer value stays in the
+source while the word before it is in flight, and leaves only at a later source edge. The chirp-start
+crossing must not wait, because the chirp after a chirp start may be measured while ``clk_ramp`` is
+stopped. Its source writes each word at the ``clk_ramp`` edge that makes it, into one of eight slots in
+two pairs of four. ``clk_dsp`` names the pair that it reads, and the source writes the other pair, in
+the slot after that pair's newest, which it then marks newest. Each pair's newest-slot number steps in
+Gray code, and the numbers and the newest pair cross through synchronizers on the ungated
+``clk_dsp``. When one of them has moved, the reader names the newest pair, waits two edges so that the
+slot number it uses was sampled after the name left, and copies that pair's newest slot at the third
+edge.
+
+The source sees a new name within three ``clk_ramp`` edges: two synchronizer stages, and one more when
+the first stage resolves late. Up to then it may still write the named pair, and those three writes
+fill the pair's other three slots, never the one being read. Once it has seen the name it writes only
+the other pair. The slot that the reader copies was therefore written before its number was sampled,
+at least two ``clk_dsp`` cycles before the copy, and is not written again until the reader has named
+the other pair. A stop of either clock at any phase only lengthens a step, so none of this depends on
+how long a clock stops. A copy never goes back to an older word, because each read names the pair that
+was newest after the previous read sampled its slot number, and a word written at the last edge before
+``clk_ramp`` stops is copied within about ten ``clk_dsp`` edges once ``clk_dsp`` runs. The word that
+the copy holds stays in its slot until four more words have gone to its pair, and the last of those
+comes only after the reader has named the other pair and the source has seen it. Every word that the
+reader may copy next is written before that, so the copy's word is still in a slot when it is written,
+and the ramp's numbering rule (Ramp) rests on that.
+
+The reader and the copy run on the gated ``clk_dsp``. A moved number or a read in progress keeps the
+root gate open, as a held word's request does. The copy is cleared by ``rst_n`` alone, together with
+the framer's record of the latest event, so an event is never delivered twice as new and never lost to
+a ``clk_dsp`` soft reset.
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. Gray
 pointer bits are bounded to 80% of the ``clk_dsp`` period, 8 ns at 25 MSPS and 10 ns at 20 MSPS (and
@@ -657,10 +682,10 @@ them, and the pointer seen with the request or the answer is final.
 Chirp starts and samples
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A chirp's first sample and a chirp start reach the framer by different crossings, and both paths have
-the same steps on ``clk_dsp``. Call D1 and R1 the first ``clk_dsp`` edges that sample the new write
-pointer and the toggled request. Without wire delay, D1 comes 0 to 1 cycle after A0 and R1 0 to 1
-cycle after E0. A pointer or request bit may take up to its bound (Crossings) and a first stage may
+A chirp's first sample and a chirp start reach the framer by different crossings, and the chirp start
+takes more ``clk_dsp`` edges. Call D1 and R1 the first ``clk_dsp`` edges that sample the new write
+pointer and the moved slot number. Without wire delay, D1 comes 0 to 1 cycle after A0 and R1 0 to 1
+cycle after E0. A pointer or slot-number bit may take up to its bound (Crossings) and a first stage may
 resolve late, so either edge may come one cycle later, 0 to 2 cycles after its source edge.
 
 .. list-table:: Edges from the pins to the framer
@@ -673,32 +698,39 @@ resolve late, so either edge may come one cycle later, 0 to 2 cycles after its s
    * - source
      - A0, the ``clk_adc`` edge that takes the first sample, writes the word and steps the write
        pointer
-     - E0, the ``clk_ramp`` edge that samples ``ramp_chirp_start``, loads the event and toggles the
-       request
+     - E0, the ``clk_ramp`` edge that samples ``ramp_chirp_start``, writes the event into a slot and
+       steps the slot number
    * - D1, R1
      - the pointer's synchronizer samples the new pointer
-     - the request's synchronizer samples the new request
+     - the slot number's synchronizer samples the new number
    * - + 1
      - the synchronizer's output moves
      - the synchronizer's output moves
    * - + 2
      - the word is popped
-     - the copy is captured and ``event_update`` rises
+     - the reader names the newest pair
    * - + 3
      - the framer classifies the word (``start_chirp``)
+     - the slot number is sampled again
+   * - + 5
+     -
+     - the copy is taken and ``event_update`` rises
+   * - + 6
+     -
      - the framer takes the event
    * - latency
      - 3 to 5 cycles after A0, 4 to 6 when the pointer opens the root gate
-     - 3 to 5 cycles after E0, 4 to 6 when the request opens the root gate
+     - 6 to 8 cycles after E0, 7 to 9 when the slot number opens the root gate
 
 The framer pairs the chirp with a chirp start that it takes at the edge at which it classifies the
-word or earlier. With the root gate open, a chirp start sampled after A0 is therefore paired with that
-chirp when R1 is no later than D1, which the uncertainty allows for E0 up to 2 cycles after A0, the
-first sample's longest latency less the chirp start's shortest. With the gate closed, the first
-sample's pointer opens it. The word then takes up to 6 cycles, while a chirp start that follows within
-a cycle finds the gate open and takes 3, so the window grows to 3 cycles.
+word or earlier. A chirp start sampled after A0 reaches the framer at least 6 cycles later, and the
+word at most 5 cycles after A0 with the root gate open and 6 when its pointer opens the gate, so no
+chirp start sampled after A0 is paired with that chirp. A chirp start sampled shortly before A0 may
+still reach the framer after the word, and the chirp is then paired with the chirp start before it.
+With the gate open that can happen up to 8 - 3 = 5 cycles before A0, and when the chirp start's slot
+number opens the gate, which the word then finds open, up to 9 - 3 = 6 cycles.
 
-.. list-table:: Chirp starts after A0 that may be paired with the chirp
+.. list-table:: Chirp starts before A0 that may miss the chirp
    :header-rows: 1
 
    * - Grade
@@ -707,16 +739,15 @@ a cycle finds the gate open and takes 3, so the window grows to 3 cycles.
      - Gate closed
    * - 25 MSPS
      - 10 ns
-     - up to 20 ns
-     - up to 30 ns
+     - up to 50 ns
+     - up to 60 ns
    * - 20 MSPS
      - 12.5 ns
-     - up to 25 ns
-     - up to 37.5 ns
+     - up to 62.5 ns
+     - up to 75 ns
 
-The interface rounds the larger figure up to 40 ns. A chirp start sampled just before A0 may reach the
-framer after the word in the same way, but a loopback chirp's own chirp-start edge comes at least 1 us
-before its first sample, so the chirp start that the chirp must be paired with is never that close.
+The interface rounds the larger figure up to 80 ns. A loopback chirp's own chirp-start edge comes at
+least 1 us before its first sample, so only a chirp start of another chirp can fall in that window.
 
 Resets
 ------
@@ -745,7 +776,7 @@ units are grouped by where they stand, and a region whose reset pins spread over
    * - 4
      - estimator and its two sum memories
    * - 5
-     - the chirp-start, committed-state and bank-commit crossings' ``clk_dsp`` ends
+     - the bank-commit crossing's ``clk_dsp`` end
 
 The registers are equal, so every region leaves reset at the same edge. Each regional register, with
 its bypass multiplexer, stands at the centroid of the flops that it resets (Floorplan), so that a
@@ -786,7 +817,7 @@ only after ``rst_n``.
        reports that chirp as cut, and ``clk_dsp`` leaves it out of every round unless its binning has
        begun (Framer and frame buffers). The committed banks and valid bits are kept, and commits that
        arrive during the reset are taken, so the first strobe after it (at the first edge after the
-       reset ends) loads the newest committed set, and the committed-state crossing reports it. Event
+       reset ends) loads the newest committed set, and the chirp-start crossing reports it. Event
        sequence numbers go on from where they were.
    * - clk_ring
      - Only through ``rst_n``, which resets everything.

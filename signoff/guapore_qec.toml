@@ -79,8 +79,13 @@ load_ff = 10
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_fetch[*].u_xfer_request.acknowledge_q", "g_fetch[*].u_xfer_request.ready_q", "g_fetch[*].u_xfer_request.request_q", "g_fetch[*].u_xfer_response.acknowledge_q", "g_fetch[*].u_xfer_response.ready_q", "g_fetch[*].u_xfer_response.request_q", "u_xfer_adc_config.acknowledge_q", "u_xfer_adc_config.ready_q", "u_xfer_adc_config.request_q", "u_xfer_commit.acknowledge_q", "u_xfer_commit.ready_q", "u_xfer_commit.request_q", "u_xfer_dsp_config.acknowledge_q", "u_xfer_dsp_config.ready_q", "u_xfer_dsp_config.request_q", "u_xfer_event.acknowledge_q", "u_xfer_event.ready_q", "u_xfer_event.request_q", "u_xfer_state.acknowledge_q", "u_xfer_state.ready_q", "u_xfer_state.request_q", "u_xfer_ramp_config.acknowledge_q", "u_xfer_ramp_config.ready_q", "u_xfer_ramp_config.request_q"]
+from = ["g_fetch[*].u_xfer_request.acknowledge_q", "g_fetch[*].u_xfer_request.ready_q", "g_fetch[*].u_xfer_request.request_q", "g_fetch[*].u_xfer_response.acknowledge_q", "g_fetch[*].u_xfer_response.ready_q", "g_fetch[*].u_xfer_response.request_q", "u_xfer_adc_config.acknowledge_q", "u_xfer_adc_config.ready_q", "u_xfer_adc_config.request_q", "u_xfer_commit.acknowledge_q", "u_xfer_commit.ready_q", "u_xfer_commit.request_q", "u_xfer_dsp_config.acknowledge_q", "u_xfer_dsp_config.ready_q", "u_xfer_dsp_config.request_q", "u_xfer_ramp_config.acknowledge_q", "u_xfer_ramp_config.ready_q", "u_xfer_ramp_config.request_q"]
 reason = "request, acknowledge and ready levels of the held-value crossings; each enters a two-stage synchronizer in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_mailbox.latest_q", "u_event_mailbox.index_q", "u_event_mailbox.reading_q"]
+reason = "the newest-word crossing's control levels: the pair of the newest word and each pair's newest slot in Gray code from clk_ramp, the pair that clk_dsp reads back to clk_ramp; each bit enters a two-stage synchronizer in the other clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -94,8 +99,13 @@ reason = "soft-reset and stop-request levels from the ring registers, stop ackno
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_xfer_adc_config.held_q", "u_xfer_commit.held_q", "u_xfer_dsp_config.held_q", "u_xfer_event.held_q", "u_xfer_state.held_q", "u_xfer_ramp_config.held_q", "g_fetch[*].u_xfer_request.held_q", "g_fetch[*].u_xfer_response.held_q"]
+from = ["u_xfer_adc_config.held_q", "u_xfer_commit.held_q", "u_xfer_dsp_config.held_q", "u_xfer_ramp_config.held_q", "g_fetch[*].u_xfer_request.held_q", "g_fetch[*].u_xfer_response.held_q"]
 reason = "held words, loaded only when a handshake starts and captured only when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_mailbox.g_slot[*].held_q"]
+reason = "slots of the newest-word crossing, read through a select taken from the synchronized slot number of the pair that clk_dsp has named, which the source no longer writes by the time the copy is taken"
 
 [[crossing]]
 scheme = "qualified"
