@@ -607,7 +607,8 @@ Clock-stop requests
 
 A ``STOP_REQUEST`` bit asks its domain to come to rest so that its clock can be stopped without
 losing work. The acknowledge in ``STATUS`` is 1 while the domain is at rest and its ``STOP_REQUEST``
-bit is 1, and it reads 0 while that bit is 0. Each domain is at rest as follows:
+bit is 1. After the bit is cleared, the acknowledge falls within three edges of the domain's clock and
+two of ``clk_ring``, so it stays 1 while that clock is stopped. Each domain is at rest as follows:
 
 - clk_dsp: all work done and nothing waiting for ``clk_dsp``. A frame-buffer half that waits for more
   samples is not work for ``clk_dsp``, so the acknowledge also comes while a chirp's samples have
