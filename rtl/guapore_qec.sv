@@ -53,6 +53,7 @@ module guapore_qec (
   logic       rst_adc_n;
   logic       rst_adc_por_n;
   logic       rst_ramp_n;
+  logic       ramp_running;
   logic       rst_ramp_por_n;
   logic       rst_ring_n;
   logic       dsp_clock_enable;
@@ -78,6 +79,7 @@ module guapore_qec (
     .rst_adc_n        (rst_adc_n),
     .rst_adc_por_n    (rst_adc_por_n),
     .rst_ramp_n       (rst_ramp_n),
+    .ramp_running     (ramp_running),
     .rst_ramp_por_n   (rst_ramp_por_n),
     .rst_ring_n       (rst_ring_n)
   );
@@ -355,6 +357,7 @@ module guapore_qec (
     .discard_pending    (discard_pending),
     .event_value        (event_dsp),
     .event_update       (event_update),
+    .event_pending      (event_pending),
     .measure_enable     (dsp_config.measure_enable),
     .sums_hold          (sums_hold),
     .fb_write_enable    (fb_write_enable),
@@ -636,6 +639,7 @@ module guapore_qec (
   qec_ramp u_ramp (
     .clk                 (clk_ramp),
     .rst_n               (rst_ramp_n),
+    .domain_running      (ramp_running),
     .por_n               (rst_ramp_por_n),
     .ramp_profile_strobe (ramp_profile_strobe),
     .ramp_profile        (ramp_profile),

@@ -20,6 +20,7 @@ module qec_clock_reset #(
   output logic       rst_adc_n,
   output logic       rst_adc_por_n,
   output logic       rst_ramp_n,
+  output logic       ramp_running,
   output logic       rst_ramp_por_n,
   output logic       rst_ring_n
 );
@@ -42,6 +43,7 @@ module qec_clock_reset #(
     .soft_reset   (soft_reset_dsp),
     .scan_mode    (scan_mode),
     .domain_rst_n (rst_dsp_n),
+    .domain_running (),
     .por_rst_n    (rst_dsp_aon_n)
   );
 
@@ -64,6 +66,7 @@ module qec_clock_reset #(
     .soft_reset   (soft_reset_adc),
     .scan_mode    (scan_mode),
     .domain_rst_n (rst_adc_n),
+    .domain_running (),
     .por_rst_n    (rst_adc_por_n)
   );
 
@@ -74,6 +77,7 @@ module qec_clock_reset #(
     .soft_reset   (soft_reset_ramp),
     .scan_mode    (scan_mode),
     .domain_rst_n (rst_ramp_n),
+    .domain_running (ramp_running),
     .por_rst_n    (rst_ramp_por_n)
   );
 

@@ -16,6 +16,7 @@ module qec_framer
   output logic                                       discard_pending,
   input  chirp_event_t                               event_value,
   input  logic                                       event_update,
+  input  logic                                       event_pending,
   input  logic                                       measure_enable,
   input  logic                                       sums_hold,
   output logic                                       fb_write_enable,
@@ -197,7 +198,9 @@ module qec_framer
     end
   end
 
-  assign pop = words_waiting & ~discarding & accept_q;
+  // Hold the words while a chirp start crosses, since it takes more cycles than a sample, so that a
+  // chirp whose first sample comes out of the FIFO with it is still paired with it.
+  assign pop = words_waiting & ~discarding & accept_q & ~event_pending;
 
   // Select the slot with an AND-OR over the 20 words, in the cycle of the pop. Never read the word a
   // cycle ahead: between chirps the read slot is also the write slot, which clk_adc rewrites at every edge.
@@ -219,19 +222,22 @@ module qec_framer
   assign cut_short      = start_chirp & writing_q;
   assign last_sample    = continue_chirp & (write_index_q == 8'hFF);
 
-  // The crossing sends a value again after a reset of its source, so only a sequence number that is not
-  // 0 and differs from the last one seen marks a new chirp start. The same number with the cut bit newly
-  // set reports that a clk_ramp reset sent that chirp's codes to 512.
+  // The crossing may deliver the same word again, so only a sequence number that is not 0 and differs
+  // from the last one seen marks a new chirp start. A word that names the recorded chirp start as the
+  // last one cut reports that a clk_ramp reset sent that chirp's codes to 512, also when the word
+  // already carries a newer chirp start.
   assign event_new       = event_update & (event_value.sequence_number != 4'd0)
                          & (event_value.sequence_number != last_sequence_q);
-  assign event_cancel    = event_update & ~event_new & event_value.cut & ~last_cut_q;
+  assign event_cancel    = event_update & (last_sequence_q != 4'd0)
+                         & (event_value.cut_sequence == last_sequence_q) & ~last_cut_q;
   assign event_available = event_new | fresh_q;
 
   always_comb begin
     event_now = event_q;
     event_now.cut = event_q.cut | event_cancel;
     if (event_new)
-      event_now = {event_value.cut, event_value.applied, event_value.bank, event_value.profile};
+      event_now = {event_value.cut_sequence == event_value.sequence_number, event_value.applied,
+                   event_value.bank, event_value.profile};
   end
 
   // Keep the latest chirp start for the next first sample. The record outlives a clk_dsp soft reset, as
@@ -243,9 +249,11 @@ module qec_framer
       last_sequence_q <= '0;
       last_cut_q      <= 1'b0;
     end else begin
-      if (event_update) begin
+      if (event_new) begin
         last_sequence_q <= event_value.sequence_number;
-        last_cut_q      <= event_value.cut;
+        last_cut_q      <= (event_value.cut_sequence == event_value.sequence_number);
+      end else if (event_cancel) begin
+        last_cut_q      <= 1'b1;
       end
       event_q <= event_now;
       if (start_chirp)

@@ -21,14 +21,13 @@ module qec_mailbox #(
   logic            write_pair;
   logic [1:0]      write_index;
   logic [1:0][1:0] index_q;
-  logic            latest_q;
-  logic [4:0]      control_sync;
-  logic            latest_sync;
   logic [1:0][1:0] index_sync;
   logic            reading_q;
-  logic [4:0]      seen_q;
+  logic [1:0][1:0] seen_q;
+  logic [1:0]      moved;
   logic [1:0]      step_q;
   logic            change;
+  logic            read_pair;
   logic            capture;
   logic [2:0]      read_slot;
   logic            value_clock;
@@ -51,13 +50,10 @@ module qec_mailbox #(
 
   // step the newest slot of the pair in Gray code
   always_ff @(posedge src_clk or negedge src_por_n) begin
-    if (!src_por_n) begin
-      index_q  <= '0;
-      latest_q <= 1'b0;
-    end else if (src_write) begin
+    if (!src_por_n)
+      index_q <= '0;
+    else if (src_write)
       index_q[write_pair] <= write_index;
-      latest_q            <= write_pair;
-    end
   end
 
   // write the slots through a clock gate each
@@ -82,22 +78,24 @@ module qec_mailbox #(
     assign src_slots[slot] = held_q;
   end
 
-  // synchronize the newest pair and each pair's newest slot
-  qec_sync #(.WIDTH(5)) u_control_sync (
+  // synchronize each pair's newest slot
+  qec_sync #(.WIDTH(4)) u_index_sync (
     .clk   (dst_clk_free),
     .rst_n (dst_por_n),
-    .d     ({latest_q, index_q}),
-    .q     (control_sync)
+    .d     (index_q),
+    .q     (index_sync)
   );
 
-  assign latest_sync = control_sync[4];
-  assign index_sync  = control_sync[3:0];
-
-  // Read when a control bit has moved since the last read began. The pair is named at step 0 and its
-  // newest slot is read at step 3, from a slot number sampled after the name left, so the source has
-  // either seen the name or is still in its three edges.
-  assign change  = (control_sync != seen_q);
-  assign capture = (step_q == 2'd3);
+  // Read when a slot number has moved since the last read began. The source moves the other pair's
+  // number only once it has seen the name, after any writes to the named pair, so a move there means
+  // that the newest word is in the other pair, and a move of the named pair alone means that it is in
+  // the named pair. The pair is named at step 0 and its newest slot is read at step 3, from a slot
+  // number sampled after the name left, so the source has either seen the name or is still in its
+  // three edges.
+  assign moved     = {index_sync[1] != seen_q[1], index_sync[0] != seen_q[0]};
+  assign change    = |moved;
+  assign read_pair = moved[~reading_q] ? ~reading_q : reading_q;
+  assign capture   = (step_q == 2'd3);
 
   always_ff @(posedge dst_clk or negedge dst_por_n) begin
     if (!dst_por_n) begin
@@ -108,8 +106,8 @@ module qec_mailbox #(
       step_q <= step_q + 2'd1;
     end else if (change) begin
       step_q    <= 2'd1;
-      reading_q <= latest_sync;
-      seen_q    <= control_sync;
+      reading_q <= read_pair;
+      seen_q    <= index_sync;
     end
   end
 

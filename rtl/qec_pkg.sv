@@ -91,7 +91,7 @@ package qec_pkg;
     logic [2:0]  profile;
     logic        bank;
     logic        applied;
-    logic        cut;
+    logic [3:0]  cut_sequence;
     commit_t     state;
   } chirp_event_t;
 

@@ -5,6 +5,7 @@ module qec_ramp
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         domain_running,
   input  logic                         por_n,
   input  logic                         ramp_profile_strobe,
   input  logic [2:0]                   ramp_profile,
@@ -59,7 +60,7 @@ module qec_ramp
   logic [3:0]                    sequence_candidate;
   logic                          sequence_found;
   logic [3:0]                    sequence_next;
-  logic                          cut_next;
+  logic [3:0]                    cut_sequence_next;
   logic [11:0]                   ramp_length;
   logic [11:0]                   run_count_q;
   logic                          running;
@@ -68,7 +69,7 @@ module qec_ramp
   logic [2:0]                    event_profile_q;
   logic                          event_bank_q;
   logic                          event_applied_q;
-  logic                          event_cut_q;
+  logic [3:0]                    cut_sequence_q;
   logic [15:0]                   chirps_started_q;
   logic [15:0]                   chirps_unapplied_q;
   logic [15:0]                   prefetches_late_q;
@@ -260,17 +261,19 @@ module qec_ramp
 
   // The chirp start is written into the crossing at its own edge, straight from the pin, so that a
   // clk_ramp stop right after that edge can't hold it back. The domain reset asserts and releases right
-  // after an edge, so as data it tells whether this edge is out of reset, as the pin registers see it.
-  assign chirp_start_now = ramp_chirp_start && rst_n;
+  // after an edge, so its level before the bypass tells whether this edge is out of reset, as the pin
+  // registers see it.
+  assign chirp_start_now = ramp_chirp_start && domain_running;
 
-  // Number the chirp start past every number that the crossing's slots hold. The word that clk_dsp
-  // holds is always among them, so the newest event differs from it however many chirp starts a stop
-  // skipped.
+  // Number the chirp start past every number that the crossing's slots hold, and past the last cut
+  // one. The word that clk_dsp holds is always among them, so the newest event differs from it however
+  // many chirp starts a stop skipped, and a new chirp start never looks cut.
   always_comb begin
     sequence_used = '0;
     for (int slot = 0; slot < 8; slot++) begin
       sequence_used[event_slots[slot].sequence_number] = 1'b1;
     end
+    sequence_used[cut_sequence_q] = 1'b1;
     sequence_next = sequence_q;
     sequence_candidate = sequence_q;
     sequence_found = 1'b0;
@@ -284,8 +287,10 @@ module qec_ramp
   end
 
   // The event outlives a clk_ramp soft reset, so the crossing never sends a cleared one. A reset after a
-  // trimmed chirp start sends that chirp's codes to 512, which the event then reports as cut.
-  assign cut_next = event_cut_q || (!rst_n && event_applied_q);
+  // trimmed chirp start sends that chirp's codes to 512, and every later word names that chirp start as
+  // the last one cut, so clk_dsp learns of the cut even when it only sees a word after the next chirp
+  // start.
+  assign cut_sequence_next = (!domain_running && event_applied_q) ? sequence_q : cut_sequence_q;
 
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
@@ -293,20 +298,24 @@ module qec_ramp
       event_profile_q <= '0;
       event_bank_q <= 1'b0;
       event_applied_q <= 1'b0;
-      event_cut_q <= 1'b0;
     end else if (chirp_start_now) begin
       sequence_q <= sequence_next;
       event_profile_q <= chirp_profile_next;
       event_bank_q <= chirp_bank_next;
       event_applied_q <= applied_next;
-      event_cut_q <= 1'b0;
-    end else begin
-      event_cut_q <= cut_next;
     end
   end
 
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n)
+      cut_sequence_q <= '0;
+    else
+      cut_sequence_q <= cut_sequence_next;
+  end
+
   // write the event and the committed state at each edge that changes them
-  assign event_write = chirp_start_now || (cut_next != event_cut_q) || (committed_next != committed_q);
+  assign event_write = chirp_start_now || (cut_sequence_next != cut_sequence_q) ||
+                       (committed_next != committed_q);
 
   always_comb begin
     if (chirp_start_now) begin
@@ -314,14 +323,13 @@ module qec_ramp
       event_word.profile = chirp_profile_next;
       event_word.bank = chirp_bank_next;
       event_word.applied = applied_next;
-      event_word.cut = 1'b0;
     end else begin
       event_word.sequence_number = sequence_q;
       event_word.profile = event_profile_q;
       event_word.bank = event_bank_q;
       event_word.applied = event_applied_q;
-      event_word.cut = cut_next;
     end
+    event_word.cut_sequence = cut_sequence_next;
     event_word.state = committed_next;
   end
 

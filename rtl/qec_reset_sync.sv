@@ -6,6 +6,7 @@ module qec_reset_sync (
   input  logic soft_reset,
   input  logic scan_mode,
   output logic domain_rst_n,
+  output logic domain_running,
   output logic por_rst_n
 );
 
@@ -38,8 +39,10 @@ module qec_reset_sync (
     .q     (domain_q)
   );
 
-  // bypass in scan mode
-  assign por_rst_n    = scan_mode ? rst_n : por_q;
-  assign domain_rst_n = scan_mode ? rst_n : domain_q;
+  // Bypass in scan mode. Logic that reads the reset as data takes it ahead of the bypass, so that
+  // synthesis keeps the bypass multiplexer whole at the root of the reset tree.
+  assign por_rst_n      = scan_mode ? rst_n : por_q;
+  assign domain_rst_n   = scan_mode ? rst_n : domain_q;
+  assign domain_running = domain_q;
 
 endmodule
