@@ -136,10 +136,12 @@ The AFE asserts ``adc_valid`` only during loopback chirps, for exactly 256 sampl
 it low for at least 2 us between chirps. ``clk_adc`` may stop in the gap, at any phase. The first
 sample of a loopback chirp comes at least 1 us after its chirp-start edge. Each sample chirp is paired
 with the latest chirp start that came before it, whether or not ``clk_ramp`` runs during its samples.
-A chirp start sampled after the ``clk_adc`` edge that takes a chirp's first sample is never paired
-with that chirp. One sampled less than 80 ns before that edge may reach the block's measurement after
-the first sample, and the chirp is then paired with the chirp start before it, so keep chirp starts of
-other chirps out of that window (the plan, `Chirp starts and samples`). A sample chirp whose latest chirp start has already been paired, or that has none, is
+A chirp start sampled less than 40 ns after the ``clk_adc`` edge that takes a chirp's first sample may
+be paired with that chirp, and one sampled less than 30 ns before that edge may be passed over for the
+chirp start before it, so keep chirp starts out of that window (the plan, `Chirp starts and samples`).
+While that first sample waits in the FIFO during a ``clk_dsp`` stop, and for up to 35 ``clk_dsp``
+cycles after the restart, a chirp start sampled after it may also be paired with the chirp. A sample
+chirp whose latest chirp start has already been paired, or that has none, is
 dropped and counted. Radar chirps of the same profiles therefore pass through the ramp, which trims
 them, without entering the measurement.
 
@@ -628,5 +630,5 @@ For clk_adc and clk_ramp the acknowledge only reports rest: samples and strobes 
 
 Any clock may also stop without a request, at any phase. No crossing then delivers a partial or stale
 word, and no sample is lost while ``clk_dsp`` stops for up to 500 ns, at either rate. The FIFO holds
-20 words, and the longest stop that loses nothing is 830 ns at 20 MSPS and 660 ns at 25 MSPS (the
-plan, `FIFO depth`).
+20 words, and the longest stop that loses nothing is 830 ns at 20 MSPS and 660 ns at 25 MSPS, or
+755 and 600 ns when a chirp start crosses as ``clk_dsp`` restarts (the plan, `FIFO depth`).

@@ -297,6 +297,10 @@ bound (Crossings) to arrive, which moves both synchronizers by up to one edge. T
      - 850 / 830 ns
      - 680 / 660 ns
 
+A chirp-start word that crosses when ``clk_dsp`` restarts holds the pops for up to 6 more cycles
+(Chirp starts and samples), which takes 75 ns at 20 MSPS and 60 ns at 25 MSPS off the longest safe
+stop in that case, so 755 and 600 ns still lose nothing.
+
 With 16 words the 25 MSPS grade meets the 500 ns stop with nothing to spare, and any jitter of the
 restarted clock would lose samples. A FIFO of 32 words was laid out first: its 3,104 storage flops
 and their 32-to-1 read multiplexers overflowed the south strip into the channels, and global routing
@@ -328,8 +332,8 @@ first-sample flag.
 The framer keeps a record of the latest event: its sequence number, profile, bank, applied and cut
 bits, and whether it has been paired. Only ``rst_n`` clears the record, so a ``clk_dsp`` soft reset
 never lets a paired event be paired again, and an event that arrived before the reset and was not yet
-paired is paired with the next sample chirp after it. An event that carries the recorded sequence
-number with its cut bit newly set (Ramp) marks that chirp start cut. A record not yet paired passes
+paired is paired with the next sample chirp after it. A word that names the recorded chirp start as
+the last one cut (Ramp) marks it cut, also when the word already carries a newer chirp start. A record not yet paired passes
 the mark to the sample chirp that it is paired with, and the framer follows a paired chirp's half
 until its binning begins, so the mark also reaches a chirp that is being written or is full. A cut
 chirp is binned and counted as binned, and the estimator skips it as it skips the chirp abandoned by
@@ -540,42 +544,49 @@ chirp without one reports the profile and bank of the last strobe, applied 0). T
 prefetch starts at E1 while that chirp runs.
 
 The bank-commit crossing's copy changes at a ``clk_ramp`` edge, and the ramp's committed state takes a
-profile's bank and valid bit from it at the next edge, unless that profile's window holds them. The
-window of profile p runs from the edge that samples p's strobe (S) to the edge that ends it (W): the
-chirp-start edge, or an earlier edge that samples a strobe of another profile. A commit for p that
-reaches the copy at an edge from S to W + 1 is held and taken at edge W + 2, so the chirp runs and
-reports the set latched at its strobe; one that reaches it before S is used by that chirp. Edge W + 2
-after a chirp-start edge W takes the held commit also when a strobe of p sampled at W or at W + 1 has
-already opened p's next window, because that strobe has latched the set before the commit. The chirp
-that it announces still runs the set before the commit, and the chirp announced after it is the first
-to run the new set. A commit for p is therefore taken at W + 2 of the window in which it arrived,
+profile's bank and valid bit from it at the next edge, unless that profile's window holds them. A
+strobe sampled at edge S latches the set at S + 1, from the committed state as it stands before that
+edge. The window of profile p runs from S to the edge that ends it (W): the chirp-start edge, or an
+earlier edge that samples a strobe of another profile. A commit for p that reaches the copy at an edge
+from S to W + 1 is held and taken at edge W + 2, so the chirp runs and reports the set latched at its
+strobe; one that reaches it before S is taken by S and used by that chirp. When W is a chirp-start
+edge, W + 2 takes the held commit also when a strobe of p sampled at W or at W + 1 has already opened
+p's next window, because that strobe has latched the set before the commit. The chirp that it
+announces still runs the set before the commit, and the chirp announced after it is the first to run
+the new set. A commit that reaches the copy at W + 1 belongs to the window that W ends. When W is a
+strobe of another profile and p is strobed again at W + 1, the commit stays held through that new
+window. A commit for p is therefore taken by W + 2 of the first chirp-start edge after it arrives,
 whatever the strobes, and reaches the trim codes within two chirps of p. A commit for another profile
-is taken at once, also during p's window and at p's strobe edge.
+is taken at once, also during p's window and at p's strobe edge. A ``clk_ramp`` soft reset ends every
+window, so a held commit is taken during the reset like one that arrives then.
 
-Each chirp-start edge E0 writes an event {sequence, profile, bank, applied, cut} into the chirp-start
-crossing at E0 itself, together with the ramp's committed bank and valid bit of every profile, which are
-also the acknowledge of the commits. The ramp writes the word again at every edge that changes the
-committed state or sets the cut bit. The crossing never waits for ``clk_dsp`` (Crossings), so the
-newest word reaches ``clk_dsp`` even when ``clk_ramp`` stops right after the edge that wrote it, while
-``clk_dsp`` is stopped or held by its stop request, and each sample chirp is paired with its own chirp
-start whether or not ``clk_ramp`` runs during its samples.
+Each chirp-start edge E0 writes an event {sequence, profile, bank, applied} into the chirp-start
+crossing at E0 itself, together with the number of the last chirp start cut and the ramp's committed
+bank and valid bit of every profile, which are also the acknowledge of the commits. The ramp writes the
+word again at every edge that changes the committed state or the last chirp start cut. The crossing
+never waits for ``clk_dsp`` (Crossings), so the newest word reaches ``clk_dsp`` even when ``clk_ramp``
+stops right after the edge that wrote it, while ``clk_dsp`` is stopped or held by its stop request, and
+each sample chirp is paired with its own chirp start whether or not ``clk_ramp`` runs during its
+samples.
 
 Sequence numbers run 1 to 15 and wrap to 1, and 0 means no chirp since ``rst_n``. A new chirp start
-takes the first number after the last one that none of the crossing's eight slots holds. The word that
-``clk_dsp`` holds is still in its slot whenever a word that ``clk_dsp`` may copy next is written
-(Crossings), so after a stop of ``clk_dsp`` over any number of chirp starts the newest event still
-differs from the one delivered before it. An event is new to the framer only when its sequence number is not 0
-and differs from the last one seen, and an event with the last number seen and its cut bit newly set
-marks that chirp start cut (Framer and frame buffers). The sequence counter and the framer's record are
-cleared by ``rst_n`` alone, so a soft reset of either domain never makes an old event look new or a
-new one look old.
+takes the first number after the last one that none of the crossing's eight slots holds and that is not
+the number of the last chirp start cut. The word that ``clk_dsp`` holds is still in its slot whenever a
+word that ``clk_dsp`` may copy next is written (Crossings), so after a stop of ``clk_dsp`` over any
+number of chirp starts the newest event still differs from the one delivered before it. An event is new
+to the framer only when its sequence number is not 0 and differs from the last one seen, and a word that
+names the framer's recorded chirp start as the last one cut marks it cut (Framer and frame buffers). The
+sequence counter and the framer's record are cleared by ``rst_n`` alone, so a soft reset of either
+domain never makes an old event look new or a new one look old.
 
-The event's sequence number, profile, bank and applied bit are cleared by ``rst_n`` alone too, since
-they describe what was sent. A ``clk_ramp`` soft reset sends the codes to 512, so when the latest chirp
-start before it ran applied, the reset sets the event's cut bit and the crossing delivers the same
-event again with that bit. A chirp that started unapplied drove 512 anyway, is not cut, and is binned
-into its profile's unapplied round as announced. A chirp measured while ``clk_ramp`` is stopped is
-measured under the codes that ``trim*`` hold and is paired and binned like any other.
+The event's sequence number, profile, bank and applied bit, and the number of the last chirp start cut,
+are cleared by ``rst_n`` alone too, since they describe what was sent. A ``clk_ramp`` soft reset sends
+the codes to 512, so when the latest chirp start before it ran applied, the reset makes it the last
+chirp start cut, and every word from then on names it. The cut therefore reaches ``clk_dsp`` even when
+``clk_dsp`` only sees a word written after the next chirp start. A chirp that started unapplied drove
+512 anyway, is not cut, and is binned into its profile's unapplied round as announced. A chirp measured
+while ``clk_ramp`` is stopped is measured under the codes that ``trim*`` hold and is paired and binned
+like any other.
 
 Crossings
 ---------
@@ -610,8 +621,8 @@ Crossings
    * - clk_ramp to clk_dsp
      - chirp-start events with the ramp's committed state, the copy kept through a ``clk_dsp`` soft
        reset
-     - newest word in two pairs of four slots; the newest pair, Gray slot numbers and the pair read
-       through two-stage synchronizers
+     - newest word in two pairs of four slots; Gray slot numbers and the pair read through two-stage
+       synchronizers
 
 The source ends of the bank-commit and fetch-answer crossings run on the ungated ``clk_dsp``. Their
 words are loaded from registers on the gated clock, which hold still while the gate is closed, and the
@@ -643,11 +654,13 @@ source while the word before it is in flight, and leaves only at a later source 
 crossing must not wait, because the chirp after a chirp start may be measured while ``clk_ramp`` is
 stopped. Its source writes each word at the ``clk_ramp`` edge that makes it, into one of eight slots in
 two pairs of four. ``clk_dsp`` names the pair that it reads, and the source writes the other pair, in
-the slot after that pair's newest, which it then marks newest. Each pair's newest-slot number steps in
-Gray code, and the numbers and the newest pair cross through synchronizers on the ungated
-``clk_dsp``. When one of them has moved, the reader names the newest pair, waits two edges so that the
-slot number it uses was sampled after the name left, and copies that pair's newest slot at the third
-edge.
+the slot after that pair's newest. Each pair's newest-slot number steps in Gray code and crosses
+through a synchronizer on the ungated ``clk_dsp``. When a number has moved since the last read began,
+the reader names the other pair if that pair's number has moved, and its own pair otherwise. The source
+moves the other pair's number only once it has seen the current name, after any writes to the named
+pair, so the newest word is in the pair that the reader names. The reader then waits two edges, so
+that the slot number it uses was sampled after the name left, and copies that pair's newest slot at the
+third edge.
 
 The source sees a new name within three ``clk_ramp`` edges: two synchronizer stages, and one more when
 the first stage resolves late. Up to then it may still write the named pair, and those three writes
@@ -664,9 +677,12 @@ reader may copy next is written before that, so the copy's word is still in a sl
 and the ramp's numbering rule (Ramp) rests on that.
 
 The reader and the copy run on the gated ``clk_dsp``. A moved number or a read in progress keeps the
-root gate open, as a held word's request does. The copy is cleared by ``rst_n`` alone, together with
-the framer's record of the latest event, so an event is never delivered twice as new and never lost to
-a ``clk_dsp`` soft reset.
+root gate open, as a held word's request does, and holds the framer's FIFO pops (Chirp starts and
+samples). The slots, the slot numbers, the name and the reader's state are cleared by ``rst_n`` alone
+on both sides, and neither soft reset moves them, so the reader goes on through a ``clk_dsp`` soft
+reset. The copy is cleared by ``rst_n`` alone as well, together with the framer's record of the latest
+event, which goes on taking words during that reset, so an event is never delivered twice as new and
+never lost to it.
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. Gray
 pointer bits are bounded to 80% of the ``clk_dsp`` period, 8 ns at 25 MSPS and 10 ns at 20 MSPS (and
@@ -682,11 +698,11 @@ them, and the pointer seen with the request or the answer is final.
 Chirp starts and samples
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A chirp's first sample and a chirp start reach the framer by different crossings, and the chirp start
-takes more ``clk_dsp`` edges. Call D1 and R1 the first ``clk_dsp`` edges that sample the new write
-pointer and the moved slot number. Without wire delay, D1 comes 0 to 1 cycle after A0 and R1 0 to 1
-cycle after E0. A pointer or slot-number bit may take up to its bound (Crossings) and a first stage may
-resolve late, so either edge may come one cycle later, 0 to 2 cycles after its source edge.
+A chirp's first sample and a chirp start reach the framer by different crossings. Call D1 and R1 the
+first ``clk_dsp`` edges that sample the new write pointer and the moved slot number. Without wire
+delay, D1 comes 0 to 1 cycle after A0 and R1 0 to 1 cycle after E0. A pointer or slot-number bit may
+take up to its bound (Crossings) and a first stage may resolve late, so either edge may come one cycle
+later, 0 to 2 cycles after its source edge.
 
 .. list-table:: Edges from the pins to the framer
    :header-rows: 1
@@ -705,16 +721,16 @@ resolve late, so either edge may come one cycle later, 0 to 2 cycles after its s
      - the slot number's synchronizer samples the new number
    * - + 1
      - the synchronizer's output moves
-     - the synchronizer's output moves
+     - the synchronizer's output moves, and the framer pops no word from the next edge on
    * - + 2
      - the word is popped
-     - the reader names the newest pair
+     - the reader names the pair
    * - + 3
      - the framer classifies the word (``start_chirp``)
      - the slot number is sampled again
    * - + 5
      -
-     - the copy is taken and ``event_update`` rises
+     - the copy is taken and ``event_update`` rises; pops may go on from the next edge
    * - + 6
      -
      - the framer takes the event
@@ -722,32 +738,37 @@ resolve late, so either edge may come one cycle later, 0 to 2 cycles after its s
      - 3 to 5 cycles after A0, 4 to 6 when the pointer opens the root gate
      - 6 to 8 cycles after E0, 7 to 9 when the slot number opens the root gate
 
-The framer pairs the chirp with a chirp start that it takes at the edge at which it classifies the
-word or earlier. A chirp start sampled after A0 reaches the framer at least 6 cycles later, and the
-word at most 5 cycles after A0 with the root gate open and 6 when its pointer opens the gate, so no
-chirp start sampled after A0 is paired with that chirp. A chirp start sampled shortly before A0 may
-still reach the framer after the word, and the chirp is then paired with the chirp start before it.
-With the gate open that can happen up to 8 - 3 = 5 cycles before A0, and when the chirp start's slot
-number opens the gate, which the word then finds open, up to 9 - 3 = 6 cycles.
+The chirp start takes three cycles more than the sample, so the framer pops no word from the edge after
+the moved slot number is seen until the copy has been taken. A first sample that reaches the head of
+the FIFO in that time waits for the chirp start, and a chirp start whose slot number is sampled at or
+before the edge that samples the first sample's pointer (R1 no later than D1) is therefore paired with
+that chirp. One sampled later is not, because the word is popped before the hold begins. With the root
+gate open the pairing thus turns on E0 against A0 within the 0 to 2 cycles by which D1 and R1 may
+follow them. When the first sample's pointer opens the gate, the pop comes an edge later and a chirp
+start that follows within a cycle finds the gate open, so the window after A0 grows to 3 cycles.
 
-.. list-table:: Chirp starts before A0 that may miss the chirp
+.. list-table:: Chirp starts near A0 whose pairing is not fixed
    :header-rows: 1
 
    * - Grade
      - ``clk_dsp``
-     - Gate open
-     - Gate closed
+     - Before A0
+     - After A0, gate open / closed
    * - 25 MSPS
      - 10 ns
-     - up to 50 ns
-     - up to 60 ns
+     - up to 20 ns
+     - up to 20 / 30 ns
    * - 20 MSPS
      - 12.5 ns
-     - up to 62.5 ns
-     - up to 75 ns
+     - up to 25 ns
+     - up to 25 / 37.5 ns
 
-The interface rounds the larger figure up to 80 ns. A loopback chirp's own chirp-start edge comes at
-least 1 us before its first sample, so only a chirp start of another chirp can fall in that window.
+The interface rounds these figures up to 30 ns before and 40 ns after. A loopback chirp's own
+chirp-start edge comes at least 1 us before its first sample, so only a chirp start of another chirp
+can fall in that window. The window assumes that the first sample reaches the head of the FIFO as it
+is written. After a ``clk_dsp`` stop, samples wait in the FIFO, and a chirp start that crosses before
+the first sample is popped is paired with that chirp even when it was sampled after A0. The FIFO then
+empties at three words in every four cycles, so this lasts at most about 35 cycles after the restart.
 
 Resets
 ------
