@@ -560,3 +560,75 @@ early leaves about 8 ns at 10 ns, and a split region's balanced tree leaves abou
 Capture registers at the macro pins move the long wire into a full-cycle path and change no
 latency. An unreset select gives at most one unknown pulse on a macro clock at power-up, which the
 model counts as neither an edge nor an access, and the gates pass asynchronous clears.
+
+Chirp-start crossing review
+---------------------------
+
+Release 1.4's chirp-start events and the ramp's committed state cross to ``clk_dsp`` through a
+newest-word crossing that never waits for ``clk_dsp`` (plan, `Crossings`), and the commit window takes
+a held commit at W + 2 also after a strobe of the same profile at W + 1 (plan, `Ramp`). The changed
+plan was read by a reader given only the requirements, the plan and the interface, who worked cases
+edge by edge with stops of either clock at every step, writes at consecutive ``clk_ramp`` edges and
+first stages resolving either way. Nothing was simulated for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - ``clk_dsp`` stops before a loopback chirp's chirp start and restarts after its first sample.
+       Both crossings' synchronizers then start at the same edge, the word is classified at the third
+       edge and the chirp start reaches the framer at the sixth, so the chirp is paired with the
+       chirp start before it, or dropped.
+     - The framer pops no FIFO word while the chirp-start crossing shows a moved slot number or a read
+       in progress. A chirp start whose number is sampled no later than the first sample's pointer is
+       then paired with the chirp; the window is 30 ns before and 40 ns after the first sample, and
+       longer while the first sample waits in the FIFO after a stop.
+     - bench test ``stopfirst``, seen failing before the fix
+   * - C2
+     - minor
+     - The newest pair and that pair's slot number crossed on separate synchronizers and could be
+       seen an edge apart, so the reader named its old pair, copied the same word and needed a second
+       read (10 to 11 cycles, against the plan's 8).
+     - The reader starts a read only when the newest pair differs from the named pair or the named
+       pair's slot number has moved since its last copy, and not on the other pair's number, so the
+       newest pair and its slot number are always seen together. Naming from the slot numbers alone
+       was tried first: the top-level bench test ``dspstop`` showed it missing 16 writes to one pair
+       during a ``clk_dsp`` stop, which bring a Gray number back to its value.
+     - crossing unit bench (latency bound, stops at every step); bench test ``dspstop``
+   * - C3
+     - minor
+     - A ``clk_ramp`` soft reset cuts a trimmed chirp while ``clk_dsp`` is stopped, and a chirp start
+       follows before ``clk_dsp`` runs. The crossing delivers only the newest word, so the cut never
+       reaches the framer and the cut chirp is averaged into its round.
+     - Every word names the last chirp start cut, and the framer marks its recorded chirp start cut
+       when a word names it. The ramp never gives that number to a new chirp start.
+     - bench test ``cutnext``, seen failing before the fix
+   * - C4
+     - text
+     - The resets of the crossing's own state (slots, slot numbers, name, reader) were not given, and
+       a reading in which they follow a soft reset loses or repeats events.
+     - The plan states that ``rst_n`` alone clears them on both sides and that the reader and the
+       framer's record go on through a ``clk_dsp`` soft reset.
+     - bench tests ``dspreset`` and ``rampreset``
+   * - C5
+     - text
+     - The commit window's edges were open to two readings: the edge at which a strobe latches, the
+       window to which a commit at W + 1 belongs, a window ended by another profile's strobe, and a
+       commit held across a ``clk_ramp`` soft reset.
+     - The plan states each.
+     - ramp unit bench; bench tests ``commitchain`` and ``strobelate``
+
+The reader found the rest of the change sound: a slot being read is never written, since the source
+writes the named pair at most at the three edges before it sees the name; a copy never goes back to an
+older word; the copied slot was written at least two ``clk_dsp`` cycles before the copy, well over the
+crossing's bound; the copy's word is still in a slot when any word that may be copied next is written,
+so the numbering keeps the newest event distinct from the one that ``clk_dsp`` holds; the slot numbers
+never have two bits in flight; every commit reaches the trim codes within two chirps of its profile,
+and no round of 8 can complete on a bank that the fit may be writing.

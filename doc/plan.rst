@@ -82,7 +82,7 @@ restart. None is divided or generated inside the block. ``clk_dsp`` passes one i
 (``sky130_fd_sc_hd__sdlclkp_4``) next to its port. A small always-on group on the ungated clock holds
 the reset synchronizer, the regional reset registers, the wake controller, the synchronizers that can
 wake the domain (FIFO write pointer and discard request, configuration, the chirp-start crossing's
-slot numbers and fetch requests) and the source ends of the two crossings that ``clk_dsp`` sends on
+newest pair and slot numbers, and fetch requests) and the source ends of the two crossings that ``clk_dsp`` sends on
 (bank commits and fetch answers). Every other ``clk_dsp`` register and all six ``clk_dsp`` SRAM clock
 pins are on the gated clock. In ``scan_mode`` the gate is held open.
 
@@ -621,8 +621,8 @@ Crossings
    * - clk_ramp to clk_dsp
      - chirp-start events with the ramp's committed state, the copy kept through a ``clk_dsp`` soft
        reset
-     - newest word in two pairs of four slots; Gray slot numbers and the pair read through two-stage
-       synchronizers
+     - newest word in two pairs of four slots; the newest pair, Gray slot numbers and the pair read
+       through two-stage synchronizers
 
 The source ends of the bank-commit and fetch-answer crossings run on the ungated ``clk_dsp``. Their
 words are loaded from registers on the gated clock, which hold still while the gate is closed, and the
@@ -654,13 +654,15 @@ source while the word before it is in flight, and leaves only at a later source 
 crossing must not wait, because the chirp after a chirp start may be measured while ``clk_ramp`` is
 stopped. Its source writes each word at the ``clk_ramp`` edge that makes it, into one of eight slots in
 two pairs of four. ``clk_dsp`` names the pair that it reads, and the source writes the other pair, in
-the slot after that pair's newest. Each pair's newest-slot number steps in Gray code and crosses
-through a synchronizer on the ungated ``clk_dsp``. When a number has moved since the last read began,
-the reader names the other pair if that pair's number has moved, and its own pair otherwise. The source
-moves the other pair's number only once it has seen the current name, after any writes to the named
-pair, so the newest word is in the pair that the reader names. The reader then waits two edges, so
-that the slot number it uses was sampled after the name left, and copies that pair's newest slot at the
-third edge.
+the slot after that pair's newest, which it then marks newest. Each pair's newest-slot number steps
+in Gray code, and the numbers and the newest pair cross through synchronizers on the ungated
+``clk_dsp``. The reader reads when the newest pair is not the pair that it names, or when the named
+pair's number has moved since its last copy. It names the newest pair, waits two edges so that the
+slot number it uses was sampled after the name left, and copies that pair's newest slot at the third
+edge. The other pair's number is not watched: four writes bring a Gray number back to its value, and
+those writes move the newest pair, which changes only once the source has seen a new name and so never
+returns to a value unseen. The named pair takes at most three writes after a copy, too few to bring its
+number back.
 
 The source sees a new name within three ``clk_ramp`` edges: two synchronizer stages, and one more when
 the first stage resolves late. Up to then it may still write the named pair, and those three writes
@@ -699,8 +701,9 @@ Chirp starts and samples
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A chirp's first sample and a chirp start reach the framer by different crossings. Call D1 and R1 the
-first ``clk_dsp`` edges that sample the new write pointer and the moved slot number. Without wire
-delay, D1 comes 0 to 1 cycle after A0 and R1 0 to 1 cycle after E0. A pointer or slot-number bit may
+first ``clk_dsp`` edges that sample the new write pointer and the chirp-start crossing's moved newest
+pair (or the named pair's slot number, for a word that goes to the pair being read). Without wire
+delay, D1 comes 0 to 1 cycle after A0 and R1 0 to 1 cycle after E0. A pointer or crossing bit may
 take up to its bound (Crossings) and a first stage may resolve late, so either edge may come one cycle
 later, 0 to 2 cycles after its source edge.
 
@@ -715,10 +718,10 @@ later, 0 to 2 cycles after its source edge.
      - A0, the ``clk_adc`` edge that takes the first sample, writes the word and steps the write
        pointer
      - E0, the ``clk_ramp`` edge that samples ``ramp_chirp_start``, writes the event into a slot and
-       steps the slot number
+       marks its pair newest
    * - D1, R1
      - the pointer's synchronizer samples the new pointer
-     - the slot number's synchronizer samples the new number
+     - the newest pair's synchronizer samples the new pair
    * - + 1
      - the synchronizer's output moves
      - the synchronizer's output moves, and the framer pops no word from the next edge on
@@ -736,11 +739,11 @@ later, 0 to 2 cycles after its source edge.
      - the framer takes the event
    * - latency
      - 3 to 5 cycles after A0, 4 to 6 when the pointer opens the root gate
-     - 6 to 8 cycles after E0, 7 to 9 when the slot number opens the root gate
+     - 6 to 8 cycles after E0, 7 to 9 when the crossing opens the root gate
 
 The chirp start takes three cycles more than the sample, so the framer pops no word from the edge after
-the moved slot number is seen until the copy has been taken. A first sample that reaches the head of
-the FIFO in that time waits for the chirp start, and a chirp start whose slot number is sampled at or
+the moved newest pair is seen until the copy has been taken. A first sample that reaches the head of
+the FIFO in that time waits for the chirp start, and a chirp start whose newest pair is sampled at or
 before the edge that samples the first sample's pointer (R1 no later than D1) is therefore paired with
 that chirp. One sampled later is not, because the word is popped before the hold begins. With the root
 gate open the pairing thus turns on E0 against A0 within the 0 to 2 cycles by which D1 and R1 may

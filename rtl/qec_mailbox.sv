@@ -21,13 +21,13 @@ module qec_mailbox #(
   logic            write_pair;
   logic [1:0]      write_index;
   logic [1:0][1:0] index_q;
+  logic            latest_q;
   logic [1:0][1:0] index_sync;
+  logic            latest_sync;
   logic            reading_q;
-  logic [1:0][1:0] seen_q;
-  logic [1:0]      moved;
+  logic [1:0]      seen_index_q;
   logic [1:0]      step_q;
   logic            change;
-  logic            read_pair;
   logic            capture;
   logic [2:0]      read_slot;
   logic            value_clock;
@@ -48,12 +48,15 @@ module qec_mailbox #(
   assign write_pair  = ~reading_sync;
   assign write_index = {index_q[write_pair][0], ~index_q[write_pair][1]};
 
-  // step the newest slot of the pair in Gray code
+  // step the newest slot of the pair in Gray code, and mark the pair newest
   always_ff @(posedge src_clk or negedge src_por_n) begin
-    if (!src_por_n)
-      index_q <= '0;
-    else if (src_write)
+    if (!src_por_n) begin
+      index_q  <= '0;
+      latest_q <= 1'b0;
+    end else if (src_write) begin
       index_q[write_pair] <= write_index;
+      latest_q            <= write_pair;
+    end
   end
 
   // write the slots through a clock gate each
@@ -78,7 +81,7 @@ module qec_mailbox #(
     assign src_slots[slot] = held_q;
   end
 
-  // synchronize each pair's newest slot
+  // synchronize the newest pair and each pair's newest slot
   qec_sync #(.WIDTH(4)) u_index_sync (
     .clk   (dst_clk_free),
     .rst_n (dst_por_n),
@@ -86,28 +89,35 @@ module qec_mailbox #(
     .q     (index_sync)
   );
 
-  // Read when a slot number has moved since the last read began. The source moves the other pair's
-  // number only once it has seen the name, after any writes to the named pair, so a move there means
-  // that the newest word is in the other pair, and a move of the named pair alone means that it is in
-  // the named pair. The pair is named at step 0 and its newest slot is read at step 3, from a slot
-  // number sampled after the name left, so the source has either seen the name or is still in its
-  // three edges.
-  assign moved     = {index_sync[1] != seen_q[1], index_sync[0] != seen_q[0]};
-  assign change    = |moved;
-  assign read_pair = moved[~reading_q] ? ~reading_q : reading_q;
-  assign capture   = (step_q == 2'd3);
+  qec_sync u_latest_sync (
+    .clk   (dst_clk_free),
+    .rst_n (dst_por_n),
+    .d     (latest_q),
+    .q     (latest_sync)
+  );
+
+  // Read when the newest pair is not the named one, or when the named pair's slot number has moved since
+  // the last copy. The newest pair changes only once the source has seen the name, so it never comes
+  // back to an old value unseen, and the named pair takes at most three writes after the copy, too few
+  // for its Gray number to come back. The other pair's number is left out, since four writes bring it
+  // back and the newest pair's move reports them. The pair is named at step 0 and its newest slot is
+  // read at step 3, from a slot number sampled after the name left, so the source has either seen the
+  // name or is still in its three edges.
+  assign change  = (latest_sync != reading_q) | (index_sync[reading_q] != seen_index_q);
+  assign capture = (step_q == 2'd3);
 
   always_ff @(posedge dst_clk or negedge dst_por_n) begin
     if (!dst_por_n) begin
-      step_q    <= '0;
-      reading_q <= 1'b0;
-      seen_q    <= '0;
+      step_q       <= '0;
+      reading_q    <= 1'b0;
+      seen_index_q <= '0;
     end else if (step_q != 2'd0) begin
       step_q <= step_q + 2'd1;
+      if (capture)
+        seen_index_q <= index_sync[reading_q];
     end else if (change) begin
       step_q    <= 2'd1;
-      reading_q <= read_pair;
-      seen_q    <= index_sync;
+      reading_q <= latest_sync;
     end
   end
 
