@@ -80,10 +80,10 @@
       "+test=phases+delays",
       "+test=converge+commit",
       "+test=stops",
-      "+test=ring+review+rampstop+dspreset+dspstop",
+      "+test=ring+review+rampstop+dspreset+dspstop+startbehind",
       "+test=resets",
       "+test=stoprestart",
-      "+test=handover+commitchain+stopack+rampreset",
+      "+test=handover+commitchain+stopack+rampreset+strobelate",
       "+test=workload+delays +rate=25",
       "+test=resets +rate=25",
       "+test=stops +rate=25",

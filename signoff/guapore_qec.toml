@@ -138,4 +138,4 @@ fails = "bench:run/test=stoprestart"
 # STATUS[18:16] taken from each crossing's busy state
 [[fault]]
 patch = "tests/faults/xfer_pending_from_busy.patch"
-fails = "bench:run/test=ring+review+rampstop+dspreset+dspstop"
+fails = "bench:run/test=ring+review+rampstop+dspreset+dspstop+startbehind"

@@ -20,9 +20,10 @@
     committed = int'(value);
   endtask
 
-  // Run loopback chirps of one profile back to back until chain_total have started. Each chirp-start
-  // edge but the last also samples the strobe that announces the next chirp.
-  task automatic strobe_chain(input int profile, input int model);
+  // Run loopback chirps of one profile back to back until chain_total have started. The strobe that
+  // announces the next chirp is sampled lag edges after each chirp-start edge but the last, on that edge
+  // itself with a lag of 0.
+  task automatic strobe_chain(input int profile, input int model, input int lag);
     int id;
     int next;
     int delay;
@@ -44,17 +45,32 @@
       more = chain_started + 1 < chain_total;
       if (more) begin
         next = chirp_new(profile, 1'b1, SOURCE_MODEL, model, EXPECT_ANY);
-        ramp_profile_strobe = 1'b1;
+        ramp_profile_strobe = lag == 0;
         ramp_profile = 3'(profile);
       end
       drive_chirp_start(id);
       ramp_profile_strobe = 1'b0;
       ramp_profile = 3'(random_step(engine_random));
-      if (more)
+      if (more && lag == 0)
         note_strobe(next);
       engine_last_loopback = id;
       chirp_afe_earliest[id] = chirp_start_time[id] + (delay + 6) * RAMP_PERIOD_NS;
       afe_queue.push_back(id);
+
+      // strobe the next chirp after its lag
+      if (more && lag > 0) begin
+        repeat (lag - 1) begin
+          @(posedge clk_ramp);
+          #(RAMP_DRIVE_NS);
+        end
+        ramp_profile_strobe = 1'b1;
+        ramp_profile = 3'(profile);
+        @(posedge clk_ramp);
+        #(RAMP_DRIVE_NS);
+        ramp_profile_strobe = 1'b0;
+        ramp_profile = 3'(random_step(engine_random));
+        note_strobe(next);
+      end
       chain_started++;
       if (!more)
         break;
@@ -100,7 +116,7 @@
     chain_total = CHAIN_LIMIT;
     chain_started = 0;
     fork
-      strobe_chain(profile, 0);
+      strobe_chain(profile, 0, 0);
     join_none
 
     // wait for the first round's fit
