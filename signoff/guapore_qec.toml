@@ -84,8 +84,8 @@ reason = "request, acknowledge and ready levels of the held-value crossings; eac
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_event_mailbox.index_q", "u_event_mailbox.reading_q"]
-reason = "the newest-word crossing's control levels: each pair's newest slot in Gray code from clk_ramp, and the pair that clk_dsp reads back to clk_ramp; each bit enters a two-stage synchronizer in the other clock"
+from = ["u_event_mailbox.latest_q", "u_event_mailbox.index_q", "u_event_mailbox.reading_q"]
+reason = "the newest-word crossing's control levels: the pair of the newest word and each pair's newest slot in Gray code from clk_ramp, and the pair that clk_dsp reads back to clk_ramp; each bit enters a two-stage synchronizer in the other clock"
 
 [[crossing]]
 scheme = "synchroniser"
