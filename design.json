@@ -81,8 +81,8 @@
       "+test=converge+commit",
       "+test=stops",
       "+test=ring+review+rampstop+dspreset+dspstop+startbehind",
-      "+test=resets",
-      "+test=stoprestart",
+      "+test=resets+cutnext",
+      "+test=stoprestart+stopfirst",
       "+test=handover+commitchain+stopack+rampreset+strobelate",
       "+test=workload+delays +rate=25",
       "+test=resets +rate=25",

@@ -121,19 +121,19 @@ reason = "the power-on and safety reset, asserted asynchronously and released th
 # clock-stop and reset defects, each planted in the RTL and caught by one run of the bench
 [[fault]]
 patch = "tests/faults/xfer_capture_unqualified.patch"
-fails = "bench:run/test=stoprestart"
+fails = "bench:run/test=stoprestart+stopfirst"
 
 [[fault]]
 patch = "tests/faults/fifo_read_pointer_binary.patch"
-fails = "bench:run/test=stoprestart"
+fails = "bench:run/test=stoprestart+stopfirst"
 
 [[fault]]
 patch = "tests/faults/ring_reset_sync_bypassed.patch"
-fails = "bench:run/test=resets"
+fails = "bench:run/test=resets+cutnext"
 
 [[fault]]
 patch = "tests/faults/ramp_commit_window_removed.patch"
-fails = "bench:run/test=stoprestart"
+fails = "bench:run/test=stoprestart+stopfirst"
 
 # STATUS[18:16] taken from each crossing's busy state
 [[fault]]
