@@ -224,6 +224,7 @@ module fifo_tb;
     .discard_pending    (discard_pending),
     .event_value        (event_value),
     .event_update       (event_update),
+    .event_pending      (event_request),
     .measure_enable     (measure_enable),
     .sums_hold          (sums_hold),
     .fb_write_enable    (fb_write_enable),
@@ -851,12 +852,12 @@ module fifo_tb;
     adc_valid = 1'b0;
   endtask
 
-  // Report a chirp start as cut: its own sequence number with the cut bit set, as the ramp sends after a
-  // clk_ramp reset. expect_cut says whether its chirp's binning must still show it.
+  // Report a chirp start as cut: its own word naming it as the last chirp start cut, as the ramp sends
+  // after a clk_ramp reset. expect_cut says whether its chirp's binning must still show it.
   task automatic announce_cut(chirp_record record, bit expect_cut);
     chirp_event_t word;
-    word     = record.event_word;
-    word.cut = 1'b1;
+    word              = record.event_word;
+    word.cut_sequence = word.sequence_number;
     if (expect_cut)
       record.expect_cut = 1'b1;
     wait (!event_request);
