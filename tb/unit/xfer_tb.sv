@@ -14,8 +14,6 @@ module xfer_tb;
   int unsigned stops = 0;
   int unsigned kept_captures = 0;
   int unsigned kept_captures_in_reset = 0;
-  int unsigned loads_free = 0;
-  int unsigned loads_busy = 0;
 
   // clocks that stop and restart at any phase
   logic src_clk = 1'b0;
@@ -103,29 +101,18 @@ module xfer_tb;
     .gated_clk   (dst_clk)
   );
 
-  // Source register, reset with its domain. A loaded word also becomes the source's value, as the ramp's
-  // chirp start does, so that a load made while the crossing is busy is sent once it is free. Loads come
-  // only out of reset, as the ramp gates them.
+  // source register, reset with its domain
   logic [WIDTH-1:0] src_value;
   logic [WIDTH-1:0] dst_value;
   logic             src_busy;
   logic             src_pending;
   logic             dst_update;
-  logic [WIDTH-1:0] src_held;
-  logic             load_pin = 1'b0;
-  logic [WIDTH-1:0] load_word = '0;
-  logic             src_load;
   int unsigned      change_percent = 20;
-  int unsigned      load_percent = 0;
   bit               frozen = 1'b0;
-
-  assign src_load = load_pin & src_rst_n;
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n)
       src_value <= '0;
-    else if (src_load)
-      src_value <= load_word;
     else if (!frozen && ($urandom_range(99) < change_percent))
       src_value <= WIDTH'($urandom);
   end
@@ -135,9 +122,6 @@ module xfer_tb;
     .src_rst_n    (src_rst_n),
     .src_por_n    (src_por_n),
     .src_value    (src_value),
-    .src_load     (src_load),
-    .src_load_value (load_word),
-    .src_held     (src_held),
     .src_busy     (src_busy),
     .src_pending  (src_pending),
     .dst_clk_free (free_clk),
@@ -153,16 +137,12 @@ module xfer_tb;
   // the same crossing with its copy kept through soft resets, on an ungated destination clock
   logic [WIDTH-1:0] kept_value;
   logic             kept_busy;
-  logic [WIDTH-1:0] kept_held;
 
   qec_xfer #(.WIDTH(WIDTH), .KEEP_COPY(1'b1)) kept (
     .src_clk      (src_clk),
     .src_rst_n    (src_rst_n),
     .src_por_n    (src_por_n),
     .src_value    (src_value),
-    .src_load     (src_load),
-    .src_load_value (load_word),
-    .src_held     (kept_held),
     .src_busy     (kept_busy),
     .src_pending  (),
     .dst_clk_free (free_clk),
@@ -277,87 +257,6 @@ module xfer_tb;
     value_before = dst_value;
     capture_before = dut.capture;
     reset_before = !dst_rst_n || !dst_por_n;
-  end
-
-  // The copy takes the word that src_held showed when the capture was due.
-  logic [WIDTH-1:0] held_at_capture = '0;
-
-  always @(posedge dst_clk) begin
-    if (dst_update && dst_value !== held_at_capture)
-      fail($sformatf("dst_value %h after a capture, src_held showed %h", dst_value, held_at_capture));
-    if (dut.capture)
-      held_at_capture = src_held;
-  end
-
-  // Drive a load between source edges, at random in an episode or on request, and note what the
-  // crossing holds before the edge that takes it.
-  bit               load_requested = 1'b0;
-  logic [WIDTH-1:0] load_requested_word;
-  bit               load_armed = 1'b0;
-  bit               load_free [2];
-  logic [WIDTH-1:0] load_held_before [2];
-  logic             load_request_before [2];
-  bit               load_por_seen = 1'b0;
-
-  always @(negedge src_clk) begin
-    load_pin = 1'b0;
-    if (load_requested) begin
-      load_pin       = 1'b1;
-      load_word      = load_requested_word;
-      load_requested = 1'b0;
-    end else if (!frozen && ($urandom_range(99) < load_percent)) begin
-      load_pin  = 1'b1;
-      load_word = WIDTH'($urandom);
-    end
-    if (load_pin)
-      presented[load_word] = 1'b1;
-    load_armed             = load_pin && src_rst_n && src_por_n && rst_n;
-    load_por_seen          = 1'b0;
-    load_free[0]           = dut.closed;
-    load_free[1]           = kept.closed;
-    load_held_before[0]    = src_held;
-    load_held_before[1]    = kept_held;
-    load_request_before[0] = dut.request_q;
-    load_request_before[1] = kept.request_q;
-  end
-
-  always @(negedge rst_n)
-    load_por_seen = 1'b1;
-
-  // A load with the crossing free is sent at its own edge: the request toggles and src_held shows the
-  // loaded word. With the crossing busy the held word stays as it was.
-  always @(posedge src_clk) begin
-    logic [WIDTH-1:0] held_now [2];
-    logic             request_now [2];
-    bit               armed;
-    armed = load_armed && src_rst_n;
-    #0.1;
-    held_now[0]    = src_held;
-    held_now[1]    = kept_held;
-    request_now[0] = dut.request_q;
-    request_now[1] = kept.request_q;
-    if (armed && !load_por_seen && rst_n) begin
-      for (int side = 0; side < 2; side++) begin
-        string name;
-        name = (side == 0) ? "gated copy" : "kept copy";
-        if (load_free[side]) begin
-          loads_free++;
-          if (request_now[side] === load_request_before[side])
-            fail($sformatf("%s: load of %h with the crossing free sent no request at its edge", name, load_word));
-          if (held_now[side] !== load_word)
-            fail($sformatf("%s: src_held %h after a load of %h with the crossing free", name, held_now[side],
-                           load_word));
-        end else begin
-          loads_busy++;
-          if (held_now[side] !== load_held_before[side])
-            fail($sformatf("%s: src_held went from %h to %h at a load with the crossing busy", name,
-                           load_held_before[side], held_now[side]));
-          if (request_now[side] !== load_request_before[side])
-            fail($sformatf("%s: request toggled at a load with the crossing busy", name));
-        end
-      end
-    end
-    load_armed = 1'b0;
   end
 
   // random activity for one episode
@@ -491,9 +390,6 @@ module xfer_tb;
       fail($sformatf("episode %0d: destination holds %h, source %h", index, dst_value, src_value));
     else if (kept_value !== src_value)
       fail($sformatf("episode %0d: kept copy holds %h, source %h", index, kept_value, src_value));
-    else if (src_held !== src_value || kept_held !== src_value)
-      fail($sformatf("episode %0d: src_held %h and %h after the crossing settled, source %h", index, src_held,
-                     kept_held, src_value));
     frozen = 1'b0;
   endtask
 
@@ -592,83 +488,6 @@ module xfer_tb;
     src_stop = 1'b0;
   endtask
 
-  // Load one word with the crossing free and one with it busy, the second with the destination stopped
-  // so that the first is still unanswered. Each must reach both copies, the second once the crossing is
-  // free again, with the source clock stopped after src_pending falls.
-  int unsigned load_trials = 0;
-
-  task automatic load_word_at_next_edge(logic [WIDTH-1:0] word);
-    @(posedge src_clk);
-    load_requested_word = word;
-    load_requested      = 1'b1;
-    @(posedge src_clk);
-    #0.2;
-  endtask
-
-  logic [WIDTH-1:0] delivered_word;
-
-  task automatic wait_delivered(logic [WIDTH-1:0] word, string what);
-    delivered_word = word;
-    fork
-      wait (dst_value === delivered_word && kept_value === delivered_word);
-      #(200.0 * (src_half + free_half));
-    join_any
-    disable fork;
-    if (dst_value !== word || kept_value !== word)
-      fail($sformatf("%s: copies hold %h and %h, loaded %h", what, dst_value, kept_value, word));
-  endtask
-
-  task automatic load_trial();
-    logic [WIDTH-1:0] first;
-    logic [WIDTH-1:0] second;
-    int               edges;
-    src_half    = pick_half();
-    free_half   = pick_half();
-    gate_always = $urandom_range(1);
-    settle_and_check(-1);
-    frozen = 1'b1;
-    load_trials++;
-
-    // free: the word leaves at its load edge
-    first = src_value ^ WIDTH'($urandom_range(65535, 1));
-    load_word_at_next_edge(first);
-    if (src_held !== first || kept_held !== first)
-      fail($sformatf("load of %h with the crossing free: src_held %h and %h", first, src_held, kept_held));
-    wait_delivered(first, "load with the crossing free");
-
-    // busy: a change that stays unanswered, then the load
-    free_stop = 1'b1;
-    #(4.0 * free_half);
-    change_percent = 100;
-    frozen = 1'b0;
-    @(posedge src_clk);
-    #0.1 frozen = 1'b1;
-    repeat (2)
-      @(posedge src_clk);
-    second = src_value ^ WIDTH'($urandom_range(65535, 1));
-    if (second === first)
-      second = ~first;
-    load_word_at_next_edge(second);
-    if (src_held === second)
-      fail($sformatf("load of %h with the crossing busy was taken at once", second));
-    if (!src_pending)
-      fail($sformatf("src_pending low after a load of %h with the crossing busy", second));
-    free_stop = 1'b0;
-    edges = 0;
-    while (src_pending && edges < 100) begin
-      @(posedge src_clk);
-      #0.1 edges++;
-    end
-    if (src_pending)
-      fail("src_pending still high 100 source cycles after a load with the crossing busy");
-    if (src_held !== second || kept_held !== second)
-      fail($sformatf("load of %h with the crossing busy: src_held %h and %h once sent", second, src_held,
-                     kept_held));
-    src_stop = 1'b1;
-    wait_delivered(second, "load with the crossing busy");
-    src_stop = 1'b0;
-  endtask
-
   initial begin
     int unsigned errors_before;
     void'($value$plusargs("episodes=%d", episodes));
@@ -684,7 +503,6 @@ module xfer_tb;
       src_half       = pick_half();
       free_half      = pick_half();
       change_percent = $urandom_range(3) == 0 ? 100 : $urandom_range(30);
-      load_percent   = $urandom_range(2) == 0 ? 0 : $urandom_range(30);
       gate_always    = $urandom_range(1);
       episode_end    = $realtime + 1000.0 * $urandom_range(20, 2);
       near_capture   = $urandom_range(1);
@@ -697,7 +515,6 @@ module xfer_tb;
         if (near_capture)
           reset_near_capture();
       join
-      load_percent = 0;
       settle_and_check(index);
       if (errors == errors_before)
         episodes_passed++;
@@ -725,19 +542,6 @@ module xfer_tb;
       pending_trial();
     $display("xfer_tb: src_pending raised in %0d of %0d trials, the newest value taken with the source stopped in each",
              pending_raised, pending_trials);
-    if (errors == errors_before)
-      episodes_passed++;
-    else
-      episodes_failed++;
-
-    // loads with the crossing free and busy
-    errors_before = errors;
-    for (int trial = 0; trial < 200; trial++)
-      load_trial();
-    $display("xfer_tb: %0d loads checked with the crossing free and %0d with it busy, %0d directed trials",
-             loads_free, loads_busy, load_trials);
-    if (loads_free == 0 || loads_busy == 0)
-      fail("loads were not checked both with the crossing free and with it busy");
     if (errors == errors_before)
       episodes_passed++;
     else
