@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit testbenches of the clock, reset, crossing, SRAM wrapper, ingress and framer RTL
+# Unit testbenches of the clock, reset, crossing, mailbox, SRAM wrapper, ingress and framer RTL
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -117,6 +117,83 @@ xfer_fault copy_gate_inverted "at an edge without a capture" \
   "s/\.enable      ((request_sync != acknowledge_q) | ~dst_por_n),/.enable      ((~request_sync != acknowledge_q) | ~dst_por_n),/"
 
 extra_args=""
+bench mailbox_tb "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" "$rtl/qec_mailbox.sv" \
+  "$models/sky130_fd_sc_hd__sdlclkp_4.v" "$root/tb/unit/mailbox_tb.sv"
+
+# The newest-word crossing bench must fail on broken copies of the crossing: the source writing the pair
+# being read, a binary slot index, a copy one step early (before a slot number sampled after the name
+# can arrive), change detection that never fires again after the first read, the source rewriting the
+# newest slot, dst_pending dropped at the name edge, a change during a read taken as seen, a pending
+# read out of reset, and the older pair named. The crossing itself still loses its last word when four
+# writes into the pair being read bring that pair's Gray index back to the value recorded at the name,
+# which the bench's last-word check reports. Where the unbroken crossing also shows the named error, the
+# broken copy must therefore fail more episodes than it does.
+mailbox_baseline=$build/mailbox_fault_baseline.log
+if [ -x "$build/mailbox_tb/mailbox_tb" ]; then
+  timeout 600 "$build/mailbox_tb/mailbox_tb" +seed=1 +episodes=1000 > "$mailbox_baseline" 2>&1
+else
+  echo "run.sh: no mailbox bench to compare the broken copies with" > "$mailbox_baseline"
+fi
+mailbox_baseline_failed=$(sed -n 's/^mailbox_tb: [0-9]* passed, \([0-9]*\) failed$/\1/p' "$mailbox_baseline")
+echo "run.sh: unbroken mailbox, seed 1, 1000 episodes: ${mailbox_baseline_failed:-no result} failed"
+
+mailbox_fault() {
+  local name=$1
+  local message=$2
+  local script=$3
+  local work=$build/mailbox_fault_$name
+  mkdir -p "$work"
+  sed "$script" "$rtl/qec_mailbox.sv" > "$work/qec_mailbox.sv"
+  if cmp -s "$rtl/qec_mailbox.sv" "$work/qec_mailbox.sv"; then
+    echo "run.sh: broken mailbox $name found nothing to change"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "run.sh: building mailbox_tb with broken mailbox $name"
+  if ! verilator --binary --timing --timescale 1ns/1ps -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+      --top-module mailbox_tb -Mdir "$work/obj" -o mailbox_tb "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" \
+      "$rtl/qec_clock_gate.sv" "$work/qec_mailbox.sv" "$models/sky130_fd_sc_hd__sdlclkp_4.v" \
+      "$root/tb/unit/mailbox_tb.sv" > "$work/build.log" 2>&1; then
+    echo "run.sh: broken mailbox $name did not build, see $work/build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 600 "$work/obj/mailbox_tb" +seed=1 +episodes=1000 > "$work/run.log" 2>&1
+  local episodes_failed
+  episodes_failed=$(sed -n 's/^mailbox_tb: [0-9]* passed, \([0-9]*\) failed$/\1/p' "$work/run.log")
+  if [ -z "$mailbox_baseline_failed" ]; then
+    echo "run.sh: broken mailbox $name has no unbroken run to compare with, see $mailbox_baseline"
+    failed=$((failed + 1))
+  elif grep -qE "^mailbox_tb: [0-9]+ passed, 0 failed$" "$work/run.log" && ! grep -q "^ERROR" "$work/run.log"; then
+    echo "run.sh: broken mailbox $name passed the mailbox bench, see $work/run.log"
+    failed=$((failed + 1))
+  elif ! grep -q "^ERROR.*$message" "$work/run.log"; then
+    echo "run.sh: broken mailbox $name failed the mailbox bench, but without an error on \"$message\", see $work/run.log"
+    failed=$((failed + 1))
+  elif grep -q "^ERROR.*$message" "$mailbox_baseline" && [ "${episodes_failed:-0}" -le "$mailbox_baseline_failed" ]; then
+    echo "run.sh: broken mailbox $name failed ${episodes_failed:-no} episodes, no more than the unbroken one, see $work/run.log"
+    failed=$((failed + 1))
+  else
+    echo "run.sh: broken mailbox $name fails as it must, $episodes_failed episodes: $(grep -m 1 "^ERROR.*$message" "$work/run.log")"
+    passed=$((passed + 1))
+  fi
+}
+
+mailbox_fault pair_being_read "torn read: read slot" \
+  "s/assign write_pair  = ~reading_sync;/assign write_pair  = reading_sync;/"
+mailbox_fault binary_index "older copy: copy went back" \
+  "s/assign write_index = {index_q\[write_pair\]\[0\], ~index_q\[write_pair\]\[1\]};/assign write_index = index_q[write_pair] + 2'd1;/"
+mailbox_fault copy_early "torn read: read slot" "s/assign capture = (step_q == 2'd3);/assign capture = (step_q == 2'd2);/"
+mailbox_fault never_rearmed "last word: episode" \
+  "s/assign change  = (control_sync != seen_q);/assign change  = (control_sync != seen_q) \& (seen_q == '0);/"
+mailbox_fault newest_slot_rewritten "torn read" \
+  "s/assign write_index = {index_q\[write_pair\]\[0\], ~index_q\[write_pair\]\[1\]};/assign write_index = index_q[write_pair];/"
+mailbox_fault pending_ends_at_name "last word: episode" \
+  "s/assign dst_pending = change | (step_q != 2'd0);/assign dst_pending = change;/"
+mailbox_fault change_lost_in_read "last word: episode" "s/^      step_q <= step_q + 2'd1;/&\n      seen_q <= control_sync;/"
+mailbox_fault pending_out_of_reset "reset: dst_pending" "s/      seen_q    <= '0;/      seen_q    <= '1;/"
+mailbox_fault older_pair_named "older copy\|last word" "s/      reading_q <= latest_sync;/      reading_q <= ~latest_sync;/"
+
 bench control_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" \
   "$rtl/qec_clock_reset.sv" "$rtl/qec_dsp_wake.sv" "$rtl/qec_fetch_target.sv" "$rtl/qec_xfer.sv" \
   "$models/sky130_fd_sc_hd__sdlclkp_4.v" "$root/tb/unit/control_tb.sv"
