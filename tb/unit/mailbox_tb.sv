@@ -190,7 +190,8 @@ module mailbox_tb;
 
   // feed both synchronizers from the delayed bits
   initial begin
-    force dut.u_control_sync.d = path_arrived[4:0];
+    force dut.u_index_sync.d = path_arrived[3:0];
+    force dut.u_latest_sync.d = path_arrived[4];
     force dut.u_reading_sync.d = path_arrived[5];
   end
 

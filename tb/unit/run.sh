@@ -122,12 +122,11 @@ bench mailbox_tb "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gat
 
 # The newest-word crossing bench must fail on broken copies of the crossing: the source writing the pair
 # being read, a binary slot index, a copy one step early (before a slot number sampled after the name
-# can arrive), change detection that never fires again after the first read, the source rewriting the
-# newest slot, dst_pending dropped at the name edge, a change during a read taken as seen, a pending
-# read out of reset, and the older pair named. The crossing itself still loses its last word when four
-# writes into the pair being read bring that pair's Gray index back to the value recorded at the name,
-# which the bench's last-word check reports. Where the unbroken crossing also shows the named error, the
-# broken copy must therefore fail more episodes than it does.
+# can arrive), change detection that never fires again after the first read, a named pair whose slot
+# number is not watched, a newest pair that is not watched, the source rewriting the newest slot,
+# dst_pending dropped at the name edge, the named pair's slot number recorded at the name instead of at
+# the copy, a pending read out of reset, and the older pair named. The unbroken crossing must pass, and
+# each broken copy must fail more episodes than it.
 mailbox_baseline=$build/mailbox_fault_baseline.log
 if [ -x "$build/mailbox_tb/mailbox_tb" ]; then
   timeout 600 "$build/mailbox_tb/mailbox_tb" +seed=1 +episodes=1000 > "$mailbox_baseline" 2>&1
@@ -185,13 +184,17 @@ mailbox_fault binary_index "older copy: copy went back" \
   "s/assign write_index = {index_q\[write_pair\]\[0\], ~index_q\[write_pair\]\[1\]};/assign write_index = index_q[write_pair] + 2'd1;/"
 mailbox_fault copy_early "torn read: read slot" "s/assign capture = (step_q == 2'd3);/assign capture = (step_q == 2'd2);/"
 mailbox_fault never_rearmed "last word: episode" \
-  "s/assign change  = (control_sync != seen_q);/assign change  = (control_sync != seen_q) \& (seen_q == '0);/"
+  "s/assign change  = (latest_sync != reading_q) | (index_sync\[reading_q\] != seen_index_q);/assign change  = ((latest_sync != reading_q) | (index_sync[reading_q] != seen_index_q)) \& (seen_index_q == '0) \& ~reading_q;/"
+mailbox_fault named_pair_unwatched "last word: episode" \
+  "s/assign change  = (latest_sync != reading_q) | (index_sync\[reading_q\] != seen_index_q);/assign change  = (latest_sync != reading_q);/"
+mailbox_fault newest_pair_unwatched "last word: episode" \
+  "s/assign change  = (latest_sync != reading_q) | (index_sync\[reading_q\] != seen_index_q);/assign change  = (index_sync[reading_q] != seen_index_q);/"
 mailbox_fault newest_slot_rewritten "torn read" \
   "s/assign write_index = {index_q\[write_pair\]\[0\], ~index_q\[write_pair\]\[1\]};/assign write_index = index_q[write_pair];/"
 mailbox_fault pending_ends_at_name "last word: episode" \
   "s/assign dst_pending = change | (step_q != 2'd0);/assign dst_pending = change;/"
-mailbox_fault change_lost_in_read "last word: episode" "s/^      step_q <= step_q + 2'd1;/&\n      seen_q <= control_sync;/"
-mailbox_fault pending_out_of_reset "reset: dst_pending" "s/      seen_q    <= '0;/      seen_q    <= '1;/"
+mailbox_fault seen_at_name "last word: episode" "s/^      reading_q <= latest_sync;/&\n      seen_index_q <= index_sync[latest_sync];/; s/^        seen_index_q <= index_sync\[reading_q\];/        seen_index_q <= seen_index_q;/"
+mailbox_fault pending_out_of_reset "reset: dst_pending" "s/      seen_index_q <= '0;/      seen_index_q <= '1;/"
 mailbox_fault older_pair_named "older copy\|last word" "s/      reading_q <= latest_sync;/      reading_q <= ~latest_sync;/"
 
 bench control_tb "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gate.sv" \
