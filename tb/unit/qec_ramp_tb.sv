@@ -4,6 +4,8 @@
 
 // Narrow fields are compared through one wide helper, so their zero extension is intended.
 /* verilator lint_off WIDTHEXPAND */
+// The clocks' and stops' delays come from variables, so they are unknown when the bench is built.
+/* verilator lint_off ZERODLY */
 
 module qec_ramp_tb;
 
@@ -21,11 +23,13 @@ module qec_ramp_tb;
   ramp_config_t                 config_value;
   commit_t                      commit_value;
   logic                         commit_update;
+  logic                         event_write;
+  chirp_event_t                 event_word;
+  chirp_event_t [7:0]           event_slots;
   chirp_event_t                 event_value;
-  logic                         event_load;
-  chirp_start_t                 event_load_value;
-  logic [3:0]                   held_sequence;
-  logic                         crossing_stuck;
+  chirp_event_t                 event_copy;
+  logic                         event_update;
+  logic                         event_pending;
   logic                         table_en;
   logic [7:0]                   table_addr;
   logic [31:0]                  table_rdata;
@@ -66,10 +70,9 @@ module qec_ramp_tb;
     .config_value        (config_value),
     .commit_value        (commit_value),
     .commit_update       (commit_update),
-    .event_value         (event_value),
-    .event_load          (event_load),
-    .event_load_value    (event_load_value),
-    .event_held_sequence (held_sequence),
+    .event_write         (event_write),
+    .event_word          (event_word),
+    .event_slots         (event_slots),
     .table_en            (table_en),
     .table_addr          (table_addr),
     .table_rdata         (table_rdata),
@@ -83,10 +86,42 @@ module qec_ramp_tb;
     .scan_en             (1'b0)
   );
 
+  // run clk_ramp, and a clk_dsp of its own for the mailbox, both with stops
+  bit  ramp_stop = 1'b0;
+  bit  dsp_stop = 1'b0;
+  real dsp_half = 5.0;
+  logic dsp_clk = 1'b0;
+
   initial begin
     clk = 1'b0;
-    forever #10 clk = ~clk;
+    forever begin
+      if (ramp_stop)
+        wait (!ramp_stop);
+      #10 clk = ~clk;
+    end
   end
+
+  initial forever begin
+    if (dsp_stop)
+      wait (!dsp_stop);
+    #(dsp_half) dsp_clk = ~dsp_clk;
+  end
+
+  // carry the events to clk_dsp through the real mailbox
+  qec_mailbox #(.WIDTH($bits(chirp_event_t))) u_mailbox (
+    .src_clk      (clk),
+    .src_por_n    (rst_n),
+    .src_write    (event_write),
+    .src_word     (event_word),
+    .src_slots    (event_slots),
+    .dst_clk_free (dsp_clk),
+    .dst_clk      (dsp_clk),
+    .dst_por_n    (rst_n),
+    .dst_value    (event_copy),
+    .dst_update   (event_update),
+    .dst_pending  (event_pending),
+    .scan_en      (1'b0)
+  );
 
   function automatic void fail(string message);
     errors++;
@@ -117,7 +152,7 @@ module qec_ramp_tb;
   // check the table reads and the outputs at every edge
   always @(posedge clk) begin
     if (rst_n) begin
-      if ($isunknown({table_en, stop_ack, fetch_done, trim, event_value})) begin
+      if ($isunknown({table_en, stop_ack, fetch_done, trim, event_write, event_word})) begin
         fail("unknown value on an output");
       end
       if (table_en) begin
@@ -133,54 +168,114 @@ module qec_ramp_tb;
     cycle++;
   end
 
-  // The crossing's held sequence number: a free crossing takes a load at its edge and otherwise follows
-  // the event, a stuck one keeps the number it holds, as with clk_dsp stopped.
+  // next sequence number, 1 to 15, the first after the current one that no slot holds
+  function automatic logic [3:0] next_sequence(input logic [3:0] current);
+    logic [15:0] used;
+    logic [3:0]  candidate;
+    used = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      used[event_slots[slot].sequence_number] = 1'b1;
+    end
+    candidate = current;
+    for (int step = 0; step < 15; step++) begin
+      candidate = (candidate == 4'd15) ? 4'd1 : candidate + 4'd1;
+      if (!used[candidate]) begin
+        return candidate;
+      end
+    end
+    return current;
+  endfunction
+
+  // keep the last word written, as the mailbox's newest slot holds it
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_sequence <= '0;
-    end else if (!crossing_stuck) begin
-      held_sequence <= event_load ? event_load_value.sequence_number : event_value.sequence_number;
+      event_value <= '0;
+    end else if (event_write) begin
+      event_value <= event_word;
     end
   end
 
-  // The chirp start loads the crossing at its own edge, never cut, and the event shows the loaded word
-  // from that edge on.
-  int loads;
+  // A chirp start is written at its own edge, never cut, with the first number after the current one
+  // that no slot holds. Every write changes the word, and after every edge the last word written is the
+  // ramp's event and committed state, so no change goes unwritten.
+  int writes_at_start;
 
   always @(posedge clk) begin
-    logic         loading;
-    chirp_start_t loaded;
-    loading = event_load;
-    loaded = event_load_value;
     if (rst_n) begin
-      if (event_load !== (ramp_chirp_start && soft_reset_n)) begin
-        fail($sformatf("event_load %b with ramp_chirp_start %b and the soft reset %b", event_load, ramp_chirp_start,
-                       !soft_reset_n));
+      if (ramp_chirp_start && soft_reset_n) begin
+        writes_at_start += event_write ? 1 : 0;
+        if (!event_write) begin
+          fail("no event written at a chirp-start edge");
+        end
+        if (event_word.cut) begin
+          fail("chirp start written with the cut bit set");
+        end
+        if (event_word.sequence_number !== next_sequence(event_value.sequence_number)) begin
+          fail($sformatf("chirp start numbered %0d after %0d, the first number that no slot holds is %0d",
+                         event_word.sequence_number, event_value.sequence_number,
+                         next_sequence(event_value.sequence_number)));
+        end
+        for (int slot = 0; slot < 8; slot++) begin
+          if (event_slots[slot].sequence_number == event_word.sequence_number) begin
+            fail($sformatf("new sequence number %0d is held by slot %0d", event_word.sequence_number, slot));
+          end
+        end
       end
-      if (event_load && event_load_value.cut) begin
-        fail("chirp start loaded with the cut bit set");
+      if (event_write && event_word === event_value) begin
+        fail($sformatf("event %h written again unchanged", event_word));
       end
     end
     #0.5;
-    if (loading && rst_n) begin
-      loads++;
-      if ({event_value.sequence_number, event_value.profile, event_value.bank, event_value.applied,
-           event_value.cut} !== loaded) begin
-        fail($sformatf("event %h after the chirp-start edge, loaded %h", {event_value.sequence_number,
-                       event_value.profile, event_value.bank, event_value.applied, event_value.cut}, loaded));
-      end
+    if (rst_n && {event_value.sequence_number, event_value.profile, event_value.bank, event_value.applied,
+                  event_value.cut, event_value.state} !==
+                 {u_ramp.sequence_q, u_ramp.event_profile_q, u_ramp.event_bank_q, u_ramp.event_applied_q,
+                  u_ramp.event_cut_q, u_ramp.committed_q}) begin
+      fail($sformatf("last event written %h, the ramp holds %h", event_value,
+                     {u_ramp.sequence_q, u_ramp.event_profile_q, u_ramp.event_bank_q, u_ramp.event_applied_q,
+                      u_ramp.event_cut_q, u_ramp.committed_q}));
     end
   end
 
-  // next sequence number, 1 to 15, past the one that the crossing holds
-  function automatic logic [3:0] next_sequence(input logic [3:0] current, input logic [3:0] held);
-    logic [3:0] next;
-    next = (current == 4'd15) ? 4'd1 : current + 4'd1;
-    if (next == held) begin
-      next = (next == 4'd15) ? 4'd1 : next + 4'd1;
+  // follow the chirp start that each slot's word and the copy belong to
+  int start_index;
+  int slot_start [8];
+  int copy_start;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_index = 0;
+      slot_start = '{default: 0};
+    end else if (event_write) begin
+      start_index += u_ramp.chirp_start_now ? 1 : 0;
+      slot_start[{u_mailbox.write_pair, u_mailbox.write_index}] = start_index;
     end
-    return next;
-  endfunction
+  end
+
+  always @(posedge dsp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_start = 0;
+    end else if (u_mailbox.capture) begin
+      copy_start = slot_start[u_mailbox.read_slot];
+    end
+  end
+
+  // Wait for the copy on clk_dsp to reach the last word written. A wait with clk_ramp running ends 1 ns
+  // after a clk_ramp edge, as tick does, so that the next chirp start is set up away from an edge.
+  task automatic expect_delivered(input string when);
+    int edges;
+    edges = 0;
+    while (event_copy !== event_value && edges < 40) begin
+      @(posedge dsp_clk);
+      edges++;
+    end
+    checks++;
+    if (event_copy !== event_value) begin
+      fail($sformatf("copy on clk_dsp %h, last event written %h, %s", event_copy, event_value, when));
+    end
+    if (edges > 0 && !ramp_stop) begin
+      tick(1);
+    end
+  endtask
 
   // Change the commit just after edge commit_cycle, so that the ramp's copy first samples it at the
   // edge after, and check the state at every edge while a watch is on: the old set before take_cycle,
@@ -299,9 +394,12 @@ module qec_ramp_tb;
     ramp_profile = 3'($urandom);
   endtask
 
-  // run one chirp and check its event and every code, with a strobe for next_profile on its chirp-start edge
+  // Run one chirp and check its event and every code, with a strobe for next_profile on its chirp-start
+  // edge or one for late_profile on the edge after. With stop_ramp set, clk_ramp stops right after the
+  // chirp-start edge until the copy on clk_dsp holds the event.
   task automatic chirp(input logic [2:0] profile, input logic bank, input logic applied, input logic late,
-                       input commit_t state, input int extra, input int next_profile = -1);
+                       input commit_t state, input int extra, input int next_profile = -1,
+                       input int late_profile = -1, input bit stop_ramp = 1'b0);
     logic [RECEIVERS-1:0][9:0] previous;
     int length;
     previous = trim;
@@ -311,21 +409,31 @@ module qec_ramp_tb;
       ramp_profile_strobe = 1'b1;
       ramp_profile = 3'(next_profile);
     end
-    sequence_number = next_sequence(sequence_number, held_sequence);
+    sequence_number = next_sequence(sequence_number);
     #1;
-    expect_equal("event_load before E0", event_load, 1);
-    expect_equal("loaded sequence", event_load_value.sequence_number, sequence_number);
-    expect_equal("loaded profile", event_load_value.profile, profile);
-    expect_equal("loaded bank", event_load_value.bank, bank);
-    expect_equal("loaded applied", event_load_value.applied, applied);
+    expect_equal("event_write before E0", event_write, 1);
+    expect_equal("written sequence", event_word.sequence_number, sequence_number);
+    expect_equal("written profile", event_word.profile, profile);
+    expect_equal("written bank", event_word.bank, bank);
+    expect_equal("written applied", event_word.applied, applied);
     tick(1);
     expect_start("at E0", sequence_number, profile, bank, applied, 1'b0);
+    if (stop_ramp) begin
+      ramp_stop = 1'b1;
+      expect_delivered("with clk_ramp stopped after E0");
+      expect_equal("copy's sequence with clk_ramp stopped after E0", event_copy.sequence_number, sequence_number);
+      ramp_stop = 1'b0;
+    end
     ramp_chirp_start = 1'b0;
     if (next_profile >= 0) begin
       expected_bank_valid = state.valid[next_profile];
       expected_read_bank = state.bank[next_profile];
       ramp_profile_strobe = 1'b0;
       ramp_profile = 3'($urandom);
+    end
+    if (late_profile >= 0) begin
+      ramp_profile_strobe = 1'b1;
+      ramp_profile = 3'(late_profile);
     end
     chirps_started++;
     chirps_unapplied += applied ? 0 : 1;
@@ -338,6 +446,12 @@ module qec_ramp_tb;
       if (edge_index == 1) begin
         expect_start("at E1", sequence_number, profile, bank, applied, 1'b0);
         expect_equal("event state", longint'(event_value.state), longint'(state));
+        if (late_profile >= 0) begin
+          expected_bank_valid = state.valid[late_profile];
+          expected_read_bank = state.bank[late_profile];
+          ramp_profile_strobe = 1'b0;
+          ramp_profile = 3'($urandom);
+        end
       end
       if (edge_index == 2 && check_taken) begin
         expect_equal("state with the held commit at E2", longint'(event_value.state), longint'(taken_state));
@@ -350,6 +464,9 @@ module qec_ramp_tb;
         expect_equal($sformatf("trim%0d at step %0d of %0d", receiver, step, length), trim[receiver],
                      model_code(bank, profile, receiver, step, length, applied));
       end
+    end
+    if (!dsp_stop) begin
+      expect_delivered("at the end of a chirp");
     end
   endtask
 
@@ -382,8 +499,6 @@ module qec_ramp_tb;
     fetch_check(12'h007, 32'(prefetches_late), {"prefetches late ", when});
   endtask
 
-  logic [3:0] held_targets [3] = '{4'd15, 4'd1, 4'd7};
-
   initial begin
     commit_t state;
     logic [31:0] data;
@@ -399,8 +514,7 @@ module qec_ramp_tb;
     chirps_unapplied = 0;
     prefetches_late = 0;
     sequence_number = 0;
-    crossing_stuck = 1'b0;
-    loads = 0;
+    writes_at_start = 0;
     commit_cycle = -1;
     commit_pending = '0;
     watch_on = 1'b0;
@@ -436,6 +550,7 @@ module qec_ramp_tb;
       expect_equal($sformatf("trim%0d after reset", receiver), trim[receiver], 512);
     end
     expect_equal("event after reset", longint'(event_value), 0);
+    expect_equal("copy on clk_dsp after reset", longint'(event_copy), 0);
     fetch_check(12'h004, 32'd0, "committed state after reset");
     check_counters("after reset");
 
@@ -623,23 +738,6 @@ module qec_ramp_tb;
     fetch_check(12'hFFF, 32'hDEAD_0FFF, "unmapped fetch 0xFFF");
     fetch_check(12'h104, 32'hDEAD_0104, "unmapped fetch 0x104");
 
-    // Hold the crossing on one number, as a stopped clk_dsp does, and run past it twice: the ramp
-    // skips it, 15 and 1 included.
-    $display("sequence past the number the crossing holds");
-    foreach (held_targets[target_index]) begin
-      while (sequence_number != held_targets[target_index]) begin
-        chirp(3'd1, 1'b0, 1'b0, 1'b0, state, 0);
-      end
-      crossing_stuck = 1'b1;
-      for (int index = 0; index < 30; index++) begin
-        chirp(3'd1, 1'b0, 1'b0, 1'b0, state, 0);
-        if (event_value.sequence_number == held_sequence) begin
-          fail($sformatf("event sequence %0d equals the one the crossing holds", event_value.sequence_number));
-        end
-      end
-      crossing_stuck = 1'b0;
-    end
-    check_counters("after the held numbers");
 
     // stop request waits for the chirp and the prefetch
     $display("stop request");
@@ -661,7 +759,7 @@ module qec_ramp_tb;
       expect_equal("edges from the strobe edge to stop_ack", cycles + 1, 17);
     end
     ramp_chirp_start = 1'b1;
-    sequence_number = next_sequence(sequence_number, held_sequence);
+    sequence_number = next_sequence(sequence_number);
     tick(1);
     ramp_chirp_start = 1'b0;
     chirps_started++;
@@ -700,6 +798,21 @@ module qec_ramp_tb;
     chirp(3'd2, 1'b1, 1'b0, 1'b0, state, 0, 1);
     tick(55);
     chirp(3'd1, 1'b0, 1'b1, 1'b0, state, 2);
+
+    // The chirp start is written at E0 itself, so a clk_ramp stop right after E0 still delivers it, for
+    // trimmed and neutral chirps and at several clk_dsp phases and periods.
+    $display("clk_ramp stopped right after E0");
+    for (int trial = 0; trial < 16; trial++) begin
+      dsp_half = (trial % 4 < 2) ? 5.0 : 6.25;
+      dsp_stop = 1'b1;
+      #($urandom_range(25));
+      dsp_stop = 1'b0;
+      strobe(3'd2);
+      tick(55);
+      chirp(3'd2, 1'b1, 1'b1, 1'b0, state, 0, -1, -1, 1'b1);
+      chirp(3'd2, 1'b1, 1'b0, 1'b0, state, 0, -1, -1, 1'b1);
+    end
+    dsp_half = 5.0;
 
     // With a strobe of profile 6 on every chirp-start edge, a commit that arrives from the edge S of one
     // strobe up to W + 2, W being the next chirp-start edge, is taken by W + 2 (by S + 2 from the window
@@ -761,6 +874,39 @@ module qec_ramp_tb;
     state.valid[6] = 1'b0;
     set_commit(state.valid, state.bank);
 
+    // A strobe of profile 6 sampled at W + 1 latches the set from before a commit held in the window that
+    // W ends, and the commit is still taken at W + 2. The chirp that strobe announces runs the old bank
+    // and the one announced after it the new bank.
+    $display("strobe at W + 1 with a held commit");
+    state.valid[6] = 1'b1;
+    set_commit(state.valid, state.bank);
+    tick(2);
+    for (int trial = 0; trial < 2; trial++) begin
+      commit_t old_state;
+      commit_t new_state;
+      old_state = state;
+      new_state = old_state;
+      new_state.bank[6] = !old_state.bank[6];
+      strobe(3'd6);
+      tick(10);
+      commit_value = new_state;
+      tick(30);
+      expect_equal("state with a commit held in the window", longint'(event_value.state), longint'(old_state));
+      check_taken = 1'b1;
+      taken_state = new_state;
+      chirp(3'd6, old_state.bank[6], 1'b1, 1'b0, old_state, 0, -1, 6);
+      check_taken = 1'b0;
+      expect_equal("state after W + 2 with a strobe at W + 1", longint'(event_value.state), longint'(new_state));
+      tick(40);
+      chirp(3'd6, old_state.bank[6], 1'b1, 1'b0, new_state, 0);
+      strobe(3'd6);
+      tick(40);
+      chirp(3'd6, new_state.bank[6], 1'b1, 1'b0, new_state, 0);
+      state = new_state;
+    end
+    state.valid[6] = 1'b0;
+    set_commit(state.valid, state.bank);
+
     // A commit taken in a soft reset reaches the first strobe after it. The event keeps its fields
     // through the reset and reports the trimmed chirp as cut.
     $display("commit during a soft reset");
@@ -768,7 +914,7 @@ module qec_ramp_tb;
     strobe(3'd2);
     tick(55);
     ramp_chirp_start = 1'b1;
-    sequence_number = next_sequence(sequence_number, held_sequence);
+    sequence_number = next_sequence(sequence_number);
     tick(1);
     ramp_chirp_start = 1'b0;
     tick(5);
@@ -839,7 +985,7 @@ module qec_ramp_tb;
     strobe(3'd2);
     tick(55);
     ramp_chirp_start = 1'b1;
-    sequence_number = next_sequence(sequence_number, held_sequence);
+    sequence_number = next_sequence(sequence_number);
     tick(1);
     ramp_chirp_start = 1'b0;
     soft_reset_n = 1'b0;
@@ -874,6 +1020,7 @@ module qec_ramp_tb;
       expect_equal($sformatf("trim%0d in reset", receiver), trim[receiver], 512);
     end
     expect_equal("event in reset", longint'(event_value), 0);
+    expect_equal("copy on clk_dsp in reset", longint'(event_copy), 0);
     tick(2);
     commit_value = '0;
     rst_n = 1'b1;
@@ -893,7 +1040,73 @@ module qec_ramp_tb;
     tick(55);
     chirp(3'd2, 1'b1, 1'b1, 1'b0, state, 1);
 
-    $display("%0d chirp starts loaded at their own edge", loads);
+    // Stop clk_dsp at a random phase or right after the mailbox names a pair, and run up to 40 chirp
+    // starts: the newest event's number must differ from that of the copy when the copy is of an older
+    // chirp start, and the copy must take the newest event once clk_dsp runs again. The clk_dsp period
+    // changes from stop to stop. This runs last, so that a broken copy of the RTL meets every other check
+    // before it.
+    $display("sequence numbers over clk_dsp stops");
+    config_value.ramp_length[1] = 12'd2;
+    strobe(3'd1);
+    tick(55);
+    chirp(3'd1, 1'b1, 1'b1, 1'b0, state, 0);
+    begin
+      int   starts;
+      bit   stop_after_name;
+      int   stops_after_name;
+      int   longest;
+      real  halves [4];
+      halves = '{5.0, 6.25, 3.5, 17.0};
+      stops_after_name = 0;
+      longest = 0;
+      for (int trial = 0; trial < 120; trial++) begin
+        dsp_half = halves[trial % 4] * (1.0 + $urandom_range(40) / 1000.0);
+        starts = $urandom_range(40, 1);
+        longest = (starts > longest) ? starts : longest;
+
+        // stop clk_dsp while the first chirp start crosses
+        stop_after_name = (trial % 2 == 0);
+        fork
+          begin
+            if (stop_after_name) begin
+              fork
+                forever begin
+                  @(posedge dsp_clk);
+                  #0.1;
+                  if (u_mailbox.step_q == 2'd1) begin
+                    break;
+                  end
+                end
+                #500;
+              join_any
+              disable fork;
+              stops_after_name += (u_mailbox.step_q == 2'd1) ? 1 : 0;
+            end else begin
+              #($urandom_range(80));
+            end
+            dsp_stop = 1'b1;
+          end
+        join_none
+        for (int index = 0; index < starts; index++) begin
+          chirp(3'd1, 1'b1, 1'b0, 1'b0, state, 0);
+          if (dsp_stop && copy_start != start_index &&
+              event_value.sequence_number == event_copy.sequence_number) begin
+            fail($sformatf("newest event's number %0d equals that of the copy, from chirp start %0d of %0d, after %0d chirp starts with clk_dsp stopped %s",
+                           event_value.sequence_number, copy_start, start_index, index + 1,
+                           stop_after_name ? "right after a name" : "at a random moment"));
+          end
+        end
+        wait (dsp_stop);
+        dsp_stop = 1'b0;
+        expect_delivered($sformatf("after %0d chirp starts with clk_dsp stopped", starts));
+      end
+      $display("%0d clk_dsp stops over up to %0d chirp starts, %0d of them right after a name", 120, longest,
+               stops_after_name);
+      dsp_half = 5.0;
+    end
+    check_counters("after the clk_dsp stops");
+
+    $display("%0d chirp starts written at their own edge", writes_at_start);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
       $fatal(1, "qec_ramp_tb FAILED");
