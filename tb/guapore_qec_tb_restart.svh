@@ -8,7 +8,7 @@
 
   // Find the clk_adc edge that takes a queued chirp's first sample, with clk_adc running. The AFE puts
   // the first word on the bus after the first edge that lets the chirp begin, and the next edge takes it.
-  function automatic realtime first_sample_due(int id);
+  function automatic realtime first_sample_edge(int id);
     realtime edge_time;
     edge_time = adc_rise_time;
     do
@@ -99,7 +99,7 @@
     // let clk_dsp run again offset_ns after the first sample
     while (!chirp_started[id])
       @(posedge clk_ramp);
-    due = first_sample_due(id);
+    due = first_sample_edge(id);
     if (request) begin
       // The clk_ring edge that takes the payload, three edges after the call, clears the request.
       if (due + offset_ns - 3.0 * RING_PERIOD_NS > $realtime)
