@@ -63,6 +63,7 @@ module qec_ramp_tb;
   qec_ramp u_ramp (
     .clk                 (clk),
     .rst_n               (rst_n & soft_reset_n),
+    .domain_running      (rst_n & soft_reset_n),
     .por_n               (rst_n),
     .ramp_profile_strobe (ramp_profile_strobe),
     .ramp_profile        (ramp_profile),
@@ -168,7 +169,8 @@ module qec_ramp_tb;
     cycle++;
   end
 
-  // next sequence number, 1 to 15, the first after the current one that no slot holds
+  // next sequence number, 1 to 15, the first after the current one that no slot holds and that is not
+  // the last chirp start cut
   function automatic logic [3:0] next_sequence(input logic [3:0] current);
     logic [15:0] used;
     logic [3:0]  candidate;
@@ -176,6 +178,7 @@ module qec_ramp_tb;
     for (int slot = 0; slot < 8; slot++) begin
       used[event_slots[slot].sequence_number] = 1'b1;
     end
+    used[event_value.cut_sequence] = 1'b1;
     candidate = current;
     for (int step = 0; step < 15; step++) begin
       candidate = (candidate == 4'd15) ? 4'd1 : candidate + 4'd1;
@@ -207,8 +210,8 @@ module qec_ramp_tb;
         if (!event_write) begin
           fail("no event written at a chirp-start edge");
         end
-        if (event_word.cut) begin
-          fail("chirp start written with the cut bit set");
+        if (event_word.cut_sequence == event_word.sequence_number) begin
+          fail("chirp start written as the last one cut");
         end
         if (event_word.sequence_number !== next_sequence(event_value.sequence_number)) begin
           fail($sformatf("chirp start numbered %0d after %0d, the first number that no slot holds is %0d",
@@ -227,12 +230,12 @@ module qec_ramp_tb;
     end
     #0.5;
     if (rst_n && {event_value.sequence_number, event_value.profile, event_value.bank, event_value.applied,
-                  event_value.cut, event_value.state} !==
+                  event_value.cut_sequence, event_value.state} !==
                  {u_ramp.sequence_q, u_ramp.event_profile_q, u_ramp.event_bank_q, u_ramp.event_applied_q,
-                  u_ramp.event_cut_q, u_ramp.committed_q}) begin
+                  u_ramp.cut_sequence_q, u_ramp.committed_q}) begin
       fail($sformatf("last event written %h, the ramp holds %h", event_value,
                      {u_ramp.sequence_q, u_ramp.event_profile_q, u_ramp.event_bank_q, u_ramp.event_applied_q,
-                      u_ramp.event_cut_q, u_ramp.committed_q}));
+                      u_ramp.cut_sequence_q, u_ramp.committed_q}));
     end
   end
 
@@ -251,10 +254,20 @@ module qec_ramp_tb;
     end
   end
 
+  // Each copy that clk_dsp takes of a word of another chirp start than the copy before must carry
+  // another number, or the framer would take it for the chirp start that it already holds.
+  int copies_checked = 0;
+
   always @(posedge dsp_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_start = 0;
     end else if (u_mailbox.capture) begin
+      if (slot_start[u_mailbox.read_slot] != copy_start && slot_start[u_mailbox.read_slot] != 0 &&
+          u_mailbox.src_slots[u_mailbox.read_slot][$bits(chirp_event_t)-1 -: 4] == event_copy.sequence_number) begin
+        fail($sformatf("copy of chirp start %0d carries number %0d, as the copy of chirp start %0d before it",
+                       slot_start[u_mailbox.read_slot], event_copy.sequence_number, copy_start));
+      end
+      copies_checked++;
       copy_start = slot_start[u_mailbox.read_slot];
     end
   end
@@ -298,14 +311,15 @@ module qec_ramp_tb;
     end
   end
 
-  // the chirp start's fields in the event, cut bit included
+  // the chirp start's fields in the event; cut means that the event names its own chirp start as the
+  // last one cut
   task automatic expect_start(input string when, input logic [3:0] sequence_value, input logic [2:0] profile,
                               input logic bank, input logic applied, input logic cut);
     expect_equal({"event sequence ", when}, event_value.sequence_number, sequence_value);
     expect_equal({"event profile ", when}, event_value.profile, profile);
     expect_equal({"event bank ", when}, event_value.bank, bank);
     expect_equal({"event applied ", when}, event_value.applied, applied);
-    expect_equal({"event cut ", when}, event_value.cut, cut);
+    expect_equal({"event cut ", when}, event_value.cut_sequence == event_value.sequence_number, cut);
   endtask
 
   task automatic tick(input int count);
@@ -982,6 +996,15 @@ module qec_ramp_tb;
     prefetches_late = 0;
     chirp(3'd0, 1'b0, 1'b0, 1'b0, state, 0);
     expect_start("at the end of a chirp after a soft reset", sequence_number, 3'd0, 1'b0, 1'b0, 1'b0);
+
+    // Run the numbers round past the cut chirp start's: none of the next chirp starts may take it while
+    // the words name it as the last one cut.
+    for (int index = 0; index < 16; index++) begin
+      chirp(3'd0, 1'b0, 1'b0, 1'b0, state, 0);
+      if (event_value.sequence_number == event_value.cut_sequence) begin
+        fail($sformatf("chirp start numbered %0d, the number of the last chirp start cut", sequence_number));
+      end
+    end
     strobe(3'd2);
     tick(55);
     ramp_chirp_start = 1'b1;
@@ -1089,12 +1112,6 @@ module qec_ramp_tb;
         join_none
         for (int index = 0; index < starts; index++) begin
           chirp(3'd1, 1'b1, 1'b0, 1'b0, state, 0);
-          if (dsp_stop && copy_start != start_index &&
-              event_value.sequence_number == event_copy.sequence_number) begin
-            fail($sformatf("newest event's number %0d equals that of the copy, from chirp start %0d of %0d, after %0d chirp starts with clk_dsp stopped %s",
-                           event_value.sequence_number, copy_start, start_index, index + 1,
-                           stop_after_name ? "right after a name" : "at a random moment"));
-          end
         end
         wait (dsp_stop);
         dsp_stop = 1'b0;
@@ -1106,7 +1123,8 @@ module qec_ramp_tb;
     end
     check_counters("after the clk_dsp stops");
 
-    $display("%0d chirp starts written at their own edge", writes_at_start);
+    $display("%0d chirp starts written at their own edge, %0d copies checked for a repeated number", writes_at_start,
+             copies_checked);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
       $fatal(1, "qec_ramp_tb FAILED");

@@ -87,11 +87,12 @@ break_rtl ramp_same_edge qec_ramp.sv "config_value.ramp_enable \&\& window_next"
 run_bench ramp_same_edge "$out/ramp_same_edge/rtl" "$ramp_rtl" fail
 
 # bad input for the event: the chirp start written one edge late, as from the registered pin, or its
-# registers updated late, a number that ignores the slots or looks at one pair only, a trimmed chirp
+# registers updated late, a number that ignores the slots or looks at one pair only or may repeat the
+# last chirp start cut, a trimmed chirp
 # never cut or a neutral one cut by a soft reset, the event's fields cleared by it, a cut or a state
 # change left unwritten, the state from before the edge written, a commit held through a window opened
 # on the chirp-start edge, and a strobe at W + 1 that holds the commit past W + 2
-break_rtl ramp_event_late qec_ramp.sv "assign chirp_start_now = ramp_chirp_start \&\& rst_n;" \
+break_rtl ramp_event_late qec_ramp.sv "assign chirp_start_now = ramp_chirp_start \&\& domain_running;" \
   "assign chirp_start_now = chirp_start_q;"
 run_bench ramp_event_late "$out/ramp_event_late/rtl" "$ramp_rtl" fail
 break_rtl ramp_event_shown_late qec_ramp.sv "end else if (chirp_start_now) begin" "end else if (chirp_start_q) begin"
@@ -101,17 +102,19 @@ break_rtl ramp_held_number qec_ramp.sv "sequence_used\[event_slots\[slot\].seque
 run_bench ramp_held_number "$out/ramp_held_number/rtl" "$ramp_rtl" fail
 break_rtl ramp_one_pair qec_ramp.sv "for (int slot = 0; slot < 8; slot++) begin" "for (int slot = 0; slot < 4; slot++) begin"
 run_bench ramp_one_pair "$out/ramp_one_pair/rtl" "$ramp_rtl" fail
-break_rtl ramp_never_cut qec_ramp.sv "assign cut_next = event_cut_q || (!rst_n \&\& event_applied_q);" \
-  "assign cut_next = event_cut_q;"
+break_rtl ramp_cut_number_reused qec_ramp.sv "^    sequence_used\[cut_sequence_q\] = 1'b1;" ""
+run_bench ramp_cut_number_reused "$out/ramp_cut_number_reused/rtl" "$ramp_rtl" fail
+break_rtl ramp_never_cut qec_ramp.sv "assign cut_sequence_next = (!domain_running \&\& event_applied_q) ? sequence_q : cut_sequence_q;" \
+  "assign cut_sequence_next = cut_sequence_q;"
 run_bench ramp_never_cut "$out/ramp_never_cut/rtl" "$ramp_rtl" fail
-break_rtl ramp_neutral_cut qec_ramp.sv "(!rst_n \&\& event_applied_q)" "(!rst_n)"
+break_rtl ramp_neutral_cut qec_ramp.sv "(!domain_running \&\& event_applied_q)" "(!domain_running \&\& sequence_q != 4'd0)"
 run_bench ramp_neutral_cut "$out/ramp_neutral_cut/rtl" "$ramp_rtl" fail
-break_rtl ramp_event_cleared qec_ramp.sv "^      event_cut_q <= cut_next;" \
-  "      event_cut_q <= cut_next; if (!rst_n) begin event_profile_q <= '0; event_bank_q <= 1'b0; event_applied_q <= 1'b0; end"
+break_rtl ramp_event_cleared qec_ramp.sv "^      cut_sequence_q <= cut_sequence_next;" \
+  "      cut_sequence_q <= cut_sequence_next; if (!rst_n) begin event_profile_q <= '0; event_bank_q <= 1'b0; event_applied_q <= 1'b0; end"
 run_bench ramp_event_cleared "$out/ramp_event_cleared/rtl" "$ramp_rtl" fail
-break_rtl ramp_cut_unwritten qec_ramp.sv " || (cut_next != event_cut_q)" ""
+break_rtl ramp_cut_unwritten qec_ramp.sv " || (cut_sequence_next != cut_sequence_q)" ""
 run_bench ramp_cut_unwritten "$out/ramp_cut_unwritten/rtl" "$ramp_rtl" fail
-break_rtl ramp_state_unwritten qec_ramp.sv " || (committed_next != committed_q);" ";"
+break_rtl ramp_state_unwritten qec_ramp.sv "^                       (committed_next != committed_q);" "                       1'b0;"
 run_bench ramp_state_unwritten "$out/ramp_state_unwritten/rtl" "$ramp_rtl" fail
 break_rtl ramp_state_before_edge qec_ramp.sv "event_word.state = committed_next;" "event_word.state = committed_q;"
 run_bench ramp_state_before_edge "$out/ramp_state_before_edge/rtl" "$ramp_rtl" fail
