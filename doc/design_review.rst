@@ -586,8 +586,8 @@ first stages resolving either way. Nothing was simulated for the review.
        Both crossings' synchronizers then start at the same edge, the word is classified at the third
        edge and the chirp start reaches the framer at the sixth, so the chirp is paired with the
        chirp start before it, or dropped.
-     - The framer pops no FIFO word while the chirp-start crossing shows a moved slot number or a read
-       in progress. A chirp start whose number is sampled no later than the first sample's pointer is
+     - The framer pops no FIFO word while the chirp-start crossing shows a moved newest pair or slot
+       number, or a read in progress. A chirp start whose number is sampled no later than the first sample's pointer is
        then paired with the chirp; the window is 30 ns before and 40 ns after the first sample, and
        longer while the first sample waits in the FIFO after a stop.
      - bench test ``stopfirst``, seen failing before the fix
