@@ -389,3 +389,23 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 32,778 cells synthesized, 41,411 placed; 72.47 mW (25 MSPS alone), 67.97 mW (20 MSPS at 80 MHz); recovery at least +6.674 ns, removal +0.184 ns
      - :doc:`r20_signoff`
+   * - F4
+     - 95f7b7d, 9849d6f and 2269b62, with the bench of 2964f75
+     - sign-off's bench group on each RTL, with four new tests in four runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 18 of 18 items on 2269b62's RTL; each new test fails on the RTL before its mend
+     - :doc:`f4_newest_word_crossing`
+   * - R21
+     - 1ee536f
+     - one whole ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a new clone with an empty build: SIGNOFF OPEN, electrical open on its pending row; two own checks failed on theirs
+     - +0.480
+     - 0
+     - +0.073
+     - 
+     - 0
+     - 33,777 cells synthesized, 41,937 placed; 71.09 mW (25 MSPS alone), 66.80 mW (20 MSPS at 80 MHz); recovery at least +5.810 ns, removal +0.172 ns
+     - :doc:`r21_signoff`
