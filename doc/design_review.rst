@@ -586,11 +586,13 @@ first stages resolving either way. Nothing was simulated for the review.
        Both crossings' synchronizers then start at the same edge, the word is classified at the third
        edge and the chirp start reaches the framer at the sixth, so the chirp is paired with the
        chirp start before it, or dropped.
-     - The framer pops no FIFO word while the chirp-start crossing shows a moved newest pair or slot
-       number, or a read in progress. A chirp start whose number is sampled no later than the first sample's pointer is
-       then paired with the chirp; the window is 30 ns before and 40 ns after the first sample, and
-       longer while the first sample waits in the FIFO after a stop.
-     - bench test ``stopfirst``, seen failing before the fix
+     - The framer notes at each pop whether the chirp-start crossing shows a moved newest pair or
+       slot number, or a read in progress. A first sample popped then is written at once and paired
+       when the crossing is still, and the pops go on, so the longest lossless stop keeps its length.
+       A chirp start whose number is sampled no later than the first sample's pointer is then paired
+       with the chirp; the window is 30 ns before and 40 ns after the first sample, and longer while
+       the first sample waits in the FIFO after a stop.
+     - bench tests ``stopfirst``, seen failing before the fix, and ``stopcross``
    * - C2
      - minor
      - The newest pair and that pair's slot number crossed on separate synchronizers and could be

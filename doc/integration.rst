@@ -182,8 +182,7 @@ first:
 4. To restart, start the clock and then clear the request bit.
 
 A stop of ``clk_dsp`` of up to 500 ns while samples arrive loses nothing, at either rate, and the
-20-word FIFO leaves room up to 830 ns at 20 MSPS and 660 ns at 25 MSPS (755 and 600 ns when a chirp
-start crosses as ``clk_dsp`` restarts). Longer stops overflow the
+20-word FIFO leaves room up to 830 ns at 20 MSPS and 660 ns at 25 MSPS. Longer stops overflow the
 FIFO, and the chirp is dropped and counted. While ``clk_ramp`` or ``clk_ring`` is stopped, a word that
 ``clk_dsp`` has sent to it waits and is delivered when the clock restarts. ``clk_ring`` itself has no
 stop request, because every access to the block goes through it.

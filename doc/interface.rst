@@ -630,5 +630,5 @@ For clk_adc and clk_ramp the acknowledge only reports rest: samples and strobes 
 
 Any clock may also stop without a request, at any phase. No crossing then delivers a partial or stale
 word, and no sample is lost while ``clk_dsp`` stops for up to 500 ns, at either rate. The FIFO holds
-20 words, and the longest stop that loses nothing is 830 ns at 20 MSPS and 660 ns at 25 MSPS, or
-755 and 600 ns when a chirp start crosses as ``clk_dsp`` restarts (the plan, `FIFO depth`).
+20 words, and the longest stop that loses nothing is 830 ns at 20 MSPS and 660 ns at 25 MSPS (the
+plan, `FIFO depth`).

@@ -297,9 +297,8 @@ bound (Crossings) to arrive, which moves both synchronizers by up to one edge. T
      - 850 / 830 ns
      - 680 / 660 ns
 
-A chirp-start word that crosses when ``clk_dsp`` restarts holds the pops for up to 6 more cycles
-(Chirp starts and samples), which takes 75 ns at 20 MSPS and 60 ns at 25 MSPS off the longest safe
-stop in that case, so 755 and 600 ns still lose nothing.
+The pops never wait for the chirp-start crossing (Chirp starts and samples), so these figures hold
+whatever that crossing carries when ``clk_dsp`` restarts.
 
 With 16 words the 25 MSPS grade meets the 500 ns stop with nothing to spare, and any jitter of the
 restarted clock would lose samples. A FIFO of 32 words was laid out first: its 3,104 storage flops
@@ -724,7 +723,8 @@ later, 0 to 2 cycles after its source edge.
      - the newest pair's synchronizer samples the new pair
    * - + 1
      - the synchronizer's output moves
-     - the synchronizer's output moves, and the framer pops no word from the next edge on
+     - the synchronizer's output moves, and a first sample popped from the next edge on waits for
+       the copy
    * - + 2
      - the word is popped
      - the reader names the pair
@@ -733,22 +733,24 @@ later, 0 to 2 cycles after its source edge.
      - the slot number is sampled again
    * - + 5
      -
-     - the copy is taken and ``event_update`` rises; pops may go on from the next edge
+     - the copy is taken and ``event_update`` rises
    * - + 6
      -
-     - the framer takes the event
+     - the framer takes the event and pairs a waiting first sample with it
    * - latency
      - 3 to 5 cycles after A0, 4 to 6 when the pointer opens the root gate
      - 6 to 8 cycles after E0, 7 to 9 when the crossing opens the root gate
 
-The chirp start takes three cycles more than the sample, so the framer pops no word from the edge after
-the moved newest pair is seen until the copy has been taken. A first sample that reaches the head of
-the FIFO in that time waits for the chirp start, and a chirp start whose newest pair is sampled at or
-before the edge that samples the first sample's pointer (R1 no later than D1) is therefore paired with
-that chirp. One sampled later is not, because the word is popped before the hold begins. With the root
-gate open the pairing thus turns on E0 against A0 within the 0 to 2 cycles by which D1 and R1 may
-follow them. When the first sample's pointer opens the gate, the pop comes an edge later and a chirp
-start that follows within a cycle finds the gate open, so the window after A0 grows to 3 cycles.
+The chirp start takes three cycles more than the sample. The framer therefore notes at each pop
+whether the crossing shows a move or a read. A first sample popped while it does is written into a
+free half at once, and its chirp is paired in the first cycle in which the crossing is still, with the
+newest chirp start by then, or dropped if none has come. The pops go on meanwhile, so the wait takes
+no room in the FIFO. A chirp start whose newest pair is sampled at or before the edge that samples the
+first sample's pointer (R1 no later than D1) is therefore paired with that chirp. One sampled later is
+not, because the word is popped before the crossing shows the move. With the root gate open the
+pairing thus turns on E0 against A0 within the 0 to 2 cycles by which D1 and R1 may follow them. When
+the first sample's pointer opens the gate, the pop comes an edge later and a chirp start that follows
+within a cycle finds the gate open, so the window after A0 grows to 3 cycles.
 
 .. list-table:: Chirp starts near A0 whose pairing is not fixed
    :header-rows: 1

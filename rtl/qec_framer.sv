@@ -80,6 +80,7 @@ module qec_framer
   logic [FIFO_WORD_BITS-1:0]  read_word;
   logic [FIFO_WORD_BITS-1:0]  word_q;
   logic                       word_valid_q;
+  logic                       word_wait_q;
 
   // chirp writer
   logic                       word_first;
@@ -89,6 +90,13 @@ module qec_framer
   logic                       event_new;
   logic                       event_cancel;
   logic                       event_available;
+  logic                       start_wait;
+  logic                       start_ready;
+  logic                       awaiting_q;
+  logic                       settle;
+  logic                       pair_now;
+  logic                       pair_late;
+  logic                       drop_late;
   chirp_meta_t                event_now;
   chirp_meta_t                event_q;
   logic                       fresh_q;
@@ -187,20 +195,21 @@ module qec_framer
   assign read_pointer_gray = read_gray_q;
   assign discard_done      = discard_done_q;
 
-  // pop at most one word per cycle, none while in reset
+  // Pop at most one word per cycle, none while in reset. Note whether the chirp-start crossing was
+  // moving at the pop, since a chirp start takes more cycles to cross than a sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_q     <= 1'b0;
       word_valid_q <= 1'b0;
+      word_wait_q  <= 1'b0;
     end else begin
       accept_q     <= 1'b1;
       word_valid_q <= pop;
+      word_wait_q  <= pop & event_pending;
     end
   end
 
-  // Hold the words while a chirp start crosses, since it takes more cycles than a sample, so that a
-  // chirp whose first sample comes out of the FIFO with it is still paired with it.
-  assign pop = words_waiting & ~discarding & accept_q & ~event_pending;
+  assign pop = words_waiting & ~discarding & accept_q;
 
   // Select the slot with an AND-OR over the 20 words, in the cycle of the pop. Never read the word a
   // cycle ahead: between chirps the read slot is also the write slot, which clk_adc rewrites at every edge.
@@ -232,6 +241,16 @@ module qec_framer
                          & (event_value.cut_sequence == last_sequence_q) & ~last_cut_q;
   assign event_available = event_new | fresh_q;
 
+  // A first sample popped while the crossing moved is written at once and paired in the first cycle
+  // in which the crossing is still, with the newest chirp start by then. The FIFO keeps emptying, so
+  // the wait costs no room. A chirp with no chirp start by then is dropped.
+  assign start_wait  = start_chirp & word_wait_q & event_pending;
+  assign start_ready = start_chirp & ~start_wait;
+  assign settle      = awaiting_q & ~event_pending & ~start_chirp;
+  assign pair_now    = accept_chirp & ~start_wait;
+  assign pair_late   = settle & writing_q & event_available;
+  assign drop_late   = settle & writing_q & ~event_available;
+
   always_comb begin
     event_now = event_q;
     event_now.cut = event_q.cut | event_cancel;
@@ -256,11 +275,21 @@ module qec_framer
         last_cut_q      <= 1'b1;
       end
       event_q <= event_now;
-      if (start_chirp)
+      if (start_ready | settle)
         fresh_q <= 1'b0;
       else if (event_new)
         fresh_q <= 1'b1;
     end
+  end
+
+  // wait for the crossing to be still
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      awaiting_q <= 1'b0;
+    else if (start_chirp)
+      awaiting_q <= start_wait;
+    else if (~event_pending)
+      awaiting_q <= 1'b0;
   end
 
   // Follow the half that holds the latest chirp start's samples until its binning begins, so that a cut
@@ -272,9 +301,12 @@ module qec_framer
     if (!rst_n) begin
       paired_q      <= 1'b0;
       paired_half_q <= 1'b0;
-    end else if (accept_chirp) begin
+    end else if (pair_now) begin
       paired_q      <= 1'b1;
       paired_half_q <= take_half;
+    end else if (pair_late) begin
+      paired_q      <= 1'b1;
+      paired_half_q <= write_half_q;
     end else if (event_new | paired_binning | (cut_short & (write_half_q == paired_half_q))) begin
       paired_q      <= 1'b0;
     end
@@ -286,9 +318,9 @@ module qec_framer
   end
 
   assign take_half    = ~half_free[0];
-  assign accept_chirp = start_chirp & measure_enable & event_available & (|half_free);
-  assign drop_new     = start_chirp & measure_enable & ~(event_available & (|half_free));
-  assign drop_count   = {1'b0, cut_short} + {1'b0, drop_new};
+  assign accept_chirp = start_chirp & measure_enable & (event_available | start_wait) & (|half_free);
+  assign drop_new     = start_chirp & measure_enable & ~((event_available | start_wait) & (|half_free));
+  assign drop_count   = {1'b0, cut_short} + {1'b0, drop_new} + {1'b0, drop_late};
 
   // track the chirp being written
   always_ff @(posedge clk or negedge rst_n) begin
@@ -300,7 +332,7 @@ module qec_framer
       writing_q     <= 1'b1;
       write_half_q  <= take_half;
       write_index_q <= 8'd1;
-    end else if (start_chirp | last_sample) begin
+    end else if (start_chirp | last_sample | drop_late) begin
       writing_q <= 1'b0;
     end else if (continue_chirp) begin
       write_index_q <= write_index_q + 8'd1;
@@ -335,6 +367,10 @@ module qec_framer
       end else if (accept_chirp & (take_half == 1'(half))) begin
         half_state_q[half] <= HALF_FILLING;
         half_meta_q[half]  <= event_now;
+      end else if (pair_late & (write_half_q == 1'(half))) begin
+        half_meta_q[half]  <= event_now;
+      end else if (drop_late & (write_half_q == 1'(half))) begin
+        half_state_q[half] <= HALF_FREE;
       end else if (cancel_half & (paired_half_q == 1'(half))) begin
         half_meta_q[half].cut <= 1'b1;
         if (cut_short & (write_half_q == 1'(half)))
@@ -503,7 +539,7 @@ module qec_framer
   // A half that is filling waits for clk_adc, not for this clock, so it keeps no stop waiting.
   assign busy = (half_state_q[0] == HALF_FULL) | (half_state_q[1] == HALF_FULL)
               | (half_state_q[0] == HALF_BINNING) | (half_state_q[1] == HALF_BINNING)
-              | bin_active_q | feed_busy | word_valid_q | fb_write_enable | words_waiting;
+              | bin_active_q | feed_busy | word_valid_q | fb_write_enable | words_waiting | awaiting_q;
 
   // the one-hot read slot matches the pointer's slot
   assert property (@(posedge clk) disable iff (!rst_aon_n)
