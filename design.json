@@ -79,14 +79,14 @@
       "+test=workload",
       "+test=phases+delays",
       "+test=converge+commit",
-      "+test=stops",
+      "+test=stops+stopcross",
       "+test=ring+review+rampstop+dspreset+dspstop+startbehind",
       "+test=resets+cutnext",
       "+test=stoprestart+stopfirst",
       "+test=handover+commitchain+stopack+rampreset+strobelate",
       "+test=workload+delays +rate=25",
       "+test=resets +rate=25",
-      "+test=stops +rate=25",
+      "+test=stops+stopcross +rate=25",
       "+test=stoprestart +rate=25"
     ]
   },

@@ -294,3 +294,192 @@
     expect_counters("cutnext: cut chirp and the round after it", counts_before, counts_after, 9, 0, 0,
                     9 * SAMPLES);
   endtask
+
+  // Hold clk_dsp from 200 ns before a loopback chirp's start edge until stop_ns after the clk_adc edge that
+  // takes its first sample, less some quarters of the clk_adc period. The restart comes a few picoseconds
+  // early, so that it stays inside stop_ns and off the clk_adc edge.
+  task automatic cross_stop_over_start(input int id, input int quarters, input real stop_ns, output string what);
+    realtime stop_time;
+    realtime due;
+    realtime restart;
+
+    // stop ten clk_ramp edges before the chirp-start edge
+    do begin
+      @(posedge clk_ramp);
+      #(1.0);
+    end while (chirp_strobe_edge[id] <= 0 || int'(ramp_edges) < chirp_strobe_edge[id] + chirp_lead[id] - 10);
+    dsp_run = 1'b0;
+    stop_time = $realtime;
+    if (chirp_started[id])
+      fail_now($sformatf("stopcross: clk_dsp held only after the chirp start of chirp %0d", id));
+
+    // restart from the first sample
+    while (!chirp_started[id])
+      @(posedge clk_ramp);
+    due = first_sample_edge(id);
+    restart = due + stop_ns - quarters * adc_period_ns / 4.0 - DSP_SKEW_NS;
+    #(restart - $realtime);
+    dsp_run = 1'b1;
+    if (!chirp_sampled[id] || chirp_first_sample_time[id] < due - 0.01 || chirp_first_sample_time[id] > due + 0.01)
+      fail_now($sformatf("stopcross: first sample of chirp %0d planned at %0.1f ns, taken at %0.1f ns", id, due,
+                         chirp_first_sample_time[id]));
+    what = $sformatf("chirp %0d, clk_dsp stopped %0.0f ns before its chirp start and restarted %0.2f ns after its first sample (%0d/4 clk_adc period short of %0.0f ns)",
+                     id, chirp_start_time[id] - stop_time, restart - due, quarters, stop_ns);
+  endtask
+
+  // Hold clk_dsp for stop_ns after a loopback chirp's sample, at a phase of clk_adc, and sample a radar
+  // chirp start of q with no strobe during the stop. That start ends the loopback chirp's codes.
+  task automatic cross_stop_in_chirp(input int id, input int profile_q, input int phase, input real stop_ns,
+                                     output string what);
+    int radar;
+    int sample;
+    realtime stop_time;
+    realtime earliest;
+
+    radar = chirp_new(profile_q, 1'b0, SOURCE_MODEL, 0, EXPECT_NEUTRAL);
+    chirp_no_strobe[radar] = 1'b1;
+    chirp_strobe_edge[radar] = -1;
+    chirp_length[radar] = profile_length(profile_q);
+    chirp_delay[radar] = profile_delay(profile_q);
+    chirp_gain[radar] = int'(shadow_trim_gain[15:0]);
+
+    // stop after the chosen sample
+    sample = random_range(main_random, 40, 120);
+    do
+      @(posedge clk_adc);
+    while (afe_current != id || afe_index < sample);
+    #(stop_phase_ns(2 * phase));
+    stop_time = $realtime;
+
+    // drive the radar chirp start from 100 ns after the stop to 100 ns before the restart
+    earliest = stop_time + 100.0 + (stop_ns - 220.0) * random_real(main_random);
+    fork
+      stop_clock(DOMAIN_DSP, stop_ns);
+      begin
+        do begin
+          @(posedge clk_ramp);
+          #(RAMP_DRIVE_NS);
+        end while ($realtime - RAMP_DRIVE_NS + RAMP_PERIOD_NS < earliest);
+        drive_chirp_start(radar);
+      end
+    join
+    if (chirp_start_time[radar] < stop_time + 100.0 || chirp_start_time[radar] > stop_time + stop_ns - 100.0)
+      fail_now($sformatf("stopcross: chirp start of chirp %0d at %0.1f ns, outside the stop from %0.1f ns less 100 ns at each end",
+                         radar, chirp_start_time[radar], stop_time));
+    chirp_cut_edge[id] = chirp_start_edge[radar];
+    what = $sformatf("chirp %0d, clk_dsp stopped %0.0f ns from %0.2f ns after the clk_adc edge of sample %0d, over a chirp start of profile %0d %0.0f ns into the stop",
+                     id, stop_ns, stop_phase_ns(2 * phase), sample, profile_q, chirp_start_time[radar] - stop_time);
+  endtask
+
+  // read the overflow counter once the restarted clk_dsp has had time to free the FIFO
+  task automatic cross_loss_check(input string what, inout int lost, inout int losses);
+    bit [31:0] value;
+    repeat (4)
+      @(posedge clk_adc);
+    fetch_value(DOMAIN_ADC, ADC_LOST, value);
+    if (int'(value) != lost) begin
+      error($sformatf("stopcross: %s: chirps lost to FIFO overflow +%0d, expected +0", what, int'(value) - lost));
+      lost = int'(value);
+      losses++;
+    end else begin
+      progress($sformatf("stopcross: %s: nothing lost", what));
+    end
+  endtask
+
+  // Rule (plan, FIFO depth): a clk_dsp stop of up to (D - 3) P loses nothing at any phase, also when the
+  // chirp-start crossing carries a chirp start as clk_dsp restarts. +cross_stop_ns sets another stop.
+  task automatic run_stopcross();
+    localparam int PHASES = 4;
+    int profile_p;
+    int profile_q;
+    int length;
+    int round;
+    int index;
+    int id;
+    int expectation;
+    int lost;
+    int losses;
+    int committed;
+    int extra;
+    int set;
+    bit gate;
+    bit [31:0] banks_before;
+    bit [31:0] banks;
+    real stop_ns;
+    string what;
+    counters_t counts_before;
+    counters_t counts_after;
+
+    watchdog_us = 1000.0;
+    profile_p = 3;
+    profile_q = 6;
+    length = (sample_rate_msps == 25) ? 700 : 820;
+    stop_ns = longest_stop_ns();
+    void'($value$plusargs("cross_stop_ns=%f", stop_ns));
+    start_up();
+    model_set(0, 0.03, 0.01, -0.005, 0.01, 12.0);
+    reg_write(REG_PROFILE + 16'(profile_p), profile_word(length, 100));
+    reg_write(REG_PROFILE + 16'(profile_q), profile_word(length, 100));
+    losses = 0;
+    progress($sformatf("stopcross: clk_dsp stops of %0.0f ns with a chirp start crossing at the restart, profile %0d measured and profile %0d radar only",
+                       stop_ns, profile_p, profile_q));
+
+    // run one round of p with each gate_enable
+    for (round = 0; round < 2; round++) begin
+      gate = round == 0;
+      reg_write(REG_CONTROL, (control_word(1'b1, 1'b1, 8, 0) & ~32'h0000_00F2) | 32'h0000_0060 | (32'(gate) << 1));
+      wait_config();
+      wait_chirps_done();
+      read_counters(counts_before);
+      fetch_value(DOMAIN_DSP, DSP_BANKS, banks_before);
+      lost = counts_before.lost;
+      expectation = banks_before[profile_p] ? EXPECT_APPLIED : EXPECT_NEUTRAL;
+
+      // stop over a chirp start and the first samples
+      for (index = 0; index < PHASES; index++) begin
+        wait_chirps_done();
+        id = loopback_chirp(profile_p, 0, expectation);
+        cross_stop_over_start(id, index, stop_ns, what);
+        cross_loss_check($sformatf("gate_enable %0d, over a chirp start, %s", gate, what), lost, losses);
+      end
+
+      // stop inside chirps, over radar chirp starts
+      for (index = 0; index < PHASES; index++) begin
+        id = loopback_chirp(profile_p, 0, expectation);
+        cross_stop_in_chirp(id, profile_q, index, stop_ns, what);
+        cross_loss_check($sformatf("gate_enable %0d, inside a chirp at phase %0d, %s", gate, index, what), lost,
+                         losses);
+      end
+
+      // check that every chirp is binned and the round fitted
+      wait_chirps_done();
+      wait_binned(counts_before.binned + 2 * PHASES, 30.0, counts_after);
+      expect_counters($sformatf("stopcross: gate_enable %0d, %0d chirps of profile %0d with clk_dsp stops of %0.0f ns",
+                                gate, 2 * PHASES, profile_p, stop_ns),
+                      counts_before, counts_after, 2 * PHASES, 0, 0, 2 * PHASES * SAMPLES);
+      fits_after(counts_before.committed + 1, id, committed);
+      fetch_value(DOMAIN_DSP, DSP_BANKS, banks);
+      if (committed != counts_before.committed + 1 || !banks[profile_p]
+          || banks[8 + profile_p] == banks_before[8 + profile_p] || banks[profile_q])
+        error($sformatf("stopcross: gate_enable %0d: fits committed +%0d and banks %h (before %h) after 8 chirps of profile %0d, expected its round fitted on the other bank and profile %0d without a fit",
+                        gate, committed - counts_before.committed, banks, banks_before, profile_p, profile_q));
+      else
+        progress($sformatf("stopcross: gate_enable %0d: round of profile %0d fitted from its 8 chirps, on bank %0d",
+                           gate, profile_p, banks[8 + profile_p]));
+
+      // A round short of chirps lost to overflow takes more, so that the next round starts on its own.
+      extra = 0;
+      while (committed == counts_before.committed && extra < 8) begin
+        id = loopback_chirp(profile_p, 0, EXPECT_ANY);
+        wait_chirp_done(id);
+        fits_after(counts_before.committed + 1, id, committed);
+        extra++;
+      end
+      if (committed > counts_before.committed)
+        wait_commit(profile_p, committed, 10.0, set);
+    end
+
+    check_chirps_now();
+    progress($sformatf("stopcross: %0d of %0d clk_dsp stops of %0.0f ns lost a chirp", losses, 4 * PHASES,
+                       stop_ns));
+  endtask
