@@ -25,7 +25,7 @@ proc check_routes {report} {
 # Run a script, take back all that it changed in the design, and return its result
 proc try_and_undo {script} {
   begin_trial
-  set result [uplevel 1 $script]
+  set status [catch {uplevel 1 $script} result options]
   end_trial -undo
-  return $result
+  return -options $options $result
 }
