@@ -263,18 +263,26 @@ proc latest_clock_arrival {clock scene} {
 # The levels that the builder makes under the trunk end came out up to 0.35 ns apart between
 # placements and between cell lists, with no list best on every placement. Each list is tried on
 # the DSP clock alone, and the one whose last DSP clock pin is earliest at the slow corner is kept
-# for every clock.
+# for every clock. The builder can stop on a list (CTS-0900, the tree does not reach its root), and
+# such a list is left out.
 set best_arrival ""
 foreach cells $clock_tree_choices {
-  set arrival [try_and_undo {
+  set names [join [lmap cell $cells { regsub {^.*__} $cell {} }] {, }]
+  if {[catch {try_and_undo {
     build_clock clk_dsp $cells
     latest_clock_arrival clk_dsp func_slow
-  }]
-  puts [format "cts: clk_dsp tree of %s ends at %.3f ns" [join [lmap cell $cells { regsub {^.*__} $cell {} }] {, }] $arrival]
+  }} arrival]} {
+    puts "cts: clk_dsp tree of $names left out, the builder stopped on it: $arrival"
+    continue
+  }
+  puts [format "cts: clk_dsp tree of %s ends at %.3f ns" $names $arrival]
   if {$best_arrival eq "" || $arrival < $best_arrival} {
     set best_arrival $arrival
     set clock_tree_cells $cells
   }
+}
+if {$best_arrival eq ""} {
+  error "cts: the builder stopped on every list of tree cells"
 }
 set held {}
 foreach clock [dict keys $root_nets] {
