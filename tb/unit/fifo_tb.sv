@@ -189,6 +189,7 @@ module fifo_tb;
   logic                        discard_pending;
   chirp_event_t                event_value = '0;
   logic                        event_update = 1'b0;
+  logic                        event_pending;
   bit                          event_request = 1'b0;
   chirp_event_t                event_next = '0;
   logic                        measure_enable = 1'b1;
@@ -224,7 +225,7 @@ module fifo_tb;
     .discard_pending    (discard_pending),
     .event_value        (event_value),
     .event_update       (event_update),
-    .event_pending      (event_request),
+    .event_pending      (event_pending),
     .measure_enable     (measure_enable),
     .sums_hold          (sums_hold),
     .fb_write_enable    (fb_write_enable),
@@ -275,7 +276,7 @@ module fifo_tb;
     .fifo_pending    (fifo_pending),
     .discard_pending (discard_pending),
     .config_pending  (1'b0),
-    .event_pending   (event_request),
+    .event_pending   (event_pending),
     .fetch_pending   (1'b0),
     .work_busy       (framer_busy),
     .stop_request    (1'b0),
@@ -295,22 +296,58 @@ module fifo_tb;
 
   assign fft_phase_zero = (fft_phase_q == '0);
 
-  // deliver a chirp-start event on the gated clock
+  // Chirp-start crossing. A request shows on event_pending from the next clk_dsp edge, as the crossing's
+  // synchronizers run on the free clock, and the copy is taken 0 to event_hold_max gated edges later, so
+  // event_pending may stay high for up to six cycles before event_update. Only rst_n clears the copy.
   int events_delivered = 0;
+  int event_hold_max = 5;
+  int event_hold = 0;
+  int event_raised = 0;
+  int event_taken = 0;
 
-  always @(posedge clk_dsp_gated) begin
-    if (event_request && !event_update) begin
-      event_value   <= event_next;
-      event_update  <= 1'b1;
-      event_request <= 1'b0;
-      events_delivered++;
+  assign event_pending = (event_raised != event_taken);
+
+  always @(posedge clk_dsp) begin
+    if (event_request && !event_pending)
+      event_raised <= event_raised + 1;
+  end
+
+  always @(posedge clk_dsp_gated or negedge rst_dsp_aon_n) begin
+    if (!rst_dsp_aon_n) begin
+      event_value  <= '0;
+      event_update <= 1'b0;
     end else begin
       event_update <= 1'b0;
+      if (event_pending && event_hold > 0) begin
+        event_hold--;
+      end else if (event_pending) begin
+        event_value   <= event_next;
+        event_update  <= 1'b1;
+        event_request <= 1'b0;
+        event_taken   <= event_taken + 1;
+        event_hold     = $urandom_range(event_hold_max, 0);
+        events_delivered++;
+      end
+    end
+  end
+
+  // Words that carry no new chirp start: the copy crosses again, with the last sequence number
+  bit crossing_noise = 1'b0;
+  int noise_words = 0;
+  int closed_starts = 0;
+
+  initial forever begin
+    @(negedge clk_dsp);
+    if (crossing_noise && !event_request && $urandom_range(24) == 0) begin
+      event_next    = event_value;
+      event_request = 1'b1;
+      noise_words++;
     end
   end
 
   // chirps sent, and the DC removal's subtraction
-  typedef enum int {MUST_BIN, MAY_DROP, MUST_DROP, SKIPPED} expectation_t;
+  // BY_RULE leaves the outcome to the pairing model below, which sets it at the chirp's pairing
+  typedef enum int {MUST_BIN, MAY_DROP, MUST_DROP, SKIPPED, BY_RULE} expectation_t;
 
   class chirp_record;
     int           number;
@@ -320,6 +357,8 @@ module fifo_tb;
     chirp_event_t event_word;
     bit           with_event;
     bit           expect_cut;
+    bit           ruled;
+    bit           paired_late;
   endclass
 
   longint       dc_acc [2*RECEIVERS];
@@ -439,6 +478,35 @@ module fifo_tb;
 
   always @(negedge rst_n)
     fifo_model.delete();
+
+  // The read half steps its pointer at every edge that ends a cycle with a word waiting and the framer
+  // out of reset, whatever the chirp-start crossing shows. The pointer is read at the port just after
+  // the edge.
+  bit framer_running = 1'b0;
+  int pops_while_pending = 0;
+  int held_errors_shown = 0;
+
+  always @(posedge clk_dsp_gated or negedge rst_dsp_region_n[0]) begin
+    logic [5:0] pointer_before;
+    bit         pop_due;
+    bit         pending;
+    if (!rst_dsp_region_n[0]) begin
+      framer_running = 1'b0;
+    end else begin
+      pointer_before = read_pointer_gray;
+      pop_due        = framer_running && fifo_pending;
+      pending        = event_pending;
+      framer_running = 1'b1;
+      if (pop_due) begin
+        #0.1;
+        if (read_pointer_gray === pointer_before)
+          fail_shown(pending ? "the read half held a pop with words waiting while the chirp-start crossing was pending"
+                             : "the read half held a pop with words waiting", held_errors_shown);
+        else if (pending)
+          pops_while_pending++;
+      end
+    end
+  end
 
   // The one-hot read slot has exactly one bit set, at the slot of the read pointer, in every clk_dsp
   // cycle: after pops, discard steps, clk_dsp soft resets and rst_n. It is sampled mid-cycle, from
@@ -988,10 +1056,20 @@ module fifo_tb;
           end
           if (candidate.expectation == MUST_BIN)
             fail($sformatf("chirp %0d was not binned", candidate.number));
+          if (candidate.expectation == MUST_DROP && first_matches(candidate))
+            fail(candidate.ruled ? $sformatf("chirp %0d was binned, but it had no chirp start when it was paired",
+                                             candidate.number)
+                                 : $sformatf("chirp %0d was binned, but it must be dropped", candidate.number));
           skipped_seen++;
         end
         if (binning == null)
           fail("binned a chirp that was never sent");
+        else if (binning.paired_late && fft_tag[TAG_WIDTH-1 -: 5] !== {binning.event_word.applied,
+                                                                        binning.event_word.bank,
+                                                                        binning.event_word.profile})
+          fail($sformatf("chirp %0d, paired once the crossing was still, binned with tag %h, expected profile %0d bank %0d applied %0d of chirp start %0d",
+                         binning.number, fft_tag, binning.event_word.profile, binning.event_word.bank,
+                         binning.event_word.applied, binning.event_word.sequence_number));
         if (!fft_phase_zero)
           fail("first sample of a chirp off the FFT phase");
         if (cut_at_start.size() == 0) begin
@@ -1029,6 +1107,157 @@ module fifo_tb;
     end
   end
 
+  // Chirp-start pairing as the plan gives it, followed at each gated edge. A first sample popped while
+  // event_pending is high, and still high at its classification, is paired in the first cycle with
+  // event_pending low, with the newest chirp start delivered by then. Any other first sample is paired
+  // at its classification. Either way the pairing uses up the chirp start, and a chirp without one is
+  // dropped. With pairing_checks set, BY_RULE chirps take their outcome from here, and the drop count
+  // must move in the cycle after each drop and in no other cycle.
+  typedef enum int {WATCH_NONE, WATCH_CLASSIFY, WATCH_WAIT, WATCH_PAIR, WATCH_DROP} watch_t;
+
+  bit           pairing_checks = 1'b0;
+  logic [3:0]   rule_sequence = '0;
+  bit           rule_fresh = 1'b0;
+  chirp_event_t rule_word = '0;
+  bit           rule_classify = 1'b0;
+  bit           rule_popped_pending = 1'b0;
+  chirp_record  rule_popped;
+  bit           rule_waiting = 1'b0;
+  bit           rule_measuring = 1'b0;
+  chirp_record  rule_waiter;
+  watch_t       watch_last = WATCH_NONE;
+  chirp_record  watch_chirp;
+  int           dropped_last = 0;
+  int           late_pairs = 0;
+  int           late_drops = 0;
+  int           quiet_pairs = 0;
+  int           quiet_drops = 0;
+
+  // the chirp sent whose first sample is this word
+  function automatic chirp_record chirp_of_first(logic [FIFO_WORD_BITS-1:0] word);
+    for (int position = sent.size() - 1; position >= 0; position--) begin
+      bit same = 1'b1;
+      for (int receiver = 0; receiver < RECEIVERS; receiver++)
+        if (sent[position].re[receiver*CHIRP_SAMPLES] !== word[24*receiver+23 -: 12]
+            || sent[position].im[receiver*CHIRP_SAMPLES] !== word[24*receiver+11 -: 12])
+          same = 1'b0;
+      if (same)
+        return sent[position];
+    end
+    return null;
+  endfunction
+
+  // pair or drop a chirp and use up the chirp start
+  function automatic watch_t rule_decide(chirp_record chirp, bit measuring, bit late);
+    watch_t watch = WATCH_NONE;
+    if (measuring)
+      watch = rule_fresh ? WATCH_PAIR : WATCH_DROP;
+    if (chirp != null && chirp.expectation == BY_RULE) begin
+      chirp.ruled       = 1'b1;
+      chirp.paired_late = late && measuring && rule_fresh;
+      if (!measuring) begin
+        chirp.expectation = SKIPPED;
+      end else if (rule_fresh) begin
+        chirp.expectation = MUST_BIN;
+        chirp.event_word  = rule_word;
+      end else begin
+        chirp.expectation = MUST_DROP;
+      end
+      if (measuring && late && rule_fresh)
+        late_pairs++;
+      if (measuring && late && !rule_fresh)
+        late_drops++;
+      if (measuring && !late && rule_fresh)
+        quiet_pairs++;
+      if (measuring && !late && !rule_fresh)
+        quiet_drops++;
+    end
+    rule_fresh = 1'b0;
+    return watch;
+  endfunction
+
+  always @(negedge rst_dsp_aon_n) begin
+    rule_sequence = '0;
+    rule_fresh    = 1'b0;
+  end
+
+  always @(posedge clk_dsp_gated) begin
+    logic [FIFO_WORD_BITS-1:0] word;
+    watch_t                    watch;
+    chirp_record               chirp;
+    int                        number;
+    int                        dropped;
+
+    // the drop count moves in the cycle after a drop
+    dropped = chirps_dropped;
+    number  = (watch_chirp == null) ? -1 : watch_chirp.number;
+    if (pairing_checks && rst_dsp_region_n[0]) begin
+      case (watch_last)
+        WATCH_CLASSIFY:
+          if (dropped != dropped_last)
+            fail($sformatf("chirp %0d was dropped at the classification of its first sample, which was popped while the crossing moved",
+                           number));
+        WATCH_WAIT:
+          if (dropped != dropped_last)
+            fail($sformatf("chirp %0d was dropped while its first sample waited for the crossing to be still", number));
+        WATCH_PAIR:
+          if (dropped != dropped_last)
+            fail($sformatf("chirp %0d was dropped when it was paired, with chirp start %0d there", number,
+                           watch_chirp == null ? 0 : watch_chirp.event_word.sequence_number));
+        WATCH_DROP:
+          if (dropped != dropped_last + 1)
+            fail($sformatf("chirp %0d had no chirp start when it was paired, and %0d drops were counted, expected 1",
+                           number, dropped - dropped_last));
+        default: ;
+      endcase
+    end
+    dropped_last = dropped;
+
+    // record a new chirp start
+    if (event_update && event_value.sequence_number != 4'd0 && event_value.sequence_number != rule_sequence) begin
+      rule_sequence = event_value.sequence_number;
+      rule_fresh    = 1'b1;
+      rule_word     = event_value;
+    end
+
+    // classify, wait or pair
+    watch = WATCH_NONE;
+    chirp = null;
+    if (!rst_dsp_region_n[0]) begin
+      rule_classify = 1'b0;
+      rule_waiting  = 1'b0;
+    end else begin
+      if (rule_classify) begin
+        rule_waiting = 1'b0;
+        chirp        = rule_popped;
+        if (rule_popped_pending && event_pending) begin
+          rule_waiting   = 1'b1;
+          rule_measuring = measure_enable;
+          rule_waiter    = rule_popped;
+          watch          = WATCH_CLASSIFY;
+        end else begin
+          watch = rule_decide(rule_popped, measure_enable, 1'b0);
+        end
+      end else if (rule_waiting) begin
+        chirp = rule_waiter;
+        if (event_pending) begin
+          watch = WATCH_WAIT;
+        end else begin
+          watch        = rule_decide(rule_waiter, rule_measuring, 1'b1);
+          rule_waiting = 1'b0;
+        end
+      end
+
+      // a first sample popped in this cycle
+      word                = fifo_words[slot_of(read_pointer_gray)];
+      rule_classify       = u_framer.pop && word[FIFO_WORD_BITS-1];
+      rule_popped_pending = event_pending;
+      rule_popped         = rule_classify ? chirp_of_first(word) : null;
+    end
+    watch_last  = watch;
+    watch_chirp = chirp;
+  end
+
   // wait until everything sent has been binned or dropped
   task automatic settle(int limit_us);
     real limit = $realtime + 1000.0 * limit_us;
@@ -1054,6 +1283,8 @@ module fifo_tb;
       chirp_record candidate = sent.pop_front();
       if (candidate.expectation == MUST_BIN)
         fail($sformatf("%s: chirp %0d was not binned", name, candidate.number));
+      if (candidate.expectation == BY_RULE)
+        fail($sformatf("%s: chirp %0d was never paired or dropped", name, candidate.number));
     end
     if (binned_delta >= 0 && int'(chirps_binned) - binned_before != binned_delta)
       fail($sformatf("%s: %0d chirps binned, expected %0d", name, int'(chirps_binned) - binned_before, binned_delta));
@@ -1259,7 +1490,7 @@ module fifo_tb;
 
   // end a run that hangs as failed
   initial begin
-    #1ms;
+    #3ms;
     #(trials * 100us);
     $display("ERROR at %0.1f ns: simulation time limit reached", $realtime);
     $display("fifo_tb: %0d code changes, %0d of them of more than one bit", code_changes, wide_changes);
@@ -1378,6 +1609,173 @@ module fifo_tb;
       join
     end
     finish_scenario("chirp start before a clk_dsp reset, paired after", 1, 0, 0, 0);
+  endtask
+
+  // a new chirp start with a sequence number of its own
+  function automatic chirp_event_t new_chirp_start();
+    chirp_event_t word;
+    word                 = '0;
+    word.sequence_number = 4'(chirp_number++ % 15 + 1);
+    word.profile         = 3'($urandom_range(7));
+    word.bank            = 1'($urandom_range(1));
+    word.applied         = 1'($urandom_range(1));
+    return word;
+  endfunction
+
+  // send a word through the crossing and wait for its copy
+  task automatic cross_word(chirp_event_t word);
+    wait (!event_request);
+    event_next    = word;
+    event_request = 1'b1;
+    wait (!event_request);
+  endtask
+
+  // Start a chirp whose outcome the pairing model decides, after gap_cycles clk_adc cycles with
+  // adc_valid low. The crossing stays quiet near the first sample unless the caller moves it.
+  task automatic start_ruled_chirp(output chirp_record record, input int gap_cycles);
+    record             = new;
+    record.number      = chirp_number++;
+    record.expectation = BY_RULE;
+    record.event_word  = '0;
+    crossing_noise     = 1'b0;
+    wait (!event_request);
+    repeat (gap_cycles) @(posedge clk_adc);
+    filling       = record;
+    filling_count = 0;
+    sent_last     = record;
+    sending       = record;
+    sent.push_back(record);
+  endtask
+
+  // Send the rest of a ruled chirp's samples, with words of the last sequence number crossing in between.
+  task automatic finish_ruled_chirp(int first);
+    for (int sample = first; sample < CHIRP_SAMPLES; sample++) begin
+      @(posedge clk_adc);
+      #2;
+      drive_sample();
+      crossing_noise = (sample >= 16 && sample < CHIRP_SAMPLES - 16);
+    end
+    crossing_noise = 1'b0;
+    @(posedge clk_adc);
+    #2;
+    adc_valid = 1'b0;
+  endtask
+
+  // A chirp whose chirp start crosses near its first sample. The first sample is driven four clk_dsp
+  // cycles before the clk_adc edge that takes it, and the crossing is asked to move request_edge clk_dsp
+  // edges after that plus part of a cycle, up to five cycles after the take. kind 0 moves nothing, 1
+  // sends a word with the last sequence number and 2 a new chirp start. With older set, a new chirp
+  // start is delivered before the chirp and left for it.
+  task automatic near_start_chirp(int kind, bit older, int request_edge, int gap_cycles);
+    chirp_record  record;
+    chirp_event_t word;
+    if (older)
+      cross_word(new_chirp_start());
+    start_ruled_chirp(record, gap_cycles);
+    @(posedge clk_adc);
+    #2;
+    drive_sample();
+    if (!dsp_clock_enable)
+      closed_starts++;
+    if (kind != 0) begin
+      word = (kind == 2) ? new_chirp_start() : event_value;
+      fork
+        begin
+          repeat (request_edge) @(posedge clk_dsp);
+          #(dsp_period * $urandom_range(95, 5) / 100.0);
+          event_next    = word;
+          event_request = 1'b1;
+        end
+      join_none
+    end
+    finish_ruled_chirp(1);
+  endtask
+
+  // Chirp starts crossing near first samples: every kind, with and without an older chirp start, at
+  // nine request edges around the first sample, after 2 us gaps or gaps long enough for the root gate to close
+  task automatic near_start_scenarios();
+    int late_pairs_before  = late_pairs;
+    int late_drops_before  = late_drops;
+    int quiet_pairs_before = quiet_pairs;
+    int quiet_drops_before = quiet_drops;
+    int pops_before        = pops_while_pending;
+    int noise_before       = noise_words;
+    int closed_before      = closed_starts;
+    int pairs;
+    int drops;
+    mark();
+    pairing_checks = 1'b1;
+    for (int trial = 0; trial < 54; trial++)
+      near_start_chirp(trial % 3, (trial / 3) % 2, (trial / 6) % 9, $urandom_range(1) ? 50 : 320);
+    settle(100);
+    pairs = late_pairs - late_pairs_before + quiet_pairs - quiet_pairs_before;
+    drops = late_drops - late_drops_before + quiet_drops - quiet_drops_before;
+    if (late_pairs == late_pairs_before || late_drops == late_drops_before || quiet_pairs == quiet_pairs_before
+        || quiet_drops == quiet_drops_before)
+      fail($sformatf("pairing cases not all reached: %0d late pairs, %0d late drops, %0d pairs and %0d drops at classification",
+                     late_pairs - late_pairs_before, late_drops - late_drops_before,
+                     quiet_pairs - quiet_pairs_before, quiet_drops - quiet_drops_before));
+    if (pops_while_pending == pops_before)
+      fail("no word was popped while the crossing was pending");
+    if (closed_starts == closed_before)
+      fail("no first sample came with the root gate closed");
+    finish_scenario($sformatf("chirp starts near first samples, %0d/%0d late", late_pairs - late_pairs_before,
+                              late_drops - late_drops_before), pairs, drops, binned_mark, dropped_mark);
+    $display("fifo_tb: %0d pairs and %0d drops at classification, %0d first samples with the gate closed, %0d pops while pending, %0d repeated words",
+             quiet_pairs - quiet_pairs_before, quiet_drops - quiet_drops_before, closed_starts - closed_before,
+             pops_while_pending - pops_before, noise_words - noise_before);
+    pairing_checks = 1'b0;
+  endtask
+
+  // clk_dsp stops for the longest time that loses nothing, from just before a first sample, and the
+  // chirp start crosses in the stop: either the chirp start itself or, after a chirp start delivered
+  // before the stop, a word with the last sequence number. The clock restarts with the FIFO full of the
+  // chirp's words and the crossing still moving, and every word must still be taken.
+  task automatic stop_start_scenarios();
+    chirp_record  record;
+    chirp_event_t word;
+    logic [31:0]  value;
+    int           overflow_before;
+    int           late_before = late_pairs;
+    real          hold_ns = (WORDS - 3) * adc_period;
+    real          request_ns;
+    mark();
+    pairing_checks = 1'b1;
+    fetch(12'h000, value);
+    overflow_before = value;
+    for (int trial = 0; trial < 8; trial++) begin
+      if (trial % 2)
+        cross_word(new_chirp_start());
+      start_ruled_chirp(record, 50);
+      word       = (trial % 2) ? event_value : new_chirp_start();
+      request_ns = adc_period + $urandom_range(int'((hold_ns - 2.0 * adc_period) * 1000.0), 0) / 1000.0;
+      @(posedge clk_adc);
+      #2;
+      drive_sample();
+      fork
+        begin
+          @(clk_dsp);
+          #0.001;
+          dsp_stop = 1'b1;
+          #(request_ns);
+          event_next    = word;
+          event_request = 1'b1;
+          #(hold_ns - 0.001 - request_ns);
+          dsp_stop = 1'b0;
+        end
+      join_none
+      finish_ruled_chirp(1);
+      if (record.expectation != MUST_BIN)
+        fail($sformatf("chirp %0d, whose chirp start crossed before a clk_dsp restart, was not paired with it",
+                       record.number));
+    end
+    fetch(12'h000, value);
+    if (value != overflow_before)
+      fail($sformatf("%0d chirps lost samples in clk_dsp stops of %0.0f ns with the crossing moving at the restart",
+                     value - overflow_before, hold_ns));
+    finish_scenario($sformatf("%0.0f ns stops, chirp start in the stop, %0d late", hold_ns,
+                              late_pairs - late_before), 8, 0, binned_mark, dropped_mark);
+    pairing_checks = 1'b0;
   endtask
 
   initial begin
@@ -1603,6 +2001,8 @@ module fifo_tb;
     finish_scenario("binning held, no free half", 3, 1, binned_mark, dropped_mark);
 
     cut_scenarios();
+    near_start_scenarios();
+    stop_start_scenarios();
 
     // clk_dsp soft reset while clk_adc is stopped in the gap, then a full chirp
     mark();

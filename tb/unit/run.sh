@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNIT_BUILD:-$root/build/unit}
 seeds=${UNIT_SEEDS:-"1 2 3"}
 jobs=${UNIT_JOBS:-2}
+only=${UNIT_ONLY:-}
 rtl=$root/rtl
 models=$root/tb/models
 passed=0
@@ -23,6 +24,11 @@ if ! command -v verilator > /dev/null; then
 fi
 
 mkdir -p "$build"
+
+# UNIT_ONLY names the one bench to run, with its broken copies
+selected() {
+  [ -z "$only" ] || [ "$only" = "$1" ]
+}
 
 # build one bench: name, then its sources
 build_bench() {
@@ -61,6 +67,7 @@ run_bench() {
 bench() {
   local name=$1
   shift
+  selected "$name" || return 0
   if build_bench "$name" "$@"; then
     for seed in $seeds; do
       run_bench "$name" "$seed" "" ${extra_args:-}
@@ -84,6 +91,7 @@ xfer_fault() {
   local message=$2
   local script=$3
   local work=$build/xfer_fault_$name
+  selected xfer_tb || return 0
   mkdir -p "$work"
   sed "$script" "$rtl/qec_xfer.sv" > "$work/qec_xfer.sv"
   if cmp -s "$rtl/qec_xfer.sv" "$work/qec_xfer.sv"; then
@@ -128,19 +136,23 @@ bench mailbox_tb "$rtl/qec_sync.sv" "$rtl/qec_reset_sync.sv" "$rtl/qec_clock_gat
 # the copy, a pending read out of reset, and the older pair named. The unbroken crossing must pass, and
 # each broken copy must fail more episodes than it.
 mailbox_baseline=$build/mailbox_fault_baseline.log
-if [ -x "$build/mailbox_tb/mailbox_tb" ]; then
-  timeout 600 "$build/mailbox_tb/mailbox_tb" +seed=1 +episodes=1000 > "$mailbox_baseline" 2>&1
-else
-  echo "run.sh: no mailbox bench to compare the broken copies with" > "$mailbox_baseline"
+mailbox_baseline_failed=
+if selected mailbox_tb; then
+  if [ -x "$build/mailbox_tb/mailbox_tb" ]; then
+    timeout 600 "$build/mailbox_tb/mailbox_tb" +seed=1 +episodes=1000 > "$mailbox_baseline" 2>&1
+  else
+    echo "run.sh: no mailbox bench to compare the broken copies with" > "$mailbox_baseline"
+  fi
+  mailbox_baseline_failed=$(sed -n 's/^mailbox_tb: [0-9]* passed, \([0-9]*\) failed$/\1/p' "$mailbox_baseline")
+  echo "run.sh: unbroken mailbox, seed 1, 1000 episodes: ${mailbox_baseline_failed:-no result} failed"
 fi
-mailbox_baseline_failed=$(sed -n 's/^mailbox_tb: [0-9]* passed, \([0-9]*\) failed$/\1/p' "$mailbox_baseline")
-echo "run.sh: unbroken mailbox, seed 1, 1000 episodes: ${mailbox_baseline_failed:-no result} failed"
 
 mailbox_fault() {
   local name=$1
   local message=$2
   local script=$3
   local work=$build/mailbox_fault_$name
+  selected mailbox_tb || return 0
   mkdir -p "$work"
   sed "$script" "$rtl/qec_mailbox.sv" > "$work/qec_mailbox.sv"
   if cmp -s "$rtl/qec_mailbox.sv" "$work/qec_mailbox.sv"; then
@@ -212,6 +224,7 @@ sram_fault() {
   local message=$2
   local script=$3
   local work=$build/sram_fault_$name
+  selected sram_tb || return 0
   mkdir -p "$work"
   sed "$script" "$rtl/qec_sram_512x32.sv" > "$work/qec_sram_512x32.sv"
   if cmp -s "$rtl/qec_sram_512x32.sv" "$work/qec_sram_512x32.sv"; then
@@ -278,14 +291,18 @@ bench fifo_tb $unsplit "$slot_define" "$rtl/qec_pkg.sv" "$rtl/qec_sync.sv" "$rtl
 # decode that wraps one step early, or a register that turns on pops alone, turns one edge late or is
 # cleared by a clk_dsp soft reset, and in both the read word registered a cycle ahead of the pop. The
 # framer's chirp-start record cleared by a clk_dsp soft reset, and a cut never put on bin_cut, never
-# carried to the half, never taken from the crossing or carried to the other half, must fail too. They
-# take a few minutes, so a plain run leaves them out.
+# carried to the half, never taken from the crossing or carried to the other half, must fail too. So
+# must the framer's late pairing broken five ways: pops held while the chirp-start crossing is pending,
+# a first sample popped in a move paired at once, its chirp paired without the newest chirp start's
+# profile, a chirp left unpaired at the end of the move kept instead of dropped, and the pairing done
+# before the crossing is still. They take a few minutes, so a plain run leaves them out.
 fault_edit() {
   local name=$1
   local file=$2
   local message=$3
   local script=$4
   local work=$build/fault_$name
+  selected fifo_tb || return 0
   mkdir -p "$work/rtl"
   cp "$rtl"/*.sv "$work/rtl/"
   sed "$script" "$rtl/$file" > "$work/rtl/$file"
@@ -338,8 +355,18 @@ if [ -n "${UNIT_FAULTS:-}" ]; then
   fault_edit cut_not_carried qec_framer.sv "binned with bin_cut" \
     "s/assign cancel_half    = event_cancel \& paired_q;/assign cancel_half    = 1'b0;/"
   fault_edit cut_ignored qec_framer.sv "binned with bin_cut" \
-    "s/assign event_cancel    = event_update \& ~event_new \& event_value.cut \& ~last_cut_q;/assign event_cancel    = 1'b0;/"
+    "s/^  assign event_cancel    = event_update \& (last_sequence_q != 4'd0)$/  assign event_cancel    = 1'b0 \& (last_sequence_q != 4'd0)/"
   fault_edit cut_other_half qec_framer.sv "binned with bin_cut" "s/      paired_half_q <= take_half;/      paired_half_q <= ~take_half;/"
+  fault_edit pops_held qec_framer.sv "held a pop" \
+    "s/^  assign pop = words_waiting \& ~discarding \& accept_q;/  assign pop = words_waiting \& ~discarding \& accept_q \& ~event_pending;/"
+  fault_edit wait_ignored qec_framer.sv "dropped at the classification of its first sample" \
+    "s/^  assign start_wait  = start_chirp \& word_wait_q \& event_pending;/  assign start_wait  = 1'b0;/"
+  fault_edit late_profile_kept qec_framer.sv "paired once the crossing was still, binned with" \
+    "/^      end else if (pair_late \& (write_half_q == 1'(half))) begin/,+1d"
+  fault_edit late_drop_removed qec_framer.sv "had no chirp start when it was paired" \
+    "s/^  assign drop_late   = settle \& writing_q \& ~event_available;/  assign drop_late   = 1'b0;/"
+  fault_edit settle_while_moving qec_framer.sv "dropped while its first sample waited" \
+    "s/^  assign settle      = awaiting_q \& ~event_pending \& ~start_chirp;/  assign settle      = awaiting_q \& ~start_chirp;/"
 
   # The read word registered a cycle ahead of the pop, from the slot that the pointer will hold after
   # the edge: right while the gate is open, stale at the first edge after a gap.
