@@ -409,3 +409,23 @@ until the clock tree is built; "hold" is worst hold slack at the fast corner.
      - 0
      - 33,777 cells synthesized, 41,937 placed; 71.09 mW (25 MSPS alone), 66.80 mW (20 MSPS at 80 MHz); recovery at least +5.810 ns, removal +0.172 ns
      - :doc:`r21_signoff`
+   * - F5
+     - 4e1f9ff, with the bench of ebdfa42
+     - sign-off's bench and mutants groups on the mended RTL, one new test in the two ``stops`` runs; a layout of the mended RTL to the final DEF with the clock-tree stage of 9e617f6
+     - +0.681
+     - 0
+     - +0.049
+     - 
+     - 0
+     - ``stopcross`` fails on f1c5cdf (12 of 16 stops lose a chirp) and passes on 4e1f9ff; bench 18 of 18 items
+     - :doc:`f5_fifo_room`
+   * - R22
+     - d5eb9ca
+     - one whole ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a new clone with an empty build: SIGNOFF PASS, 30 checks; two own checks failed on their pending rows
+     - +0.681
+     - 0
+     - +0.049
+     - 
+     - 0
+     - 33,803 cells synthesized, 42,552 final; 71.01 mW (25 MSPS alone), 66.71 mW (20 MSPS at 80 MHz); recovery at least +5.655 ns, removal +0.184 ns
+     - :doc:`r22_signoff`
