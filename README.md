@@ -23,7 +23,8 @@ the same outline, pins, macro places and power grid (see [Release 1.4](#release-
 RTL also mends chirp pairing across clock stops and resets, the commit window of a profile strobed on
 every chirp-start edge or one edge after it, the `clk_dsp` stop acknowledge after a chirp cut short,
 and the reporting of a chirp whose codes a `clk_ramp` reset sent to 512 (doc/interface.rst, Chirps
-and profiles). Chirp starts reach `clk_dsp` through a newest-word crossing that never waits for
+and profiles), and it keeps the FIFO's whole room for a `clk_dsp` stop whatever the chirp-start
+crossing carries at the restart. Chirp starts reach `clk_dsp` through a newest-word crossing that never waits for
 `clk_dsp`, so a `clk_ramp` stop right after a chirp start can't hold it back (doc/plan.rst,
 Crossings).
 
@@ -99,30 +100,31 @@ release 1.2 rebuilt in the same run (equal to R17). Every figure equals run R18'
 
 ### Release 1.4 (under way)
 
-Release 1.4 is not signed off. Its figures come from run R21, one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a new clone of commit 1ee536f with an empty build folder
-(runs/r21_signoff.rst); sign-off gave SIGNOFF OPEN, with the misses in the pending list
-(see [What is open](#what-is-open)). Run R20 (runs/r20_signoff.rst) is the layout before the
-newest-word chirp-start crossing; earlier runs M1 and L1 are release 1.4's measurement before gating
-and its first gated layout.
+Release 1.4 is not signed off. Its figures come from run R22, one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a new clone of commit d5eb9ca with an empty build folder
+(runs/r22_signoff.rst). Sign-off gave SIGNOFF PASS, but two own checks failed on their rows of the
+pending list and the hold target is missed (see [What is open](#what-is-open)), so the release bars
+were not run. Run R21 (runs/r21_signoff.rst) is the layout before the framer's late pairing, R20 the
+one before the newest-word chirp-start crossing; earlier runs M1 and L1 are release 1.4's measurement
+before gating and its first gated layout.
 
-| Target | Figure | R17 (release 1.2) | Release 1.4, R21 |
+| Target | Figure | R17 (release 1.2) | Release 1.4, R22 |
 |---|---|---|---|
-| Whole sign-off run at 100 MHz | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: 29 checks passed, electrical open on its pending row (one SRAM address pin, `u_fb1.u_sram/addr0[3]`, at 40.03 ps of slew against the pin's 40 ps) |
-| Power, 25 MSPS workload alone, ss, 100 MHz | at most 85 mW; breakdown (SRAM allowance, SRAM views, clock, sequential, combinational) before and after | 98.88 mW | 71.09 mW = 40.00 + 6.13 + 8.75 + 11.73 + 4.48; before gating 97.39 mW = 40.00 + 25.01 + 9.83 + 17.67 + 4.89 (M1) |
-| Power, 20 MSPS workload, ss, 80 MHz | reported | 90.27 mW | 66.80 mW (before gating 88.97 mW, M1) |
-| `clk_dsp` recovery at ss, 100 MHz, every source / removal at ff | at least +4.0 / +0.1 ns | +1.880 / +0.131 ns | +5.810 / +0.172 ns |
-| Setup / hold at 100 MHz, both modes, ss/tt/ff | at least +0.5 / +0.1 ns | +0.536 / +0.131 ns | +0.480 / +0.073 ns; setup misses the target by 20 ps, hold by 27 ps (a scan path between two FIFO words) |
-| Setup / hold at 80 MHz, same layout | at least 0 | +1.786 / +0.131 ns | +2.131 / +0.073 ns (electrical open on the same pending row) |
-| Skew / insertion, slow corner, every gate in | 0.6 / 3.5 ns `clk_dsp` (planned 3.1 ns or a derived figure), 0.8 / 4.0 ns others | 0.327 / 2.753 ns | `clk_dsp` 0.444 / 3.465 ns, over the planned 3.1 ns (pending); `clk_adc` 0.536 / 3.047 ns; `clk_ramp` 0.117 / 2.184 ns; `clk_ring` 0.152 / 1.770 ns |
-| `clk_dsp` reset trees, insertion and skew at ss | reported at placement and final | not planned | placed: every tree within the report's bounds; final: the regional trees within them (skew up to 0.204 ns, insertion at most 1.485 ns), the power-on tree at 0.669 ns of skew and the `clk_adc` tree at 0.494 / 3.344 ns over them (pending) |
+| Whole sign-off run at 100 MHz | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed, no pending row; two own checks fail on their pending rows |
+| Power, 25 MSPS workload alone, ss, 100 MHz | at most 85 mW; breakdown (SRAM allowance, SRAM views, clock, sequential, combinational) before and after | 98.88 mW | 71.01 mW = 40.00 + 6.13 + 8.65 + 11.77 + 4.46; before gating 97.39 mW = 40.00 + 25.01 + 9.83 + 17.67 + 4.89 (M1) |
+| Power, 20 MSPS workload, ss, 80 MHz | reported | 90.27 mW | 66.71 mW (before gating 88.97 mW, M1) |
+| `clk_dsp` recovery at ss, 100 MHz, every source / removal at ff | at least +4.0 / +0.1 ns | +1.880 / +0.131 ns | +5.655 / +0.184 ns |
+| Setup / hold at 100 MHz, both modes, ss/tt/ff | at least +0.5 / +0.1 ns | +0.536 / +0.131 ns | +0.681 / +0.049 ns; hold misses the target by 51 ps (a scan path between two FIFO words at ff) |
+| Setup / hold at 80 MHz, same layout | at least 0 | +1.786 / +0.131 ns | +2.140 / +0.049 ns (9 of 9 checks of the timing group and power passed) |
+| Skew / insertion, slow corner, every gate in | 0.6 / 3.5 ns `clk_dsp` (planned 3.1 ns or a derived figure), 0.8 / 4.0 ns others | 0.327 / 2.753 ns | `clk_dsp` 0.349 / 3.018 ns; `clk_adc` 0.547 / 3.157 ns; `clk_ramp` 0.278 / 2.011 ns; `clk_ring` 0.185 / 2.149 ns |
+| `clk_dsp` reset trees, insertion and skew at ss | reported at placement and final | not planned | placed: every tree within the report's bounds; final: the regional trees within them, the `clk_dsp` power-on tree at 3.025 ns of insertion, the `clk_adc` tree at 0.543 / 3.099 ns and the `clk_adc` power-on tree at 0.488 ns of skew over them (pending) |
 | Capture registers to their macro's data pins | about 50 um | up to 1,432 um | at most 22.4 um on every read port, held at placement |
 | Clock gates | instantiated, none inferred | 1 | 108 in the synthesized netlist (R20: 101): the root gate, 10 macro port gates and the bank gates, which now include one on each of the chirp-start crossing's eight slots and one on its copy |
 | Throughput, trim latency | 1,024 cycles, 1 to 4 | 1,024, 3 | 1,024, 3 |
-| Bench, coverage, mutants, faults | pass, 90% / 90%, 85% / 70%, each caught | 12 of 12 runs, 98.1% / 96.8%, 96.7% / 100%, 4 of 4 | 18 of 18 items (12 runs, ten tests added in release 1.4), 24 of 24 gate-level; 97.8% / 96.5%; 100% / 90% (18 of 20); 5 of 5 |
-| Stop/restart, longest stop | as in release 1.2 | 44,169 / 46,587 cycles; 850 / 680 ns | 43,434 / 45,921 cycles (20 / 25 MSPS), 0 lost; the longest `clk_dsp` stop while samples arrive 850 / 680 ns; four-state runs pass on the RTL and the placed and final netlists |
-| IR, DRC, LVS, antennas, routing | as in release 1.2 | clean, 0.071% | clean; 0.066%, 1.06 mV |
-| Cells, synthesized / placed | about 36,000 | 38,986 | 33,777 / 41,937 |
+| Bench, coverage, mutants, faults | pass, 90% / 90%, 85% / 70%, each caught | 12 of 12 runs, 98.1% / 96.8%, 96.7% / 100%, 4 of 4 | 18 of 18 items (12 runs, eleven tests added in release 1.4), 24 of 24 gate-level; 97.7% / 96.4%; 100% / 90% (18 of 20); 5 of 5 |
+| Stop/restart, longest stop | as in release 1.2 | 44,169 / 46,587 cycles; 850 / 680 ns | 43,434 / 45,921 cycles (20 / 25 MSPS), 0 lost; the longest `clk_dsp` stop while samples arrive 850 / 680 ns, also with a chirp-start word crossing at the restart (test `stopcross`); four-state runs pass on the RTL and the placed and final netlists |
+| IR, DRC, LVS, antennas, routing | as in release 1.2 | clean, 0.071% | clean; 0.060%, 0.96 mV |
+| Cells, synthesized / placed | about 36,000 | 38,986 | 33,803 / 42,552 |
 
 ## Status
 
@@ -148,34 +150,36 @@ outside the checkout, then the release bars of both configurations on that build
   times and the base-equality report's new form (runs/r19_release.rst). R18 had stopped at release 1.3's first own check on a make-file fault and
   was completed in the same build after three fixes; R19 is one run.
 
-Release 1.4 is under way at this commit and not signed off. Run R21 (runs/r21_signoff.rst), one
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a new clone of commit 1ee536f with an empty
-build folder, ran to its end without a stop and gave SIGNOFF OPEN: 29 checks passed and the
-electrical check is open on its pending row. Two own checks failed on their pending rows (clock
-report, reset trees on the final layout); every other own check passed. The pending list,
-`tb/pending`, holds the three misses with their figures, so the release bars were not run. The RTL
-mends of runs F3 and F4 (runs/f3_pairing_faults.rst, runs/f4_newest_word_crossing.rst) are in this
-layout, with their ten bench tests, each of which fails on the RTL before its mend. The commits after
-1ee536f change only documents and run records.
+Release 1.4 is under way at this commit and not signed off. Run R22 (runs/r22_signoff.rst), one
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a new clone of commit d5eb9ca with an empty
+build folder, ran to its end without a stop and gave SIGNOFF PASS: 30 checks passed, with no pending
+row for sign-off. Two own checks failed on their pending rows (the hand-off views' timing-model
+check and the reset trees on the final layout); every other own check passed. The pending list,
+`tb/pending`, holds the two misses with their figures, so the release bars were not run. The RTL
+mends of runs F3, F4 and F5 (runs/f3_pairing_faults.rst, runs/f4_newest_word_crossing.rst,
+runs/f5_fifo_room.rst) are in this layout, with their eleven bench tests, each of which fails on the
+RTL before its mend. The commits after d5eb9ca change only documents and run records.
 
 How to place, clock, reset, time and power the block is in [doc/integration.rst](doc/integration.rst).
 
 ## What is open
 
-These are known weaknesses and checks that were not made. None of them fails a check.
+These are known weaknesses and checks that were not made. Those in the pending list fail their own
+checks; the rest fail none.
 
 Release 1.4, at this commit:
 
-- The pending list (`tb/pending`) holds three misses of run R21's layout, each with its figure, which
-  a whole `make signoff` lets through and prints: sign-off's electrical check (one SRAM address pin,
-  `u_fb1.u_sram/addr0[3]`, at 40.03 ps of slew against the pin's own 40 ps, in both modes), the own
-  clock report (`clk_dsp` insertion 3.465 ns against the planned 3.1 ns, inside the 3.5 ns budget,
-  with no planned figure yet derived from the gate's delay) and the reset tree report on the final
-  layout (the `clk_adc` tree at 3.344 ns of insertion against 3.0 ns and 0.494 ns of skew against
-  0.4 ns, and the `clk_dsp` power-on tree at 0.669 ns of skew, between the chirp-start crossing's copy
-  and the framer's record). Each needs a fix in the flow and a new layout. The worst setup slack at
-  100 MHz, +0.480 ns, is under the +0.5 ns target, and the worst hold, +0.073 ns at ff on a scan path
-  between two FIFO words, is under the +0.1 ns target.
+- The pending list (`tb/pending`) holds two misses of run R22's layout, each with its figure, which
+  a whole `make signoff` lets through and prints: the own hand-off views check (the ss timing model
+  gives `ring_out_data[30]` a clock-to-output delay 45.4 ps from the layout's, against a 40 ps
+  tolerance) and the reset tree report on the final layout (the `clk_adc` tree at 3.099 ns of
+  insertion against 3.0 ns and 0.543 ns of skew against 0.4 ns, the `clk_adc` power-on tree at
+  0.488 ns of skew, and the `clk_dsp` power-on tree at 3.025 ns of insertion). Each needs a fix in
+  the flow and a new layout. The worst hold, +0.049 ns at ff on a scan path between two FIFO words,
+  is under the +0.1 ns target; setup, +0.681 ns, meets its +0.5 ns target.
+- The clock-tree builder stopped on one of its three cell lists on this placement (CTS-0900, the tree
+  does not reach its root); the stage now leaves such a list out, and the cause in the builder is not
+  known.
 - A chirp measured while `clk_ramp` is stopped is measured under the codes that `trim*` holds and is
   binned as announced (doc/interface.rst, Chirps and profiles); no test runs one with trimmed codes.
 - A chirp that a `clk_ramp` reset cuts is kept out of its round only if the cut reaches `clk_dsp`
@@ -183,14 +187,12 @@ Release 1.4, at this commit:
 - A chirp start sampled less than 30 ns before or 40 ns after a chirp's first sample may pair either
   way, and while a first sample waits in the FIFO after a `clk_dsp` stop, for up to 35 `clk_dsp`
   cycles after the restart, a later chirp start may pair with it (doc/interface.rst, Chirps and
-  profiles). No test places a chirp start in that window. The FIFO pops that wait for a chirp-start
-  word at a `clk_dsp` restart take up to 6 cycles off the longest lossless stop (755 and 600 ns at
-  20 and 25 MSPS), which the `stops` test does not combine with a chirp start.
+  profiles). No test places a chirp start in that window.
 - The bank-commit crossing and the configuration crossings are still held-word crossings: a newer
   value waits behind the word in flight and needs both clocks to run. The interface says so for the
   configuration; a second commit made while `clk_ramp` is stopped reaches the ramp once both
   `clk_dsp` and `clk_ramp` run again.
-- Sign-off's mutants leave two survivors of the 1.4 RTL in run R21. One drops the newest-word
+- Sign-off's mutants leave two survivors of the 1.4 RTL in runs R21 and R22. One drops the newest-word
   crossing's compare of the named pair's slot number, so a word written to the pair being read in the
   three edges before the source sees the name waits for the next write; no top-level test writes twice
   within those edges, and the crossing's unit bench fails that copy in 217 of 1000 episodes. The other
